@@ -1,0 +1,636 @@
+Samarskite-BCR specification
+============================
+
+Samarskite-BCR is the back-channel receiver of the camera serializer. The
+serializer drives 3.2 Gb/s forward data onto the coax, and the far end sends
+bursts of 8b/10b code groups back at 2.5 Mb/s on the same wire. The block
+cancels the echo of its own forward data from the ADC samples, recovers the
+far end's symbol timing, equalizes, slices, aligns and decodes the bursts, and
+delivers frames and frame-sync triggers to the chip. It is one flat block
+(``bcr``) in sky130hd, clocked at 80 MHz, with nine SRAM banks.
+
+This document is the plan as specified for implementation. The ports and the
+register map are in the interface document (doc/interface.rst). Where this
+document and the customer's requirements differ in wording, the requirements
+win and this document says how it reads them.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   fwd_word --> replica --> x(p) --+
+                                   v
+   adc_data --> ADC capture --> a(p) --> echo canceller --> e(p)
+                                                            |
+                 timing recovery (Farrow, Gardner, PI, NCO) <+
+                                   |
+                      equalizer (FFE 8, DFE 12, slicer)
+                                   |
+                      burst framer --> frm_*, trig_fsync
+
+All arithmetic is two's complement unless stated. ``>>>`` is an arithmetic
+shift right (rounding toward minus infinity), ``sat_n(v)`` clamps ``v`` to
+the range of an ``n``-bit signed number, and ``sgn(v)`` is -1, 0 or +1.
+
+Time base
+---------
+
+A 4-bit ``phase`` counter runs on ``clk_core``. It is cleared by the core
+reset and counts 0 to 15 freely after it. Sixteen cycles with phases 0 to 15
+form a pass. Pass 0 is the first pass after the core reset is released, and
+``p`` numbers the passes from there.
+
+"The value sampled in phase j" means the value on an input at the rising edge
+that ends the cycle in which ``phase`` equals ``j``.
+
+The echo canceller produces one cancelled sample ``e(p)`` per pass, so the
+throughput is exactly 16 cycles per sample. The forward path accepts one word
+in every cycle.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - frequency
+     - relation
+   * - ``clk_core``
+     - port, serializer PLL at line rate / 40
+     - 80 MHz (12.5 ns)
+     - master
+   * - ``clk_adc``
+     - divide-by-16 register and clock mux in ``bcr_clocks``
+     - 5 MHz (200 ns)
+     - synchronous to ``clk_core``, timed both ways
+   * - ``clk_adc_out``
+     - the ``clk_adc`` output port
+     - 5 MHz
+     - forwarded copy of ``clk_adc`` for the ADC
+   * - ``clk_reg``
+     - port, control block
+     - 25 MHz (40 ns)
+     - asynchronous
+
+The divider has its own 4-bit count, cleared with ``phase`` and stepping
+with it. Its bit 3 is the divider register, so ``clk_adc`` rises at the
+``clk_core`` edge that starts phase 8 of every pass and falls at the edge
+that starts phase 0. A ``sky130_fd_sc_hd__mux2`` cell selects ``clk_core``
+in place of the divided clock when ``test_mode`` is 1. The generated clock
+``clk_adc`` is declared on the mux output, and ``clk_adc_out`` on the port.
+
+Resets
+~~~~~~
+
+``rst_core_n`` resets the ``clk_core`` and ``clk_adc`` domains and
+``rst_reg_n`` the ``clk_reg`` domain. Each is asserted asynchronously and
+released through a two-flop synchronizer of its own domain. The ``clk_adc``
+domain releases through its own two-flop synchronizer, fed by the core's
+synchronized reset. With ``test_mode`` at 1 the synchronizers are bypassed
+and the port reset drives each domain directly.
+
+What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``clk_core`` and ``clk_adc`` domains
+     - ``clk_reg`` domain and register port
+   * - ``rst_core_n`` low
+     - every register returns to its reset value, ``clk_adc`` stops low,
+       settings return to their defaults, counters clear, the frame FIFO
+       empties, ``frm_valid`` and ``trig_fsync`` go low at once
+     - ``reg_ack`` falls at the next ``clk_reg`` edge that sees the core's
+       reset through its two-flop synchronizer, and stays low until the
+       core's release has been synchronized into ``clk_reg``. An open request
+       is held and carried out after the core reset ends.
+   * - ``rst_reg_n`` low
+     - keeps running with its settings. The core's request synchronizer is
+       cleared synchronously once the register reset has passed two
+       ``clk_core`` flops. A request whose edge reached the core before that
+       is carried out whole.
+     - ``reg_ack`` low, ``reg_rdata`` zero, the handshake returns to idle
+
+The crossing of each reset into the other domain is a synchronized level
+(the domain's own stretched reset, through two flops of the other domain)
+used as a synchronous clear. No reset clears a register of the other domain
+asynchronously. The captured address and write data of the register port are
+not reset, so a write that the core has already started always sees stable
+data, and a write is carried out whole or not at all.
+
+After the core reset ends, the echo canceller zeroes its banks for two passes
+(see below), so no output is driven from unknown bank contents.
+
+Modes
+~~~~~
+
+``func`` is the functional mode with ``test_mode`` and ``scan_en`` at 0.
+``shift`` runs ``clk_core`` and ``clk_reg`` at 20 MHz from their ports, in
+phase, with ``scan_en`` and ``test_mode`` at 1. Eight scan chains are
+stitched after placement by location, balanced to within one flop. A
+``sky130_fd_sc_hd__dlxtn`` lock-up latch sits at every hop between the
+``clk_core``, ``clk_adc`` and ``clk_reg`` trees. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells with ``SCE`` on ``scan_en``. Each
+``scan_out`` bit is the chain's last flop ANDed with ``scan_en``.
+
+Replica front end (``bcr_replica``)
+-----------------------------------
+
+Each forward word ``fwd_word[39:0]`` is 40 line bits. A bit of 1 counts as
++1 and a bit of 0 as -1, so the word level is::
+
+   s = 2 * popcount(fwd_word) - 40          (-40 .. 40)
+
+A word sampled with ``fwd_valid`` at 0 has ``s = 0``.
+
+A second-order CIC filter decimates the word levels by 16. Its two
+integrators run once a word, and its two combs once a pass, all in 16-bit
+wrapping arithmetic::
+
+   I1 <= I1 + s
+   I2 <= I2 + I1
+   at the decimation point:  C1 = I2 - I2_prev,  C2 = C1 - C1_prev
+
+The integrators and comb delays reset to zero. The decimated value for pass
+``p`` covers exactly the 16 words sampled in phases 0 to 15 of pass ``p - 2``
+(``I2`` is taken after the word of phase 15 has entered both integrators).
+The reference sample is::
+
+   x(p) = sat_8(4 * C2)
+
+Scale. The filter's gain is 16 x 16 = 256 and its output is the sum over
+16 consecutive windows of 16 word levels. An 8b/10b stream keeps its running
+disparity at +1 or -1 at every code-group boundary, and a 40-bit word holds
+four code groups, so any window of 16 words sums to -2, 0 or +2. C2 is then
+within -32 and +32, and the factor 4 uses the 8-bit range fully. Only
+C2 = +32 saturates (to 127). Forward data that is not 8b/10b coded can
+saturate in either direction. x(0) to x(3) come from words before and just
+after the reset release and are used like any other sample.
+
+Because x(p) uses words from pass ``p - 2``, the replica has a whole pass to
+produce it. It must be in the canceller's new-sample register before phase 0
+of pass ``p``.
+
+ADC capture (``bcr_adc``)
+-------------------------
+
+``adc_data[9:0]`` is offset binary. It is sampled by ``clk_adc`` at its rising
+edge, which falls at phase 8 of each pass (the data changes 10 to 90 ns after
+the ADC pin's rising edge, so it is stable there). ADC sample ``m`` is the
+value sampled at the ``clk_adc`` rising edge during pass ``m``.
+
+The offset removal works in the ``clk_adc`` domain, one step per ``clk_adc``
+edge::
+
+   v     = {~adc[9], adc[8:0]}                    signed, -512 .. 511
+   y(m)  = sat_12(4*v(m) - (acc >>> K))           (offset enabled)
+   acc  <= acc + y(m)                             28-bit wrapping, reset 0
+   y(m)  = 4*v(m), acc held at 0                  (offset disabled)
+
+``K`` is ``ADC_CFG.LEAK`` (0 to 15, default 10). The register for ``y`` is
+loaded at the ``clk_adc`` edge that follows the capture edge, so ``y(m)`` is
+valid from phase 8 of pass ``m + 1``.
+
+The core copies ``y`` into its own register at the edge that starts phase 12
+of every pass. The aligned ADC sample of pass ``p`` is that copy::
+
+   a(p) = y(p - 1)
+
+``ADC_CFG`` itself crosses from ``clk_core`` into ``clk_adc`` as a
+quasi-static setting. Software changes it only while the offset removal is
+disabled or while the result does not matter.
+
+Echo canceller (``bcr_ec``, ``bcr_ec_lane``)
+--------------------------------------------
+
+Arithmetic
+~~~~~~~~~~
+
+The canceller holds 192 taps ``w_k`` (16-bit signed) and the reference
+history ``x(n)`` (8-bit signed). For pass ``p``::
+
+   S(p)  = sum over k = 0..191 of  w_k(p) * x(p - k)       exact, 32-bit
+   y(p)  = (S(p) + 2048) >>> 12                            echo estimate
+   e(p)  = sat_16(a(p) - y(p))                             cancelled sample
+
+The update in pass ``p``, once the canceller is ready and adaptation is
+enabled (``CTRL.EC_ADAPT``)::
+
+   d      = e(p - 2) >>> MU                    MU = EC_STEP.MU, 0..15, default 8
+   w_k(p + 1) = sat_16(w_k(p) + sgn(x(p - 2 - k)) * d)
+
+so a zero reference sample leaves its tap unchanged. With adaptation off,
+``w_k(p + 1) = w_k(p)``.
+
+Lanes and banks
+~~~~~~~~~~~~~~~
+
+``LANES`` = 12 lanes each own 16 taps. Lane ``L`` owns taps
+``k = 16L + j`` and handles tap ``j`` at phase ``j``, using sample
+``x(p - 16L - j)``.
+
+Coefficient bank ``b = L / 2`` (six banks, ``C0`` to ``C5``) holds word ``j``
+as {tap of lane 2b+1, tap of lane 2b}: bits 15:0 belong to the even lane.
+History bank ``h = L / 4`` (three banks, ``H0`` to ``H2``) holds one sample
+per lane per word, lane ``L`` in byte ``L mod 4``.
+
+Bank schedule, for every coefficient bank:
+
+* Word ``j`` is read on port 1 at the rising edge that starts phase ``j``
+  (its address is driven during the cycle before). The data arrives after
+  the falling edge and is loaded into the lanes' tap registers at the next
+  rising edge. In cycle ``j + 1`` a lane holds ``w_{16L+j}(p)``.
+* In that cycle the lane adds the scaled error and drives port 0's write
+  pins, which the bank registers at the following edge: word ``j`` is written
+  two edges after it was read, and reads and writes never meet on one
+  address. The tap register, the add and the write pins form the one-cycle
+  update loop.
+
+History banks are circular buffers of 16 words. A base address ``B(p)``
+steps down by one every pass (mod 16), and the word for phase ``j`` is at
+address ``(B(p) + j) mod 16``. In pass ``p`` lane ``L`` holds
+``x(p - 16L - j)`` at phase ``j``, so the word at phase 15 carries every
+lane's oldest sample. That word is read at phase 15 and, in cycle 0 of the
+next pass, written back to the same address shifted up by one byte: byte
+``b`` takes byte ``b - 1`` of the word read, byte 0 takes byte 3 of the
+previous bank's word, and lane 0's byte takes the new replica sample
+``x(p + 1)``. The other words keep their addresses. The new word is the
+phase-0 word of pass ``p + 1``. It is taken from the write register, never
+read from the bank in the cycle in which it is written, so history port 1 is
+not read at phase 0.
+
+Sign delay. Each lane shifts the sign and a non-zero bit of each sample it
+uses into a 32-stage shift register of two bits. At tap ``j`` of pass ``p``
+the register's output is the sign of ``x(p - 2 - 16L - j)``, because passes
+never pause.
+
+Pipeline
+~~~~~~~~
+
+Cycle numbers count from cycle 0 of pass ``p`` (phase 0) and run past 15
+into the next pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - j + 1
+     - tap and sample of phase j registered; update and write pins
+   * - j + 2
+     - product ``w * x`` (24 bits) registered
+   * - j + 3
+     - lane accumulator (28 bits) loaded (j = 0) or added to
+   * - 19
+     - adder tree, first level (12 lane sums to 6)
+   * - 20, 21, 22
+     - adder tree (6 to 3, 3 to 2, 2 to 1), 32 bits
+   * - 23
+     - ``e(p)`` registered (rounding, subtraction, saturation)
+
+So ``e(p)`` is registered at cycle 23 after the start of its own pass, which
+is phase 7 of pass ``p + 1``, one cycle inside the requirement of 24. Its
+update reaches every tap during pass ``p + 2``.
+
+Zeroing and the ready flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks power up at random. In passes 0 and 1 after the core reset, every
+coefficient word and every history word is written with zero, two cycles
+after each read, as the update does. The history write in cycle 0 of pass 2
+is the first normal new word (it holds ``x(2)`` in lane 0's byte and zero
+elsewhere). Pass 2 is thus the first pass that reads only zeroed or valid
+words, and ``e(2)`` is the first known error.
+
+The ready flag rises at the start of pass 4. From then on the update runs
+(pass 4 uses ``e(2)``) and the cancelled-sample strobe to timing recovery is
+enabled. The strobe is asserted in phase 7 of pass ``p + 1`` with ``e(p)``,
+so the first sample delivered is ``e(3)``. The tap registers, products,
+accumulators and adder tree carry unknown values in passes 0 and 1, but none
+of them reaches a tap, a counter or an output.
+
+Tap access
+~~~~~~~~~~
+
+Taps are read and written from the register port without a bank cycle of
+their own. A tap read copies ``w_k(p)`` from the lane's tap register as tap
+``k`` passes. A tap write replaces the update's write data for tap ``k`` in
+the next pass in which it passes, so ``w_k(p + 1)`` is the written value,
+whatever the update would have written. The request is taken at the next
+phase 0 and completes within that pass. ``TAP_CTRL.BUSY`` is set from the
+request until the pass that served it ends.
+
+Fast adders
+~~~~~~~~~~~
+
+The tap-update add with its saturation and the lane accumulator each close in
+one cycle. They are written as plain ``+`` in the RTL, and synthesis maps them
+to parallel-prefix adders. The first synthesis reports both loops against the
+11.6 ns left after uncertainty and derate.
+
+Timing recovery (``bcr_timing``)
+--------------------------------
+
+The cancelled samples ``e(p)`` arrive once a pass. The far end sends two
+samples a bit nominally (2.5 Mb/s against 5 MS/s), with its crystal up to
+200 ppm off in either direction.
+
+Sample line. At phase 8 of every pass in which a strobe arrived, the four
+registers ``r[-1], r[0], r[1], r[2]`` shift, ``r[2]`` taking ``e(p)``, and
+the phase register ``D`` loses 1.0.
+
+NCO. ``D`` is an unsigned fixed-point number with 2 integer and 24 fraction
+bits. Each interpolant is taken at ``mu = D[23:8]`` (16 fraction bits) between
+``r[0]`` and ``r[1]``, and then ``D`` gains the step ``T`` (24 fraction
+bits)::
+
+   T = 2^24 - v                v: loop output, clamped to -65536 .. 65535
+
+An interpolant is due while ``D`` is below 1.0. There are two slots for
+interpolants after each sample, slot A in phases 8 to 15 and slot B in
+phases 0 to 7 of the next pass. Each slot computes at most one interpolant.
+With ``|v|`` below 2^16 (about 3,900 ppm) no pass ever needs more than two,
+and the 200 ppm case needs two once every 5,000 passes. ``D`` resets to 0.
+
+Interpolator. Cubic Lagrange in Farrow form, with exact integer arithmetic
+in 24-bit registers and one time-shared multiplier::
+
+   c3 = (r[2] - r[-1]) + 3*(r[0] - r[1])
+   c2 = 3*(r[1] + r[-1]) - 6*r[0]
+   c1 = -2*r[-1] - 3*r[0] + 6*r[1] - r[2]
+   v2 = c2 + ((mu * c3) >>> 16)
+   v1 = c1 + ((mu * v2) >>> 16)
+   v0 = (mu * v1) >>> 16
+   y  = sat_16(r[0] + ((v0 * 10923 + 32768) >>> 16))
+
+The constants are six times the Lagrange coefficients, and 10923 is
+2^16 / 6 rounded. Each interpolant takes at most 8 cycles.
+
+Symbol phase. Interpolants alternate between mid and on-time. The first
+after the core reset is a mid interpolant, and the parity is never changed
+afterwards. That fixed rule, with the framer's constant latency, keeps the
+trigger latency the same after every reset.
+
+Gardner detector and loop, at each on-time interpolant ``y_on(k)``, with the
+mid interpolant ``y_mid`` between it and the previous on-time ``y_on(k-1)``::
+
+   ted  = sat_24((y_mid * (y_on(k-1) - y_on(k))) >>> TR_CFG.TED_SHIFT)
+   I   <= sat_32(I + (ted >>> TR_CFG.KI))              (only in a burst)
+   v    = clamp((ted >>> TR_CFG.KP) + (I >>> 8))       (ted = 0 outside a burst)
+
+Outside a burst ``ted`` is taken as zero, so the loop holds its frequency.
+
+Burst detector, at each on-time interpolant::
+
+   LVL <= LVL + ((|y_on| - LVL) >>> 4)                 16-bit, reset 0
+   burst = LVL >= BURST_CFG.THRESHOLD
+
+Equalizer (``bcr_eq``)
+----------------------
+
+The FFE has 8 taps at half-symbol spacing, fed with every interpolant. The DFE
+has 12 taps on past decisions. At each on-time interpolant, with ``u[0]``
+the newest interpolant and ``u[7]`` the oldest, and ``d[1..12]`` the previous
+decisions (+1 or -1)::
+
+   zf  = sat_16((sum over i of f_i * u[i]) >>> 14)     f_i: 16-bit, 1.0 = 16384
+   z   = sat_16(zf - sum over i of d[i] * b_i)         b_i: 16-bit
+   dec = +1 if z >= 0 else -1
+   err = sat_16(z - dec * EQ_CFG.REF)
+   f_i <= sat_16(f_i - sgn(u[i]) * (err >>> EQ_CFG.FFE_STEP))   (if EQ adapt)
+   b_i <= sat_16(b_i + dec_i * (err >>> EQ_CFG.DFE_STEP))       (if EQ adapt)
+
+The FFE taps reset to ``f_2 = 16384`` and zero elsewhere, the DFE taps to
+zero, and the decisions to -1. The FFE sum uses one time-shared multiplier,
+and each bit decision takes at most 16 cycles from its on-time interpolant.
+Adaptation runs only in a burst. A decision of +1 is bit value 1.
+
+Burst framer (``bcr_framer``)
+-----------------------------
+
+Bits arrive in transmission order (``a`` first of each code group
+``abcdei fghj``). They shift into a 10-bit window. A bit counter marks the
+word boundary every 10 bits.
+
+Alignment:
+
+* HUNT. At each boundary, if the window holds K28.5 (``001111 1010`` or
+  ``110000 0101``), the framer moves to CHECK with a count of 1. Otherwise it
+  slides the boundary by one bit (the next boundary comes 11 bits later).
+* CHECK. At each boundary, K28.5 adds one to the count, and at
+  ``FRM_CFG.ALIGN_N`` (default 4) the framer is aligned. A code or disparity
+  error returns it to HUNT. Other valid code groups keep the count.
+* ALIGNED. Each code or disparity error adds one to an error count, and each
+  K28.5 clears it. At ``FRM_CFG.LOSS_N`` (default 4) errors the framer
+  returns to HUNT and counts an alignment loss. The end of a burst also
+  returns it to HUNT, without a count.
+
+The decoder uses the standard 8b/10b tables with running disparity. The
+running disparity is taken from each K28.5 seen in HUNT and CHECK.
+
+Burst format, after a preamble of K28.5 code groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code group
+     - meaning
+   * - K28.5
+     - comma, idle between frames
+   * - K27.7
+     - start of frame
+   * - D bytes
+     - payload, 4 to 32 bytes in whole 32-bit words, then two CRC bytes
+   * - K29.7
+     - end of frame
+   * - K28.1
+     - frame-sync trigger
+
+Payload bytes fill each 32-bit word from bits 7:0 upward. The CRC is
+CRC-16 with polynomial 0x1021, initial value 0xFFFF, MSB first, no final
+XOR, over the payload bytes, and is sent high byte first. A frame is good when
+the CRC over payload and CRC bytes is zero, it holds a whole number of words,
+and no error or other K code group came between its SOF and EOF.
+
+Frames and triggers are delivered only while the framer is aligned and a
+burst is present. Each payload word is written into a 16-word FIFO with two
+sideband bits: ``frm_last`` on the frame's last word and ``frm_error`` on the
+last word of a bad frame. A word is held until the next word or the EOF
+arrives, so the last word can carry them. A frame whose SOF arrives with
+fewer than 8 free entries is dropped whole and counted. A frame that ends
+without an EOF (burst end, loss of alignment, another K code group) is closed
+with ``frm_error`` on a last word of zero.
+
+Triggers. A K28.1 decoded while aligned and in a burst gives a one-cycle pulse
+on ``trig_fsync``. Its latency is counted in ``clk_core`` cycles from the
+``clk_adc`` rising edge that samples the ADC value holding the middle of the
+code group's last bit to the rising edge of ``trig_fsync``. The framer adds
+a fixed number of cycles after the bit decision, whatever the slide count.
+
+Register port (``bcr_regs``)
+----------------------------
+
+The port is a four-phase request/acknowledge handshake on ``clk_reg``:
+``reg_req`` rises with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable,
+``reg_ack`` rises with ``reg_rdata`` valid, ``reg_req`` falls, then
+``reg_ack`` falls. The ``clk_reg`` side captures address, write enable and
+write data as it takes the request and holds them until the handshake ends.
+``reg_req`` passes two ``clk_core`` flops, the core carries out the access
+in one cycle at the synchronized rising edge, and its acknowledge passes two
+``clk_reg`` flops back. Address, data and read data cross as qualified data,
+bounded to one ``clk_core`` period.
+
+The register map, counters and the latch command are in the interface
+document.
+
+Cycles per sample. A latch command copies the cancelled-sample counter and
+the cycle counter at the next phase 0. Two latches taken far apart give the
+throughput as the ratio of the differences, exactly 16.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - figure
+   * - bank footprint
+     - 479.78 x 397.5 um, 190,713 um2 each, 1.716 mm2 for nine
+   * - standard cells (estimate until RTL freeze)
+     - 0.49 mm2 with scan flops
+   * - utilization
+     - 48%, standard cells and banks over the core area
+   * - core (estimate until RTL freeze)
+     - (0.49 + 1.716) / 0.48 = 4.6 mm2, 2,710 x 1,695 um at 1.6:1
+
+Utilization counts the banks, as the flow's ``CORE_UTILIZATION`` does. At 48%
+of standard cells alone the core would be 2.06 x 1.29 mm, in which two rows
+of four banks fill the width and the ninth bank does not fit.
+
+Four banks (H0, C2, C3, H2) form the north row, mirrored so that their read
+edges face south. Five banks (C0, C1, H1, C4, C5) form the south row with
+their read edges facing north. The band between the rows holds all datapath
+logic: replica at the west, lanes 0 to 3, the adder tree and error, lanes 8
+to 11, and the receiver back end at the east. Narrow outer channels along the
+north and south edges carry the write pins and the banks' address counters.
+
+A tap's write data goes round its bank, 0.65 to 1.1 mm depending on the bit,
+inside the one-cycle update, and the gaps between banks (about 50 um) carry
+it. The bank outputs drive at most 27.6 fF, so the tap registers sit within
+about 100 um of ``dout1``.
+
+Signals route on met1 to met4. The power grid has met4 straps over the logic
+and met5 straps across the core, joined to each bank's met4 supply pins, and
+is fed at the ends of the met5 straps on the west and east edges.
+
+Clock tree. ``clk_core`` enters at the middle of the north edge, runs on a
+met4 trunk to the centre of the middle band and branches to each lane group,
+the outer channels, the back end and the divider tap at the south edge. The
+aim is 2.5 ns of insertion at ss. ``clk_adc`` then arrives near 3.4 ns
+(divider tap no earlier than the mean less 0.6 ns, 0.65 ns clock to output,
+0.3 ns mux, 0.5 ns local tree) against its 4.0 ns, and its sinks trail
+``clk_core``'s by about 0.9 ns at ss and 0.35 ns at ff. The few setting bits
+from the core to the ADC domain and the chain hops need hold buffers or
+lock-up latches.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - figure
+     - how it is met
+   * - ``clk_core`` period at ss with 5% derate
+     - 11.6 ns after uncertainty and derate
+     - every path single-cycle
+   * - half-cycle bank read
+     - 6.25 ns from the falling edge
+     - ``clk1`` pins balanced with the tap registers within 0.3 ns
+   * - error deadline
+     - 24 cycles after the pass start
+     - registered at cycle 23
+   * - insertion, every corner
+     - 3.5 ns ``clk_core``, 4.0 ns ``clk_adc``
+     - own met4 trunk aimed at 2.5 ns
+   * - skew, every corner
+     - 0.6 ns on ``clk_core`` and ``clk_reg``
+     - measured by the project's own script
+   * - hold buffers
+     - 8% of standard-cell area
+     - crossing and chain hops designed short
+   * - static IR drop
+     - 3% per rail
+     - met4 and met5 grid fed at the edges
+
+There is no multicycle path. Every path inside a clock is single-cycle.
+
+Units and their connections
+---------------------------
+
+One module per file in ``rtl/``. Every unit below the top runs on
+``clk_core`` with the core's synchronized reset unless stated, and takes
+``phase`` from ``bcr_clocks``. Strobes are one cycle wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - inputs
+     - outputs
+   * - ``bcr_clocks``
+     - ``clk_core``, ``rst_core_n``, ``clk_reg``, ``rst_reg_n``, ``test_mode``
+     - ``phase[3:0]``, ``clk_adc`` (mux output), ``core_rst_n``,
+       ``adc_rst_n``, ``reg_rst_n`` (synchronized resets), ``core_in_reset_reg``
+       (core reset seen in ``clk_reg``), ``reg_in_reset_core`` (register reset
+       seen in ``clk_core``)
+   * - ``bcr_replica``
+     - ``phase``, ``fwd_word[39:0]``, ``fwd_valid``
+     - ``ref_sample[7:0]`` (``x(p)``, held through pass ``p``)
+   * - ``bcr_adc`` (``clk_adc`` domain)
+     - ``adc_data[9:0]``, ``leak[3:0]``, ``offset_enable``
+     - ``adc_sample[11:0]`` (``y(m)``)
+   * - ``bcr_ec`` (with ``LANES`` x ``bcr_ec_lane`` and the banks)
+     - ``phase``, ``ref_sample``, ``adc_sample``, ``adapt``, ``mu[3:0]``,
+       ``tap_request``, ``tap_write``, ``tap_index[7:0]``, ``tap_wdata[15:0]``
+     - ``ready``, ``sample_valid``, ``sample[15:0]`` (``e(p)``),
+       ``tap_busy``, ``tap_rdata[15:0]``
+   * - ``bcr_timing``
+     - ``phase``, ``sample_valid``, ``sample``, ``scan_en``, ``enable``,
+       ``ted_shift[4:0]``, ``kp[3:0]``, ``ki[3:0]``, ``threshold[15:0]``
+     - ``interp_valid``, ``interp[15:0]``, ``interp_on_time``, ``burst``
+   * - ``bcr_eq``
+     - ``interp_valid``, ``interp``, ``interp_on_time``, ``burst``,
+       ``scan_en``, ``adapt``, ``ref_level[15:0]``, ``ffe_step[3:0]``,
+       ``dfe_step[3:0]``, ``tap_request``, ``tap_write``, ``tap_filter``
+       (0 FFE, 1 DFE), ``tap_index[3:0]``, ``tap_wdata[15:0]``
+     - ``bit_valid``, ``bit_value``, ``tap_busy``, ``tap_rdata[15:0]``
+   * - ``bcr_framer``
+     - ``bit_valid``, ``bit_value``, ``burst``, ``scan_en``, ``enable``,
+       ``align_n[3:0]``, ``loss_n[3:0]``, ``frm_ready``
+     - ``frm_data[31:0]``, ``frm_valid``, ``frm_last``, ``frm_error``,
+       ``trig_fsync``, ``aligned``, ``fifo_empty``, event strobes
+       ``ev_frame_good``, ``ev_frame_bad``, ``ev_frame_dropped``,
+       ``ev_code_error``, ``ev_align_loss``
+   * - ``bcr_regs`` (``clk_reg`` and ``clk_core``)
+     - the ``reg_*`` ports, resets and reset levels from ``bcr_clocks``,
+       ``phase``, status and event strobes of the units, tap read data
+     - ``reg_ack``, ``reg_rdata``, the settings of the register map, tap
+       requests
+   * - ``bcr``
+     - top: ports, units, ``scan_out`` tied low until the chains are stitched
+     -
+
+Wrappers: ``bcr_bank`` (SRAM macro), ``bcr_clock_gate``
+(``sky130_fd_sc_hd__sdlclkp_4``), ``bcr_clock_mux``
+(``sky130_fd_sc_hd__mux2_2``), ``bcr_sync`` (two-flop synchronizer with a
+synchronous clear) and ``bcr_reset_sync``.
