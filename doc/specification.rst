@@ -354,10 +354,19 @@ bits)::
    T = 2^24 - v                v: loop output, clamped to -65536 .. 65535
 
 An interpolant is due while ``D`` is below 1.0. There are two slots for
-interpolants after each sample, slot A in phases 8 to 15 and slot B in
-phases 0 to 7 of the next pass. Each slot computes at most one interpolant.
-With ``|v|`` below 2^16 (about 3,900 ppm) no pass ever needs more than two,
-and the 200 ppm case needs two once every 5,000 passes. ``D`` resets to 0.
+interpolants after each sample, and each computes at most one:
+
+* Slot A, phases 8 to 15 of the pass in which the sample was shifted in. It
+  runs if ``D`` is below 1.0 at phase 8, after the subtraction. Its
+  ``interp_valid`` is asserted in phase 0 of the next pass.
+* Slot B, phases 0 to 7 of the next pass. It runs if ``D`` is below 1.0 at
+  phase 0. Its ``interp_valid`` is asserted in phase 8.
+
+``D`` gains ``T`` at the edge that ends the slot, with the loop output ``v``
+as it stood before that interpolant. With ``|v|`` below 2^16 (about
+3,900 ppm) no pass ever needs more than two interpolants, and the 200 ppm
+case needs two once every 5,000 passes. ``D`` resets to 1.0, and the sample
+registers to zero.
 
 Interpolator. Cubic Lagrange in Farrow form, with exact integer arithmetic
 in 24-bit registers and one time-shared multiplier::
@@ -386,6 +395,11 @@ mid interpolant ``y_mid`` between it and the previous on-time ``y_on(k-1)``::
    v    = clamp((ted >>> TR_CFG.KP) + (I >>> 8))       (ted = 0 outside a burst)
 
 Outside a burst ``ted`` is taken as zero, so the loop holds its frequency.
+With ``CTRL.TR_ENABLE`` at 0, ``ted`` is also zero.
+
+Each on-time interpolant is handled in this order, all before the next
+interpolant: the burst detector's update, then the detector and loop with the
+updated ``burst``, then the equalizer with the same ``burst``.
 
 Burst detector, at each on-time interpolant::
 
@@ -408,9 +422,12 @@ decisions (+1 or -1)::
    b_i <= sat_16(b_i + dec_i * (err >>> EQ_CFG.DFE_STEP))       (if EQ adapt)
 
 The FFE taps reset to ``f_2 = 16384`` and zero elsewhere, the DFE taps to
-zero, and the decisions to -1. The FFE sum uses one time-shared multiplier,
-and each bit decision takes at most 16 cycles from its on-time interpolant.
-Adaptation runs only in a burst. A decision of +1 is bit value 1.
+zero, and the decisions to -1. The interpolant line ``u`` shifts at every
+interpolant, mid and on-time, and resets to zero. The FFE sum uses one
+time-shared multiplier. ``bit_valid`` is asserted exactly 16 cycles after
+the ``interp_valid`` of its on-time interpolant, whatever the data.
+Adaptation runs only in a burst. A decision of +1 is bit value 1, and every
+decision is passed to the framer, in a burst or not.
 
 Burst framer (``bcr_framer``)
 -----------------------------
@@ -469,7 +486,8 @@ without an EOF (burst end, loss of alignment, another K code group) is closed
 with ``frm_error`` on a last word of zero.
 
 Triggers. A K28.1 decoded while aligned and in a burst gives a one-cycle pulse
-on ``trig_fsync``. Its latency is counted in ``clk_core`` cycles from the
+on ``trig_fsync``, asserted exactly 4 cycles after the ``bit_valid`` of the
+code group's last bit. Its latency is counted in ``clk_core`` cycles from the
 ``clk_adc`` rising edge that samples the ADC value holding the middle of the
 code group's last bit to the rising edge of ``trig_fsync``. The framer adds
 a fixed number of cycles after the bit decision, whatever the slide count.
