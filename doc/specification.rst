@@ -171,8 +171,12 @@ disparity at +1 or -1 at every code-group boundary, and a 40-bit word holds
 four code groups, so any window of 16 words sums to -2, 0 or +2. C2 is then
 within -32 and +32, and the factor 4 uses the 8-bit range fully. Only
 C2 = +32 saturates (to 127). Forward data that is not 8b/10b coded can
-saturate in either direction. x(0) to x(3) come from words before and just
-after the reset release and are used like any other sample.
+saturate in either direction. Every word level is even, so ``x(p)`` is a
+multiple of 8 unless it saturates at 127.
+
+``x(0)`` and ``x(1)`` would cover words from before the reset release. The
+zeroing passes write zero where they would go, so the history holds ``x(n)``
+from ``n = 2`` on, and earlier samples count as zero.
 
 Because x(p) uses words from pass ``p - 2``, the replica has a whole pass to
 produce it. It must be in the canceller's new-sample register before phase 0

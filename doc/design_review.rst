@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was worked as a concrete case,
+and the plan was fixed before the RTL was written. A second reading of the
+plan added the case S1. The table names the test or run that covers each
+finding, as it is named in the testbench or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 12 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The history rotation wrote each new word one address past the oldest.
+       With the base stepping, that overwrote the sample still needed as tap 1
+       and kept the oldest, so every lane read wrong samples from the second
+       pass on.
+     - breaks requirement 2
+     - The new word goes to the address read at phase 15 (the oldest), the
+       base steps by one each pass and the other words keep their addresses.
+     - bench ``test=impulse`` (taps 15/16, 63/64 and 191, bit for bit
+       against the model), bench ``test=workload`` (taps after thousands of
+       passes with a non-repeating reference)
+   * - R2
+     - A divider at the root of the ``clk_core`` trunk is a ``clk_core`` sink
+       1.6 to 2.6 ns ahead of the leaves at ss, against 0.6 ns of skew.
+       Balancing it instead puts ``clk_adc`` at 4.6 to 4.8 ns against 4.0.
+     - breaks requirement 7
+     - Divider and clock mux at the south edge, clocked from an early
+       ``clk_core`` tap inside the skew window. Trunk aimed at 2.5 ns at ss.
+     - own skew and insertion script on the clock-tree and routed databases
+       (not yet run), hold of the core-to-ADC settings and chain hops at ff
+       in both modes (not yet run)
+   * - R3
+     - A far end 200 ppm fast needs two interpolants in one pass every
+       5,000 passes. One interpolant a pass drops or queues one.
+     - breaks requirements 2 and 6
+     - Two interpolant slots a pass, at most 8 cycles each, and the back end
+       runs on the interpolator's strobe.
+     - bench ``test=ppm_fast`` and ``test=ppm_slow``
+   * - R4
+     - ``rst_core_n`` during a read's acknowledge let ``reg_ack`` rise inside
+       the core reset with reset data. A request in the core's synchronizer
+       was carried out after ``rst_reg_n``.
+     - breaks the reset rule
+     - Either reset clears the other side of the handshake through a
+       synchronized level, and ``reg_ack`` stays low until the core's release
+       reaches ``clk_reg``.
+     - bench ``test=reset_core`` and ``test=reset_reg``
+   * - R5
+     - On an idle line the slicer gives random bits. One K28.5 sighting
+       aligned the framer, and random code groups then gave false triggers.
+     - breaks requirement 2
+     - Alignment after ``ALIGN_N`` K28.5 at one boundary, loss after
+       ``LOSS_N`` errors, frames and triggers only while aligned and in a
+       burst.
+     - bench ``test=idle``
+   * - R6
+     - Pass 0 read the banks before they were zeroed, so ``e(0)`` was unknown
+       and reached the timing loop, the update and the outputs.
+     - breaks the four-state check
+     - Zeroing in passes 0 and 1, a ready flag from pass 4 for the update
+       and the sample strobe, ``phase`` cleared by the core reset.
+     - four-state run in the simulator (``make xcheck``), gate simulation from
+       random and all-ones starts (sign-off, not yet run)
+   * - R7
+     - A zero reference sample took sign +1 or -1, and with 8b/10b data half
+       the plain 16-word sums are zero, so taps walked after every reset.
+     - risk to requirement 2
+     - Ternary sign, no update on a zero sample, and a CIC filter of order 2
+       that gives the reference its levels.
+     - bench ``test=workload`` (8b/10b forward data, taps bit for bit)
+   * - R8
+     - Counters started at reset gave fewer than C/16 samples in C cycles,
+       so the throughput read 16.0016.
+     - risk
+     - A latch command copies both counters at the next phase 0, and the
+       figure is the ratio of two latches' differences.
+     - bench ``test=workload`` prints ``FIGURE cycles_per_sample``
+   * - R9
+     - The tap-update adder and the lane accumulator cannot be pipelined, and
+       as ripple chains they take 11 to 22 ns at ss.
+     - risk to requirements 6 and 7
+     - Both are fast adders, and the first synthesis reports both loops.
+     - trial synthesis and placed timing at ss, in the run records
+   * - R10
+     - ``scan_out`` was a functional flop's output with no output delay in
+       ``func``.
+     - risk
+     - Each ``scan_out`` bit is the chain's last flop ANDed with
+       ``scan_en``.
+     - ``signoff run --early`` in both modes
+   * - R11
+     - The cells limit of twice the estimate could be read as a relaxed
+       size, and ``LANES`` was asked to be the largest that fits.
+     - risk
+     - Not adopted. The count is an estimate and the limit a ceiling against
+       a runaway synthesis. ``LANES`` is set nearest to 38,000.
+     - trial synthesis record
+   * - S1
+     - Each reset cleared handshake flops that feed the other, running,
+       domain. ``rst_reg_n`` just before a ``clk_core`` edge could collapse
+       the load enable of a setting, so that part of a word was loaded, and
+       ``rst_core_n`` dropped ``reg_ack`` at any point of a ``clk_reg``
+       cycle.
+     - breaks the reset rule
+     - Each reset's stretched assertion passes two flops of the other domain
+       and acts there as a synchronous clear. The captured address and data
+       are not reset, so a write that has started finishes whole.
+     - bench ``test=reset_reg`` (write read back as old or new, never
+       mixed), ``test=reset_core``
