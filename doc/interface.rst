@@ -340,8 +340,12 @@ Collisions and ordering
        the register reset did, else not at all. The core never loads part
        of a word.
    * - ``rst_core_n`` falls while an acknowledge crosses
-     - ``reg_ack`` falls synchronously to ``clk_reg``. The access is carried
-       out again after the core reset ends if ``reg_req`` is still high.
+     - the access was carried out before the reset. Its acknowledge can still
+       rise at the first two ``clk_reg`` edges of the core reset, with that
+       access's read data. ``reg_ack`` falls at the third edge at the latest,
+       synchronously to ``clk_reg``. The access is carried out again after
+       the core reset ends if ``reg_req`` is still high, and not if
+       ``reg_req`` has fallen.
    * - a frame arrives while ``frm_ready`` is low and the FIFO is full
      - a frame whose SOF finds fewer than 8 free entries is dropped whole and
        counted in ``FRAMES_DROPPED``. A frame that was accepted is never cut

@@ -207,9 +207,15 @@ of every pass. The aligned ADC sample of pass ``p`` is that copy::
 
    a(p) = y(p - 1)
 
-``ADC_CFG`` itself crosses from ``clk_core`` into ``clk_adc`` as a
-quasi-static setting. Software changes it only while the offset removal is
-disabled or while the result does not matter.
+The ``clk_adc`` domain leaves reset at its edge of pass 1, after its own
+two-flop synchronizer, so ADC samples 0 and 1 after every core reset are not
+captured. The input register holds mid-scale (``v = 0``) until sample 2, so
+``a(0)`` to ``a(2)`` are 0 and the accumulator starts with sample 2.
+
+``ADC_CFG`` crosses from ``clk_core`` into ``clk_adc`` as a quasi-static
+setting. The core copies it into a register at the edge that ends phase 0, so
+a change never launches at the edge that starts phase 8, where ``clk_adc``
+samples it. A sample sees a new setting from the next ``clk_adc`` edge on.
 
 Echo canceller (``bcr_ec``, ``bcr_ec_lane``)
 --------------------------------------------
