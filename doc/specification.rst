@@ -400,9 +400,13 @@ trigger latency the same after every reset.
 Gardner detector and loop, at each on-time interpolant ``y_on(k)``, with the
 mid interpolant ``y_mid`` between it and the previous on-time ``y_on(k-1)``::
 
-   ted  = sat_24((y_mid * (y_on(k-1) - y_on(k))) >>> TR_CFG.TED_SHIFT)
-   I   <= sat_32(I + (ted >>> TR_CFG.KI))              (only in a burst)
-   v    = clamp((ted >>> TR_CFG.KP) + (I >>> 8))       (ted = 0 outside a burst)
+   ted  = sat_24((y_mid * (y_on(k) - y_on(k-1))) >>> TR_CFG.TED_SHIFT)
+   I   <= sat_32(I + (ted >>> TR_CFG.KI))
+   v    = clamp((ted >>> TR_CFG.KP) + (I >>> 8))       (with the updated I)
+
+With this sign, ``v`` is positive for a far end that runs fast, and ``T``
+shortens. The opposite sign locks the on-time interpolants onto the bit
+transitions. ``y_on(k-1)`` and ``y_mid`` start at zero.
 
 Outside a burst ``ted`` is taken as zero, so the loop holds its frequency.
 With ``CTRL.TR_ENABLE`` at 0, ``ted`` is also zero.
