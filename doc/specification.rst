@@ -215,7 +215,9 @@ captured. The input register holds mid-scale (``v = 0``) until sample 2, so
 ``ADC_CFG`` crosses from ``clk_core`` into ``clk_adc`` as a quasi-static
 setting. The core copies it into a register at the edge that ends phase 0, so
 a change never launches at the edge that starts phase 8, where ``clk_adc``
-samples it. A sample sees a new setting from the next ``clk_adc`` edge on.
+samples it. The ``clk_adc`` domain registers the setting again at its next
+edge, so the only paths from ``clk_core`` are single wires, and a sample
+sees a new setting from the following edge on.
 
 Echo canceller (``bcr_ec``, ``bcr_ec_lane``)
 --------------------------------------------
@@ -233,7 +235,7 @@ history ``x(n)`` (8-bit signed). For pass ``p``::
 The update in pass ``p``, once the canceller is ready and adaptation is
 enabled (``CTRL.EC_ADAPT``)::
 
-   d      = e(p - 2) >>> MU                    MU = EC_STEP.MU, 0..15, default 8
+   d      = e(p - 2) >>> MU                    MU = EC_STEP.MU, 0..15, default 3
    w_k(p + 1) = sat_16(w_k(p) + sgn(x(p - 2 - k)) * d)
 
 so a zero reference sample leaves its tap unchanged. With adaptation off,
@@ -466,7 +468,9 @@ Alignment:
 The decoder uses the standard 8b/10b tables with running disparity. The
 running disparity is taken from each K28.5 seen in HUNT and CHECK.
 
-Burst format, after a preamble of K28.5 code groups:
+Burst format, after a preamble of K28.5 code groups (at least 128 for the
+first burst after a core reset, and at least 32 for a burst that starts less
+than 1,000 passes after a decoded one):
 
 .. list-table::
    :header-rows: 1
@@ -505,6 +509,10 @@ code group's last bit. Its latency is counted in ``clk_core`` cycles from the
 ``clk_adc`` rising edge that samples the ADC value holding the middle of the
 code group's last bit to the rising edge of ``trig_fsync``. The framer adds
 a fixed number of cycles after the bit decision, whatever the slide count.
+Taking the sample nearest to the middle of the bit, the count is 124 cycles
+when the middle lies 0.05 to 0.45 of a sample period after that sample, and
+108 cycles when it lies 0.05 to 0.45 before it. Nearer the limits it can take
+either value.
 
 Register port (``bcr_regs``)
 ----------------------------

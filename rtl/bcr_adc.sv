@@ -11,6 +11,8 @@ module bcr_adc (
   localparam logic signed [27:0] SAMPLE_MAX = 28'sd2047;
   localparam logic signed [27:0] SAMPLE_MIN = -28'sd2048;
 
+  logic        [3:0]  leak_setting;
+  logic               offset_setting;
   logic        [9:0]  captured;
   logic signed [9:0]  centred;
   logic signed [27:0] accumulator;
@@ -31,12 +33,26 @@ module bcr_adc (
 
   assign centred = {~captured[9], captured[8:0]};
 
+  // SETTINGS
+  // The settings are registered in this domain first, so that the only
+  // paths from clk_core are single wires and the arithmetic below has a
+  // whole clk_adc period.
+  always_ff @(posedge clk_adc or negedge adc_rst_n) begin
+    if (!adc_rst_n) begin
+      leak_setting <= 4'd10;
+      offset_setting <= 1'b1;
+    end else begin
+      leak_setting <= leak;
+      offset_setting <= offset_enable;
+    end
+  end
+
   // OFFSET REMOVAL
-  assign leakage = accumulator >>> leak;
+  assign leakage = accumulator >>> leak_setting;
   assign difference = (28'(centred) <<< 2) - leakage;
 
   always_comb begin
-    if (!offset_enable) begin
+    if (!offset_setting) begin
       corrected = 12'(centred) <<< 2;
     end else if (difference > SAMPLE_MAX) begin
       corrected = 12'sd2047;
@@ -53,7 +69,7 @@ module bcr_adc (
       adc_sample <= 12'sd0;
     end else begin
       adc_sample <= corrected;
-      if (offset_enable) begin
+      if (offset_setting) begin
         accumulator <= accumulator + 28'(corrected);
       end else begin
         accumulator <= 28'sd0;
