@@ -1,0 +1,2109 @@
+module bcr_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import bcr_tb_pkg::*;
+
+  // DESIGN PORTS
+  logic        clk_core;
+  logic        rst_core_n;
+  logic        clk_reg;
+  logic        rst_reg_n;
+  logic [39:0] fwd_word;
+  logic        fwd_valid;
+  logic        clk_adc;
+  logic [9:0]  adc_data;
+  logic [31:0] frm_data;
+  logic        frm_valid;
+  logic        frm_ready;
+  logic        frm_last;
+  logic        frm_error;
+  logic        trig_fsync;
+  logic        reg_req;
+  logic        reg_we;
+  logic [7:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  bcr dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_reg    (clk_reg),
+    .rst_reg_n  (rst_reg_n),
+    .fwd_word   (fwd_word),
+    .fwd_valid  (fwd_valid),
+    .clk_adc    (clk_adc),
+    .adc_data   (adc_data),
+    .frm_data   (frm_data),
+    .frm_valid  (frm_valid),
+    .frm_ready  (frm_ready),
+    .frm_last   (frm_last),
+    .frm_error  (frm_error),
+    .trig_fsync (trig_fsync),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // SETTINGS
+  localparam real DRIVE_NS        = 2.0;   // inputs change this long after their clock edge
+  localparam real REG_PERIOD_NS   = 40.0;
+  localparam real REG_FIRST_EDGE  = 7.3;   // keeps clk_reg edges and drive points off the clk_core edges
+  localparam int  QUIET_PASSES    = 40;    // no frame or trigger is possible this soon after a core reset
+  localparam int  REG_TIMEOUT     = 200;   // clk_reg cycles for one handshake phase
+  localparam int  MAX_PRINTED     = 40;
+
+  localparam int FWD_MAX         = 1 << 18;
+  localparam int ADC_MAX         = 1 << 16;
+  localparam int FRAME_WORDS_MAX = 1 << 15;
+  localparam int FRAME_MAX       = 1 << 13;
+  localparam int TRIG_MAX        = 1 << 12;
+
+  real    core_period;
+  string  test_name;
+  string  cases_root;
+  string  case_name;
+  realtime watchdog_deadline = 2.0e6;
+
+  // CHECK ACCOUNTING
+  int checks_run = 0;
+  int checks_failed = 0;
+
+  function automatic void fail(input string what);
+    checks_failed++;
+    if (checks_failed <= MAX_PRINTED)
+      $display("MISMATCH %0.1f ns: %s", $realtime, what);
+    else if (checks_failed == MAX_PRINTED + 1)
+      $display("NOTE: further mismatches are counted, not printed");
+  endfunction
+
+  function automatic void expect_that(input bit ok, input string what);
+    checks_run++;
+    if (!ok)
+      fail(what);
+  endfunction
+
+  function automatic void note(input string what);
+    $display("NOTE %0.1f ns: %s", $realtime, what);
+  endfunction
+
+  // CLOCKS
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 12.5;
+    clk_core = 1'b0;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_reg = 1'b0;
+    #(REG_FIRST_EDGE);
+    forever begin
+      clk_reg = 1'b1;
+      #(REG_PERIOD_NS / 2.0);
+      clk_reg = 1'b0;
+      #(REG_PERIOD_NS / 2.0);
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    watchdog_deadline = 2.0e6;
+    forever begin
+      #(5000.0);
+      if ($realtime > watchdog_deadline) begin
+        $display("BENCH FAIL: watchdog, run %s still going at %0.1f us", test_name, $realtime / 1000.0);
+        $error("watchdog");
+        $finish;
+      end
+    end
+  end
+
+  // CASE DATA
+  // Each memory is wider than its file format, so an entry left at its filler value shows a short file.
+  logic [35:0] param_mem [0:7];
+  logic [43:0] fwd_mem [0:FWD_MAX-1];
+  logic [11:0] adc_mem [0:ADC_MAX-1];
+  logic [35:0] frame_mem [0:FRAME_WORDS_MAX-1];
+  logic [35:0] trig_mem [0:TRIG_MAX-1];
+  logic [19:0] tap_mem [0:ALL_TAPS-1];
+
+  longint fwd_count;
+  longint fwd_period;
+  longint adc_count;
+  longint frame_word_count;
+  longint trig_count;
+  longint expected_latency;
+  longint freeze_pass;
+  int     case_flags;
+
+  // Optional files: counters.hex (the six event counters at the end, in register order from
+  // FRAMES_GOOD, without SAMPLES and CYCLES) and resets.hex (first and last ADC sample of each
+  // window in which a core reset leaves the expected results unchanged, two lines a window).
+  logic [35:0] counter_mem [0:5];
+  logic [35:0] window_mem [0:15];
+  bit     counters_known;
+  int     window_count;
+
+  int     frame_begin [0:FRAME_MAX-1];
+  int     frame_length [0:FRAME_MAX-1];
+  int     frame_count;
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name, output bit ok);
+    string dir;
+    int    words;
+
+    ok = 1'b0;
+    dir = {cases_root, "/", name, "/"};
+    if (!file_exists({dir, "params.hex"})) begin
+      fail({"case file missing: ", dir, "params.hex"});
+      return;
+    end
+
+    for (int i = 0; i < 8; i++)
+      param_mem[i] = '1;
+    $readmemh({dir, "params.hex"}, param_mem);
+    for (int i = 0; i < 8; i++) begin
+      if (param_mem[i][35:32] != 4'h0) begin
+        fail($sformatf("%sparams.hex has no valid line %0d", dir, i));
+        return;
+      end
+    end
+    fwd_count        = param_mem[0][31:0];
+    fwd_period       = param_mem[1][31:0];
+    adc_count        = param_mem[2][31:0];
+    frame_word_count = param_mem[3][31:0];
+    trig_count       = param_mem[4][31:0];
+    expected_latency = param_mem[5][31:0];
+    freeze_pass      = param_mem[6][31:0];
+    case_flags       = param_mem[7][31:0];
+    note($sformatf("case %s: %0d forward words (period %0d), %0d ADC samples, %0d frame words, %0d triggers, latency %0d, freeze after pass %0d, flags %0d",
+                   name, fwd_count, fwd_period, adc_count, frame_word_count, trig_count, expected_latency, freeze_pass, case_flags));
+
+    if (fwd_count > 0 && (fwd_period == 0 || fwd_period > FWD_MAX)) begin
+      fail($sformatf("case %s: forward period %0d outside 1..%0d", name, fwd_period, FWD_MAX));
+      return;
+    end
+    if (adc_count > ADC_MAX || frame_word_count > FRAME_WORDS_MAX || trig_count > TRIG_MAX) begin
+      fail($sformatf("case %s is larger than the bench holds", name));
+      return;
+    end
+
+    if (fwd_count > 0) begin
+      if (!file_exists({dir, "fwd.hex"})) begin
+        fail({"case file missing: ", dir, "fwd.hex"});
+        return;
+      end
+      for (int i = 0; i < fwd_period; i++)
+        fwd_mem[i] = '1;
+      $readmemh({dir, "fwd.hex"}, fwd_mem, 0, int'(fwd_period) - 1);
+      for (int i = 0; i < fwd_period; i++) begin
+        if (fwd_mem[i][43:41] != 3'b000) begin
+          fail($sformatf("%sfwd.hex: line %0d missing or wider than 41 bits", dir, i));
+          return;
+        end
+      end
+    end
+
+    if (adc_count > 0) begin
+      if (!file_exists({dir, "adc.hex"})) begin
+        fail({"case file missing: ", dir, "adc.hex"});
+        return;
+      end
+      for (int i = 0; i < adc_count; i++)
+        adc_mem[i] = '1;
+      $readmemh({dir, "adc.hex"}, adc_mem, 0, int'(adc_count) - 1);
+      for (int i = 0; i < adc_count; i++) begin
+        if (adc_mem[i][11:10] != 2'b00) begin
+          fail($sformatf("%sadc.hex: line %0d missing or wider than 10 bits", dir, i));
+          return;
+        end
+      end
+    end
+
+    frame_count = 0;
+    if (frame_word_count > 0) begin
+      if (!file_exists({dir, "frames.hex"})) begin
+        fail({"case file missing: ", dir, "frames.hex"});
+        return;
+      end
+      for (int i = 0; i < frame_word_count; i++)
+        frame_mem[i] = '1;
+      $readmemh({dir, "frames.hex"}, frame_mem, 0, int'(frame_word_count) - 1);
+      words = 0;
+      for (int i = 0; i < frame_word_count; i++) begin
+        if (frame_mem[i][35:34] != 2'b00) begin
+          fail($sformatf("%sframes.hex: line %0d missing or wider than 34 bits", dir, i));
+          return;
+        end
+        words++;
+        if (frame_mem[i][32]) begin
+          if (frame_count >= FRAME_MAX) begin
+            fail("frames.hex holds more frames than the bench holds");
+            return;
+          end
+          frame_begin[frame_count] = i - words + 1;
+          frame_length[frame_count] = words;
+          frame_count++;
+          words = 0;
+        end
+      end
+      if (words != 0) begin
+        fail($sformatf("%sframes.hex ends inside a frame (no frm_last on the last word)", dir));
+        return;
+      end
+    end
+
+    if (trig_count > 0) begin
+      if (!file_exists({dir, "triggers.hex"})) begin
+        fail({"case file missing: ", dir, "triggers.hex"});
+        return;
+      end
+      for (int i = 0; i < trig_count; i++)
+        trig_mem[i] = '1;
+      $readmemh({dir, "triggers.hex"}, trig_mem, 0, int'(trig_count) - 1);
+      for (int i = 0; i < trig_count; i++) begin
+        if (trig_mem[i][35:32] != 4'h0) begin
+          fail($sformatf("%striggers.hex: line %0d missing", dir, i));
+          return;
+        end
+        if (i > 0 && trig_mem[i] <= trig_mem[i-1]) begin
+          fail($sformatf("%striggers.hex: sample numbers do not increase at line %0d", dir, i));
+          return;
+        end
+      end
+    end
+
+    if (case_flags & 3) begin
+      if (!file_exists({dir, "taps.hex"})) begin
+        fail({"case file missing: ", dir, "taps.hex"});
+        return;
+      end
+      for (int i = 0; i < ALL_TAPS; i++)
+        tap_mem[i] = '1;
+      $readmemh({dir, "taps.hex"}, tap_mem);
+      for (int i = 0; i < ALL_TAPS; i++) begin
+        if (tap_mem[i][19:16] != 4'h0) begin
+          fail($sformatf("%staps.hex: line %0d missing", dir, i));
+          return;
+        end
+      end
+    end
+
+    counters_known = 1'b0;
+    if (file_exists({dir, "counters.hex"})) begin
+      for (int i = 0; i < 6; i++)
+        counter_mem[i] = '1;
+      $readmemh({dir, "counters.hex"}, counter_mem);
+      counters_known = 1'b1;
+      for (int i = 0; i < 6; i++)
+        if (counter_mem[i][35:32] != 4'h0)
+          counters_known = 1'b0;
+      if (!counters_known)
+        fail({dir, "counters.hex has fewer than six lines"});
+    end
+
+    window_count = 0;
+    if (file_exists({dir, "resets.hex"})) begin
+      for (int i = 0; i < 16; i++)
+        window_mem[i] = '1;
+      $readmemh({dir, "resets.hex"}, window_mem);
+      while (window_count < 8 && window_mem[2 * window_count + 1][35:32] == 4'h0)
+        window_count++;
+      note($sformatf("case %s: %0d windows for core resets", name, window_count));
+    end
+
+    case_name = name;
+    ok = 1'b1;
+  endtask
+
+  // Runs that only need traffic take the workload case when they have none of their own.
+  task automatic load_case_or_workload(input string name, output bit ok);
+    if (file_exists({cases_root, "/", name, "/params.hex"})) begin
+      load_case(name, ok);
+    end else begin
+      note($sformatf("no case %s/%s, the workload case gives the traffic", cases_root, name));
+      load_case("workload", ok);
+    end
+  endtask
+
+  // TIME REFERENCE AND STREAMS
+  typedef enum int {SOURCE_CASE, SOURCE_CONST} source_t;
+
+  bit      started = 1'b0;
+  longint  cycle = 0;             // clk_core rising edges since time 0
+  bit      ref_valid = 1'b0;      // a clk_adc edge has been seen since the last core reset
+  longint  ref_origin;            // cycle in which global cycle 0 ran
+  bit      clk_adc_was_high;
+  bit      first_edge_missing;
+  longint  core_assert_cycle;
+  longint  core_release_cycle;
+  longint  quiet_until_cycle;
+  int      core_resets;
+
+  source_t     fwd_source;
+  source_t     adc_source;
+  logic [40:0] fwd_const;
+  logic [9:0]  adc_const;
+  longint      fwd_pos;           // next forward word of the case
+  longint      adc_pos;           // ADC sample now driven, sampled at the next clk_adc edge
+  logic [9:0]  adc_next;
+  longint      adc_edge [0:ADC_MAX-1];
+  event        adc_edge_seen;
+
+  bit          frm_ready_hold;
+  bit          frm_ready_now;
+  bit          ready_scheduled;       // frm_ready low until global cycle ready_from
+  longint      ready_from;
+
+  function automatic longint pass_of(input longint at_cycle);
+    return (at_cycle - ref_origin) >>> 4;
+  endfunction
+
+  function automatic longint pass_now();
+    return pass_of(cycle);
+  endfunction
+
+  function automatic logic [9:0] adc_value(input longint m);
+    if (adc_source == SOURCE_CONST)
+      return adc_const;
+    if (m < adc_count)
+      return adc_mem[m][9:0];
+    return 10'h200;
+  endfunction
+
+  function automatic bit streams_done();
+    return fwd_pos >= fwd_count && adc_pos >= adc_count;
+  endfunction
+
+  always @(posedge clk_core) begin
+    cycle = cycle + 1;
+    #(DRIVE_NS);
+    start_core_cycle();
+  end
+
+  function automatic void start_core_cycle();
+    bit          adc_high;
+    bit          adc_rise;
+    logic [40:0] word;
+
+    adc_high = (clk_adc === 1'b1);
+    adc_rise = adc_high && !clk_adc_was_high;
+    clk_adc_was_high = adc_high;
+
+    if (rst_core_n !== 1'b1) begin
+      ref_valid = 1'b0;
+      if (started && cycle > core_assert_cycle && clk_adc !== 1'b0)
+        fail("clk_adc is not low during the core reset");
+    end else if (!ref_valid) begin
+      if (adc_rise) begin
+        ref_valid = 1'b1;
+        ref_origin = cycle - 8;
+        fwd_pos = 16 * adc_pos;
+        quiet_until_cycle = cycle + 16 * QUIET_PASSES;
+        first_edge_missing = 1'b0;
+        expect_that(cycle - core_release_cycle >= 8 && cycle - core_release_cycle <= 16,
+                    $sformatf("first clk_adc edge %0d cycles after the core reset release, expected 8 to 16",
+                              cycle - core_release_cycle));
+      end else if (started && !first_edge_missing && cycle - core_release_cycle > 40) begin
+        first_edge_missing = 1'b1;
+        fail("no clk_adc edge within 40 cycles of the core reset release");
+      end
+    end else if (adc_high != (((cycle - ref_origin) & 15) >= 8)) begin
+      fail($sformatf("clk_adc is %0d in phase %0d", adc_high, (cycle - ref_origin) & 15));
+    end
+
+    if (ref_valid && adc_rise) begin
+      if (adc_pos < ADC_MAX)
+        adc_edge[adc_pos] = cycle;
+      adc_pos++;
+      adc_next = adc_value(adc_pos);
+      -> adc_edge_seen;
+    end
+
+    word = '0;
+    if (ref_valid) begin
+      if (fwd_source == SOURCE_CONST)
+        word = fwd_const;
+      else if (fwd_pos < fwd_count)
+        word = fwd_mem[fwd_pos % fwd_period][40:0];
+      fwd_pos++;
+    end
+    fwd_valid = word[40];
+    fwd_word = word[39:0];
+
+    if (ready_scheduled)
+      frm_ready_now = ref_valid && cycle - ref_origin >= ready_from;
+    else
+      frm_ready_now = !frm_ready_hold;
+    frm_ready = frm_ready_now;
+  endfunction
+
+  // The ADC value for the next sample changes 50 ns after the clk_adc edge.
+  always begin
+    @(adc_edge_seen);
+    #(4.0 * core_period - DRIVE_NS);
+    adc_data = adc_next;
+  end
+
+  // FRAME AND TRIGGER CHECKING
+  typedef enum int {EXPECT_NONE, EXPECT_EXACT, EXPECT_MATCH} expect_t;
+
+  expect_t frame_mode;
+  expect_t trig_mode;
+  bit      drops_allowed;        // frames may be missing because the FIFO was full
+
+  longint  next_frame_word;      // exact mode
+  int      next_frame;           // match mode
+  logic [33:0] frame_words [$];
+  bit      frame_recovering;     // after a core reset, until the first frame that matches
+  int      frames_skipped;
+  int      frames_good_since_reset;
+  int      frames_bad_since_reset;
+  int      frames_seen_total;
+
+  int      next_trig;
+  bit      trig_recovering;
+  int      triggers_since_reset;
+  int      triggers_seen_total;
+  int      triggers_matched;
+  longint  latency_min;
+  longint  latency_max;
+
+  bit          frm_prev_valid;
+  bit          frm_prev_ready;
+  logic [33:0] frm_prev_word;
+  bit          trig_prev;
+
+  function automatic void reset_expectations();
+    next_frame_word = 0;
+    next_frame = 0;
+    frame_words.delete();
+    frame_recovering = 1'b0;
+    frames_skipped = 0;
+    next_trig = 0;
+    trig_recovering = 1'b0;
+    latency_min = 64'h7fff_ffff;
+    latency_max = -1;
+  endfunction
+
+  function automatic string frame_text(input logic [33:0] word);
+    return $sformatf("{error %b, last %b, data %08h}", word[33], word[32], word[31:0]);
+  endfunction
+
+  function automatic bit frame_equals(input int index);
+    if (frame_length[index] != frame_words.size())
+      return 1'b0;
+    for (int i = 0; i < frame_words.size(); i++)
+      if (frame_mem[frame_begin[index] + i][33:0] !== frame_words[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void take_frame_word(input logic [33:0] word);
+    if (frame_mode == EXPECT_NONE) begin
+      fail($sformatf("frame word %s delivered where none is expected", frame_text(word)));
+    end else if (frame_mode == EXPECT_EXACT) begin
+      checks_run++;
+      if (next_frame_word >= frame_word_count)
+        fail($sformatf("frame word %s beyond the %0d expected", frame_text(word), frame_word_count));
+      else if (frame_mem[next_frame_word][33:0] !== word)
+        fail($sformatf("frame word %0d: expected %s, seen %s", next_frame_word,
+                       frame_text(frame_mem[next_frame_word][33:0]), frame_text(word)));
+      next_frame_word++;
+    end else begin
+      frame_words.push_back(word);
+      if (word[32])
+        match_frame();
+    end
+
+    if (word[32]) begin
+      frames_seen_total++;
+      if (word[33])
+        frames_bad_since_reset++;
+      else
+        frames_good_since_reset++;
+    end
+  endfunction
+
+  function automatic void match_frame();
+    int found;
+
+    checks_run++;
+    found = -1;
+    for (int f = next_frame; f < frame_count && found < 0; f++)
+      if (frame_equals(f))
+        found = f;
+
+    if (found >= 0) begin
+      if (found > next_frame) begin
+        if (frame_recovering)
+          note($sformatf("frames %0d to %0d fell in a core reset and were not delivered", next_frame, found - 1));
+        else if (drops_allowed)
+          frames_skipped += found - next_frame;
+        else
+          fail($sformatf("expected frames %0d to %0d were not delivered", next_frame, found - 1));
+      end
+      next_frame = found + 1;
+      frame_recovering = 1'b0;
+    end else if (frame_recovering && frame_words[frame_words.size() - 1][33]) begin
+      note($sformatf("bad frame of %0d words delivered while recovering from a core reset", frame_words.size()));
+    end else begin
+      fail($sformatf("delivered frame of %0d words ending %s matches no expected frame after frame %0d",
+                     frame_words.size(), frame_text(frame_words[frame_words.size() - 1]), next_frame));
+    end
+    frame_words.delete();
+  endfunction
+
+  function automatic void take_trigger(input longint at_cycle);
+    longint m;
+    longint latency;
+    int     found;
+    int     nearest;
+    longint nearest_latency;
+
+    triggers_since_reset++;
+    triggers_seen_total++;
+    checks_run++;
+
+    if (trig_mode == EXPECT_NONE) begin
+      fail("trig_fsync pulse where none is expected");
+      return;
+    end
+
+    if (trig_mode == EXPECT_EXACT) begin
+      if (next_trig >= trig_count) begin
+        fail($sformatf("trigger %0d at cycle %0d beyond the %0d expected", next_trig, at_cycle, trig_count));
+      end else begin
+        m = trig_mem[next_trig][31:0];
+        if (m >= adc_pos || m >= ADC_MAX) begin
+          fail($sformatf("trigger %0d arrived before its ADC sample %0d was taken", next_trig, m));
+        end else begin
+          latency = at_cycle - adc_edge[m];
+          record_latency(latency);
+          if (latency != expected_latency)
+            fail($sformatf("trigger %0d (sample %0d): latency %0d cycles, expected %0d", next_trig, m, latency, expected_latency));
+        end
+      end
+      next_trig++;
+      return;
+    end
+
+    found = -1;
+    nearest = -1;
+    nearest_latency = 0;
+    for (int k = next_trig; k < trig_count && found < 0; k++) begin
+      m = trig_mem[k][31:0];
+      if (m < adc_pos && m < ADC_MAX) begin
+        latency = at_cycle - adc_edge[m];
+        if (latency == expected_latency)
+          found = k;
+        else if (latency > 0 && (nearest < 0 || latency < nearest_latency)) begin
+          nearest = k;
+          nearest_latency = latency;
+        end
+      end
+    end
+
+    if (found >= 0) begin
+      record_latency(expected_latency);
+      triggers_matched++;
+      if (found > next_trig) begin
+        if (trig_recovering)
+          note($sformatf("triggers %0d to %0d fell in a core reset", next_trig, found - 1));
+        else
+          fail($sformatf("expected triggers %0d to %0d were missed", next_trig, found - 1));
+      end
+      next_trig = found + 1;
+      trig_recovering = 1'b0;
+    end else if (nearest >= 0) begin
+      record_latency(nearest_latency);
+      fail($sformatf("trigger at cycle %0d: latency %0d cycles to expected trigger %0d (sample %0d), expected %0d",
+                     at_cycle, nearest_latency, nearest, trig_mem[nearest][31:0], expected_latency));
+    end else begin
+      fail($sformatf("trigger at cycle %0d matches no expected trigger", at_cycle));
+    end
+  endfunction
+
+  function automatic void record_latency(input longint latency);
+    if (latency < latency_min)
+      latency_min = latency;
+    if (latency > latency_max)
+      latency_max = latency;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (started)
+      watch_core_outputs();
+  end
+
+  function automatic void watch_core_outputs();
+    logic [33:0] word;
+
+    word = {frm_error, frm_last, frm_data};
+
+    if (scan_out !== 8'h00)
+      fail($sformatf("scan_out is %h with scan_en low", scan_out));
+
+    if (rst_core_n !== 1'b1) begin
+      if (frm_valid !== 1'b0 || trig_fsync !== 1'b0)
+        fail($sformatf("frm_valid %b, trig_fsync %b during the core reset", frm_valid, trig_fsync));
+      if (frame_words.size() != 0) begin
+        note($sformatf("core reset cut a frame after %0d delivered words", frame_words.size()));
+        frame_words.delete();
+      end
+      frm_prev_valid = 1'b0;
+      trig_prev = 1'b0;
+      return;
+    end
+
+    if ($isunknown({frm_valid, trig_fsync, clk_adc}))
+      fail($sformatf("unknown control output: frm_valid %b, trig_fsync %b, clk_adc %b", frm_valid, trig_fsync, clk_adc));
+
+    if ((frm_valid === 1'b1 || trig_fsync === 1'b1) && (!ref_valid || cycle < quiet_until_cycle))
+      fail($sformatf("frm_valid %b, trig_fsync %b before the receiver can have aligned after the core reset", frm_valid, trig_fsync));
+
+    if (frm_prev_valid && !frm_prev_ready && (frm_valid !== 1'b1 || word !== frm_prev_word))
+      fail($sformatf("frame word %s not held while frm_ready was low, now valid %b %s",
+                     frame_text(frm_prev_word), frm_valid, frame_text(word)));
+    frm_prev_valid = (frm_valid === 1'b1);
+    frm_prev_ready = frm_ready_now;
+    frm_prev_word = word;
+
+    if (frm_valid === 1'b1 && frm_ready_now) begin
+      if ($isunknown(word))
+        fail($sformatf("unknown bits in frame word %s", frame_text(word)));
+      take_frame_word(word);
+    end
+
+    if (trig_fsync === 1'b1) begin
+      if (trig_prev)
+        fail("trig_fsync high for more than one cycle");
+      else
+        take_trigger(cycle);
+    end
+    trig_prev = (trig_fsync === 1'b1);
+  endfunction
+
+  task automatic finish_run();
+    $display("SUMMARY run %s: %0d checks, %0d failed, %0d core resets, %0d frames and %0d triggers seen, %0.1f us simulated",
+             test_name, checks_run, checks_failed, core_resets, frames_seen_total, triggers_seen_total, $realtime / 1000.0);
+    if (checks_failed == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d of %0d checks failed in run %s", checks_failed, checks_run, test_name);
+      $error("%0d checks failed", checks_failed);
+    end
+    $finish;
+  endtask
+
+  // REGISTER PORT
+  int          core_reset_reg_edges;   // clk_reg edges since rst_core_n fell
+  bit          reg_ack_was_high;
+  logic [31:0] reg_rdata_held;
+  bit          reg_abort;
+  bit          ack_high_reported;
+  event        reg_req_raised;
+  longint      req_rise_cycle;
+  longint      ack_seen_cycle;
+  realtime     ack_seen_time;
+
+  always @(posedge clk_reg) begin
+    if (rst_core_n !== 1'b1)
+      core_reset_reg_edges++;
+  end
+
+  always @(negedge clk_reg) begin
+    if (started)
+      watch_register_port();
+  end
+
+  // The core reset reaches the clk_reg side through two flops, so an acknowledge already in its
+  // synchronizer may still rise at the first two clk_reg edges of a core reset. From the third
+  // edge on reg_ack must be low.
+  function automatic void watch_register_port();
+    bit ack;
+
+    if (rst_reg_n !== 1'b1) begin
+      if (reg_ack !== 1'b0 || reg_rdata !== 32'h0)
+        fail($sformatf("reg_ack %b, reg_rdata %h during the register reset", reg_ack, reg_rdata));
+      reg_ack_was_high = 1'b0;
+      reg_rdata_held = 32'h0;
+      return;
+    end
+
+    if ($isunknown(reg_ack))
+      fail("reg_ack unknown");
+    ack = (reg_ack === 1'b1);
+
+    if (ack && !reg_ack_was_high) begin
+      if (reg_req !== 1'b1)
+        fail("reg_ack rose while reg_req was low");
+      if (rst_core_n !== 1'b1 && core_reset_reg_edges >= 3)
+        fail($sformatf("reg_ack rose %0d clk_reg edges into a core reset", core_reset_reg_edges));
+      reg_rdata_held = reg_rdata;
+    end else if (reg_rdata !== reg_rdata_held) begin
+      fail($sformatf("reg_rdata changed from %h to %h without an acknowledge", reg_rdata_held, reg_rdata));
+      reg_rdata_held = reg_rdata;
+    end
+
+    if (ack && rst_core_n !== 1'b1 && core_reset_reg_edges >= 3 && !ack_high_reported) begin
+      ack_high_reported = 1'b1;
+      fail($sformatf("reg_ack still high %0d clk_reg edges into a core reset", core_reset_reg_edges));
+    end
+    reg_ack_was_high = ack;
+  endfunction
+
+  // One four-phase transfer at a time, run by its own process so that each call stays small.
+  // It gives up without a failure when reg_abort is set, as a control block does when its own
+  // reset is asserted.
+  bit          transfer_pending = 1'b0;
+  bit          transfer_write;
+  logic [7:0]  transfer_address;
+  logic [31:0] transfer_data;
+  int          transfer_limit;
+  logic [31:0] transfer_rdata;
+  bit          transfer_acked;
+
+  always begin
+    wait (transfer_pending);
+    run_transfer();
+    transfer_pending = 1'b0;
+  end
+
+  task automatic run_transfer();
+    int waited;
+
+    transfer_acked = 1'b0;
+    transfer_rdata = 32'h0;
+    @(posedge clk_reg);
+    #(DRIVE_NS);
+    reg_we = transfer_write;
+    reg_addr = transfer_address;
+    reg_wdata = transfer_data;
+    reg_req = 1'b1;
+    req_rise_cycle = cycle;
+    -> reg_req_raised;
+
+    waited = 0;
+    while (!transfer_acked && !reg_abort) begin
+      @(negedge clk_reg);
+      if (reg_abort)
+        break;
+      if (reg_ack === 1'b1)
+        transfer_acked = 1'b1;
+      else
+        waited++;
+      if (waited > transfer_limit)
+        break;
+    end
+
+    if (!transfer_acked) begin
+      if (!reg_abort)
+        fail($sformatf("no reg_ack within %0d clk_reg cycles for a %s of address %02h",
+                       transfer_limit, transfer_write ? "write" : "read", transfer_address));
+      reg_req = 1'b0;
+      return;
+    end
+
+    transfer_rdata = reg_rdata;
+    ack_seen_cycle = cycle;
+    ack_seen_time = $realtime;
+    if (transfer_write && transfer_rdata !== 32'h0)
+      fail($sformatf("write to %02h returned %h, expected zero", transfer_address, transfer_rdata));
+
+    @(posedge clk_reg);
+    #(DRIVE_NS);
+    if (reg_abort)
+      return;
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk_reg);
+      if (reg_abort)
+        return;
+      waited++;
+    end while (reg_ack === 1'b1 && waited <= transfer_limit);
+    if (reg_ack === 1'b1)
+      fail($sformatf("reg_ack stayed high %0d clk_reg cycles after reg_req fell", transfer_limit));
+  endtask
+
+  task automatic reg_transfer(input bit write, input logic [7:0] address, input logic [31:0] data,
+                              output logic [31:0] rdata, output bit acked, input int limit = REG_TIMEOUT);
+    transfer_write = write;
+    transfer_address = address;
+    transfer_data = data;
+    transfer_limit = limit;
+    transfer_pending = 1'b1;
+    wait (!transfer_pending);
+    rdata = transfer_rdata;
+    acked = transfer_acked;
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          acked;
+    reg_transfer(1'b1, address, data, unused, acked);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    bit acked;
+    reg_transfer(1'b0, address, 32'h0, data, acked);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    expect_that(data === expected, $sformatf("%s: register %02h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(ADDR_STATUS, status);
+  endtask
+
+  // Tap access. The bounds give the pass that served the request.
+  longint tap_pass_low;
+  longint tap_pass_high;
+
+  task automatic tap_wait_idle(input string what);
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_TAP_CTRL, value);
+      polls++;
+    end while (value[TAP_CTRL_BUSY] === 1'b1 && polls < 40);
+    if (value[TAP_CTRL_BUSY] !== 1'b0)
+      fail($sformatf("TAP_CTRL.BUSY still set after %0d polls (%s)", polls, what));
+  endtask
+
+  task automatic tap_read(input int filter, input int index, output logic [15:0] value);
+    logic [31:0] data;
+    reg_write(ADDR_TAP_CTRL, tap_ctrl_word(filter, index, 1'b0, 1'b1));
+    tap_pass_low = pass_of(req_rise_cycle) + 1;
+    tap_pass_high = pass_of(ack_seen_cycle) + 1;
+    tap_wait_idle($sformatf("read of %s tap %0d", filter_name(filter), index));
+    reg_read(ADDR_TAP_DATA, data);
+    if (data[31:16] !== {16{data[15]}})
+      fail($sformatf("TAP_DATA %h is not sign-extended (%s tap %0d)", data, filter_name(filter), index));
+    value = data[15:0];
+  endtask
+
+  task automatic tap_write(input int filter, input int index, input logic [15:0] value);
+    reg_write(ADDR_TAP_DATA, {16'h0, value});
+    reg_write(ADDR_TAP_CTRL, tap_ctrl_word(filter, index, 1'b1, 1'b0));
+    tap_pass_low = pass_of(req_rise_cycle) + 1;
+    tap_pass_high = pass_of(ack_seen_cycle) + 1;
+    tap_wait_idle($sformatf("write of %s tap %0d", filter_name(filter), index));
+  endtask
+
+  // Counters: a latch copies both at the next phase 0, which lies in the pass after the request.
+  longint latch_pass_low;
+  longint latch_pass_high;
+  longint latch_offset;
+  bit     latch_offset_known;
+
+  task automatic latch_counters(output logic [31:0] samples, output logic [31:0] cycles);
+    logic [31:0] status;
+    int          polls;
+    longint      offset;
+
+    reg_write(ADDR_LATCH, 32'h1);
+    latch_pass_low = pass_of(req_rise_cycle) + 1;
+    latch_pass_high = pass_of(ack_seen_cycle) + 1;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[STATUS_LATCH_BUSY] === 1'b1 && polls < 20);
+    expect_that(status[STATUS_LATCH_BUSY] === 1'b0, "STATUS.LATCH_BUSY clears after a latch");
+    reg_read(ADDR_SAMPLES, samples);
+    reg_read(ADDR_CYCLES, cycles);
+
+    // Samples are delivered from e(3) in pass 4, so a latch at the start of pass P holds P - 4.
+    expect_that(longint'(samples) + 4 >= latch_pass_low && longint'(samples) + 4 <= latch_pass_high,
+                $sformatf("SAMPLES latched as %0d, expected pass - 4 for a pass in %0d..%0d",
+                          samples, latch_pass_low, latch_pass_high));
+    offset = longint'(cycles) - 16 * (longint'(samples) + 4);
+    expect_that(offset >= -16 && offset <= 16,
+                $sformatf("CYCLES latched as %0d with SAMPLES %0d, expected 16 per pass since the reset", cycles, samples));
+    if (latch_offset_known)
+      expect_that(offset == latch_offset, $sformatf("CYCLES - 16 x (SAMPLES + 4) moved from %0d to %0d", latch_offset, offset));
+    latch_offset = offset;
+    latch_offset_known = 1'b1;
+  endtask
+
+  // RESETS
+  task automatic assert_core_reset();
+    rst_core_n = 1'b0;
+    core_assert_cycle = cycle;
+    core_reset_reg_edges = 0;
+    ack_high_reported = 1'b0;
+    core_resets++;
+    frame_recovering = 1'b1;
+    trig_recovering = 1'b1;
+    frames_good_since_reset = 0;
+    frames_bad_since_reset = 0;
+    triggers_since_reset = 0;
+    latch_offset_known = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    rst_core_n = 1'b1;
+    core_release_cycle = cycle;
+    first_edge_missing = 1'b0;
+  endtask
+
+  task automatic core_reset_pulse(input real hold_ns);
+    assert_core_reset();
+    #(hold_ns);
+    release_core_reset();
+  endtask
+
+  task automatic wait_core_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_reference();
+    int waited;
+    waited = 0;
+    while (!ref_valid && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!ref_valid)
+      fail("no clk_adc edge after the core reset");
+  endtask
+
+  task automatic wait_pass(input longint target);
+    while (!(ref_valid && pass_now() >= target))
+      @(negedge clk_core);
+  endtask
+
+  task automatic wait_passes(input longint count);
+    longint target;
+    target = pass_now() + count;
+    wait_pass(target);
+  endtask
+
+  task automatic wait_streams_done();
+    while (!streams_done())
+      @(negedge clk_core);
+  endtask
+
+  // Both resets start released and are then asserted, which gives every flop an active reset
+  // edge, also those behind clock gates that stay closed during the reset. The register domain
+  // is released first.
+  task automatic power_up();
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 8'h0;
+    reg_wdata = 32'h0;
+    fwd_valid = 1'b0;
+    fwd_word = 40'h0;
+    adc_pos = 0;
+    fwd_pos = 0;
+    adc_data = adc_value(0);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'h0;
+    core_release_cycle = 0;
+    #(45.3);
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    core_assert_cycle = cycle;
+    #(60.1);
+    started = 1'b1;
+    #(40.3);
+    rst_reg_n = 1'b1;
+    #(21.7);
+    release_core_reset();
+    wait_reference();
+  endtask
+
+  // CASE RUNS
+  task automatic wait_drain();
+    longint passes;
+    passes = expected_latency / 16 + 64;
+    wait_passes(passes);
+  endtask
+
+  // Counters against what was seen since the last core reset, and against the model's figures
+  // when the run had no core reset after the case started.
+  task automatic check_counters(input int dropped, input bit use_model);
+    logic [31:0] value [0:5];
+    string       names [0:5];
+
+    names = '{"FRAMES_GOOD", "FRAMES_BAD", "FRAMES_DROPPED", "CODE_ERRORS", "ALIGN_LOSSES", "TRIGGERS"};
+    for (int i = 0; i < 6; i++)
+      reg_read(ADDR_FRAMES_GOOD + 8'(i), value[i]);
+    expect_that(value[0] == frames_good_since_reset, $sformatf("FRAMES_GOOD %0d, %0d good frames delivered", value[0], frames_good_since_reset));
+    expect_that(value[1] == frames_bad_since_reset, $sformatf("FRAMES_BAD %0d, %0d bad frames delivered", value[1], frames_bad_since_reset));
+    expect_that(value[2] == dropped, $sformatf("FRAMES_DROPPED %0d, expected %0d", value[2], dropped));
+    expect_that(value[5] == triggers_since_reset, $sformatf("TRIGGERS %0d, %0d pulses seen", value[5], triggers_since_reset));
+    if (use_model && counters_known)
+      for (int i = 0; i < 6; i++)
+        expect_that(value[i] == counter_mem[i][31:0], $sformatf("%s %0d, model %0d", names[i], value[i], counter_mem[i][31:0]));
+    note($sformatf("counters: good %0d, bad %0d, dropped %0d, code errors %0d, alignment losses %0d, triggers %0d",
+                   value[0], value[1], value[2], value[3], value[4], value[5]));
+  endtask
+
+  task automatic check_all_delivered();
+    if (frame_mode == EXPECT_EXACT) begin
+      expect_that(next_frame_word == frame_word_count,
+                  $sformatf("%0d of %0d expected frame words delivered", next_frame_word, frame_word_count));
+    end else if (frame_mode == EXPECT_MATCH) begin
+      expect_that(next_frame == frame_count || frame_recovering,
+                  $sformatf("expected frames from %0d on were not delivered (of %0d)", next_frame, frame_count));
+    end
+    expect_that(frame_words.size() == 0, $sformatf("a frame stopped after %0d words without frm_last", frame_words.size()));
+
+    if (trig_mode == EXPECT_EXACT) begin
+      expect_that(next_trig == trig_count, $sformatf("%0d of %0d expected triggers seen", next_trig, trig_count));
+    end else if (trig_mode == EXPECT_MATCH) begin
+      expect_that(next_trig == trig_count || trig_recovering,
+                  $sformatf("expected triggers from %0d on were missed (of %0d)", next_trig, trig_count));
+    end
+  endtask
+
+  task automatic wait_freeze();
+    logic [31:0] status;
+    int          polls;
+    wait_pass(freeze_pass + 2);
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (status[STATUS_BURST] === 1'b1)
+        wait_passes(8);
+    end while (status[STATUS_BURST] !== 1'b0 && polls < 400);
+    expect_that(status[STATUS_BURST] === 1'b0, "STATUS.BURST falls after the last burst");
+  endtask
+
+  task automatic compare_taps();
+    logic [15:0] value;
+    int          compared;
+    int          wrong;
+
+    compared = 0;
+    wrong = 0;
+    for (int k = 0; k < ALL_TAPS; k++) begin
+      if (tap_filter_of(k) == FILTER_EC ? case_flags[0] : case_flags[1]) begin
+        tap_read(tap_filter_of(k), tap_index_of(k), value);
+        compared++;
+        checks_run++;
+        if (value !== tap_mem[k][15:0]) begin
+          wrong++;
+          fail($sformatf("%s tap %0d reads %04h, model %04h", filter_name(tap_filter_of(k)), tap_index_of(k), value, tap_mem[k][15:0]));
+        end
+      end
+    end
+    note($sformatf("%0d taps compared with the model, %0d differ", compared, wrong));
+  endtask
+
+  task automatic start_case_streams();
+    fwd_source = SOURCE_CASE;
+    adc_source = SOURCE_CASE;
+    reset_expectations();
+    watchdog_deadline = (adc_count + fwd_count / 16 + freeze_pass + 6000) * 16.0 * core_period * 2.0 + 2.0e6;
+  endtask
+
+  task automatic print_figure(input logic [31:0] samples_a, input logic [31:0] cycles_a,
+                              input logic [31:0] samples_b, input logic [31:0] cycles_b);
+    longint samples;
+    longint cycles;
+    samples = longint'(samples_b - samples_a);
+    cycles = longint'(cycles_b - cycles_a);
+    if (samples <= 0) begin
+      fail($sformatf("no cancelled samples counted between the latches (%0d, %0d)", samples_a, samples_b));
+      return;
+    end
+    if (cycles % samples == 0)
+      $display("FIGURE cycles_per_sample %0d", cycles / samples);
+    else
+      $display("FIGURE cycles_per_sample %0.6f", real'(cycles) / real'(samples));
+    note($sformatf("%0d cycles over %0d cancelled samples between the latches", cycles, samples));
+    expect_that(cycles == 16 * samples, $sformatf("cycles per sample is %0.6f, expected exactly 16", real'(cycles) / real'(samples)));
+  endtask
+
+  // Restarts the case from its first word and sample with a core reset. The new ADC value is set
+  // well after the last clk_adc edge, so the pending change of that edge cannot overwrite it.
+  task automatic begin_case_after_reset(input real hold_ns);
+    assert_core_reset();
+    #(hold_ns / 2.0);
+    fwd_source = SOURCE_CASE;
+    adc_source = SOURCE_CASE;
+    fwd_pos = 0;
+    adc_pos = 0;
+    adc_data = adc_value(0);
+    #(hold_ns / 2.0);
+    reset_expectations();
+    release_core_reset();
+    wait_reference();
+  endtask
+
+  // Core reset once the next ADC sample is a given one, some cycles into that pass.
+  task automatic core_reset_at_sample(input longint sample, input int cycles_in, input real hold_ns);
+    while (adc_pos < sample)
+      @(negedge clk_core);
+    wait_core_cycles(cycles_in);
+    #(1.3);
+    note($sformatf("core reset in mid-traffic before ADC sample %0d, %0d ns long", adc_pos, int'(hold_ns)));
+    core_reset_pulse(hold_ns);
+    wait_reference();
+  endtask
+
+  function automatic longint window_point(input int window, input int choice);
+    longint first;
+    longint last;
+    first = window_mem[2 * window][31:0];
+    last = window_mem[2 * window + 1][31:0];
+    return first + (last - first) * (choice % 5) / 4;
+  endfunction
+
+  // workload, impulse, ppm_fast, ppm_slow, idle
+  task automatic run_case(input string name, input bit figure, input bit need_ec_taps);
+    bit          ok;
+    logic [31:0] samples_a;
+    logic [31:0] cycles_a;
+    logic [31:0] samples_b;
+    logic [31:0] cycles_b;
+    logic [31:0] value;
+
+    load_case(name, ok);
+    if (!ok) begin
+      finish_run();
+      return;
+    end
+    if (need_ec_taps)
+      expect_that(case_flags[0], $sformatf("case %s asks for no canceller tap comparison", name));
+    start_case_streams();
+    frame_mode = EXPECT_EXACT;
+    trig_mode = EXPECT_EXACT;
+    power_up();
+
+    if (figure) begin
+      wait_pass(16);
+      latch_counters(samples_a, cycles_a);
+    end
+
+    wait_streams_done();
+    if (figure) begin
+      latch_counters(samples_b, cycles_b);
+      print_figure(samples_a, cycles_a, samples_b, cycles_b);
+    end
+
+    wait_drain();
+    check_all_delivered();
+    check_counters(0, 1'b1);
+    if (trig_count > 0)
+      note($sformatf("trigger latency %0d to %0d cycles over %0d triggers, expected %0d",
+                     latency_min, latency_max, next_trig, expected_latency));
+
+    if (name == "idle") begin
+      reg_read(ADDR_ALIGN_LOSSES, value);
+      expect_that(value >= 1, $sformatf("ALIGN_LOSSES %0d, the case should lose alignment within a burst", value));
+      reg_read(ADDR_CODE_ERRORS, value);
+      note($sformatf("CODE_ERRORS %0d", value));
+    end
+
+    if (case_flags & 3) begin
+      wait_freeze();
+      compare_taps();
+    end
+    finish_run();
+  endtask
+
+  // RESET_CORE
+  // Reads EC_STEP after setting it to 7 while a core reset falls across the transfer. An answer from
+  // before the reset must carry 7 and one from after it the default.
+  task automatic core_reset_in_read(input real delay_ns, input real hold_ns, inout int answered_early, inout int answered_in_reset, inout int answered_late);
+    logic [31:0] data;
+    bit          acked;
+    realtime     assert_time;
+    realtime     release_time;
+
+    reg_write(ADDR_EC_STEP, 32'h7);
+    fork
+      reg_transfer(1'b0, ADDR_EC_STEP, 32'h0, data, acked, 400);
+      begin
+        @(reg_req_raised);
+        #(delay_ns);
+        assert_time = $realtime;
+        assert_core_reset();
+        #(hold_ns);
+        release_time = $realtime;
+        release_core_reset();
+      end
+    join
+
+    if (!acked)
+      return;
+    if (ack_seen_time < assert_time) begin
+      answered_early++;
+      expect_that(data === 32'h7, $sformatf("read answered before a core reset returned %h, expected 7", data));
+    end else if (ack_seen_time < release_time) begin
+      answered_in_reset++;
+      expect_that(data === 32'h7, $sformatf("read answered in the first clk_reg edges of a core reset returned %h, expected 7 (no reset-value data)", data));
+    end else begin
+      answered_late++;
+      expect_that(data === EC_STEP_DEFAULT, $sformatf("read held across a core reset returned %h, expected the default %h", data, EC_STEP_DEFAULT));
+    end
+    wait_reference();
+  endtask
+
+  // Releases the core reset at an offset from a clk_reg edge and starts an access at the next clk_reg edge.
+  task automatic access_after_core_release(input real offset_ns);
+    logic [31:0] data;
+    assert_core_reset();
+    #(97.9);
+    @(posedge clk_reg);
+    #(offset_ns);
+    release_core_reset();
+    reg_read(ADDR_CTRL, data);
+    expect_that(data === CTRL_DEFAULT, $sformatf("first access after a core release (offset %0.1f ns): CTRL %h, expected %h", offset_ns, data, CTRL_DEFAULT));
+    reg_write(ADDR_EC_STEP, 32'h6);
+    expect_register(ADDR_EC_STEP, 32'h6, "write after a core release");
+    reg_write(ADDR_EC_STEP, EC_STEP_DEFAULT);
+    wait_reference();
+  endtask
+
+  task automatic run_reset_core();
+    bit          ok;
+    int          answered_early;
+    int          answered_in_reset;
+    int          answered_late;
+    logic [31:0] data;
+    bit          acked;
+    logic [31:0] status;
+    bit          aligned_seen;
+    realtime     release_time;
+
+    load_case_or_workload("reset_core", ok);
+    if (!ok) begin
+      finish_run();
+      return;
+    end
+    quiet_streams('0, 10'h200);
+    power_up();
+    expect_register(ADDR_ID, ID_VALUE, "ID after power-up");
+
+    // Core reset in mid-read, swept across the request and acknowledge crossings
+    answered_early = 0;
+    answered_in_reset = 0;
+    answered_late = 0;
+    for (int k = 0; k < 16; k++)
+      core_reset_in_read(3.3 + 23.0 * k, 150.7 + 13.1 * k, answered_early, answered_in_reset, answered_late);
+    note($sformatf("core reset in mid-read: %0d answered before it, %0d in its first clk_reg edges, %0d held and answered after it",
+                   answered_early, answered_in_reset, answered_late));
+    expect_that(answered_late > 0 && answered_early > 0, "the mid-read sweep did not reach reads answered both before and after the reset");
+
+    // A request raised during the core reset is answered only after it
+    assert_core_reset();
+    fork
+      reg_transfer(1'b0, ADDR_ID, 32'h0, data, acked, 400);
+      begin
+        #(233.1);
+        release_time = $realtime;
+        release_core_reset();
+      end
+    join
+    expect_that(acked && ack_seen_time > release_time, "a request raised during a core reset is answered after its release");
+    expect_that(data === ID_VALUE, $sformatf("request held over a core reset read ID %h", data));
+    wait_reference();
+
+    // Access in the first clk_reg cycle after the release, at several release phases
+    for (int k = 0; k < 5; k++)
+      access_after_core_release(1.1 + 8.2 * k);
+
+    // The case from its start, with a core reset in mid-traffic
+    start_case_streams();
+    if (window_count > 0) begin
+      frame_mode = EXPECT_EXACT;
+      trig_mode = EXPECT_EXACT;
+    end else begin
+      frame_mode = EXPECT_MATCH;
+      trig_mode = EXPECT_MATCH;
+      drops_allowed = 1'b0;
+    end
+    begin_case_after_reset(211.7);
+    if (window_count > 0) begin
+      core_reset_at_sample(window_point(0, 2), 5, 431.3);
+    end else begin
+      // Without reset windows the reset falls while a frame word waits, and frames are matched whole
+      while (!(frm_valid === 1'b1 && frames_seen_total > 0) && !streams_done())
+        @(negedge clk_core);
+      expect_that(!streams_done(), "the traffic delivered no frame before it ended, no mid-traffic reset was made");
+      #(1.1);
+      core_reset_pulse(431.3);
+      wait_reference();
+    end
+
+    // Recovery: alignment at least, and the frames and triggers the case still holds
+    aligned_seen = 1'b0;
+    while (!streams_done()) begin
+      read_status(status);
+      if (status[STATUS_ALIGNED] === 1'b1)
+        aligned_seen = 1'b1;
+      wait_passes(20);
+    end
+    wait_drain();
+    expect_that(aligned_seen, "the receiver never aligned after the mid-traffic core reset");
+    note($sformatf("after the mid-traffic core reset: %0d frames and %0d triggers", frames_good_since_reset + frames_bad_since_reset, triggers_since_reset));
+    check_all_delivered();
+    check_counters(0, 1'b0);
+
+    // A core reset while a frame waits for frm_ready empties the FIFO at once
+    frame_mode = EXPECT_MATCH;
+    trig_mode = EXPECT_MATCH;
+    frm_ready_hold = 1'b1;
+    begin_case_after_reset(157.9);
+    while (frm_valid !== 1'b1 && !streams_done())
+      @(negedge clk_core);
+    expect_that(frm_valid === 1'b1, "no frame waited at the port for the reset");
+    #(2.9);
+    assert_core_reset();
+    #(3.0);
+    expect_that(frm_valid === 1'b0 && trig_fsync === 1'b0, "frm_valid and trig_fsync fall at once with the core reset");
+    #(300.0);
+    release_core_reset();
+    frm_ready_hold = 1'b0;
+    wait_reference();
+    read_status(status);
+    expect_that(status[STATUS_FIFO_EMPTY] === 1'b1, $sformatf("STATUS %h: FIFO not empty after a core reset", status));
+    wait_passes(QUIET_PASSES);
+    finish_run();
+  endtask
+
+  // RESET_REG
+  // Asserts the register reset a given time after a request rises. The control block drops reg_req
+  // with its own reset. The access in the first clk_reg cycle after the release must complete.
+  task automatic reg_reset_in_request(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                      input real delay_ns, input real hold_ns, output bit acked, output logic [31:0] rdata);
+    fork
+      reg_transfer(write, address, data, rdata, acked, 400);
+      begin
+        @(reg_req_raised);
+        #(delay_ns);
+        rst_reg_n = 1'b0;
+        reg_abort = 1'b1;
+        reg_req = 1'b0;
+        #(1.0);
+        expect_that(reg_ack === 1'b0 && reg_rdata === 32'h0, "reg_ack and reg_rdata low at once when the register reset is asserted");
+        #(hold_ns);
+        reg_abort = 1'b0;
+        rst_reg_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic run_reset_reg();
+    bit          ok;
+    bit          acked;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] samples_a;
+    logic [31:0] cycles_a;
+    int          kept_old;
+    int          took_new;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] settings [0:6];
+    logic [7:0]  setting_address [0:6];
+
+    load_case_or_workload("reset_reg", ok);
+    if (!ok) begin
+      finish_run();
+      return;
+    end
+    start_case_streams();
+    frame_mode = EXPECT_EXACT;
+    trig_mode = EXPECT_EXACT;
+    power_up();
+
+    // TAP_CTRL fields without READ or WRITE start nothing, so they serve as a setting that
+    // leaves the traffic alone.
+    old_word = tap_ctrl_word(FILTER_FFE, 8'h55, 1'b0, 1'b0);
+    new_word = tap_ctrl_word(FILTER_DFE, 8'hAA, 1'b0, 1'b0);
+    reg_write(ADDR_TAP_CTRL, old_word);
+    reg_read(ADDR_TAP_CTRL, value);
+    expect_that(value[13:0] === old_word[13:0], $sformatf("TAP_CTRL reads %h after writing %h", value, old_word));
+    wait_pass(16);
+    latch_counters(samples_a, cycles_a);
+
+    // Register reset in mid-request (reads of ID)
+    for (int k = 0; k < 16; k++) begin
+      reg_reset_in_request(1'b0, ADDR_ID, 32'h0, 1.3 + 11.0 * k, 61.9 + 7.3 * k, acked, data);
+      if (acked)
+        expect_that(data === ID_VALUE, $sformatf("read of ID answered before a register reset returned %h", data));
+      expect_register(ADDR_ID, ID_VALUE, "first access after a register reset");
+    end
+
+    // Register reset in mid-write: the write is carried out whole or not at all
+    kept_old = 0;
+    took_new = 0;
+    for (int k = 0; k < 20; k++) begin
+      reg_reset_in_request(1'b1, ADDR_TAP_CTRL, new_word, 0.7 + 9.0 * k, 83.3 + 5.9 * k, acked, data);
+      reg_read(ADDR_TAP_CTRL, value);
+      if (value[13:0] === old_word[13:0]) begin
+        kept_old++;
+      end else if (value[13:0] === new_word[13:0]) begin
+        took_new++;
+        reg_write(ADDR_TAP_CTRL, old_word);
+      end else begin
+        fail($sformatf("write cut by a register reset left TAP_CTRL at %h, neither %h nor %h", value, old_word, new_word));
+        reg_write(ADDR_TAP_CTRL, old_word);
+      end
+    end
+    note($sformatf("register reset in mid-write: %0d writes not carried out, %0d carried out whole", kept_old, took_new));
+    expect_that(kept_old > 0 && took_new > 0, "the mid-write sweep did not reach both outcomes");
+
+    // A long register reset in mid-traffic, with the core running on its settings
+    wait_passes(20);
+    rst_reg_n = 1'b0;
+    #(20003.7);
+    rst_reg_n = 1'b1;
+    reg_read(ADDR_TAP_CTRL, value);
+    expect_that(value[13:0] === old_word[13:0], $sformatf("TAP_CTRL %h after register resets, expected %h", value, old_word));
+    expect_register(ADDR_SAMPLES, samples_a, "latched SAMPLES kept over register resets");
+    expect_register(ADDR_CYCLES, cycles_a, "latched CYCLES kept over register resets");
+    reg_read(ADDR_TRIGGERS, value);
+    expect_that(value == triggers_since_reset, $sformatf("TRIGGERS %0d after a register reset, %0d pulses seen", value, triggers_since_reset));
+
+    wait_streams_done();
+    wait_drain();
+    check_all_delivered();
+    check_counters(0, 1'b1);
+
+    // Settings survive a register reset. The traffic has ended, so they may now change.
+    setting_address = '{ADDR_CTRL, ADDR_EC_STEP, ADDR_ADC_CFG, ADDR_TR_CFG, ADDR_BURST_CFG, ADDR_EQ_CFG, ADDR_FRM_CFG};
+    settings = '{32'h5, 32'hB, 32'h05, 32'h000C_0307, 32'h1234, 32'h0034_5678, 32'h23};
+    for (int i = 0; i < 7; i++)
+      reg_write(setting_address[i], settings[i]);
+    rst_reg_n = 1'b0;
+    #(311.9);
+    rst_reg_n = 1'b1;
+    for (int i = 0; i < 7; i++)
+      expect_register(setting_address[i], settings[i], "setting after a register reset");
+
+    // Full-width mid-write sweep on BURST_CFG
+    kept_old = 0;
+    took_new = 0;
+    for (int k = 0; k < 12; k++) begin
+      reg_reset_in_request(1'b1, ADDR_BURST_CFG, 32'hEDCB, 0.9 + 13.0 * k, 71.1 + 3.7 * k, acked, data);
+      reg_read(ADDR_BURST_CFG, value);
+      if (value === 32'h1234) begin
+        kept_old++;
+      end else if (value === 32'hEDCB) begin
+        took_new++;
+        reg_write(ADDR_BURST_CFG, 32'h1234);
+      end else begin
+        fail($sformatf("write cut by a register reset left BURST_CFG at %h, neither 1234 nor edcb", value));
+        reg_write(ADDR_BURST_CFG, 32'h1234);
+      end
+    end
+    note($sformatf("BURST_CFG mid-write sweep: %0d not carried out, %0d carried out whole", kept_old, took_new));
+    expect_that(kept_old > 0 && took_new > 0, "the BURST_CFG mid-write sweep did not reach both outcomes");
+    finish_run();
+  endtask
+
+  // LATENCY
+  // Core resets placed in the case's reset windows, the results exactly as without them. A case
+  // without windows gets resets half-way between distant triggers, and its results are matched.
+  task automatic run_latency();
+    bit          ok;
+    int          resets_done;
+    real         holds [0:3];
+    longint      points [0:3];
+    int          planned;
+    logic [31:0] value;
+
+    load_case("latency", ok);
+    if (!ok) begin
+      finish_run();
+      return;
+    end
+    start_case_streams();
+    holds = '{211.3, 457.9, 1013.3, 333.1};
+
+    planned = 0;
+    if (window_count > 0) begin
+      frame_mode = EXPECT_EXACT;
+      trig_mode = EXPECT_EXACT;
+      for (int w = 0; w < window_count && planned < 4; w++) begin
+        points[planned] = window_point(w, w + 1);
+        planned++;
+      end
+    end else begin
+      frame_mode = EXPECT_MATCH;
+      trig_mode = EXPECT_MATCH;
+      drops_allowed = 1'b0;
+      for (int k = 1; k < trig_count && planned < 3; k++) begin
+        if (trig_mem[k][31:0] - trig_mem[k-1][31:0] > 1200) begin
+          points[planned] = (trig_mem[k][31:0] + trig_mem[k-1][31:0]) / 2;
+          planned++;
+        end
+      end
+    end
+    power_up();
+
+    resets_done = 0;
+    for (int k = 0; k < planned; k++) begin
+      core_reset_at_sample(points[k], 3 + 4 * k, holds[k]);
+      resets_done++;
+    end
+    wait_streams_done();
+    wait_drain();
+
+    expect_that(resets_done >= 2, $sformatf("only %0d core resets placed between triggers", resets_done));
+    expect_that(triggers_since_reset > 0, "no trigger after the last core reset");
+    reg_read(ADDR_ALIGN_LOSSES, value);
+    note($sformatf("latency: %0d triggers, seen at %0d to %0d cycles against %0d, across %0d core resets; %0d alignment losses since the last",
+                   trig_mode == EXPECT_EXACT ? next_trig : triggers_matched, latency_min, latency_max, expected_latency, resets_done, value));
+    check_all_delivered();
+    check_counters(0, 1'b0);
+    finish_run();
+  endtask
+
+  // COLLISIONS
+  task automatic quiet_streams(input logic [40:0] word, input logic [9:0] adc);
+    fwd_source = SOURCE_CONST;
+    adc_source = SOURCE_CONST;
+    fwd_const = word;
+    adc_const = adc;
+    frame_mode = EXPECT_NONE;
+    trig_mode = EXPECT_NONE;
+  endtask
+
+  task automatic fresh_core(input logic [40:0] word, input logic [9:0] adc);
+    quiet_streams(word, adc);
+    core_reset_pulse(157.3);
+    wait_reference();
+  endtask
+
+  task automatic expect_last_error(input int expected, input string what);
+    logic [31:0] value;
+    reg_read(ADDR_LAST_ERROR, value);
+    expect_that($signed(value) == expected, $sformatf("%s: LAST_ERROR %0d, expected %0d", what, $signed(value), expected));
+  endtask
+
+  // Back-pressure. The collisions case holds frm_ready low from the reset until global cycle
+  // 16 x (ADC samples) + 8, as the model does. With the workload case instead, frm_ready is
+  // released once a frame has been dropped and frames are matched whole.
+  task automatic collisions_back_pressure();
+    bit          ok;
+    logic [31:0] dropped;
+    logic [31:0] status;
+    bit          own_case;
+
+    load_case_or_workload("collisions", ok);
+    if (!ok) begin
+      quiet_streams('0, 10'h200);
+      power_up();
+      return;
+    end
+    own_case = (case_name == "collisions");
+    start_case_streams();
+    trig_mode = EXPECT_EXACT;
+    if (own_case) begin
+      frame_mode = EXPECT_EXACT;
+      ready_scheduled = 1'b1;
+      ready_from = 16 * adc_count + 8;
+    end else begin
+      frame_mode = EXPECT_MATCH;
+      drops_allowed = 1'b1;
+      frm_ready_hold = 1'b1;
+    end
+    power_up();
+
+    dropped = 0;
+    while (dropped == 0 && !streams_done()) begin
+      wait_passes(10);
+      reg_read(ADDR_FRAMES_DROPPED, dropped);
+    end
+    expect_that(dropped > 0, "the FIFO never filled while frm_ready was low");
+    read_status(status);
+    expect_that(status[STATUS_FIFO_EMPTY] === 1'b0, "STATUS.FIFO_EMPTY set while frames wait");
+    if (!own_case) begin
+      note($sformatf("frm_ready released after %0d frames were dropped", dropped));
+      frm_ready_hold = 1'b0;
+    end
+
+    wait_streams_done();
+    wait_drain();
+    ready_scheduled = 1'b0;
+    reg_read(ADDR_FRAMES_DROPPED, dropped);
+    if (!own_case)
+      expect_that(frames_skipped == dropped, $sformatf("%0d expected frames missing, FRAMES_DROPPED %0d", frames_skipped, dropped));
+    check_all_delivered();
+    check_counters(dropped, own_case);
+    note($sformatf("back-pressure: %0d frames delivered, %0d dropped", frames_good_since_reset + frames_bad_since_reset, dropped));
+  endtask
+
+  // Right after a core reset a tap request waits for the canceller to be ready in pass 4, which
+  // keeps TAP_CTRL.BUSY set for about five passes. The first access is raised during the reset,
+  // so it is held and carried out at the release.
+  task automatic restart_with_held_write(input logic [7:0] address, input logic [31:0] data);
+    quiet_streams('0, 10'h200);
+    assert_core_reset();
+    fork
+      reg_write(address, data);
+      begin
+        #(157.3);
+        release_core_reset();
+      end
+    join
+  endtask
+
+  task automatic collisions_tap_busy();
+    logic [31:0] value;
+    logic [15:0] tap;
+
+    // BUSY is seen while a read waits
+    restart_with_held_write(ADDR_TAP_CTRL, tap_ctrl_word(FILTER_EC, 5, 1'b0, 1'b1));
+    reg_read(ADDR_TAP_CTRL, value);
+    if (ref_valid && pass_of(ack_seen_cycle) <= 4) begin
+      expect_that(value[TAP_CTRL_BUSY] === 1'b1, $sformatf("TAP_CTRL %h: BUSY not set while a read waits for the canceller", value));
+      expect_that(value[9:0] === 10'd5, $sformatf("TAP_CTRL %h while a read of tap 5 waits", value));
+    end else begin
+      fail($sformatf("precondition: TAP_CTRL read answered in pass %0d, after the request was served", pass_of(ack_seen_cycle)));
+    end
+    tap_wait_idle("read of canceller tap 5 after reset");
+    reg_read(ADDR_TAP_DATA, value);
+    expect_that(value === 32'h0, $sformatf("canceller tap 5 after reset reads %h, expected zero", value));
+    wait_reference();
+
+    // A TAP_CTRL write while BUSY is ignored and the running request completes. Had the FFE read
+    // been carried out, TAP_DATA would hold f_2 (16384) in place of the zero of canceller tap 5.
+    restart_with_held_write(ADDR_TAP_CTRL, tap_ctrl_word(FILTER_EC, 5, 1'b0, 1'b1));
+    reg_write(ADDR_TAP_CTRL, tap_ctrl_word(FILTER_FFE, 2, 1'b0, 1'b1));
+    expect_that(ref_valid && pass_of(ack_seen_cycle) <= 4,
+                $sformatf("precondition: the second TAP_CTRL write was answered in pass %0d, while the first waited for pass 4",
+                          pass_of(ack_seen_cycle)));
+    tap_wait_idle("read of canceller tap 5 after reset");
+    reg_read(ADDR_TAP_CTRL, value);
+    expect_that(value[9:0] === 10'd5, $sformatf("TAP_CTRL %h after a write while BUSY, expected the fields of the request for tap 5", value));
+    reg_read(ADDR_TAP_DATA, value);
+    expect_that(value === 32'h0, $sformatf("TAP_DATA %h after a TAP_CTRL write while BUSY, expected canceller tap 5 (zero)", value));
+    tap_read(FILTER_FFE, 2, tap);
+    expect_that(tap === 16'h4000, $sformatf("FFE tap 2 reads %h after reset, expected 4000", tap));
+  endtask
+
+  task automatic collisions_register_map();
+    logic [7:0]  rw_address [0:6];
+    logic [31:0] rw_default [0:6];
+    logic [31:0] rw_mask [0:6];
+    logic [31:0] value;
+    logic [31:0] pattern;
+    int          unmapped_wrong;
+    logic [7:0]  address;
+
+    rw_address = '{ADDR_CTRL, ADDR_EC_STEP, ADDR_ADC_CFG, ADDR_TR_CFG, ADDR_BURST_CFG, ADDR_EQ_CFG, ADDR_FRM_CFG};
+    rw_default = '{CTRL_DEFAULT, EC_STEP_DEFAULT, ADC_CFG_DEFAULT, TR_CFG_DEFAULT, BURST_CFG_DEFAULT, EQ_CFG_DEFAULT, FRM_CFG_DEFAULT};
+    rw_mask = '{CTRL_MASK, EC_STEP_MASK, ADC_CFG_MASK, TR_CFG_MASK, BURST_CFG_MASK, EQ_CFG_MASK, FRM_CFG_MASK};
+
+    fresh_core('0, 10'h200);
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    for (int i = 0; i < 7; i++)
+      expect_register(rw_address[i], rw_default[i], "default after a core reset");
+    reg_read(ADDR_TAP_CTRL, value);
+    expect_that(value === 32'h0, $sformatf("TAP_CTRL %h after a core reset, expected zero", value));
+
+    // Read-write registers keep their fields and read zero elsewhere
+    for (int i = 0; i < 7; i++) begin
+      pattern = 32'hFFFF_FFFF;
+      reg_write(rw_address[i], pattern);
+      expect_register(rw_address[i], pattern & rw_mask[i], "all ones written");
+      pattern = 32'hA5A5_5A5A;
+      reg_write(rw_address[i], pattern);
+      expect_register(rw_address[i], pattern & rw_mask[i], "pattern written");
+      reg_write(rw_address[i], rw_default[i]);
+    end
+
+    // Read-only registers ignore writes
+    reg_write(ADDR_ID, 32'hDEAD_BEEF);
+    expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+    for (int a = ADDR_FRAMES_GOOD; a <= ADDR_TRIGGERS; a++) begin
+      reg_write(a[7:0], 32'hDEAD_BEEF);
+      expect_register(a[7:0], 32'h0, "event counter of a quiet line after a write");
+    end
+    reg_write(ADDR_SAMPLES, 32'hDEAD_BEEF);
+    reg_read(ADDR_SAMPLES, value);
+    expect_that(value !== 32'hDEAD_BEEF, "SAMPLES took a written value");
+
+    // Unmapped addresses read zero and ignore writes, including aliases of mapped ones
+    for (int i = 0; i < 7; i++) begin
+      address = rw_address[i] | 8'h80;
+      reg_write(address, 32'h0000_0000);
+      reg_write(rw_address[i] | 8'h20, 32'h0000_0000);
+    end
+    reg_write(8'hFF, 32'hFFFF_FFFF);
+    reg_write(ADDR_FIRST_UNMAPPED, 32'hFFFF_FFFF);
+    for (int i = 0; i < 7; i++)
+      expect_register(rw_address[i], rw_default[i], "mapped register after writes to unmapped addresses");
+    unmapped_wrong = 0;
+    for (int a = ADDR_FIRST_UNMAPPED; a <= 8'hFF; a++) begin
+      reg_read(a[7:0], value);
+      checks_run++;
+      if (value !== 32'h0) begin
+        unmapped_wrong++;
+        fail($sformatf("unmapped address %02h reads %h", a, value));
+      end
+    end
+    note($sformatf("%0d unmapped addresses read, %0d not zero", 256 - ADDR_FIRST_UNMAPPED, unmapped_wrong));
+  endtask
+
+  task automatic collisions_latch();
+    logic [31:0] samples_a;
+    logic [31:0] cycles_a;
+    logic [31:0] samples_b;
+    logic [31:0] cycles_b;
+    logic [31:0] value;
+
+    wait_pass(10);
+    latch_counters(samples_a, cycles_a);
+    wait_passes(30);
+    expect_register(ADDR_SAMPLES, samples_a, "latched SAMPLES while counting");
+    expect_register(ADDR_CYCLES, cycles_a, "latched CYCLES while counting");
+
+    // Two latch commands in a row
+    reg_write(ADDR_LATCH, 32'h1);
+    latch_counters(samples_b, cycles_b);
+    expect_that(samples_b > samples_a, "SAMPLES grew between latches");
+    expect_that(cycles_b - cycles_a == 16 * (samples_b - samples_a),
+                $sformatf("latches differ by %0d cycles and %0d samples", cycles_b - cycles_a, samples_b - samples_a));
+    reg_read(ADDR_LATCH, value);
+    note($sformatf("LATCH reads %h", value));
+  endtask
+
+  // Canceller saturation and tap access while adapting. The ADC is held at code 0 with the
+  // offset removal off, so a(p) = -2048. With all-ones forward words x = +127, and every tap
+  // steps down by one a pass (MU = 15, negative error). With all-zero words x = -128 and every
+  // tap steps up. The error stays negative for about 170 passes.
+  task automatic collisions_canceller(input bit upward);
+    logic [40:0] word;
+    logic [15:0] tap;
+    longint      enable_low;
+    longint      enable_high;
+    longint      write_low;
+    longint      write_high;
+    longint      steps_low;
+    longint      steps_high;
+    int          step;
+    int          rail;
+    int          start;
+    logic [31:0] value;
+    string       direction;
+
+    word = upward ? {1'b1, 40'h0} : {1'b1, {40{1'b1}}};
+    step = upward ? 1 : -1;
+    rail = upward ? 32767 : -32768;
+    start = upward ? 32766 : -32767;
+
+    fresh_core({1'b1, {40{1'b1}}}, 10'h000);
+    reg_write(ADDR_CTRL, CTRL_DEFAULT & ~(32'h1 << CTRL_EC_ADAPT));
+    reg_write(ADDR_ADC_CFG, ADC_CFG_DEFAULT & ~32'h10);
+    reg_write(ADDR_EC_STEP, 32'hF);
+    wait_pass(10);
+    expect_last_error(-2048, "taps zero, ADC code 0, offset removal off");
+
+    // Reference saturation, seen through a single tap of 1.0 (4096)
+    if (!upward) begin
+      tap_write(FILTER_EC, 0, 16'd4096);
+      wait_passes(4);
+      expect_last_error(-2048 - 127, "all-ones forward words (x saturates at +127)");
+      fwd_const = {1'b1, 40'h0};
+      wait_passes(6);
+      expect_last_error(-2048 + 128, "all-zero forward words (x saturates at -128)");
+      fwd_const = '0;
+      wait_passes(6);
+      expect_last_error(-2048, "no forward data (x = 0)");
+      tap_write(FILTER_EC, 0, 16'd0);
+    end
+
+    // Fill the whole history with one reference value
+    fwd_const = word;
+    wait_passes(200);
+
+    tap_write(FILTER_EC, 0, start[15:0]);
+    tap_read(FILTER_EC, 0, tap);
+    expect_that($signed(tap) == start, $sformatf("tap 0 written %0d reads %0d with adaptation off", start, $signed(tap)));
+    tap_write(FILTER_EC, 100, 16'd1000);
+    tap_read(FILTER_EC, 100, tap);
+    expect_that($signed(tap) == 1000, $sformatf("tap 100 written 1000 reads %0d with adaptation off", $signed(tap)));
+
+    reg_write(ADDR_CTRL, CTRL_DEFAULT);
+    enable_low = pass_of(req_rise_cycle);
+    enable_high = pass_of(ack_seen_cycle) + 1;
+    wait_passes(3);
+
+    tap_read(FILTER_EC, 0, tap);
+    expect_that($signed(tap) == rail, $sformatf("tap 0 from %0d: reads %0d, expected to saturate at %0d", start, $signed(tap), rail));
+
+    tap_read(FILTER_EC, 100, tap);
+    steps_low = tap_pass_low - enable_high;
+    steps_high = tap_pass_high - enable_low;
+    expect_that(step * ($signed(tap) - 1000) >= steps_low && step * ($signed(tap) - 1000) <= steps_high,
+                $sformatf("tap 100 from 1000 reads %0d after %0d to %0d updates of %0d", $signed(tap), steps_low, steps_high, step));
+
+    tap_read(FILTER_EC, 37, tap);
+    steps_low = tap_pass_low - enable_high;
+    steps_high = tap_pass_high - enable_low;
+    expect_that(step * $signed(tap) >= steps_low && step * $signed(tap) <= steps_high,
+                $sformatf("tap 37 from 0 reads %0d after %0d to %0d updates of %0d", $signed(tap), steps_low, steps_high, step));
+
+    // Write while adapting: the written value replaces the update, later passes adapt from it
+    tap_write(FILTER_EC, 60, 16'd500);
+    write_low = tap_pass_low;
+    write_high = tap_pass_high;
+    tap_read(FILTER_EC, 60, tap);
+    steps_low = tap_pass_low - write_high - 1;
+    steps_high = tap_pass_high - write_low - 1;
+    if (steps_low < 0)
+      steps_low = 0;
+    expect_that(step * ($signed(tap) - 500) >= steps_low && step * ($signed(tap) - 500) <= steps_high,
+                $sformatf("tap 60 written 500 while adapting reads %0d, expected %0d to %0d updates of %0d from 500",
+                          $signed(tap), steps_low, steps_high, step));
+
+    tap_read(FILTER_EC, 0, tap);
+    expect_that($signed(tap) == rail, $sformatf("tap 0 left its rail: %0d", $signed(tap)));
+    reg_read(ADDR_LAST_ERROR, value);
+    expect_that($signed(value) < 0, $sformatf("error %0d turned positive before the checks ended", $signed(value)));
+    direction = upward ? "upward" : "downward";
+    note($sformatf("canceller %s: tap 0 held at %0d, tap 60 written 500 while adapting and moved with the others, error now %0d",
+                   direction, rail, $signed(value)));
+    reg_write(ADDR_CTRL, CTRL_DEFAULT & ~(32'h1 << CTRL_EC_ADAPT));
+  endtask
+
+  // Equalizer saturation. The canceller is idle (no forward data) and the ADC is held at code 0x300
+  // with the offset removal off, so every interpolant is +1024 and the burst detector stays on.
+  //   0: REF 32767, FFE step 0: every FFE tap climbs to +32767
+  //   1: as 0 with f_2 written -16384: decisions are -1 and every FFE tap falls to -32768
+  //   2: REF 32767, slow steps, b_1 = -32767 and b_2 = +32767: b_1 falls to -32768 and stays
+  //   3: REF 0, DFE step 8, b_1 = +32767 and b_2 = -32767: b_1 would climb past +32767
+  task automatic collisions_equalizer(input int scenario);
+    logic [31:0] settings;
+    logic [31:0] status;
+    logic [15:0] tap;
+
+    case (scenario)
+      0, 1:    settings = 32'h00F0_7FFF;
+      2:       settings = 32'h00FF_7FFF;
+      default: settings = 32'h008F_0000;
+    endcase
+
+    fresh_core('0, 10'h300);
+    reg_write(ADDR_ADC_CFG, ADC_CFG_DEFAULT & ~32'h10);
+    reg_write(ADDR_CTRL, CTRL_DEFAULT & ~((32'h1 << CTRL_EC_ADAPT) | (32'h1 << CTRL_EQ_ADAPT)));
+    reg_write(ADDR_EQ_CFG, settings);
+    wait_pass(60);
+    expect_last_error(1024, "ADC code 0x300 with no echo");
+    read_status(status);
+    expect_that(status[STATUS_BURST] === 1'b1, $sformatf("STATUS %h: no burst on a constant +1024 input", status));
+
+    case (scenario)
+      1: tap_write(FILTER_FFE, 2, -16'sd16384);
+      2: begin
+        tap_write(FILTER_DFE, 0, -16'sd32767);
+        tap_write(FILTER_DFE, 1, 16'sd32767);
+      end
+      3: begin
+        tap_write(FILTER_DFE, 1, -16'sd32767);
+        tap_write(FILTER_DFE, 0, 16'sd32767);
+      end
+      default: ;
+    endcase
+    wait_passes(4);
+    reg_write(ADDR_CTRL, CTRL_DEFAULT & ~(32'h1 << CTRL_EC_ADAPT));
+    wait_passes(16);
+
+    case (scenario)
+      0, 1: begin
+        for (int i = 0; i < FFE_TAPS; i++) begin
+          tap_read(FILTER_FFE, i, tap);
+          expect_that($signed(tap) == (scenario == 0 ? 32767 : -32768),
+                      $sformatf("FFE tap %0d reads %0d, expected to saturate at %0d", i, $signed(tap), scenario == 0 ? 32767 : -32768));
+        end
+      end
+      2: begin
+        tap_read(FILTER_DFE, 0, tap);
+        expect_that($signed(tap) == -32768, $sformatf("DFE b_1 from -32767 reads %0d, expected -32768", $signed(tap)));
+        tap_read(FILTER_DFE, 2, tap);
+        expect_that($signed(tap) < 0, $sformatf("DFE b_3 reads %0d, expected to fall from zero", $signed(tap)));
+      end
+      default: begin
+        tap_read(FILTER_DFE, 0, tap);
+        expect_that($signed(tap) == 32767, $sformatf("DFE b_1 from +32767 reads %0d, expected +32767", $signed(tap)));
+        tap_read(FILTER_DFE, 2, tap);
+        expect_that($signed(tap) > 0, $sformatf("DFE b_3 reads %0d, expected to climb from zero", $signed(tap)));
+      end
+    endcase
+    note_equalizer_taps(scenario);
+  endtask
+
+  task automatic note_equalizer_taps(input int scenario);
+    logic [15:0] tap;
+    string       text;
+    text = "";
+    for (int i = 0; i < FFE_TAPS; i++) begin
+      tap_read(FILTER_FFE, i, tap);
+      text = {text, $sformatf(" %0d", $signed(tap))};
+    end
+    text = {text, " |"};
+    for (int i = 0; i < DFE_TAPS; i++) begin
+      tap_read(FILTER_DFE, i, tap);
+      text = {text, $sformatf(" %0d", $signed(tap))};
+    end
+    note($sformatf("equalizer scenario %0d, FFE | DFE:%s", scenario, text));
+  endtask
+
+  task automatic run_collisions();
+    collisions_back_pressure();
+    watchdog_deadline = $realtime + 3.0e6;
+    collisions_tap_busy();
+    collisions_register_map();
+    collisions_latch();
+    collisions_canceller(1'b0);
+    collisions_canceller(1'b1);
+    for (int scenario = 0; scenario < 4; scenario++)
+      collisions_equalizer(scenario);
+    finish_run();
+  endtask
+
+  // RUN SELECTION
+  bit run_selected = 1'b0;
+
+  initial begin
+    run_selected = 1'b0;
+    started = 1'b0;
+    cycle = 0;
+    checks_run = 0;
+    checks_failed = 0;
+    core_resets = 0;
+    ref_valid = 1'b0;
+    ref_origin = 0;
+    clk_adc_was_high = 1'b0;
+    first_edge_missing = 1'b0;
+    quiet_until_cycle = 0;
+    fwd_source = SOURCE_CONST;
+    adc_source = SOURCE_CONST;
+    fwd_const = '0;
+    adc_const = 10'h200;
+    fwd_count = 0;
+    adc_count = 0;
+    frame_word_count = 0;
+    trig_count = 0;
+    expected_latency = 0;
+    freeze_pass = 0;
+    case_flags = 0;
+    frame_count = 0;
+    frm_ready_hold = 1'b0;
+    ready_scheduled = 1'b0;
+    ready_from = 0;
+    frm_ready_now = 1'b1;
+    frm_ready = 1'b1;
+    frame_mode = EXPECT_NONE;
+    trig_mode = EXPECT_NONE;
+    drops_allowed = 1'b0;
+    frames_seen_total = 0;
+    triggers_seen_total = 0;
+    triggers_matched = 0;
+    frames_good_since_reset = 0;
+    frames_bad_since_reset = 0;
+    triggers_since_reset = 0;
+    frm_prev_valid = 1'b0;
+    frm_prev_ready = 1'b1;
+    trig_prev = 1'b0;
+    reg_ack_was_high = 1'b0;
+    reg_rdata_held = 32'h0;
+    reg_abort = 1'b0;
+    transfer_pending = 1'b0;
+    ack_high_reported = 1'b0;
+    core_reset_reg_edges = 0;
+    latch_offset_known = 1'b0;
+    reset_expectations();
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 8'h0;
+    reg_wdata = 32'h0;
+    fwd_valid = 1'b0;
+    fwd_word = 40'h0;
+    adc_data = 10'h200;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'h0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_root))
+      cases_root = "tests/cases";
+    #(0.1);
+    $display("NOTE: run %s, clk_core %0.3f ns, clk_reg %0.1f ns", test_name, core_period, REG_PERIOD_NS);
+
+    case (test_name)
+      "workload", "impulse", "ppm_fast", "ppm_slow", "idle", "reset_core", "reset_reg", "latency", "collisions":
+        run_selected = 1'b1;
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+  // Each run has its own process, which keeps the simulator's build small.
+  initial begin
+    wait (run_selected);
+    if (test_name == "workload" || test_name == "impulse" || test_name == "ppm_fast" || test_name == "ppm_slow" || test_name == "idle")
+      run_case(test_name, test_name == "workload", test_name == "workload" || test_name == "impulse");
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "reset_core")
+      run_reset_core();
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "reset_reg")
+      run_reset_reg();
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "latency")
+      run_latency();
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "collisions")
+      run_collisions();
+  end
+
+endmodule
