@@ -228,7 +228,7 @@ wrap. All registers sit in the ``clk_core`` domain and reset with
    * - 0x02
      - ``EC_STEP``
      - RW
-     - 3:0 ``MU`` (8)
+     - 3:0 ``MU`` (3)
    * - 0x03
      - ``ADC_CFG``
      - RW
@@ -236,7 +236,7 @@ wrap. All registers sit in the ``clk_core`` domain and reset with
    * - 0x04
      - ``TR_CFG``
      - RW
-     - 4:0 ``TED_SHIFT`` (12), 11:8 ``KP`` (4), 19:16 ``KI`` (10)
+     - 4:0 ``TED_SHIFT`` (0), 11:8 ``KP`` (0), 19:16 ``KI`` (5)
    * - 0x05
      - ``BURST_CFG``
      - RW
@@ -244,7 +244,7 @@ wrap. All registers sit in the ``clk_core`` domain and reset with
    * - 0x06
      - ``EQ_CFG``
      - RW
-     - 15:0 ``REF`` (1024), 19:16 ``FFE_STEP`` (8), 23:20 ``DFE_STEP`` (8)
+     - 15:0 ``REF`` (512), 19:16 ``FFE_STEP`` (8), 23:20 ``DFE_STEP`` (9)
    * - 0x07
      - ``FRM_CFG``
      - RW

@@ -468,7 +468,7 @@ Alignment:
 The decoder uses the standard 8b/10b tables with running disparity. The
 running disparity is taken from each K28.5 seen in HUNT and CHECK.
 
-Burst format, after a preamble of K28.5 code groups (at least 128 for the
+Burst format, after a preamble of K28.5 code groups (at least 160 for the
 first burst after a core reset, and at least 32 for a burst that starts less
 than 1,000 passes after a decoded one):
 
