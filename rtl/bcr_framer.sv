@@ -339,7 +339,11 @@ module bcr_framer (
           write_data_next = {2'b00, held_word};
         end
       end else begin
-        word_bytes_next[8*byte_count +: 8] = group_data;
+        case (byte_count)
+          2'd0: word_bytes_next[7:0] = group_data;
+          2'd1: word_bytes_next[15:8] = group_data;
+          default: word_bytes_next[23:16] = group_data;
+        endcase
         byte_count_next = byte_count + 2'd1;
       end
     end
