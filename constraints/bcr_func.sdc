@@ -1,0 +1,2 @@
+set bcr_mode func
+source [file join [file dirname [info script]] bcr.sdc]

@@ -1,0 +1,2 @@
+set bcr_mode shift
+source [file join [file dirname [info script]] bcr.sdc]
