@@ -534,6 +534,17 @@ Cycles per sample. A latch command copies the cancelled-sample counter and
 the cycle counter at the next phase 0. Two latches taken far apart give the
 throughput as the ratio of the differences, exactly 16.
 
+Size
+----
+
+The plan estimated 38,000 instances for ``LANES`` = 12. The trial synthesis
+at the slow corner counted 24,726 logic cells (buffers and ties aside), of
+which 5,005 are registers, because a lane came out at 785 cells against the
+1,675 planned. ``LANES`` is therefore 12, the top of the accepted range and
+the value nearest the estimate, and the planned size of the block is
+corrected to about 25,000 cells. The standard cells take 0.261 mm2 before
+scan. The record of that run is in ``runs/``.
+
 Floorplan
 ---------
 
