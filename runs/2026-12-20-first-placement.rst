@@ -1,11 +1,12 @@
 First placement of the full netlist
 ===================================
 
-We took the first full netlist from synthesis (24,746 cells, 5,005 registers,
-nine banks) through the floorplan, global placement, scan stitching and
-detailed placement with ``make place``. The outline is the trial one from the
-plan's estimate, a core of 2,710 x 1,695 um in a 10 um margin, so the
-utilization below is measured and not yet the frozen 48%.
+We took the netlist of the trial synthesis (24,726 logic cells as sign-off
+counts them, 5,005 registers, nine banks) through the floorplan, global
+placement, scan stitching and detailed placement with ``make place``. The
+outline is the trial one from the plan's estimate, a core of 2,710 x 1,695 um
+in a 10 um margin, so the utilization below is measured and not yet the
+frozen 48%.
 
 Floorplan as placed
 -------------------
@@ -22,7 +23,7 @@ Floorplan as placed
    * - gaps between banks, both rows
      - 60 um
    * - space beside C0 and C5 to the core edge
-     - 35.6 um
+     - 35.5 um
    * - outer channels (south, north)
      - 47.8 um, 45.9 um
    * - middle band
@@ -62,8 +63,8 @@ Chain order and the ADC domain
 ------------------------------
 
 The first stitch ordered each chain's clock domains as they came along the
-chain's path, so that two chains ran from ``clk_core`` flops into
-``clk_adc`` flops. The lock-up latch there opens on the falling edge of
+chain's path, so that three chains entered the ``clk_adc`` flops from
+another domain, two of them from ``clk_core``. The lock-up latch there opens on the falling edge of
 ``clk_core``, and in the functional mode that path is still timed into the
 next ``clk_adc`` edge, with its 4.8 ns setup uncertainty:
 
@@ -133,12 +134,48 @@ rest, taps included:
            fail input_delay/func: 8 inputs have no set_input_delay: scan_in[0], scan_in[1], scan_in[2], scan_in[3], scan_in[4] and 3 more
    PASS  placement    2 of 2 items passed, 126 s
 
+The outline at 48%
+------------------
+
+We also placed the same netlist in the outline that the flow makes at
+``CORE_UTILIZATION = 48`` and 1.6:1, as it will be at RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - core
+     - bank gaps
+     - C0 and C5
+     - utilization with scan
+     - worst setup slack
+   * - trial, from the estimate
+     - 2,710 x 1,692 um
+     - 60 um
+     - 35.5 um from the edges
+     - 44.2%
+     - +1.12 ns
+   * - 48%, 1.6:1
+     - 2,567 x 1,602 um
+     - 42 um
+     - flush with the edges
+     - 49.2%
+     - +1.09 ns
+
+The cells came out at 0.261 mm2 before scan, against the 0.49 mm2 that the
+plan's outline was drawn for, so at 48% five banks and four 60 um gaps no
+longer fit across the core. The floorplan script then puts C0 and C5 flush
+with the west and east edges, which leaves no rows beside them, and spreads
+the rest over the gaps. An aspect ratio of 1.67:1 (``CORE_ASPECT_RATIO``
+0.6) would give 55 um gaps.
+
 Not done or not checked
 -----------------------
 
 * The outline is the trial one. At RTL freeze the core is sized at
   ``CORE_UTILIZATION = 48``, and the floorplan scripts follow the core by
-  query.
+  query. With C0 and C5 flush, the side pins of both banks lie on the core
+  edge and are reached through the 10 um margin, which is unrouted yet.
 * Clock tree, routing, hold, the grid's IR drop and the shift mode's timing
   were not run. Timing here has ideal clocks and placement parasitics.
 * Congestion in the gaps between banks is unjudged until global routing.

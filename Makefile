@@ -1,0 +1,58 @@
+# Samarskite-BCR build and checks. 'make check' is the test command.
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/bcr.toml
+SIGNOFF_CORES ?= 8
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes, not their
+# dates, so a fresh checkout over a kept build folder reuses its results.
+STAMPS := build/stamps
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_INPUTS := $(RTL_FILES) design.json $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
+FLOW_STAMP_INPUTS := $(wildcard flow/*.tcl flow/*.mk constraints/*.sdc scripts/*.py scripts/*.tcl) mk/flow.mk tools/flow.mk
+
+.PHONY: FORCE
+$(STAMPS)/%.sha: FORCE
+	@python3 scripts/stamp.py $@ $(INPUTS_$*)
+
+INPUTS_synth = $(SYNTH_INPUTS)
+INPUTS_flow = $(FLOW_STAMP_INPUTS)
+
+include tools/tools.mk
+include tools/sim.mk
+include tools/synth.mk
+include mk/flow.mk
+
+# FUNCTION
+# Lock, design, testbench, coverage and mutants, as sign-off judges them.
+.PHONY: bench bench-local
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+bench-local:
+	tb/run_bench.sh
+
+# EARLY SIGN-OFF
+# Constraints, exceptions and taps in every mode and corner on the placed DEF.
+.PHONY: early
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# CI
+# The flow runs through detailed placement, so the checks of the
+# global-placement database and of the placed DEF both run.
+.PHONY: check
+check:
+	$(MAKE) bench
+	$(MAKE) xcheck
+	$(MAKE) synth
+	$(MAKE) eqcheck
+	$(MAKE) global-place
+	$(MAKE) flow-check CHECK_STAGE=3_3_place_gp
+	$(MAKE) eqcheck-flow
+	$(MAKE) place
+	$(MAKE) flow-check
+	$(MAKE) floorplan-check
+	$(MAKE) early
+	@echo "check: every step passed"

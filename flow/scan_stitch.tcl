@@ -1,0 +1,349 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains [llength [get_ports {scan_in[*]}]]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc new_cell {master_name name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# CLOCK DOMAINS
+# A flop's domain is where its clock comes from: a clock port or the clock
+# mux. The trace goes back through buffers, inverters and clock gates.
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    set gate_clock [$driver findITerm GCLK]
+    if {$gate_clock ne "NULL"} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return [$driver getName]
+    }
+  }
+  return ""
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[regexp {sdf[a-z]*n_} [[$inst getMaster] getName]]} {
+    utl::error FLW 941 "[$inst getName] is clocked on the falling edge"
+  }
+  set domain [clock_root [[$inst findITerm CLK] getNet]]
+  if {$domain eq ""} {
+    utl::error FLW 942 "no clock source found for [$inst getName]"
+  }
+  dict set flops $inst domain $domain
+  dict set flops $inst centre [centre $inst]
+}
+set total [dict size $flops]
+if {$total < $chains} {
+  utl::error FLW 943 "$total scan flops for $chains chains"
+}
+dict for {inst info} $flops {
+  dict incr domain_count [dict get $info domain]
+}
+dict for {domain count} $domain_count {
+  utl::info FLW 944 "clock domain $domain: $count flops"
+}
+
+# CHAINS BY LOCATION
+# The flops are cut into strips of equal count from west to east, one
+# chain a strip, with lengths that differ by one flop at most.
+set by_x [lsort -integer -index 1 [lmap inst [dict keys $flops] {
+  list $inst [lindex [dict get $flops $inst centre] 0]
+}]]
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
+  set members($chain) [lmap item [lrange $by_x $start [expr {$start + $length - 1}]] {lindex $item 0}]
+  incr start $length
+}
+
+# Each chain runs north up the west half of its strip and back south down
+# the east half, across bands of the strip in turn. The flops of one domain
+# are kept together, so that a chain changes domain as seldom as it can.
+set band [expr {round(25.0 * $dbu)}]
+proc loop_order {insts flops band} {
+  set xs [lmap inst $insts {lindex [dict get $flops $inst centre] 0}]
+  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [dict get $flops $inst centre] x y
+    set row [expr {$y / $band}]
+    if {$x < $middle} {
+      set leg 0
+      set across [expr {$row % 2 ? -$x : $x}]
+    } else {
+      set leg 1
+      set row [expr {-$row}]
+      set across [expr {$row % 2 ? $x : -$x}]
+    }
+    lappend keyed [list $inst $leg $row $across]
+  }
+  set keyed [lsort -integer -index 3 $keyed]
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  return [lmap item $keyed {lindex $item 0}]
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set ordered [loop_order $members($chain) $flops $band]
+  set groups [dict create]
+  foreach inst $ordered {
+    dict lappend groups [dict get $flops $inst domain] $inst
+  }
+
+  # The divided clock's flops go first. Their hop into the core then runs
+  # from a latch open on clk_adc's low phase, where a hop the other way
+  # would be timed in the function from clk_core's falling edge to the
+  # next clk_adc edge.
+  set domains [lsort -command {apply {{a b} {
+    expr {([[ord::get_db_block] findBTerm $a] eq "NULL" ? 0 : 1) - ([[ord::get_db_block] findBTerm $b] eq "NULL" ? 0 : 1)}
+  }}} [dict keys $groups]]
+  set order($chain) [concat {*}[lmap domain $domains {dict get $groups $domain}]]
+
+  # A chain never ends on a synchronizer's first stage, whose output must
+  # reach only its second stage in the function.
+  set last [lindex $order($chain) end]
+  if {[string match {*first_stage*} [$last getName]]} {
+    set domain [dict get $flops $last domain]
+    for {set index [expr {[llength $order($chain)] - 2}]} {$index >= 0} {incr index -1} {
+      set other [lindex $order($chain) $index]
+      if {[dict get $flops $other domain] eq $domain && ![string match {*first_stage*} [$other getName]]} {
+        lset order($chain) end $other
+        lset order($chain) $index $last
+        break
+      }
+    }
+    if {$index < 0} {
+      utl::error FLW 945 "chain $chain can only end on [$last getName]"
+    }
+  }
+}
+
+# STITCH
+# Between flops of two clock domains the data passes a latch that is open
+# while the launching clock is low, which gives the capturing flop half a
+# shift period of hold margin whichever tree is later.
+set latches 0
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+set listing [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+puts $listing "# generated by flow/scan_stitch.tcl: chain, position, instance, clock domain"
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous NULL
+  set position 0
+  foreach inst $order($chain) {
+    set domain [dict get $flops $inst domain]
+    if {$previous ne "NULL" && [dict get $flops $previous domain] ne $domain} {
+      lassign [centre $inst] x y
+      set latch [new_cell sky130_fd_sc_hd__dlxtn_1 "scan_lockup_${chain}_$latches" $x $y]
+      [$latch findITerm D] connect $source
+      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      set source [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
+      [$latch findITerm Q] connect $source
+      puts $listing "$chain\t$position\t[$latch getName]\tlock-up latch on [dict get $flops $previous domain]"
+      incr latches
+    }
+    [$inst findITerm SCD] connect $source
+    puts $listing "$chain\t$position\t[string map {\\ {}} [$inst getName]]\t$domain"
+    incr position
+
+    set source [[$inst findITerm Q] getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      [$inst findITerm Q] connect $source
+    }
+    set previous $inst
+  }
+
+  # The chain's output is gated by scan_en, so that scan_out stays 0 in the
+  # function. Whatever drove the port before is cut off.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block [$port getName]]
+    $port connect $port_net
+  }
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      set driving 0
+      foreach output [$driver getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          incr driving
+        }
+      }
+      if {$driving == 0} {
+        odb::dbInst_destroy $driver
+      }
+    }
+  }
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set gate [new_cell sky130_fd_sc_hd__and2_1 "scan_out_gate_$chain" [$pin xMin] [expr {[$core yMin] + 2 * $dbu}]]
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm X] connect $port_net
+
+  set hops [llength [lsort -unique [lmap inst $order($chain) {dict get $flops $inst domain}]]]
+  puts $report "chain $chain: [llength $order($chain)] flops, [expr {$hops - 1}] lock-up latches, ends on [$inst getName]"
+}
+close $listing
+utl::info FLW 946 "$chains chains over $total flops, $latches lock-up latches"
+
+# SCAN ENABLE TREE
+# Buffers and inverter pairs that placement put on the net are taken out
+# first, so that the tree is built once from the pins it serves. A pin
+# behind an odd number of inverters keeps one inverter of its own.
+proc tree_loads {net inverted} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {__(clk)?(buf|inv)_\d+$} [[$inst getMaster] getName] -> clock kind]} {
+      set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[tree_loads $output [expr {$kind eq "inv" ? !$inverted : $inverted}]]
+        odb::dbNet_destroy $output
+      }
+      odb::dbInst_destroy $inst
+    } else {
+      lappend loads [list $iterm $inverted]
+    }
+  }
+  return $loads
+}
+
+# Loads are gathered by location into leaf buffers, and those again into
+# buffers above them, until one buffer is left for the port to drive.
+proc buffer_level {loads fanout master level} {
+  set block [ord::get_db_block]
+  set band [expr {200 * [$block getDbUnitsPerMicron]}]
+  set keyed [lmap iterm $loads {
+    lassign [centre [$iterm getInst]] x y
+    set row [expr {$y / $band}]
+    list $iterm $row [expr {($row % 2 ? -1 : 1) * $x}]
+  }]
+  set keyed [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+  set inputs {}
+  set count 0
+  for {set start 0} {$start < [llength $keyed]} {incr start $fanout} {
+    set group [lmap item [lrange $keyed $start [expr {$start + $fanout - 1}]] {lindex $item 0}]
+    set xs [lmap iterm $group {lindex [centre [$iterm getInst]] 0}]
+    set ys [lmap iterm $group {lindex [centre [$iterm getInst]] 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set name "scan_enable_${level}_$count"
+    set buffer [new_cell $master $name $x $y]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm X] connect $net
+    foreach iterm $group {
+      $iterm connect $net
+    }
+    lappend inputs [$buffer findITerm A]
+    incr count
+  }
+  return $inputs
+}
+
+proc build_tree {root loads prefix} {
+  set level 0
+  set loads [buffer_level $loads 24 sky130_fd_sc_hd__buf_4 ${prefix}0]
+  while {[llength $loads] > 1} {
+    incr level
+    set loads [buffer_level $loads 12 sky130_fd_sc_hd__buf_8 $prefix$level]
+  }
+  [lindex $loads 0] connect $root
+  return [expr {$level + 1}]
+}
+
+set true_loads {}
+set inverted_loads {}
+foreach load [tree_loads $scan_enable 0] {
+  lassign $load iterm inverted
+  $iterm disconnect
+  if {$inverted} {
+    lappend inverted_loads $iterm
+  } else {
+    lappend true_loads $iterm
+  }
+}
+utl::info FLW 947 "scan_en drives [llength $true_loads] pins and [llength $inverted_loads] inverted"
+set levels [build_tree $scan_enable $true_loads ""]
+if {[llength $inverted_loads] > 0} {
+  lassign [centre [[lindex $inverted_loads 0] getInst]] x y
+  set inverter [new_cell sky130_fd_sc_hd__inv_4 scan_enable_inverter $x $y]
+  [$inverter findITerm A] connect $scan_enable
+  set inverted_net [odb::dbNet_create $block scan_enable_inverted]
+  [$inverter findITerm Y] connect $inverted_net
+  build_tree $inverted_net $inverted_loads inverted_
+}
+puts $report "scan_en tree: $levels levels"
+close $report
+
+# PORT BUFFERS
+# Placement buffers no input under case analysis, so the scan inputs and
+# test_mode get their port buffer here, beside the pin.
+proc port_buffer {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set net [$port getNet]
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
+  set name "[string trim [regsub -all {\W+} $port_name _] _]_port_buffer"
+  set buffer [new_cell sky130_fd_sc_hd__buf_2 $name $x $y]
+  set output [odb::dbNet_create $block $name]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  port_buffer "scan_in\[$chain\]"
+}
+port_buffer test_mode
+
+global_connect

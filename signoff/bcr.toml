@@ -1,0 +1,49 @@
+include = "signoff/bcr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/bcr/synth.v"
+def = "build/bcr/final.def"
+gds = "build/bcr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bcr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bcr_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains, lock-up latches and the scan_out gates are added after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through two-flop synchronizers"
+
+# BANK PINS
+[[timing.macro_pin]]
+name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
+reason = "the banks' Liberty limits address and mask slew to 0.04 ns, which no kit cell meets; the constraints hold these pins to the design limit of 1.5 ns"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches between the clock domains of a scan chain"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]", "reg_wdata[24]"]
+reason = "no register of the map has a writable field above bit 23, while the port is 32 bits wide by the requirements"
