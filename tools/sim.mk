@@ -1,0 +1,61 @@
+POPPY ?= poppy
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+DESIGN_JSON ?= design.json
+
+# DESIGN AND BENCH, AS DESIGN.JSON NAMES THEM
+design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); v = d$(1); print(" ".join(map(str, v)) if isinstance(v, list) else v)')
+SIM_RTL ?= $(call design_field,["files"])
+SIM_BENCH ?= $(call design_field,["bench"]["files"])
+SIM_BENCH_TOP ?= $(call design_field,["bench"]["top"])
+SIM_PERIOD_NS ?= $(call design_field,["clocks"][0]["period_ns"])
+
+# MODELS
+# Kit cells from the PDK's functional Verilog, read as a library so that only
+# the cells in use are elaborated.
+SIM_KIT_VERILOG ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_MODELS ?= tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+SIM_LIBRARIES = -v $(SIM_KIT_VERILOG)/primitives.v -v $(SIM_KIT_VERILOG)/sky130_fd_sc_hd.v
+
+POPPY_FLAGS = --timescale 1ns/1ps --threads $(SIM_THREADS) --seed $(SIM_SEED) -DFUNCTIONAL -DUNIT_DELAY=
+
+# FOUR-STATE X CHECK
+# Each run is a bench run named as design.json names it, such as
+# test=reset_core or test=stalls,seed=2. A run passes only with exit 0, the
+# bench's BENCH PASS and the checker's summary with edges seen in both
+# domains and no unknown output.
+XCHECK_RUNS ?= test=reset_core test=reset_reg
+XCHECK_CHECKER ?= tb/bcr_xcheck.sv
+XCHECK_DIR ?= build/xcheck
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@failed=0; \
+	for run in $(XCHECK_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
+	  log=$(XCHECK_DIR)/$$run.log; \
+	  $(POPPY) sim $(POPPY_FLAGS) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(XCHECK_CHECKER) $(SIM_LIBRARIES) \
+	    --top $(SIM_BENCH_TOP) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  summary=$$(grep '^XCHECK clk_core edges' $$log | tail -n 1); \
+	  if [ $$code -ne 0 ]; then \
+	    reason="the simulator exited with $$code"; \
+	  elif [ -z "$$summary" ]; then \
+	    reason="no checker summary"; \
+	  elif ! echo "$$summary" | awk '$$4 > 0 && $$7 > 0 && $$9 == 0 { ok = 1 } END { exit !ok }'; then \
+	    reason="$$summary"; \
+	  elif grep -q 'BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then \
+	    reason="the bench did not pass"; \
+	  else \
+	    reason=""; \
+	  fi; \
+	  if [ -n "$$reason" ]; then \
+	    failed=1; \
+	    echo "xcheck $$run: FAIL ($$reason), see $$log"; \
+	    grep -m 5 'XCHECK unknown' $$log; \
+	  else \
+	    echo "xcheck $$run: pass ($$summary)"; \
+	  fi; \
+	done; \
+	exit $$failed
