@@ -103,6 +103,11 @@ if {$bcr_mode eq "func"} {
     set_output_delay {*}$core_edge -max 5.0 [get_ports trig_*]
     set_output_delay {*}$core_edge -min 0.0 [get_ports trig_*]
 
+    # South: scan inputs, which the stitched chains' first flops read even
+    # with scan_en held low
+    set_input_delay {*}$core_edge -max 6.25 [get_ports scan_in*]
+    set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
+
     # North: register port
     set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
     set register_outputs [get_ports {reg_ack reg_rdata*}]
