@@ -488,7 +488,8 @@ than 1,000 passes after a decoded one):
    * - K28.1
      - frame-sync trigger
 
-Payload bytes fill each 32-bit word from bits 7:0 upward. The CRC is
+Payload bytes fill each 32-bit word from bits 7:0 upward. A code group in
+error adds no byte to the frame and marks it bad. The CRC is
 CRC-16 with polynomial 0x1021, initial value 0xFFFF, MSB first, no final
 XOR, over the payload bytes, and is sent high byte first. A frame is good when
 the CRC over payload and CRC bytes is zero, it holds a whole number of words,

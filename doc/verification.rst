@@ -95,7 +95,9 @@ Runs
      - R1
    * - ``test=reset_core``
      - core reset in mid-read and in mid-traffic, an access in the first
-       cycle after it ends, recovery of frames
+       cycle after it ends, recovery of frames, and ``clk_adc`` following
+       ``clk_core`` in test mode. In every run, the first ``clk_adc`` edge
+       must come exactly 10 ``clk_core`` edges after each core reset ends.
      - R4, R6
    * - ``test=reset_reg``
      - register reset in mid-request and mid-write, an access in the first
@@ -111,7 +113,10 @@ Runs
      - R3
    * - ``test=idle``
      - silence and noise with no frame and no trigger, then alignment loss
-       and recovery within a burst
+       and recovery within a burst. A line built by the testbench itself
+       then covers the D.x.7 alternate codes, disparity errors, the
+       ``ALIGN_N`` and ``LOSS_N`` counts at several values, and frames cut
+       by errors.
      - R5
    * - ``test=collisions``
      - tap access while adapting, latch while counting, back-pressure with a

@@ -62,6 +62,7 @@ module bcr_tb;
   localparam real REG_PERIOD_NS   = 40.0;
   localparam real REG_FIRST_EDGE  = 7.3;   // keeps clk_reg edges and drive points off the clk_core edges
   localparam int  QUIET_PASSES    = 40;    // no frame or trigger is possible this soon after a core reset
+  localparam int  RELEASE_TO_ADC  = 10;    // two synchronizer edges, then phases 1 to 8
   localparam int  REG_TIMEOUT     = 200;   // clk_reg cycles for one handshake phase
   localparam int  MAX_PRINTED     = 40;
 
@@ -359,6 +360,8 @@ module bcr_tb;
   bit      first_edge_missing;
   longint  core_assert_cycle;
   longint  core_release_cycle;
+  realtime last_core_rise;
+  bit      release_near_edge;     // the release may have been taken at that edge
   longint  quiet_until_cycle;
   int      core_resets;
 
@@ -399,6 +402,7 @@ module bcr_tb;
 
   always @(posedge clk_core) begin
     cycle = cycle + 1;
+    last_core_rise = $realtime;
     #(DRIVE_NS);
     start_core_cycle();
   end
@@ -412,7 +416,10 @@ module bcr_tb;
     adc_rise = adc_high && !clk_adc_was_high;
     clk_adc_was_high = adc_high;
 
-    if (rst_core_n !== 1'b1) begin
+    // With test_mode high clk_core drives clk_adc, so the pass reference is not followed.
+    if (test_mode === 1'b1) begin
+      adc_rise = 1'b0;
+    end else if (rst_core_n !== 1'b1) begin
       ref_valid = 1'b0;
       if (started && cycle > core_assert_cycle && clk_adc !== 1'b0)
         fail("clk_adc is not low during the core reset");
@@ -423,9 +430,10 @@ module bcr_tb;
         fwd_pos = 16 * adc_pos;
         quiet_until_cycle = cycle + 16 * QUIET_PASSES;
         first_edge_missing = 1'b0;
-        expect_that(cycle - core_release_cycle >= 8 && cycle - core_release_cycle <= 16,
-                    $sformatf("first clk_adc edge %0d cycles after the core reset release, expected 8 to 16",
-                              cycle - core_release_cycle));
+        expect_that(cycle - core_release_cycle == RELEASE_TO_ADC ||
+                    (release_near_edge && cycle - core_release_cycle == RELEASE_TO_ADC - 1),
+                    $sformatf("first clk_adc edge %0d clk_core edges after the core reset release, expected %0d",
+                              cycle - core_release_cycle, RELEASE_TO_ADC));
       end else if (started && !first_edge_missing && cycle - core_release_cycle > 40) begin
         first_edge_missing = 1'b1;
         fail("no clk_adc edge within 40 cycles of the core reset release");
@@ -972,6 +980,7 @@ module bcr_tb;
   task automatic release_core_reset();
     rst_core_n = 1'b1;
     core_release_cycle = cycle;
+    release_near_edge = $realtime - last_core_rise < 0.1 || $realtime - last_core_rise > core_period - 0.1;
     first_edge_missing = 1'b0;
   endtask
 
@@ -1234,7 +1243,275 @@ module bcr_tb;
       wait_freeze();
       compare_taps();
     end
+
+    if (name == "idle")
+      run_directed_line();
     finish_run();
+  endtask
+
+  // DIRECTED LINE
+  // The far end's code groups are built here, without the model, and sent as an ideal line:
+  // the level of each bit on an odd ADC sample and the mean of two neighbouring bits on the
+  // even one. With the offset removal off, timing recovery holds mu at zero, the slicer sees
+  // exactly EQ_CFG.REF and nothing adapts, so every bit is received as sent.
+  localparam int LINE_FIRST_SAMPLE = 61;   // odd, since odd samples give the on-time interpolants
+  localparam int LINE_LEVEL        = 128;  // ADC codes, 4 x 128 = EQ_CFG.REF
+  localparam int LINE_SETTLE       = 6;    // K28.5 around a setting change
+  localparam int LINE_TAIL         = 40;   // K28.5 at the end, while the counters are read
+
+  typedef enum int {FAULT_NONE, FAULT_SEVEN, FAULT_DISPARITY, FAULT_INSERT} fault_t;
+
+  logic [9:0]  line_codes [$];
+  int          line_rd;
+  logic [33:0] line_frames [$];
+  int          line_good;
+  int          line_bad;
+  int          line_errors;             // code errors while aligned
+  int          line_losses;
+  int          line_setting_group [$];
+  logic [31:0] line_setting_value [$];
+
+  function automatic void line_send(input logic [7:0] value, input bit control);
+    logic [9:0] code;
+    code = encode_group(value, control, line_rd);
+    line_rd = rd_after_group(code, line_rd);
+    line_codes.push_back(code);
+  endfunction
+
+  function automatic void line_comma(input int count);
+    for (int i = 0; i < count; i++)
+      line_send(K28_5, 1'b1);
+  endfunction
+
+  function automatic void line_invalid(input int count);
+    for (int i = 0; i < count; i++)
+      line_codes.push_back(invalid_group(line_rd));
+  endfunction
+
+  // FRM_CFG is written while the K28.5 that follow are received.
+  function automatic void line_setting(input logic [31:0] value);
+    line_setting_group.push_back(line_codes.size());
+    line_setting_value.push_back(value);
+    line_comma(LINE_SETTLE);
+  endfunction
+
+  function automatic logic [63:0] line_payload(input int seed);
+    logic [63:0] payload;
+    for (int i = 0; i < 8; i++)
+      payload[8*i +: 8] = 8'(37 * seed + 11 * i);
+    return payload;
+  endfunction
+
+  function automatic logic [63:0] with_byte(input logic [63:0] payload, input int index, input logic [7:0] value);
+    logic [63:0] result;
+    result = payload;
+    result[8*index +: 8] = value;
+    return result;
+  endfunction
+
+  // The framer drops a code group in error, so the expected words come from the bytes it keeps.
+  function automatic void expect_line_frame(input logic [7:0] kept [$], input bit error_seen);
+    logic [15:0] crc;
+    int          words;
+    bit          bad;
+
+    crc = 16'hFFFF;
+    foreach (kept[i])
+      crc = crc16_byte(crc, kept[i]);
+    bad = error_seen || crc != 16'h0 || kept.size() % 4 != 2;
+    words = kept.size() / 4;
+    for (int w = 0; w < words; w++)
+      line_frames.push_back({bad && w == words - 1, w == words - 1, kept[4*w+3], kept[4*w+2], kept[4*w+1], kept[4*w]});
+    if (bad)
+      line_bad++;
+    else
+      line_good++;
+  endfunction
+
+  // A frame of eight payload bytes and its CRC, with one fault at byte index at. Sent while
+  // the framer is not aligned, it must not be delivered.
+  function automatic void line_frame(input logic [63:0] payload, input fault_t fault, input int at, input bit aligned);
+    logic [7:0]  sent [$];
+    logic [7:0]  kept [$];
+    logic [15:0] crc;
+    logic [9:0]  code;
+
+    crc = 16'hFFFF;
+    for (int i = 0; i < 8; i++) begin
+      sent.push_back(payload[8*i +: 8]);
+      crc = crc16_byte(crc, payload[8*i +: 8]);
+    end
+    sent.push_back(crc[15:8]);
+    sent.push_back(crc[7:0]);
+
+    line_send(K27_7, 1'b1);
+    foreach (sent[i]) begin
+      if (i == at && fault == FAULT_INSERT)
+        line_invalid(1);
+      if (i == at && fault == FAULT_SEVEN) begin
+        code = swap_seven(encode_group(sent[i], 1'b0, line_rd));
+        line_rd = rd_after_group(code, line_rd);
+        line_codes.push_back(code);
+      end else if (i == at && fault == FAULT_DISPARITY) begin
+        code = encode_group(sent[i], 1'b0, -line_rd);
+        line_rd = rd_after_group(code, line_rd);
+        line_codes.push_back(code);
+      end else begin
+        line_send(sent[i], 1'b0);
+        kept.push_back(sent[i]);
+      end
+    end
+    line_send(K29_7, 1'b1);
+
+    if (aligned) begin
+      if (fault != FAULT_NONE)
+        line_errors++;
+      expect_line_frame(kept, fault != FAULT_NONE);
+    end
+  endfunction
+
+  // SOF and eight payload bytes, then code errors up to LOSS_N. The loss cuts the frame, and a
+  // zero word takes the place of the held second word.
+  function automatic void line_cut_frame(input logic [63:0] payload, input int errors);
+    line_send(K27_7, 1'b1);
+    for (int i = 0; i < 8; i++)
+      line_send(payload[8*i +: 8], 1'b0);
+    line_invalid(errors);
+    line_errors += errors;
+    line_losses++;
+    line_frames.push_back({2'b00, payload[31:0]});
+    line_frames.push_back({2'b11, 32'h0});
+    line_bad++;
+  endfunction
+
+  // After a loss the framer hunts at the boundary it had, so the next K28.5 is the first of
+  // ALIGN_N and a frame sent before the last of them is not delivered.
+  function automatic void build_line();
+    line_codes.delete();
+    line_frames.delete();
+    line_setting_group.delete();
+    line_setting_value.delete();
+    line_rd = -1;
+    line_good = 0;
+    line_bad = 0;
+    line_errors = 0;
+    line_losses = 0;
+
+    // Alignment, then D.x.7 with the primary and alternate codes exchanged
+    line_comma(40);
+    line_frame(line_payload(1), FAULT_NONE, 0, 1'b1);
+    line_comma(4);
+    line_frame(with_byte(line_payload(2), 2, 8'hF1), FAULT_SEVEN, 2, 1'b1);
+    line_comma(4);
+    line_frame(with_byte(line_payload(3), 5, 8'hEB), FAULT_SEVEN, 5, 1'b1);
+    line_comma(4);
+
+    // LOSS_N 2: one error marks the frame bad and keeps the alignment. D.0 has no neutral 6b
+    // code, so its other column is a disparity error. An added invalid group leaves the bytes
+    // and the CRC whole, so only the error itself can mark that frame bad.
+    line_setting(frm_cfg_word(4, 2));
+    line_frame(with_byte(line_payload(4), 3, 8'h00), FAULT_DISPARITY, 3, 1'b1);
+    line_comma(4);
+    line_frame(line_payload(5), FAULT_INSERT, 5, 1'b1);
+    line_comma(4);
+
+    // LOSS_N 5, then three K28.5 of ALIGN_N 4
+    line_setting(frm_cfg_word(4, 5));
+    line_cut_frame(line_payload(6), 5);
+    line_comma(3);
+    line_frame(line_payload(7), FAULT_NONE, 0, 1'b0);
+    line_comma(2);
+
+    // LOSS_N 12: eleven errors keep the alignment and twelve lose it, then six K28.5 of ALIGN_N 7
+    line_setting(frm_cfg_word(7, 12));
+    line_frame(line_payload(8), FAULT_NONE, 0, 1'b1);
+    line_comma(2);
+    line_invalid(11);
+    line_errors += 11;
+    line_comma(2);
+    line_invalid(12);
+    line_errors += 12;
+    line_losses++;
+    line_comma(6);
+    line_frame(line_payload(9), FAULT_NONE, 0, 1'b0);
+    line_comma(8);
+    line_frame(line_payload(10), FAULT_NONE, 0, 1'b1);
+    line_comma(LINE_TAIL);
+  endfunction
+
+  function automatic int line_level(input int b);
+    logic [9:0] code;
+    if (b < 0 || b >= 10 * line_codes.size())
+      return 0;
+    code = line_codes[b / 10];
+    return code[9 - b % 10] ? LINE_LEVEL : -LINE_LEVEL;
+  endfunction
+
+  function automatic int line_sample(input int group);
+    return LINE_FIRST_SAMPLE + 20 * group;
+  endfunction
+
+  task automatic load_line();
+    int bits;
+    bits = 10 * line_codes.size();
+    adc_count = LINE_FIRST_SAMPLE + 2 * bits + 8;
+    for (int m = 0; m < adc_count; m++)
+      adc_mem[m] = 12'h200;
+    for (int b = -1; b < bits; b++) begin
+      if (b >= 0)
+        adc_mem[LINE_FIRST_SAMPLE + 2 * b] = 12'(512 + line_level(b));
+      adc_mem[LINE_FIRST_SAMPLE + 2 * b + 1] = 12'(512 + (line_level(b) + line_level(b + 1)) / 2);
+    end
+
+    fwd_count = 0;
+    fwd_period = 1;
+    trig_count = 0;
+    expected_latency = 0;
+    frame_word_count = line_frames.size();
+    foreach (line_frames[i])
+      frame_mem[i] = {2'b00, line_frames[i]};
+  endtask
+
+  task automatic wait_sample(input longint sample);
+    while (adc_pos < sample)
+      @(negedge clk_core);
+  endtask
+
+  task automatic run_directed_line();
+    logic [31:0] status;
+    int          at;
+
+    build_line();
+    load_line();
+    note($sformatf("directed line: %0d code groups, %0d ADC samples, %0d frame words, %0d code errors and %0d alignment losses expected",
+                   line_codes.size(), adc_count, frame_word_count, line_errors, line_losses));
+    frame_mode = EXPECT_EXACT;
+    trig_mode = EXPECT_EXACT;
+    watchdog_deadline = $realtime + 2.0 * adc_count * 16.0 * core_period + 1.0e6;
+    begin_case_after_reset(157.3);
+
+    reg_write(ADDR_ADC_CFG, ADC_CFG_DEFAULT & ~32'h10);
+    expect_that(adc_pos + 8 < LINE_FIRST_SAMPLE, $sformatf("precondition: ADC_CFG written at ADC sample %0d, before the line starts", adc_pos));
+
+    foreach (line_setting_group[i]) begin
+      at = line_sample(line_setting_group[i] + 2);
+      wait_sample(at);
+      reg_write(ADDR_FRM_CFG, line_setting_value[i]);
+      expect_that(adc_pos < at + 40, $sformatf("precondition: FRM_CFG %h written at ADC sample %0d, after its K28.5 ended", line_setting_value[i], adc_pos));
+    end
+
+    at = line_sample(line_codes.size() - LINE_TAIL + 4);
+    wait_sample(at);
+    read_status(status);
+    expect_that(status[STATUS_ALIGNED] === 1'b1 && status[STATUS_BURST] === 1'b1,
+                $sformatf("STATUS %h at the end of the directed line, expected aligned in a burst", status));
+    check_counters(0, 1'b0);
+    expect_register(ADDR_FRAMES_GOOD, line_good, "FRAMES_GOOD after the directed line");
+    expect_register(ADDR_FRAMES_BAD, line_bad, "FRAMES_BAD after the directed line");
+    expect_register(ADDR_CODE_ERRORS, line_errors, "CODE_ERRORS after the directed line");
+    expect_register(ADDR_ALIGN_LOSSES, line_losses, "ALIGN_LOSSES after the directed line");
+    expect_that(adc_pos < line_sample(line_codes.size()), "precondition: the counters were read before the directed line ended");
+    check_all_delivered();
   endtask
 
   // RESET_CORE
@@ -1395,7 +1672,34 @@ module bcr_tb;
     read_status(status);
     expect_that(status[STATUS_FIFO_EMPTY] === 1'b1, $sformatf("STATUS %h: FIFO not empty after a core reset", status));
     wait_passes(QUIET_PASSES);
+    check_test_mode_clock();
     finish_run();
+  endtask
+
+  // With test_mode high the clock mux passes clk_core to clk_adc, in phase. The divider keeps
+  // counting, so the pass reference holds again once test_mode is low.
+  task automatic check_test_mode_clock();
+    int wrong;
+
+    quiet_streams('0, 10'h200);
+    @(negedge clk_core);
+    #(1.1);
+    test_mode = 1'b1;
+    wrong = 0;
+    for (int i = 0; i < 32; i++) begin
+      @(posedge clk_core);
+      #(1.1);
+      if (clk_adc !== 1'b1)
+        wrong++;
+      @(negedge clk_core);
+      #(1.1);
+      if (clk_adc !== 1'b0)
+        wrong++;
+    end
+    expect_that(wrong == 0, $sformatf("clk_adc differs from clk_core at %0d of 64 points with test_mode high", wrong));
+    test_mode = 1'b0;
+    wait_core_cycles(40);
+    note("test_mode high for 32 cycles: clk_adc followed clk_core");
   endtask
 
   // RESET_REG
@@ -2008,6 +2312,8 @@ module bcr_tb;
     clk_adc_was_high = 1'b0;
     first_edge_missing = 1'b0;
     quiet_until_cycle = 0;
+    last_core_rise = 0.0;
+    release_near_edge = 1'b0;
     fwd_source = SOURCE_CONST;
     adc_source = SOURCE_CONST;
     fwd_const = '0;

@@ -102,4 +102,153 @@ package bcr_tb_pkg;
     return k - EC_TAPS - FFE_TAPS;
   endfunction
 
+  // FRAME FIELDS
+  localparam logic [7:0] K28_5 = 8'hBC;
+  localparam logic [7:0] K27_7 = 8'hFB;   // start of frame
+  localparam logic [7:0] K29_7 = 8'hFD;   // end of frame
+
+  function automatic logic [31:0] frm_cfg_word(input int align_n, input int loss_n);
+    return {24'h0, loss_n[3:0], align_n[3:0]};
+  endfunction
+
+  function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] value);
+    logic [15:0] result;
+    result = crc ^ {value, 8'h00};
+    for (int i = 0; i < 8; i++)
+      result = result[15] ? {result[14:0], 1'b0} ^ 16'h1021 : {result[14:0], 1'b0};
+    return result;
+  endfunction
+
+  // 8B/10B ENCODER
+  // Code groups are held with bit a, the first sent, in bit 9. Each table gives {RD-, RD+}.
+  function automatic logic [11:0] six_codes(input logic [4:0] low);
+    case (low)
+      5'd0:    return {6'b100111, 6'b011000};
+      5'd1:    return {6'b011101, 6'b100010};
+      5'd2:    return {6'b101101, 6'b010010};
+      5'd3:    return {6'b110001, 6'b110001};
+      5'd4:    return {6'b110101, 6'b001010};
+      5'd5:    return {6'b101001, 6'b101001};
+      5'd6:    return {6'b011001, 6'b011001};
+      5'd7:    return {6'b111000, 6'b000111};
+      5'd8:    return {6'b111001, 6'b000110};
+      5'd9:    return {6'b100101, 6'b100101};
+      5'd10:   return {6'b010101, 6'b010101};
+      5'd11:   return {6'b110100, 6'b110100};
+      5'd12:   return {6'b001101, 6'b001101};
+      5'd13:   return {6'b101100, 6'b101100};
+      5'd14:   return {6'b011100, 6'b011100};
+      5'd15:   return {6'b010111, 6'b101000};
+      5'd16:   return {6'b011011, 6'b100100};
+      5'd17:   return {6'b100011, 6'b100011};
+      5'd18:   return {6'b010011, 6'b010011};
+      5'd19:   return {6'b110010, 6'b110010};
+      5'd20:   return {6'b001011, 6'b001011};
+      5'd21:   return {6'b101010, 6'b101010};
+      5'd22:   return {6'b011010, 6'b011010};
+      5'd23:   return {6'b111010, 6'b000101};
+      5'd24:   return {6'b110011, 6'b001100};
+      5'd25:   return {6'b100110, 6'b100110};
+      5'd26:   return {6'b010110, 6'b010110};
+      5'd27:   return {6'b110110, 6'b001001};
+      5'd28:   return {6'b001110, 6'b001110};
+      5'd29:   return {6'b101110, 6'b010001};
+      5'd30:   return {6'b011110, 6'b100001};
+      default: return {6'b101011, 6'b010100};
+    endcase
+  endfunction
+
+  function automatic logic [7:0] four_codes(input logic [2:0] high, input bit control);
+    if (control) begin
+      case (high)
+        3'd0:    return {4'b1011, 4'b0100};
+        3'd1:    return {4'b0110, 4'b1001};
+        3'd2:    return {4'b1010, 4'b0101};
+        3'd3:    return {4'b1100, 4'b0011};
+        3'd4:    return {4'b1101, 4'b0010};
+        3'd5:    return {4'b0101, 4'b1010};
+        3'd6:    return {4'b1001, 4'b0110};
+        default: return {4'b0111, 4'b1000};
+      endcase
+    end
+    case (high)
+      3'd0:    return {4'b1011, 4'b0100};
+      3'd1:    return {4'b1001, 4'b1001};
+      3'd2:    return {4'b0101, 4'b0101};
+      3'd3:    return {4'b1100, 4'b0011};
+      3'd4:    return {4'b1101, 4'b0010};
+      3'd5:    return {4'b1010, 4'b1010};
+      3'd6:    return {4'b0110, 4'b0110};
+      default: return {4'b1110, 4'b0001};
+    endcase
+  endfunction
+
+  localparam logic [7:0] FOUR_ALTERNATE_SEVEN = {4'b0111, 4'b1000};
+
+  function automatic int ones(input logic [5:0] bits);
+    int count;
+    count = 0;
+    for (int i = 0; i < 6; i++)
+      count += int'(bits[i]);
+    return count;
+  endfunction
+
+  // Running disparity (-1 or +1) after a sub-block
+  function automatic int rd_after_six(input logic [5:0] bits, input int rd);
+    if (ones(bits) > 3 || bits == 6'b000111)
+      return 1;
+    if (ones(bits) < 3 || bits == 6'b111000)
+      return -1;
+    return rd;
+  endfunction
+
+  function automatic int rd_after_four(input logic [3:0] bits, input int rd);
+    if (ones({2'b00, bits}) > 2 || bits == 4'b0011)
+      return 1;
+    if (ones({2'b00, bits}) < 2 || bits == 4'b1100)
+      return -1;
+    return rd;
+  endfunction
+
+  function automatic int rd_after_group(input logic [9:0] code, input int rd);
+    return rd_after_four(code[3:0], rd_after_six(code[9:4], rd));
+  endfunction
+
+  // D.x.7 takes the alternate 4b code where the primary would give a run of five.
+  function automatic logic [9:0] encode_group(input logic [7:0] value, input bit control, input int rd);
+    logic [11:0] six_pair;
+    logic [7:0]  four_pair;
+    logic [5:0]  six;
+    logic [4:0]  low;
+    logic [2:0]  high;
+    int          middle;
+    bit          alternate;
+
+    low = value[4:0];
+    high = value[7:5];
+    six_pair = (control && low == 5'd28) ? {6'b001111, 6'b110000} : six_codes(low);
+    six = (rd < 0) ? six_pair[11:6] : six_pair[5:0];
+    middle = rd_after_six(six, rd);
+    alternate = !control && high == 3'd7 &&
+                ((middle < 0 && (low == 5'd17 || low == 5'd18 || low == 5'd20)) ||
+                 (middle > 0 && (low == 5'd11 || low == 5'd13 || low == 5'd14)));
+    four_pair = alternate ? FOUR_ALTERNATE_SEVEN : four_codes(high, control);
+    return {six, (middle < 0) ? four_pair[7:4] : four_pair[3:0]};
+  endfunction
+
+  // Invalid at either disparity, with sub-blocks that cancel, so the running disparity is kept
+  function automatic logic [9:0] invalid_group(input int rd);
+    return (rd < 0) ? 10'b1111100001 : 10'b0000011110;
+  endfunction
+
+  // D.x.7 with the primary and alternate 4b codes exchanged
+  function automatic logic [9:0] swap_seven(input logic [9:0] code);
+    case (code[3:0])
+      4'b0111: return {code[9:4], 4'b1110};
+      4'b1110: return {code[9:4], 4'b0111};
+      4'b1000: return {code[9:4], 4'b0001};
+      default: return {code[9:4], 4'b1000};
+    endcase
+  endfunction
+
 endpackage

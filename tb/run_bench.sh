@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb/bench
+build=${BENCH_BUILD:-build/tb/bench}
 kit=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
