@@ -27,18 +27,56 @@ $(SYNTH_NETLIST): build/stamps/synth.sha
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR ?= $(SYNTH_DIR)/eqcheck
 EQ_WALL_S ?= 1800
+EQ_LIBS = --lib $(SYNTH_CELL_LIB) --lib $(SYNTH_BANK_LIB)
+
+# Reference in folder $(1), with more options $(2)
+define eq_reference
+gatesyn ref --top bcr $(EQ_LIBS) --threads 8 $(if $(SYNTH_LANES),-G LANES=$(SYNTH_LANES)) $(2) \
+  -o $(1)/in/ref.v --findings $(1)/in/ref.found $(SYNTH_RTL) > $(1)/ref.log 2>&1 \
+  || (tail -20 $(1)/ref.log; exit 1)
+endef
+
+# Proof of the job in folder $(1)
+define eq_prove
+cd -P $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+  grep -E 'Verdict|error' eqcheck.out; exit $$status
+endef
 
 eqcheck: $(SYNTH_NETLIST) $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top bcr --lib $(SYNTH_CELL_LIB) --lib $(SYNTH_BANK_LIB) --threads 8 \
-	  $(if $(SYNTH_LANES),-G LANES=$(SYNTH_LANES)) \
-	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(SYNTH_RTL) > $(EQ_DIR)/ref.log 2>&1 \
-	  || (tail -20 $(EQ_DIR)/ref.log; exit 1)
+	$(call eq_reference,$(EQ_DIR))
 	cp $(EQ_NETLIST) $(EQ_DIR)/in/synth.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	python3 tools/eqcheck_job.py --top bcr --reference in/ref.v --netlist in/synth.v --stages in/stages \
-	  --findings $(EQ_DIR)/in/ref.found --lib $(SYNTH_CELL_LIB) --lib $(SYNTH_BANK_LIB) \
+	  --findings $(EQ_DIR)/in/ref.found $(EQ_LIBS) \
 	  --clock clk_core --clock clk_reg --hold scan_en=0 --wall $(EQ_WALL_S) --threads 8 -o $(EQ_DIR)/job.yaml
-	cd -P $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
-	  grep -E 'Verdict|error' eqcheck.out; exit $$status
+	$(call eq_prove,$(EQ_DIR))
+
+# NETLIST OF THE FLOW
+# laypnr writes the netlist of a flow database, after global placement
+# unless EQ_STAGE names another (6_final for the routed design). The proof
+# holds scan_en at 0, and the chain outputs, which the RTL ties to 0 and
+# the flow gates with scan_en, come off both sides. test_mode stays free,
+# so that the port buffer which the scan script puts on it is proved too.
+include $(CURDIR)/tools/flow.mk
+EQ_STAGE ?= 3_3_place_gp
+EQ_ODB ?= build/flow/results/sky130hd/bcr/base/$(EQ_STAGE).odb
+EQ_FLOW_DIR ?= $(SYNTH_DIR)/eqcheck_$(EQ_STAGE)
+EQ_SCAN_OUTPUTS = scan_out
+EQ_FLOW_HOLD ?= scan_en=0
+
+.PHONY: eqcheck-flow
+eqcheck-flow: $(EQ_ODB)
+	rm -rf $(EQ_FLOW_DIR)
+	mkdir -p $(EQ_FLOW_DIR)/in
+	ODB=$(EQ_ODB) NETLIST=$(EQ_FLOW_DIR)/netlist.v $(OPENROAD_EXE) -exit -no_init -threads 4 \
+	  scripts/write_netlist.tcl > $(EQ_FLOW_DIR)/netlist.log 2>&1 || (tail -20 $(EQ_FLOW_DIR)/netlist.log; exit 1)
+	$(call eq_reference,$(EQ_FLOW_DIR),$(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)))
+	cp -r $(SYNTH_DIR)/stages $(EQ_FLOW_DIR)/in/stages
+	python3 tools/eqcheck_job.py --top bcr --reference in/ref.v --netlist in/netlist.v \
+	  --netlist-source $(EQ_FLOW_DIR)/netlist.v $(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)) \
+	  --stages in/stages --findings $(EQ_FLOW_DIR)/in/ref.found $(EQ_LIBS) \
+	  --clock clk_core --clock clk_reg $(addprefix --hold ,$(EQ_FLOW_HOLD)) \
+	  --wall $(EQ_WALL_S) --threads 8 -o $(EQ_FLOW_DIR)/job.yaml
+	$(call eq_prove,$(EQ_FLOW_DIR))
