@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 8
 STAMPS := build/stamps
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS := $(RTL_FILES) design.json $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
-FLOW_STAMP_INPUTS := $(wildcard flow/*.tcl flow/*.mk constraints/*.sdc scripts/*.py scripts/*.tcl) mk/flow.mk tools/flow.mk
+FLOW_STAMP_INPUTS := $(wildcard flow/*.tcl flow/*.mk constraints/*.sdc) scripts/macro_views.py mk/flow.mk tools/flow.mk
 
 .PHONY: FORCE
 $(STAMPS)/%.sha: FORCE
@@ -23,6 +23,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/synth.mk
 include mk/flow.mk
+include mk/measure.mk
 
 # FUNCTION
 # Lock, design, testbench, coverage and mutants, as sign-off judges them.

@@ -1,0 +1,45 @@
+# OWN MEASUREMENTS
+# The tool and the flow's paths come from mk/flow.mk, which must be read first.
+STAGE ?= 6_final
+DB ?= $(FLOW_RESULTS)/$(STAGE).odb
+MEASURE_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MEASURE_IR_CORNER ?= tt_025C_1v80
+MEASURE_DIR = $(CURDIR)/build/measure/$(basename $(notdir $(DB)))
+MEASURE_ENV = MEASURE_DB=$(abspath $(DB)) MEASURE_OUT=$(MEASURE_DIR) MEASURE_SDC=$(FLOW_SDC) \
+  MACRO_VIEWS=$(MACRO_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
+MEASURE_TOOL = $(OPENROAD_EXE) -exit -no_init -threads 4
+
+.PHONY: measure measure-clocks measure-utilization measure-hold-buffers measure-ir
+
+# Every measurement runs, and any miss fails the whole.
+measure:
+	@status=0; \
+	for target in measure-utilization measure-hold-buffers measure-clocks measure-ir; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status
+
+measure-utilization:
+	@mkdir -p $(MEASURE_DIR)
+	set -o pipefail; $(MEASURE_ENV) $(MEASURE_TOOL) scripts/measure_utilization.tcl 2>&1 \
+	  | tee $(MEASURE_DIR)/utilization.log
+
+measure-hold-buffers:
+	@mkdir -p $(MEASURE_DIR)
+	set -o pipefail; $(MEASURE_ENV) $(MEASURE_TOOL) scripts/measure_hold_buffers.tcl 2>&1 \
+	  | tee $(MEASURE_DIR)/hold_buffers.log
+
+# One session for each corner, since each reads its own Liberty and parasitics.
+measure-clocks:
+	@mkdir -p $(MEASURE_DIR)
+	@set -o pipefail; status=0; \
+	for corner in $(MEASURE_CORNERS); do \
+	  $(MEASURE_ENV) MEASURE_CORNER=$$corner $(MEASURE_TOOL) scripts/measure_clocks.tcl 2>&1 \
+	    | tee $(MEASURE_DIR)/clocks_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+measure-ir:
+	@mkdir -p $(MEASURE_DIR)
+	set -o pipefail; $(MEASURE_ENV) MEASURE_CORNER=$(MEASURE_IR_CORNER) $(MEASURE_TOOL) scripts/measure_ir.tcl 2>&1 \
+	  | tee $(MEASURE_DIR)/ir.log
