@@ -424,7 +424,9 @@ module bcr_tb;
       if (started && cycle > core_assert_cycle && clk_adc !== 1'b0)
         fail("clk_adc is not low during the core reset");
     end else if (!ref_valid) begin
-      if (adc_rise) begin
+      // Gate-level runs start from random states, so clk_adc may toggle
+      // before the first reset has acted.
+      if (adc_rise && started) begin
         ref_valid = 1'b1;
         ref_origin = cycle - 8;
         fwd_pos = 16 * adc_pos;
