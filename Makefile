@@ -24,6 +24,8 @@ include tools/sim.mk
 include tools/synth.mk
 include mk/flow.mk
 include mk/measure.mk
+include mk/handoff.mk
+include mk/scan.mk
 
 # FUNCTION
 # Lock, design, testbench, coverage and mutants, as sign-off judges them.
