@@ -556,16 +556,32 @@ Floorplan
      - figure
    * - bank footprint
      - 479.78 x 397.5 um, 190,713 um2 each, 1.716 mm2 for nine
-   * - standard cells (estimate until RTL freeze)
-     - 0.49 mm2 with scan flops
+   * - standard cells, placed with scan
+     - 0.308 mm2 (27,471 cells, taps aside)
    * - utilization
      - 48%, standard cells and banks over the core area
-   * - core (estimate until RTL freeze)
-     - (0.49 + 1.716) / 0.48 = 4.6 mm2, 2,710 x 1,695 um at 1.6:1
+   * - core
+     - (0.308 + 1.716) / 0.48 = 4.218 mm2, 2,598.1 x 1,623.8 um at 1.6:1
+   * - die
+     - 2,618.3 x 1,645.6 um
+   * - gaps between banks
+     - 49.8 um in both rows
 
 Utilization counts the banks, as the flow's ``CORE_UTILIZATION`` does. At 48%
 of standard cells alone the core would be 2.06 x 1.29 mm, in which two rows
 of four banks fill the width and the ninth bank does not fit.
+
+The outline was fixed at RTL freeze from the standard-cell area of the first
+full placement, scan flops, lock-up latches and placement buffers included.
+The core is 5,648 sites by 597 rows, which gives 1.600:1 and 47.99%, and sits
+in a margin of 10.1 um on the west and east and 10.9 um on the south and
+north, so that it starts on the site and row grid. Five banks take 2,398.9 um
+of the 2,598.1 um width, so the south row leaves 199.2 um. It all goes to the
+four gaps, and C0 and C5 stand flush with the core's west and east edges,
+since a stack of rows beside them would be under 14 um and get no taps. The
+side pins of C0 (``addr0[7:1]``, ``csb0``, ``web0``, on met3) and of C5
+(``addr1[3:1]``, ``csb1``) then face the die margin, whose 10 um carry their
+wires to the outer channel and the band.
 
 Four banks (H0, C2, C3, H2) form the north row, mirrored so that their read
 edges face south. Five banks (C0, C1, H1, C4, C5) form the south row with

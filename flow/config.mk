@@ -25,11 +25,11 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_V
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_VIEWS)/$(BANK)_fast.lib
 
 # FLOORPLAN
-# Trial outline: the plan's estimated core of 2,710 x 1,695 um inside a
-# 10 um margin. At RTL freeze the core is sized from the measured cell area
-# at CORE_UTILIZATION = 48.
-export DIE_AREA = 0 0 2730 1715
-export CORE_AREA = 10 10 2720 1705
+# Outline fixed at RTL freeze from the placed cell area with scan, at 48%
+# and 1.6:1: a core of 5,648 sites by 597 rows, started on the site and row
+# grid inside a margin of about 10 um.
+export DIE_AREA = 0 0 2618.32 1645.6
+export CORE_AREA = 10.12 10.88 2608.2 1634.72
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/scan_replace.tcl
 export MACRO_ROWS_HALO_X = 6
@@ -40,13 +40,37 @@ export POST_PDN_TCL = $(DESIGN_DIR)/power_feeds.tcl
 export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
 
 # PLACE
+# Repairs aim 10% under the slew limit, which the banks' address pins
+# otherwise reach on the extracted wires.
+export SLEW_MARGIN = 10
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/clock_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/padding.tcl
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(DESIGN_DIR)/padding.tcl
+# The pre-tree hook builds the trunk, its taps and the trees below them,
+# and the stage only keeps them. The post-tree hook feeds the clock gates
+# and the divider from early taps, reads the constraints again with the
+# tree's latency and repairs timing, so the stage's own repair is skipped.
+export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
+export CTS_ARGS = -keep_tree
+export BCR_CLOCK_SKEW = 0.3
+export BCR_DIVIDER_LEAD = 0.45
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+export BCR_FLOW_SDC := $(SDC_FILE)
+export BCR_SHIFT_SDC := $(dir $(SDC_FILE))bcr_shift.sdc
+export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTE
+# After global routing the hook repairs hold in shift as well and then the
+# antennas, with a margin, in place of the stage's own antenna repair.
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
-export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/pre_grt.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/post_grt.tcl
+
+# FINISH
+export USE_FILL = 1
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/clock_report.tcl

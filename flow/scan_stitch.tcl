@@ -158,7 +158,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # STITCH
 # Between flops of two clock domains the data passes a latch that is open
 # while the launching clock is low, which gives the capturing flop half a
-# shift period of hold margin whichever tree is later.
+# shift period of hold margin whichever tree is later. The latch stands by
+# the launching flop, on whose tree it is clocked.
 set latches 0
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set listing [open $::env(RESULTS_DIR)/scan_chains.tsv w]
@@ -170,7 +171,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach inst $order($chain) {
     set domain [dict get $flops $inst domain]
     if {$previous ne "NULL" && [dict get $flops $previous domain] ne $domain} {
-      lassign [centre $inst] x y
+      lassign [centre $previous] x y
       set latch [new_cell sky130_fd_sc_hd__dlxtn_1 "scan_lockup_${chain}_$latches" $x $y]
       [$latch findITerm D] connect $source
       [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
@@ -192,7 +193,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # The chain's output is gated by scan_en, so that scan_out stays 0 in the
-  # function. Whatever drove the port before is cut off.
+  # function, and leaves through a port buffer of its own. Whatever drove
+  # the port before is cut off.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set port_net [$port getNet]
   if {$port_net eq "NULL"} {
@@ -219,7 +221,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set gate [new_cell sky130_fd_sc_hd__and2_1 "scan_out_gate_$chain" [$pin xMin] [expr {[$core yMin] + 2 * $dbu}]]
   [$gate findITerm A] connect $source
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm X] connect $port_net
+  set gated [odb::dbNet_create $block "scan_out_gate_${chain}_net"]
+  [$gate findITerm X] connect $gated
+  set buffer [new_cell sky130_fd_sc_hd__buf_2 "scan_out_buffer_$chain" [$pin xMin] [expr {[$core yMin] + 2 * $dbu}]]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $port_net
 
   set hops [llength [lsort -unique [lmap inst $order($chain) {dict get $flops $inst domain}]]]
   puts $report "chain $chain: [llength $order($chain)] flops, [expr {$hops - 1}] lock-up latches, ends on [$inst getName]"
@@ -273,7 +279,7 @@ proc buffer_level {loads fanout master level} {
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     set name "scan_enable_${level}_$count"
     set buffer [new_cell $master $name $x $y]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm X] connect $net
     foreach iterm $group {
       $iterm connect $net
@@ -332,7 +338,7 @@ proc port_buffer {port_name} {
   set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
   set name "[string trim [regsub -all {\W+} $port_name _] _]_port_buffer"
   set buffer [new_cell sky130_fd_sc_hd__buf_2 $name $x $y]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   foreach iterm [$net getITerms] {
     $iterm disconnect
     $iterm connect $output
@@ -345,5 +351,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   port_buffer "scan_in\[$chain\]"
 }
 port_buffer test_mode
+
+# Repair would take out buffers on nets that case analysis holds constant,
+# so the scan cells are kept as built.
+set_dont_touch [get_cells {scan_enable_* scan_out_gate_* scan_out_buffer_* *_port_buffer}]
 
 global_connect

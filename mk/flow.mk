@@ -8,6 +8,9 @@ MACRO_VIEWS = $(FLOW_WORK)/macro
 BANK_MACRO = sky130_sram_1kbyte_1rw1r_32x256_8
 PLACED_DEF = $(CURDIR)/build/bcr/placed.def
 GLOBAL_PLACED_DEF = $(CURDIR)/build/bcr/global_placed.def
+FINAL_DEF = $(CURDIR)/build/bcr/final.def
+FINAL_GDS = $(CURDIR)/build/bcr/final.gds
+FINAL_ODB = $(CURDIR)/build/bcr/final.odb
 
 # The tool, its netlist and its options come from the tools include.
 include $(CURDIR)/tools/flow.mk
@@ -19,7 +22,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   SDC_FILE=$(FLOW_SDC) MACRO_VIEWS=$(MACRO_VIEWS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan global-place place flow-check floorplan-check layout-image
+.PHONY: flow-inputs floorplan global-place place cts route final gds eco signoff-inputs flow \
+  flow-check floorplan-check layout-image routed-image
 
 $(MACRO_VIEWS)/.done: scripts/macro_views.py
 	python3 scripts/macro_views.py $(MACRO_VIEWS)
@@ -50,6 +54,45 @@ place: flow-inputs
 	ODB=$(FLOW_RESULTS)/3_place.odb DEF=$(PLACED_DEF) \
 	  $(OPENROAD_EXE) -exit -no_init -threads 4 scripts/write_def.tcl > $(FLOW_LOGS)/write_placed_def.log
 
+cts: flow-inputs
+	$(FLOW_MAKE) cts
+
+route: flow-inputs
+	$(FLOW_MAKE) route
+
+# The final stage fills, reports and merges the GDS. Its DEF is written
+# by the router from its own database.
+final: flow-inputs
+	$(FLOW_MAKE) finish
+
+# ECO
+# A round of repair on the routed database for the last setup or hold
+# misses, written as the filled database of the variant 'eco', whose final
+# report and GDS are then made as the base's are. With nothing to fix, the
+# round passes the database on unchanged. ECO_SPEF_DIR may name a folder
+# with slow.spef and fast.spef, such as sign-off's extraction, in place of
+# the flow's own.
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/bcr/eco
+ECO_SPEF_DIR ?=
+eco: final
+	mkdir -p $(ECO_RESULTS)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_SDC) ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	grep -q "^eco done" $(FLOW_LOGS)/7_eco.log
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+
+gds: eco
+	python3 flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $(FINAL_GDS)
+
+# Layouts for the sign-off configuration
+signoff-inputs: gds
+	cp $(ECO_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(ECO_RESULTS)/6_final.odb $(FINAL_ODB)
+
+flow: signoff-inputs
+
 # CHECKS
 # The placed database must have every endpoint constrained, every
 # constraint matched, legal banks and a connected grid. The check runs in
@@ -65,9 +108,13 @@ CHECK_DEF ?= $(PLACED_DEF)
 floorplan-check:
 	python3 scripts/check_floorplan.py --config flow/config.mk --macro-lef $(MACRO_VIEWS) $(CHECK_DEF)
 
-# PICTURE
+# PICTURES
 PLATFORM_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
+IMAGE_LEFS = $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(MACRO_VIEWS)/$(BANK_MACRO).lef
 layout-image: $(PLACED_DEF)
-	LEF_FILES="$(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(MACRO_VIEWS)/$(BANK_MACRO).lef" \
-	  DEF=$(PLACED_DEF) IMAGE=$(CURDIR)/doc/layout-placed.png QT_QPA_PLATFORM=offscreen \
+	LEF_FILES="$(IMAGE_LEFS)" DEF=$(PLACED_DEF) IMAGE=$(CURDIR)/doc/layout-placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads 4 scripts/layout_image.tcl
+
+routed-image: $(FINAL_DEF)
+	LEF_FILES="$(IMAGE_LEFS)" DEF=$(FINAL_DEF) IMAGE=$(CURDIR)/doc/layout-routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads 4 scripts/layout_image.tcl

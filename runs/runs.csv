@@ -1,3 +1,6 @@
 run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-20-trial-synthesis,2026-12-20,c4d5f81,synthesis,0.003,0,n/a,n/a,n/a,260967,24726
 2026-12-20-first-placement,2026-12-20,c4d5f81,detailed placement,1.12,0,n/a,n/a,n/a,308299,27471
+2026-12-20-route-trial,2026-12-20,b8cd80e,detailed route,-0.06,-0.06,0.05,10,0,n/a,n/a
+2026-12-20-clock-tree,2026-12-20,b8cd80e,clock tree,0.09,0,0.07,n/a,n/a,323331,28266
+2026-12-20-first-route,2026-12-20,b8cd80e,GDS after ECO,-0.02,-0.02,0.06,0,0,327032,29074

@@ -7,7 +7,8 @@ import re
 import sys
 
 TARGET_UTILIZATION = 48.0
-TRIAL_CORE_UM = (2710.0, 1695.0)
+ASPECT_RATIO = 1.6
+MAX_UTILIZATION = 52.0
 MIN_ROW_STACK_UM = 14.0
 SITE_WIDTH_UM = 0.46
 CHAINS = 8
@@ -232,15 +233,19 @@ def check_utilization(design, cells, settings, core):
         check(float(settings["CORE_UTILIZATION"]) == TARGET_UTILIZATION,
               f"CORE_UTILIZATION is {settings['CORE_UTILIZATION']} against {TARGET_UTILIZATION:g}")
     else:
-        # Trial outline: the settings give the estimated core, and the rows
-        # fill it to within a row and a site.
-        width, height = TRIAL_CORE_UM
+        # Outline fixed from the measured cell area: the core is 1.6:1, and the
+        # placed cells and banks fill 48% of it, or a little more once
+        # placement has added its buffers, never less.
         area = [float(v) for v in settings.get("CORE_AREA", "0 0 0 0").split()]
-        check(area[2] - area[0] == width and area[3] - area[1] == height,
-              f"CORE_AREA {settings.get('CORE_AREA')} is the estimated {width:g} x {height:g} um core")
+        width, height = area[2] - area[0], area[3] - area[1]
+        check(height > 0 and abs(width / height - ASPECT_RATIO) <= 0.01,
+              f"CORE_AREA {settings.get('CORE_AREA')} is {width:.1f} x {height:.1f} um, "
+              f"1.6:1 within 1%")
         check(width - (ux - lx) < 0.92 and height - (uy - ly) < 5.44,
-              f"rows fill the core ({ux - lx:.1f} x {uy - ly:.1f} um); measured utilization "
-              f"{utilization:.1f}% against {TARGET_UTILIZATION:g}% at freeze")
+              f"rows fill the core ({ux - lx:.1f} x {uy - ly:.1f} um)")
+        check(round(utilization) >= TARGET_UTILIZATION and utilization <= MAX_UTILIZATION,
+              f"utilization {utilization:.1f}% is {TARGET_UTILIZATION:g}% or a little more "
+              f"(at most {MAX_UTILIZATION:g}%)")
 
 
 def check_pins(design, banks):
@@ -334,9 +339,21 @@ def check_chains(design, cells):
                 return inst
         return None
 
+    def scan_out_of(net):
+        # The port buffer between the gate and the port is followed.
+        for _ in range(4):
+            terms = design["nets"].get(net, [])
+            ports = [term[1] for term in terms if term[0] == "PIN" and term[1].startswith("scan_out")]
+            if ports:
+                return ports[0]
+            buffers = [inst for inst, pin in loads.get(net, []) if is_buffer(inst)]
+            if len(buffers) != 1:
+                return None
+            net = output_of(buffers[0])
+        return None
+
     def drives_scan_out(inst):
-        output = pin_net.get((inst, "X"))
-        return any(term[0] == "PIN" and term[1].startswith("scan_out") for term in design["nets"].get(output, []))
+        return scan_out_of(pin_net.get((inst, "X"))) is not None
 
     def scan_sinks(net):
         found = []
@@ -386,7 +403,7 @@ def check_chains(design, cells):
                 other = "B" if pin == "A" else "A"
                 gated = reaches(pin_net.get((inst, other)), "scan_en")
                 output = pin_net.get((inst, "X"))
-                ends = any(term == ("PIN", f"scan_out[{chain}]") for term in design["nets"].get(output, []))
+                ends = scan_out_of(output) == f"scan_out[{chain}]"
                 if not (gated and ends):
                     problems.append(f"chain {chain} does not end in an AND with scan_en into scan_out[{chain}]")
                 if previous and "first_stage" in previous:
