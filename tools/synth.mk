@@ -3,7 +3,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
 SYNTH_DIR ?= build/bcr
-SYNTH_SDC ?= constraints/bcr_func.sdc
+SYNTH_SDC ?= constraints/bcr_synth.sdc
 SYNTH_LANES ?=
 SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
