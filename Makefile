@@ -59,3 +59,25 @@ check:
 	$(MAKE) floorplan-check
 	$(MAKE) early
 	@echo "check: every step passed"
+
+# SIGN-OFF
+# Rebuilds every stage from the checkout to GDS, ECO included, then runs the
+# project's own checks on the final database and the sign-off command. Each
+# miss stands in signoff/pending.
+FINAL_ODB_PATH := $(CURDIR)/build/bcr/final.odb
+.PHONY: signoff own-checks
+own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory eqcheck-flow EQ_ODB=$(FINAL_ODB_PATH) EQ_FLOW_DIR=build/bcr/eqcheck_final || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB_PATH) || status=1; \
+	$(MAKE) --no-print-directory measure DB=$(FINAL_ODB_PATH) || status=1; \
+	exit $$status
+
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory flow
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	exit $$status
