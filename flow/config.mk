@@ -72,5 +72,7 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/post_grt.tcl
 
 # FINISH
-export USE_FILL = 1
+# No metal fill: the flow streams fill to the wrong layers, and the chip's
+# own fill covers the block.
+export USE_FILL = 0
 export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/clock_report.tcl

@@ -45,9 +45,14 @@ proc early_tap {name pins target} {
     }
   }
 
+  # The tap stands at the middle of its pins, which may spread along a
+  # channel, so that no pin lies far down its wire.
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
-  set box [$anchor getBBox]
-  $tap setLocation [$box xMax] [$box yMin]
+  set xs [lmap iterm $pins {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $pins {lindex [[$iterm getInst] getLocation] 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $tap setLocation $x $y
   $tap setPlacementStatus PLACED
   [$tap findITerm A] connect $source
   set tap_net [odb::dbNet_create $block ${name}_net]
@@ -165,8 +170,11 @@ foreach net [$block getNets] {
   if {![regexp {^clock_tap_(north|south)_\w+$} [$net getName]]} {
     continue
   }
+  # Lock-up latches open half a period after their edge and need no early
+  # clock, so they stay on the tree.
   set sinks [lmap iterm [clock_sinks $net] {
-    expr {[[[$iterm getInst] getMaster] isBlock] || $iterm in $divider_pins ? [continue] : $iterm}
+    set master [[$iterm getInst] getMaster]
+    expr {[$master isBlock] || [string match *__dlxtn_* [$master getName]] || $iterm in $divider_pins ? [continue] : $iterm}
   }]
   if {[llength $sinks] == 0} {
     continue
@@ -175,9 +183,34 @@ foreach net [$block getNets] {
   if {$latest - $free_mean < 0.15} {
     continue
   }
-  set name [$net getName]_early
-  set source [early_tap $name $sinks [expr {$free_mean + 0.1}]]
-  utl::info FLW 974 "[llength $sinks] registers of [$net getName] on $name from $source, up to [format %.2f $latest] ns"
+
+  # The registers are cut into groups no wider than 150 um along the
+  # channel, each with a tap of its own, to keep the clock slew low on the
+  # long channel wires.
+  set by_x [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [[$iterm getInst] getLocation] 0]}]]
+  set span [expr {150 * [$block getDbUnitsPerMicron]}]
+  set groups {}
+  set group {}
+  set group_start 0
+  foreach item $by_x {
+    lassign $item iterm x
+    if {[llength $group] > 0 && $x - $group_start > $span} {
+      lappend groups $group
+      set group {}
+    }
+    if {[llength $group] == 0} {
+      set group_start $x
+    }
+    lappend group $iterm
+  }
+  lappend groups $group
+  set part 0
+  foreach group $groups {
+    set name [$net getName]_early_$part
+    set source [early_tap $name $group [expr {$free_mean + 0.1}]]
+    utl::info FLW 974 "[llength $group] registers of [$net getName] on $name from $source, up to [format %.2f $latest] ns"
+    incr part
+  }
 }
 estimate_parasitics -placement
 

@@ -311,7 +311,7 @@ proc build_tree {root loads prefix} {
   set loads [buffer_level $loads 24 sky130_fd_sc_hd__buf_4 ${prefix}0]
   while {[llength $loads] > 1} {
     incr level
-    set loads [buffer_level $loads 12 sky130_fd_sc_hd__buf_8 $prefix$level]
+    set loads [buffer_level $loads 6 sky130_fd_sc_hd__buf_8 $prefix$level]
   }
   [lindex $loads 0] connect $root
   return [expr {$level + 1}]
