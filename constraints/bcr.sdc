@@ -67,8 +67,12 @@ set_timing_derate -early 0.90 -cell_delay $bank_cell
 set_timing_derate -late 1.10 -cell_delay $bank_cell
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk_core clk_reg}]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
+# The hand-off's timing views are written without drivers, since the
+# model would count the clock port's driver into every arc.
+if {![info exists ::bcr_timing_model] || !$::bcr_timing_model} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk_core clk_reg}]
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
+}
 set_load 0.030 [get_ports {frm_data* frm_valid frm_last frm_error trig_* reg_ack reg_rdata* scan_out*}]
 set_load 0.050 [get_ports clk_adc]
 

@@ -2,7 +2,7 @@
 # GDS, LEF, a Liberty view and SPEF for each corner, the netlist and the
 # constraints of both modes, from the final database.
 HANDOFF_DIR = build/handoff
-HANDOFF_ODB = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_ODB = $(CURDIR)/build/bcr/final.odb
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 CORNER_LIB_ss_100C_1v60 = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(BANK_MACRO)_slow.lib
 CORNER_LIB_tt_025C_1v80 = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(MACRO_VIEWS)/$(BANK_MACRO)_slow.lib

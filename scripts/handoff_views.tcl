@@ -11,6 +11,7 @@ if {$::env(CORNER) eq "ss_100C_1v60"} {
 # ONE CORNER
 # Only this corner's Liberty is loaded, so the view carries this corner's
 # clock-to-output delays and not the slow ones.
+define_corners $::env(CORNER)
 foreach lib $::env(LIBS) {
   read_liberty -corner $::env(CORNER) $lib
 }
