@@ -45,14 +45,20 @@ proc early_tap {name pins target} {
     }
   }
 
-  # The tap stands at the middle of its pins, which may spread along a
-  # channel, so that no pin lies far down its wire.
+  # A tap stands by its source, so that it gains the time it is made for,
+  # but a channel group's tap stands at the middle of its pins, which spread
+  # along the channel, so that no pin lies far down its wire.
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
-  set xs [lmap iterm $pins {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $pins {lindex [[$iterm getInst] getLocation] 1}]
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  $tap setLocation $x $y
+  if {![string match *_early_* $name]} {
+    set box [$anchor getBBox]
+    $tap setLocation [$box xMax] [$box yMin]
+  } else {
+    set xs [lmap iterm $pins {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $pins {lindex [[$iterm getInst] getLocation] 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $tap setLocation $x $y
+  }
   $tap setPlacementStatus PLACED
   [$tap findITerm A] connect $source
   set tap_net [odb::dbNet_create $block ${name}_net]
@@ -170,11 +176,8 @@ foreach net [$block getNets] {
   if {![regexp {^clock_tap_(north|south)_\w+$} [$net getName]]} {
     continue
   }
-  # Lock-up latches open half a period after their edge and need no early
-  # clock, so they stay on the tree.
   set sinks [lmap iterm [clock_sinks $net] {
-    set master [[$iterm getInst] getMaster]
-    expr {[$master isBlock] || [string match *__dlxtn_* [$master getName]] || $iterm in $divider_pins ? [continue] : $iterm}
+    expr {[[[$iterm getInst] getMaster] isBlock] || $iterm in $divider_pins ? [continue] : $iterm}
   }]
   if {[llength $sinks] == 0} {
     continue
