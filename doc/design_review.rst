@@ -34,9 +34,9 @@ finding, as it is named in the testbench or the flow.
      - breaks requirement 7
      - Divider and clock mux at the south edge, clocked from an early
        ``clk_core`` tap inside the skew window. Trunk aimed at 2.5 ns at ss.
-     - own skew and insertion script on the clock-tree and routed databases
-       (not yet run), hold of the core-to-ADC settings and chain hops at ff
-       in both modes (not yet run)
+     - own skew and insertion script (``make measure``) on the routed
+       database at ss, tt and ff, and sign-off's hold check of the
+       core-to-ADC settings and chain hops at every corner in both modes
    * - R3
      - A far end 200 ppm fast needs two interpolants in one pass every
        5,000 passes. One interpolant a pass drops or queues one.
@@ -67,8 +67,9 @@ finding, as it is named in the testbench or the flow.
      - breaks the four-state check
      - Zeroing in passes 0 and 1, a ready flag from pass 4 for the update
        and the sample strobe, ``phase`` cleared by the core reset.
-     - four-state run in the simulator (``make xcheck``), gate simulation from
-       random and all-ones starts (sign-off, not yet run)
+     - four-state run in the simulator (``make xcheck``), and sign-off's gate
+       simulation of the synthesized and final netlists from random and
+       all-ones starts
    * - R7
      - A zero reference sample took sign +1 or -1, and with 8b/10b data half
        the plain 16-word sums are zero, so taps walked after every reset.
@@ -88,7 +89,8 @@ finding, as it is named in the testbench or the flow.
        as ripple chains they take 11 to 22 ns at ss.
      - risk to requirements 6 and 7
      - Both are fast adders, and the first synthesis reports both loops.
-     - trial synthesis and placed timing at ss, in the run records
+     - trial synthesis, placed timing at ss and sign-off's setup check, in
+       the run records
    * - R10
      - ``scan_out`` was a functional flop's output with no output delay in
        ``func``.
