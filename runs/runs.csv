@@ -4,3 +4,6 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-20-route-trial,2026-12-20,b8cd80e,detailed route,-0.06,-0.06,0.05,10,0,n/a,n/a
 2026-12-20-clock-tree,2026-12-20,b8cd80e,clock tree,0.09,0,0.07,n/a,n/a,323331,28266
 2026-12-20-first-route,2026-12-20,b8cd80e,GDS after ECO,-0.02,-0.02,0.06,0,0,327032,29074
+2026-12-20-signoff-1,2026-12-20,bea6411,sign-off (FAIL: crossings; drc/lvs fill layers; clock and scan_en slew),0.000,0,0.138,0,0,324040,24967
+2026-12-20-signoff-2,2026-12-20,2e44f64,sign-off (PASS; own clock skew 1.157 ns and clk_adc 4.568 ns missed),0.000,0,0.145,0,0,323346,24967
+2026-12-20-signoff-3,2026-12-20,6daf3b5,sign-off (PASS; own clk_adc insertion 4.308 ns missed),0.000,0,0.135,0,0,320300,24967
