@@ -45,6 +45,8 @@ Placement and supplies
   its supply pins (``VDD``, ``VSS``) are met5 pieces at the west and east
   ends of the met5 straps, where the chip's grid must join it. No chip
   signal may cross the block on met1 to met4.
+* The block carries no metal fill. The chip's fill must cover it, and
+  must keep clear of the block's pins.
 * The block's own static IR drop is measured with the supply fed at those
   pins. The 3% budget of the requirements is for the block and the chip
   grid together, so the chip grid must leave the block its share, which
