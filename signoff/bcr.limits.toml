@@ -120,3 +120,9 @@ load_ff = 30
 [[goal]]
 figure = "bench_cycles_per_sample"  # FIGURE cycles_per_sample, workload run
 max = 16
+
+# Outline fixed at RTL freeze: 48% utilization with the banks, 1.6:1,
+# core 2,598.1 x 1,623.8 um in a die of 2,618.3 x 1,645.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 4.31e6
