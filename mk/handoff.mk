@@ -1,33 +1,100 @@
 # HAND-OFF VIEWS
-# GDS, LEF, a Liberty view and SPEF for each corner, the netlist and the
-# constraints of both modes, from the final database.
-HANDOFF_DIR = build/handoff
-HANDOFF_ODB = $(CURDIR)/build/bcr/final.odb
-CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-CORNER_LIB_ss_100C_1v60 = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(BANK_MACRO)_slow.lib
-CORNER_LIB_tt_025C_1v80 = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(MACRO_VIEWS)/$(BANK_MACRO)_slow.lib
-CORNER_LIB_ff_n40C_1v95 = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_VIEWS)/$(BANK_MACRO)_fast.lib
-CORNER_RC_ss_100C_1v60 = max
-CORNER_RC_tt_025C_1v80 = nom
-CORNER_RC_ff_n40C_1v95 = min
-HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# GDS, LEF, Liberty and SPEF for each corner, the netlists, the flattened
+# constraints of both modes and the hold-buffer report, all from the final
+# database and its DEF and GDS. The inputs may come from another build
+# folder, for example HANDOFF_BUILD=/path/to/build.
+HANDOFF_BUILD ?= $(CURDIR)/build
+HANDOFF_ODB ?= $(HANDOFF_BUILD)/bcr/final.odb
+HANDOFF_DEF ?= $(HANDOFF_BUILD)/bcr/final.def
+HANDOFF_GDS ?= $(HANDOFF_BUILD)/bcr/final.gds
+HANDOFF_MACRO_VIEWS ?= $(HANDOFF_BUILD)/flow/macro
+HANDOFF_DIR ?= build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_TOOL = $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 
-.PHONY: handoff
-handoff: $(HANDOFF_ODB)
-	mkdir -p $(HANDOFF_DIR)
-	cp build/bcr/final.gds $(HANDOFF_DIR)/bcr.gds
-	cp constraints/bcr.sdc constraints/bcr_func.sdc constraints/bcr_shift.sdc $(HANDOFF_DIR)/
-	for corner in $(HANDOFF_CORNERS); do \
-	  case $$corner in \
-	    ss_100C_1v60) libs="$(CORNER_LIB_ss_100C_1v60)"; rc=$(CORNER_RC_ss_100C_1v60);; \
-	    tt_025C_1v80) libs="$(CORNER_LIB_tt_025C_1v80)"; rc=$(CORNER_RC_tt_025C_1v80);; \
-	    ff_n40C_1v95) libs="$(CORNER_LIB_ff_n40C_1v95)"; rc=$(CORNER_RC_ff_n40C_1v95);; \
-	  esac; \
-	  ODB=$(HANDOFF_ODB) OUT=$(HANDOFF_DIR) CORNER=$$corner LIBS="$$libs" RC=$$rc \
-	    SDC=$(CURDIR)/constraints/bcr_func.sdc SPEF=$(HANDOFF_DIR)/bcr_$$corner.spef \
-	    $(OPENROAD_EXE) -exit -no_init -threads 4 scripts/handoff_spef.tcl > $(HANDOFF_DIR)/spef_$$corner.log 2>&1 || exit 1; \
-	  ODB=$(HANDOFF_ODB) OUT=$(HANDOFF_DIR) CORNER=$$corner LIBS="$$libs" \
-	    SDC=$(CURDIR)/constraints/bcr_func.sdc SPEF=$(HANDOFF_DIR)/bcr_$$corner.spef \
-	    $(OPENROAD_EXE) -exit -no_init -threads 4 scripts/handoff_views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || exit 1; \
-	done
-	ls -l $(HANDOFF_DIR)
+# CORNERS
+# The bank has a typical view only, so the slow copy stands in at tt.
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES = func shift
+HANDOFF_SDC_CORNERS = ss_100C_1v60 ff_n40C_1v95
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+BANK_VIEW_ss_100C_1v60 = slow
+BANK_VIEW_tt_025C_1v80 = slow
+BANK_VIEW_ff_n40C_1v95 = fast
+RC_ss_100C_1v60 = max
+RC_tt_025C_1v80 = nom
+RC_ff_n40C_1v95 = min
+corner_libs = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(HANDOFF_MACRO_VIEWS)/$(BANK_MACRO)_$(BANK_VIEW_$(1)).lib
+
+HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bcr_$(corner).spef)
+HANDOFF_LIB = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bcr_$(mode)_$(corner).lib))
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/bcr_$(mode).sdc)
+HANDOFF_VIEWS = $(HANDOFF_DIR)/bcr.gds $(HANDOFF_DIR)/bcr.lef $(HANDOFF_DIR)/bcr.v $(HANDOFF_DIR)/bcr_lvs.v \
+  $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC) $(HANDOFF_DIR)/hold_buffers.rpt
+HANDOFF_CONSTRAINTS = constraints/bcr.sdc $(foreach mode,$(HANDOFF_MODES),constraints/bcr_$(mode).sdc)
+
+.PHONY: handoff handoff-check
+handoff: $(HANDOFF_VIEWS)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
+	@echo "hand-off views of $(HANDOFF_ODB) in $(HANDOFF_DIR)"
+
+# LAYOUT
+# The final GDS already carries the pin shapes on the drawing datatype.
+$(HANDOFF_DIR)/bcr.gds: $(HANDOFF_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/bcr.lef $(HANDOFF_DIR)/bcr.v $(HANDOFF_DIR)/bcr_lvs.v &: $(HANDOFF_ODB) scripts/handoff_views.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	ODB=$(HANDOFF_ODB) OUT=$(HANDOFF_DIR) \
+	  $(HANDOFF_TOOL) scripts/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1
+
+# PARASITICS
+# One extraction a corner, which the Liberty views are then written from.
+$(HANDOFF_DIR)/bcr_%.spef: $(HANDOFF_ODB) scripts/handoff_spef.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	ODB=$(HANDOFF_ODB) RC=$(RC_$*) SPEF=$@ \
+	  $(HANDOFF_TOOL) scripts/handoff_spef.tcl > $(HANDOFF_DIR)/spef_$*.log 2>&1
+
+# TIMING VIEWS
+# One session for each corner and mode, with only that corner loaded.
+$(HANDOFF_DIR)/bcr_func_%.lib: $(HANDOFF_DIR)/bcr_%.spef $(HANDOFF_CONSTRAINTS) scripts/handoff_timing.tcl
+	ODB=$(HANDOFF_ODB) CORNER=$* LIBS="$(call corner_libs,$*)" SPEF=$< \
+	  SDC=$(CURDIR)/constraints/bcr_func.sdc LIBRARY=bcr_func_$* LIB=$@ \
+	  $(HANDOFF_TOOL) scripts/handoff_timing.tcl > $(HANDOFF_DIR)/timing_func_$*.log 2>&1
+
+$(HANDOFF_DIR)/bcr_shift_%.lib: $(HANDOFF_DIR)/bcr_%.spef $(HANDOFF_CONSTRAINTS) scripts/handoff_timing.tcl
+	ODB=$(HANDOFF_ODB) CORNER=$* LIBS="$(call corner_libs,$*)" SPEF=$< \
+	  SDC=$(CURDIR)/constraints/bcr_shift.sdc LIBRARY=bcr_shift_$* LIB=$@ \
+	  $(HANDOFF_TOOL) scripts/handoff_timing.tcl > $(HANDOFF_DIR)/timing_shift_$*.log 2>&1
+
+# CONSTRAINTS
+# Each mode's constraints, read on the routed block and written out flat.
+$(HANDOFF_DIR)/bcr_%.sdc: $(HANDOFF_SPEF) $(HANDOFF_CONSTRAINTS) scripts/handoff_sdc.tcl
+	ODB=$(HANDOFF_ODB) CORNERS="$(HANDOFF_SDC_CORNERS)" SDC=$(CURDIR)/constraints/bcr_$*.sdc OUT_SDC=$@ \
+	  $(foreach corner,$(HANDOFF_SDC_CORNERS),LIBS_$(corner)="$(call corner_libs,$(corner))" \
+	    SPEF_$(corner)=$(HANDOFF_DIR)/bcr_$(corner).spef) \
+	  $(HANDOFF_TOOL) scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1
+
+# HOLD BUFFERS
+# The report is written even when the share misses its limit, which the
+# log's last line then gives, because the views of the best database are
+# handed off either way.
+$(HANDOFF_DIR)/hold_buffers.rpt: $(HANDOFF_ODB) scripts/measure_hold_buffers.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	rm -f $@
+	-MEASURE_DB=$(HANDOFF_ODB) MEASURE_OUT=$(abspath $(HANDOFF_DIR)) MACRO_VIEWS=$(HANDOFF_MACRO_VIEWS) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	  $(HANDOFF_TOOL) scripts/measure_hold_buffers.tcl > $(HANDOFF_DIR)/hold_buffers.log 2>&1
+	tail -1 $(HANDOFF_DIR)/hold_buffers.log
+	test -s $@
+
+# CHECKS
+# Each view against what it was made from, with the open timer, KLayout
+# and Python. The lines go to check.txt, and any mismatch fails.
+handoff-check:
+	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --def $(HANDOFF_DEF) \
+	  --cell-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  --bank-lef $(HANDOFF_MACRO_VIEWS)/$(BANK_MACRO).lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)="$(call corner_libs,$(corner))") \
+	  --constraints constraints --threads $(HANDOFF_THREADS)

@@ -2,21 +2,27 @@ read_db $::env(ODB)
 set out $::env(OUT)
 file mkdir $out
 
-# ABSTRACT AND NETLIST
-if {$::env(CORNER) eq "ss_100C_1v60"} {
-  write_abstract_lef -bloat_occupied_layers $out/bcr.lef
-  write_verilog $out/bcr.v
-}
+# ABSTRACT
+# Every layer that the block uses is blocked over the whole outline, so
+# the chip reaches the block only at its pins.
+write_abstract_lef -bloat_occupied_layers $out/bcr.lef
 
-# ONE CORNER
-# Only this corner's Liberty is loaded, so the view carries this corner's
-# clock-to-output delays and not the slow ones.
-define_corners $::env(CORNER)
-foreach lib $::env(LIBS) {
-  read_liberty -corner $::env(CORNER) $lib
+# NETLISTS
+# The functional netlist leaves out the cells without a signal pin (taps,
+# fill and decaps). The one for LVS keeps every cell and the supplies.
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signal_pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+      }
+    }
+    if {$signal_pins == 0} {
+      lappend physical_only [$master getName]
+    }
+  }
 }
-set ::bcr_timing_model 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
-write_timing_model -library_name bcr_$::env(CORNER) $out/bcr_$::env(CORNER).lib
+write_verilog -remove_cells $physical_only $out/bcr.v
+write_verilog -include_pwr_gnd $out/bcr_lvs.v
