@@ -1,13 +1,14 @@
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty and SPEF for each corner, the netlists, the flattened
-# constraints of both modes and the hold-buffer report, all from the final
-# database and its DEF and GDS. The inputs may come from another build
+# constraints of both modes, the hold-buffer report and the scan chains,
+# all from the final database and its DEF and GDS. The inputs may come from another build
 # folder, for example HANDOFF_BUILD=/path/to/build.
 HANDOFF_BUILD ?= $(CURDIR)/build
 HANDOFF_ODB ?= $(HANDOFF_BUILD)/bcr/final.odb
 HANDOFF_DEF ?= $(HANDOFF_BUILD)/bcr/final.def
 HANDOFF_GDS ?= $(HANDOFF_BUILD)/bcr/final.gds
 HANDOFF_MACRO_VIEWS ?= $(HANDOFF_BUILD)/flow/macro
+HANDOFF_SCAN_LISTING ?= $(HANDOFF_BUILD)/flow/results/sky130hd/bcr/base/scan_chains.tsv
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_TOOL = $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
@@ -30,7 +31,7 @@ HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bcr_$(corner).
 HANDOFF_LIB = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bcr_$(mode)_$(corner).lib))
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/bcr_$(mode).sdc)
 HANDOFF_VIEWS = $(HANDOFF_DIR)/bcr.gds $(HANDOFF_DIR)/bcr.lef $(HANDOFF_DIR)/bcr.v $(HANDOFF_DIR)/bcr_lvs.v \
-  $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC) $(HANDOFF_DIR)/hold_buffers.rpt
+  $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC) $(HANDOFF_DIR)/hold_buffers.rpt $(HANDOFF_DIR)/scan_chains.tsv
 HANDOFF_CONSTRAINTS = constraints/bcr.sdc $(foreach mode,$(HANDOFF_MODES),constraints/bcr_$(mode).sdc)
 
 .PHONY: handoff handoff-check
@@ -89,11 +90,18 @@ $(HANDOFF_DIR)/hold_buffers.rpt: $(HANDOFF_ODB) scripts/measure_hold_buffers.tcl
 	tail -1 $(HANDOFF_DIR)/hold_buffers.log
 	test -s $@
 
+# SCAN CHAINS
+# The stitch step's listing: chain, position, cell and clock domain.
+$(HANDOFF_DIR)/scan_chains.tsv: $(HANDOFF_SCAN_LISTING)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
 # CHECKS
 # Each view against what it was made from, with the open timer, KLayout
 # and Python. The lines go to check.txt, and any mismatch fails.
 handoff-check:
 	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --def $(HANDOFF_DEF) \
+	  --tech-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	  --cell-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	  --bank-lef $(HANDOFF_MACRO_VIEWS)/$(BANK_MACRO).lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)="$(call corner_libs,$(corner))") \

@@ -1,0 +1,124 @@
+# LOADING
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design bcr
+
+# CONSTRAINTS
+# The timing view holds the block's own delays: ports without budgets or
+# drivers, and clocks without uncertainty. The hand-off constraints are
+# read without their port delays and drivers to match.
+set file [open $::env(SDC)]
+set text [read $file]
+close $file
+set kept {}
+foreach line [split $text "\n"] {
+  if {![regexp {^(set_input_delay|set_output_delay|set_driving_cell) } $line]} {
+    lappend kept $line
+  }
+}
+set bare $::env(WORK)/bare_$::env(MODE).sdc
+set file [open $bare w]
+puts $file [join $kept "\n"]
+close $file
+read_sdc $bare
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+read_spef $::env(SPEF)
+
+# PARASITICS
+# Every driver with a load must be annotated, else the figures are ideal.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+set bare_drivers 0
+foreach line [lrange [split $report "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [sta::get_port_pin [get_ports $name]]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    incr bare_drivers
+  }
+}
+
+set out [open $::env(FIGURES) w]
+puts $out "unannotated $bare_drivers"
+
+# PORT FIGURES
+# Each named port is timed from or to its clock's edge with no budget, in
+# ns. A port path is shorter than one period of its clock, so the launch
+# edge is the last multiple of the period before the arrival. A path end
+# is read at once, since the next search frees it.
+proc path_figures {path period} {
+  if {$path eq ""} {
+    return {}
+  }
+  set arrival [$path data_arrival_time]
+  set delay [expr {$arrival - floor($arrival / $period + 1e-9) * $period}]
+  return [list $delay [$path margin] [$path target_clk_delay]]
+}
+
+proc figure_line {kind port clock edge value} {
+  if {$value eq ""} {
+    return "$kind $port $clock $edge none"
+  }
+  return [format "%s %s %s %s %.5f" $kind $port $clock $edge [expr {$value * 1e9}]]
+}
+
+foreach {direction port clock} $::env(PORTS) {
+  if {$direction eq "in"} {
+    set_input_delay 0 -clock $clock [get_ports $port]
+  } else {
+    set_output_delay 0 -clock $clock [get_ports $port]
+    set_load 0 [get_ports $port]
+  }
+}
+
+# Input checks carry the constraints' derates, as the view's setup and hold
+# arcs do.
+foreach {direction port clock} $::env(PORTS) {
+  if {$direction ne "in"} {
+    continue
+  }
+  set period [expr {[get_property [get_clocks $clock] period] * 1e-9}]
+  foreach edge {rise fall} {
+    set late [path_figures [find_timing_paths -${edge}_from [get_ports $port] -path_delay max] $period]
+    set early [path_figures [find_timing_paths -${edge}_from [get_ports $port] -path_delay min] $period]
+    set setup ""
+    set hold ""
+    if {$late ne ""} {
+      lassign $late delay margin latency
+      set setup [expr {$delay + $margin - $latency}]
+    }
+    if {$early ne ""} {
+      lassign $early delay margin latency
+      set hold [expr {$latency + $margin - $delay}]
+    }
+    puts $out [figure_line setup $port $clock $edge $setup]
+    puts $out [figure_line hold $port $clock $edge $hold]
+  }
+}
+
+# The view's clock-to-output arcs are plain delays without derates, which
+# the chip applies to the block as to any cell.
+unset_timing_derate
+foreach {direction port clock} $::env(PORTS) {
+  if {$direction ne "out"} {
+    continue
+  }
+  set period [expr {[get_property [get_clocks $clock] period] * 1e-9}]
+  foreach edge {rise fall} {
+    set late [path_figures [find_timing_paths -${edge}_to [get_ports $port] -path_delay max] $period]
+    set early [path_figures [find_timing_paths -${edge}_to [get_ports $port] -path_delay min] $period]
+    puts $out [figure_line late $port $clock $edge [lindex $late 0]]
+    puts $out [figure_line early $port $clock $edge [lindex $early 0]]
+  }
+}
+close $out
