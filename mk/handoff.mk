@@ -30,8 +30,9 @@ corner_libs = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(HANDOFF_MACRO_VIEWS)/$
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bcr_$(corner).spef)
 HANDOFF_LIB = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bcr_$(mode)_$(corner).lib))
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/bcr_$(mode).sdc)
+HANDOFF_CLOCKS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/clocks_$(corner).txt)
 HANDOFF_VIEWS = $(HANDOFF_DIR)/bcr.gds $(HANDOFF_DIR)/bcr.lef $(HANDOFF_DIR)/bcr.v $(HANDOFF_DIR)/bcr_lvs.v \
-  $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC) $(HANDOFF_DIR)/hold_buffers.rpt $(HANDOFF_DIR)/scan_chains.tsv
+  $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_CLOCKS) $(HANDOFF_SDC) $(HANDOFF_DIR)/hold_buffers.rpt $(HANDOFF_DIR)/scan_chains.tsv
 HANDOFF_CONSTRAINTS = constraints/bcr.sdc $(foreach mode,$(HANDOFF_MODES),constraints/bcr_$(mode).sdc)
 
 .PHONY: handoff handoff-check
@@ -58,10 +59,12 @@ $(HANDOFF_DIR)/bcr_%.spef: $(HANDOFF_ODB) scripts/handoff_spef.tcl
 	  $(HANDOFF_TOOL) scripts/handoff_spef.tcl > $(HANDOFF_DIR)/spef_$*.log 2>&1
 
 # TIMING VIEWS
-# One session for each corner and mode, with only that corner loaded.
-$(HANDOFF_DIR)/bcr_func_%.lib: $(HANDOFF_DIR)/bcr_%.spef $(HANDOFF_CONSTRAINTS) scripts/handoff_timing.tcl
+# One session for each corner and mode, with only that corner loaded. The
+# functional session also gives the clk_adc pin's delay behind clk_core.
+$(HANDOFF_DIR)/bcr_func_%.lib $(HANDOFF_DIR)/clocks_%.txt &: $(HANDOFF_DIR)/bcr_%.spef $(HANDOFF_CONSTRAINTS) scripts/handoff_timing.tcl
 	ODB=$(HANDOFF_ODB) CORNER=$* LIBS="$(call corner_libs,$*)" SPEF=$< \
-	  SDC=$(CURDIR)/constraints/bcr_func.sdc LIBRARY=bcr_func_$* LIB=$@ \
+	  SDC=$(CURDIR)/constraints/bcr_func.sdc LIBRARY=bcr_func_$* LIB=$(HANDOFF_DIR)/bcr_func_$*.lib \
+	  CLOCKS=$(HANDOFF_DIR)/clocks_$*.txt \
 	  $(HANDOFF_TOOL) scripts/handoff_timing.tcl > $(HANDOFF_DIR)/timing_func_$*.log 2>&1
 
 $(HANDOFF_DIR)/bcr_shift_%.lib: $(HANDOFF_DIR)/bcr_%.spef $(HANDOFF_CONSTRAINTS) scripts/handoff_timing.tcl

@@ -470,10 +470,35 @@ def read_figures(path):
         fields = line.split()
         if fields[0] == "unannotated":
             figures["unannotated"] = int(fields[1])
+        elif fields[0] == "pin":
+            _, port, clock, edge, early, late = fields
+            figures[("pin", port, clock, edge)] = None if early == "none" else (float(early), float(late))
         else:
             kind, port, clock, edge, value = fields
             figures[(kind, port, clock, edge)] = None if value == "none" else float(value)
     return figures
+
+
+def check_forwarded_clock(report, path, figures, corner):
+    if not path.exists():
+        report.check(False, f"clocks {corner}: {path.name} is missing")
+        return
+    stated = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 7 and fields[:2] == ["clk_adc", "pin"]:
+            stated[fields[2]] = (float(fields[4]), float(fields[6]))
+    faults, shown = [], []
+    for edge in ("rise", "fall"):
+        ours, theirs = figures.get(("pin", "clk_adc", "clk_adc_out", edge)), stated.get(edge)
+        if ours is None or theirs is None:
+            faults.append(f"{edge}: report {theirs}, timer {ours}")
+            continue
+        shown.append(f"{edge} {theirs[1]:.3f} ns")
+        if any(abs(a - b) > max(TOLERANCE_NS, TOLERANCE_SHARE * abs(b)) for a, b in zip(ours, theirs)):
+            faults.append(f"{edge}: report {theirs}, timer {ours}")
+    report.check(not faults, f"clocks {corner}: clk_adc pin {', '.join(shown)} after clk_core, as the open timer gives"
+                 + (f"; {'; '.join(faults)}" if faults else ""))
 
 
 def check_timing(report, directory, work, corners, threads):
@@ -517,6 +542,8 @@ def check_timing(report, directory, work, corners, threads):
                         worst = max(worst, difference)
                         if difference > max(TOLERANCE_NS, TOLERANCE_SHARE * abs(theirs)):
                             faults.append(f"{port} {kind} {edge}: view {theirs:.4f}, timer {ours:.4f} ns")
+            if mode == "func":
+                check_forwarded_clock(report, directory / f"clocks_{corner}.txt", figures, corner)
             report.check(not faults,
                          f"liberty {mode} {corner}: {compared} figures at {len(ports)} ports within {worst * 1000:.1f} ps of the routed block"
                          + (f"; {'; '.join(faults[:3])}" if faults else ""))

@@ -121,4 +121,19 @@ foreach {direction port clock} $::env(PORTS) {
     puts $out [figure_line early $port $clock $edge [lindex $early 0]]
   }
 }
+
+# The clk_adc pin's edges, which the functional view reports beside it
+if {[llength [get_clocks -quiet clk_adc_out]] > 0 && $::env(MODE) eq "func"} {
+  sta::redirect_string_begin
+  report_arrival -digits 4 [get_ports clk_adc]
+  set text [sta::redirect_string_end]
+  set half [expr {[get_property [get_clocks clk_adc_out] period] / 2.0}]
+  foreach {edge mark label offset} [list rise {\^} r 0.0 fall v f $half] {
+    if {[regexp "\\(clk_adc_out $mark\\)\[^\n\]* $label (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      puts $out [format "pin clk_adc clk_adc_out %s %.4f %.4f" $edge [expr {$early - $offset}] [expr {$late - $offset}]]
+    } else {
+      puts $out "pin clk_adc clk_adc_out $edge none none"
+    }
+  }
+}
 close $out
