@@ -4,72 +4,419 @@ Integration notes
 Samarskite-BCR is delivered as one hard block, ``bcr``, for the serializer's
 top level. These notes give what the chip team needs to place, connect,
 time and test it. Ports, timing budgets and the register map are in the
-interface document.
+interface document, section Ports.
+
+Figures that a layout run measures are marked ``(figure from the release
+run)`` until the release run fills them in, and each filled figure names
+the run that gave it. The other figures are set by the floorplan, grid and
+pin scripts and hold for every layout of this outline.
 
 Views
 -----
 
-``make handoff`` writes the views of the routed block into
-``build/handoff/``.
+``make handoff`` writes the views of the final routed database into
+``build/handoff/``, with ``SHA256SUMS`` beside them. ``make handoff-check``
+then checks each view against its source and writes its lines to
+``build/handoff/check.txt``, which goes with the release.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-   * - layout
+     - made from
+   * - layout, pins on the drawing and pin datatypes
      - ``bcr.gds``
+     - the final GDS
    * - abstract
      - ``bcr.lef``
-   * - timing, one file a corner
-     - ``bcr_ss_100C_1v60.lib``, ``bcr_tt_025C_1v80.lib``,
-       ``bcr_ff_n40C_1v95.lib``
-   * - netlist
+     - the final database
+   * - timing, one file a corner and mode
+     - ``bcr_func_<corner>.lib``, ``bcr_shift_<corner>.lib``
+     - the final database, that corner's SPEF and the mode's constraints
+   * - netlist, logic cells only
      - ``bcr.v``
+     - the final database
+   * - netlist for LVS, every cell and the supplies
+     - ``bcr_lvs.v``
+     - the final database
    * - parasitics, one file a corner
      - ``bcr_<corner>.spef``
-   * - constraints
+     - the final database, with the kit's extraction rules
+   * - constraints, flat
      - ``bcr_func.sdc``, ``bcr_shift.sdc``
+     - the block's constraints of each mode, read on the routed block
+   * - ``clk_adc`` pin delay, one file a corner
+     - ``clocks_<corner>.txt``
+     - the final database and that corner's SPEF, in the functional session
+   * - hold buffers
+     - ``hold_buffers.rpt``
+     - the final database
+   * - scan chains
+     - ``scan_chains.tsv``
+     - the chain stitching of the final layout
 
-Each timing view is written in a session with only its own corner loaded,
-so that the fast view carries fast clock-to-output delays.
+The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
+Each timing view and each SPEF is written in a session that has only its
+own corner loaded, so that the fast view carries fast clock-to-output
+delays. The inputs default to ``build/``, and ``HANDOFF_BUILD`` names
+another build folder.
 
-Placement and supplies
-----------------------
+Outline and pins
+----------------
 
-* The block's pins sit on the edges given in the interface document:
-  forward data on the west, ADC on the south, frames and triggers on the
-  east, the register port and both clock inputs on the north, with
-  ``clk_core`` near the middle of the north edge.
-* Signals use met1 to met4. The block's grid has met4 and met5 straps, and
-  its supply pins (``VDD``, ``VSS``) are met5 pieces at the west and east
-  ends of the met5 straps, where the chip's grid must join it. No chip
-  signal may cross the block on met1 to met4.
-* The block carries no metal fill. The chip's fill must cover it, and
-  must keep clear of the block's pins.
-* The block's own static IR drop is measured with the supply fed at those
-  pins. The 3% budget of the requirements is for the block and the chip
-  grid together, so the chip grid must leave the block its share, which
-  our measurement reports.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - item
+     - figure
+   * - die
+     - 2,618.32 x 1,645.6 um, origin at the lower left corner
+   * - core
+     - 10.12 to 2,608.2 um in x, 10.88 to 1,634.72 um in y
+   * - banks
+     - nine ``sky130_sram_1kbyte_1rw1r_32x256_8``, four in the north row
+       (mirrored) and five in the south row
+   * - signal routing
+     - met1 to met4
+   * - power grid
+     - met4 and met5
 
-* ``clk_core`` (80 MHz) and ``clk_reg`` (25 MHz, asynchronous) are inputs.
-  ``clk_adc`` (5 MHz) is generated inside from ``clk_core`` and leaves on
-  the south edge for the ADC. Its rising edge is at a fixed phase of the
-  block's 16-cycle pass after every core reset.
-* ``adc_data`` is timed against the ``clk_adc`` pin: it may change 10 to
-  90 ns after the pin's rising edge.
-* ``rst_core_n`` and ``rst_reg_n`` are asynchronous, active low, and each
-  may be asserted alone. What each does is in the specification, section
-  Resets.
+Every layer from the wells to met5 is blocked over the whole outline in
+the LEF, so no chip wire may cross the block. The chip reaches it only at
+its pins, whose exact places are in the LEF and the GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - pitch
+   * - west
+     - ``fwd_word[39:0]``, ``fwd_valid``, centred on the middle band
+     - met3
+     - 4.0 um
+   * - east
+     - ``frm_data[31:0]``, ``frm_valid``, ``frm_ready``, ``frm_last``,
+       ``frm_error``, ``trig_fsync``, centred on the middle band
+     - met3
+     - 4.0 um
+   * - north
+     - ``clk_core`` in the gap between the two middle banks, with
+       ``rst_core_n``, ``clk_reg`` and ``rst_reg_n`` beside it, then
+       ``reg_addr``, ``reg_we``, ``reg_req`` and ``reg_ack`` around the
+       middle gap, ``reg_wdata`` at the west gap and ``reg_rdata`` at the
+       east gap
+     - met2
+     - 2.3 um (clocks and resets 4.6 um)
+   * - south
+     - ``adc_data[9:0]`` and ``clk_adc`` in the gap west of H1,
+       ``scan_en`` and ``test_mode`` in the gap east of it, and one
+       ``scan_in``/``scan_out`` pair at the middle of each eighth of the
+       width
+     - met2
+     - 2.3 um (test and scan pins 4.6 um)
+
+Signal pins are 0.14 x 0.49 um on met2 and 0.8 x 0.3 um on met3, at the die
+edge. The LEF carries each pin's antenna figures, which the chip's antenna
+check must use.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` (1.8 V) and ``VSS``, which join the
+cells' ``VPWR`` and ``VGND`` and the banks' ``vccd1`` and ``vssd1``. Its
+grid has met4 straps over the logic and met5 straps across the whole core,
+and the met5 straps run out to the west and east die edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - supply pins
+     - 5 um pieces of each met5 strap at the west and east die edges
+   * - met5 straps
+     - 1.6 um wide, horizontal, 27.2 um apart for each net
+   * - ``VSS`` strap centres
+     - y = 24.48 um + n x 27.2 um, 60 straps
+   * - ``VDD`` strap centres
+     - y = 38.08 um + n x 27.2 um, 59 straps
+
+The chip's grid must join every one of these pins from the west or east,
+with met5 straps that line up with the block's. The block is fed nowhere
+else. A supply pin left open raises the drop in its part of the block.
+
+The requirements allow 3% of static drop on each rail for the block and the
+chip together, since the drops add. The block's own drop, measured with
+the supply held at its pins, is the block's share, and the chip's grid must
+keep every block pin within the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's own drop at tt
+     - left for the chip's grid
+   * - ``VDD``
+     - (figure from the release run)
+     - 3% less the block's drop
+   * - ``VSS``
+     - (figure from the release run)
+     - 3% less the block's drop
+
+The drop is computed with an estimated activity and with the banks' power
+raised by 4 mW for each coefficient bank and 2 mW for each history bank.
+Both are estimates (see Estimates).
+
+Clocks
+------
+
+``clk_core`` (80 MHz) enters at the middle of the north edge and runs on
+the block's own met4 trunk to the middle band. ``clk_reg`` (25 MHz,
+asynchronous to ``clk_core``) enters beside it. The chip must deliver both
+with the transition of a ``sky130_fd_sc_hd__clkbuf_8``, which the
+constraints assume.
+
+``clk_adc`` (5 MHz) is made inside. A divide-by-16 register on an early tap
+of the ``clk_core`` tree and a clock mux sit at the south edge, and the mux
+output drives the ``clk_adc`` pin and the block's own ``clk_adc`` tree. Its
+rising edge follows the ``clk_core`` edge that starts phase 8 of every
+16-cycle pass, and its falling edge the edge that starts phase 0, after
+every core reset. At the pin it lags the ``clk_core`` pin by the delay in
+the table below. ``adc_data`` is timed against the ``clk_adc`` pin and may
+change 10 to 90 ns after its rising edge.
+
+The functional timing views have no arc from ``clk_core`` to ``clk_adc``,
+because Liberty can't express the divider. A chip that times its own
+paths to the ADC must declare the clock on the block's pin itself, as a
+clock generated from the block's ``clk_core`` pin and divided by 16, with
+the delay below as its latency. In ``shift`` the mux passes ``clk_core`` and
+the view has that arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ss
+     - tt
+     - ff
+   * - ``clk_core`` insertion, pin to the latest sink
+     - (figure from the release run)
+     - (figure from the release run)
+     - (figure from the release run)
+   * - ``clk_core`` skew
+     - (figure from the release run)
+     - (figure from the release run)
+     - (figure from the release run)
+   * - ``clk_reg`` insertion
+     - (figure from the release run)
+     - (figure from the release run)
+     - (figure from the release run)
+   * - ``clk_reg`` skew
+     - (figure from the release run)
+     - (figure from the release run)
+     - (figure from the release run)
+   * - ``clk_adc`` insertion, ``clk_core`` pin to the latest
+       ``clk_adc`` sink
+     - (figure from the release run)
+     - (figure from the release run)
+     - (figure from the release run)
+   * - ``clk_adc`` pin behind the ``clk_core`` pin
+     - (figure from the release run)
+     - (figure from the release run)
+     - (figure from the release run)
+
+The limits are 0.6 ns of skew on ``clk_core`` and ``clk_reg`` and 3.5 ns
+and 4.0 ns of insertion on ``clk_core`` and ``clk_adc`` at every corner.
+The insertion and skew figures come from ``make measure`` on the final
+database, and the ``clk_adc`` pin delay from ``clocks_<corner>.txt``,
+which gives it without derates, like the views' clock-to-output arcs. The timing views also give the earliest and latest ``clk_core``
+and ``clk_reg`` sink as clock-tree arcs of each corner.
+
+Timing views
+------------
+
+Each view is a single cell ``bcr`` with setup and hold checks at every
+timed input and clock-to-output arcs at every timed output, against
+``clk_core`` or ``clk_reg``. The ADC inputs are checked against
+``clk_core``, the source of ``clk_adc``. The views are written as follows,
+and the chip must add what they leave out.
+
+* Setup and hold checks include the block's derates (5% on cells and
+  wires, 10% on the banks) inside the block, since the chip can't derate a
+  check.
+* Clock-to-output arcs and clock-tree arcs are plain delays without
+  derates. The chip's own derate on the ``bcr`` cell covers them.
+* No clock uncertainty is included.
+* No port has a driver. The constraints' drivers would otherwise count
+  into every arc.
+
+The modes differ as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - ``func``
+     - ``shift``
+   * - ``clk_adc``
+     - no arc
+     - ``clk_core`` to ``clk_adc``, through the clock mux
+   * - ``scan_out[7:0]``
+     - no arc, held at 0 by ``scan_en``
+     - clock-to-output from ``clk_core`` or ``clk_reg``, by chain
+   * - ``rst_core_n``, ``rst_reg_n``
+     - checked against their own domain's clock
+     - checked against both clocks, since the synchronizers are bypassed
+   * - ``adc_data``
+     - checked against ``clk_core`` through the divider
+     - checked against ``clk_core`` through the mux
+
+The flat constraints name the register that each clock's port budgets are
+counted from. It is the one nearest the mean clock arrival at the slow and
+fast corners on this layout. Another timer, reading the block's sourced
+constraints, may pick a register a few picoseconds away, so the flat files
+are the ones to time the block's ports with.
+
+The register-port crossings are bounded with ``set_max_delay`` between
+``clk_core`` and ``clk_reg``. The views leave these out, and they are
+inside the block, so they change no port figure.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low. Each is
+asserted at once and released through a two-flop synchronizer of its own
+domain. Either may be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - ``clk_core`` and ``clk_adc`` domains
+     - ``clk_reg`` domain and register port
+   * - ``rst_core_n`` low
+     - every register returns to its reset value, ``clk_adc`` stops low,
+       settings return to their defaults, the frame FIFO empties, and
+       ``frm_valid`` and ``trig_fsync`` fall at once
+     - ``reg_ack`` falls once the core reset has passed two ``clk_reg``
+       flops and stays low until the core's release has done the same. An
+       open request is carried out after the core reset ends.
+   * - ``rst_reg_n`` low
+     - keeps running with its settings. A request whose edge reached the
+       core before the register reset did is carried out whole.
+     - ``reg_ack`` low, ``reg_rdata`` zero, the handshake back to idle
+
+After the core reset the block spends two passes (32 cycles) zeroing its
+banks before it produces samples. The full rules, and what happens at the
+first access after each reset, are in the specification, section Resets,
+and the interface document, section First cycle after a reset.
 
 Test
 ----
 
-* Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` with
-  ``scan_en`` and ``test_mode`` at 1 and both clocks at 20 MHz. Each
-  ``scan_out`` bit is 0 while ``scan_en`` is 0.
-* ``test_mode`` must be 0 in functional operation. It bypasses the reset
-  synchronizers and drives ``clk_adc`` from ``clk_core``.
+``test_mode`` must be 0 in functional operation. At 1 it bypasses the reset
+synchronizers and drives ``clk_adc`` from ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - chains
+     - 8, from ``scan_in[n]`` to ``scan_out[n]``, stitched by location,
+       each from one eighth of the width
+   * - flops a chain
+     - (figure from the release run), balanced to within one flop
+   * - lock-up latches
+     - ``sky130_fd_sc_hd__dlxtn`` at every hop between the ``clk_core``,
+       ``clk_adc`` and ``clk_reg`` trees, (figure from the release run) in
+       all
+   * - shift
+     - ``scan_en`` and ``test_mode`` at 1, ``clk_core`` and ``clk_reg`` at
+       20 MHz from their pins, in phase
+   * - shift budgets
+     - 10 ns (20% of the shift period) each way on every data and scan port,
+       1.2 ns of setup uncertainty, 0.05 ns of hold uncertainty
+   * - ``scan_out`` in ``func``
+     - 0, since each bit is the chain's last flop ANDed with ``scan_en``
+
+``scan_chains.tsv`` lists every chain cell in shift order with its clock
+domain. A lock-up latch shares its position with the flop after it and
+adds no shift cycle. ``bcr_shift.sdc`` holds the shift constraints in full.
+
+What the chip provides
+----------------------
+
+* Metal fill. The block carries none, because the flow streams its fill to
+  the wrong layers. The chip's fill must cover the block, keep clear of its
+  pins, and meet the density rules over it.
+* The supply connection at every met5 pin on the west and east edges.
+* Clock transition at ``clk_core`` and ``clk_reg`` no slower than a
+  ``sky130_fd_sc_hd__clkbuf_8`` gives, and the ADC's own wiring of
+  ``clk_adc`` and ``adc_data``, whose budget stands at the block's pins.
+* The derate of the ``bcr`` cell and the clock uncertainty at the top.
+
+Estimates
+---------
+
+The banks have a typical Liberty view only. Their timing at ss and ff is
+the typical view with a derate of 10% either way, and their power in the IR
+check is that view's figure plus 4 mW for a coefficient bank and 2 mW for a
+history bank. Every timing figure through a bank, in the views and above,
+and the drop figures are therefore estimates. tt is checked because the
+banks' view is typical.
+
+Checks of the views
+-------------------
+
+``make handoff-check`` uses the open timer, OpenROAD, KLayout and Python.
+It fails on any mismatch, and on a view that is missing or can't be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - checked against
+   * - LEF
+     - DEF: size, every pin's name, direction, use, layer and shapes,
+       supplies on met5 only, routing layers blocked
+   * - GDS
+     - DEF: top cell, extent, every pin shape on the pin and drawing
+       datatypes with its label, no other label, bank count
+   * - netlists
+     - DEF: the same instances and cells (logic cells only in ``bcr.v``),
+       the same ports, supplies joined in ``bcr_lvs.v``
+   * - SPEF
+     - DEF: the same nets. The timer finds parasitics on every driven net,
+       and capacitance rises from the fast to the slow rules.
+   * - Liberty
+     - the routed netlist with that corner's SPEF and the mode's
+       constraints in the open timer: setup and hold at named inputs and
+       clock-to-output at named outputs, within 5 ps or 0.2%
+   * - SDC
+     - the sourced constraints: read without warnings, the same clocks, and
+       the same commands as the open timer's own flattening of the sources
+       apart from the reference register
+   * - ``clk_adc`` pin delay
+     - the open timer's arrival at the ``clk_adc`` pin, in the Liberty
+       check's session
+   * - hold-buffer report
+     - DEF: every hold buffer with its cell and place, and the share of
+       standard-cell area recomputed from the cells' LEF
+   * - scan chains
+     - ``bcr.v``: every cell present, eight chains within one flop
+
+The Liberty tolerance covers the small difference between the router's
+and the open timer's delay calculation on long late paths at ss. Not
+checked here are the GDS beyond its pins and the LVS netlist's
+connections (both judged by sign-off's DRC and LVS), the LEF's antenna
+figures, the views' pin capacitances and clock-tree, pulse-width and
+period arcs, and single SPEF values. The check was seen to fail on copies of
+the views with one LEF pin moved by 0.46 um, one setup figure raised by
+0.1 ns, one hold buffer left out of the report, the ``clk_reg`` period
+changed and one output load left out of the flat constraints, and on a
+copy with two views missing. The record of the
+trial is in ``runs/``.

@@ -46,8 +46,8 @@ scripts run in it, with four threads each.
 ``make measure`` runs all four and fails if any of them fails. The logs,
 the hold-buffer report and the IR files go to ``build/measure/NAME/``,
 where NAME is the stage or the base name of the file.
-The hold-buffer report of the routed database,
-``build/measure/6_final/hold_buffers.rpt``, is the one that is handed off.
+``make handoff`` runs the hold-buffer script once more on the final
+database and hands off its report as ``build/handoff/hold_buffers.rpt``.
 
 Reading a database
 ------------------

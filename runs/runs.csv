@@ -7,3 +7,4 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-20-signoff-1,2026-12-20,bea6411,sign-off (FAIL: crossings; drc/lvs fill layers; clock and scan_en slew),0.000,0,0.138,0,0,324040,24967
 2026-12-20-signoff-2,2026-12-20,2e44f64,sign-off (PASS; own clock skew 1.157 ns and clk_adc 4.568 ns missed),0.000,0,0.145,0,0,323346,24967
 2026-12-20-signoff-3,2026-12-20,6daf3b5,sign-off (PASS; own clk_adc insertion 4.308 ns missed),0.000,0,0.135,0,0,320300,24967
+2026-12-20-handoff-trial,2026-12-20,1cea201,hand-off views and their check (PASS),n/a,n/a,n/a,n/a,n/a,n/a,n/a
