@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty and SPEF for each corner, the netlists, the flattened
 # constraints of both modes, the hold-buffer report and the scan chains,
-# all from the final database and its DEF and GDS. The inputs may come from another build
-# folder, for example HANDOFF_BUILD=/path/to/build.
+# all from the final database and its DEF and GDS. The inputs may come
+# from another build folder, for example HANDOFF_BUILD=/path/to/build.
 HANDOFF_BUILD ?= $(CURDIR)/build
 HANDOFF_ODB ?= $(HANDOFF_BUILD)/bcr/final.odb
 HANDOFF_DEF ?= $(HANDOFF_BUILD)/bcr/final.def
@@ -10,6 +10,7 @@ HANDOFF_GDS ?= $(HANDOFF_BUILD)/bcr/final.gds
 HANDOFF_MACRO_VIEWS ?= $(HANDOFF_BUILD)/flow/macro
 HANDOFF_SCAN_LISTING ?= $(HANDOFF_BUILD)/flow/results/sky130hd/bcr/base/scan_chains.tsv
 HANDOFF_DIR ?= build/handoff
+# Every session takes HANDOFF_THREADS threads, so the target runs without -j.
 HANDOFF_THREADS ?= 4
 HANDOFF_TOOL = $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 
@@ -100,8 +101,8 @@ $(HANDOFF_DIR)/scan_chains.tsv: $(HANDOFF_SCAN_LISTING)
 	cp $< $@
 
 # CHECKS
-# Each view against what it was made from, with the open timer, KLayout
-# and Python. The lines go to check.txt, and any mismatch fails.
+# Each view against what it was made from, with the open timer, OpenROAD,
+# KLayout and Python. The lines go to check.txt, and any mismatch fails.
 handoff-check:
 	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --def $(HANDOFF_DEF) \
 	  --tech-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
