@@ -56,10 +56,10 @@ Flat constraints
   period of 0 in the flat session only, since no search had run there to
   derive the generated clocks. The dump now follows a search.
 * The worst slack of the two sessions differed (setup -1.119 ns flat,
-  -1.049 ns from the sources), because the port budgets' helper picked
-  another reference register in the open timer. The negative figures come
-  from loading two corners in one session, where the divided clock's
-  latency mixes them, and are not the block's slack. The check now
+  -1.049 ns from the sources), because ``at_mean_arrival``, which sets the
+  port budgets, picked another reference register in the open timer. The
+  negative figures come from loading two corners in one session, where
+  the divided clock's latency mixes them, and are not the block's slack. The check now
   compares the clocks, and the commands against the open timer's own
   flattening of the sources, with the reference register set aside and
   named in a note. The open timer without the LEF views also counted the

@@ -1,6 +1,6 @@
 # LOADING
 # The slow and fast corners, as the constraints were flattened with. The
-# LEF views let the port budgets' helper leave the banks out of the clock
+# LEF views let at_mean_arrival leave the banks out of the clock
 # sinks, as it does on the layout.
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -37,7 +37,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
                [get_property $object is_generated] [get_property $object is_propagated] $sources]
 }
 
-# Registers that the port budgets' helper chose here, if it ran
+# Registers that at_mean_arrival chose here, if it ran
 if {[array exists ::clock_arrival::chosen]} {
   foreach key [lsort [array names ::clock_arrival::chosen]] {
     lassign [split $key ,] clock pin
