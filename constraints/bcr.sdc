@@ -28,7 +28,9 @@ create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
 # register's clock pin as its source, so that its latency runs through the
 # register. OpenSTA searches without end unless the master is named. In
 # shift the mux passes clk_core, which then reaches the port as clk_adc_out.
-set adc_clock_mux [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__mux2_2" *adc_clock_mux*]
+# Layout sizes the mux up to drive clk_adc's leaf buffers, so any mux2 size
+# is taken.
+set adc_clock_mux [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__mux2_*" *adc_clock_mux*]
 set adc_clock_pin [get_pins -of_objects $adc_clock_mux -filter "direction == output"]
 set divided_net [get_nets -of_objects [get_pins -of_objects $adc_clock_mux -filter "name == A0"]]
 set divider [get_cells -of_objects [get_pins -of_objects $divided_net -filter "direction == output"]]

@@ -16,6 +16,10 @@ set mux [$block findInst u_clocks.u_adc_clock_mux.u_mux]
 if {[llength $cells] != 4 || $mux eq "NULL"} {
   utl::error FLW 961 "divider register or clock mux not found"
 }
+
+# The mux drives the clk_adc leaf buffers and the port's buffer directly.
+# The largest mux2 is about 0.1 ns faster there than the instantiated size.
+$mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
 lappend cells $mux
 
 set xs {}
@@ -93,3 +97,34 @@ for {set start 0; set index 3} {$start < [llength $registers]} {incr start $per_
   place_on_row [lindex $rows $index] [lrange $registers $start [expr {$start + $per_row - 1}]] $centre
 }
 utl::info FLW 963 "[llength $registers] clk_adc registers fixed by the ADC pins"
+
+# ADC LEAF BUFFERS
+# The registers are cut into three groups by position, each on one clkbuf_16
+# fixed on the row above them and fed from the mux, so that clk_adc passes a
+# single buffer level after the mux. The tree builder leaves these nets alone.
+set by_x [lsort -integer -index 1 [lmap inst $registers {list $inst [lindex [$inst getLocation] 0]}]]
+set groups 3
+set leaf_row [lindex $rows $index]
+set adc_clock [[$mux findITerm X] getNet]
+for {set group 0} {$group < $groups} {incr group} {
+  set first [expr {$group * [llength $by_x] / $groups}]
+  set last [expr {($group + 1) * [llength $by_x] / $groups - 1}]
+  set members [lmap item [lrange $by_x $first $last] {lindex $item 0}]
+  set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] + [[[lindex $members 0] getMaster] getWidth]) / 2}]
+
+  set name clock_adc_leaf_$group
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+  place_on_row $leaf_row [list $leaf] $middle
+  [$leaf findITerm A] connect $adc_clock
+  set leaf_net [odb::dbNet_create $block ${name}_net]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm X] connect $leaf_net
+  foreach inst $members {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+  }
+  $leaf setDoNotTouch 1
+  utl::info FLW 964 "$name clocks [llength $members] clk_adc registers"
+}

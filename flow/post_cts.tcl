@@ -10,7 +10,7 @@ proc clock_arrival {pin} {
   return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
 }
 
-proc early_tap {name pins target} {
+proc early_tap {name pins target {among_pins 0}} {
   set block [ord::get_db_block]
   set tap_delay 0.3
   set net [[lindex $pins 0] getNet]
@@ -46,10 +46,11 @@ proc early_tap {name pins target} {
   }
 
   # A tap stands by its source, so that it gains the time it is made for,
-  # but a channel group's tap stands at the middle of its pins, which spread
-  # along the channel, so that no pin lies far down its wire.
+  # but a channel group's tap and the divider's stand at the middle of their
+  # pins, so that the source's strong buffer drives the long wire and the
+  # tap only a short one.
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
-  if {![string match *_early_* $name]} {
+  if {!$among_pins} {
     set box [$anchor getBBox]
     $tap setLocation [$box xMax] [$box yMin]
   } else {
@@ -210,7 +211,7 @@ foreach net [$block getNets] {
   set part 0
   foreach group $groups {
     set name [$net getName]_early_$part
-    set source [early_tap $name $group [expr {$free_mean + 0.1}]]
+    set source [early_tap $name $group [expr {$free_mean + 0.1}] 1]
     utl::info FLW 974 "[llength $group] registers of [$net getName] on $name from $source, up to [format %.2f $latest] ns"
     incr part
   }
@@ -222,7 +223,7 @@ estimate_parasitics -placement
 # register, so that it stays inside the skew window and clk_adc starts
 # that much sooner. The mux's test input goes with it.
 set latest [latest_arrival [clock_sinks [[$block findBTerm clk_core] getNet]]]
-set source [early_tap clock_tap_divider $divider_pins [expr {$latest - $::env(BCR_DIVIDER_LEAD)}]]
+set source [early_tap clock_tap_divider $divider_pins [expr {$latest - $::env(BCR_DIVIDER_LEAD)}] 1]
 global_connect
 
 estimate_parasitics -placement

@@ -137,14 +137,29 @@ dict for {region sinks} $regions {
 }
 global_connect
 
+# FORWARDED CLOCK
+# The clk_adc port takes its own buffer on the mux output, beside the
+# registers' leaf buffers, and no register shares it.
+set adc_port_net [[$block findBTerm clk_adc] getNet]
+set port_buffer NULL
+foreach iterm [$adc_port_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set port_buffer [$iterm getInst]
+  }
+}
+if {$port_buffer eq "NULL" || [[$port_buffer findITerm A] getNet] ne [[$adc_mux findITerm X] getNet]} {
+  utl::error FLW 954 "the clk_adc port has no buffer of its own on the clock mux"
+}
+$port_buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+set_dont_touch [get_cells [$port_buffer getName]]
+
 # LEAF TREES
-# Trees are built below the taps, the gates, the clock mux and clk_reg's
-# port, and nowhere above them.
+# Trees are built below the taps, the gates and clk_reg's port, and nowhere
+# above them. The clk_adc registers have their leaf buffers from placement.
 set leaf_nets $tap_nets
 foreach gate $gates {
   lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
 }
-lappend leaf_nets [[[$adc_mux findITerm X] getNet] getName]
 lappend leaf_nets [[[$block findBTerm clk_reg] getNet] getName]
 clock_tree_synthesis -clk_nets $leaf_nets -max_skew $::env(BCR_CLOCK_SKEW) -sink_clustering_enable
 
