@@ -10,7 +10,7 @@ proc clock_arrival {pin} {
   return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
 }
 
-proc early_tap {name pins target {among_pins 0}} {
+proc early_tap {name pins target {among_pins 0} {master sky130_fd_sc_hd__clkbuf_8}} {
   set block [ord::get_db_block]
   set tap_delay 0.3
   set net [[lindex $pins 0] getNet]
@@ -49,7 +49,7 @@ proc early_tap {name pins target {among_pins 0}} {
   # but a channel group's tap and the divider's stand at the middle of their
   # pins, so that the source's strong buffer drives the long wire and the
   # tap only a short one.
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   if {!$among_pins} {
     set box [$anchor getBBox]
     $tap setLocation [$box xMax] [$box yMin]
@@ -159,6 +159,8 @@ foreach gate $gates {
   utl::info FLW 972 "[$gate getName] on $name from $source, its registers up to [format %.2f $gated_latest] ns against a mean of [format %.2f $free_mean] ns"
 }
 
+# A bank tap stands by its source in the channel and drives the wire round
+# to the bank's far edge, up to 130 fF, so it takes a clkbuf_16.
 set index 0
 foreach iterm $bank_pins {
   set arrival [latest_arrival [list $iterm]]
@@ -166,7 +168,7 @@ foreach iterm $bank_pins {
     continue
   }
   set name clock_tap_bank_$index
-  set source [early_tap $name [list $iterm] [expr {$free_mean + 0.1}]]
+  set source [early_tap $name [list $iterm] [expr {$free_mean + 0.1}] 0 sky130_fd_sc_hd__clkbuf_16]
   utl::info FLW 973 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name from $source, at [format %.2f $arrival] ns"
   incr index
 }
