@@ -85,6 +85,58 @@ that starts phase 0. A ``sky130_fd_sc_hd__mux2`` cell selects ``clk_core``
 in place of the divided clock when ``test_mode`` is 1. The generated clock
 ``clk_adc`` is declared on the mux output, and ``clk_adc_out`` on the port.
 
+ADC clock insertion
+~~~~~~~~~~~~~~~~~~~
+
+``clk_adc`` is timed from the ``clk_core`` port through the divider register,
+so its insertion is the divider's own clock arrival plus the path from that
+register through the mux to the ``clk_adc`` registers. The limit is 4.0 ns at
+every corner. The slow corner binds, and we aim at 3.8 ns there so that a
+change in routing does not undo it. The budget at ss, without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget
+     - what sets it
+   * - ``clk_core`` port to the divider's clock pin
+     - 2.1 ns
+     - the early edge of the ``clk_core`` window, since the divider counts
+       as a ``clk_core`` sink
+   * - divider clock to output
+     - 0.8 ns
+     - ``sdfrtp_1`` with about 20 fF (mux input, count feedback, scan path)
+   * - clock mux
+     - 0.45 ns
+     - ``mux2_8`` driving three leaf buffers and the port's buffer, about
+       55 fF
+   * - leaf buffer and its wire
+     - 0.35 ns
+     - one ``clkbuf_16`` for each third of the registers, about 70 fF
+   * - total
+     - 3.7 ns
+     - 0.1 ns under the aim
+
+The ``clk_core`` sinks span about 1.95 to 2.5 ns at ss, so the divider may
+come no earlier than about 1.95 ns before it leaves the 0.6 ns skew window.
+The other three rows are set by the kit's cells at ss. A larger flop does not
+help, because ``sdfrtp_4`` switches more slowly than ``sdfrtp_1`` at this
+load (0.88 against 0.80 ns at 16 fF), and a tree of several levels behind the
+mux took 0.8 ns on its own. The layout therefore keeps the path short:
+
+* the divider register and the mux stand side by side in the south channel
+  above the ADC pins, and the divider's tap buffer stands among the divider
+  registers, fed from the south channel tap,
+* the 57 ``clk_adc`` registers are fixed in five rows right above them, in
+  three groups of 19, each under one ``clkbuf_16`` that the mux drives,
+* the ``clk_adc`` port has its own ``clkbuf_4`` on the mux output, shared
+  with no register.
+
+The ``clk_adc`` sinks then trail the mean of ``clk_core`` by about 1.4 ns at
+ss and 0.45 ns at ff. Paths from the core into the ``clk_adc`` domain and the
+chain hops between the two trees are hold-critical at ff for that reason.
+
 Resets
 ~~~~~~
 
@@ -602,11 +654,10 @@ is fed at the ends of the met5 straps on the west and east edges.
 Clock tree. ``clk_core`` enters at the middle of the north edge, runs on a
 met4 trunk to the centre of the middle band and branches to each lane group,
 the outer channels, the back end and the divider tap at the south edge. The
-aim is 2.5 ns of insertion at ss. ``clk_adc`` then arrives near 3.4 ns
-(divider tap no earlier than the mean less 0.6 ns, 0.65 ns clock to output,
-0.3 ns mux, 0.5 ns local tree) against its 4.0 ns, and its sinks trail
-``clk_core``'s by about 0.9 ns at ss and 0.35 ns at ff. The few setting bits
-from the core to the ADC domain and the chain hops need hold buffers or
+aim is 2.5 ns of insertion at ss. The divider is clocked at the early edge
+of the ``clk_core`` window, and ``clk_adc`` then arrives near 3.7 ns against
+its 4.0 ns, as the section on ADC clock insertion derives. The few setting
+bits from the core to the ADC domain and the chain hops need hold buffers or
 lock-up latches.
 
 Budgets
