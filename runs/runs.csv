@@ -7,3 +7,6 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-20-signoff-1,2026-12-20,bea6411,sign-off (FAIL: crossings; drc/lvs fill layers; clock and scan_en slew),0.000,0,0.138,0,0,324040,24967
 2026-12-20-signoff-2,2026-12-20,2e44f64,sign-off (PASS; own clock skew 1.157 ns and clk_adc 4.568 ns missed),0.000,0,0.145,0,0,323346,24967
 2026-12-20-signoff-3,2026-12-20,6daf3b5,sign-off (PASS; own clk_adc insertion 4.308 ns missed),0.000,0,0.135,0,0,320300,24967
+2026-12-20-clk-adc-1,2026-12-20,743f062,GDS after ECO; sign-off slack/clocks/electrical pass; own clk_adc 3.547 ns and skew 0.584 ns at ss,0.000,0,0.114,0,0,320573,24967
+2026-12-20-clk-adc-2,2026-12-20,743f062,GDS after ECO (uncommitted change taken back; own clk_core skew 0.827 ns missed),-0.000,0,0.125,0,0,n/a,24967
+2026-12-20-clk-adc-3,2026-12-20,8fd8e82,sign-off (PASS; own clk_adc 3.566 ns and skew 0.505 ns at ss),0.000,0,0.105,0,0,320130,24967
