@@ -9,3 +9,6 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-20-signoff-3,2026-12-20,6daf3b5,sign-off (PASS; own clk_adc insertion 4.308 ns missed),0.000,0,0.135,0,0,320300,24967
 2026-12-20-zero-setup-slack,2026-12-20,1cea201,sign-off slack only,0.000 (latch borrow; 0.89 without),0,0.135,n/a,n/a,n/a,n/a
 2026-12-20-handoff-trial,2026-12-20,1cea201,hand-off views and their check (PASS),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+2026-12-20-clk-adc-1,2026-12-20,743f062,GDS after ECO; sign-off slack/clocks/electrical pass; own clk_adc 3.547 ns and skew 0.584 ns at ss,0.000,0,0.114,0,0,320573,24967
+2026-12-20-clk-adc-2,2026-12-20,743f062,GDS after ECO (uncommitted change taken back; own clk_core skew 0.827 ns missed),-0.000,0,0.125,0,0,n/a,24967
+2026-12-20-clk-adc-3,2026-12-20,8fd8e82,sign-off (PASS; own clk_adc 3.566 ns and skew 0.505 ns at ss),0.000,0,0.105,0,0,320130,24967
