@@ -152,13 +152,20 @@ class TimingRecovery:
         self.previous_on_time = 0
         self.slot_b_due = False
 
-    def interpolate(self, cycle):
+    def interpolate(self, first):
+        """One interpolant between ADC samples first and first + 1.
+
+        Its instant, in 1/256 of a clk_core cycle, lies mu of a sample after the clk_adc
+        edge that took sample first, and its strobe comes 72 cycles after the last
+        clk_core edge at or before that instant.
+        """
         mu = (self.phase_register >> 8) & 0xFFFF
         y = farrow(self.r, mu)
         self.phase_register += ONE - self.loop_output
         on_time = self.count & 1
         self.count += 1
-        return cycle, y, on_time, mu
+        instant = 256 * (16 * first + 8) + (mu >> 4)
+        return instant // 256 + 72, y, on_time, mu, instant
 
     def pass_step(self, q, sample):
         """Interpolants of pass q, with sample e(q - 1) from the strobe in pass q.
@@ -166,13 +173,14 @@ class TimingRecovery:
         Each interpolant is handled by the caller before the next one is made,
         so that slot A sees the loop output left by slot B of the same pass.
         """
+        # r[0] is ADC sample q - 5 before the shift and q - 4 after it.
         if self.slot_b_due:
-            yield self.interpolate(16 * q + 8)
+            yield self.interpolate(q - 5)
         self.r = self.r[1:] + [sample]
         self.phase_register -= ONE
         assert self.phase_register >= 0
         if self.phase_register < ONE:
-            yield self.interpolate(16 * q + 16)
+            yield self.interpolate(q - 4)
         self.slot_b_due = self.phase_register < ONE
 
     def on_time(self, y):
@@ -182,8 +190,11 @@ class TimingRecovery:
         ted = 0
         if self.burst and cfg.tr_enable:
             ted = sat((self.mid * (y - self.previous_on_time)) >> cfg.ted_shift, 24)
-            self.integrator = sat(self.integrator + (ted >> cfg.ki), 32)
-        self.loop_output = max(-65536, min(65535, (ted >> cfg.kp) + (self.integrator >> 8)))
+
+        # The integrator takes the step that the clamp let through, not ted.
+        held = self.integrator >> 8
+        self.loop_output = max(-65536, min(65535, (ted >> cfg.kp) + held))
+        self.integrator = sat(self.integrator + ((self.loop_output - held) >> cfg.ki), 32)
         self.previous_on_time = y
         return ted
 
@@ -397,6 +408,7 @@ class Framer:
 class OnTime:
     cycle: int
     mu: int
+    instant: int                               # 1/256 clk_core cycle
     y: int
     level: int
     burst: int
@@ -435,7 +447,7 @@ class Receiver:
 
         # The strobe with e(p) comes in phase 7 of pass p + 1, from e(3) on.
         for q in range(4, passes + 1):
-            for cycle, y, on_time, mu in self.timing.pass_step(q, int(self.e[q - 1])):
+            for cycle, y, on_time, mu, instant in self.timing.pass_step(q, int(self.e[q - 1])):
                 self.equalizer.shift(y)
                 if not on_time:
                     self.timing.mid = y
@@ -447,7 +459,7 @@ class Receiver:
                 value = int(decision > 0)
                 self.bits.append((bit_cycle, value, burst))
                 self.framer.bit(bit_cycle, value, burst)
-                self.on_times.append(OnTime(cycle, mu, y, self.timing.level, burst, ted,
+                self.on_times.append(OnTime(cycle, mu, instant, y, self.timing.level, burst, ted,
                                             self.timing.loop_output, self.timing.integrator,
                                             decision, z, error))
         return self

@@ -205,11 +205,13 @@ def adc_codes(samples, levels, bursts, far_end, channel, seed, quiet=8, extra=No
     return codes
 
 
+def trigger_centres(bursts, far_end):
+    """Middle of the last bit of every K28.1, in ADC samples."""
+    return [far_end.centre(burst.start_slot + 10 * group + 9)
+            for burst in bursts for group in burst.trigger_groups]
+
+
 def expected_triggers(bursts, far_end):
     """ADC sample nearest the middle of the last bit of every K28.1, and its fraction."""
-    result = []
-    for burst in bursts:
-        for group in burst.trigger_groups:
-            centre = far_end.centre(burst.start_slot + 10 * group + 9)
-            result.append((int(np.floor(centre + 0.5)), centre - np.floor(centre)))
-    return result
+    return [(int(np.floor(centre + 0.5)), centre - np.floor(centre))
+            for centre in trigger_centres(bursts, far_end)]

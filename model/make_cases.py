@@ -18,6 +18,10 @@ POSTAMBLE = 8
 REALIGN = 24                                   # K28.5 after forced code errors
 FORWARD_PERIOD = 4096                          # words in fwd.hex
 CONVERGENCE = 3000                             # passes of forward data before the first burst
+TRIGGER_WINDOW = (0.51, 0.55)                  # middle of the last bit, samples after the nearest sample
+ECHO_WINDOW = (0.46, 0.49)                     # the same where a residual echo is left
+LATENCY = 124                                  # cycles from the recovered instant of the last bit
+PHASE_ERROR = 0.25                             # bound on the recovered phase error, samples
 
 
 def echo_taps():
@@ -51,9 +55,10 @@ class Case:
 class Schedule:
     """Bursts placed on the far end's own bit clock."""
 
-    def __init__(self, far_end, rng):
+    def __init__(self, far_end, rng, window=TRIGGER_WINDOW):
         self.far_end = far_end
         self.rng = rng
+        self.window = window
         self.bursts = []
         self.slot = 0
 
@@ -68,10 +73,12 @@ class Schedule:
         self.slot = max(self.slot, int((sample - self.far_end.phase) / self.far_end.bit_period) + 1)
 
     def trigger_open(self, burst):
-        # The middle of the last bit must sit well inside the first half of a
-        # sample interval, where the latency to the nearest sample is one figure.
+        # The trigger follows the recovered instant, so its count from the clk_adc edge
+        # of the nearest sample is one figure only for a narrow range of far-end phases.
+        # The window keeps the recovered instant near the middle of one clk_core cycle.
+        # At 0 ppm the far-end phase must lie inside it.
         centre = self.far_end.centre(burst.start_slot + 10 * len(burst.codes) + 9)
-        return 0.12 <= centre % 1.0 <= 0.38
+        return self.window[0] <= centre % 1.0 <= self.window[1]
 
     def trigger(self, burst):
         while not self.trigger_open(burst):
@@ -117,9 +124,9 @@ class Schedule:
 # CASES
 
 def workload():
-    far_end = line.FarEnd(0.0, 0.25)
+    far_end = line.FarEnd(0.0, sum(ECHO_WINDOW) / 2)
     case = Case("workload", far_end, line.Channel(echo_taps=echo_taps()), seed=11, flags=3, converged_db=-12.0)
-    schedule = Schedule(far_end, random.Random(case.seed))
+    schedule = Schedule(far_end, random.Random(case.seed), ECHO_WINDOW)
     schedule.wait(CONVERGENCE)
     schedule.burst(FIRST_PREAMBLE, ["frame", "trigger", "frame", "bad", "trigger", "long"])
     schedule.wait(300)
@@ -134,7 +141,7 @@ def workload():
 
 
 def impulse():
-    far_end = line.FarEnd(0.0, 0.25)
+    far_end = line.FarEnd(0.0, sum(ECHO_WINDOW) / 2)
     taps = {0: 0.3, 15: 0.8, 16: -0.6, 63: 0.5, 64: 0.7, 127: 0.25, 128: -0.3, 191: -0.9}
     case = Case("impulse", far_end, line.Channel(noise=1.0, offset=0.0, echo_taps=taps), seed=12, flags=3)
     rng = random.Random(case.seed)
@@ -155,9 +162,9 @@ def impulse():
 
 
 def reset_core():
-    far_end = line.FarEnd(0.0, 0.25)
+    far_end = line.FarEnd(0.0, sum(ECHO_WINDOW) / 2)
     case = Case("reset_core", far_end, line.Channel(echo_taps=echo_taps()), seed=13, flags=0, converged_db=-12.0)
-    schedule = Schedule(far_end, random.Random(case.seed))
+    schedule = Schedule(far_end, random.Random(case.seed), ECHO_WINDOW)
     schedule.wait(CONVERGENCE)
     schedule.burst(FIRST_PREAMBLE, ["frame", "trigger", "frame"])
     first = schedule.sample + 100
@@ -174,7 +181,7 @@ def reset_core():
 
 
 def latency():
-    far_end = line.FarEnd(0.0, 1.25)
+    far_end = line.FarEnd(0.0, 1.0 + sum(TRIGGER_WINDOW) / 2)
     case = Case("latency", far_end, line.Channel(), seed=14, flags=0)
     schedule = Schedule(far_end, random.Random(case.seed))
     schedule.wait(200)
@@ -198,7 +205,7 @@ def ppm(name, offset, seed):
     # The far end slips a whole sample in 5,000 passes, so triggers go in
     # wherever the phase allows and frames fill the rest of the burst. The
     # phase is chosen so that the trigger window opens just after the preamble.
-    opening = 0.40 if offset > 0 else 0.12
+    opening = TRIGGER_WINDOW[1] - 0.005 if offset > 0 else TRIGGER_WINDOW[0] + 0.005
     far_end.phase = (opening - far_end.centre(schedule.slot + 10 * (FIRST_PREAMBLE + 4) + 9)) % 1.0
     items = []
     while len(items) < 400:
@@ -212,7 +219,7 @@ def ppm(name, offset, seed):
 
 
 def idle():
-    far_end = line.FarEnd(0.0, 0.25)
+    far_end = line.FarEnd(0.0, sum(TRIGGER_WINDOW) / 2)
     case = Case("idle", far_end, line.Channel(), seed=15, flags=3)
     rng = np.random.RandomState(case.seed + 100)
     case.silent_until = 1000
@@ -228,7 +235,7 @@ def idle():
 
 
 def collisions():
-    far_end = line.FarEnd(0.0, 0.25)
+    far_end = line.FarEnd(0.0, sum(TRIGGER_WINDOW) / 2)
     taps = dict(echo_taps())
     taps[1] = 4.0                              # twice the tap range, so tap 1 saturates
     case = Case("collisions", far_end, line.Channel(echo_taps=taps), seed=16, flags=0, ready_low=True)
@@ -334,7 +341,26 @@ def check(case, rx, triggers):
     found = set(latencies(rx, triggers))
     if len(found) > 1:
         raise SystemExit("%s: trigger latency varies: %s" % (case.name, sorted(found)))
+    check_instants(rx, triggers, instants(case, triggers))
     return found.pop() if found else 0
+
+
+def instants(case, triggers):
+    """Middle of the last bit of every K28.1 after the clk_adc edge of its sample, 1/256 cycle."""
+    return [int(np.floor(256 * 16 * (centre - m))) for m, centre in
+            zip((m for m, _ in triggers), line.trigger_centres(case.bursts, case.far_end))]
+
+
+def check_instants(rx, triggers, offsets, start=0):
+    """Each trigger lies LATENCY cycles after the recovered instant, within the phase error."""
+    # The deciding interpolant lies one bit after the last bit's own, within 1/8 cycle.
+    low = LATENCY - 1 - 0.125 - 16 * PHASE_ERROR
+    high = LATENCY + 0.125 + 16 * PHASE_ERROR
+    for cycle, (m, _), offset in zip(rx.framer.triggers, triggers, offsets):
+        delay = cycle - (16 * (m - start) + 8) - offset / 256.0
+        if not low < delay <= high:
+            raise SystemExit("trigger %.2f cycles after the middle of its last bit (sample %d), "
+                             "outside %.2f to %.2f" % (delay, m, low, high))
 
 
 def check_resets(case, levels, codes, triggers, expected, latency):
@@ -378,6 +404,7 @@ def write_case(folder, case, rx, codes, triggers, latency):
     write_hex(os.path.join(folder, "frames.hex"), 9,
               [(error << 33) | (last << 32) | data for data, last, error, _ in rx.framer.words])
     write_hex(os.path.join(folder, "triggers.hex"), 8, [m for m, _ in triggers])
+    write_hex(os.path.join(folder, "instants.hex"), 8, [offset & 0xFFFFFFFF for offset in instants(case, triggers)])
     write_hex(os.path.join(folder, "taps.hex"), 4, [t & 0xFFFF for t in list(ec_taps) + ffe + dfe])
     if case.reset_windows:
         write_hex(os.path.join(folder, "resets.hex"), 8, [m for window in case.reset_windows for m in window])

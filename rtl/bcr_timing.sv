@@ -213,20 +213,47 @@ module bcr_timing (
   // INTERPOLANT OUTPUT
 
   logic next_on_time;
+  logic interp_done;            // the slot's own strobe, used inside this unit
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       interp <= '0;
-      interp_valid <= 1'b0;
+      interp_done <= 1'b0;
       interp_on_time <= 1'b0;
       next_on_time <= 1'b0;
     end else if (slot_end) begin
       interp <= interp_next;
-      interp_valid <= 1'b1;
+      interp_done <= 1'b1;
       interp_on_time <= next_on_time;
       next_on_time <= !next_on_time;
     end else begin
+      interp_done <= 1'b0;
+    end
+  end
+
+  // STROBE RELEASE
+  // interp_valid is held back by the instant's offset inside its sample, mu[15:12] cycles,
+  // so that it always comes 72 cycles after the last clk_core edge at or before the
+  // instant. Slot B ends 8 cycles after slot A would, and its mu is always above 15/16,
+  // so its count is mu[15:12] - 8. The count ends before the next slot does, and the
+  // interpolant stays in its register until then.
+
+  logic [3:0] release_delay;
+  logic [3:0] release_count;
+
+  assign release_delay = {mu[15] ^ !phase[3], mu[14:12]};
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_count <= '0;
       interp_valid <= 1'b0;
+    end else begin
+      interp_valid <= (slot_end && (release_delay == 4'd0)) || (release_count == 4'd1);
+      if (slot_end) begin
+        release_count <= release_delay;
+      end else if (release_count != 4'd0) begin
+        release_count <= release_count - 4'd1;
+      end
     end
   end
 
@@ -239,7 +266,7 @@ module bcr_timing (
   logic [15:0] level;
   logic [15:0] next_level;
 
-  assign on_time_strobe = interp_valid && interp_on_time;
+  assign on_time_strobe = interp_done && interp_on_time;
 
   always_comb begin
     interp_magnitude = interp[15] ? 17'(-18'(signed'(interp))) : 17'(interp);
@@ -272,7 +299,7 @@ module bcr_timing (
       mid_magnitude <= '0;
       mid_negative <= 1'b0;
       ted_operand <= '0;
-    end else if (interp_valid) begin
+    end else if (interp_done) begin
       if (interp_on_time) begin
         on_time_previous <= signed'(interp);
         if (mid_negative) begin
@@ -296,15 +323,19 @@ module bcr_timing (
   end
 
   // LOOP FILTER
+  // The integrator takes the proportional step that the clamp of v let through, not ted,
+  // so that it settles at the far end's offset while ted is clipped.
 
   logic signed [40:0] ted_shifted;
   logic signed [23:0] ted_next;
   logic signed [23:0] ted;
   logic signed [31:0] integrator;
-  logic signed [32:0] integrator_sum;
-  logic signed [31:0] integrator_next;
+  logic signed [23:0] integrator_held;
   logic signed [24:0] loop_sum;
   logic signed [16:0] loop_next;
+  logic signed [24:0] applied_step;
+  logic signed [32:0] integrator_sum;
+  logic signed [31:0] integrator_next;
 
   always_comb begin
     ted_shifted = product >>> ted_shift;
@@ -318,22 +349,24 @@ module bcr_timing (
       ted_next = ted_shifted[23:0];
     end
 
-    integrator_sum = 33'(integrator) + 33'(ted >>> ki);
-    if (integrator_sum > 33'sh0_7fff_ffff) begin
-      integrator_next = 32'sh7fff_ffff;
-    end else if (integrator_sum < -33'sh0_8000_0000) begin
-      integrator_next = -32'sh8000_0000;
-    end else begin
-      integrator_next = integrator_sum[31:0];
-    end
-
-    loop_sum = 25'(ted >>> kp) + 25'(integrator >>> 8);
+    integrator_held = 24'(integrator >>> 8);
+    loop_sum = 25'(ted >>> kp) + 25'(integrator_held);
     if (loop_sum > 25'sd65535) begin
       loop_next = 17'sd65535;
     end else if (loop_sum < -25'sd65536) begin
       loop_next = -17'sd65536;
     end else begin
       loop_next = loop_sum[16:0];
+    end
+
+    applied_step = 25'(loop_v) - 25'(integrator_held);
+    integrator_sum = 33'(integrator) + 33'(applied_step >>> ki);
+    if (integrator_sum > 33'sh0_7fff_ffff) begin
+      integrator_next = 32'sh7fff_ffff;
+    end else if (integrator_sum < -33'sh0_8000_0000) begin
+      integrator_next = -32'sh8000_0000;
+    end else begin
+      integrator_next = integrator_sum[31:0];
     end
   end
 
@@ -347,16 +380,17 @@ module bcr_timing (
         ted <= ted_next;
       end
       if (loop_stage[2]) begin
-        integrator <= integrator_next;
+        loop_v <= loop_next;
       end
       if (loop_stage[3]) begin
-        loop_v <= loop_next;
+        integrator <= integrator_next;
       end
     end
   end
 
-  // The gate opens for the sample shift, every slot, the strobe's own clearing edge
-  // and the loop filter's four cycles.
-  assign gate_enable = sample_take || slot_running || interp_valid || (loop_stage != 4'b0000);
+  // The gate opens for the sample shift, every slot, the strobe release, the clearing
+  // edges of both strobes and the loop filter's four cycles.
+  assign gate_enable = sample_take || slot_running || interp_done || (release_count != 4'd0) ||
+                       interp_valid || (loop_stage != 4'b0000);
 
 endmodule
