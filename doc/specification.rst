@@ -369,16 +369,25 @@ An interpolant is due while ``D`` is below 1.0. There are two slots for
 interpolants after each sample, and each computes at most one:
 
 * Slot A, phases 8 to 15 of the pass in which the sample was shifted in. It
-  runs if ``D`` is below 1.0 at phase 8, after the subtraction. Its
-  ``interp_valid`` is asserted in phase 0 of the next pass.
+  runs if ``D`` is below 1.0 at phase 8, after the subtraction.
 * Slot B, phases 0 to 7 of the next pass. It runs if ``D`` is below 1.0 at
-  phase 0. Its ``interp_valid`` is asserted in phase 8.
+  phase 0.
 
 ``D`` gains ``T`` at the edge that ends the slot, with the loop output ``v``
 as it stood before that interpolant. With ``|v|`` below 2^16 (about
 3,900 ppm) no pass ever needs more than two interpolants, and the 200 ppm
 case needs two once every 5,000 passes. ``D`` resets to 1.0, and the sample
 registers to zero.
+
+Instant and strobe. An interpolant stands for the instant ``mu`` of a sample
+after the ``clk_adc`` edge that took the ADC sample in ``r[0]``, that is
+``16 * mu`` cycles after that edge. ``interp_valid`` is asserted exactly 72
+cycles after the last ``clk_core`` edge at or before that instant. For
+slot A this is phase ``mu[15:12]`` of the next pass. Slot B only runs when
+slot A left ``D`` within ``|v|`` of 1.0, so its ``mu`` is above 15/16 and
+its strobe comes in phase 15. The interpolant is held until the next slot
+ends, which is always after its strobe. Inside the unit the burst detector
+and the loop work from the end of the slot, as the order below states.
 
 Interpolator. Cubic Lagrange in Farrow form, with exact integer arithmetic
 in 24-bit registers and one time-shared multiplier::
@@ -396,15 +405,15 @@ The constants are six times the Lagrange coefficients, and 10923 is
 
 Symbol phase. Interpolants alternate between mid and on-time. The first
 after the core reset is a mid interpolant, and the parity is never changed
-afterwards. That fixed rule, with the framer's constant latency, keeps the
-trigger latency the same after every reset.
+afterwards. That fixed rule puts the on-time interpolants on the middles of
+the bits after every reset, whatever the phase of ``clk_adc``.
 
 Gardner detector and loop, at each on-time interpolant ``y_on(k)``, with the
 mid interpolant ``y_mid`` between it and the previous on-time ``y_on(k-1)``::
 
    ted  = sat_24((y_mid * (y_on(k) - y_on(k-1))) >>> TR_CFG.TED_SHIFT)
-   I   <= sat_32(I + (ted >>> TR_CFG.KI))
-   v    = clamp((ted >>> TR_CFG.KP) + (I >>> 8))       (with the updated I)
+   v    = clamp((ted >>> TR_CFG.KP) + (I >>> 8))
+   I   <= sat_32(I + ((v - (I >>> 8)) >>> TR_CFG.KI))  (I before the update in both lines)
 
 With this sign, ``v`` is positive for a far end that runs fast, and ``T``
 shortens. The opposite sign locks the on-time interpolants onto the bit
@@ -412,6 +421,42 @@ transitions. ``y_on(k-1)`` and ``y_mid`` start at zero.
 
 Outside a burst ``ted`` is taken as zero, so the loop holds its frequency.
 With ``CTRL.TR_ENABLE`` at 0, ``ted`` is also zero.
+
+The integrator takes the proportional step that the clamp of ``v`` let
+through, not ``ted``. At the default gains ``ted`` exceeds the clamp at a
+quarter to two fifths of the on-time interpolants, and an integrator of
+``ted`` then settles where the clamped output averages out, far from the
+far end's offset. Integrating the applied step makes the mean of ``v`` equal
+``I >>> 8`` in lock, so ``I`` settles at the offset. Below the clamp the gain
+is the same as for ``ted``.
+
+Loop figures. ``I`` converts to ppm as ``I * 10^6 / 2^32``. It settles with
+a time constant of ``2^(KI + 8)`` bits in a burst (8,192 bits, 3.3 ms, at
+the default ``KI``) and holds its value between bursts. The recovered phase
+error ``eps`` is the recovered instant of an on-time interpolant less the
+middle of its bit as it reaches the ADC. Part of it depends on where the
+middle of the bit lies between two samples, because the cubic interpolator
+is not exact at two samples a bit. That part is zero when the middle lies on
+a sample or half-way between two, and for the reference model's line pulse
+it reaches 0.13 of a sample a quarter of a sample either side. While ``I``
+settles, a far-end offset adds a lag. The bounds below hold for the
+reference model's line, and the testbench can check them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - far-end offset
+     - ``I`` after 30,000 bits in a burst
+     - ``|eps|`` after the preamble
+   * - -200 ppm
+     - -200 +- 20 ppm
+     - 0.25 of a sample
+   * - 0 ppm
+     - 0 +- 20 ppm
+     - 0.2 of a sample
+   * - +200 ppm
+     - +200 +- 20 ppm
+     - 0.25 of a sample
 
 Each on-time interpolant is handled in this order, all before the next
 interpolant: the burst detector's update, then the detector and loop with the
@@ -506,14 +551,35 @@ with ``frm_error`` on a last word of zero.
 
 Triggers. A K28.1 decoded while aligned and in a burst gives a one-cycle pulse
 on ``trig_fsync``, asserted exactly 4 cycles after the ``bit_valid`` of the
-code group's last bit. Its latency is counted in ``clk_core`` cycles from the
-``clk_adc`` rising edge that samples the ADC value holding the middle of the
-code group's last bit to the rising edge of ``trig_fsync``. The framer adds
-a fixed number of cycles after the bit decision, whatever the slide count.
-Taking the sample nearest to the middle of the bit, the count is 124 cycles
-when the middle lies 0.05 to 0.45 of a sample period after that sample, and
-108 cycles when it lies 0.05 to 0.45 before it. Nearer the limits it can take
-either value.
+code group's last bit.
+
+Trigger latency. The reference instant ``t_b`` is the middle of the last bit
+of the K28.1 as the far end sent it, on the time base of the ``clk_adc``
+edges: a middle that lies ``f`` of a sample after the edge that takes ADC
+sample ``m`` is ``16 * f`` cycles after that edge. The delay of the coax
+and of the ADC is not counted. The latency is the time from ``t_b`` to the
+rising edge of ``trig_fsync``, in ``clk_core`` cycles.
+
+A bit is decided at the next on-time interpolant, because the FFE's main tap
+is ``f_2``. That interpolant's strobe comes 72 cycles after the last
+``clk_core`` edge at or before its instant, ``bit_valid`` 16 cycles after
+the strobe and ``trig_fsync`` 4 cycles after that. The deciding interpolant
+lies one bit after the last bit's own on-time interpolant, 32 cycles within
+1/8 of a cycle. So ``trig_fsync`` rises 124 cycles after the last
+``clk_core`` edge at or before ``t_r``, the recovered instant of the last
+bit, or one cycle earlier or later when ``t_r`` lies within 1/8 of a cycle
+of an edge. The framer adds the same count whatever the slide count, and
+nothing in the count depends on the slot, a reset or the phase of
+``clk_adc`` against the far end.
+
+The latency is 124 cycles. Against the far end's own instant, with
+``t_r = t_b + 16 * eps`` (Timing recovery), the pulse follows ``t_b`` by
+more than ``123 + 16 * eps`` and at most ``124 + 16 * eps`` cycles, to
+within the 1/8 cycle above. The count from an edge is quantized to one
+cycle, and ``eps`` decides on which side of an edge ``t_r`` falls when
+``t_b`` lies close to one. With the bounds on ``eps`` given there, the
+pulse lies between 118.9 and 128.1 cycles after ``t_b`` at +-200 ppm, and
+between 119.6 and 127.4 cycles at 0 ppm.
 
 Register port (``bcr_regs``)
 ----------------------------
@@ -702,3 +768,28 @@ Wrappers: ``bcr_bank`` (SRAM macro), ``bcr_clock_gate``
 (``sky130_fd_sc_hd__sdlclkp_4``), ``bcr_clock_mux``
 (``sky130_fd_sc_hd__mux2_2``), ``bcr_sync`` (two-flop synchronizer with a
 synchronous clear) and ``bcr_reset_sync``.
+
+Changes
+-------
+
+Changes made after RTL freeze, each with its reason.
+
+* Trigger latency. The first definition counted from the ``clk_adc`` edge of
+  the sample nearest the middle of the last bit and gave 124 or 108 cycles
+  depending on the far end's phase against the samples. A core reset
+  restarts ``clk_adc`` at an arbitrary phase against the far end, so two
+  resets on one line could give both, against the requirement that trigger
+  latency is the same cycle count after every reset and re-alignment. The
+  model's check of each trigger against the far end's bit instant failed at
+  far-end phases of 0.55 and 0.8 of a sample, with the pulse 115.2 and
+  111.2 cycles after the instant. The same line now gives 121.2 to 124.2
+  cycles at phases of 0.05, 0.3, 0.55 and 0.8. The strobe of every
+  interpolant is now placed 72 cycles after the last edge at or before its
+  instant, which costs a 4-bit counter, and the latency is defined from the
+  recovered instant of the last bit (Triggers).
+* Integrator of the timing loop. After the long bursts at +-200 ppm the
+  integrator held 300 to 400 ppm away from the far end's offset, and over
+  longer bursts it ran further away (-837 ppm at -200 ppm and -423 ppm at
+  0 ppm after 20,000 bits), because it integrated ``ted`` while ``v`` is
+  clamped. It now integrates the step that the clamp let through, and the
+  same bursts end within 20 ppm of the offset (Timing recovery).
