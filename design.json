@@ -44,7 +44,8 @@
       "+test=ppm_fast",
       "+test=ppm_slow",
       "+test=idle",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=latency_sweep"
     ]
   },
   "spec": "doc/specification.rst",

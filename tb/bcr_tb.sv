@@ -350,12 +350,13 @@ module bcr_tb;
   endtask
 
   // TIME REFERENCE AND STREAMS
-  typedef enum int {SOURCE_CASE, SOURCE_CONST} source_t;
+  typedef enum int {SOURCE_CASE, SOURCE_CONST, SOURCE_LINE} source_t;
 
   bit      started = 1'b0;
   longint  cycle = 0;             // clk_core rising edges since time 0
   bit      ref_valid = 1'b0;      // a clk_adc edge has been seen since the last core reset
   longint  ref_origin;            // cycle in which global cycle 0 ran
+  realtime first_edge_ns;         // time of the first clk_adc edge after the last core reset
   bit      clk_adc_was_high;
   bit      first_edge_missing;
   longint  core_assert_cycle;
@@ -391,6 +392,8 @@ module bcr_tb;
   function automatic logic [9:0] adc_value(input longint m);
     if (adc_source == SOURCE_CONST)
       return adc_const;
+    if (adc_source == SOURCE_LINE)
+      return far_adc_code(last_core_rise + 16.0 * core_period);
     if (m < adc_count)
       return adc_mem[m][9:0];
     return 10'h200;
@@ -429,6 +432,7 @@ module bcr_tb;
       if (adc_rise && started) begin
         ref_valid = 1'b1;
         ref_origin = cycle - 8;
+        first_edge_ns = last_core_rise;
         fwd_pos = 16 * adc_pos;
         quiet_until_cycle = cycle + 16 * QUIET_PASSES;
         first_edge_missing = 1'b0;
@@ -478,7 +482,7 @@ module bcr_tb;
   end
 
   // FRAME AND TRIGGER CHECKING
-  typedef enum int {EXPECT_NONE, EXPECT_EXACT, EXPECT_MATCH} expect_t;
+  typedef enum int {EXPECT_NONE, EXPECT_EXACT, EXPECT_MATCH, EXPECT_LINE} expect_t;
 
   expect_t frame_mode;
   expect_t trig_mode;
@@ -599,6 +603,11 @@ module bcr_tb;
 
     if (trig_mode == EXPECT_NONE) begin
       fail("trig_fsync pulse where none is expected");
+      return;
+    end
+
+    if (trig_mode == EXPECT_LINE) begin
+      line_trigger();
       return;
     end
 
@@ -2299,6 +2308,456 @@ module bcr_tb;
     finish_run();
   endtask
 
+  // FAR END
+  // The far end sends on its own bit clock in continuous time, so a core reset moves clk_adc
+  // against it. The ADC is ideal: the code taken at a clk_adc edge is the line at that edge.
+  // Bits are queued ahead of time in a ring of slots, and a slot never queued is silence.
+  localparam int  FAR_RING       = 1 << 16;
+  localparam real FAR_BIT_NS     = 400.0;     // 2.5 Mb/s
+  localparam real FAR_AMPLITUDE  = 128.0;     // ADC codes
+  localparam real FAR_OFFSET     = 12.0;      // ADC codes
+  localparam real FAR_NOISE      = 2.0;       // ADC codes rms
+  localparam int  FAR_LEAD       = 24;        // slots between the present and the first one queued
+  localparam int  TRIGGER_WINDOW = 640;       // cycles within which a pulse must follow its K28.1
+  localparam int  GROUP_PASSES   = 20;        // one code group is 10 bits of two samples
+  localparam int  ROW_MAX        = 256;
+
+  real         far_bit_ns;
+  real         far_anchor_ns;      // centre of slot far_anchor_slot
+  longint      far_anchor_slot;
+  longint      far_end_slot;       // first slot not yet queued
+  int          far_rd;
+  bit          far_idle;           // K28.5 are queued while this is set
+  longint      far_tag [FAR_RING];
+  byte         far_level [FAR_RING];
+  int unsigned far_noise_state;
+
+  // Each K28.1 queued, with the middle of its last bit and the table row it counts in
+  real    sent_trigger_ns [$];
+  int     sent_trigger_row [$];
+
+  int     row_count;
+  int     row;
+  string  row_label [ROW_MAX];
+  int     row_triggers [ROW_MAX];
+  real    row_sum [ROW_MAX];
+  real    row_low [ROW_MAX];
+  real    row_high [ROW_MAX];
+  int     row_count_low [ROW_MAX];
+  int     row_count_high [ROW_MAX];
+  int     row_edge_low [ROW_MAX];
+  int     row_edge_high [ROW_MAX];
+  int     latency_seen [int];       // triggers seen at each whole count
+
+  // Latency of each trigger of the present row, for the tracking figures
+  real    fit_time [$];
+  real    fit_latency [$];
+
+  function automatic real far_centre(input longint slot);
+    return far_anchor_ns + real'(slot - far_anchor_slot) * far_bit_ns;
+  endfunction
+
+  function automatic longint far_slot_at(input real t);
+    return far_anchor_slot + longint'($floor((t - far_anchor_ns) / far_bit_ns + 0.5));
+  endfunction
+
+  function automatic void far_reset(input real first_centre_ns);
+    far_bit_ns = FAR_BIT_NS;
+    far_anchor_ns = first_centre_ns;
+    far_anchor_slot = 0;
+    far_end_slot = 0;
+    far_rd = -1;
+    far_idle = 1'b0;
+    far_noise_state = 32'h2545_F491;
+    for (int i = 0; i < FAR_RING; i++)
+      far_tag[i] = -1;
+    sent_trigger_ns.delete();
+    sent_trigger_row.delete();
+    row_count = 0;
+    row = -1;
+  endfunction
+
+  // A new offset takes effect at the first slot not yet queued, so the bits already sent keep their times.
+  function automatic void far_set_ppm(input real ppm);
+    far_anchor_ns = far_centre(far_end_slot);
+    far_anchor_slot = far_end_slot;
+    far_bit_ns = FAR_BIT_NS / (1.0 + ppm * 1.0e-6);
+  endfunction
+
+  function automatic int far_level_at(input longint slot);
+    if (slot < 0 || far_tag[slot % FAR_RING] != slot)
+      return 0;
+    return far_level[slot % FAR_RING];
+  endfunction
+
+  function automatic real far_gauss();
+    real u1;
+    real u2;
+    far_noise_state ^= far_noise_state << 13;
+    far_noise_state ^= far_noise_state >> 17;
+    far_noise_state ^= far_noise_state << 5;
+    u1 = (real'(far_noise_state) + 1.0) / 4294967296.0;
+    far_noise_state ^= far_noise_state << 13;
+    far_noise_state ^= far_noise_state >> 17;
+    far_noise_state ^= far_noise_state << 5;
+    u2 = real'(far_noise_state) / 4294967296.0;
+    return $sqrt(-2.0 * $ln(u1)) * $cos(2.0 * PI * u2);
+  endfunction
+
+  // The pulse reaches from one bit before its centre to four after.
+  function automatic logic [9:0] far_adc_code(input real t);
+    longint nearest;
+    real    line;
+    int     level;
+    int     code;
+
+    nearest = far_slot_at(t);
+    line = 0.0;
+    for (longint slot = nearest - 5; slot <= nearest + 3; slot++) begin
+      level = far_level_at(slot);
+      if (level != 0)
+        line += real'(level) * line_pulse((t - far_centre(slot)) / far_bit_ns);
+    end
+    code = int'($floor(512.0 + FAR_OFFSET + FAR_AMPLITUDE * line + FAR_NOISE * far_gauss() + 0.5));
+    if (code < 0)
+      code = 0;
+    if (code > 1023)
+      code = 1023;
+    return 10'(code);
+  endfunction
+
+  function automatic void far_push(input logic [9:0] code);
+    if (far_end_slot < far_slot_at($realtime) + 6)
+      fail($sformatf("far end: slot %0d queued after its time", far_end_slot));
+    for (int i = 9; i >= 0; i--) begin
+      far_tag[far_end_slot % FAR_RING] = far_end_slot;
+      far_level[far_end_slot % FAR_RING] = code[i] ? 8'sd1 : -8'sd1;
+      far_end_slot++;
+    end
+  endfunction
+
+  function automatic void far_send(input logic [7:0] value, input bit control);
+    logic [9:0] code;
+    code = encode_group(value, control, far_rd);
+    far_rd = rd_after_group(code, far_rd);
+    far_push(code);
+  endfunction
+
+  function automatic void far_comma(input int count);
+    for (int i = 0; i < count; i++)
+      far_send(K28_5, 1'b1);
+  endfunction
+
+  function automatic void far_invalid(input int count);
+    for (int i = 0; i < count; i++)
+      far_push(invalid_group(far_rd));
+  endfunction
+
+  // Bits outside any code group move the word boundary, so the framer has to slide again.
+  function automatic void far_slip(input int bits);
+    for (int i = 0; i < bits; i++) begin
+      far_tag[far_end_slot % FAR_RING] = far_end_slot;
+      far_level[far_end_slot % FAR_RING] = (i % 2 == 0) ? 8'sd1 : -8'sd1;
+      far_end_slot++;
+    end
+  endfunction
+
+  function automatic void far_trigger();
+    sent_trigger_ns.push_back(far_centre(far_end_slot + 9));
+    sent_trigger_row.push_back(row);
+    far_send(K28_1, 1'b1);
+  endfunction
+
+  // A burst starts a little ahead of the present, plus a shift in bits.
+  function automatic void far_begin_burst(input int shift);
+    longint first;
+    first = far_slot_at($realtime) + FAR_LEAD;
+    if (far_end_slot < first)
+      far_end_slot = first;
+    far_end_slot += shift;
+    far_idle = 1'b1;
+  endfunction
+
+  always begin
+    #(1000.0);
+    if (far_idle)
+      while (far_end_slot < far_slot_at($realtime) + FAR_LEAD + 40)
+        far_comma(1);
+  end
+
+  // Payload bytes, CRC and EOF. The frame's words are expected when it is to be delivered.
+  function automatic void far_frame(input int seed, input int words, input bit delivered);
+    logic [7:0]  bytes [$];
+    logic [15:0] crc;
+
+    crc = 16'hFFFF;
+    for (int i = 0; i < 4 * words; i++) begin
+      bytes.push_back(8'(29 * seed + 7 * i + 3));
+      crc = crc16_byte(crc, bytes[i]);
+    end
+    far_send(K27_7, 1'b1);
+    foreach (bytes[i])
+      far_send(bytes[i], 1'b0);
+    far_send(crc[15:8], 1'b0);
+    far_send(crc[7:0], 1'b0);
+    far_send(K29_7, 1'b1);
+    if (delivered)
+      for (int w = 0; w < words; w++)
+        expect_frame_word({1'b0, w == words - 1, bytes[4*w+3], bytes[4*w+2], bytes[4*w+1], bytes[4*w]});
+  endfunction
+
+  // SOF and some payload bytes, cut by what the caller sends next. Every whole word but the
+  // last held one is delivered, then a zero word with frm_last and frm_error.
+  function automatic void far_open_frame(input int seed, input int count);
+    logic [7:0] bytes [$];
+    int         words;
+
+    far_send(K27_7, 1'b1);
+    for (int i = 0; i < count; i++) begin
+      bytes.push_back(8'(29 * seed + 7 * i + 3));
+      far_send(bytes[i], 1'b0);
+    end
+    words = count / 4;
+    for (int w = 0; w < words - 1; w++)
+      expect_frame_word({2'b00, bytes[4*w+3], bytes[4*w+2], bytes[4*w+1], bytes[4*w]});
+    expect_frame_word({2'b11, 32'h0});
+  endfunction
+
+  function automatic void expect_frame_word(input logic [33:0] word);
+    if (frame_word_count < FRAME_WORDS_MAX)
+      frame_mem[frame_word_count] = {2'b00, word};
+    frame_word_count++;
+  endfunction
+
+  task automatic wait_until_ns(input real t);
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
+  task automatic wait_groups(input int count);
+    wait_until_ns($realtime + count * 10.0 * far_bit_ns);
+  endtask
+
+  // Waits until every K28.1 queued so far has had its window
+  task automatic wait_triggers_due();
+    if (sent_trigger_ns.size() > 0)
+      wait_until_ns(sent_trigger_ns[sent_trigger_ns.size() - 1] + (TRIGGER_WINDOW + 16) * core_period);
+    drop_missed_triggers($realtime);
+  endtask
+
+  function automatic void drop_missed_triggers(input real now);
+    while (sent_trigger_ns.size() > 0 && now - sent_trigger_ns[0] > TRIGGER_WINDOW * core_period) begin
+      fail($sformatf("K28.1 with its last bit at %0.1f ns (row %0d) gave no trig_fsync pulse", sent_trigger_ns[0], sent_trigger_row[0]));
+      void'(sent_trigger_ns.pop_front());
+      void'(sent_trigger_row.pop_front());
+    end
+  endfunction
+
+  function automatic void new_row(input string label);
+    if (row_count >= ROW_MAX) begin
+      fail("latency table full");
+      return;
+    end
+    row = row_count;
+    row_count++;
+    row_label[row] = label;
+    row_triggers[row] = 0;
+    row_sum[row] = 0.0;
+    fit_time.delete();
+    fit_latency.delete();
+  endfunction
+
+  // Latency from the middle of the K28.1's last bit as sent to the clk_core edge that raised
+  // trig_fsync. The whole count is the number of clk_core edges after that middle, up to and
+  // including the edge of the pulse. For comparison, the count from the clk_adc edge nearest
+  // that middle is kept too.
+  function automatic void line_trigger();
+    real    t_trig;
+    real    centre;
+    real    nearest_edge;
+    real    latency;
+    int     count;
+    int     from_edge;
+    int     r;
+
+    t_trig = last_core_rise;
+    drop_missed_triggers(t_trig);
+    if (sent_trigger_ns.size() == 0 || sent_trigger_ns[0] >= t_trig) begin
+      fail($sformatf("trig_fsync pulse at %0.1f ns follows no K28.1 sent", t_trig));
+      return;
+    end
+    centre = sent_trigger_ns.pop_front();
+    r = sent_trigger_row.pop_front();
+
+    latency = (t_trig - centre) / core_period;
+    count = int'($ceil(latency - 1.0e-6));
+    nearest_edge = first_edge_ns + 16.0 * core_period * $floor((centre - first_edge_ns) / (16.0 * core_period) + 0.5);
+    from_edge = int'($floor((t_trig - nearest_edge) / core_period + 0.5));
+    if (latency_seen.exists(count))
+      latency_seen[count]++;
+    else
+      latency_seen[count] = 1;
+    triggers_matched++;
+    record_latency(count);
+
+    if (r < 0)
+      return;
+    if (row_triggers[r] == 0) begin
+      row_low[r] = latency;
+      row_high[r] = latency;
+      row_count_low[r] = count;
+      row_count_high[r] = count;
+      row_edge_low[r] = from_edge;
+      row_edge_high[r] = from_edge;
+    end
+    row_triggers[r]++;
+    row_sum[r] += latency;
+    if (latency < row_low[r]) row_low[r] = latency;
+    if (latency > row_high[r]) row_high[r] = latency;
+    if (count < row_count_low[r]) row_count_low[r] = count;
+    if (count > row_count_high[r]) row_count_high[r] = count;
+    if (from_edge < row_edge_low[r]) row_edge_low[r] = from_edge;
+    if (from_edge > row_edge_high[r]) row_edge_high[r] = from_edge;
+    if (r == row) begin
+      fit_time.push_back(centre);
+      fit_latency.push_back(latency);
+    end
+  endfunction
+
+  function automatic string range_text(input int low, input int high);
+    if (low == high)
+      return $sformatf("%0d", low);
+    return $sformatf("%0d..%0d", low, high);
+  endfunction
+
+  function automatic void print_latency_table();
+    $display("LATENCY %-40s %8s  %-22s %-9s %s", "row", "triggers", "(t_trig - t_bit) / T", "count", "from clk_adc edge");
+    for (int r = 0; r < row_count; r++) begin
+      if (row_triggers[r] == 0)
+        $display("LATENCY %-40s %8d  %-22s %-9s %s", row_label[r], 0, "-", "-", "-");
+      else
+        $display("LATENCY %-40s %8d  %-22s %-9s %s", row_label[r], row_triggers[r],
+                 $sformatf("%0.2f..%0.2f", row_low[r], row_high[r]),
+                 range_text(row_count_low[r], row_count_high[r]), range_text(row_edge_low[r], row_edge_high[r]));
+    end
+  endfunction
+
+  // The line runs take no forward data, so the canceller stays out.
+  task automatic start_line(input real first_centre_ns);
+    far_reset(first_centre_ns);
+    fwd_source = SOURCE_CONST;
+    fwd_const = '0;
+    adc_source = SOURCE_LINE;
+    reset_expectations();
+    frame_word_count = 0;
+    frame_mode = EXPECT_EXACT;
+    trig_mode = EXPECT_LINE;
+    latency_seen.delete();
+    watchdog_deadline = $realtime + 10.0e6;
+  endtask
+
+  // LATENCY SWEEP
+  // The far end's bit middles fall halfway between clk_core edges. Each core reset is released
+  // so that the first clk_adc edge lies a chosen number of cycles before a bit middle: k + 0.5
+  // puts the middle (k + 0.5) / 16 of a sample after a clk_adc edge, and 16 more puts it after
+  // the other sample of the bit.
+  localparam int SWEEP_PHASES     = 16;
+  localparam int SWEEP_RESETS     = 3;
+  localparam int PREAMBLE         = 164;   // 160 K28.5 and the passes before the ready flag
+  localparam int SLIDE_PREAMBLE   = 36;
+  localparam int SEGMENT_TRIGGERS = 3;
+
+  // Cycles from a clk_adc edge at edge_ns to the next bit middle, modulo one bit
+  function automatic real bit_phase(input real edge_ns);
+    real cycles;
+    cycles = (far_centre(far_slot_at(edge_ns) + 1) - edge_ns) / core_period;
+    return cycles - 32.0 * $floor(cycles / 32.0);
+  endfunction
+
+  function automatic bit same_phase(input real a, input real b);
+    real difference;
+    difference = a - b;
+    difference -= 32.0 * $floor(difference / 32.0 + 0.5);
+    return difference > -0.25 && difference < 0.25;
+  endfunction
+
+  task automatic wait_queue_received();
+    wait_until_ns(far_centre(far_end_slot) + TRIGGER_WINDOW * core_period);
+    drop_missed_triggers($realtime);
+  endtask
+
+  task automatic latency_segment(input string label);
+    new_row(label);
+    for (int i = 0; i < SEGMENT_TRIGGERS; i++) begin
+      far_trigger();
+      far_comma(3);
+    end
+    far_frame(row, 1 + row % 3, 1'b1);
+    far_comma(2);
+    wait_queue_received();
+  endtask
+
+  task automatic sweep_point(input int k, input int r);
+    real    target;
+    real    measured;
+    string  name;
+    longint start;
+
+    target = k + 0.5 + 16.0 * (r % 2);
+    name = $sformatf("phase %2d.5/16 side %0d reset %0d", k, r % 2, r);
+
+    // Core reset while the far end sends K28.5, released at the chosen phase
+    assert_core_reset();
+    #(157.3 + 61.1 * r + 3.7 * k);
+    do
+      @(posedge clk_core);
+    while (!same_phase(bit_phase($realtime + RELEASE_TO_ADC * core_period), target));
+    #(1.3);
+    release_core_reset();
+    wait_reference();
+    measured = bit_phase(first_edge_ns);
+    expect_that(same_phase(measured, target),
+                $sformatf("precondition: bit middle %0.2f cycles after the first clk_adc edge, expected %0.1f", measured, target));
+
+    wait_passes(PREAMBLE * GROUP_PASSES);
+    latency_segment({name, " reset"});
+
+    // Alignment lost on code errors, then found again at a boundary some bits away
+    far_invalid(4);
+    far_slip(1 + (k + 2 * r) % 9);
+    start = far_end_slot;
+    wait_until_ns(far_centre(start) + SLIDE_PREAMBLE * 10.0 * far_bit_ns);
+    latency_segment({name, " slide"});
+    check_counters(0, 1'b0);
+  endtask
+
+  task automatic run_latency_sweep();
+    string text;
+    int    expected_triggers;
+
+    start_line(0.0);
+    power_up();
+    far_begin_burst(0);
+    for (int k = 0; k < SWEEP_PHASES; k++) begin
+      for (int r = 0; r < SWEEP_RESETS; r++) begin
+        watchdog_deadline = $realtime + 4.0e6;
+        sweep_point(k, r);
+      end
+    end
+
+    print_latency_table();
+    text = "";
+    foreach (latency_seen[count])
+      text = {text, $sformatf(" %0d (%0d triggers)", count, latency_seen[count])};
+    note($sformatf("trigger latency over %0d far-end phases, %0d core resets and %0d re-alignments:%s",
+                   SWEEP_PHASES, SWEEP_PHASES * SWEEP_RESETS, SWEEP_PHASES * SWEEP_RESETS, text));
+    expected_triggers = row_count * SEGMENT_TRIGGERS;
+    expect_that(triggers_matched == expected_triggers, $sformatf("%0d of %0d triggers seen", triggers_matched, expected_triggers));
+    expect_that(latency_seen.num() == 1, $sformatf("trigger latency takes %0d different counts:%s", latency_seen.num(), text));
+    check_all_delivered();
+    finish_run();
+  endtask
+
   // RUN SELECTION
   bit run_selected = 1'b0;
 
@@ -2374,7 +2833,8 @@ module bcr_tb;
     $display("NOTE: run %s, clk_core %0.3f ns, clk_reg %0.1f ns", test_name, core_period, REG_PERIOD_NS);
 
     case (test_name)
-      "workload", "impulse", "ppm_fast", "ppm_slow", "idle", "reset_core", "reset_reg", "latency", "collisions":
+      "workload", "impulse", "ppm_fast", "ppm_slow", "idle", "reset_core", "reset_reg", "latency", "collisions",
+      "latency_sweep":
         run_selected = 1'b1;
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -2412,6 +2872,12 @@ module bcr_tb;
     wait (run_selected);
     if (test_name == "collisions")
       run_collisions();
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "latency_sweep")
+      run_latency_sweep();
   end
 
 endmodule

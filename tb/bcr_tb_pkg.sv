@@ -106,6 +106,7 @@ package bcr_tb_pkg;
   localparam logic [7:0] K28_5 = 8'hBC;
   localparam logic [7:0] K27_7 = 8'hFB;   // start of frame
   localparam logic [7:0] K29_7 = 8'hFD;   // end of frame
+  localparam logic [7:0] K28_1 = 8'h3C;   // frame-sync trigger
 
   function automatic logic [31:0] frm_cfg_word(input int align_n, input int loss_n);
     return {24'h0, loss_n[3:0], align_n[3:0]};
@@ -249,6 +250,31 @@ package bcr_tb_pkg;
       4'b1000: return {code[9:4], 4'b0001};
       default: return {code[9:4], 4'b1000};
     endcase
+  endfunction
+
+  // LINE PULSE
+  // Bit-long rectangle with raised-sine edges 0.7 bit wide, one precursor and three
+  // postcursors. Time in bits from the bit centre.
+  localparam real PI         = 3.141592653589793;
+  localparam real PULSE_EDGE = 0.7;
+
+  function automatic real edge_step(input real t);
+    real x;
+    x = t / PULSE_EDGE;
+    if (x < -0.5)
+      x = -0.5;
+    if (x > 0.5)
+      x = 0.5;
+    return 0.5 * (1.0 + $sin(PI * x));
+  endfunction
+
+  function automatic real rectangle(input real t);
+    return edge_step(t + 0.5) - edge_step(t - 0.5);
+  endfunction
+
+  function automatic real line_pulse(input real t);
+    return rectangle(t) + 0.04 * rectangle(t + 1.0) + 0.20 * rectangle(t - 1.0) +
+           0.08 * rectangle(t - 2.0) + 0.03 * rectangle(t - 3.0);
   endfunction
 
 endpackage

@@ -16,7 +16,7 @@ fi
 
 # BUILD
 mkdir -p $build
-if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --build-jobs 4 \
+if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 3 --build-jobs 3 \
     --top-module bcr_tb -Mdir $build/obj -DFUNCTIONAL -DUNIT_DELAY= \
     -v $kit/primitives.v -v $kit/sky130_fd_sc_hd.v \
     tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv $rtl $bench > $build/build.log 2>&1; then
