@@ -45,7 +45,8 @@
       "+test=ppm_slow",
       "+test=idle",
       "+test=collisions",
-      "+test=latency_sweep"
+      "+test=latency_sweep",
+      "+test=tracking"
     ]
   },
   "spec": "doc/specification.rst",

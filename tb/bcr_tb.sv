@@ -2758,6 +2758,128 @@ module bcr_tb;
     finish_run();
   endtask
 
+  // TRACKING
+  // Static phase error and loop frequency, seen from outside through the trigger instants. With
+  // TR_ENABLE low the loop holds v = I >>> 8, so the drift of the latency against the far end's
+  // bit instants gives the integrator's frequency.
+  localparam int  TRACK_SETTLE  = 300;   // code groups after the preamble before the figures are taken
+  localparam int  TRACK_MEASURE = 300;
+  localparam int  TRACK_HOLD    = 50;    // longest hold, so that the decisions stay right
+  localparam real TRACK_DRIFT   = 6.0;   // cycles of drift that end a hold early
+  localparam int  TRACK_RELOCK  = 60;
+
+  // Queues a K28.1 every spacing code groups. The queue is kept short so that a hold can end early.
+  task automatic send_triggers(input int count, input int spacing, input bit stop_on_drift);
+    for (int i = 0; i < count; i++) begin
+      far_trigger();
+      far_comma(spacing - 1);
+      wait_until_ns(far_centre(far_end_slot - FAR_LEAD - 60));
+      if (stop_on_drift && fit_latency.size() > 1)
+        if (fit_latency[fit_latency.size() - 1] - fit_latency[0] > TRACK_DRIFT ||
+            fit_latency[0] - fit_latency[fit_latency.size() - 1] > TRACK_DRIFT)
+          break;
+    end
+    wait_triggers_due();
+  endtask
+
+  // Least-squares slope of the latency (cycles) against the bit instant (ns), as a fraction
+  function automatic real latency_slope();
+    real n;
+    real mean_t;
+    real mean_l;
+    real stt;
+    real stl;
+    n = fit_time.size();
+    if (n < 2)
+      return 0.0;
+    mean_t = 0.0;
+    mean_l = 0.0;
+    foreach (fit_time[i]) begin
+      mean_t += fit_time[i] / n;
+      mean_l += fit_latency[i] / n;
+    end
+    stt = 0.0;
+    stl = 0.0;
+    foreach (fit_time[i]) begin
+      stt += (fit_time[i] - mean_t) * (fit_time[i] - mean_t);
+      stl += (fit_time[i] - mean_t) * (fit_latency[i] - mean_l);
+    end
+    return stl / stt * core_period;
+  endfunction
+
+  function automatic real latency_mean();
+    real sum;
+    sum = 0.0;
+    foreach (fit_latency[i])
+      sum += fit_latency[i];
+    return fit_latency.size() > 0 ? sum / fit_latency.size() : 0.0;
+  endfunction
+
+  function automatic string signed_text(input real value, input int digits);
+    string text;
+    case (digits)
+      0:       text = $sformatf("%0.0f", value);
+      1:       text = $sformatf("%0.1f", value);
+      default: text = $sformatf("%0.3f", value);
+    endcase
+    return value >= 0.0 ? {"+", text} : text;
+  endfunction
+
+  task automatic run_tracking();
+    real ppm_list [0:2];
+    real locked_mean [0:2];
+    real locked_ppm [0:2];
+    real held_ppm [0:2];
+    real held_span [0:2];
+    int  held_triggers [0:2];
+
+    ppm_list = '{-200.0, 0.0, 200.0};
+    start_line(0.0);
+    power_up();
+    far_begin_burst(0);
+
+    for (int i = 0; i < 3; i++) begin
+      watchdog_deadline = $realtime + 8.0e6;
+
+      // The offset changes while the core is in reset, and the far end keeps sending
+      assert_core_reset();
+      far_set_ppm(ppm_list[i]);
+      #(211.3 + 17.9 * i);
+      release_core_reset();
+      wait_reference();
+      wait_until_ns(far_centre(far_anchor_slot) + PREAMBLE * 10.0 * far_bit_ns);
+
+      new_row({signed_text(ppm_list[i], 0), " ppm settling"});
+      send_triggers(TRACK_SETTLE / 10, 10, 1'b0);
+
+      new_row({signed_text(ppm_list[i], 0), " ppm locked"});
+      send_triggers(TRACK_MEASURE / 4, 4, 1'b0);
+      locked_mean[i] = latency_mean();
+      locked_ppm[i] = ppm_list[i] - latency_slope() * 1.0e6;
+
+      new_row({signed_text(ppm_list[i], 0), " ppm held"});
+      reg_write(ADDR_CTRL, CTRL_DEFAULT & ~(32'h1 << CTRL_TR_ENABLE));
+      send_triggers(TRACK_HOLD / 2, 2, 1'b1);
+      reg_write(ADDR_CTRL, CTRL_DEFAULT);
+      held_ppm[i] = ppm_list[i] - latency_slope() * 1.0e6;
+      held_triggers[i] = fit_time.size();
+      held_span[i] = fit_time.size() > 1 ? (fit_time[fit_time.size() - 1] - fit_time[0]) / 1000.0 : 0.0;
+
+      new_row({signed_text(ppm_list[i], 0), " ppm relocked"});
+      send_triggers(TRACK_RELOCK / 4, 4, 1'b0);
+      check_counters(0, 1'b0);
+    end
+
+    print_latency_table();
+    for (int i = 0; i < 3; i++)
+      $display("TRACKING far end %s ppm: locked latency %0.2f cycles, static phase error %s sample against 0 ppm, loop at %s ppm; held loop %s ppm (I about %0d) from %0d triggers over %0.1f us",
+               signed_text(ppm_list[i], 0), locked_mean[i], signed_text((locked_mean[i] - locked_mean[1]) / 16.0, 3),
+               signed_text(locked_ppm[i], 1), signed_text(held_ppm[i], 1), int'(held_ppm[i] * 1.0e-6 * 16777216.0 * 256.0),
+               held_triggers[i], held_span[i]);
+    check_all_delivered();
+    finish_run();
+  endtask
+
   // RUN SELECTION
   bit run_selected = 1'b0;
 
@@ -2834,7 +2956,7 @@ module bcr_tb;
 
     case (test_name)
       "workload", "impulse", "ppm_fast", "ppm_slow", "idle", "reset_core", "reset_reg", "latency", "collisions",
-      "latency_sweep":
+      "latency_sweep", "tracking":
         run_selected = 1'b1;
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -2878,6 +3000,12 @@ module bcr_tb;
     wait (run_selected);
     if (test_name == "latency_sweep")
       run_latency_sweep();
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "tracking")
+      run_tracking();
   end
 
 endmodule
