@@ -46,7 +46,8 @@
       "+test=idle",
       "+test=collisions",
       "+test=latency_sweep",
-      "+test=tracking"
+      "+test=tracking",
+      "+test=frame_port"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2880,6 +2880,121 @@ module bcr_tb;
     finish_run();
   endtask
 
+  // FRAME PORT
+  task automatic poll_status(input int field, input bit level, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[field] !== level && polls < 200);
+  endtask
+
+  task automatic run_frame_port();
+    logic [31:0] status;
+    longint      start;
+    longint      first;
+
+    start_line(0.0);
+    power_up();
+    far_begin_burst(0);
+    wait_passes(PREAMBLE * GROUP_PASSES);
+    new_row("frame port");
+    far_frame(1, 2, 1'b1);
+    far_comma(4);
+    wait_queue_received();
+
+    // The burst ends while a frame waits at the port
+    frm_ready_hold = 1'b1;
+    far_frame(2, 2, 1'b1);
+    far_comma(2);
+    far_idle = 1'b0;
+    wait_queue_received();
+    poll_status(STATUS_BURST, 1'b0, status);
+    expect_that(status[STATUS_BURST] === 1'b0 && frm_valid === 1'b1,
+                $sformatf("precondition: STATUS %h with frm_valid %b, expected a frame waiting after the burst ended", status, frm_valid));
+    wait_passes(20);
+    frm_ready_hold = 1'b0;
+
+    // Alignment lost while one frame waits and the next is open. The open frame is cut.
+    far_begin_burst(3);
+    start = far_end_slot;
+    wait_until_ns(far_centre(start) + SLIDE_PREAMBLE * 10.0 * far_bit_ns);
+    frm_ready_hold = 1'b1;
+    far_frame(3, 1, 1'b1);
+    far_comma(2);
+    far_open_frame(4, 6);
+    far_invalid(4);
+    far_slip(5);
+    start = far_end_slot;
+    wait_until_ns(far_centre(start) + TRIGGER_WINDOW * core_period);
+    read_status(status);
+    expect_that(status[STATUS_ALIGNED] === 1'b0 && frm_valid === 1'b1,
+                $sformatf("precondition: STATUS %h with frm_valid %b, expected a frame waiting after the alignment was lost", status, frm_valid));
+    wait_until_ns(far_centre(start) + SLIDE_PREAMBLE * 10.0 * far_bit_ns);
+    frm_ready_hold = 1'b0;
+    far_frame(5, 3, 1'b1);
+    far_comma(4);
+    wait_queue_received();
+
+    // Full FIFO. A frame whose SOF finds fewer than 8 free entries is dropped whole and counted,
+    // one that finds exactly 8 is taken. A trigger does not wait for the FIFO.
+    frm_ready_hold = 1'b1;
+    far_frame(6, 8, 1'b1);
+    far_comma(2);
+    far_frame(7, 8, 1'b1);
+    far_comma(2);
+    far_frame(8, 1, 1'b0);
+    far_comma(2);
+    far_trigger();
+    far_comma(2);
+    wait_queue_received();
+    read_status(status);
+    expect_that(status[STATUS_FIFO_EMPTY] === 1'b0 && frm_valid === 1'b1,
+                $sformatf("precondition: STATUS %h with frm_valid %b, expected a full FIFO", status, frm_valid));
+    frm_ready_hold = 1'b0;
+    wait_passes(40);
+    frm_ready_hold = 1'b1;
+    far_frame(9, 8, 1'b1);
+    far_comma(2);
+    far_frame(10, 1, 1'b1);
+    far_comma(2);
+    far_frame(11, 1, 1'b0);
+    far_comma(2);
+    far_frame(12, 2, 1'b0);
+    far_comma(2);
+    wait_queue_received();
+    frm_ready_hold = 1'b0;
+    wait_passes(40);
+    check_counters(3, 1'b0);
+
+    // Core reset in the middle of a long frame, then a frame in the first burst after the reset
+    frm_ready_hold = 1'b1;
+    first = far_end_slot;
+    far_frame(13, 8, 1'b0);
+    far_idle = 1'b0;
+    wait_until_ns(far_centre(first + 160) + TRIGGER_WINDOW * core_period);
+    read_status(status);
+    expect_that(status[STATUS_FIFO_EMPTY] === 1'b0 && status[STATUS_ALIGNED] === 1'b1,
+                $sformatf("precondition: STATUS %h, expected words of the open frame in the FIFO", status));
+    assert_core_reset();
+    #(300.7);
+    frm_ready_hold = 1'b0;
+    release_core_reset();
+    wait_reference();
+    wait_until_ns(far_centre(far_end_slot) + 20 * 10.0 * far_bit_ns);
+    far_begin_burst(7);
+    start = far_end_slot;
+    wait_until_ns(far_centre(start) + PREAMBLE * 10.0 * far_bit_ns);
+    far_frame(14, 3, 1'b1);
+    far_comma(4);
+    wait_queue_received();
+    check_counters(0, 1'b0);
+
+    check_all_delivered();
+    finish_run();
+  endtask
+
   // RUN SELECTION
   bit run_selected = 1'b0;
 
@@ -2956,7 +3071,7 @@ module bcr_tb;
 
     case (test_name)
       "workload", "impulse", "ppm_fast", "ppm_slow", "idle", "reset_core", "reset_reg", "latency", "collisions",
-      "latency_sweep", "tracking":
+      "latency_sweep", "tracking", "frame_port":
         run_selected = 1'b1;
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -3006,6 +3121,12 @@ module bcr_tb;
     wait (run_selected);
     if (test_name == "tracking")
       run_tracking();
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "frame_port")
+      run_frame_port();
   end
 
 endmodule
