@@ -2027,6 +2027,51 @@ module bcr_tb;
     expect_that(tap === 16'h4000, $sformatf("FFE tap 2 reads %h after reset, expected 4000", tap));
   endtask
 
+  // Tap requests made right after a core reset wait for the ready flag of pass 4. The core
+  // carries out a register access two or three clk_core edges after reg_req rises, so a poll
+  // raised at least 4 cycles before pass 5 must see TAP_CTRL.BUSY, and one raised in pass 5 or
+  // later must not.
+  task automatic poll_busy_across_ready(input string what);
+    logic [31:0] value;
+    int          polls;
+    int          early;
+
+    polls = 0;
+    early = 0;
+    do begin
+      reg_read(ADDR_TAP_CTRL, value);
+      polls++;
+      if (!ref_valid || pass_of(req_rise_cycle + 4) < 5) begin
+        early++;
+        expect_that(value[TAP_CTRL_BUSY] === 1'b1,
+                    $sformatf("%s: TAP_CTRL %h read in pass %0d, BUSY clear before the canceller is ready", what, value, pass_of(req_rise_cycle)));
+      end else if (pass_of(req_rise_cycle) >= 5) begin
+        expect_that(value[TAP_CTRL_BUSY] === 1'b0,
+                    $sformatf("%s: TAP_CTRL %h read in pass %0d, BUSY still set after pass 4", what, value, pass_of(req_rise_cycle)));
+      end
+    end while ((value[TAP_CTRL_BUSY] === 1'b1 || pass_of(req_rise_cycle) < 5) && polls < 40);
+    expect_that(early > 0, $sformatf("precondition: no poll of TAP_CTRL before pass 5 (%s)", what));
+  endtask
+
+  // The bank keeps a written tap over a core reset until the zeroing passes, so a read served
+  // too early would return the old value, and a write served too early would be zeroed.
+  task automatic collisions_tap_after_reset();
+    logic [15:0] tap;
+    logic [31:0] value;
+
+    restart_with_held_write(ADDR_TAP_DATA, 32'h1234);
+    reg_write(ADDR_TAP_CTRL, tap_ctrl_word(FILTER_EC, 77, 1'b1, 1'b0));
+    poll_busy_across_ready("write of canceller tap 77");
+    tap_read(FILTER_EC, 77, tap);
+    expect_that(tap === 16'h1234, $sformatf("canceller tap 77 written right after a core reset reads %h, expected 1234", tap));
+
+    restart_with_held_write(ADDR_TAP_CTRL, tap_ctrl_word(FILTER_EC, 77, 1'b0, 1'b1));
+    poll_busy_across_ready("read of canceller tap 77");
+    reg_read(ADDR_TAP_DATA, value);
+    expect_that(value === 32'h0, $sformatf("canceller tap 77 read right after a core reset returns %h, expected zero from the zeroed bank", value));
+    note("canceller tap requests raised right after a core reset were served in pass 4");
+  endtask
+
   task automatic collisions_register_map();
     logic [7:0]  rw_address [0:6];
     logic [31:0] rw_default [0:6];
@@ -2299,6 +2344,7 @@ module bcr_tb;
     collisions_back_pressure();
     watchdog_deadline = $realtime + 3.0e6;
     collisions_tap_busy();
+    collisions_tap_after_reset();
     collisions_register_map();
     collisions_latch();
     collisions_canceller(1'b0);
