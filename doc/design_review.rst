@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was worked as a concrete case,
 and the plan was fixed before the RTL was written. A second reading of the
-plan added the case S1. The table names the test or run that covers each
+plan added the cases S1 to S5. The table names the test or run that covers each
 finding, as it is named in the testbench or the flow.
 
 .. list-table::
@@ -117,3 +117,45 @@ finding, as it is named in the testbench or the flow.
        are not reset, so a write that has started finishes whole.
      - bench ``test=reset_reg`` (write read back as old or new, never
        mixed), ``test=reset_core``
+   * - S2
+     - The trigger latency was fixed only against the ADC sample nearest the
+       bit middle: 124 cycles when the middle lies after that sample and 108
+       when it lies before. A core reset restarts ``clk_adc`` at any phase
+       against the far end, so two resets on one line gave 124 and then 108.
+     - breaks requirement 6
+     - The trigger is delayed by the interpolator's settled phase, so that
+       ``trig_fsync`` sits a fixed count of ``clk_core`` cycles after the
+       bit as sent, to within one cycle.
+     - bench ``test=latency_sweep`` (one count over 16 far-end phases,
+       48 core resets and 48 slides, counted from the bit as sent)
+   * - S3
+     - A burst end or a loss of alignment while ``frm_ready`` is low could
+       withdraw the frame word on offer, so the chip would lose a word it had
+       not taken.
+     - breaks requirement 2
+     - ``frm_valid`` follows the FIFO alone. A burst end or a loss only
+       closes the open frame with a zero last word behind the waiting ones.
+     - bench ``test=frame_port``, the check in every run that a word offered
+       while ``frm_ready`` is low holds until taken, with preconditions that a
+       word waits as ``STATUS.BURST`` and ``STATUS.ALIGNED`` fall
+   * - S4
+     - With the FIFO full, a frame taken without room for all its words
+       would be cut and could reach the chip as a shorter frame without
+       ``frm_error``.
+     - breaks requirement 2
+     - A frame is taken only when its SOF finds 8 free entries, the most an
+       accepted frame writes. Otherwise it is dropped whole and counted in
+       ``FRAMES_DROPPED``.
+     - bench ``test=frame_port`` (SOF finding 8, 7 and no free entries,
+       words compared exactly, ``FRAMES_DROPPED`` read as 3) and
+       ``test=collisions``
+   * - S5
+     - A canceller tap read or write raised right after a core reset, if
+       served before the ready flag, would read a bank word from before the
+       zeroing or be overwritten by it.
+     - breaks the reset rule
+     - Tap requests wait, with ``TAP_CTRL.BUSY`` set, until the ready flag
+       of pass 4.
+     - bench ``test=collisions`` (``TAP_CTRL.BUSY`` polled across pass 4, the
+       write read back after the zeroing, the read returning zero and not the
+       tap from before the reset)

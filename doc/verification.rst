@@ -6,8 +6,8 @@ written from the specification and the interface document, against a
 bit-exact reference model (``model/``) in Python. The model generates the
 stimulus and the expected results of each case into ``tests/cases/``, and the
 generated files are committed with the generator. The testbench runs in
-Verilator and in the simulator, with a watchdog, at most twelve runs under
-40 s together, each ending ``BENCH PASS``.
+Verilator and in the simulator, with a watchdog. It has twelve runs, which
+take about 38 s together in Verilator, and each ends ``BENCH PASS``.
 
 Time reference
 --------------
@@ -29,6 +29,8 @@ is the edge that starts phase 8 of pass 0. A global cycle number
 * After a core reset in mid-traffic, the streams pause with ``clk_adc`` and
   go on from where they stopped, so the far end keeps its phase against
   ``clk_adc``. The time reference restarts at the next first edge.
+* The line runs below are the exception. Their far end keeps its own time
+  through every core reset, so each reset moves ``clk_adc`` against it.
 
 Case files
 ----------
@@ -73,6 +75,57 @@ after the last non-zero sample has left the 192-tap window. The equalizer
 freezes at the end of the last burst, since it adapts only in a burst. The
 testbench reads the taps back through ``TAP_CTRL`` and ``TAP_DATA`` after
 both have frozen and compares them bit for bit.
+
+Far end in the bench
+--------------------
+
+Three runs (``latency_sweep``, ``tracking`` and ``frame_port``) build the
+far end inside the testbench instead of reading a case. It sends NRZ bits
+at 2.5 Mb/s on its own bit clock, in continuous time, with an optional
+offset in ppm. Bit ``n`` has its middle at a fixed time plus ``n`` bit
+periods, whatever the block does. The line uses the facts of the model's
+channel: a bit-long pulse with raised-sine edges 0.7 bit wide, a precursor
+of 0.04 and postcursors of 0.20, 0.08 and 0.03, an amplitude of 128 ADC
+codes, an offset of 12 and 2 codes rms of noise from the bench's own
+generator. The ADC is taken as ideal, so the code captured at a ``clk_adc``
+edge is the line at the time of that edge. There is no forward data, so
+the canceller stays out.
+
+While a burst lasts the far end sends K28.5 between the code groups that a
+run queues (K28.1, frames, invalid groups and stray bits that move the word
+boundary). The bench records the middle of the last bit of every K28.1 as
+it queues it, and expects the frame words of every frame it sends unless
+the run drops that frame on purpose.
+
+Trigger latency
+~~~~~~~~~~~~~~~
+
+Each ``trig_fsync`` pulse is matched to the oldest K28.1 still open. Its
+latency is taken from the middle of the K28.1's last bit as sent
+(``t_bit``) to the ``clk_core`` rising edge that raised ``trig_fsync``
+(``t_trig``):
+
+* the continuous value ``(t_trig - t_bit) / T``, with ``T`` the
+  ``clk_core`` period, and
+* the count, which is the number of ``clk_core`` rising edges after
+  ``t_bit`` up to and including the edge of the pulse.
+
+A pulse more than 640 cycles after its K28.1, or one with no K28.1 before
+it, fails. For comparison the table also gives the count from the
+``clk_adc`` edge nearest ``t_bit``, which is how the cases count.
+
+In ``latency_sweep`` every bit middle falls halfway between two
+``clk_core`` edges, so the recovered phase may be off by up to half a
+cycle either way before the count changes. Each core reset is released at
+the ``clk_core`` edge that puts the first ``clk_adc`` edge ``k + 0.5``
+cycles before a bit middle, for ``k`` = 0 to 15. The bit middle then lies
+``(k + 0.5) / 16`` of a sample after a ``clk_adc`` edge. Each phase gets
+three resets, on alternating samples of the bit. After each reset the run
+waits for 164 K28.5 (the 160 of the first burst after a reset, and the
+passes before the ready flag), sends three K28.1 and a frame, then four
+invalid code groups and 1 to 9 stray bits, and after 36 K28.5 at the new
+boundary three more K28.1 and a frame. The run fails when the counts of
+all 288 triggers are not one value.
 
 Runs
 ----
@@ -120,8 +173,68 @@ Runs
      - R5
    * - ``test=collisions``
      - tap access while adapting, latch while counting, back-pressure with a
-       full FIFO, saturation of each filter
-     - interface collisions
+       full FIFO, saturation of each filter. A canceller tap write and a tap
+       read raised right after a core reset, with ``TAP_CTRL`` polled
+       across pass 4.
+     - interface collisions, S5
+   * - ``test=latency_sweep``
+     - trigger latency from the bit as sent, over 16 far-end phases, 48 core
+       resets and 48 slides to a new word boundary, printed as a table
+       (``LATENCY`` lines)
+     - requirement 6, S2
+   * - ``test=tracking``
+     - far end at -200, 0 and +200 ppm. The mean latency after 300 code
+       groups gives the static phase error against 0 ppm. With
+       ``CTRL.TR_ENABLE`` cleared the loop holds ``v = I >>> 8``, and the
+       drift of the latency gives that frequency (``TRACKING`` lines).
+     - R3
+   * - ``test=frame_port``
+     - ``frm_ready`` low while the burst ends and while alignment is lost
+       with a frame open, a full FIFO with frames whose SOF finds 8, 7 and
+       no free entries, a trigger while the FIFO is full, and a core reset in
+       the middle of a frame followed by a frame in the next burst
+     - S3, S4
 
 A short four-state run in the simulator shows that no control output is
 unknown after reset (R6).
+
+Checks in the new runs
+----------------------
+
+* S2: ``test=latency_sweep`` counts every trigger as above and fails on a
+  second count.
+* S3: in every run, a frame word offered while ``frm_ready`` is low must
+  stay on ``frm_data`` with ``frm_valid`` high until it is taken. In
+  ``test=frame_port`` a precondition makes sure that a word was waiting when
+  ``STATUS.BURST`` and ``STATUS.ALIGNED`` fell.
+* S4: ``test=frame_port`` compares the delivered words exactly with the
+  frames that were not dropped, and reads ``FRAMES_DROPPED`` as 3.
+* S5: ``test=collisions`` requires ``TAP_CTRL.BUSY`` on every poll that the
+  core answers before pass 5 and none from pass 5 on. The written tap must
+  read back after the zeroing passes, and the read must return zero, not
+  the value the bank held before the reset.
+
+Each of these checks was seen to fail once, on a line with the
+trigger window cut to 100 cycles, an expected drop count of 2, and copies
+of the RTL in which ``frm_valid`` followed the alignment, canceller tap
+requests did not wait for the ready flag, the drop threshold was 7 entries,
+or the frame state kept its value over a core reset.
+
+Misses
+------
+
+* ``test=latency_sweep`` fails on the RTL as it stands. The count from the
+  bit as sent takes every value from 108 to 124, because the trigger is tied
+  to the ADC sample nearest the bit middle. Counted from that sample the
+  latency is 124 cycles for phases 1.5/16 to 7.5/16 and 108 for 8.5/16 to
+  15.5/16, as the specification states, and either value at 0.5/16.
+* The mutant ``u_framer.byte_count is never reset`` survives. It changes
+  no output: an SOF clears the byte count, and the count is read only while
+  a frame is open, which only an SOF starts, while the frame state itself is
+  reset. ``test=frame_port`` resets the core in the middle of a frame and
+  checks the first frame of the next burst, which kills the mutant in which
+  the frame state is not reset, but no test can kill this one.
+* The tracking figures are printed, not checked against a bound, since the
+  specification gives none. With the trigger tied to the sample grid, the
+  drift during a hold shows only as 16-cycle steps, so the held frequency
+  is not meaningful on the RTL as it stands.
