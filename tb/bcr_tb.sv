@@ -2775,6 +2775,8 @@ module bcr_tb;
     wait_until_ns(far_centre(start) + SLIDE_PREAMBLE * 10.0 * far_bit_ns);
     latency_segment({name, " slide"});
     check_counters(0, 1'b0);
+    expect_register(ADDR_CODE_ERRORS, 32'd4, "CODE_ERRORS after one loss of alignment");
+    expect_register(ADDR_ALIGN_LOSSES, 32'd1, "ALIGN_LOSSES after one loss of alignment");
   endtask
 
   task automatic run_latency_sweep();
