@@ -214,11 +214,12 @@ Checks in the new runs
   read back after the zeroing passes, and the read must return zero, not
   the value the bank held before the reset.
 
-Each of these checks was seen to fail once, on a line with the
-trigger window cut to 100 cycles, an expected drop count of 2, and copies
-of the RTL in which ``frm_valid`` followed the alignment, canceller tap
-requests did not wait for the ready flag, the drop threshold was 7 entries,
-or the frame state kept its value over a core reset.
+Each of these checks was seen to fail once: with the trigger window cut
+to 100 cycles, with an expected drop count of 2 or an expected
+``ALIGN_LOSSES`` of 2, and on copies of the RTL in which ``frm_valid``
+followed the alignment, canceller tap requests did not wait for the ready
+flag, the drop threshold was 7 entries, or the frame state kept its value
+over a core reset.
 
 Misses
 ------
