@@ -44,7 +44,10 @@
       "+test=ppm_fast",
       "+test=ppm_slow",
       "+test=idle",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=latency_sweep",
+      "+test=tracking",
+      "+test=frame_port"
     ]
   },
   "spec": "doc/specification.rst",

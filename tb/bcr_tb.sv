@@ -350,12 +350,13 @@ module bcr_tb;
   endtask
 
   // TIME REFERENCE AND STREAMS
-  typedef enum int {SOURCE_CASE, SOURCE_CONST} source_t;
+  typedef enum int {SOURCE_CASE, SOURCE_CONST, SOURCE_LINE} source_t;
 
   bit      started = 1'b0;
   longint  cycle = 0;             // clk_core rising edges since time 0
   bit      ref_valid = 1'b0;      // a clk_adc edge has been seen since the last core reset
   longint  ref_origin;            // cycle in which global cycle 0 ran
+  realtime first_edge_ns;         // time of the first clk_adc edge after the last core reset
   bit      clk_adc_was_high;
   bit      first_edge_missing;
   longint  core_assert_cycle;
@@ -391,6 +392,8 @@ module bcr_tb;
   function automatic logic [9:0] adc_value(input longint m);
     if (adc_source == SOURCE_CONST)
       return adc_const;
+    if (adc_source == SOURCE_LINE)
+      return far_adc_code(last_core_rise + 16.0 * core_period);
     if (m < adc_count)
       return adc_mem[m][9:0];
     return 10'h200;
@@ -429,6 +432,7 @@ module bcr_tb;
       if (adc_rise && started) begin
         ref_valid = 1'b1;
         ref_origin = cycle - 8;
+        first_edge_ns = last_core_rise;
         fwd_pos = 16 * adc_pos;
         quiet_until_cycle = cycle + 16 * QUIET_PASSES;
         first_edge_missing = 1'b0;
@@ -478,7 +482,7 @@ module bcr_tb;
   end
 
   // FRAME AND TRIGGER CHECKING
-  typedef enum int {EXPECT_NONE, EXPECT_EXACT, EXPECT_MATCH} expect_t;
+  typedef enum int {EXPECT_NONE, EXPECT_EXACT, EXPECT_MATCH, EXPECT_LINE} expect_t;
 
   expect_t frame_mode;
   expect_t trig_mode;
@@ -599,6 +603,11 @@ module bcr_tb;
 
     if (trig_mode == EXPECT_NONE) begin
       fail("trig_fsync pulse where none is expected");
+      return;
+    end
+
+    if (trig_mode == EXPECT_LINE) begin
+      line_trigger();
       return;
     end
 
@@ -2018,6 +2027,51 @@ module bcr_tb;
     expect_that(tap === 16'h4000, $sformatf("FFE tap 2 reads %h after reset, expected 4000", tap));
   endtask
 
+  // Tap requests made right after a core reset wait for the ready flag of pass 4. The core
+  // carries out a register access two or three clk_core edges after reg_req rises, so a poll
+  // raised at least 4 cycles before pass 5 must see TAP_CTRL.BUSY, and one raised in pass 5 or
+  // later must not.
+  task automatic poll_busy_across_ready(input string what);
+    logic [31:0] value;
+    int          polls;
+    int          early;
+
+    polls = 0;
+    early = 0;
+    do begin
+      reg_read(ADDR_TAP_CTRL, value);
+      polls++;
+      if (!ref_valid || pass_of(req_rise_cycle + 4) < 5) begin
+        early++;
+        expect_that(value[TAP_CTRL_BUSY] === 1'b1,
+                    $sformatf("%s: TAP_CTRL %h read in pass %0d, BUSY clear before the canceller is ready", what, value, pass_of(req_rise_cycle)));
+      end else if (pass_of(req_rise_cycle) >= 5) begin
+        expect_that(value[TAP_CTRL_BUSY] === 1'b0,
+                    $sformatf("%s: TAP_CTRL %h read in pass %0d, BUSY still set after pass 4", what, value, pass_of(req_rise_cycle)));
+      end
+    end while ((value[TAP_CTRL_BUSY] === 1'b1 || pass_of(req_rise_cycle) < 5) && polls < 40);
+    expect_that(early > 0, $sformatf("precondition: no poll of TAP_CTRL before pass 5 (%s)", what));
+  endtask
+
+  // The bank keeps a written tap over a core reset until the zeroing passes, so a read served
+  // too early would return the old value, and a write served too early would be zeroed.
+  task automatic collisions_tap_after_reset();
+    logic [15:0] tap;
+    logic [31:0] value;
+
+    restart_with_held_write(ADDR_TAP_DATA, 32'h1234);
+    reg_write(ADDR_TAP_CTRL, tap_ctrl_word(FILTER_EC, 77, 1'b1, 1'b0));
+    poll_busy_across_ready("write of canceller tap 77");
+    tap_read(FILTER_EC, 77, tap);
+    expect_that(tap === 16'h1234, $sformatf("canceller tap 77 written right after a core reset reads %h, expected 1234", tap));
+
+    restart_with_held_write(ADDR_TAP_CTRL, tap_ctrl_word(FILTER_EC, 77, 1'b0, 1'b1));
+    poll_busy_across_ready("read of canceller tap 77");
+    reg_read(ADDR_TAP_DATA, value);
+    expect_that(value === 32'h0, $sformatf("canceller tap 77 read right after a core reset returns %h, expected zero from the zeroed bank", value));
+    note("canceller tap requests raised right after a core reset were served in pass 4");
+  endtask
+
   task automatic collisions_register_map();
     logic [7:0]  rw_address [0:6];
     logic [31:0] rw_default [0:6];
@@ -2290,12 +2344,702 @@ module bcr_tb;
     collisions_back_pressure();
     watchdog_deadline = $realtime + 3.0e6;
     collisions_tap_busy();
+    collisions_tap_after_reset();
     collisions_register_map();
     collisions_latch();
     collisions_canceller(1'b0);
     collisions_canceller(1'b1);
     for (int scenario = 0; scenario < 4; scenario++)
       collisions_equalizer(scenario);
+    finish_run();
+  endtask
+
+  // FAR END
+  // The far end sends on its own bit clock in continuous time, so a core reset moves clk_adc
+  // against it. The ADC is ideal: the code taken at a clk_adc edge is the line at that edge.
+  // Bits are queued ahead of time in a ring of slots, and a slot never queued is silence.
+  localparam int  FAR_RING       = 1 << 16;
+  localparam real FAR_BIT_NS     = 400.0;     // 2.5 Mb/s
+  localparam real FAR_AMPLITUDE  = 128.0;     // ADC codes
+  localparam real FAR_OFFSET     = 12.0;      // ADC codes
+  localparam real FAR_NOISE      = 2.0;       // ADC codes rms
+  localparam int  FAR_LEAD       = 24;        // slots between the present and the first one queued
+  localparam int  TRIGGER_WINDOW = 640;       // cycles within which a pulse must follow its K28.1
+  localparam int  GROUP_PASSES   = 20;        // one code group is 10 bits of two samples
+  localparam int  ROW_MAX        = 256;
+
+  real         far_bit_ns;
+  real         far_anchor_ns;      // centre of slot far_anchor_slot
+  longint      far_anchor_slot;
+  longint      far_end_slot;       // first slot not yet queued
+  int          far_rd;
+  bit          far_idle;           // K28.5 are queued while this is set
+  longint      far_tag [FAR_RING];
+  byte         far_level [FAR_RING];
+  int unsigned far_noise_state;
+
+  // Each K28.1 queued, with the middle of its last bit and the table row it counts in
+  real    sent_trigger_ns [$];
+  int     sent_trigger_row [$];
+
+  int     row_count;
+  int     row;
+  string  row_label [ROW_MAX];
+  int     row_triggers [ROW_MAX];
+  real    row_sum [ROW_MAX];
+  real    row_low [ROW_MAX];
+  real    row_high [ROW_MAX];
+  int     row_count_low [ROW_MAX];
+  int     row_count_high [ROW_MAX];
+  int     row_edge_low [ROW_MAX];
+  int     row_edge_high [ROW_MAX];
+  int     latency_seen [int];       // triggers seen at each whole count
+
+  // Latency of each trigger of the present row, for the tracking figures
+  real    fit_time [$];
+  real    fit_latency [$];
+
+  function automatic real far_centre(input longint slot);
+    return far_anchor_ns + real'(slot - far_anchor_slot) * far_bit_ns;
+  endfunction
+
+  function automatic longint far_slot_at(input real t);
+    return far_anchor_slot + longint'($floor((t - far_anchor_ns) / far_bit_ns + 0.5));
+  endfunction
+
+  function automatic void far_reset(input real first_centre_ns);
+    far_bit_ns = FAR_BIT_NS;
+    far_anchor_ns = first_centre_ns;
+    far_anchor_slot = 0;
+    far_end_slot = 0;
+    far_rd = -1;
+    far_idle = 1'b0;
+    far_noise_state = 32'h2545_F491;
+    for (int i = 0; i < FAR_RING; i++)
+      far_tag[i] = -1;
+    sent_trigger_ns.delete();
+    sent_trigger_row.delete();
+    row_count = 0;
+    row = -1;
+  endfunction
+
+  // A new offset takes effect at the first slot not yet queued, so the bits already sent keep their times.
+  function automatic void far_set_ppm(input real ppm);
+    far_anchor_ns = far_centre(far_end_slot);
+    far_anchor_slot = far_end_slot;
+    far_bit_ns = FAR_BIT_NS / (1.0 + ppm * 1.0e-6);
+  endfunction
+
+  function automatic int far_level_at(input longint slot);
+    if (slot < 0 || far_tag[slot % FAR_RING] != slot)
+      return 0;
+    return far_level[slot % FAR_RING];
+  endfunction
+
+  function automatic real far_gauss();
+    real u1;
+    real u2;
+    far_noise_state ^= far_noise_state << 13;
+    far_noise_state ^= far_noise_state >> 17;
+    far_noise_state ^= far_noise_state << 5;
+    u1 = (real'(far_noise_state) + 1.0) / 4294967296.0;
+    far_noise_state ^= far_noise_state << 13;
+    far_noise_state ^= far_noise_state >> 17;
+    far_noise_state ^= far_noise_state << 5;
+    u2 = real'(far_noise_state) / 4294967296.0;
+    return $sqrt(-2.0 * $ln(u1)) * $cos(2.0 * PI * u2);
+  endfunction
+
+  // The pulse reaches from one bit before its centre to four after.
+  function automatic logic [9:0] far_adc_code(input real t);
+    longint nearest;
+    real    line;
+    int     level;
+    int     code;
+
+    nearest = far_slot_at(t);
+    line = 0.0;
+    for (longint slot = nearest - 5; slot <= nearest + 3; slot++) begin
+      level = far_level_at(slot);
+      if (level != 0)
+        line += real'(level) * line_pulse((t - far_centre(slot)) / far_bit_ns);
+    end
+    code = int'($floor(512.0 + FAR_OFFSET + FAR_AMPLITUDE * line + FAR_NOISE * far_gauss() + 0.5));
+    if (code < 0)
+      code = 0;
+    if (code > 1023)
+      code = 1023;
+    return 10'(code);
+  endfunction
+
+  function automatic void far_push(input logic [9:0] code);
+    if (far_end_slot < far_slot_at($realtime) + 6)
+      fail($sformatf("far end: slot %0d queued after its time", far_end_slot));
+    for (int i = 9; i >= 0; i--) begin
+      far_tag[far_end_slot % FAR_RING] = far_end_slot;
+      far_level[far_end_slot % FAR_RING] = code[i] ? 8'sd1 : -8'sd1;
+      far_end_slot++;
+    end
+  endfunction
+
+  function automatic void far_send(input logic [7:0] value, input bit control);
+    logic [9:0] code;
+    code = encode_group(value, control, far_rd);
+    far_rd = rd_after_group(code, far_rd);
+    far_push(code);
+  endfunction
+
+  function automatic void far_comma(input int count);
+    for (int i = 0; i < count; i++)
+      far_send(K28_5, 1'b1);
+  endfunction
+
+  function automatic void far_invalid(input int count);
+    for (int i = 0; i < count; i++)
+      far_push(invalid_group(far_rd));
+  endfunction
+
+  // Bits outside any code group move the word boundary, so the framer has to slide again.
+  function automatic void far_slip(input int bits);
+    for (int i = 0; i < bits; i++) begin
+      far_tag[far_end_slot % FAR_RING] = far_end_slot;
+      far_level[far_end_slot % FAR_RING] = (i % 2 == 0) ? 8'sd1 : -8'sd1;
+      far_end_slot++;
+    end
+  endfunction
+
+  function automatic void far_trigger();
+    sent_trigger_ns.push_back(far_centre(far_end_slot + 9));
+    sent_trigger_row.push_back(row);
+    far_send(K28_1, 1'b1);
+  endfunction
+
+  // A burst starts a little ahead of the present, plus a shift in bits.
+  function automatic void far_begin_burst(input int shift);
+    longint first;
+    first = far_slot_at($realtime) + FAR_LEAD;
+    if (far_end_slot < first)
+      far_end_slot = first;
+    far_end_slot += shift;
+    far_idle = 1'b1;
+  endfunction
+
+  always begin
+    #(1000.0);
+    if (far_idle)
+      while (far_end_slot < far_slot_at($realtime) + FAR_LEAD + 40)
+        far_comma(1);
+  end
+
+  // Payload bytes, CRC and EOF. The frame's words are expected when it is to be delivered.
+  function automatic void far_frame(input int seed, input int words, input bit delivered);
+    logic [7:0]  bytes [$];
+    logic [15:0] crc;
+
+    crc = 16'hFFFF;
+    for (int i = 0; i < 4 * words; i++) begin
+      bytes.push_back(8'(29 * seed + 7 * i + 3));
+      crc = crc16_byte(crc, bytes[i]);
+    end
+    far_send(K27_7, 1'b1);
+    foreach (bytes[i])
+      far_send(bytes[i], 1'b0);
+    far_send(crc[15:8], 1'b0);
+    far_send(crc[7:0], 1'b0);
+    far_send(K29_7, 1'b1);
+    if (delivered)
+      for (int w = 0; w < words; w++)
+        expect_frame_word({1'b0, w == words - 1, bytes[4*w+3], bytes[4*w+2], bytes[4*w+1], bytes[4*w]});
+  endfunction
+
+  // SOF and some payload bytes, cut by what the caller sends next. Every whole word but the
+  // last held one is delivered, then a zero word with frm_last and frm_error.
+  function automatic void far_open_frame(input int seed, input int count);
+    logic [7:0] bytes [$];
+    int         words;
+
+    far_send(K27_7, 1'b1);
+    for (int i = 0; i < count; i++) begin
+      bytes.push_back(8'(29 * seed + 7 * i + 3));
+      far_send(bytes[i], 1'b0);
+    end
+    words = count / 4;
+    for (int w = 0; w < words - 1; w++)
+      expect_frame_word({2'b00, bytes[4*w+3], bytes[4*w+2], bytes[4*w+1], bytes[4*w]});
+    expect_frame_word({2'b11, 32'h0});
+  endfunction
+
+  function automatic void expect_frame_word(input logic [33:0] word);
+    if (frame_word_count < FRAME_WORDS_MAX)
+      frame_mem[frame_word_count] = {2'b00, word};
+    frame_word_count++;
+  endfunction
+
+  task automatic wait_until_ns(input real t);
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
+  task automatic wait_groups(input int count);
+    wait_until_ns($realtime + count * 10.0 * far_bit_ns);
+  endtask
+
+  // Waits until every K28.1 queued so far has had its window
+  task automatic wait_triggers_due();
+    if (sent_trigger_ns.size() > 0)
+      wait_until_ns(sent_trigger_ns[sent_trigger_ns.size() - 1] + (TRIGGER_WINDOW + 16) * core_period);
+    drop_missed_triggers($realtime);
+  endtask
+
+  function automatic void drop_missed_triggers(input real now);
+    while (sent_trigger_ns.size() > 0 && now - sent_trigger_ns[0] > TRIGGER_WINDOW * core_period) begin
+      fail($sformatf("K28.1 with its last bit at %0.1f ns (row %0d) gave no trig_fsync pulse", sent_trigger_ns[0], sent_trigger_row[0]));
+      void'(sent_trigger_ns.pop_front());
+      void'(sent_trigger_row.pop_front());
+    end
+  endfunction
+
+  function automatic void new_row(input string label);
+    if (row_count >= ROW_MAX) begin
+      fail("latency table full");
+      return;
+    end
+    row = row_count;
+    row_count++;
+    row_label[row] = label;
+    row_triggers[row] = 0;
+    row_sum[row] = 0.0;
+    fit_time.delete();
+    fit_latency.delete();
+  endfunction
+
+  // Latency from the middle of the K28.1's last bit as sent to the clk_core edge that raised
+  // trig_fsync. The whole count is the number of clk_core edges after that middle, up to and
+  // including the edge of the pulse. For comparison, the count from the clk_adc edge nearest
+  // that middle is kept too.
+  function automatic void line_trigger();
+    real    t_trig;
+    real    centre;
+    real    nearest_edge;
+    real    latency;
+    int     count;
+    int     from_edge;
+    int     r;
+
+    t_trig = last_core_rise;
+    drop_missed_triggers(t_trig);
+    if (sent_trigger_ns.size() == 0 || sent_trigger_ns[0] >= t_trig) begin
+      fail($sformatf("trig_fsync pulse at %0.1f ns follows no K28.1 sent", t_trig));
+      return;
+    end
+    centre = sent_trigger_ns.pop_front();
+    r = sent_trigger_row.pop_front();
+
+    latency = (t_trig - centre) / core_period;
+    count = int'($ceil(latency - 1.0e-6));
+    nearest_edge = first_edge_ns + 16.0 * core_period * $floor((centre - first_edge_ns) / (16.0 * core_period) + 0.5);
+    from_edge = int'($floor((t_trig - nearest_edge) / core_period + 0.5));
+    if (latency_seen.exists(count))
+      latency_seen[count]++;
+    else
+      latency_seen[count] = 1;
+    triggers_matched++;
+    record_latency(count);
+
+    if (r < 0)
+      return;
+    if (row_triggers[r] == 0) begin
+      row_low[r] = latency;
+      row_high[r] = latency;
+      row_count_low[r] = count;
+      row_count_high[r] = count;
+      row_edge_low[r] = from_edge;
+      row_edge_high[r] = from_edge;
+    end
+    row_triggers[r]++;
+    row_sum[r] += latency;
+    if (latency < row_low[r]) row_low[r] = latency;
+    if (latency > row_high[r]) row_high[r] = latency;
+    if (count < row_count_low[r]) row_count_low[r] = count;
+    if (count > row_count_high[r]) row_count_high[r] = count;
+    if (from_edge < row_edge_low[r]) row_edge_low[r] = from_edge;
+    if (from_edge > row_edge_high[r]) row_edge_high[r] = from_edge;
+    if (r == row) begin
+      fit_time.push_back(centre);
+      fit_latency.push_back(latency);
+    end
+  endfunction
+
+  function automatic string range_text(input int low, input int high);
+    if (low == high)
+      return $sformatf("%0d", low);
+    return $sformatf("%0d..%0d", low, high);
+  endfunction
+
+  function automatic void print_latency_table();
+    $display("LATENCY %-40s %8s  %-22s %-9s %s", "row", "triggers", "(t_trig - t_bit) / T", "count", "from clk_adc edge");
+    for (int r = 0; r < row_count; r++) begin
+      if (row_triggers[r] == 0)
+        $display("LATENCY %-40s %8d  %-22s %-9s %s", row_label[r], 0, "-", "-", "-");
+      else
+        $display("LATENCY %-40s %8d  %-22s %-9s %s", row_label[r], row_triggers[r],
+                 $sformatf("%0.2f..%0.2f", row_low[r], row_high[r]),
+                 range_text(row_count_low[r], row_count_high[r]), range_text(row_edge_low[r], row_edge_high[r]));
+    end
+  endfunction
+
+  // The line runs take no forward data, so the canceller stays out.
+  task automatic start_line(input real first_centre_ns);
+    far_reset(first_centre_ns);
+    fwd_source = SOURCE_CONST;
+    fwd_const = '0;
+    adc_source = SOURCE_LINE;
+    reset_expectations();
+    frame_word_count = 0;
+    frame_mode = EXPECT_EXACT;
+    trig_mode = EXPECT_LINE;
+    latency_seen.delete();
+    watchdog_deadline = $realtime + 10.0e6;
+  endtask
+
+  // LATENCY SWEEP
+  // The far end's bit middles fall halfway between clk_core edges. Each core reset is released
+  // so that the first clk_adc edge lies a chosen number of cycles before a bit middle: k + 0.5
+  // puts the middle (k + 0.5) / 16 of a sample after a clk_adc edge, and 16 more puts it after
+  // the other sample of the bit.
+  localparam int SWEEP_PHASES     = 16;
+  localparam int SWEEP_RESETS     = 3;
+  localparam int PREAMBLE         = 164;   // 160 K28.5 and the passes before the ready flag
+  localparam int SLIDE_PREAMBLE   = 36;
+  localparam int SEGMENT_TRIGGERS = 3;
+
+  // Cycles from a clk_adc edge at edge_ns to the next bit middle, modulo one bit
+  function automatic real bit_phase(input real edge_ns);
+    real cycles;
+    cycles = (far_centre(far_slot_at(edge_ns) + 1) - edge_ns) / core_period;
+    return cycles - 32.0 * $floor(cycles / 32.0);
+  endfunction
+
+  function automatic bit same_phase(input real a, input real b);
+    real difference;
+    difference = a - b;
+    difference -= 32.0 * $floor(difference / 32.0 + 0.5);
+    return difference > -0.25 && difference < 0.25;
+  endfunction
+
+  task automatic wait_queue_received();
+    wait_until_ns(far_centre(far_end_slot) + TRIGGER_WINDOW * core_period);
+    drop_missed_triggers($realtime);
+  endtask
+
+  task automatic latency_segment(input string label);
+    new_row(label);
+    for (int i = 0; i < SEGMENT_TRIGGERS; i++) begin
+      far_trigger();
+      far_comma(3);
+    end
+    far_frame(row, 1 + row % 3, 1'b1);
+    far_comma(2);
+    wait_queue_received();
+  endtask
+
+  task automatic sweep_point(input int k, input int r);
+    real    target;
+    real    measured;
+    string  name;
+    longint start;
+
+    target = k + 0.5 + 16.0 * (r % 2);
+    name = $sformatf("phase %2d.5/16 side %0d reset %0d", k, r % 2, r);
+
+    // Core reset while the far end sends K28.5, released at the chosen phase
+    assert_core_reset();
+    #(157.3 + 61.1 * r + 3.7 * k);
+    do
+      @(posedge clk_core);
+    while (!same_phase(bit_phase($realtime + RELEASE_TO_ADC * core_period), target));
+    #(1.3);
+    release_core_reset();
+    wait_reference();
+    measured = bit_phase(first_edge_ns);
+    expect_that(same_phase(measured, target),
+                $sformatf("precondition: bit middle %0.2f cycles after the first clk_adc edge, expected %0.1f", measured, target));
+
+    wait_passes(PREAMBLE * GROUP_PASSES);
+    latency_segment({name, " reset"});
+
+    // Alignment lost on code errors, then found again at a boundary some bits away
+    far_invalid(4);
+    far_slip(1 + (k + 2 * r) % 9);
+    start = far_end_slot;
+    wait_until_ns(far_centre(start) + SLIDE_PREAMBLE * 10.0 * far_bit_ns);
+    latency_segment({name, " slide"});
+    check_counters(0, 1'b0);
+    expect_register(ADDR_CODE_ERRORS, 32'd4, "CODE_ERRORS after one loss of alignment");
+    expect_register(ADDR_ALIGN_LOSSES, 32'd1, "ALIGN_LOSSES after one loss of alignment");
+  endtask
+
+  task automatic run_latency_sweep();
+    string text;
+    int    expected_triggers;
+
+    start_line(0.0);
+    power_up();
+    far_begin_burst(0);
+    for (int k = 0; k < SWEEP_PHASES; k++) begin
+      for (int r = 0; r < SWEEP_RESETS; r++) begin
+        watchdog_deadline = $realtime + 4.0e6;
+        sweep_point(k, r);
+      end
+    end
+
+    print_latency_table();
+    text = "";
+    foreach (latency_seen[count])
+      text = {text, $sformatf(" %0d (%0d triggers)", count, latency_seen[count])};
+    note($sformatf("trigger latency over %0d far-end phases, %0d core resets and %0d re-alignments:%s",
+                   SWEEP_PHASES, SWEEP_PHASES * SWEEP_RESETS, SWEEP_PHASES * SWEEP_RESETS, text));
+    expected_triggers = row_count * SEGMENT_TRIGGERS;
+    expect_that(triggers_matched == expected_triggers, $sformatf("%0d of %0d triggers seen", triggers_matched, expected_triggers));
+    expect_that(latency_seen.num() == 1, $sformatf("trigger latency takes %0d different counts:%s", latency_seen.num(), text));
+    check_all_delivered();
+    finish_run();
+  endtask
+
+  // TRACKING
+  // Static phase error and loop frequency, seen from outside through the trigger instants. With
+  // TR_ENABLE low the loop holds v = I >>> 8, so the drift of the latency against the far end's
+  // bit instants gives the integrator's frequency.
+  localparam int  TRACK_SETTLE  = 300;   // code groups after the preamble before the figures are taken
+  localparam int  TRACK_MEASURE = 300;
+  localparam int  TRACK_HOLD    = 50;    // longest hold, so that the decisions stay right
+  localparam real TRACK_DRIFT   = 6.0;   // cycles of drift that end a hold early
+  localparam int  TRACK_RELOCK  = 60;
+
+  // Queues a K28.1 every spacing code groups. The queue is kept short so that a hold can end early.
+  task automatic send_triggers(input int count, input int spacing, input bit stop_on_drift);
+    for (int i = 0; i < count; i++) begin
+      far_trigger();
+      far_comma(spacing - 1);
+      wait_until_ns(far_centre(far_end_slot - FAR_LEAD - 60));
+      if (stop_on_drift && fit_latency.size() > 1)
+        if (fit_latency[fit_latency.size() - 1] - fit_latency[0] > TRACK_DRIFT ||
+            fit_latency[0] - fit_latency[fit_latency.size() - 1] > TRACK_DRIFT)
+          break;
+    end
+    wait_triggers_due();
+  endtask
+
+  // Least-squares slope of the latency (cycles) against the bit instant (ns), as a fraction
+  function automatic real latency_slope();
+    real n;
+    real mean_t;
+    real mean_l;
+    real stt;
+    real stl;
+    n = fit_time.size();
+    if (n < 2)
+      return 0.0;
+    mean_t = 0.0;
+    mean_l = 0.0;
+    foreach (fit_time[i]) begin
+      mean_t += fit_time[i] / n;
+      mean_l += fit_latency[i] / n;
+    end
+    stt = 0.0;
+    stl = 0.0;
+    foreach (fit_time[i]) begin
+      stt += (fit_time[i] - mean_t) * (fit_time[i] - mean_t);
+      stl += (fit_time[i] - mean_t) * (fit_latency[i] - mean_l);
+    end
+    return stl / stt * core_period;
+  endfunction
+
+  function automatic real latency_mean();
+    real sum;
+    sum = 0.0;
+    foreach (fit_latency[i])
+      sum += fit_latency[i];
+    return fit_latency.size() > 0 ? sum / fit_latency.size() : 0.0;
+  endfunction
+
+  function automatic string signed_text(input real value, input int digits);
+    string text;
+    case (digits)
+      0:       text = $sformatf("%0.0f", value);
+      1:       text = $sformatf("%0.1f", value);
+      default: text = $sformatf("%0.3f", value);
+    endcase
+    return value >= 0.0 ? {"+", text} : text;
+  endfunction
+
+  task automatic run_tracking();
+    real ppm_list [0:2];
+    real locked_mean [0:2];
+    real locked_ppm [0:2];
+    real held_ppm [0:2];
+    real held_span [0:2];
+    int  held_triggers [0:2];
+
+    ppm_list = '{-200.0, 0.0, 200.0};
+    start_line(0.0);
+    power_up();
+    far_begin_burst(0);
+
+    for (int i = 0; i < 3; i++) begin
+      watchdog_deadline = $realtime + 8.0e6;
+
+      // The offset changes while the core is in reset, and the far end keeps sending
+      assert_core_reset();
+      far_set_ppm(ppm_list[i]);
+      #(211.3 + 17.9 * i);
+      release_core_reset();
+      wait_reference();
+      wait_until_ns(far_centre(far_anchor_slot) + PREAMBLE * 10.0 * far_bit_ns);
+
+      new_row({signed_text(ppm_list[i], 0), " ppm settling"});
+      send_triggers(TRACK_SETTLE / 10, 10, 1'b0);
+
+      new_row({signed_text(ppm_list[i], 0), " ppm locked"});
+      send_triggers(TRACK_MEASURE / 4, 4, 1'b0);
+      locked_mean[i] = latency_mean();
+      locked_ppm[i] = ppm_list[i] - latency_slope() * 1.0e6;
+
+      new_row({signed_text(ppm_list[i], 0), " ppm held"});
+      reg_write(ADDR_CTRL, CTRL_DEFAULT & ~(32'h1 << CTRL_TR_ENABLE));
+      send_triggers(TRACK_HOLD / 2, 2, 1'b1);
+      reg_write(ADDR_CTRL, CTRL_DEFAULT);
+      held_ppm[i] = ppm_list[i] - latency_slope() * 1.0e6;
+      held_triggers[i] = fit_time.size();
+      held_span[i] = fit_time.size() > 1 ? (fit_time[fit_time.size() - 1] - fit_time[0]) / 1000.0 : 0.0;
+
+      new_row({signed_text(ppm_list[i], 0), " ppm relocked"});
+      send_triggers(TRACK_RELOCK / 4, 4, 1'b0);
+      check_counters(0, 1'b0);
+    end
+
+    print_latency_table();
+    for (int i = 0; i < 3; i++)
+      $display("TRACKING far end %s ppm: locked latency %0.2f cycles, static phase error %s sample against 0 ppm, loop at %s ppm; held loop %s ppm (I about %0d) from %0d triggers over %0.1f us",
+               signed_text(ppm_list[i], 0), locked_mean[i], signed_text((locked_mean[i] - locked_mean[1]) / 16.0, 3),
+               signed_text(locked_ppm[i], 1), signed_text(held_ppm[i], 1), int'(held_ppm[i] * 1.0e-6 * 16777216.0 * 256.0),
+               held_triggers[i], held_span[i]);
+    check_all_delivered();
+    finish_run();
+  endtask
+
+  // FRAME PORT
+  task automatic poll_status(input int field, input bit level, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[field] !== level && polls < 200);
+  endtask
+
+  task automatic run_frame_port();
+    logic [31:0] status;
+    longint      start;
+    longint      first;
+
+    start_line(0.0);
+    power_up();
+    far_begin_burst(0);
+    wait_passes(PREAMBLE * GROUP_PASSES);
+    new_row("frame port");
+    far_frame(1, 2, 1'b1);
+    far_comma(4);
+    wait_queue_received();
+
+    // The burst ends while a frame waits at the port
+    frm_ready_hold = 1'b1;
+    far_frame(2, 2, 1'b1);
+    far_comma(2);
+    far_idle = 1'b0;
+    wait_queue_received();
+    poll_status(STATUS_BURST, 1'b0, status);
+    expect_that(status[STATUS_BURST] === 1'b0 && frm_valid === 1'b1,
+                $sformatf("precondition: STATUS %h with frm_valid %b, expected a frame waiting after the burst ended", status, frm_valid));
+    wait_passes(20);
+    frm_ready_hold = 1'b0;
+
+    // Alignment lost while one frame waits and the next is open. The open frame is cut.
+    far_begin_burst(3);
+    start = far_end_slot;
+    wait_until_ns(far_centre(start) + SLIDE_PREAMBLE * 10.0 * far_bit_ns);
+    frm_ready_hold = 1'b1;
+    far_frame(3, 1, 1'b1);
+    far_comma(2);
+    far_open_frame(4, 6);
+    far_invalid(4);
+    far_slip(5);
+    start = far_end_slot;
+    wait_until_ns(far_centre(start) + TRIGGER_WINDOW * core_period);
+    read_status(status);
+    expect_that(status[STATUS_ALIGNED] === 1'b0 && frm_valid === 1'b1,
+                $sformatf("precondition: STATUS %h with frm_valid %b, expected a frame waiting after the alignment was lost", status, frm_valid));
+    wait_until_ns(far_centre(start) + SLIDE_PREAMBLE * 10.0 * far_bit_ns);
+    frm_ready_hold = 1'b0;
+    far_frame(5, 3, 1'b1);
+    far_comma(4);
+    wait_queue_received();
+
+    // Full FIFO. A frame whose SOF finds fewer than 8 free entries is dropped whole and counted,
+    // one that finds exactly 8 is taken. A trigger does not wait for the FIFO.
+    frm_ready_hold = 1'b1;
+    far_frame(6, 8, 1'b1);
+    far_comma(2);
+    far_frame(7, 8, 1'b1);
+    far_comma(2);
+    far_frame(8, 1, 1'b0);
+    far_comma(2);
+    far_trigger();
+    far_comma(2);
+    wait_queue_received();
+    read_status(status);
+    expect_that(status[STATUS_FIFO_EMPTY] === 1'b0 && frm_valid === 1'b1,
+                $sformatf("precondition: STATUS %h with frm_valid %b, expected a full FIFO", status, frm_valid));
+    frm_ready_hold = 1'b0;
+    wait_passes(40);
+    frm_ready_hold = 1'b1;
+    far_frame(9, 8, 1'b1);
+    far_comma(2);
+    far_frame(10, 1, 1'b1);
+    far_comma(2);
+    far_frame(11, 1, 1'b0);
+    far_comma(2);
+    far_frame(12, 2, 1'b0);
+    far_comma(2);
+    wait_queue_received();
+    frm_ready_hold = 1'b0;
+    wait_passes(40);
+    check_counters(3, 1'b0);
+
+    // Core reset in the middle of a long frame, then a frame in the first burst after the reset
+    frm_ready_hold = 1'b1;
+    first = far_end_slot;
+    far_frame(13, 8, 1'b0);
+    far_idle = 1'b0;
+    wait_until_ns(far_centre(first + 160) + TRIGGER_WINDOW * core_period);
+    read_status(status);
+    expect_that(status[STATUS_FIFO_EMPTY] === 1'b0 && status[STATUS_ALIGNED] === 1'b1,
+                $sformatf("precondition: STATUS %h, expected words of the open frame in the FIFO", status));
+    assert_core_reset();
+    #(300.7);
+    frm_ready_hold = 1'b0;
+    release_core_reset();
+    wait_reference();
+    wait_until_ns(far_centre(far_end_slot) + 20 * 10.0 * far_bit_ns);
+    far_begin_burst(7);
+    start = far_end_slot;
+    wait_until_ns(far_centre(start) + PREAMBLE * 10.0 * far_bit_ns);
+    far_frame(14, 3, 1'b1);
+    far_comma(4);
+    wait_queue_received();
+    check_counters(0, 1'b0);
+
+    check_all_delivered();
     finish_run();
   endtask
 
@@ -2374,7 +3118,8 @@ module bcr_tb;
     $display("NOTE: run %s, clk_core %0.3f ns, clk_reg %0.1f ns", test_name, core_period, REG_PERIOD_NS);
 
     case (test_name)
-      "workload", "impulse", "ppm_fast", "ppm_slow", "idle", "reset_core", "reset_reg", "latency", "collisions":
+      "workload", "impulse", "ppm_fast", "ppm_slow", "idle", "reset_core", "reset_reg", "latency", "collisions",
+      "latency_sweep", "tracking", "frame_port":
         run_selected = 1'b1;
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -2412,6 +3157,24 @@ module bcr_tb;
     wait (run_selected);
     if (test_name == "collisions")
       run_collisions();
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "latency_sweep")
+      run_latency_sweep();
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "tracking")
+      run_tracking();
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "frame_port")
+      run_frame_port();
   end
 
 endmodule
