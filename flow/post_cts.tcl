@@ -232,6 +232,39 @@ estimate_parasitics -placement
 set divider_latest [latest_arrival [lrange $divider_pins 0 end-1]]
 utl::info FLW 971 "divider tap from $source: divider clock at [format %.2f $divider_latest] ns, registers up to [format %.2f $latest] ns"
 
+# The walk up the tree moves by whole levels of about 0.5 ns at ss, so the
+# tap can land well ahead of its target and widen the skew window from
+# below. Small clock buffers in front of the tap take up the difference.
+set divider_target [expr {$latest - $::env(BCR_DIVIDER_LEAD)}]
+set divider_tap [$block findInst clock_tap_divider]
+set added 0
+while {$divider_target - $divider_latest > 0.1 && $added < 4} {
+  set tap_input [$divider_tap findITerm A]
+  set upstream [$tap_input getNet]
+  set name clock_delay_divider_$added
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] $name]
+  lassign [$divider_tap getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  set delay_net [odb::dbNet_create $block ${name}_net]
+  $delay_net setSigType CLOCK
+  [$delay findITerm A] connect $upstream
+  $divider_tap setDoNotTouch 0
+  $tap_input disconnect
+  $tap_input connect $delay_net
+  $divider_tap setDoNotTouch 1
+  [$delay findITerm X] connect $delay_net
+  global_connect
+  estimate_parasitics -placement
+  set divider_latest [latest_arrival [lrange $divider_pins 0 end-1]]
+  incr added
+}
+for {set index 0} {$index < $added} {incr index} {
+  set_dont_touch [get_cells clock_delay_divider_$index]
+  set_dont_touch [get_nets clock_delay_divider_${index}_net]
+}
+utl::info FLW 975 "$added clock buffers ahead of the divider tap: divider clock at [format %.2f $divider_latest] ns against [format %.2f $divider_target] ns"
+
 # The port budgets count from the mean clock arrival, which is known only
 # once the tree stands, so the constraints are read again before repair.
 set ::clock_tree_built 1
