@@ -158,6 +158,12 @@ module bcr_tb;
   bit     counters_known;
   int     window_count;
 
+  // Optional instants.hex: for each trigger, the middle of the K28.1's last bit after the clk_adc
+  // edge of its sample, in 1/256 of a clk_core cycle, two's complement.
+  logic [35:0] instant_mem [0:TRIG_MAX-1];
+  bit     instants_known;
+  real    case_ppm;
+
   int     frame_begin [0:FRAME_MAX-1];
   int     frame_length [0:FRAME_MAX-1];
   int     frame_count;
@@ -325,6 +331,20 @@ module bcr_tb;
         fail({dir, "counters.hex has fewer than six lines"});
     end
 
+    instants_known = 1'b0;
+    if (trig_count > 0 && file_exists({dir, "instants.hex"})) begin
+      for (int i = 0; i < trig_count; i++)
+        instant_mem[i] = '1;
+      $readmemh({dir, "instants.hex"}, instant_mem, 0, int'(trig_count) - 1);
+      instants_known = 1'b1;
+      for (int i = 0; i < trig_count; i++)
+        if (instant_mem[i][35:32] != 4'h0)
+          instants_known = 1'b0;
+      if (!instants_known)
+        fail($sformatf("%sinstants.hex has fewer than %0d lines", dir, trig_count));
+    end
+    case_ppm = far_end_ppm_of(name);
+
     window_count = 0;
     if (file_exists({dir, "resets.hex"})) begin
       for (int i = 0; i < 16; i++)
@@ -338,6 +358,15 @@ module bcr_tb;
     case_name = name;
     ok = 1'b1;
   endtask
+
+  // Far-end offsets of the cases, as the model builds them
+  function automatic real far_end_ppm_of(input string name);
+    if (name == "ppm_fast")
+      return 200.0;
+    if (name == "ppm_slow")
+      return -200.0;
+    return 0.0;
+  endfunction
 
   // Runs that only need traffic take the workload case when they have none of their own.
   task automatic load_case_or_workload(input string name, output bit ok);
@@ -590,6 +619,54 @@ module bcr_tb;
     frame_words.delete();
   endfunction
 
+  // LATENCY BOUNDS
+  // The pulse follows the far end's bit instant by more than 123 + 16 eps and at most
+  // 124 + 16 eps cycles, give or take 1/8 cycle, with |eps| bounded per far-end offset.
+  // Offsets other than 0 take the bound of +-200 ppm.
+  localparam real EPS_AT_ZERO   = 0.2;     // samples, far end at 0 ppm
+  localparam real EPS_AT_OFFSET = 0.25;    // samples, far end at +-200 ppm
+  localparam real EDGE_MARGIN   = 0.125;   // cycles
+
+  function automatic real eps_bound(input real ppm);
+    return ppm == 0.0 ? EPS_AT_ZERO : EPS_AT_OFFSET;
+  endfunction
+
+  function automatic real latency_low(input real ppm);
+    return 123.0 - 16.0 * eps_bound(ppm) - EDGE_MARGIN;
+  endfunction
+
+  function automatic real latency_high(input real ppm);
+    return 124.0 + 16.0 * eps_bound(ppm) + EDGE_MARGIN;
+  endfunction
+
+  function automatic bit latency_in_bounds(input real latency, input real ppm);
+    return latency > latency_low(ppm) && latency <= latency_high(ppm);
+  endfunction
+
+  function automatic string bounds_text(input real ppm);
+    return $sformatf("(%0.3f, %0.3f] cycles at %0.0f ppm", latency_low(ppm), latency_high(ppm), ppm);
+  endfunction
+
+  int  instants_checked;
+  real instant_low;
+  real instant_high;
+
+  // Latency of expected trigger index from the middle of its last bit, in clk_core cycles
+  function automatic void check_bit_instant(input int index, input longint latency);
+    real d;
+    if (!instants_known)
+      return;
+    d = real'(latency) - real'($signed(instant_mem[index][31:0])) / 256.0;
+    if (instants_checked == 0 || d < instant_low)
+      instant_low = d;
+    if (instants_checked == 0 || d > instant_high)
+      instant_high = d;
+    instants_checked++;
+    expect_that(latency_in_bounds(d, case_ppm),
+                $sformatf("trigger %0d (sample %0d): %0.3f cycles after the middle of its last bit, outside %s",
+                          index, trig_mem[index][31:0], d, bounds_text(case_ppm)));
+  endfunction
+
   function automatic void take_trigger(input longint at_cycle);
     longint m;
     longint latency;
@@ -623,6 +700,7 @@ module bcr_tb;
           record_latency(latency);
           if (latency != expected_latency)
             fail($sformatf("trigger %0d (sample %0d): latency %0d cycles, expected %0d", next_trig, m, latency, expected_latency));
+          check_bit_instant(next_trig, latency);
         end
       end
       next_trig++;
@@ -647,6 +725,7 @@ module bcr_tb;
 
     if (found >= 0) begin
       record_latency(expected_latency);
+      check_bit_instant(found, expected_latency);
       triggers_matched++;
       if (found > next_trig) begin
         if (trig_recovering)
@@ -726,6 +805,9 @@ module bcr_tb;
   endfunction
 
   task automatic finish_run();
+    if (instants_checked > 0)
+      note($sformatf("triggers against the middle of their last bit: %0.3f to %0.3f cycles over %0d triggers, bounds %s",
+                     instant_low, instant_high, instants_checked, bounds_text(case_ppm)));
     $display("SUMMARY run %s: %0d checks, %0d failed, %0d core resets, %0d frames and %0d triggers seen, %0.1f us simulated",
              test_name, checks_run, checks_failed, core_resets, frames_seen_total, triggers_seen_total, $realtime / 1000.0);
     if (checks_failed == 0) begin
