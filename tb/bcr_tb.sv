@@ -2451,6 +2451,7 @@ module bcr_tb;
   localparam int  ROW_MAX        = 256;
 
   real         far_bit_ns;
+  real         far_ppm;
   real         far_anchor_ns;      // centre of slot far_anchor_slot
   longint      far_anchor_slot;
   longint      far_end_slot;       // first slot not yet queued
@@ -2475,11 +2476,18 @@ module bcr_tb;
   int     row_count_high [ROW_MAX];
   int     row_edge_low [ROW_MAX];
   int     row_edge_high [ROW_MAX];
+  bit     row_bounded [ROW_MAX];    // every trigger held to the latency bounds
+  real    row_ppm [ROW_MAX];
   int     latency_seen [int];       // triggers seen at each whole count
 
   // Latency of each trigger of the present row, for the tracking figures
   real    fit_time [$];
   real    fit_latency [$];
+
+  // Continuous latency over every trigger of the run
+  int     line_triggers;
+  real    line_low;
+  real    line_high;
 
   function automatic real far_centre(input longint slot);
     return far_anchor_ns + real'(slot - far_anchor_slot) * far_bit_ns;
@@ -2491,6 +2499,7 @@ module bcr_tb;
 
   function automatic void far_reset(input real first_centre_ns);
     far_bit_ns = FAR_BIT_NS;
+    far_ppm = 0.0;
     far_anchor_ns = first_centre_ns;
     far_anchor_slot = 0;
     far_end_slot = 0;
@@ -2503,6 +2512,7 @@ module bcr_tb;
     sent_trigger_row.delete();
     row_count = 0;
     row = -1;
+    line_triggers = 0;
   endfunction
 
   // A new offset takes effect at the first slot not yet queued, so the bits already sent keep their times.
@@ -2510,6 +2520,7 @@ module bcr_tb;
     far_anchor_ns = far_centre(far_end_slot);
     far_anchor_slot = far_end_slot;
     far_bit_ns = FAR_BIT_NS / (1.0 + ppm * 1.0e-6);
+    far_ppm = ppm;
   endfunction
 
   function automatic int far_level_at(input longint slot);
@@ -2691,6 +2702,8 @@ module bcr_tb;
     row_label[row] = label;
     row_triggers[row] = 0;
     row_sum[row] = 0.0;
+    row_bounded[row] = 1'b0;
+    row_ppm[row] = far_ppm;
     fit_time.delete();
     fit_latency.delete();
   endfunction
@@ -2727,9 +2740,18 @@ module bcr_tb;
       latency_seen[count] = 1;
     triggers_matched++;
     record_latency(count);
+    if (line_triggers == 0 || latency < line_low)
+      line_low = latency;
+    if (line_triggers == 0 || latency > line_high)
+      line_high = latency;
+    line_triggers++;
 
     if (r < 0)
       return;
+    if (row_bounded[r])
+      expect_that(latency_in_bounds(latency, row_ppm[r]),
+                  $sformatf("trigger of row %s %0.3f cycles after the middle of its last bit, outside %s",
+                            row_label[r], latency, bounds_text(row_ppm[r])));
     if (row_triggers[r] == 0) begin
       row_low[r] = latency;
       row_high[r] = latency;
@@ -2816,6 +2838,7 @@ module bcr_tb;
 
   task automatic latency_segment(input string label);
     new_row(label);
+    row_bounded[row] = 1'b1;
     for (int i = 0; i < SEGMENT_TRIGGERS; i++) begin
       far_trigger();
       far_comma(3);
@@ -2876,6 +2899,8 @@ module bcr_tb;
     end
 
     print_latency_table();
+    $display("LATENCY %-40s %8d  %-22s bounds %s", "all rows", line_triggers,
+             $sformatf("%0.2f..%0.2f", line_low, line_high), bounds_text(0.0));
     text = "";
     foreach (latency_seen[count])
       text = {text, $sformatf(" %0d (%0d triggers)", count, latency_seen[count])};
@@ -2889,14 +2914,19 @@ module bcr_tb;
   endtask
 
   // TRACKING
-  // Static phase error and loop frequency, seen from outside through the trigger instants. With
-  // TR_ENABLE low the loop holds v = I >>> 8, so the drift of the latency against the far end's
-  // bit instants gives the integrator's frequency.
-  localparam int  TRACK_SETTLE  = 300;   // code groups after the preamble before the figures are taken
-  localparam int  TRACK_MEASURE = 300;
-  localparam int  TRACK_HOLD    = 50;    // longest hold, so that the decisions stay right
-  localparam real TRACK_DRIFT   = 6.0;   // cycles of drift that end a hold early
-  localparam int  TRACK_RELOCK  = 60;
+  // Each offset runs a burst of TRACK_BITS from a core reset, and every trigger after the
+  // preamble is held to the latency bounds, which is how the phase error shows from outside.
+  // With TR_ENABLE low the loop then holds v = I >>> 8, and the drift of the latency against
+  // the far end's bit instants gives the integrator's frequency.
+  localparam int  TRACK_BITS      = 30000;   // bits in the burst before the hold
+  localparam int  TRACK_SETTLE    = 300;     // code groups after the preamble
+  localparam int  TRACK_SPACING   = 20;      // code groups between triggers in the long burst
+  localparam int  TRACK_HOLD      = 625;     // code groups, 2.5 ms
+  localparam int  TRACK_RELOCK    = 60;
+  localparam real TRACK_DRIFT     = 6.0;     // cycles of drift that end a hold early
+  localparam real TRACK_LOOP_PPM  = 20.0;    // bound on I after the burst
+  localparam real TRACK_ERROR_PPM = 10.0;    // largest measurement error that still tests that bound
+  localparam real HOLD_MARGIN     = 1.0 / 64.0;   // cycles, covers the 16-bit mu of an interpolant
 
   // Queues a K28.1 every spacing code groups. The queue is kept short so that a hold can end early.
   task automatic send_triggers(input int count, input int spacing, input bit stop_on_drift);
@@ -2912,37 +2942,31 @@ module bcr_tb;
     wait_triggers_due();
   endtask
 
-  // Least-squares slope of the latency (cycles) against the bit instant (ns), as a fraction
-  function automatic real latency_slope();
-    real n;
-    real mean_t;
-    real mean_l;
-    real stt;
-    real stl;
-    n = fit_time.size();
-    if (n < 2)
-      return 0.0;
-    mean_t = 0.0;
-    mean_l = 0.0;
-    foreach (fit_time[i]) begin
-      mean_t += fit_time[i] / n;
-      mean_l += fit_latency[i] / n;
-    end
-    stt = 0.0;
-    stl = 0.0;
-    foreach (fit_time[i]) begin
-      stt += (fit_time[i] - mean_t) * (fit_time[i] - mean_t);
-      stl += (fit_time[i] - mean_t) * (fit_latency[i] - mean_l);
-    end
-    return stl / stt * core_period;
-  endfunction
+  // Held loop frequency from the triggers of the present row. A pulse comes 124 cycles after
+  // the last clk_core edge at or before the recovered instant, so a latency L puts the
+  // recovered phase within [L - 124, L - 123) cycles of the bit. While the loop holds, that
+  // phase moves linearly, and each pair of triggers bounds its slope. The slope s per cycle
+  // gives the loop at (1 + ppm) / (1 + s) - 1.
+  function automatic void held_frequency(input real ppm, output real low, output real high);
+    real slope_low;
+    real slope_high;
+    real span;
+    real change;
 
-  function automatic real latency_mean();
-    real sum;
-    sum = 0.0;
-    foreach (fit_latency[i])
-      sum += fit_latency[i];
-    return fit_latency.size() > 0 ? sum / fit_latency.size() : 0.0;
+    slope_low = -1.0;
+    slope_high = 1.0;
+    for (int i = 0; i < fit_time.size(); i++) begin
+      for (int j = i + 1; j < fit_time.size(); j++) begin
+        span = (fit_time[j] - fit_time[i]) / core_period;
+        change = fit_latency[j] - fit_latency[i];
+        if ((change + 1.0 + HOLD_MARGIN) / span < slope_high)
+          slope_high = (change + 1.0 + HOLD_MARGIN) / span;
+        if ((change - 1.0 - HOLD_MARGIN) / span > slope_low)
+          slope_low = (change - 1.0 - HOLD_MARGIN) / span;
+      end
+    end
+    low = ((1.0 + ppm * 1.0e-6) / (1.0 + slope_high) - 1.0) * 1.0e6;
+    high = ((1.0 + ppm * 1.0e-6) / (1.0 + slope_low) - 1.0) * 1.0e6;
   endfunction
 
   function automatic string signed_text(input real value, input int digits);
@@ -2957,11 +2981,19 @@ module bcr_tb;
 
   task automatic run_tracking();
     real ppm_list [0:2];
-    real locked_mean [0:2];
-    real locked_ppm [0:2];
-    real held_ppm [0:2];
+    real burst_start;
+    int  count;
+    real eps_low [0:2];
+    real eps_high [0:2];
+    real eps_mean [0:2];
+    int  bounded_triggers [0:2];
+    real held_low [0:2];
+    real held_high [0:2];
     real held_span [0:2];
     int  held_triggers [0:2];
+    int  settling;
+    int  locked;
+    real sum;
 
     ppm_list = '{-200.0, 0.0, 200.0};
     start_line(0.0);
@@ -2969,31 +3001,51 @@ module bcr_tb;
     far_begin_burst(0);
 
     for (int i = 0; i < 3; i++) begin
-      watchdog_deadline = $realtime + 8.0e6;
+      watchdog_deadline = $realtime + 20.0e6;
 
       // The offset changes while the core is in reset, and the far end keeps sending
       assert_core_reset();
       far_set_ppm(ppm_list[i]);
       #(211.3 + 17.9 * i);
       release_core_reset();
+      burst_start = $realtime;
       wait_reference();
       wait_until_ns(far_centre(far_anchor_slot) + PREAMBLE * 10.0 * far_bit_ns);
 
       new_row({signed_text(ppm_list[i], 0), " ppm settling"});
+      settling = row;
+      row_bounded[row] = 1'b1;
       send_triggers(TRACK_SETTLE / 10, 10, 1'b0);
 
       new_row({signed_text(ppm_list[i], 0), " ppm locked"});
-      send_triggers(TRACK_MEASURE / 4, 4, 1'b0);
-      locked_mean[i] = latency_mean();
-      locked_ppm[i] = ppm_list[i] - latency_slope() * 1.0e6;
+      locked = row;
+      row_bounded[row] = 1'b1;
+      count = int'($ceil((burst_start + TRACK_BITS * far_bit_ns - far_centre(far_end_slot)) / (TRACK_SPACING * 10.0 * far_bit_ns)));
+      send_triggers(count, TRACK_SPACING, 1'b0);
+      expect_that($realtime - burst_start >= TRACK_BITS * far_bit_ns,
+                  $sformatf("precondition: %0.0f bits in the burst before the hold, expected %0d",
+                            ($realtime - burst_start) / far_bit_ns, TRACK_BITS));
+
+      // Latency bounds as phase error. The edge count hides up to one cycle of it.
+      bounded_triggers[i] = row_triggers[settling] + row_triggers[locked];
+      eps_low[i] = ((row_low[settling] < row_low[locked] ? row_low[settling] : row_low[locked]) - 124.0 - EDGE_MARGIN) / 16.0;
+      eps_high[i] = ((row_high[settling] > row_high[locked] ? row_high[settling] : row_high[locked]) - 123.0 + EDGE_MARGIN) / 16.0;
+      sum = row_sum[settling] + row_sum[locked];
+      eps_mean[i] = (sum / bounded_triggers[i] - 123.5) / 16.0;
 
       new_row({signed_text(ppm_list[i], 0), " ppm held"});
       reg_write(ADDR_CTRL, CTRL_DEFAULT & ~(32'h1 << CTRL_TR_ENABLE));
-      send_triggers(TRACK_HOLD / 2, 2, 1'b1);
+      send_triggers(TRACK_HOLD / 4, 4, 1'b1);
       reg_write(ADDR_CTRL, CTRL_DEFAULT);
-      held_ppm[i] = ppm_list[i] - latency_slope() * 1.0e6;
+      held_frequency(ppm_list[i], held_low[i], held_high[i]);
       held_triggers[i] = fit_time.size();
       held_span[i] = fit_time.size() > 1 ? (fit_time[fit_time.size() - 1] - fit_time[0]) / 1000.0 : 0.0;
+      expect_that(held_high[i] - held_low[i] <= 2.0 * TRACK_ERROR_PPM,
+                  $sformatf("far end %s ppm: held loop known only to %0.1f..%0.1f ppm from %0d triggers over %0.1f us",
+                            signed_text(ppm_list[i], 0), held_low[i], held_high[i], held_triggers[i], held_span[i]));
+      expect_that(held_high[i] >= ppm_list[i] - TRACK_LOOP_PPM && held_low[i] <= ppm_list[i] + TRACK_LOOP_PPM,
+                  $sformatf("far end %s ppm: held loop at %0.1f..%0.1f ppm, outside %s +- %0.0f ppm",
+                            signed_text(ppm_list[i], 0), held_low[i], held_high[i], signed_text(ppm_list[i], 0), TRACK_LOOP_PPM));
 
       new_row({signed_text(ppm_list[i], 0), " ppm relocked"});
       send_triggers(TRACK_RELOCK / 4, 4, 1'b0);
@@ -3001,11 +3053,15 @@ module bcr_tb;
     end
 
     print_latency_table();
-    for (int i = 0; i < 3; i++)
-      $display("TRACKING far end %s ppm: locked latency %0.2f cycles, static phase error %s sample against 0 ppm, loop at %s ppm; held loop %s ppm (I about %0d) from %0d triggers over %0.1f us",
-               signed_text(ppm_list[i], 0), locked_mean[i], signed_text((locked_mean[i] - locked_mean[1]) / 16.0, 3),
-               signed_text(locked_ppm[i], 1), signed_text(held_ppm[i], 1), int'(held_ppm[i] * 1.0e-6 * 16777216.0 * 256.0),
-               held_triggers[i], held_span[i]);
+    for (int i = 0; i < 3; i++) begin
+      $display("TRACKING far end %s ppm: held loop %s ppm +- %0.1f (I about %0d) from %0d triggers over %0.1f us, bound %s +- %0.0f ppm",
+               signed_text(ppm_list[i], 0), signed_text((held_low[i] + held_high[i]) / 2.0, 1), (held_high[i] - held_low[i]) / 2.0,
+               longint'((held_low[i] + held_high[i]) / 2.0 * 1.0e-6 * 4294967296.0), held_triggers[i], held_span[i],
+               signed_text(ppm_list[i], 0), TRACK_LOOP_PPM);
+      $display("TRACKING far end %s ppm: eps within %s..%s sample (mean %s) over %0d triggers after the preamble, bound %0.2f",
+               signed_text(ppm_list[i], 0), signed_text(eps_low[i], 3), signed_text(eps_high[i], 3), signed_text(eps_mean[i], 3),
+               bounded_triggers[i], eps_bound(ppm_list[i]));
+    end
     check_all_delivered();
     finish_run();
   endtask
