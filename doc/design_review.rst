@@ -123,11 +123,16 @@ finding, as it is named in the testbench or the flow.
        when it lies before. A core reset restarts ``clk_adc`` at any phase
        against the far end, so two resets on one line gave 124 and then 108.
      - breaks requirement 6
-     - The trigger is delayed by the interpolator's settled phase, so that
-       ``trig_fsync`` sits a fixed count of ``clk_core`` cycles after the
-       bit as sent, to within one cycle.
+     - Every interpolant's strobe is placed 72 cycles after the last
+       ``clk_core`` edge at or before its instant, so ``trig_fsync`` comes
+       124 cycles after the recovered instant of the last bit, whatever the
+       phase of ``clk_adc``. Against the far end's own instant it follows the
+       phase error within the specification's bounds. Over 16 far-end phases
+       the count from the bit as sent takes 121 to 125, a listed miss.
      - bench ``test=latency_sweep`` (one count over 16 far-end phases,
-       48 core resets and 48 slides, counted from the bit as sent)
+       48 core resets and 48 slides, counted from the bit as sent, fails as
+       listed), ``test=latency`` and ``test=tracking`` (every trigger within
+       the bounds from the bit instant)
    * - S3
      - A burst end or a loss of alignment while ``frm_ready`` is low could
        withdraw the frame word on offer, so the chip would lose a word it had

@@ -7,7 +7,9 @@ bit-exact reference model (``model/``) in Python. The model generates the
 stimulus and the expected results of each case into ``tests/cases/``, and the
 generated files are committed with the generator. The testbench runs in
 Verilator and in the simulator, with a watchdog. It has twelve runs, which
-take about 38 s together in Verilator, and each ends ``BENCH PASS``.
+take about 60 s together in Verilator, two thirds of it in
+``test=latency_sweep`` and ``test=tracking``. Each run but the listed miss
+ends ``BENCH PASS``.
 
 Time reference
 --------------
@@ -68,6 +70,11 @@ Each case is a folder ``tests/cases/NAME/`` of ``$readmemh`` files.
      - 4 hex digits
      - canceller taps 0 to 191, then FFE taps 0 to 7, then DFE taps
        ``b_1`` to ``b_12``, as read after the freeze
+   * - ``instants.hex``
+     - 8 hex digits
+     - for each line of ``triggers.hex``, the middle of the K28.1's last
+       bit after the ``clk_adc`` edge of that sample, in 1/256 of a
+       ``clk_core`` cycle, two's complement
 
 A case freezes the canceller by ending its forward stream: with every
 reference sample zero, ``sgn(x)`` is zero and no tap changes two passes
@@ -75,6 +82,18 @@ after the last non-zero sample has left the 192-tap window. The equalizer
 freezes at the end of the last burst, since it adapts only in a burst. The
 testbench reads the taps back through ``TAP_CTRL`` and ``TAP_DATA`` after
 both have frozen and compares them bit for bit.
+
+Each trigger of a case is checked twice. Its count from the ``clk_adc``
+edge of sample ``m`` must equal word 5 of ``params.hex``, which is the
+model's figure. Its latency from the middle of the last bit::
+
+   d = (cycle of the trig_fsync edge) - (cycle of the clk_adc edge of sample m) - offset / 256
+
+with the offset from ``instants.hex``, must also lie within the bounds of
+the specification (Trigger latency) for the case's far-end offset. The
+``ppm_fast`` and ``ppm_slow`` cases take the bounds of +200 and -200 ppm,
+and every other case those of 0 ppm. The second check runs in every run
+that reads a case with triggers.
 
 Far end in the bench
 --------------------
@@ -125,7 +144,42 @@ waits for 164 K28.5 (the 160 of the first burst after a reset, and the
 passes before the ready flag), sends three K28.1 and a frame, then four
 invalid code groups and 1 to 9 stray bits, and after 36 K28.5 at the new
 boundary three more K28.1 and a frame. The run fails when the counts of
-all 288 triggers are not one value.
+all 288 triggers are not one value. Every trigger must also lie within the
+specification's bounds at 0 ppm, and the ``LATENCY`` line ``all rows``
+prints the lowest and highest continuous latency beside them.
+
+Tracking
+~~~~~~~~
+
+For each far-end offset (-200, 0 and +200 ppm) the run resets the core while
+the far end keeps sending and keeps the burst going for 30,000 bits from
+the release. After the preamble a K28.1 goes out every 10 code groups for
+300 groups, then every 20 groups. Each of these triggers must lie within
+the specification's latency bounds for its offset, which is how the bench
+checks the phase error ``eps``. One trigger places ``16 * eps`` only within
+one cycle, so the printed range of ``eps`` is widened by that cycle.
+
+The run then clears ``CTRL.TR_ENABLE``, so the loop runs at
+``v = I >>> 8``, and sends a K28.1 every 4 code groups for 625 groups
+(2.5 ms). A pulse comes 124 cycles after the last ``clk_core`` edge at or
+before the recovered instant, so its latency ``L`` puts the recovered
+phase ``u`` within ``[L - 124, L - 123)`` cycles of the bit as sent. While
+the loop holds, ``u`` moves linearly with a slope ``s`` per cycle, and two
+triggers ``i`` and ``j``, ``dt`` cycles apart, give::
+
+   (L_j - L_i - 1) / dt  <  s  <  (L_j - L_i + 1) / dt
+
+Taken over every pair, these are exactly the slopes for which one line
+passes every trigger. A far end at ``f`` then puts the loop at
+``(1 + f) / (1 + s) - 1``, and half the width of that range is the
+measurement error. It is at most one cycle over the hold, 5 ppm for
+2.5 ms, and falls below 1 ppm once the drift crosses a few edges. A loop
+20 ppm off moves 4 cycles in the hold, inside the 6 cycles of drift that
+end a hold early so that the decisions stay right.
+
+The check passes when the range meets ``f`` +- 20 ppm, so its tolerance is
+the specification's bound plus the measurement error. It also fails when
+the range is wider than 20 ppm, which a hold cut short gives.
 
 Runs
 ----
@@ -158,7 +212,8 @@ Runs
      - R4
    * - ``test=latency``
      - trigger latency across core resets and forced re-alignments, the same
-       count every time
+       count every time, and every trigger within the bounds from the bit
+       instant
      - requirement 6
    * - ``test=ppm_fast``, ``test=ppm_slow``
      - far end at +200 and -200 ppm, bursts longer than 1 ms, every frame
@@ -179,14 +234,14 @@ Runs
      - interface collisions, S5
    * - ``test=latency_sweep``
      - trigger latency from the bit as sent, over 16 far-end phases, 48 core
-       resets and 48 slides to a new word boundary, printed as a table
-       (``LATENCY`` lines)
+       resets and 48 slides to a new word boundary, one count and every
+       trigger within the bounds at 0 ppm, printed as a table (``LATENCY``
+       lines)
      - requirement 6, S2
    * - ``test=tracking``
-     - far end at -200, 0 and +200 ppm. The mean latency after 300 code
-       groups gives the static phase error against 0 ppm. With
-       ``CTRL.TR_ENABLE`` cleared the loop holds ``v = I >>> 8``, and the
-       drift of the latency gives that frequency (``TRACKING`` lines).
+     - far end at -200, 0 and +200 ppm, 30,000 bits a burst. Every trigger
+       after the preamble within the latency bounds, then the loop held
+       and its frequency within 20 ppm of the offset (``TRACKING`` lines)
      - R3
    * - ``test=frame_port``
      - ``frm_ready`` low while the burst ends and while alignment is lost
@@ -202,7 +257,7 @@ Checks in the new runs
 ----------------------
 
 * S2: ``test=latency_sweep`` counts every trigger as above and fails on a
-  second count.
+  second count, and on a trigger outside the latency bounds at 0 ppm.
 * S3: in every run, a frame word offered while ``frm_ready`` is low must
   stay on ``frm_data`` with ``frm_valid`` high until it is taken. In
   ``test=frame_port`` a precondition makes sure that a word was waiting when
@@ -213,29 +268,40 @@ Checks in the new runs
   core answers before pass 5 and none from pass 5 on. The written tap must
   read back after the zeroing passes, and the read must return zero, not
   the value the bank held before the reset.
+* Bit instant: every run that reads a case with ``instants.hex`` holds
+  each trigger to the latency bounds for the case's offset.
+* Tracking: every trigger after the preamble within the latency bounds,
+  and the held loop within 20 ppm of the far end's offset after
+  30,000 bits, with its measurement error of at most 10 ppm.
 
 Each of these checks was seen to fail once: with the trigger window cut
 to 100 cycles, with an expected drop count of 2 or an expected
 ``ALIGN_LOSSES`` of 2, and on copies of the RTL in which ``frm_valid``
 followed the alignment, canceller tap requests did not wait for the ready
 flag, the drop threshold was 7 entries, or the frame state kept its value
-over a core reset.
+over a core reset. The bit-instant check failed on a copy of the cases with
+one line of ``instants.hex`` changed, so that a trigger of ``latency`` came
+128.0 cycles after its bit and one of ``ppm_slow`` exactly 118.875. The
+bounds in ``test=latency_sweep`` and ``test=tracking`` failed with ``eps``
+bounded to 0.1 of a sample at 0 ppm and 0.15 at +-200 ppm, the held loop
+with a bound of 5 ppm, and its error limit with a limit of 1 ppm.
 
 Misses
 ------
 
-* ``test=latency_sweep`` fails on the RTL as it stands. The count from the
-  bit as sent takes every value from 108 to 124, because the trigger is tied
-  to the ADC sample nearest the bit middle. Counted from that sample the
-  latency is 124 cycles for phases 1.5/16 to 7.5/16 and 108 for 8.5/16 to
-  15.5/16, as the specification states, and either value at 0.5/16.
+* ``test=latency_sweep`` fails on the RTL as it stands. The trigger is
+  124 cycles from the recovered instant, as the specification states, but
+  the count from the bit as sent follows the phase error and takes five
+  values: 125 from phase 1.5/16 to 5.5/16, 124 at 6.5/16, 123 at 0.5/16
+  and 8.5/16, and 121 or 122 from 9.5/16 to 15.5/16, with the neighbouring
+  count at some phases in between. Every trigger lies within the
+  specification's bounds, from 120.5 to 124.5 cycles after its bit.
 * The mutant ``u_framer.byte_count is never reset`` survives. It changes
   no output: an SOF clears the byte count, and the count is read only while
   a frame is open, which only an SOF starts, while the frame state itself is
   reset. ``test=frame_port`` resets the core in the middle of a frame and
   checks the first frame of the next burst, which kills the mutant in which
   the frame state is not reset, but no test can kill this one.
-* The tracking figures are printed, not checked against a bound, since the
-  specification gives none. With the trigger tied to the sample grid, the
-  drift during a hold shows only as 16-cycle steps, so the held frequency
-  is not meaningful on the RTL as it stands.
+* At 0 ppm the held loop hardly drifts, so no trigger crosses an edge and
+  the loop frequency is known only to 5 ppm, against a fraction of a ppm at
+  +-200 ppm.
