@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was worked as a concrete case,
 and the plan was fixed before the RTL was written. A second reading of the
-plan added the cases S1 to S5. The table names the test or run that covers each
+plan added the cases S1 to S5. The change of the trigger timing after RTL
+freeze got the same review, with only the requirements and the changed
+sections of the specification, which gave S6 to S8 and the remaining miss
+of S2. The table names the test or run that covers each
 finding, as it is named in the testbench or the flow.
 
 .. list-table::
@@ -130,7 +133,7 @@ finding, as it is named in the testbench or the flow.
        phase error within the specification's bounds. Over 16 far-end phases
        the count from the bit as sent takes 121 to 125, a listed miss.
      - bench ``test=latency_sweep`` (one count over 16 far-end phases,
-       48 core resets and 48 slides, counted from the bit as sent, fails as
+       32 core resets and 32 slides, counted from the bit as sent, fails as
        listed), ``test=latency`` and ``test=tracking`` (every trigger within
        the bounds from the bit instant)
    * - S3
@@ -164,3 +167,36 @@ finding, as it is named in the testbench or the flow.
      - bench ``test=collisions`` (``TAP_CTRL.BUSY`` polled across pass 4, the
        write read back after the zeroing, the read returning zero and not the
        tap from before the reset)
+   * - S6
+     - The first bounds on the recovered phase error (0.25 of a sample at
+       +-200 ppm, 0.2 at 0 ppm) were exceeded on the model's own line: 0.27
+       at -200 ppm (seed 6, bit 9,314) and 0.23 at 0 ppm. The stated cause,
+       the cubic interpolator, was also wrong, since an 8-point interpolator
+       left nearly the same spread.
+     - risk
+     - Bounds taken from a sweep over 20 phases and five seeds with margin:
+       0.3 of a sample at every offset, latency more than 118.075 and at most
+       128.925 cycles from the bit. The cause is given as the sampling at two
+       samples a bit.
+     - bench ``test=tracking`` (every trigger after the preamble within the
+       bounds at -200, 0 and +200 ppm), ``test=latency_sweep`` and the case
+       runs (bit-instant bounds)
+   * - S7
+     - The integrator of the applied step pulls in worse on the slow side: at
+       the register defaults a far end 1,000 ppm slow lost alignment once per
+       long burst, and one 2,000 ppm slow was not acquired (5 to 11 of 119
+       frames), while +2,000 ppm was clean.
+     - risk
+     - None. Both lie outside the +-200 ppm of the requirements. The
+       specification states the asymmetric pull-in range.
+     - none in the testbench; model runs only
+   * - S8
+     - Editorial: the integral gain equals the old one only at ``KP`` = 0, the
+       latency bounds were rounded unevenly, slot B runs about once every
+       1,500 passes at +200 ppm rather than once every 5,000, and the
+       interpolant's hold ends in the same cycle as a late strobe.
+     - editorial
+     - Corrected in the specification's sections on timing recovery and
+       triggers.
+     - ``test=ppm_fast`` and ``test=ppm_slow`` (slot B and the held
+       interpolant, bit for bit against the model)

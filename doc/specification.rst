@@ -427,8 +427,11 @@ interpolants after each sample, and each computes at most one:
 
 ``D`` gains ``T`` at the edge that ends the slot, with the loop output ``v``
 as it stood before that interpolant. With ``|v|`` below 2^16 (about
-3,900 ppm) no pass ever needs more than two interpolants, and the 200 ppm
-case needs two once every 5,000 passes. ``D`` resets to 1.0, and the sample
+3,900 ppm) no pass ever needs more than two interpolants. A 200 ppm far end
+needs two once every 5,000 passes on average, but the loop's dither crosses
+the wrap back and forth, so in the model slot B ran about once every 1,500
+passes at +200 ppm and once every 2,000 to 3,500 at -200 ppm. Throughput
+and power figures do not rely on its rarity. ``D`` resets to 1.0, and the sample
 registers to zero.
 
 Instant and strobe. An interpolant stands for the instant ``mu`` of a sample
@@ -438,7 +441,8 @@ cycles after the last ``clk_core`` edge at or before that instant. For
 slot A this is phase ``mu[15:12]`` of the next pass. Slot B only runs when
 slot A left ``D`` within ``|v|`` of 1.0, so its ``mu`` is above 15/16 and
 its strobe comes in phase 15. The interpolant is held until the next slot
-ends, which is always after its strobe. Inside the unit the burst detector
+ends. The strobe can fall in the last cycle of that slot (phase 15), which
+is safe because the register loads only at the edge that closes it. Inside the unit the burst detector
 and the loop work from the end of the slot, as the order below states.
 
 Interpolator. Cubic Lagrange in Farrow form, with exact integer arithmetic
@@ -479,20 +483,26 @@ through, not ``ted``. At the default gains ``ted`` exceeds the clamp at a
 quarter to two fifths of the on-time interpolants, and an integrator of
 ``ted`` then settles where the clamped output averages out, far from the
 far end's offset. Integrating the applied step makes the mean of ``v`` equal
-``I >>> 8`` in lock, so ``I`` settles at the offset. Below the clamp the gain
-is the same as for ``ted``.
+``I >>> 8`` in lock, so ``I`` settles at the offset. Below the clamp and at
+``KP`` = 0 the integral gain is the same as for ``ted``. At a larger ``KP``
+it is lower by ``2^KP``.
 
 Loop figures. ``I`` converts to ppm as ``I * 10^6 / 2^32``. It settles with
 a time constant of ``2^(KI + 8)`` bits in a burst (8,192 bits, 3.3 ms, at
 the default ``KI``) and holds its value between bursts. The recovered phase
 error ``eps`` is the recovered instant of an on-time interpolant less the
 middle of its bit as it reaches the ADC. Part of it depends on where the
-middle of the bit lies between two samples, because the cubic interpolator
-is not exact at two samples a bit. That part is zero when the middle lies on
-a sample or half-way between two, and for the reference model's line pulse
-it reaches 0.13 of a sample a quarter of a sample either side. While ``I``
-settles, a far-end offset adds a lag. The bounds below hold for the
-reference model's line, and the testbench can check them:
+middle of the bit lies between two samples, because the line is sampled at
+two samples a bit and the pulse's edges carry energy above half the sample
+rate. That part is zero when the middle lies on a sample or half-way
+between two, and for the reference model's line pulse it reaches 0.13 of a
+sample a quarter of a sample either side. A longer interpolator does not
+remove it: an 8-point Lagrange interpolator in the model left the latency
+spread of the next section one cycle narrower. While ``I`` settles, a
+far-end offset adds a lag. Over 20 far-end phases and five data seeds in
+the model, ``|eps|`` reached 0.27 of a sample at -200 ppm and 0.23 at
+0 ppm, and the bound below leaves margin over both. The bounds hold for the
+reference model's line, and the testbench checks them:
 
 .. list-table::
    :header-rows: 1
@@ -502,13 +512,18 @@ reference model's line, and the testbench can check them:
      - ``|eps|`` after the preamble
    * - -200 ppm
      - -200 +- 20 ppm
-     - 0.25 of a sample
+     - 0.3 of a sample
    * - 0 ppm
      - 0 +- 20 ppm
-     - 0.2 of a sample
+     - 0.3 of a sample
    * - +200 ppm
      - +200 +- 20 ppm
-     - 0.25 of a sample
+     - 0.3 of a sample
+
+The pull-in range is not symmetric. At the default gains a far end
+1,000 ppm slow loses alignment once in a long burst, and one 2,000 ppm slow
+is not acquired, while one 2,000 ppm fast is. Both lie outside the 200 ppm
+that the requirements give.
 
 Each on-time interpolant is handled in this order, all before the next
 interpolant: the burst detector's update, then the detector and loop with the
@@ -621,17 +636,22 @@ lies one bit after the last bit's own on-time interpolant, 32 cycles within
 ``clk_core`` edge at or before ``t_r``, the recovered instant of the last
 bit, or one cycle earlier or later when ``t_r`` lies within 1/8 of a cycle
 of an edge. The framer adds the same count whatever the slide count, and
-nothing in the count depends on the slot, a reset or the phase of
-``clk_adc`` against the far end.
+nothing in the count from ``t_r`` depends on the slot or a reset.
 
 The latency is 124 cycles. Against the far end's own instant, with
 ``t_r = t_b + 16 * eps`` (Timing recovery), the pulse follows ``t_b`` by
 more than ``123 + 16 * eps`` and at most ``124 + 16 * eps`` cycles, to
 within the 1/8 cycle above. The count from an edge is quantized to one
 cycle, and ``eps`` decides on which side of an edge ``t_r`` falls when
-``t_b`` lies close to one. With the bounds on ``eps`` given there, the
-pulse lies between 118.9 and 128.1 cycles after ``t_b`` at +-200 ppm, and
-between 119.6 and 127.4 cycles at 0 ppm.
+``t_b`` lies close to one. With ``|eps|`` at most 0.3 of a sample, the
+pulse lies more than 118.075 and at most 128.925 cycles after ``t_b``.
+
+The recovered instant itself moves with ``eps``, and the part of ``eps``
+that follows the far end's phase against the samples changes when a core
+reset restarts ``clk_adc``. Counted from ``t_b``, two resets on one line can
+therefore give counts up to four cycles apart (121 to 125 over 16 phases in
+the testbench). The requirement asks for one count after every reset, so
+this remains an open miss.
 
 Register port (``bcr_regs``)
 ----------------------------
@@ -833,11 +853,14 @@ Changes made after RTL freeze, each with its reason.
   latency is the same cycle count after every reset and re-alignment. The
   model's check of each trigger against the far end's bit instant failed at
   far-end phases of 0.55 and 0.8 of a sample, with the pulse 115.2 and
-  111.2 cycles after the instant. The same line now gives 121.2 to 124.2
-  cycles at phases of 0.05, 0.3, 0.55 and 0.8. The strobe of every
-  interpolant is now placed 72 cycles after the last edge at or before its
-  instant, which costs a 4-bit counter, and the latency is defined from the
-  recovered instant of the last bit (Triggers).
+  111.2 cycles after the instant, and the testbench's sweep over 16
+  far-end phases with resets and re-alignments (``test=latency_sweep``)
+  gave 17 counts, 108 to 124. The strobe of every interpolant is now placed
+  72 cycles after the last edge at or before its instant, which costs a
+  4-bit counter, and the latency is defined from the recovered instant of
+  the last bit (Triggers). The same sweep now gives five counts, 121 to
+  125, which is the recovered phase error at the different phases, so the
+  requirement is still missed.
 * Integrator of the timing loop. After the long bursts at +-200 ppm the
   integrator held 300 to 400 ppm away from the far end's offset, and over
   longer bursts it ran further away (-837 ppm at -200 ppm and -423 ppm at

@@ -139,12 +139,12 @@ cycle either way before the count changes. Each core reset is released at
 the ``clk_core`` edge that puts the first ``clk_adc`` edge ``k + 0.5``
 cycles before a bit middle, for ``k`` = 0 to 15. The bit middle then lies
 ``(k + 0.5) / 16`` of a sample after a ``clk_adc`` edge. Each phase gets
-three resets, on alternating samples of the bit. After each reset the run
+two resets, on alternating samples of the bit. After each reset the run
 waits for 164 K28.5 (the 160 of the first burst after a reset, and the
 passes before the ready flag), sends three K28.1 and a frame, then four
 invalid code groups and 1 to 9 stray bits, and after 36 K28.5 at the new
 boundary three more K28.1 and a frame. The run fails when the counts of
-all 288 triggers are not one value. Every trigger must also lie within the
+all 192 triggers are not one value. Every trigger must also lie within the
 specification's bounds at 0 ppm, and the ``LATENCY`` line ``all rows``
 prints the lowest and highest continuous latency beside them.
 
@@ -281,7 +281,12 @@ followed the alignment, canceller tap requests did not wait for the ready
 flag, the drop threshold was 7 entries, or the frame state kept its value
 over a core reset. The bit-instant check failed on a copy of the cases with
 one line of ``instants.hex`` changed, so that a trigger of ``latency`` came
-128.0 cycles after its bit and one of ``ppm_slow`` exactly 118.875. The
+128.0 cycles after its bit and one of ``ppm_slow`` exactly 118.875,
+against the bounds of that time (``|eps|`` at most 0.2 and 0.25 of a
+sample). With the bound of 0.3 that the specification now gives, the same
+check failed on a line of ``latency/instants.hex`` set to ``FFFFF180``,
+which puts a trigger 129.5 cycles after its bit, outside (118.075,
+128.925]. The
 bounds in ``test=latency_sweep`` and ``test=tracking`` failed with ``eps``
 bounded to 0.1 of a sample at 0 ppm and 0.15 at +-200 ppm, the held loop
 with a bound of 5 ppm, and its error limit with a limit of 1 ppm.

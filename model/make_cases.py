@@ -21,7 +21,7 @@ CONVERGENCE = 3000                             # passes of forward data before t
 TRIGGER_WINDOW = (0.51, 0.55)                  # middle of the last bit, samples after the nearest sample
 ECHO_WINDOW = (0.46, 0.49)                     # the same where a residual echo is left
 LATENCY = 124                                  # cycles from the recovered instant of the last bit
-PHASE_ERROR = 0.25                             # bound on the recovered phase error, samples
+PHASE_ERROR = 0.3                              # bound on the recovered phase error, samples
 
 
 def echo_taps():

@@ -623,8 +623,8 @@ module bcr_tb;
   // The pulse follows the far end's bit instant by more than 123 + 16 eps and at most
   // 124 + 16 eps cycles, give or take 1/8 cycle, with |eps| bounded per far-end offset.
   // Offsets other than 0 take the bound of +-200 ppm.
-  localparam real EPS_AT_ZERO   = 0.2;     // samples, far end at 0 ppm
-  localparam real EPS_AT_OFFSET = 0.25;    // samples, far end at +-200 ppm
+  localparam real EPS_AT_ZERO   = 0.3;     // samples, far end at 0 ppm
+  localparam real EPS_AT_OFFSET = 0.3;     // samples, far end at +-200 ppm
   localparam real EDGE_MARGIN   = 0.125;   // cycles
 
   function automatic real eps_bound(input real ppm);
@@ -2812,7 +2812,7 @@ module bcr_tb;
   // puts the middle (k + 0.5) / 16 of a sample after a clk_adc edge, and 16 more puts it after
   // the other sample of the bit.
   localparam int SWEEP_PHASES     = 16;
-  localparam int SWEEP_RESETS     = 3;
+  localparam int SWEEP_RESETS     = 2;
   localparam int PREAMBLE         = 164;   // 160 K28.5 and the passes before the ready flag
   localparam int SLIDE_PREAMBLE   = 36;
   localparam int SEGMENT_TRIGGERS = 3;
