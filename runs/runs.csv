@@ -12,3 +12,6 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-20-clk-adc-1,2026-12-20,743f062,GDS after ECO; sign-off slack/clocks/electrical pass; own clk_adc 3.547 ns and skew 0.584 ns at ss,0.000,0,0.114,0,0,320573,24967
 2026-12-20-clk-adc-2,2026-12-20,743f062,GDS after ECO (uncommitted change taken back; own clk_core skew 0.827 ns missed),-0.000,0,0.125,0,0,n/a,24967
 2026-12-20-clk-adc-3,2026-12-20,8fd8e82,sign-off (PASS; own clk_adc 3.566 ns and skew 0.505 ns at ss),0.000,0,0.105,0,0,320130,24967
+2026-12-20-trigger-latency,2026-12-20,df2e617,bench (test=latency_sweep fails: 5 counts 121 to 125; before 17 counts),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+2026-12-20-divider-window,2026-12-20,3009655,GDS after ECO; sign-off slack/clocks/electrical pass; own skew 0.569 ns and clk_adc 3.679 ns at ss,0.000,0,0.135,0,0,n/a,n/a
+2026-12-20-function-checks,2026-12-20,df2e617,design/bench/coverage/mutants on a copy without test=latency_sweep (PASS),n/a,n/a,n/a,n/a,n/a,n/a,n/a
