@@ -62,7 +62,8 @@ check:
 
 # SIGN-OFF
 # Rebuilds every stage from the checkout to GDS, ECO included, then runs the
-# project's own checks on the final database and the sign-off command. Each
+# project's own checks on the final database, writes and checks the
+# hand-off views, and runs the sign-off command. Each
 # miss stands in signoff/pending.
 FINAL_ODB_PATH := $(CURDIR)/build/bcr/final.odb
 .PHONY: signoff own-checks
@@ -79,5 +80,7 @@ signoff:
 	$(MAKE) --no-print-directory flow
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
