@@ -6,9 +6,9 @@ top level. These notes give what the chip team needs to place, connect,
 time and test it. Ports, timing budgets and the register map are in the
 interface document, section Ports.
 
-Figures that a layout run measures are marked ``(figure from the release
-run)`` until the release run fills them in, and each filled figure names
-the run that gave it. The other figures are set by the floorplan, grid and
+Figures that a layout run measures come from the release run (run record
+2026-12-20-release, ``make signoff`` on a clean checkout of ``84e3416``):
+the IR drop, the clock figures and the scan chain lengths. The other figures are set by the floorplan, grid and
 pin scripts and hold for every layout of this outline.
 
 Views
@@ -160,10 +160,10 @@ keep every block pin within the rest.
      - block's own drop at tt
      - left for the chip's grid
    * - ``VDD``
-     - (figure from the release run)
+     - 0.51% (9.3 mV)
      - 3% less the block's drop
    * - ``VSS``
-     - (figure from the release run)
+     - 0.51% (9.3 mV)
      - 3% less the block's drop
 
 The drop is computed with an estimated activity and with the banks' power
@@ -203,30 +203,30 @@ the view has that arc.
      - tt
      - ff
    * - ``clk_core`` insertion, pin to the latest sink
-     - (figure from the release run)
-     - (figure from the release run)
-     - (figure from the release run)
+     - 2.490 ns
+     - 1.385 ns
+     - 0.925 ns
    * - ``clk_core`` skew
-     - (figure from the release run)
-     - (figure from the release run)
-     - (figure from the release run)
+     - 0.569 ns
+     - 0.307 ns
+     - 0.188 ns
    * - ``clk_reg`` insertion
-     - (figure from the release run)
-     - (figure from the release run)
-     - (figure from the release run)
+     - 0.810 ns
+     - 0.460 ns
+     - 0.316 ns
    * - ``clk_reg`` skew
-     - (figure from the release run)
-     - (figure from the release run)
-     - (figure from the release run)
+     - 0.031 ns
+     - 0.026 ns
+     - 0.022 ns
    * - ``clk_adc`` insertion, ``clk_core`` pin to the latest
        ``clk_adc`` sink
-     - (figure from the release run)
-     - (figure from the release run)
-     - (figure from the release run)
+     - 3.679 ns
+     - 2.001 ns
+     - 1.327 ns
    * - ``clk_adc`` pin behind the ``clk_core`` pin
-     - (figure from the release run)
-     - (figure from the release run)
-     - (figure from the release run)
+     - 3.718 ns rise, 3.980 ns fall
+     - 2.024 ns rise, 2.131 ns fall
+     - 1.344 ns rise, 1.380 ns fall
 
 The limits are 0.6 ns of skew on ``clk_core`` and ``clk_reg`` and 3.5 ns
 and 4.0 ns of insertion on ``clk_core`` and ``clk_adc`` at every corner.
@@ -329,10 +329,10 @@ synchronizers and drives ``clk_adc`` from ``clk_core``.
      - 8, from ``scan_in[n]`` to ``scan_out[n]``, stitched by location,
        each from one eighth of the width
    * - flops a chain
-     - (figure from the release run), balanced to within one flop
+     - 626 or 627, balanced to within one flop
    * - lock-up latches
      - ``sky130_fd_sc_hd__dlxtn`` at every hop between the ``clk_core``,
-       ``clk_adc`` and ``clk_reg`` trees, (figure from the release run) in
+       ``clk_adc`` and ``clk_reg`` trees, 8 in
        all
    * - shift
      - ``scan_en`` and ``test_mode`` at 1, ``clk_core`` and ``clk_reg`` at
