@@ -26,6 +26,7 @@ include mk/flow.mk
 include mk/measure.mk
 include mk/handoff.mk
 include mk/scan.mk
+include mk/mutant.mk
 
 # FUNCTION
 # Lock, design, testbench, coverage and mutants, as sign-off judges them.
