@@ -52,6 +52,7 @@ check:
 	$(MAKE) xcheck
 	$(MAKE) synth
 	$(MAKE) eqcheck
+	$(MAKE) mutant-proof
 	$(MAKE) global-place
 	$(MAKE) flow-check CHECK_STAGE=3_3_place_gp
 	$(MAKE) eqcheck-flow
@@ -73,6 +74,7 @@ own-checks:
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory eqcheck-flow EQ_ODB=$(FINAL_ODB_PATH) EQ_FLOW_DIR=build/bcr/eqcheck_final || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB_PATH) || status=1; \
+	$(MAKE) --no-print-directory mutant-proof || status=1; \
 	$(MAKE) --no-print-directory measure DB=$(FINAL_ODB_PATH) || status=1; \
 	exit $$status
 

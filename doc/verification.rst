@@ -301,12 +301,20 @@ Misses
   and 8.5/16, and 121 or 122 from 9.5/16 to 15.5/16, with the neighbouring
   count at some phases in between. Every trigger lies within the
   specification's bounds, from 120.5 to 124.5 cycles after its bit.
-* The mutant ``u_framer.byte_count is never reset`` survives. It changes
-  no output: an SOF clears the byte count, and the count is read only while
-  a frame is open, which only an SOF starts, while the frame state itself is
-  reset. ``test=frame_port`` resets the core in the middle of a frame and
-  checks the first frame of the next burst, which kills the mutant in which
-  the frame state is not reset, but no test can kill this one.
+* The mutant ``u_framer.byte_count is never reset`` survives sign-off's
+  mutant check, and no test can kill it: the byte count is read only in
+  RECEIVE, and the SOF that enters RECEIVE clears it. ``test=frame_port``
+  resets the core in the middle of a frame and checks the first frame of
+  the next burst, which kills the mutant in which the frame state is not
+  reset. ``make mutant-proof`` shows the survivor equal to the design. It
+  writes the mutated copy of ``bcr_framer`` from the RTL and puts it beside
+  the original in a miter. Both start from reset with the mutant's byte
+  count free, every input is free at every step, and all 43 output bits
+  are compared. The proof is by induction, with the extra fact, itself
+  proved, that inside a frame the two byte counts are equal. The same
+  check fails on a copy with the frame state never reset. The equivalence
+  checker of the team's tools gave no answer on this proof (tools/), so an
+  open model checker stands in.
 * At 0 ppm the held loop hardly drifts, so no trigger crosses an edge and
   the loop frequency is known only to 5 ppm, against a fraction of a ppm at
   +-200 ppm.
