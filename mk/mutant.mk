@@ -1,8 +1,9 @@
 # MUTANT PROOF
 # The framer with byte_count left out of reset is proved equal to the framer
 # from reset. MUTANT_REGISTER and MUTANT_RESET_VALUE make other mutants, such as
-# frame_state left out of reset, which must fail.
-MUTANT_DIR ?= build/mutant
+# frame_state left out of reset, which must fail. The proof script reads
+# and writes build/mutant by name.
+MUTANT_DIR = build/mutant
 MUTANT_REGISTER ?= byte_count
 MUTANT_RESET_VALUE ?=
 MUTANT_COPY = $(MUTANT_DIR)/bcr_framer_mutant.sv
