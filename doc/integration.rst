@@ -7,7 +7,7 @@ time and test it. Ports, timing budgets and the register map are in the
 interface document, section Ports.
 
 Figures that a layout run measures come from the release run (run record
-2026-12-20-release, ``make signoff`` on a clean checkout of ``84e3416``):
+2026-12-20-release, ``make signoff`` on a clean checkout of ``24d2d87``):
 the IR drop, the clock figures and the scan chain lengths. The other figures are set by the floorplan, grid and
 pin scripts and hold for every layout of this outline.
 

@@ -15,3 +15,5 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-20-trigger-latency,2026-12-20,df2e617,bench (test=latency_sweep fails: 5 counts 121 to 125; before 17 counts),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 2026-12-20-divider-window,2026-12-20,3009655,GDS after ECO; sign-off slack/clocks/electrical pass; own skew 0.569 ns and clk_adc 3.679 ns at ss,0.000,0,0.135,0,0,n/a,n/a
 2026-12-20-function-checks,2026-12-20,df2e617,design/bench/coverage/mutants on a copy without test=latency_sweep (PASS),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+2026-12-20-release-try,2026-12-20,84e3416,make signoff clean checkout (FAIL on record only: excepted endpoints moved; figures then recorded),0.000,0,0.135,0,0,318808,24603
+2026-12-20-release,2026-12-20,24d2d87,make signoff clean checkout (SIGNOFF OPEN: latency_sweep and the checks that need it; own checks pass),0.000,0,0.135,0,0,318808,24603
