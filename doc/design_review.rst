@@ -131,7 +131,12 @@ finding, as it is named in the testbench or the flow.
        124 cycles after the recovered instant of the last bit, whatever the
        phase of ``clk_adc``. Against the far end's own instant it follows the
        phase error within the specification's bounds. Over 16 far-end phases
-       the count from the bit as sent takes 121 to 125, a listed miss.
+       the count from the bit as sent takes 121 to 125, a listed miss. Model
+       studies of longer interpolators and of a line band-limited ahead of
+       the ADC trace the rest to the line's energy above half the sample
+       rate, which no step after the ADC removes (run records
+       ``2026-12-20-latency-interpolator`` and
+       ``2026-12-20-latency-band-limit``).
      - bench ``test=latency_sweep`` (one count over 16 far-end phases,
        32 core resets and 32 slides, counted from the bit as sent, fails as
        listed), ``test=latency`` and ``test=tracking`` (every trigger within

@@ -359,6 +359,26 @@ What the chip provides
   ``clk_adc`` and ``adc_data``, whose budget stands at the block's pins.
 * The derate of the ``bcr`` cell and the clock uncertainty at the top.
 
+Trigger latency and the ADC's input
+-----------------------------------
+
+``trig_fsync`` follows the recovered instant of the K28.1's last bit by
+124 cycles. Against the far end's own bit instant the count also follows
+the recovered phase error, which moves with the far end's phase against the
+ADC samples. On the model's line, whose edges carry energy above 2.5 MHz,
+that gives five counts, 121 to 125, over the far-end phases that a core
+reset can bring. The requirement of one count is therefore not met, and the
+block is not signed off for it.
+
+The model shows that the count depends on the front end ahead of the ADC
+(run records ``2026-12-20-latency-interpolator`` and
+``2026-12-20-latency-band-limit``). A chip that needs the trigger to one
+cycle should filter the upstream signal to about 38 dB below its level at
+half the sample rate (a Gaussian low-pass at 1.0 MHz in the model). With
+this block's cubic interpolator that still leaves three counts. One count
+for nearly every bit also needs the 6-point interpolator that those records
+describe, which this design does not have.
+
 Estimates
 ---------
 

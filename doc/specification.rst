@@ -497,12 +497,14 @@ two samples a bit and the pulse's edges carry energy above half the sample
 rate. That part is zero when the middle lies on a sample or half-way
 between two, and for the reference model's line pulse it reaches 0.13 of a
 sample a quarter of a sample either side. A longer interpolator does not
-remove it: an 8-point Lagrange interpolator in the model left the latency
-spread of the next section one cycle narrower. While ``I`` settles, a
-far-end offset adds a lag. Over 20 far-end phases and five data seeds in
-the model, ``|eps|`` reached 0.27 of a sample at -200 ppm and 0.23 at
-0 ppm, and the bound below leaves margin over both. The bounds hold for the
-reference model's line, and the testbench checks them:
+remove it. In the model a 6-point cubic Farrow and a 32-point sinc leave
+2.9 and 2.8 cycles of the latency spread of the next section, against
+3.75 for the cubic interpolator, while the line's own waveform in place of
+the interpolant leaves 0.04, so the phase is lost in the samples. While
+``I`` settles, a far-end offset adds a lag. Over 20 far-end phases and five
+data seeds in the model, ``|eps|`` reached 0.27 of a sample at -200 ppm and
+0.23 at 0 ppm, and the bound below leaves margin over both. The bounds hold
+for the reference model's line, and the testbench checks them:
 
 .. list-table::
    :header-rows: 1
@@ -652,6 +654,14 @@ reset restarts ``clk_adc``. Counted from ``t_b``, two resets on one line can
 therefore give counts up to four cycles apart (121 to 125 over 16 phases in
 the testbench). The requirement asks for one count after every reset, so
 this remains an open miss.
+
+The spread shrinks when the line is band-limited ahead of the ADC. In the
+model, a Gaussian low-pass at 1.0 MHz (38 dB down at half the sample rate)
+leaves three counts with the cubic interpolator and one count for 99.7% of
+the bits with a 6-point cubic Farrow. The other bits follow the loop's
+jitter where the recovered instant lies close to a ``clk_core`` edge.
+Neither the band limit, which belongs to the front end, nor the longer
+interpolator is part of this design.
 
 Register port (``bcr_regs``)
 ----------------------------

@@ -300,7 +300,11 @@ Misses
   values: 125 from phase 1.5/16 to 5.5/16, 124 at 6.5/16, 123 at 0.5/16
   and 8.5/16, and 121 or 122 from 9.5/16 to 15.5/16, with the neighbouring
   count at some phases in between. Every trigger lies within the
-  specification's bounds, from 120.5 to 124.5 cycles after its bit.
+  specification's bounds, from 120.5 to 124.5 cycles after its bit. The
+  reference model, run over the same phases with other interpolants
+  (``model/latency_study.py``), gives the same spread within one cycle with
+  a 32-point sinc and none with the line's own waveform, so the run cannot
+  pass on the cases' line with any interpolator after the ADC.
 * The mutant ``u_framer.byte_count is never reset`` survives sign-off's
   mutant check, and no test can kill it: the byte count is read only in
   RECEIVE, and the SOF that enters RECEIVE clears it. ``test=frame_port``
