@@ -134,7 +134,7 @@ finding, as it is named in the testbench or the flow.
        the count from the bit as sent takes 121 to 125, a listed miss. Model
        studies of longer interpolators and of a line band-limited ahead of
        the ADC trace the rest to the line's energy above half the sample
-       rate, which no step after the ADC removes (run records
+       rate, which no interpolator after the ADC removes (run records
        ``2026-12-20-latency-interpolator`` and
        ``2026-12-20-latency-band-limit``).
      - bench ``test=latency_sweep`` (one count over 16 far-end phases,

@@ -657,9 +657,9 @@ this remains an open miss.
 
 The spread shrinks when the line is band-limited ahead of the ADC. In the
 model, a Gaussian low-pass at 1.0 MHz (38 dB down at half the sample rate)
-leaves three counts with the cubic interpolator and one count for 99.7% of
-the bits with a 6-point cubic Farrow. The other bits follow the loop's
-jitter where the recovered instant lies close to a ``clk_core`` edge.
+leaves three counts with the cubic interpolator and one count for 97 to
+99.7% of the bits with a 6-point cubic Farrow. The other bits follow the
+loop's jitter where the recovered instant lies close to a ``clk_core`` edge.
 Neither the band limit, which belongs to the front end, nor the longer
 interpolator is part of this design.
 

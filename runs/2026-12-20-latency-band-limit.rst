@@ -74,7 +74,8 @@ where the design's 4-point cubic interpolator is in error by up to 12% and
 37% of the amplitude (the 6-point one by 2% and 7%), and that error again
 depends on ``mu``: 1.5 cycles of spread and three counts. A 6-point cubic
 Farrow fitted to that band brings it to 0.32 cycle, close to the sinc,
-and one count for 99.7% of the bits. The bits that still differ lie at
+and one count for 99.7% of the bits (96.7% and 98.7% with data seeds 2
+and 3). The bits that still differ lie at
 phases where the recovered instant falls within the loop's jitter
 (0.006 sample rms, 0.1 cycle) of a ``clk_core`` edge, at most 3.0% of the
 bits at phase 0.91. A 1.5 MHz filter is not enough with either
@@ -106,4 +107,6 @@ and would have to converge again, and a far end off by any ppm drifts away
 from the chosen phase within the burst, so the count would follow the time
 since the re-phase instead of the reset.
 
-The study ran one data seed at 0 ppm and no RTL. The bench was not rerun.
+The study ran at 0 ppm and no RTL, and the bench was not rerun. Data
+seeds 2 and 3 gave spreads within 0.002 sample of seed 1 in every row that
+was repeated (``cubic`` and ``ls6`` at 1.0 MHz).

@@ -93,5 +93,6 @@ count only where the recovered instant lies clear of a ``clk_core`` edge.
 Not run
 -------
 
-The study ran one data seed at 0 ppm and no RTL. The bench was not rerun,
-since the RTL did not change.
+The study ran at 0 ppm and no RTL, and the bench was not rerun, since the
+RTL did not change. Data seeds 2 and 3 gave spreads of 3.86 and 3.75 cycles
+(``cubic``), 2.90 and 2.81 (``sinc``) and 0.05 and 0.04 (``waveform``).
