@@ -304,7 +304,11 @@ Misses
   reference model, run over the same phases with other interpolants
   (``model/latency_study.py``), gives the same spread within one cycle with
   a 32-point sinc and none with the line's own waveform, so the run cannot
-  pass on the cases' line with any interpolator after the ADC.
+  pass on the cases' line with any interpolator after the ADC. The run's
+  phases also have a weakness of their own. They put the bit middle half a
+  cycle after an edge, which assumes a lock point on the bit middle, but on
+  the cases' line even the line's own waveform locks 0.42 cycle early, and
+  the loop's jitter then gives 123 for a quarter of the bits in the model.
 * The mutant ``u_framer.byte_count is never reset`` survives sign-off's
   mutant check, and no test can kill it: the byte count is read only in
   RECEIVE, and the SOF that enters RECEIVE clears it. ``test=frame_port``
