@@ -126,22 +126,31 @@ def freeze_pass(x):
 
 # TIMING RECOVERY
 
+# Farrow weights over r[-2] to r[3] in 1/256, for c1, c2 and c3 (c0 is r[0])
+FARROW_WEIGHTS = (
+    (52, -207, -29, 258, -110, 36),
+    (-67, 304, -452, 223, 13, -21),
+    (15, -97, 225, -225, 97, -15),
+)
+FARROW_SCALE = 256
+REFERENCE_GAIN = 5                             # the trigger reference moves 2^-5 of its error a bit
+REFERENCE_LIMIT = 1 << 22                      # four clk_core cycles in NCO units
+TRIGGER_DELAY = 4                              # cycles added to trig_fsync when the reference is on the instant
+
+
 def farrow(r, mu):
-    rm1, r0, r1, r2 = r
-    c3 = (r2 - rm1) + 3 * (r0 - r1)
-    c2 = 3 * (r1 + rm1) - 6 * r0
-    c1 = -2 * rm1 - 3 * r0 + 6 * r1 - r2
+    c1, c2, c3 = (sum(w * x for w, x in zip(weights, r)) for weights in FARROW_WEIGHTS)
     v2 = c2 + ((mu * c3) >> 16)
     v1 = c1 + ((mu * v2) >> 16)
     v0 = (mu * v1) >> 16
-    return sat(r0 + ((v0 * 10923 + 32768) >> 16), 16)
+    return sat(r[2] + ((v0 * FARROW_SCALE + 32768) >> 16), 16)
 
 
 class TimingRecovery:
 
     def __init__(self, settings):
         self.settings = settings
-        self.r = [0, 0, 0, 0]                  # r[-1], r[0], r[1], r[2]
+        self.r = [0] * 6                       # r[-2] to r[3]
         self.phase_register = ONE
         self.loop_output = 0
         self.integrator = 0
@@ -151,21 +160,38 @@ class TimingRecovery:
         self.mid = 0
         self.previous_on_time = 0
         self.slot_b_due = False
+        self.step_sum = 0                      # loop outputs of the steps since the last on-time interpolant
+        self.reference_offset = 0              # trigger reference less the recovered instant, NCO units
+        self.trigger_delay = TRIGGER_DELAY
+
+    def reference(self):
+        """Trigger reference of an on-time interpolant: the last one advanced by the period that
+        the integrator holds, then moved 2^-REFERENCE_GAIN of the way to the recovered instant."""
+        held = self.integrator >> 8
+        error = 2 * held - self.step_sum - self.reference_offset
+        offset = (error >> REFERENCE_GAIN) - error
+        self.reference_offset = max(-REFERENCE_LIMIT, min(REFERENCE_LIMIT - 1, offset))
+        self.trigger_delay = TRIGGER_DELAY + (((self.phase_register & 0xFFFFF) + self.reference_offset) >> 20)
 
     def interpolate(self, first):
         """One interpolant between ADC samples first and first + 1.
 
         Its instant, in 1/256 of a clk_core cycle, lies mu of a sample after the clk_adc
-        edge that took sample first, and its strobe comes 72 cycles after the last
+        edge that took sample first, and its strobe comes 88 cycles after the last
         clk_core edge at or before that instant.
         """
         mu = (self.phase_register >> 8) & 0xFFFF
         y = farrow(self.r, mu)
-        self.phase_register += ONE - self.loop_output
         on_time = self.count & 1
+        if on_time:
+            self.reference()
+            self.step_sum = self.loop_output
+        else:
+            self.step_sum += self.loop_output
+        self.phase_register += ONE - self.loop_output
         self.count += 1
         instant = 256 * (16 * first + 8) + (mu >> 4)
-        return instant // 256 + 72, y, on_time, mu, instant
+        return instant // 256 + 88, y, on_time, mu, instant
 
     def pass_step(self, q, sample):
         """Interpolants of pass q, with sample e(q - 1) from the strobe in pass q.
@@ -173,14 +199,14 @@ class TimingRecovery:
         Each interpolant is handled by the caller before the next one is made,
         so that slot A sees the loop output left by slot B of the same pass.
         """
-        # r[0] is ADC sample q - 5 before the shift and q - 4 after it.
+        # r[0] is ADC sample q - 6 before the shift and q - 5 after it.
         if self.slot_b_due:
-            yield self.interpolate(q - 5)
+            yield self.interpolate(q - 6)
         self.r = self.r[1:] + [sample]
         self.phase_register -= ONE
         assert self.phase_register >= 0
         if self.phase_register < ONE:
-            yield self.interpolate(q - 4)
+            yield self.interpolate(q - 5)
         self.slot_b_due = self.phase_register < ONE
 
     def on_time(self, y):
@@ -339,7 +365,7 @@ class Framer:
 
     # BITS
 
-    def bit(self, cycle, value, burst):
+    def bit(self, cycle, value, burst, trigger_delay=TRIGGER_DELAY):
         cfg = self.settings
         self.window = ((self.window << 1) | value) & 0x3FF
         if (not burst or not cfg.frm_enable) and self.state != HUNT:
@@ -396,7 +422,7 @@ class Framer:
         if byte == code8b10b.K28_5:
             self.error_count = 0
         elif byte == code8b10b.K28_1:
-            self.triggers.append(cycle + 4)
+            self.triggers.append(cycle + 4 + trigger_delay)
             self.counters["triggers"] += 1
         elif byte == code8b10b.K27_7:
             self.start_frame(cycle)
@@ -458,7 +484,7 @@ class Receiver:
                 bit_cycle = cycle + 16
                 value = int(decision > 0)
                 self.bits.append((bit_cycle, value, burst))
-                self.framer.bit(bit_cycle, value, burst)
+                self.framer.bit(bit_cycle, value, burst, self.timing.trigger_delay)
                 self.on_times.append(OnTime(cycle, mu, instant, y, self.timing.level, burst, ted,
                                             self.timing.loop_output, self.timing.integrator,
                                             decision, z, error))

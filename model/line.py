@@ -1,4 +1,5 @@
 import dataclasses
+import math
 import random
 
 import numpy as np
@@ -144,6 +145,62 @@ class FarEnd:
         return self.phase + (slot + 0.5) * self.bit_period
 
 
+# FRONT END AHEAD OF THE ADC
+
+SAMPLE_MHZ = 5.0
+
+
+def bessel_response(order, cutoff_mhz):
+    """H(f) of an analogue Bessel low-pass, -3 dB at cutoff_mhz, f in MHz."""
+    a = [math.factorial(2 * order - k) / (2 ** (order - k) * math.factorial(k) * math.factorial(order - k))
+         for k in range(order + 1)]
+
+    def normalized(w):
+        s = 1j * np.asarray(w, dtype=np.float64)
+        return a[0] / sum(a[k] * s ** k for k in range(order + 1))
+
+    low, high = 0.01, 10.0
+    for _ in range(100):
+        middle = 0.5 * (low + high)
+        if abs(normalized(middle)) > 2 ** -0.5:
+            low = middle
+        else:
+            high = middle
+    return lambda f_mhz: normalized(np.asarray(f_mhz, dtype=np.float64) / cutoff_mhz * low)
+
+
+@dataclasses.dataclass
+class FrontEnd:
+    """Low-pass on the whole ADC input. The far end's pulse passes it as a waveform; the echo
+    and the noise, given per sample, are held from half a sample before to half a sample after."""
+    order: int = 4
+    cutoff_mhz: float = 1.0
+    step: float = 1.0 / 256                    # table step, ADC samples
+    span: tuple = (-14.0, 50.0)                # table range, ADC samples
+
+    def response(self, f_mhz):
+        return bessel_response(self.order, self.cutoff_mhz)(f_mhz)
+
+    def filter_table(self, t, values):
+        size = 1 << int(np.ceil(np.log2(4 * len(t))))
+        f_mhz = np.fft.rfftfreq(size, self.step) * SAMPLE_MHZ
+        return np.fft.irfft(np.fft.rfft(values, size) * self.response(f_mhz), size)[:len(t)]
+
+    def pulse_table(self, bit_period, channel):
+        t = np.arange(self.span[0], self.span[1], self.step)
+        return t, self.filter_table(t, pulse(t, bit_period, channel))
+
+    def held_kernel(self, length=64):
+        """Response at sample k to one sample's value held over (-1/2, +1/2]."""
+        t = np.arange(self.span[0], self.span[1], self.step)
+        held = ((t > -0.5) & (t <= 0.5)).astype(np.float64)
+        response = self.filter_table(t, held)
+        return np.interp(np.arange(length), t, response)
+
+    def apply_held(self, values):
+        return np.convolve(values, self.held_kernel())[:len(values)]
+
+
 @dataclasses.dataclass
 class Channel:
     amplitude: float = 128.0                   # ADC codes at the middle of a long run
@@ -152,6 +209,7 @@ class Channel:
     noise: float = 2.0                         # ADC codes rms
     offset: float = 12.0                       # ADC codes
     echo_taps: dict = dataclasses.field(default_factory=dict)
+    front_end: FrontEnd = None
 
 
 def edge_step(t, width):
@@ -172,32 +230,42 @@ def pulse(tau, bit_period, channel):
 def upstream(samples, bursts, far_end, channel):
     signal = np.zeros(samples)
     period = far_end.bit_period
+    if channel.front_end is not None:
+        t_table, p_table = channel.front_end.pulse_table(period, channel)
+        reach = (int(-t_table[0] / period) + 1, int(t_table[-1] / period) + 1)
+        shape = lambda tau: np.interp(tau, t_table, p_table, left=0.0, right=0.0)
+    else:
+        reach = (6, 6)
+        shape = lambda tau: pulse(tau, period, channel)
     for burst in bursts:
         bits = np.array(burst.bits(), dtype=np.float64) * 2.0 - 1.0
         first = far_end.phase + burst.start_slot * period
-        low = max(0, int(first - 8 * period))
-        high = min(samples, int(first + (len(bits) + 8) * period) + 1)
+        low = max(0, int(first - (reach[0] + 2) * period))
+        high = min(samples, int(first + (len(bits) + reach[1] + 2) * period) + 1)
         if low >= high:
             continue
         m = np.arange(low, high, dtype=np.float64)
         nearest = np.floor((m - first) / period).astype(np.int64)
-        for offset in range(-6, 7):
+        for offset in range(-reach[1], reach[0] + 1):
             index = nearest + offset
             valid = (index >= 0) & (index < len(bits))
             centre = first + (index + 0.5) * period
             contribution = np.where(valid, bits[np.clip(index, 0, len(bits) - 1)], 0.0)
-            signal[low:high] += contribution * pulse(m - centre, period, channel)
+            signal[low:high] += contribution * shape(m - centre)
     return channel.amplitude * signal
 
 
 def adc_codes(samples, levels, bursts, far_end, channel, seed, quiet=8, extra=None):
     rng = np.random.RandomState(seed)
-    line = channel.offset + upstream(samples, bursts, far_end, channel)
+    held = np.zeros(samples)
     if channel.echo_taps:
-        line += echo(levels, samples, channel.echo_taps)
-    line += rng.normal(0.0, channel.noise, samples) if channel.noise else 0.0
+        held += echo(levels, samples, channel.echo_taps)
+    held += rng.normal(0.0, channel.noise, samples) if channel.noise else 0.0
     if extra is not None:
-        line += extra
+        held += extra
+    if channel.front_end is not None:
+        held = channel.front_end.apply_held(held)
+    line = channel.offset + upstream(samples, bursts, far_end, channel) + held
     codes = np.clip(np.round(512.0 + line), 0, 1023).astype(np.int64)
 
     # The first samples may be taken while the ADC domain is still in reset.

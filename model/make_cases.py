@@ -18,9 +18,11 @@ POSTAMBLE = 8
 REALIGN = 24                                   # K28.5 after forced code errors
 FORWARD_PERIOD = 4096                          # words in fwd.hex
 CONVERGENCE = 3000                             # passes of forward data before the first burst
-TRIGGER_WINDOW = (0.51, 0.55)                  # middle of the last bit, samples after the nearest sample
+TRIGGER_WINDOW = (0.215, 0.235)                 # middle of the last bit, samples after the nearest sample
 ECHO_WINDOW = (0.46, 0.49)                     # the same where a residual echo is left
-LATENCY = 124                                  # cycles from the recovered instant of the last bit
+FRONT_END_WINDOW = (0.465, 0.475)              # the same behind the front end, which delays the lock point
+FRONT_END_LOCK = 26.02                         # nominal trigger reference behind the front end, cycles after t_b
+LATENCY = 144                                  # cycles from the trigger reference of the last bit
 PHASE_ERROR = 0.3                              # bound on the recovered phase error, samples
 
 
@@ -50,6 +52,7 @@ class Case:
     ready_low: bool = False                    # frm_ready low until the last ADC sample
     extra: np.ndarray = None                   # added to the line, ADC codes
     silent_until: int = 0                      # samples held at mid-scale
+    lock_point: float = 0.0                    # nominal trigger reference after the bit middle, cycles
 
 
 class Schedule:
@@ -123,11 +126,13 @@ class Schedule:
 
 # CASES
 
-def workload():
-    far_end = line.FarEnd(0.0, sum(ECHO_WINDOW) / 2)
-    case = Case("workload", far_end, line.Channel(echo_taps=echo_taps()), seed=11, flags=3, converged_db=-12.0)
-    schedule = Schedule(far_end, random.Random(case.seed), ECHO_WINDOW)
-    schedule.wait(CONVERGENCE)
+def workload(name="workload", front_end=None, window=ECHO_WINDOW, convergence=CONVERGENCE):
+    far_end = line.FarEnd(0.0, sum(window) / 2)
+    channel = line.Channel(echo_taps=echo_taps(), front_end=front_end)
+    case = Case(name, far_end, channel, seed=11, flags=3, converged_db=-12.0,
+                lock_point=FRONT_END_LOCK if front_end is not None else 0.0)
+    schedule = Schedule(far_end, random.Random(case.seed), window)
+    schedule.wait(convergence)
     schedule.burst(FIRST_PREAMBLE, ["frame", "trigger", "frame", "bad", "trigger", "long"])
     schedule.wait(300)
     schedule.burst(PREAMBLE, ["short", "frame", "trigger", "frame", "trigger"])
@@ -259,7 +264,8 @@ def collisions():
     return case
 
 
-BUILDERS = [workload, impulse, reset_core, latency,
+BUILDERS = [workload, lambda: workload("workload_filtered", line.FrontEnd(), FRONT_END_WINDOW, 2 * CONVERGENCE),
+            impulse, reset_core, latency,
             lambda: ppm("ppm_fast", 200, 17), lambda: ppm("ppm_slow", -200, 18),
             idle, collisions]
 
@@ -302,6 +308,8 @@ def residual_echo_db(case, rx, levels):
     if not case.channel.echo_taps or not case.bursts:
         return None
     echo = line.echo(levels, len(rx.e), case.channel.echo_taps)
+    if case.channel.front_end is not None:
+        echo = case.channel.front_end.apply_held(echo)
     a = np.zeros(len(rx.e))
     a[1:] = rx.y[:-1]
     estimate = a - rx.e
@@ -346,8 +354,9 @@ def check(case, rx, triggers):
 
 
 def instants(case, triggers):
-    """Middle of the last bit of every K28.1 after the clk_adc edge of its sample, 1/256 cycle."""
-    return [int(np.floor(256 * 16 * (centre - m))) for m, centre in
+    """Middle of the last bit of every K28.1 after the clk_adc edge of its sample, 1/256 cycle.
+    Behind a front end it is the nominal lock point instead."""
+    return [int(np.floor(256 * (16 * (centre - m) + case.lock_point))) for m, centre in
             zip((m for m, _ in triggers), line.trigger_centres(case.bursts, case.far_end))]
 
 
