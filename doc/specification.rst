@@ -242,6 +242,38 @@ edge, which falls at phase 8 of each pass (the data changes 10 to 90 ns after
 the ADC pin's rising edge, so it is stable there). ADC sample ``m`` is the
 value sampled at the ``clk_adc`` rising edge during pass ``m``.
 
+Input condition. The chip's analogue front end must band-limit the whole
+ADC input (echo, far end and noise) ahead of the ADC. At 5 MS/s and two
+samples a bit, the line's energy above 2.5 MHz folds back and moves the
+recovered phase with the far end's phase against the samples, and the
+trigger count then depends on that phase. The reference front end is a
+4th-order Bessel low-pass with its -3 dB point at 1.0 MHz::
+
+   H(s) = 105 / (q^4 + 10 q^3 + 45 q^2 + 105 q + 105),  q = s / w0,
+   w0 = 2 pi * 1.0 MHz / 2.1139
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - required
+     - reference front end
+   * - -3 dB point
+     - 0.9 to 1.0 MHz
+     - 1.0 MHz
+   * - attenuation at 2.5 MHz
+     - 19.5 dB or more
+     - 19.5 dB
+   * - group-delay variation, DC to 1.25 MHz
+     - 45 ns or less
+     - 23 ns (336 ns at DC)
+
+A Bessel response of 4th order at 0.9 MHz (22.7 dB, 44 ns) meets it. At
+1.1 MHz (16.8 dB) the model left two counts. The trigger figures below
+hold behind the reference front end, and its group delay is part of the
+count from the bit as sent. The replica's decimated echo reference already
+presumes an echo band-limited to the sample rate.
+
 The offset removal works in the ``clk_adc`` domain, one step per ``clk_adc``
 edge::
 
@@ -406,9 +438,10 @@ The cancelled samples ``e(p)`` arrive once a pass. The far end sends two
 samples a bit nominally (2.5 Mb/s against 5 MS/s), with its crystal up to
 200 ppm off in either direction.
 
-Sample line. At phase 8 of every pass in which a strobe arrived, the four
-registers ``r[-1], r[0], r[1], r[2]`` shift, ``r[2]`` taking ``e(p)``, and
-the phase register ``D`` loses 1.0.
+Sample line. At phase 8 of every pass in which a strobe arrived, the five
+registers ``r[-1], r[0], r[1], r[2], r[3]`` shift, ``r[3]`` taking ``e(p)``,
+and the phase register ``D`` loses 1.0. The sample shifted out of ``r[-1]``
+is ``r[-2]`` of the interpolants of that pass.
 
 NCO. ``D`` is an unsigned fixed-point number with 2 integer and 24 fraction
 bits. Each interpolant is taken at ``mu = D[23:8]`` (16 fraction bits) between
@@ -436,7 +469,7 @@ registers to zero.
 
 Instant and strobe. An interpolant stands for the instant ``mu`` of a sample
 after the ``clk_adc`` edge that took the ADC sample in ``r[0]``, that is
-``16 * mu`` cycles after that edge. ``interp_valid`` is asserted exactly 72
+``16 * mu`` cycles after that edge. ``interp_valid`` is asserted exactly 88
 cycles after the last ``clk_core`` edge at or before that instant. For
 slot A this is phase ``mu[15:12]`` of the next pass. Slot B only runs when
 slot A left ``D`` within ``|v|`` of 1.0, so its ``mu`` is above 15/16 and
@@ -445,19 +478,29 @@ ends. The strobe can fall in the last cycle of that slot (phase 15), which
 is safe because the register loads only at the edge that closes it. Inside the unit the burst detector
 and the loop work from the end of the slot, as the order below states.
 
-Interpolator. Cubic Lagrange in Farrow form, with exact integer arithmetic
-in 24-bit registers and one time-shared multiplier::
+Interpolator. A 6-point Farrow interpolator, cubic in ``mu``, with exact
+integer arithmetic in 28-bit registers and one time-shared multiplier. The
+coefficients are formed from ``r[-2]`` to ``r[3]`` with the weights below,
+in units of 1/256::
 
-   c3 = (r[2] - r[-1]) + 3*(r[0] - r[1])
-   c2 = 3*(r[1] + r[-1]) - 6*r[0]
-   c1 = -2*r[-1] - 3*r[0] + 6*r[1] - r[2]
+   c1 = 52*r[-2] - 207*r[-1] -  29*r[0] + 258*r[1] - 110*r[2] + 36*r[3]
+   c2 = -67*r[-2] + 304*r[-1] - 452*r[0] + 223*r[1] +  13*r[2] - 21*r[3]
+   c3 = 15*(r[-2] - r[3]) - 97*(r[-1] - r[2]) + 225*(r[0] - r[1])
    v2 = c2 + ((mu * c3) >>> 16)
    v1 = c1 + ((mu * v2) >>> 16)
    v0 = (mu * v1) >>> 16
-   y  = sat_16(r[0] + ((v0 * 10923 + 32768) >>> 16))
+   y  = sat_16(r[0] + ((v0 * 256 + 32768) >>> 16))
 
-The constants are six times the Lagrange coefficients, and 10923 is
-2^16 / 6 rounded. Each interpolant takes at most 8 cycles.
+The weights are a least-squares fit of ``exp(j 2 pi f mu)`` over ``f`` from
+0 to 0.35 of the sample rate and ``mu`` from 0 to 1, with three exact
+conditions: ``y`` equals ``r[0]`` at ``mu`` = 0 and ``r[1]`` at ``mu`` = 1,
+and a constant line gives a constant ``y``. They are rounded to 1/256 and
+still meet all three. Up to 0.25 of the sample rate the rounded weights
+are in error by at most 2.3% of the amplitude, and up to 0.35 by 7.8%,
+where the 4-point cubic Lagrange interpolator of release 1.0 was in error
+by 11.6% and 36.6%. The largest coefficient needs 27 bits for any 16-bit line,
+and ``v1`` 28 bits. Each interpolant takes at most 8 cycles. The sample
+line's extra sample delays every strobe by one pass against release 1.0.
 
 Symbol phase. Interpolants alternate between mid and on-time. The first
 after the core reset is a mid interpolant, and the parity is never changed
@@ -492,19 +535,17 @@ a time constant of ``2^(KI + 8)`` bits in a burst (8,192 bits, 3.3 ms, at
 the default ``KI``) and holds its value between bursts. The recovered phase
 error ``eps`` is the recovered instant of an on-time interpolant less the
 middle of its bit as it reaches the ADC. Part of it depends on where the
-middle of the bit lies between two samples, because the line is sampled at
-two samples a bit and the pulse's edges carry energy above half the sample
-rate. That part is zero when the middle lies on a sample or half-way
-between two, and for the reference model's line pulse it reaches 0.13 of a
-sample a quarter of a sample either side. A longer interpolator does not
-remove it. In the model a 6-point cubic Farrow and a 32-point sinc leave
-2.9 and 2.8 cycles of the latency spread of the next section, against
-3.75 for the cubic interpolator, while the line's own waveform in place of
-the interpolant leaves 0.04, so the phase is lost in the samples. While
-``I`` settles, a far-end offset adds a lag. Over 20 far-end phases and five
-data seeds in the model, ``|eps|`` reached 0.27 of a sample at -200 ppm and
-0.23 at 0 ppm, and the bound below leaves margin over both. The bounds hold
-for the reference model's line, and the testbench checks them:
+middle of the bit lies between two samples. On a line that is not
+band-limited (the reference model's cases) the pulse's energy above half
+the sample rate folds back, and that part reaches 0.13 of a sample a
+quarter of a sample either side of a sample, with any interpolator. Behind
+the reference front end it shrinks to the interpolator's own error,
+0.02 of a sample (0.3 cycle) over 16 far-end phases. While ``I`` settles,
+a far-end offset adds a lag. On the cases' line, over 16 far-end phases
+and three data seeds in the model, ``|eps|`` reached 0.26 of a sample at
+-200 ppm, 0.23 at 0 ppm and 0.21 at +200 ppm, and the bound below leaves
+margin over all three. The bounds hold for the reference model's line, and
+the testbench checks them:
 
 .. list-table::
    :header-rows: 1
@@ -535,6 +576,41 @@ Burst detector, at each on-time interpolant::
 
    LVL <= LVL + ((|y_on| - LVL) >>> 4)                 16-bit, reset 0
    burst = LVL >= BURST_CFG.THRESHOLD
+
+Trigger reference. Triggers are placed from a smoothed copy of the
+recovered instant, because the loop's own instant moves by up to a cycle
+from bit to bit with the detector's noise. Let ``X`` be the instant of an
+on-time interpolant in units of the NCO (``2^24`` a sample, ``2^20`` a
+cycle). Its reference ``s`` follows from the previous one by two steps of
+the period that the integrator holds, and moves ``2^-5`` of the way to
+``X``::
+
+   p    = s(k-1) + 2 * (2^24 - (I >>> 8))
+   s(k) = p + ((X(k) - p) >>> 5)
+
+The unit keeps ``R = s - X`` in 26 bits instead of ``s``. Since ``X`` moves
+by the steps ``T`` actually applied, the sum ``S`` of the loop outputs ``v``
+of the two steps since the last on-time interpolant gives the update, at
+each on-time interpolant and with ``I`` as it stands then::
+
+   E     = 2 * (I >>> 8) - S - R
+   R    <= clamp((E >>> 5) - E)                    -2^22 .. 2^22 - 1, reset 0
+   delay = 4 + ((D[19:0] + R) >>> 20)              0 .. 8, reset 4
+
+``D[19:0]`` is the instant's place inside its ``clk_core`` cycle, so
+``delay - 4`` is the number of cycle edges between ``X`` and ``s``, within
+four cycles either way. The delay is taken when the on-time interpolant's
+strobe is released and holds until the next on-time strobe.
+
+With ``I`` at the far end's offset the prediction carries no lag. While
+``I`` is off by ``dI`` ppm, the reference lags by about
+``2^5 * 32 * dI * 10^-6`` cycles (0.02 cycle at 20 ppm, 0.15 cycle at
+150 ppm). After a core reset ``R`` is zero, so the first reference is the
+instant itself, and the reference settles within about a hundred bits, well
+inside the 160 code groups of the first preamble. Between bursts ``v``
+equals ``I >>> 8``, ``E`` is ``-R`` and the reference drifts back onto the
+instant. A gain of ``2^-6`` or ``2^-7`` was worse at 200 ppm in the model,
+because the lag grows while ``I`` settles.
 
 Equalizer (``bcr_eq``)
 ----------------------
@@ -619,49 +695,76 @@ without an EOF (burst end, loss of alignment, another K code group) is closed
 with ``frm_error`` on a last word of zero.
 
 Triggers. A K28.1 decoded while aligned and in a burst gives a one-cycle pulse
-on ``trig_fsync``, asserted exactly 4 cycles after the ``bit_valid`` of the
-code group's last bit.
+on ``trig_fsync``, asserted exactly ``4 + delay`` cycles after the
+``bit_valid`` of the code group's last bit, with the trigger reference's
+``delay`` of the on-time interpolant that decided that bit.
 
 Trigger latency. The reference instant ``t_b`` is the middle of the last bit
 of the K28.1 as the far end sent it, on the time base of the ``clk_adc``
 edges: a middle that lies ``f`` of a sample after the edge that takes ADC
 sample ``m`` is ``16 * f`` cycles after that edge. The delay of the coax
-and of the ADC is not counted. The latency is the time from ``t_b`` to the
-rising edge of ``trig_fsync``, in ``clk_core`` cycles.
+and of the ADC is not counted, but the front end's is. The latency is the
+time from ``t_b`` to the rising edge of ``trig_fsync``, and its count is the
+number of ``clk_core`` edges after ``t_b`` up to and including that edge.
 
 A bit is decided at the next on-time interpolant, because the FFE's main tap
-is ``f_2``. That interpolant's strobe comes 72 cycles after the last
+is ``f_2``. That interpolant's strobe comes 88 cycles after the last
 ``clk_core`` edge at or before its instant, ``bit_valid`` 16 cycles after
-the strobe and ``trig_fsync`` 4 cycles after that. The deciding interpolant
-lies one bit after the last bit's own on-time interpolant, 32 cycles within
-1/8 of a cycle. So ``trig_fsync`` rises 124 cycles after the last
-``clk_core`` edge at or before ``t_r``, the recovered instant of the last
-bit, or one cycle earlier or later when ``t_r`` lies within 1/8 of a cycle
-of an edge. The framer adds the same count whatever the slide count, and
-nothing in the count from ``t_r`` depends on the slot or a reset.
+the strobe and ``trig_fsync`` ``4 + delay`` cycles after that, which is
+112 cycles after the last edge at or before its reference. The deciding
+reference lies one bit after the last bit's own, 32 cycles within 1/8 of a
+cycle. So ``trig_fsync`` rises ``K`` = 144 cycles after the last
+``clk_core`` edge at or before ``t_s``, the reference of the last bit, or
+one cycle earlier or later when ``t_s`` lies within 1/8 of a cycle of an
+edge. Nothing in that count depends on the slot, the slide count or a reset.
 
-The latency is 124 cycles. Against the far end's own instant, with
-``t_r = t_b + 16 * eps`` (Timing recovery), the pulse follows ``t_b`` by
-more than ``123 + 16 * eps`` and at most ``124 + 16 * eps`` cycles, to
-within the 1/8 cycle above. The count from an edge is quantized to one
-cycle, and ``eps`` decides on which side of an edge ``t_r`` falls when
-``t_b`` lies close to one. With ``|eps|`` at most 0.3 of a sample, the
-pulse lies more than 118.075 and at most 128.925 cycles after ``t_b``.
+Against the far end, ``t_s = t_b + L + e``, where ``L`` is the nominal lock
+point of the line and ``e`` the reference's error. The count is quantized
+because ``t_s`` is asynchronous to ``clk_core``. A trigger whose nominal
+instant ``t_b + L`` lies farther than the error bound from every edge has
+exactly one count, the one that ``e = 0`` gives. Where ``t_b + L`` lies
+within the bound of an edge, the trigger may also take the count on the
+other side of that edge, and no other. In general the accepted counts run
+from the count that the lowest ``e`` gives to the one that the highest
+gives, ``e`` taken within the bounds of the table.
 
-The recovered instant itself moves with ``eps``, and the part of ``eps``
-that follows the far end's phase against the samples changes when a core
-reset restarts ``clk_adc``. Counted from ``t_b``, two resets on one line can
-therefore give counts up to four cycles apart (121 to 125 over 16 phases in
-the testbench). The requirement asks for one count after every reset, so
-this remains an open miss.
+Behind the reference front end the nominal lock point is ``L`` =
+26.02 cycles, of which 26.9 are the front end's group delay, and the
+bounds after 2,000 bits of a burst are (model, 16 far-end phases and three
+data seeds):
 
-The spread shrinks when the line is band-limited ahead of the ADC. In the
-model, a Gaussian low-pass at 1.0 MHz (38 dB down at half the sample rate)
-leaves three counts with the cubic interpolator and one count for 97 to
-99.7% of the bits with a 6-point cubic Farrow. The other bits follow the
-loop's jitter where the recovered instant lies close to a ``clk_core`` edge.
-Neither the band limit, which belongs to the front end, nor the longer
-interpolator is part of this design.
+.. list-table::
+   :header-rows: 1
+
+   * - far-end offset
+     - ``e`` seen in the model
+     - bound on ``e``
+   * - 0 ppm
+     - -0.38 to +0.39 cycle
+     - -0.45 to +0.45 cycle
+   * - -200 ppm
+     - -1.58 to -0.32 cycle
+     - -1.75 to -0.15 cycle
+   * - +200 ppm
+     - +0.30 to +1.19 cycle
+     - +0.15 to +1.35 cycle
+
+At 0 ppm, with ``t_b + L`` half a cycle after an edge, every trigger has
+one count, 170 (``ceil(L + K - 0.5)``), after every reset and re-alignment,
+with 0.11 cycle to spare in the model. A far end 200 ppm off moves the lock
+point while ``I`` settles (by about -0.9 cycle at -200 ppm and +0.7 at
++200 ppm over the first 6,000 bits), and its reference is noisier, so the
+bound there is wider than a cycle. A trigger whose nominal instant lies
+near the middle of a cycle can then take the counts on both sides of it,
+which is more than the quantization forces. At 8,000 bits the model saw
+-1.34 to -0.18 cycle at -200 ppm and +0.15 to +0.85 at +200 ppm.
+
+On a line that is not band-limited, the reference follows the folded-back
+phase error, and the count depends on the far end's phase against the
+samples by up to four cycles (141 to 145 over 16 phases in the model).
+That line lies outside the input condition. There the bound on ``e`` comes
+from ``eps``: with ``L`` = 0 and ``|eps|`` at most 0.3 of a sample, the pulse
+lies more than 138.075 and at most 148.925 cycles after ``t_b``.
 
 Register port (``bcr_regs``)
 ----------------------------
@@ -822,7 +925,8 @@ One module per file in ``rtl/``. Every unit below the top runs on
    * - ``bcr_timing``
      - ``phase``, ``sample_valid``, ``sample``, ``scan_en``, ``enable``,
        ``ted_shift[4:0]``, ``kp[3:0]``, ``ki[3:0]``, ``threshold[15:0]``
-     - ``interp_valid``, ``interp[15:0]``, ``interp_on_time``, ``burst``
+     - ``interp_valid``, ``interp[15:0]``, ``interp_on_time``,
+       ``trigger_delay[3:0]``, ``burst``
    * - ``bcr_eq``
      - ``interp_valid``, ``interp``, ``interp_on_time``, ``burst``,
        ``scan_en``, ``adapt``, ``ref_level[15:0]``, ``ffe_step[3:0]``,
@@ -831,7 +935,7 @@ One module per file in ``rtl/``. Every unit below the top runs on
      - ``bit_valid``, ``bit_value``, ``tap_busy``, ``tap_rdata[15:0]``
    * - ``bcr_framer``
      - ``bit_valid``, ``bit_value``, ``burst``, ``scan_en``, ``enable``,
-       ``align_n[3:0]``, ``loss_n[3:0]``, ``frm_ready``
+       ``align_n[3:0]``, ``loss_n[3:0]``, ``frm_ready``, ``trigger_delay``
      - ``frm_data[31:0]``, ``frm_valid``, ``frm_last``, ``frm_error``,
        ``trig_fsync``, ``aligned``, ``fifo_empty``, event strobes
        ``ev_frame_good``, ``ev_frame_bad``, ``ev_frame_dropped``,
@@ -877,3 +981,17 @@ Changes made after RTL freeze, each with its reason.
   0 ppm after 20,000 bits), because it integrated ``ted`` while ``v`` is
   clamped. It now integrates the step that the clamp let through, and the
   same bursts end within 20 ppm of the offset (Timing recovery).
+* Interpolator and trigger reference (release 1.1). Release 1.0 missed the
+  trigger-latency requirement with five counts over 16 far-end phases
+  (``test=latency_sweep``), and the model traced the spread to the line's
+  energy above half the sample rate. The ADC input is now band-limited by
+  the chip's front end (ADC capture, input condition). Behind the reference
+  front end the model still left two counts with the 4-point cubic
+  interpolator, because its error at a quarter of the sample rate depends
+  on ``mu`` (1.2 cycles of spread), and with a 6-point interpolator alone
+  the loop's bit-to-bit noise left no margin (0.49 cycle from the nominal
+  lock point). The interpolator is now a 6-point Farrow, still cubic in
+  ``mu``, whose sample line is one sample longer, so every strobe comes
+  16 cycles later. Triggers are placed from a smoothed reference of the
+  recovered instant (Timing recovery), which costs a 4-bit counter in the
+  framer. ``test=latency_filtered`` repeats the sweep on the front-end line.

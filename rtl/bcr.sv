@@ -57,6 +57,7 @@ module bcr #(
   logic        interp_valid;
   logic [15:0] interp;
   logic        interp_on_time;
+  logic [3:0]  trigger_delay;
   logic        burst;
   logic        bit_valid;
   logic        bit_value;
@@ -174,6 +175,7 @@ module bcr #(
     .interp_valid   (interp_valid),
     .interp         (interp),
     .interp_on_time (interp_on_time),
+    .trigger_delay  (trigger_delay),
     .burst          (burst)
   );
 
@@ -213,6 +215,7 @@ module bcr #(
     .align_n          (frm_align_n),
     .loss_n           (frm_loss_n),
     .frm_ready        (frm_ready),
+    .trigger_delay    (trigger_delay),
     .frm_data         (frm_data),
     .frm_valid        (frm_valid),
     .frm_last         (frm_last),

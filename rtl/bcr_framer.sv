@@ -10,6 +10,7 @@ module bcr_framer (
   input  logic [3:0]  align_n,
   input  logic [3:0]  loss_n,
   input  logic        frm_ready,
+  input  logic [3:0]  trigger_delay,
   output logic [31:0] frm_data,
   output logic        frm_valid,
   output logic        frm_last,
@@ -444,11 +445,22 @@ module bcr_framer (
   assign frm_error = fifo_head[33];
   assign fifo_empty = !frm_valid;
 
+  // TRIGGER DELAY
+  // trigger_delay belongs to the deciding bit's on-time strobe, the last one before the request.
+
+  logic [3:0] trigger_count;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      trigger_count <= '0;
       trig_fsync <= 1'b0;
     end else begin
-      trig_fsync <= trigger_request;
+      trig_fsync <= (trigger_request && (trigger_delay == 4'd0)) || (trigger_count == 4'd1);
+      if (trigger_request) begin
+        trigger_count <= trigger_delay;
+      end else if (trigger_count != 4'd0) begin
+        trigger_count <= trigger_count - 4'd1;
+      end
     end
   end
 

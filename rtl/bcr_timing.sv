@@ -1,4 +1,4 @@
-// Timing recovery with a cubic Farrow interpolator, Gardner detector, PI loop and burst detector.
+// Timing recovery with a 6-point cubic Farrow interpolator, Gardner detector, PI loop, burst detector and trigger reference.
 module bcr_timing (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,11 +14,13 @@ module bcr_timing (
   output logic        interp_valid,
   output logic [15:0] interp,
   output logic        interp_on_time,
+  output logic [3:0]  trigger_delay,
   output logic        burst
 );
 
   localparam logic [25:0] PHASE_ONE = 26'h100_0000;
-  localparam logic [15:0] ONE_SIXTH = 16'd10923;
+  localparam logic [15:0] FARROW_SCALE = 16'd256;
+  localparam int          REFERENCE_GAIN = 5;
 
   // CLOCK GATE
 
@@ -34,52 +36,76 @@ module bcr_timing (
 
   // SAMPLE LINE AND FARROW COEFFICIENTS
 
+  logic signed [15:0] r_m1;
   logic signed [15:0] r_0;     // r[0], interpolants lie between r[0] and r[1]
   logic signed [15:0] r_1;
-  logic signed [15:0] r_2;     // newest
-  logic signed [23:0] c3;
-  logic signed [23:0] c2;
-  logic signed [23:0] c1;
+  logic signed [15:0] r_2;
+  logic signed [15:0] r_3;     // newest
+  logic signed [27:0] c3;
+  logic signed [27:0] c2;
+  logic signed [27:0] c1;
 
   logic               sample_take;
-  logic signed [23:0] new_sample;
-  logic signed [23:0] old_r0;
-  logic signed [23:0] old_r1;
-  logic signed [23:0] old_r2;
-  logic signed [23:0] next_c3;
-  logic signed [23:0] next_c2;
-  logic signed [23:0] next_c1;
+  logic               partial_load;
+  logic signed [27:0] line_m1;
+  logic signed [27:0] line_0;
+  logic signed [27:0] line_1;
+  logic signed [27:0] line_2;
+  logic signed [27:0] line_3;
+  logic signed [27:0] new_sample;
+  logic signed [27:0] partial_c3;
+  logic signed [27:0] partial_c2;
+  logic signed [27:0] partial_c1;
 
   assign sample_take = sample_valid && (phase == 4'd7);
 
-  // The coefficients are formed from the shifted line in the same cycle as the shift,
-  // so that slot A can start its first multiply at phase 8. The old r[0] becomes r[-1]
-  // and is needed only here.
+  // The coefficients must be ready at phase 8, when slot A starts its first multiply.
+  // The weights of the five older samples are summed in the cycle after each shift, so
+  // the shift itself adds only the new sample's term. Weights are in 1/256.
   always_comb begin
-    new_sample = 24'(signed'(sample));
-    old_r0 = 24'(r_0);
-    old_r1 = 24'(r_1);
-    old_r2 = 24'(r_2);
-    next_c3 = (new_sample - old_r0) + 24'sd3 * (old_r1 - old_r2);
-    next_c2 = 24'sd3 * (old_r2 + old_r0) - 24'sd6 * old_r1;
-    next_c1 = 24'sd6 * old_r2 - 24'sd2 * old_r0 - 24'sd3 * old_r1 - new_sample;
+    line_m1 = 28'(r_m1);
+    line_0 = 28'(r_0);
+    line_1 = 28'(r_1);
+    line_2 = 28'(r_2);
+    line_3 = 28'(r_3);
+    new_sample = 28'(signed'(sample));
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      partial_load <= 1'b0;
+      partial_c3 <= '0;
+      partial_c2 <= '0;
+      partial_c1 <= '0;
+    end else begin
+      partial_load <= sample_take;
+      if (partial_load) begin
+        partial_c1 <= 28'sd52 * line_m1 - 28'sd207 * line_0 - 28'sd29 * line_1 + 28'sd258 * line_2 - 28'sd110 * line_3;
+        partial_c2 <= 28'sd304 * line_0 - 28'sd67 * line_m1 - 28'sd452 * line_1 + 28'sd223 * line_2 + 28'sd13 * line_3;
+        partial_c3 <= 28'sd15 * line_m1 - 28'sd97 * line_0 + 28'sd225 * (line_1 - line_2) + 28'sd97 * line_3;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r_m1 <= '0;
       r_0 <= '0;
       r_1 <= '0;
       r_2 <= '0;
+      r_3 <= '0;
       c3 <= '0;
       c2 <= '0;
       c1 <= '0;
     end else if (sample_take) begin
+      r_m1 <= r_0;
       r_0 <= r_1;
       r_1 <= r_2;
-      r_2 <= signed'(sample);
-      c3 <= next_c3;
-      c2 <= next_c2;
-      c1 <= next_c1;
+      r_2 <= r_3;
+      r_3 <= signed'(sample);
+      c3 <= partial_c3 - 28'sd15 * new_sample;
+      c2 <= partial_c2 - 28'sd21 * new_sample;
+      c1 <= partial_c1 + 28'sd36 * new_sample;
     end
   end
 
@@ -140,14 +166,14 @@ module bcr_timing (
   // on-time strobe, which are always odd and even steps.
 
   logic [3:0]         loop_stage;     // one-hot, cycles 1 to 4 after an on-time interpolant
-  logic signed [23:0] accumulator;
+  logic signed [27:0] accumulator;
   logic signed [17:0] ted_operand;    // +/-(y_on(k) - y_on(k-1))
   logic [15:0]        mid_magnitude;  // |y_mid|
   logic               multiply_load;
-  logic signed [23:0] multiplicand;
+  logic signed [27:0] multiplicand;
   logic [15:0]        multiplier;
-  logic signed [32:0] product_low;
-  logic signed [32:0] product_high;
+  logic signed [36:0] product_low;
+  logic signed [36:0] product_high;
 
   assign multiply_load = (slot_running && !step[0]) || loop_stage[0];
 
@@ -155,12 +181,12 @@ module bcr_timing (
     multiplicand = accumulator;
     multiplier = mu;
     if (loop_stage[0]) begin
-      multiplicand = 24'(ted_operand);
+      multiplicand = 28'(ted_operand);
       multiplier = mid_magnitude;
     end else if (step == 3'd0) begin
       multiplicand = c3;
     end else if (step == 3'd6) begin
-      multiplier = ONE_SIXTH;
+      multiplier = FARROW_SCALE;
     end
   end
 
@@ -176,14 +202,14 @@ module bcr_timing (
 
   // SHARED MULTIPLIER, STAGE 2
 
-  logic signed [40:0] product;
-  logic signed [23:0] horner_addend;
+  logic signed [44:0] product;
+  logic signed [27:0] horner_addend;
   logic signed [23:0] interp_offset;
   logic signed [23:0] interp_wide;
   logic signed [15:0] interp_next;
 
   always_comb begin
-    product = 41'(product_low) + (41'(product_high) <<< 8);
+    product = 45'(product_low) + (45'(product_high) <<< 8);
 
     case (step)
       3'd1:    horner_addend = c2;
@@ -206,7 +232,7 @@ module bcr_timing (
     if (!rst_n) begin
       accumulator <= '0;
     end else if (slot_active && step[0] && (step != 3'd7)) begin
-      accumulator <= horner_addend + product[39:16];
+      accumulator <= horner_addend + product[43:16];
     end
   end
 
@@ -233,7 +259,7 @@ module bcr_timing (
 
   // STROBE RELEASE
   // interp_valid is held back by the instant's offset inside its sample, mu[15:12] cycles,
-  // so that it always comes 72 cycles after the last clk_core edge at or before the
+  // so that it always comes 88 cycles after the last clk_core edge at or before the
   // instant. Slot B ends 8 cycles after slot A would, and its mu is always above 15/16,
   // so its count is mu[15:12] - 8. The count ends before the next slot does, and the
   // interpolant stays in its register until then.
@@ -326,7 +352,7 @@ module bcr_timing (
   // The integrator takes the proportional step that the clamp of v let through, not ted,
   // so that it settles at the far end's offset while ted is clipped.
 
-  logic signed [40:0] ted_shifted;
+  logic signed [44:0] ted_shifted;
   logic signed [23:0] ted_next;
   logic signed [23:0] ted;
   logic signed [31:0] integrator;
@@ -341,9 +367,9 @@ module bcr_timing (
     ted_shifted = product >>> ted_shift;
     if (!burst || !enable) begin
       ted_next = '0;
-    end else if (ted_shifted > 41'sd8388607) begin
+    end else if (ted_shifted > 45'sd8388607) begin
       ted_next = 24'sh7f_ffff;
-    end else if (ted_shifted < -41'sd8388608) begin
+    end else if (ted_shifted < -45'sd8388608) begin
       ted_next = -24'sh80_0000;
     end else begin
       ted_next = ted_shifted[23:0];
@@ -388,9 +414,62 @@ module bcr_timing (
     end
   end
 
-  // The gate opens for the sample shift, every slot, the strobe release, the clearing
-  // edges of both strobes and the loop filter's four cycles.
-  assign gate_enable = sample_take || slot_running || interp_done || (release_count != 4'd0) ||
+  // TRIGGER REFERENCE
+  // Each on-time instant is predicted from the last reference by two steps of the period
+  // that the integrator holds, and the reference moves 2^-5 of the way from the prediction
+  // to the instant. The offset of the reference from the instant is kept instead of the
+  // reference itself, so the sum of the loop outputs applied since the last on-time slot
+  // gives the error. The reference then sets the trigger's delay, 4 cycles when it lies in
+  // the same clk_core cycle as the instant.
+
+  logic signed [17:0] step_sum;           // loop outputs of the steps since the last on-time slot
+  logic signed [25:0] reference_offset;   // reference less instant, 2^20 a cycle
+  logic signed [26:0] reference_error;
+  logic signed [26:0] offset_wide;
+  logic signed [25:0] offset_next;
+  logic signed [26:0] reference_instant;
+  logic [3:0]         delay_next;
+  logic [3:0]         delay_pending;
+
+  always_comb begin
+    reference_error = 27'(integrator_held) * 27'sd2 - 27'(step_sum) - 27'(reference_offset);
+    offset_wide = (reference_error >>> REFERENCE_GAIN) - reference_error;
+    if (offset_wide > 27'sd4194303) begin
+      offset_next = 26'sd4194303;
+    end else if (offset_wide < -27'sd4194304) begin
+      offset_next = -26'sd4194304;
+    end else begin
+      offset_next = offset_wide[25:0];
+    end
+    reference_instant = 27'({1'b0, d_phase[19:0]}) + 27'(offset_next);
+    delay_next = 4'(reference_instant[23:20] + 4'd4);
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_sum <= '0;
+      reference_offset <= '0;
+      delay_pending <= 4'd4;
+      trigger_delay <= 4'd4;
+    end else begin
+      if (slot_end) begin
+        if (next_on_time) begin
+          step_sum <= 18'(loop_v);
+          reference_offset <= offset_next;
+          delay_pending <= delay_next;
+        end else begin
+          step_sum <= step_sum + 18'(loop_v);
+        end
+      end
+      if (interp_valid && interp_on_time) begin
+        trigger_delay <= delay_pending;
+      end
+    end
+  end
+
+  // The gate opens for the sample shift and the partial sums after it, every slot, the
+  // strobe release, the clearing edges of both strobes and the loop filter's four cycles.
+  assign gate_enable = sample_take || partial_load || slot_running || interp_done || (release_count != 4'd0) ||
                        interp_valid || (loop_stage != 4'b0000);
 
 endmodule
