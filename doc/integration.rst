@@ -358,26 +358,30 @@ What the chip provides
   ``sky130_fd_sc_hd__clkbuf_8`` gives, and the ADC's own wiring of
   ``clk_adc`` and ``adc_data``, whose budget stands at the block's pins.
 * The derate of the ``bcr`` cell and the clock uncertainty at the top.
+* A band limit on the whole ADC input (echo, far end and noise): a
+  low-pass with its -3 dB point at 0.9 to 1.0 MHz, at least 19.5 dB down at
+  2.5 MHz and with at most 45 ns of group-delay variation from DC to
+  1.25 MHz, such as a 4th-order Bessel at 1.0 MHz (specification, ADC
+  capture). The trigger count and its bounds depend on it, see below.
 
 Trigger latency and the ADC's input
 -----------------------------------
 
-``trig_fsync`` follows the recovered instant of the K28.1's last bit by
-124 cycles. Against the far end's own bit instant the count also follows
-the recovered phase error, which moves with the far end's phase against the
-ADC samples. On the model's line, whose edges carry energy above 2.5 MHz,
-that gives five counts, 121 to 125, over the far-end phases that a core
-reset can bring. The requirement of one count is therefore not met, and the
-block is not signed off for it.
+``trig_fsync`` follows the trigger reference of the K28.1's last bit, a
+smoothed copy of its recovered instant, by 144 cycles. Against the far
+end's own bit instant the count also follows the reference's error, which
+depends on the line at the ADC input. Behind the reference front end the
+model gives one count at 0 ppm, 170 cycles from the middle of the bit as
+sent (26.9 of them the front end's group delay), at every far-end phase
+that a core reset can bring, with 0.11 cycle to spare (run record
+``2026-12-20-latency-front-end``). A far end 200 ppm off can take the
+counts on both sides of that while the loop's integrator settles, as the
+specification's bounds state. Another front end that meets the condition
+has its own count, the same after every reset.
 
-The model shows that the count depends on the front end ahead of the ADC
-(run records ``2026-12-20-latency-interpolator`` and
-``2026-12-20-latency-band-limit``). A chip that needs the trigger to one
-cycle should filter the upstream signal to about 38 dB below its level at
-half the sample rate (a Gaussian low-pass at 1.0 MHz in the model). With
-this block's cubic interpolator that still leaves three counts. One count
-for nearly every bit also needs the 6-point interpolator that those records
-describe, which this design does not have.
+A line that is not band-limited lies outside the condition. On the model's
+line, whose edges carry energy above 2.5 MHz, the count takes five values,
+141 to 145, over the far-end phases.
 
 Estimates
 ---------

@@ -64,7 +64,8 @@ Ports
      - 10
      - south
      - ``clk_adc`` pin
-     - ADC sample, offset binary, changes 10 to 90 ns after the rising edge
+     - ADC sample, offset binary, changes 10 to 90 ns after the rising edge.
+       The ADC's input must be band-limited (below)
    * - ``frm_data``
      - out
      - 32
@@ -100,7 +101,8 @@ Ports
      - 1
      - east
      - ``clk_core``
-     - one-cycle pulse for each K28.1 received
+     - one-cycle pulse for each K28.1 received, 144 cycles after the last
+       ``clk_core`` edge at or before the trigger reference of its last bit
    * - ``reg_req``
      - in
      - 1
@@ -186,6 +188,28 @@ Timing at the ports
 Timed inputs are driven by ``sky130_fd_sc_hd__buf_2`` and the two clock
 inputs by ``sky130_fd_sc_hd__clkbuf_8``. Outputs carry 30 fF and ``clk_adc``
 50 fF.
+
+ADC input
+---------
+
+The chip's front end must band-limit the whole ADC input (echo, far end and
+noise) ahead of the ADC. The trigger latency of the specification holds
+behind a front end that meets these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - required
+   * - -3 dB point
+     - 0.9 to 1.0 MHz
+   * - attenuation at 2.5 MHz
+     - 19.5 dB or more
+   * - group-delay variation, DC to 1.25 MHz
+     - 45 ns or less
+
+A 4th-order Bessel low-pass at 1.0 MHz meets them, and the testbench's
+front-end line uses it.
 
 Register port
 -------------

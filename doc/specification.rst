@@ -269,7 +269,8 @@ trigger count then depends on that phase. The reference front end is a
      - 23 ns (336 ns at DC)
 
 A Bessel response of 4th order at 0.9 MHz (22.7 dB, 44 ns) meets it. At
-1.1 MHz (16.8 dB) the model left two counts. The trigger figures below
+1.1 MHz (16.8 dB) the reference's error spread over 0.93 cycle in the
+model, which leaves no margin for one count. The trigger figures below
 hold behind the reference front end, and its group delay is part of the
 count from the bit as sent. The replica's decimated echo reference already
 presumes an echo band-limited to the sample rate.

@@ -14,7 +14,9 @@ Run
 
 ``model/latency_study.py`` (commit ``8171316``), as in the second attempt,
 with the cases' pulse passed through a Gaussian low-pass ahead of the ADC.
-Its -3 dB point is 1.0 MHz (38 dB down at 2.5 MHz) or 1.5 MHz (17 dB down).
+Its -3 dB point is 1.0 MHz or 1.5 MHz. (This record first gave them as 38 dB and
+17 dB down at 2.5 MHz. They are 18.8 dB and 8.4 dB, as the record of the front-end
+study notes.)
 The filter is taken without delay, so that the bit middle keeps its meaning::
 
    python3 model/latency_study.py --interpolator ls6 --bandwidth 1.0
@@ -84,7 +86,8 @@ interpolator.
 So the block cannot hold one count on the cases' line, whatever it does
 after the ADC. One count at every far-end phase would need all of these:
 
-* a front end whose output is about 38 dB down at half the sample rate
+* a front end whose output is about 19 dB down at half the sample rate (first
+  written as 38 dB, see the note under Run)
   (the 1.0 MHz Gaussian here), which is outside the block and not in the
   requirements
 * a 6-point cubic interpolator in place of the 4-point one
