@@ -359,9 +359,9 @@ What the chip provides
   ``clk_adc`` and ``adc_data``, whose budget stands at the block's pins.
 * The derate of the ``bcr`` cell and the clock uncertainty at the top.
 * A band limit on the whole ADC input (echo, far end and noise): a
-  low-pass with its -3 dB point at 0.9 to 1.0 MHz, at least 19.5 dB down at
-  2.5 MHz and with at most 45 ns of group-delay variation from DC to
-  1.25 MHz, such as a 4th-order Bessel at 1.0 MHz (specification, ADC
+  low-pass with its -3 dB point at 0.95 to 1.05 MHz, at least 20.5 dB down
+  at 2.5 MHz and with at most 3 ns of group-delay variation from DC to
+  1.25 MHz, such as a 6th-order Bessel at 1.0 MHz (specification, ADC
   capture). The trigger count and its bounds depend on it, see below.
 
 Trigger latency and the ADC's input
@@ -371,17 +371,22 @@ Trigger latency and the ADC's input
 smoothed copy of its recovered instant, by 144 cycles. Against the far
 end's own bit instant the count also follows the reference's error, which
 depends on the line at the ADC input. Behind the reference front end the
-model gives one count at 0 ppm, 170 cycles from the middle of the bit as
-sent (26.9 of them the front end's group delay), at every far-end phase
-that a core reset can bring, with 0.11 cycle to spare (run record
-``2026-12-20-latency-front-end``). A far end 200 ppm off can take the
-counts on both sides of that while the loop's integrator settles, as the
-specification's bounds state. Another front end that meets the condition
-has its own count, the same after every reset.
+model gives one count at 0 ppm, 178 cycles from the middle of the bit as
+sent (34.4 of them the front end's group delay), at every far-end phase
+that a core reset can bring and for every traffic pattern of the burst
+format, with 0.08 cycle to spare (run record
+``2026-12-20-latency-front-end``). That holds where the far end's bit
+instant, moved by the lock point, lies near the middle of a ``clk_core``
+cycle. Elsewhere a trigger can take the count next to it, as the
+quantization of an asynchronous instant forces, and a far end 200 ppm off
+can take the counts on both sides while the loop's integrator settles. The
+specification's bounds state both.
 
-A line that is not band-limited lies outside the condition. On the model's
-line, whose edges carry energy above 2.5 MHz, the count takes five values,
-141 to 145, over the far-end phases.
+A front end with a less flat group delay moves the loop's lock point with
+the data pattern. Behind a 4th-order Bessel the model saw two counts at
+0 ppm. A line that is not band-limited lies outside the condition. On the
+model's line, whose edges carry energy above 2.5 MHz, the count takes five
+values, 141 to 145, over the far-end phases.
 
 Estimates
 ---------

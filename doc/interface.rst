@@ -202,13 +202,13 @@ behind a front end that meets these figures:
    * - figure
      - required
    * - -3 dB point
-     - 0.9 to 1.0 MHz
+     - 0.95 to 1.05 MHz
    * - attenuation at 2.5 MHz
-     - 19.5 dB or more
+     - 20.5 dB or more
    * - group-delay variation, DC to 1.25 MHz
-     - 45 ns or less
+     - 3 ns or less
 
-A 4th-order Bessel low-pass at 1.0 MHz meets them, and the testbench's
+A 6th-order Bessel low-pass at 1.0 MHz meets them, and the testbench's
 front-end line uses it.
 
 Register port

@@ -246,11 +246,14 @@ Input condition. The chip's analogue front end must band-limit the whole
 ADC input (echo, far end and noise) ahead of the ADC. At 5 MS/s and two
 samples a bit, the line's energy above 2.5 MHz folds back and moves the
 recovered phase with the far end's phase against the samples, and the
-trigger count then depends on that phase. The reference front end is a
-4th-order Bessel low-pass with its -3 dB point at 1.0 MHz::
+trigger count then depends on that phase. The front end's group delay must
+also be flat over the upstream band, because the line's pulse has
+postcursors, and a delay that varies with frequency moves the loop's lock
+point with the data pattern (K28.5 runs against frame data). The reference
+front end is a 6th-order Bessel low-pass with its -3 dB point at 1.0 MHz::
 
-   H(s) = 105 / (q^4 + 10 q^3 + 45 q^2 + 105 q + 105),  q = s / w0,
-   w0 = 2 pi * 1.0 MHz / 2.1139
+   H(s) = 10395 / (q^6 + 21 q^5 + 210 q^4 + 1260 q^3 + 4725 q^2 + 10395 q + 10395),
+   q = s / w0,  w0 = 2 pi * 1.0 MHz / 2.7034
 
 .. list-table::
    :header-rows: 1
@@ -259,18 +262,19 @@ trigger count then depends on that phase. The reference front end is a
      - required
      - reference front end
    * - -3 dB point
-     - 0.9 to 1.0 MHz
+     - 0.95 to 1.05 MHz
      - 1.0 MHz
    * - attenuation at 2.5 MHz
-     - 19.5 dB or more
-     - 19.5 dB
+     - 20.5 dB or more
+     - 22.5 dB
    * - group-delay variation, DC to 1.25 MHz
-     - 45 ns or less
-     - 23 ns (336 ns at DC)
+     - 3 ns or less
+     - 2.9 ns (430 ns at DC)
 
-A Bessel response of 4th order at 0.9 MHz (22.7 dB, 44 ns) meets it. At
-1.1 MHz (16.8 dB) the reference's error spread over 0.93 cycle in the
-model, which leaves no margin for one count. The trigger figures below
+In the model a 4th-order Bessel at 1.0 MHz (23 ns of group-delay
+variation) moved the lock point by 0.4 cycle between K28.5 runs and frame
+data and left two counts, and a 5th-order one (9 ns) and 6th-order ones at
+0.9 and 1.1 MHz left none or too little margin. The trigger figures below
 hold behind the reference front end, and its group delay is part of the
 count from the bit as sent. The replica's decimated echo reference already
 presumes an echo band-limited to the sample rate.
@@ -499,9 +503,10 @@ and a constant line gives a constant ``y``. They are rounded to 1/256 and
 still meet all three. Up to 0.25 of the sample rate the rounded weights
 are in error by at most 2.3% of the amplitude, and up to 0.35 by 7.8%,
 where the 4-point cubic Lagrange interpolator of release 1.0 was in error
-by 11.6% and 36.6%. The largest coefficient needs 27 bits for any 16-bit line,
-and ``v1`` 28 bits. Each interpolant takes at most 8 cycles. The sample
-line's extra sample delays every strobe by one pass against release 1.0.
+by 11.6% and 36.6%. The largest coefficient, ``c2``, needs 27 bits for any
+16-bit line, so the datapath is 28 bits wide. Each interpolant takes at
+most 8 cycles. The sample line's extra sample delays every strobe by one
+pass against release 1.0.
 
 Symbol phase. Interpolants alternate between mid and on-time. The first
 after the core reset is a mid interpolant, and the parity is never changed
@@ -541,7 +546,7 @@ band-limited (the reference model's cases) the pulse's energy above half
 the sample rate folds back, and that part reaches 0.13 of a sample a
 quarter of a sample either side of a sample, with any interpolator. Behind
 the reference front end it shrinks to the interpolator's own error,
-0.02 of a sample (0.3 cycle) over 16 far-end phases. While ``I`` settles,
+0.007 of a sample (0.1 cycle) over 16 far-end phases. While ``I`` settles,
 a far-end offset adds a lag. On the cases' line, over 16 far-end phases
 and three data seeds in the model, ``|eps|`` reached 0.26 of a sample at
 -200 ppm, 0.23 at 0 ppm and 0.21 at +200 ppm, and the bound below leaves
@@ -712,12 +717,12 @@ A bit is decided at the next on-time interpolant, because the FFE's main tap
 is ``f_2``. That interpolant's strobe comes 88 cycles after the last
 ``clk_core`` edge at or before its instant, ``bit_valid`` 16 cycles after
 the strobe and ``trig_fsync`` ``4 + delay`` cycles after that, which is
-112 cycles after the last edge at or before its reference. The deciding
-reference lies one bit after the last bit's own, 32 cycles within 1/8 of a
-cycle. So ``trig_fsync`` rises ``K`` = 144 cycles after the last
-``clk_core`` edge at or before ``t_s``, the reference of the last bit, or
-one cycle earlier or later when ``t_s`` lies within 1/8 of a cycle of an
-edge. Nothing in that count depends on the slot, the slide count or a reset.
+112 cycles after the last edge at or before its reference. Let ``t_s`` be
+that reference less 32 cycles, one bit. Then ``trig_fsync`` rises exactly
+``K`` = 144 cycles after the last ``clk_core`` edge at or before ``t_s``.
+``t_s`` lies within 0.07 cycle of the last bit's own reference, and
+nothing in the count from it depends on the slot, the slide count or a
+reset.
 
 Against the far end, ``t_s = t_b + L + e``, where ``L`` is the nominal lock
 point of the line and ``e`` the reference's error. The count is quantized
@@ -725,14 +730,19 @@ because ``t_s`` is asynchronous to ``clk_core``. A trigger whose nominal
 instant ``t_b + L`` lies farther than the error bound from every edge has
 exactly one count, the one that ``e = 0`` gives. Where ``t_b + L`` lies
 within the bound of an edge, the trigger may also take the count on the
-other side of that edge, and no other. In general the accepted counts run
-from the count that the lowest ``e`` gives to the one that the highest
-gives, ``e`` taken within the bounds of the table.
+other side of that edge. In general the accepted counts run from the count
+that the lowest ``e`` of the table gives to the one that the highest gives.
+At 0 ppm the far end's instant keeps its place inside the ``clk_core``
+cycle, and a core reset moves it against the samples by whole cycles only,
+so the place of ``t_b + L`` in the cycle is a property of the far end, not
+of the reset.
 
-Behind the reference front end the nominal lock point is ``L`` =
-26.02 cycles, of which 26.9 are the front end's group delay, and the
-bounds after 2,000 bits of a burst are (model, 16 far-end phases and three
-data seeds):
+Behind the reference front end ``L`` is 33.89 cycles, the front end's group
+delay of 34.42 cycles less 0.53 cycle by which the loop locks early. The
+bounds hold over every traffic pattern of the burst format (the first and
+the short preamble, frames, and runs of K28.5 between them), from the 60th
+code group of the first burst after a reset and the 32nd of a later one
+(model, 16 far-end phases and three data seeds, six at 0 ppm):
 
 .. list-table::
    :header-rows: 1
@@ -741,31 +751,33 @@ data seeds):
      - ``e`` seen in the model
      - bound on ``e``
    * - 0 ppm
-     - -0.38 to +0.39 cycle
+     - -0.42 to +0.42 cycle
      - -0.45 to +0.45 cycle
    * - -200 ppm
-     - -1.58 to -0.32 cycle
-     - -1.75 to -0.15 cycle
+     - -1.77 to +0.01 cycle
+     - -1.9 to +0.1 cycle
    * - +200 ppm
-     - +0.30 to +1.19 cycle
-     - +0.15 to +1.35 cycle
+     - +0.44 to +1.33 cycles
+     - +0.3 to +1.45 cycles
 
 At 0 ppm, with ``t_b + L`` half a cycle after an edge, every trigger has
-one count, 170 (``ceil(L + K - 0.5)``), after every reset and re-alignment,
-with 0.11 cycle to spare in the model. A far end 200 ppm off moves the lock
-point while ``I`` settles (by about -0.9 cycle at -200 ppm and +0.7 at
-+200 ppm over the first 6,000 bits), and its reference is noisier, so the
-bound there is wider than a cycle. A trigger whose nominal instant lies
-near the middle of a cycle can then take the counts on both sides of it,
-which is more than the quantization forces. At 8,000 bits the model saw
--1.34 to -0.18 cycle at -200 ppm and +0.15 to +0.85 at +200 ppm.
+one count, 178 (``ceil(L + K - 0.5)``), after every reset and
+re-alignment, with 0.08 cycle to spare in the model. Where the far end's
+instant lies elsewhere in the cycle, a trigger may take the count next to
+178 as the rule above allows. A far end 200 ppm off moves the lock point
+while ``I`` settles (by up to -1.8 cycles at -200 ppm and +1.3 at
++200 ppm), and its reference is noisier, so the bound there is wider than
+a cycle. A trigger whose nominal instant lies near the middle of a cycle can
+then take the counts on both sides of it, which is more than the
+quantization forces.
 
 On a line that is not band-limited, the reference follows the folded-back
 phase error, and the count depends on the far end's phase against the
 samples by up to four cycles (141 to 145 over 16 phases in the model).
-That line lies outside the input condition. There the bound on ``e`` comes
-from ``eps``: with ``L`` = 0 and ``|eps|`` at most 0.3 of a sample, the pulse
-lies more than 138.075 and at most 148.925 cycles after ``t_b``.
+That line lies outside the input condition. There ``L`` is 0 and ``|e|``
+stays below 4.8 cycles, the bound of 0.3 of a sample on ``eps`` (at most
+3.9 cycles in the model), so the pulse lies more than 138.075 and at most
+148.925 cycles after ``t_b``.
 
 Register port (``bcr_regs``)
 ----------------------------
@@ -989,10 +1001,14 @@ Changes made after RTL freeze, each with its reason.
   the chip's front end (ADC capture, input condition). Behind the reference
   front end the model still left two counts with the 4-point cubic
   interpolator, because its error at a quarter of the sample rate depends
-  on ``mu`` (1.2 cycles of spread), and with a 6-point interpolator alone
-  the loop's bit-to-bit noise left no margin (0.49 cycle from the nominal
-  lock point). The interpolator is now a 6-point Farrow, still cubic in
+  on ``mu`` (2.0 cycles of spread), and with a 6-point interpolator alone
+  the loop's bit-to-bit noise left no margin (a spread of 1.02 cycles over
+  every traffic pattern). The interpolator is now a 6-point Farrow, still cubic in
   ``mu``, whose sample line is one sample longer, so every strobe comes
   16 cycles later. Triggers are placed from a smoothed reference of the
   recovered instant (Timing recovery), which costs a 4-bit counter in the
-  framer. ``test=latency_filtered`` repeats the sweep on the front-end line.
+  framer. The front end was first taken as a 4th-order Bessel, behind which
+  the lock point moved with the traffic pattern by 0.4 cycle and the count
+  took two values, so the condition asks for a flat group delay, which a
+  6th-order Bessel gives. ``test=latency_filtered`` repeats the sweep on
+  the front-end line.

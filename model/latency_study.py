@@ -280,6 +280,92 @@ def run_phase(job):
     return phase, eps.mean(), eps.std(), eps.min(), eps.max(), counts, lead
 
 
+# TRAFFIC PATTERNS
+# One line from a core reset: the first preamble, frames, a run of idle K28.5, frames, then
+# after a gap a second burst with the short preamble. The reference of every bit is taken
+# against the middle of that bit as sent, segment by segment, from the end of each preamble
+# on (bit 600 of the first, which the loop needs to pull in).
+
+SEGMENTS = ("preamble", "frames", "idle", "frames again", "second burst")
+
+
+def run_patterns(job):
+    front, ppm, phase, seed, smoothing = job
+    response = front_end(front)
+    far_end = line.FarEnd(ppm, phase)
+    channel = line.Channel()
+    rng = random.Random(seed)
+    first = line.Burst(100, rng)
+    first.comma(160)
+    marks = [(600, 1600)]
+    while len(first.codes) < 400:
+        first.frame()
+        first.comma(2)
+    marks.append((1600, 10 * len(first.codes)))
+    start = 10 * len(first.codes)
+    first.comma(100)
+    marks.append((start, 10 * len(first.codes)))
+    start = 10 * len(first.codes)
+    while len(first.codes) < 700:
+        first.frame()
+        first.comma(2)
+    marks.append((start, 10 * len(first.codes)))
+    second = line.Burst(first.start_slot + first.slots + int(300 / far_end.bit_period), rng)
+    second.comma(32)
+    while len(second.codes) < 120:
+        second.frame()
+        second.comma(2)
+    samples = int(phase + (second.start_slot + second.slots + 40) * far_end.bit_period)
+    if response is not None:
+        channel.front_end = line.FrontEnd(*[int(v) if i == 0 else float(v) for i, v in enumerate(front.split(":")[1:])])
+    codes = line.adc_codes(samples, np.zeros(8, dtype=np.int64), [first, second], far_end, channel, seed)
+
+    references = []
+
+    class Recovery(bcr_model.TimingRecovery):
+        def interpolate(self, first_sample):
+            x = first_sample * bcr_model.ONE + self.phase_register
+            on_time = self.count & 1
+            result = super().interpolate(first_sample)
+            if on_time:
+                references.append((x + (self.reference_offset if smoothing else 0)) / 2.0 ** 20 + 8.0)
+            return result
+
+    receiver = bcr_model.Receiver()
+    receiver.timing = Recovery(receiver.settings)
+    receiver.run(np.zeros(16 * len(codes) + 64, dtype=np.int64), np.concatenate((codes, np.full(64, 512))))
+
+    delay = front_end_figures(response)[1] / 12.5 if response is not None else 0.0
+    found = {name: [] for name in SEGMENTS}
+    for t in references:
+        slot = int(np.floor(((t - 8 - delay) / 16 - far_end.phase) / far_end.bit_period))
+        lead = t - (16 * far_end.centre(slot) + 8)
+        for name, (low, high) in zip(SEGMENTS, marks):
+            if low <= slot - first.start_slot < high:
+                found[name].append(lead)
+        if 320 <= slot - second.start_slot < second.slots:
+            found["second burst"].append(lead)
+    return found
+
+
+def patterns(args, front):
+    jobs = [(front, args.ppm, (16.0 * k / args.phases + args.offset) / 16.0, seed, args.smoothing)
+            for seed in args.seeds for k in range(args.phases)]
+    with multiprocessing.Pool(args.jobs) as pool:
+        results = pool.map(run_patterns, jobs)
+    print("design interpolant, line %s, %+g ppm, seeds %s, reference %s: reference after the bit middle as sent, "
+          "every bit" % (front, args.ppm, ",".join(map(str, args.seeds)),
+                         "smoothed 2^-%d" % bcr_model.REFERENCE_GAIN if args.smoothing else "the loop's instant"))
+    every = []
+    for name in SEGMENTS:
+        leads = np.concatenate([np.array(r[name]) for r in results])
+        every.append(leads)
+        print("  %-13s %8.3f to %8.3f, mean %8.3f (%d bits)" % (name, leads.min(), leads.max(), leads.mean(), len(leads)))
+    every = np.concatenate(every)
+    print("  all           %8.3f to %8.3f, span %.3f cycles, centre %.3f"
+          % (every.min(), every.max(), every.max() - every.min(), 0.5 * (every.min() + every.max())))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Recovered phase error and trigger count over far-end phases.")
     parser.add_argument("--interpolator", choices=sorted(INTERPOLATORS), default="cubic")
@@ -297,11 +383,20 @@ def main():
     parser.add_argument("--skip", type=int, default=BITS_SKIPPED, help="bits left out at the start of the burst")
     parser.add_argument("--symmetric", action="store_true",
                         help="clamp the detector's step on its own before the integrator's value is added")
+    parser.add_argument("--traffic", choices=("frames", "patterns"), default="frames",
+                        help="one burst of frames, or every pattern of the burst format (design interpolant only)")
+    parser.add_argument("--seeds", type=lambda text: [int(v) for v in text.split(",")], default=[1, 2, 3],
+                        help="data seeds of --traffic patterns")
     parser.add_argument("--phases", type=int, default=16)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=8)
     args = parser.parse_args()
     front = args.front_end or ("gauss:%g" % args.bandwidth if args.bandwidth else "none")
+    if args.traffic == "patterns":
+        if not front.startswith("bessel:") or args.smoothing not in (0, bcr_model.REFERENCE_GAIN):
+            parser.error("--traffic patterns takes a Bessel front end and the design's reference or none")
+        patterns(args, front)
+        return
 
     offset = args.offset
     if args.lock is not None:

@@ -173,7 +173,7 @@ def bessel_response(order, cutoff_mhz):
 class FrontEnd:
     """Low-pass on the whole ADC input. The far end's pulse passes it as a waveform; the echo
     and the noise, given per sample, are held from half a sample before to half a sample after."""
-    order: int = 4
+    order: int = 6
     cutoff_mhz: float = 1.0
     step: float = 1.0 / 256                    # table step, ADC samples
     span: tuple = (-14.0, 50.0)                # table range, ADC samples
