@@ -54,6 +54,15 @@ proc clock_root {net} {
   return ""
 }
 
+proc drives_clock_mux {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match {*adc_clock_mux*} [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
@@ -204,6 +213,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$source eq "NULL"} {
       set source [odb::dbNet_create $block "[$inst getName]_scan_q"]
       [$inst findITerm Q] connect $source
+    }
+
+    # The divider's output is also the divided clock. Its scan data leaves
+    # through a buffer beside it, so that a long hop to the next flop never
+    # loads the clock net and draws a repair buffer into the clock path.
+    if {[drives_clock_mux $source]} {
+      lassign [centre $inst] x y
+      set tap [new_cell sky130_fd_sc_hd__buf_2 "scan_tap_$chain" $x $y]
+      [$tap findITerm A] connect $source
+      set source [odb::dbNet_create $block "scan_tap_${chain}_net"]
+      [$tap findITerm X] connect $source
     }
     set previous $inst
   }
