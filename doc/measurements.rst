@@ -42,6 +42,7 @@ scripts run in it, with four threads each.
    make measure STAGE=4_cts            # another stage of the flow
    make measure-clocks DB=build/bcr/final.def
    make measure-ir MEASURE_IR_CORNER=ff_n40C_1v95
+   make measure-taps STAGE=4_cts       # latency of each tap's group
 
 ``make measure`` runs all four and fails if any of them fails. The logs,
 the hold-buffer report and the IR files go to ``build/measure/NAME/``,
@@ -113,6 +114,23 @@ clock and the divider's own arrival, which shows where the divider tap sits
 in the ``clk_core`` window. Clock gate cells are not sinks, the flops
 behind them are. A clock net without parasitics fails the run. Each corner
 runs in a session of its own.
+
+Latency by tap
+--------------
+
+``scripts/measure_clock_taps.tcl`` shows where the skew comes from. It
+follows every ``clk_core`` register and bank clock pin up the tree to the
+nearest tap (an instance named ``clock_tap_``), and prints one line for
+each tap: the number of its sinks, the clock at the tap's output, the
+earliest, mean and latest arrival of its sinks, the depth and cells of
+its leaf tree, and the wire lengths into and out of the tap. The
+``clk_adc`` registers are left out, so the divider's tap shows the
+divider alone. Derates are taken off, as for skew.
+
+A database before routing is estimated with met3 clock wires at 0.15 fF/um,
+the figure that extraction gives the tree's long wires and that the
+post-tree hook uses, in place of the platform's 0.21. The script judges
+no target and is not part of ``make measure``.
 
 Utilization
 -----------

@@ -9,7 +9,7 @@ MEASURE_ENV = MEASURE_DB=$(abspath $(DB)) MEASURE_OUT=$(MEASURE_DIR) MEASURE_SDC
   MACRO_VIEWS=$(MACRO_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
 MEASURE_TOOL = $(OPENROAD_EXE) -exit -no_init -threads 4
 
-.PHONY: measure measure-clocks measure-utilization measure-hold-buffers measure-ir
+.PHONY: measure measure-clocks measure-utilization measure-hold-buffers measure-ir measure-taps
 
 # Every measurement runs, and any miss fails the whole.
 measure:
@@ -43,3 +43,11 @@ measure-ir:
 	@mkdir -p $(MEASURE_DIR)
 	set -o pipefail; $(MEASURE_ENV) MEASURE_CORNER=$(MEASURE_IR_CORNER) $(MEASURE_TOOL) scripts/measure_ir.tcl 2>&1 \
 	  | tee $(MEASURE_DIR)/ir.log
+
+# Latency of every tap's group, for judging the tree at one corner. It is
+# not part of measure, since it judges no target.
+MEASURE_TAPS_CORNER ?= ss_100C_1v60
+measure-taps:
+	@mkdir -p $(MEASURE_DIR)
+	set -o pipefail; $(MEASURE_ENV) MEASURE_CORNER=$(MEASURE_TAPS_CORNER) $(MEASURE_TOOL) scripts/measure_clock_taps.tcl 2>&1 \
+	  | tee $(MEASURE_DIR)/taps_$(MEASURE_TAPS_CORNER).log
