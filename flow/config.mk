@@ -49,13 +49,19 @@ export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/padding.tcl
 
 # CLOCK TREE
 # The pre-tree hook builds the trunk, its taps and the trees below them,
-# and the stage only keeps them. The post-tree hook feeds the clock gates
-# and the divider from early taps, reads the constraints again with the
-# tree's latency and repairs timing, so the stage's own repair is skipped.
+# and the stage only keeps them. The post-tree hook feeds the clock gates,
+# late bank pins and the divider from early taps, delays every early group
+# to the latest band column within BCR_TAP_TOLERANCE, reads the
+# constraints again with the tree's latency and repairs timing, so the
+# stage's own repair is skipped. The divider lead is set on the estimate.
+# Routed, the registers come 0.05 to 0.15 ns later than estimated and the
+# divider about 0.03 ns later, so the skew comes out 0.04 to 0.07 ns over
+# the lead.
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
 export CTS_ARGS = -keep_tree
 export BCR_CLOCK_SKEW = 0.3
-export BCR_DIVIDER_LEAD = 0.45
+export BCR_DIVIDER_LEAD = 0.30
+export BCR_TAP_TOLERANCE = 0.03
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export BCR_FLOW_SDC := $(SDC_FILE)
