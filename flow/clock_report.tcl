@@ -42,3 +42,23 @@ puts [format "divider clock pins: %.2f ns slow, %.2f ns fast" \
   [tcl::mathfunc::max {*}[lmap pin $divider {get_property $pin arrival_max_rise}]] \
   [tcl::mathfunc::min {*}[lmap pin $divider {get_property $pin arrival_min_rise}]]]
 sta::redirect_file_end
+
+# WORST SLACK
+# Setup and hold in every scene, shift's as the repair sees them. Reading
+# the constraints again for the modes puts their derates back, and the
+# routed parasitics are read again for shift's scenes. The crossing into
+# clk_adc and the chains' lock-up latches are the hold-critical paths at
+# the fast corner.
+source [file join [file dirname [info script]] modes.tcl]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+sta::redirect_file_begin $::env(REPORTS_DIR)/6_slack.rpt
+foreach scene {slow fast shift_slow shift_fast} {
+  puts [format "%-10s setup %7.3f ns  hold %7.3f ns" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+puts "\nhold from clk_core into clk_adc, fast"
+report_checks -path_delay min -from [get_clocks clk_core] -to [get_clocks clk_adc] -scenes fast -format end
+foreach scene {fast shift_fast} {
+  puts "\nhold into the lock-up latches, $scene"
+  report_checks -path_delay min -to [get_cells scan_lockup_*] -scenes $scene -group_path_count 3 -format end
+}
+sta::redirect_file_end
