@@ -54,7 +54,7 @@ export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/padding.tcl
 # to the latest band column within BCR_TAP_TOLERANCE, reads the
 # constraints again with the tree's latency and repairs timing, so the
 # stage's own repair is skipped. The divider lead is set on the estimate.
-# Routed, the registers come 0.05 to 0.15 ns later than estimated and the
+# Routed, the registers come 0.02 to 0.16 ns later than estimated and the
 # divider about 0.03 ns later, so the skew comes out 0.04 to 0.07 ns over
 # the lead.
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
