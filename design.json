@@ -47,7 +47,9 @@
       "+test=collisions",
       "+test=latency_sweep",
       "+test=tracking",
-      "+test=frame_port"
+      "+test=frame_port",
+      "+test=latency_filtered",
+      "+test=workload_filtered"
     ]
   },
   "spec": "doc/specification.rst",

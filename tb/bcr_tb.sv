@@ -163,6 +163,7 @@ module bcr_tb;
   logic [35:0] instant_mem [0:TRIG_MAX-1];
   bit     instants_known;
   real    case_ppm;
+  bit     case_front_end;     // the case's ADC input passed the front end
 
   int     frame_begin [0:FRAME_MAX-1];
   int     frame_length [0:FRAME_MAX-1];
@@ -344,6 +345,7 @@ module bcr_tb;
         fail($sformatf("%sinstants.hex has fewer than %0d lines", dir, trig_count));
     end
     case_ppm = far_end_ppm_of(name);
+    case_front_end = name == "workload_filtered";
 
     window_count = 0;
     if (file_exists({dir, "resets.hex"})) begin
@@ -647,6 +649,37 @@ module bcr_tb;
     return $sformatf("(%0.3f, %0.3f] cycles at %0.0f ppm", latency_low(ppm), latency_high(ppm), ppm);
   endfunction
 
+  // REFERENCE INSTANT ON THE FRONT-END LINE
+  // The pulse comes REF_CYCLES after the last clk_core edge at or before the reference instant
+  // t_ref, and t_ref - (t_b + REF_LOCK) lies within [low, high] cycles for the far end's offset.
+  localparam int  REF_CYCLES     = 143;
+  localparam real REF_LOCK       = 26.10;   // cycles, at 0 ppm
+  localparam real REF_LOW_ZERO   = -0.45;
+  localparam real REF_HIGH_ZERO  = 0.45;
+  localparam real REF_LOW_SLOW   = -1.6;    // -200 ppm
+  localparam real REF_HIGH_SLOW  = -0.3;
+  localparam real REF_LOW_FAST   = 0.25;    // +200 ppm
+  localparam real REF_HIGH_FAST  = 1.25;
+
+  function automatic real ref_low(input real ppm);
+    return ppm == 0.0 ? REF_LOW_ZERO : ppm < 0.0 ? REF_LOW_SLOW : REF_LOW_FAST;
+  endfunction
+
+  function automatic real ref_high(input real ppm);
+    return ppm == 0.0 ? REF_HIGH_ZERO : ppm < 0.0 ? REF_HIGH_SLOW : REF_HIGH_FAST;
+  endfunction
+
+  // Count of a pulse REF_CYCLES after the last clk_core edge at or before t_b + REF_LOCK + error,
+  // with t_b given in cycles after any clk_core edge. The count is the number of edges after t_b
+  // up to and including that of the pulse.
+  function automatic int ref_count(input real bit_position, input real error);
+    return REF_CYCLES + int'($floor(bit_position + REF_LOCK + error + 1.0e-6)) - int'($floor(bit_position + 1.0e-6));
+  endfunction
+
+  function automatic string ref_bounds_text(input real ppm);
+    return $sformatf("t_ref - t_b - %0.2f in [%0.2f, %0.2f] cycles at %0.0f ppm", REF_LOCK, ref_low(ppm), ref_high(ppm), ppm);
+  endfunction
+
   int  instants_checked;
   real instant_low;
   real instant_high;
@@ -654,6 +687,8 @@ module bcr_tb;
   // Latency of expected trigger index from the middle of its last bit, in clk_core cycles
   function automatic void check_bit_instant(input int index, input longint latency);
     real d;
+    real position;
+    int  count;
     if (!instants_known)
       return;
     d = real'(latency) - real'($signed(instant_mem[index][31:0])) / 256.0;
@@ -662,6 +697,15 @@ module bcr_tb;
     if (instants_checked == 0 || d > instant_high)
       instant_high = d;
     instants_checked++;
+    if (case_front_end) begin
+      position = real'($signed(instant_mem[index][31:0])) / 256.0;
+      count = int'(latency) - int'($floor(position + 1.0e-6));
+      expect_that(count >= ref_count(position, ref_low(case_ppm)) && count <= ref_count(position, ref_high(case_ppm)),
+                  $sformatf("trigger %0d (sample %0d): count %0d from the middle of its last bit, accepted %0d..%0d for %s",
+                            index, trig_mem[index][31:0], count, ref_count(position, ref_low(case_ppm)),
+                            ref_count(position, ref_high(case_ppm)), ref_bounds_text(case_ppm)));
+      return;
+    end
     expect_that(latency_in_bounds(d, case_ppm),
                 $sformatf("trigger %0d (sample %0d): %0.3f cycles after the middle of its last bit, outside %s",
                           index, trig_mem[index][31:0], d, bounds_text(case_ppm)));
@@ -805,7 +849,10 @@ module bcr_tb;
   endfunction
 
   task automatic finish_run();
-    if (instants_checked > 0)
+    if (instants_checked > 0 && case_front_end)
+      note($sformatf("triggers against the middle of their last bit: %0.3f to %0.3f cycles over %0d triggers, each count held to %s",
+                     instant_low, instant_high, instants_checked, ref_bounds_text(case_ppm)));
+    else if (instants_checked > 0)
       note($sformatf("triggers against the middle of their last bit: %0.3f to %0.3f cycles over %0d triggers, bounds %s",
                      instant_low, instant_high, instants_checked, bounds_text(case_ppm)));
     $display("SUMMARY run %s: %0d checks, %0d failed, %0d core resets, %0d frames and %0d triggers seen, %0.1f us simulated",
@@ -1286,7 +1333,7 @@ module bcr_tb;
     return first + (last - first) * (choice % 5) / 4;
   endfunction
 
-  // workload, impulse, ppm_fast, ppm_slow, idle
+  // workload, workload_filtered, impulse, ppm_fast, ppm_slow, idle
   task automatic run_case(input string name, input bit figure, input bit need_ec_taps);
     bit          ok;
     logic [31:0] samples_a;
@@ -2462,6 +2509,7 @@ module bcr_tb;
   int unsigned far_noise_state;
 
   // Each K28.1 queued, with the middle of its last bit and the table row it counts in
+  real    far_last_trigger_ns;
   real    sent_trigger_ns [$];
   int     sent_trigger_row [$];
 
@@ -2478,6 +2526,12 @@ module bcr_tb;
   int     row_edge_high [ROW_MAX];
   bit     row_bounded [ROW_MAX];    // every trigger held to the latency bounds
   real    row_ppm [ROW_MAX];
+  bit     row_ruled [ROW_MAX];      // every count held to the reference-instant rule
+  int     row_accept_low [ROW_MAX];
+  int     row_accept_high [ROW_MAX];
+  real    row_error_low [ROW_MAX];  // t_ref - t_b - REF_LOCK that the counts allow
+  real    row_error_high [ROW_MAX];
+  bit     ruled_table;
   int     latency_seen [int];       // triggers seen at each whole count
 
   // Latency of each trigger of the present row, for the tracking figures
@@ -2521,6 +2575,8 @@ module bcr_tb;
     far_anchor_slot = far_end_slot;
     far_bit_ns = FAR_BIT_NS / (1.0 + ppm * 1.0e-6);
     far_ppm = ppm;
+    if (far_front_end)
+      build_pulse_table();
   endfunction
 
   function automatic int far_level_at(input longint slot);
@@ -2543,21 +2599,284 @@ module bcr_tb;
     return $sqrt(-2.0 * $ln(u1)) * $cos(2.0 * PI * u2);
   endfunction
 
+  // FRONT END
+  // Fourth-order Bessel low-pass ahead of the ADC, delay-normalized, so that its group delay at
+  // DC is 1 / w0. Its state equations take time in units of 1 / w0:
+  // x1' = x2, x2' = x3, x3' = x4, x4' = u - 105 x1 - 105 x2 - 45 x3 - 10 x4, and y = 105 x1.
+  localparam real FRONT_END_MHZ     = 1.0;      // -3 dB point
+  localparam real BESSEL_3DB        = 2.1139;   // -3 dB point of the delay-normalized filter, in w0
+  localparam real FRONT_DELAY_NS    = 336.0;    // group delay at DC
+  localparam real FRONT_DROP_NS     = 23.0;     // group delay lost from DC to 1.25 MHz
+  localparam real FRONT_STOP_DB     = 19.5;     // attenuation at 2.5 MHz
+  localparam int  PULSE_STEPS       = 512;      // table points per bit
+  localparam real PULSE_FROM        = -2.0;     // bits from the centre, ahead of the precursor's edge
+  localparam int  PULSE_BITS        = 10;       // 8 bits after the centre the response is below 2e-7
+  localparam int  HOLD_STEPS        = 64;       // integration steps per sample period
+
+  typedef struct { real x [4]; } front_state_t;
+
+  bit           far_front_end;      // the far end's line passes the front end
+  real          front_w0;           // rad/ns
+  real          pulse_table [0:PULSE_STEPS*PULSE_BITS];
+  real          sample_ns;
+  front_state_t hold_zero [4];      // one sample period from each unit state, input at zero
+  front_state_t hold_one;           // one sample period from rest, input at one
+  front_state_t noise_state;
+  real          noise_time;         // instant of the last sample through the front end
+
+  function automatic front_state_t front_rest();
+    front_state_t s;
+    for (int i = 0; i < 4; i++)
+      s.x[i] = 0.0;
+    return s;
+  endfunction
+
+  function automatic front_state_t front_slope(input front_state_t s, input real u);
+    front_state_t d;
+    d.x[0] = s.x[1];
+    d.x[1] = s.x[2];
+    d.x[2] = s.x[3];
+    d.x[3] = u - 105.0 * s.x[0] - 105.0 * s.x[1] - 45.0 * s.x[2] - 10.0 * s.x[3];
+    return d;
+  endfunction
+
+  function automatic front_state_t front_add(input front_state_t s, input front_state_t d, input real h);
+    front_state_t r;
+    for (int i = 0; i < 4; i++)
+      r.x[i] = s.x[i] + h * d.x[i];
+    return r;
+  endfunction
+
+  // Runge-Kutta step of h / w0 with the input at the start, middle and end of the step
+  function automatic front_state_t front_step(input front_state_t s, input real u_start, input real u_middle,
+                                              input real u_end, input real h);
+    front_state_t k1;
+    front_state_t k2;
+    front_state_t k3;
+    front_state_t k4;
+    front_state_t r;
+    k1 = front_slope(s, u_start);
+    k2 = front_slope(front_add(s, k1, h / 2.0), u_middle);
+    k3 = front_slope(front_add(s, k2, h / 2.0), u_middle);
+    k4 = front_slope(front_add(s, k3, h), u_end);
+    for (int i = 0; i < 4; i++)
+      r.x[i] = s.x[i] + h / 6.0 * (k1.x[i] + 2.0 * k2.x[i] + 2.0 * k3.x[i] + k4.x[i]);
+    return r;
+  endfunction
+
+  function automatic real front_output(input front_state_t s);
+    return 105.0 * s.x[0];
+  endfunction
+
+  function automatic front_state_t front_hold(input front_state_t s, input real u, input real span_ns);
+    int  steps;
+    real h;
+    steps = int'($ceil(span_ns / sample_ns * HOLD_STEPS));
+    if (steps < 1)
+      steps = 1;
+    h = front_w0 * span_ns / steps;
+    for (int i = 0; i < steps; i++)
+      s = front_step(s, u, u, u, h);
+    return s;
+  endfunction
+
+  function automatic front_state_t front_period(input front_state_t s, input real u);
+    front_state_t r;
+    for (int i = 0; i < 4; i++) begin
+      r.x[i] = u * hold_one.x[i];
+      for (int j = 0; j < 4; j++)
+        r.x[i] += s.x[j] * hold_zero[j].x[i];
+    end
+    return r;
+  endfunction
+
+  // Response to one bit's pulse, from PULSE_FROM bits, at the far end's present bit rate
+  function automatic void build_pulse_table();
+    front_state_t s;
+    real          h;
+    real          t;
+    s = front_rest();
+    h = front_w0 * far_bit_ns / PULSE_STEPS;
+    for (int i = 0; i <= PULSE_STEPS * PULSE_BITS; i++) begin
+      pulse_table[i] = front_output(s);
+      t = PULSE_FROM + real'(i) / PULSE_STEPS;
+      s = front_step(s, line_pulse(t), line_pulse(t + 0.5 / PULSE_STEPS), line_pulse(t + 1.0 / PULSE_STEPS), h);
+    end
+  endfunction
+
+  function automatic void build_front_end();
+    front_state_t unit;
+    front_w0 = 2.0 * PI * FRONT_END_MHZ * 1.0e-3 / BESSEL_3DB;
+    sample_ns = 16.0 * core_period;
+    for (int j = 0; j < 4; j++) begin
+      unit = front_rest();
+      unit.x[j] = 1.0;
+      hold_zero[j] = front_hold(unit, 0.0, sample_ns);
+    end
+    hold_one = front_hold(front_rest(), 1.0, sample_ns);
+    noise_state = front_rest();
+    noise_time = -1.0;
+    build_pulse_table();
+  endfunction
+
+  // Each noise value is held over the interval that ends at its own sample, which after a core
+  // reset is longer than a sample period.
+  function automatic real front_end_noise(input real t, input real value);
+    real span;
+    span = t - noise_time;
+    if (noise_time < 0.0 || (span > sample_ns - 1.0e-3 && span < sample_ns + 1.0e-3))
+      noise_state = front_period(noise_state, value);
+    else if (span > 0.0)
+      noise_state = front_hold(noise_state, value, span);
+    noise_time = t;
+    return front_output(noise_state);
+  endfunction
+
+  function automatic real front_end_line(input real t);
+    longint nearest;
+    real    line;
+    real    position;
+    int     index;
+    int     level;
+
+    nearest = far_slot_at(t);
+    line = 0.0;
+    for (longint slot = nearest - 8; slot <= nearest + 2; slot++) begin
+      level = far_level_at(slot);
+      if (level != 0) begin
+        position = ((t - far_centre(slot)) / far_bit_ns - PULSE_FROM) * PULSE_STEPS;
+        index = int'($floor(position));
+        if (index >= 0 && index < PULSE_STEPS * PULSE_BITS)
+          line += real'(level) * (pulse_table[index] + (position - index) * (pulse_table[index + 1] - pulse_table[index]));
+      end
+    end
+    return line;
+  endfunction
+
+  // Group delay of the transfer function at f_mhz, from the phase of its denominator
+  function automatic real front_delay_ns(input real f_mhz);
+    real x;
+    real re;
+    real im;
+    real re_slope;
+    real im_slope;
+    x = 2.0 * PI * f_mhz * 1.0e-3 / front_w0;
+    re = x ** 4 - 45.0 * x ** 2 + 105.0;
+    im = 105.0 * x - 10.0 * x ** 3;
+    re_slope = 4.0 * x ** 3 - 90.0 * x;
+    im_slope = 105.0 - 30.0 * x ** 2;
+    return (re * im_slope - im * re_slope) / (re * re + im * im) / front_w0;
+  endfunction
+
+  // The filter as integrated: DC gain and 50% point of the step, attenuation of a sine at
+  // 2.5 MHz, and the pulse's area and centroid against the line's. The group delay comes from
+  // the transfer function itself.
+  function automatic void check_front_end();
+    front_state_t s;
+    real h_ns;
+    real y;
+    real y_last;
+    real half_ns;
+    real in_phase;
+    real quadrature;
+    real stop_db;
+    real area_line;
+    real area_pulse;
+    real centre_line;
+    real centre_pulse;
+    real t;
+    real shift_ns;
+    real noise_gain;
+
+    h_ns = 0.25;
+    s = front_rest();
+    y_last = 0.0;
+    half_ns = -1.0;
+    for (int i = 1; i <= 12000; i++) begin
+      s = front_step(s, 1.0, 1.0, 1.0, front_w0 * h_ns);
+      y = front_output(s);
+      if (half_ns < 0.0 && y >= 0.5)
+        half_ns = h_ns * (i - 1 + (0.5 - y_last) / (y - y_last));
+      y_last = y;
+    end
+    expect_that(y > 0.999 && y < 1.001, $sformatf("front end: step settles at %0.5f, expected a DC gain of 1", y));
+    expect_that(half_ns > FRONT_DELAY_NS - 10.0 && half_ns < FRONT_DELAY_NS + 10.0,
+                $sformatf("front end: step crosses 50%% at %0.1f ns, expected within 10 ns of %0.0f ns", half_ns, FRONT_DELAY_NS));
+
+    s = front_rest();
+    in_phase = 0.0;
+    quadrature = 0.0;
+    for (int i = 0; i < 24000; i++) begin
+      t = h_ns * i;
+      s = front_step(s, $sin(2.0 * PI * 2.5e-3 * t), $sin(2.0 * PI * 2.5e-3 * (t + h_ns / 2.0)),
+                     $sin(2.0 * PI * 2.5e-3 * (t + h_ns)), front_w0 * h_ns);
+      if (i >= 8000) begin
+        in_phase += front_output(s) * $sin(2.0 * PI * 2.5e-3 * (t + h_ns));
+        quadrature += front_output(s) * $cos(2.0 * PI * 2.5e-3 * (t + h_ns));
+      end
+    end
+    stop_db = -20.0 * $log10(2.0 / 16000.0 * $sqrt(in_phase * in_phase + quadrature * quadrature));
+    expect_that(stop_db > FRONT_STOP_DB - 0.1 && stop_db < FRONT_STOP_DB + 0.1,
+                $sformatf("front end: %0.2f dB down at 2.5 MHz, expected %0.1f", stop_db, FRONT_STOP_DB));
+
+    expect_that(front_delay_ns(0.0) > FRONT_DELAY_NS - 1.0 && front_delay_ns(0.0) < FRONT_DELAY_NS + 1.0,
+                $sformatf("front end: group delay %0.1f ns at DC, expected %0.0f", front_delay_ns(0.0), FRONT_DELAY_NS));
+    expect_that(front_delay_ns(0.0) - front_delay_ns(1.25) > FRONT_DROP_NS - 1.0 &&
+                front_delay_ns(0.0) - front_delay_ns(1.25) < FRONT_DROP_NS + 1.0,
+                $sformatf("front end: group delay %0.1f ns less at 1.25 MHz than at DC, expected %0.0f",
+                          front_delay_ns(0.0) - front_delay_ns(1.25), FRONT_DROP_NS));
+
+    area_line = 0.0;
+    area_pulse = 0.0;
+    centre_line = 0.0;
+    centre_pulse = 0.0;
+    for (int i = 0; i <= PULSE_STEPS * PULSE_BITS; i++) begin
+      t = PULSE_FROM + real'(i) / PULSE_STEPS;
+      area_line += line_pulse(t) / PULSE_STEPS;
+      area_pulse += pulse_table[i] / PULSE_STEPS;
+      centre_line += t * line_pulse(t) / PULSE_STEPS;
+      centre_pulse += t * pulse_table[i] / PULSE_STEPS;
+    end
+    shift_ns = (centre_pulse / area_pulse - centre_line / area_line) * far_bit_ns;
+    expect_that(area_pulse / area_line > 0.999 && area_pulse / area_line < 1.001,
+                $sformatf("front end: pulse area %0.4f bits against %0.4f on the line", area_pulse, area_line));
+    expect_that(shift_ns > front_delay_ns(0.0) - 0.5 && shift_ns < front_delay_ns(0.0) + 0.5,
+                $sformatf("front end: pulse centroid %0.1f ns after the line's, group delay %0.1f ns", shift_ns, front_delay_ns(0.0)));
+
+    noise_gain = 0.0;
+    s = hold_one;
+    for (int k = 0; k < 64; k++) begin
+      noise_gain += front_output(s) ** 2;
+      s = front_period(s, 0.0);
+    end
+    note($sformatf("front end: step settles at %0.4f and crosses 50%% at %0.1f ns, %0.2f dB down at 2.5 MHz, group delay %0.1f ns at DC and %0.1f ns less at 1.25 MHz",
+                   y, half_ns, stop_db, front_delay_ns(0.0), front_delay_ns(0.0) - front_delay_ns(1.25)));
+    note($sformatf("front end: pulse area %0.4f bits (line %0.4f), centroid %0.1f ns after the line's, held noise %0.2f codes rms",
+                   area_pulse, area_line, shift_ns, FAR_NOISE * $sqrt(noise_gain)));
+  endfunction
+
   // The pulse reaches from one bit before its centre to four after.
   function automatic logic [9:0] far_adc_code(input real t);
     longint nearest;
     real    line;
+    real    noise;
     int     level;
     int     code;
 
-    nearest = far_slot_at(t);
-    line = 0.0;
-    for (longint slot = nearest - 5; slot <= nearest + 3; slot++) begin
-      level = far_level_at(slot);
-      if (level != 0)
-        line += real'(level) * line_pulse((t - far_centre(slot)) / far_bit_ns);
+    if (far_front_end) begin
+      line = front_end_line(t);
+      noise = front_end_noise(t, FAR_NOISE * far_gauss());
+    end else begin
+      nearest = far_slot_at(t);
+      line = 0.0;
+      for (longint slot = nearest - 5; slot <= nearest + 3; slot++) begin
+        level = far_level_at(slot);
+        if (level != 0)
+          line += real'(level) * line_pulse((t - far_centre(slot)) / far_bit_ns);
+      end
+      noise = FAR_NOISE * far_gauss();
     end
-    code = int'($floor(512.0 + FAR_OFFSET + FAR_AMPLITUDE * line + FAR_NOISE * far_gauss() + 0.5));
+    code = int'($floor(512.0 + FAR_OFFSET + FAR_AMPLITUDE * line + noise + 0.5));
     if (code < 0)
       code = 0;
     if (code > 1023)
@@ -2602,6 +2921,7 @@ module bcr_tb;
   endfunction
 
   function automatic void far_trigger();
+    far_last_trigger_ns = far_centre(far_end_slot + 9);
     sent_trigger_ns.push_back(far_centre(far_end_slot + 9));
     sent_trigger_row.push_back(row);
     far_send(K28_1, 1'b1);
@@ -2704,6 +3024,11 @@ module bcr_tb;
     row_sum[row] = 0.0;
     row_bounded[row] = 1'b0;
     row_ppm[row] = far_ppm;
+    row_ruled[row] = 1'b0;
+    row_accept_low[row] = 1 << 30;
+    row_accept_high[row] = -(1 << 30);
+    row_error_low[row] = 1.0e9;
+    row_error_high[row] = -1.0e9;
     fit_time.delete();
     fit_latency.delete();
   endfunction
@@ -2720,6 +3045,10 @@ module bcr_tb;
     int     count;
     int     from_edge;
     int     r;
+    real    position;
+    int     accept_low;
+    int     accept_high;
+    real    error_low;
 
     t_trig = last_core_rise;
     drop_missed_triggers(t_trig);
@@ -2752,6 +3081,21 @@ module bcr_tb;
       expect_that(latency_in_bounds(latency, row_ppm[r]),
                   $sformatf("trigger of row %s %0.3f cycles after the middle of its last bit, outside %s",
                             row_label[r], latency, bounds_text(row_ppm[r])));
+
+    // The count also places t_ref within one cycle, which the table prints as an error range.
+    if (row_ruled[r]) begin
+      position = (centre - t_trig) / core_period;
+      accept_low = ref_count(position, ref_low(row_ppm[r]));
+      accept_high = ref_count(position, ref_high(row_ppm[r]));
+      expect_that(count >= accept_low && count <= accept_high,
+                  $sformatf("trigger of row %s: count %0d (%0.3f cycles) from the middle of its last bit, accepted %0d..%0d for %s",
+                            row_label[r], count, latency, accept_low, accept_high, ref_bounds_text(row_ppm[r])));
+      error_low = real'(count - REF_CYCLES + int'($floor(position + 1.0e-6))) - position - REF_LOCK;
+      if (accept_low < row_accept_low[r]) row_accept_low[r] = accept_low;
+      if (accept_high > row_accept_high[r]) row_accept_high[r] = accept_high;
+      if (error_low < row_error_low[r]) row_error_low[r] = error_low;
+      if (error_low + 1.0 > row_error_high[r]) row_error_high[r] = error_low + 1.0;
+    end
     if (row_triggers[r] == 0) begin
       row_low[r] = latency;
       row_high[r] = latency;
@@ -2781,6 +3125,10 @@ module bcr_tb;
   endfunction
 
   function automatic void print_latency_table();
+    if (ruled_table) begin
+      print_ruled_table();
+      return;
+    end
     $display("LATENCY %-40s %8s  %-22s %-9s %s", "row", "triggers", "(t_trig - t_bit) / T", "count", "from clk_adc edge");
     for (int r = 0; r < row_count; r++) begin
       if (row_triggers[r] == 0)
@@ -2789,6 +3137,20 @@ module bcr_tb;
         $display("LATENCY %-40s %8d  %-22s %-9s %s", row_label[r], row_triggers[r],
                  $sformatf("%0.2f..%0.2f", row_low[r], row_high[r]),
                  range_text(row_count_low[r], row_count_high[r]), range_text(row_edge_low[r], row_edge_high[r]));
+    end
+  endfunction
+
+  function automatic void print_ruled_table();
+    $display("LATENCY %-36s %8s  %-16s %-9s %-9s %-10s %s", "row", "triggers", "(t_trig - t_b) / T", "count", "accepted",
+             "from edge", "t_ref - t_b - lambda");
+    for (int r = 0; r < row_count; r++) begin
+      if (row_triggers[r] == 0)
+        $display("LATENCY %-36s %8d  %-16s %-9s %-9s %-10s %s", row_label[r], 0, "-", "-", "-", "-", "-");
+      else
+        $display("LATENCY %-36s %8d  %-16s %-9s %-9s %-10s %s", row_label[r], row_triggers[r],
+                 $sformatf("%0.2f..%0.2f", row_low[r], row_high[r]), range_text(row_count_low[r], row_count_high[r]),
+                 range_text(row_accept_low[r], row_accept_high[r]), range_text(row_edge_low[r], row_edge_high[r]),
+                 $sformatf("%0.2f..%0.2f", row_error_low[r], row_error_high[r]));
     end
   endfunction
 
@@ -2804,6 +3166,14 @@ module bcr_tb;
     trig_mode = EXPECT_LINE;
     latency_seen.delete();
     watchdog_deadline = $realtime + 10.0e6;
+  endtask
+
+  task automatic start_filtered_line(input real first_centre_ns);
+    start_line(first_centre_ns);
+    far_front_end = 1'b1;
+    ruled_table = 1'b1;
+    build_front_end();
+    check_front_end();
   endtask
 
   // LATENCY SWEEP
@@ -3066,6 +3436,207 @@ module bcr_tb;
     finish_run();
   endtask
 
+  // LATENCY ON THE FRONT-END LINE
+  // The sweep again, with the far end through the front end and each phase placed so that
+  // t_b + REF_LOCK lies half a cycle after a clk_core edge. Then a row pair at each of -200 and
+  // +200 ppm from a core reset, in which the far end's instant drifts across clk_core edges.
+  localparam int  FILTERED_SLIDE       = 20;    // K28.5 after a slip, for nine slides and ALIGN_N
+  localparam int  FILTERED_TRIGGERS    = 3;
+  localparam int  DRIFT_TRIGGERS       = 16;    // one every 4 code groups, 4 cycles of drift at 200 ppm
+  localparam int  DRIFT_SLIDE_TRIGGERS = 8;
+  localparam real DRIFT_LEAST          = 4.0;   // cycles that t_b must cross in a row pair
+
+  int filtered_sent;
+
+  function automatic void filtered_segment(input string label, input bit with_frame);
+    new_row(label);
+    row_ruled[row] = 1'b1;
+    for (int i = 0; i < FILTERED_TRIGGERS; i++) begin
+      far_trigger();
+      far_comma(1);
+    end
+    filtered_sent += FILTERED_TRIGGERS;
+    if (with_frame) begin
+      far_frame(row, 1, 1'b1);
+      far_comma(2);
+    end
+  endfunction
+
+  task automatic note_silent_rows(input int first);
+    logic [31:0] status;
+    for (int r = first; r < row_count; r++) begin
+      if (row_triggers[r] == 0) begin
+        read_status(status);
+        note($sformatf("no trigger in row %s, STATUS %h (burst %b, aligned %b)", row_label[r], status,
+                       status[STATUS_BURST], status[STATUS_ALIGNED]));
+      end
+    end
+  endtask
+
+  task automatic filtered_point(input int k, input int r);
+    real    target;
+    real    measured;
+    real    lock_phase;
+    string  name;
+    longint start;
+    int     first;
+
+    target = k + 0.5 - REF_LOCK + 16.0 * (r % 2);
+    target -= 32.0 * $floor(target / 32.0);
+    name = $sformatf("phase %4.1f/16 side %0d reset %0d", target - 16.0 * $floor(target / 16.0), r % 2, r);
+
+    assert_core_reset();
+    #(157.3 + 61.1 * r + 3.7 * k);
+    do
+      @(posedge clk_core);
+    while (!same_phase(bit_phase($realtime + RELEASE_TO_ADC * core_period), target));
+    #(1.3);
+    release_core_reset();
+    wait_reference();
+    measured = bit_phase(first_edge_ns);
+    lock_phase = measured + REF_LOCK - $floor(measured + REF_LOCK);
+    expect_that(same_phase(measured, target) && lock_phase > 0.49 && lock_phase < 0.51,
+                $sformatf("precondition: bit middle %0.3f cycles after the first clk_adc edge, expected %0.3f, with t_b + %0.2f at %0.3f of a cycle",
+                          measured, target, REF_LOCK, lock_phase));
+
+    wait_passes(PREAMBLE * GROUP_PASSES);
+    first = row_count;
+    filtered_segment({name, " reset"}, 1'b0);
+
+    // The code errors follow the triggers in the queue, so the triggers pass while aligned.
+    far_invalid(4);
+    far_slip(1 + (k + 2 * r) % 9);
+    start = far_end_slot;
+    wait_until_ns(far_centre(start) + FILTERED_SLIDE * 10.0 * far_bit_ns);
+    filtered_segment({name, " slide"}, r % 2 == 1);
+    wait_queue_received();
+    note_silent_rows(first);
+    check_counters(0, 1'b0);
+    expect_register(ADDR_CODE_ERRORS, 32'd4, "CODE_ERRORS after one loss of alignment");
+    expect_register(ADDR_ALIGN_LOSSES, 32'd1, "ALIGN_LOSSES after one loss of alignment");
+  endtask
+
+  // The offset changes while the core is in reset, and the far end keeps sending.
+  task automatic drift_rows(input real ppm, input int i, output real settle_bits, output real drift);
+    real    release_ns;
+    real    first_ns;
+    real    span;
+    longint start;
+    int     first;
+
+    assert_core_reset();
+    far_set_ppm(ppm);
+    #(211.3 + 17.9 * i);
+    release_core_reset();
+    release_ns = $realtime;
+    wait_reference();
+    wait_until_ns(far_centre(far_anchor_slot) + PREAMBLE * 10.0 * far_bit_ns);
+
+    first = row_count;
+    new_row({signed_text(ppm, 0), " ppm reset"});
+    row_ruled[row] = 1'b1;
+    first_ns = far_centre(far_end_slot + 9);
+    settle_bits = (first_ns - release_ns) / far_bit_ns;
+    send_triggers(DRIFT_TRIGGERS, 4, 1'b0);
+
+    far_invalid(4);
+    far_slip(3 + i);
+    start = far_end_slot;
+    wait_until_ns(far_centre(start) + FILTERED_SLIDE * 10.0 * far_bit_ns);
+    new_row({signed_text(ppm, 0), " ppm slide"});
+    row_ruled[row] = 1'b1;
+    send_triggers(DRIFT_SLIDE_TRIGGERS, 4, 1'b0);
+    filtered_sent += DRIFT_TRIGGERS + DRIFT_SLIDE_TRIGGERS;
+    note_silent_rows(first);
+
+    // Drift of t_b against the clk_core edges between the first and last trigger
+    span = far_last_trigger_ns - first_ns;
+    drift = span / core_period - 32.0 * $floor(span / far_bit_ns + 0.5);
+    expect_that(drift >= DRIFT_LEAST || drift <= -DRIFT_LEAST,
+                $sformatf("precondition: far end at %s ppm drifted %0.2f cycles against clk_core, expected %0.1f or more",
+                          signed_text(ppm, 0), drift, DRIFT_LEAST));
+    check_counters(0, 1'b0);
+    expect_register(ADDR_CODE_ERRORS, 32'd4, "CODE_ERRORS after one loss of alignment");
+    expect_register(ADDR_ALIGN_LOSSES, 32'd1, "ALIGN_LOSSES after one loss of alignment");
+  endtask
+
+  task automatic run_latency_filtered();
+    real   lock_offset;
+    real   ppm_list [0:1];
+    real   settle_bits [0:1];
+    real   drift [0:1];
+    real   error_low;
+    real   error_high;
+    int    triggers;
+    int    zero_low;
+    int    zero_high;
+    int    accept_low;
+    int    accept_high;
+    string text;
+
+    lock_offset = 0.5 - REF_LOCK;
+    start_filtered_line(core_period * (0.5 + lock_offset - $floor(lock_offset)));
+    filtered_sent = 0;
+    power_up();
+    far_begin_burst(0);
+    for (int k = 0; k < SWEEP_PHASES; k++) begin
+      for (int r = 0; r < SWEEP_RESETS; r++) begin
+        watchdog_deadline = $realtime + 4.0e6;
+        filtered_point(k, r);
+      end
+    end
+
+    ppm_list = '{-200.0, 200.0};
+    for (int i = 0; i < 2; i++) begin
+      watchdog_deadline = $realtime + 8.0e6;
+      drift_rows(ppm_list[i], i, settle_bits[i], drift[i]);
+    end
+
+    print_latency_table();
+    zero_low = 1 << 30;
+    zero_high = -(1 << 30);
+    accept_low = 1 << 30;
+    accept_high = -(1 << 30);
+    for (int r = 0; r < row_count; r++) begin
+      if (row_triggers[r] > 0 && row_ppm[r] == 0.0) begin
+        if (row_count_low[r] < zero_low) zero_low = row_count_low[r];
+        if (row_count_high[r] > zero_high) zero_high = row_count_high[r];
+      end
+      if (row_accept_low[r] < accept_low) accept_low = row_accept_low[r];
+      if (row_accept_high[r] > accept_high) accept_high = row_accept_high[r];
+    end
+    text = "";
+    foreach (latency_seen[count])
+      text = {text, $sformatf(" %0d (%0d triggers)", count, latency_seen[count])};
+    $display("LATENCY %-36s %8d  %-16s %-9s %-9s", "all rows", line_triggers,
+             $sformatf("%0.2f..%0.2f", line_low, line_high), range_text(latency_min, latency_max), range_text(accept_low, accept_high));
+    $display("LATENCY %-36s %8s  counts%s", "all rows", "", text);
+
+    for (int i = 0; i < 2; i++) begin
+      error_low = 1.0e9;
+      error_high = -1.0e9;
+      triggers = 0;
+      for (int r = 0; r < row_count; r++) begin
+        if (row_triggers[r] > 0 && row_ppm[r] == ppm_list[i]) begin
+          if (row_error_low[r] < error_low) error_low = row_error_low[r];
+          if (row_error_high[r] > error_high) error_high = row_error_high[r];
+          triggers += row_triggers[r];
+        end
+      end
+      $display("TRACKING front-end line, far end %s ppm: t_ref - t_b - %0.2f within %s..%s cycles over %0d triggers, bounds %s..%s, first trigger %0.0f bits after the core reset, t_b drifted %s cycles",
+               signed_text(ppm_list[i], 0), REF_LOCK, signed_text(error_low, 2), signed_text(error_high, 2), triggers,
+               signed_text(ref_low(ppm_list[i]), 2), signed_text(ref_high(ppm_list[i]), 2), settle_bits[i], signed_text(drift[i], 2));
+    end
+
+    expect_that(triggers_matched == filtered_sent, $sformatf("%0d of %0d triggers seen", triggers_matched, filtered_sent));
+    if (zero_low > zero_high)
+      fail("no trigger counted at 0 ppm");
+    else
+      expect_that(zero_low == zero_high, $sformatf("trigger latency at 0 ppm takes counts %0d to %0d", zero_low, zero_high));
+    check_all_delivered();
+    finish_run();
+  endtask
+
   // FRAME PORT
   task automatic poll_status(input int field, input bit level, output logic [31:0] status);
     int polls;
@@ -3257,7 +3828,7 @@ module bcr_tb;
 
     case (test_name)
       "workload", "impulse", "ppm_fast", "ppm_slow", "idle", "reset_core", "reset_reg", "latency", "collisions",
-      "latency_sweep", "tracking", "frame_port":
+      "latency_sweep", "tracking", "frame_port", "latency_filtered", "workload_filtered":
         run_selected = 1'b1;
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -3269,8 +3840,10 @@ module bcr_tb;
   // Each run has its own process, which keeps the simulator's build small.
   initial begin
     wait (run_selected);
-    if (test_name == "workload" || test_name == "impulse" || test_name == "ppm_fast" || test_name == "ppm_slow" || test_name == "idle")
-      run_case(test_name, test_name == "workload", test_name == "workload" || test_name == "impulse");
+    if (test_name == "workload" || test_name == "impulse" || test_name == "ppm_fast" || test_name == "ppm_slow" ||
+        test_name == "idle" || test_name == "workload_filtered")
+      run_case(test_name, test_name == "workload" || test_name == "workload_filtered",
+               test_name == "workload" || test_name == "impulse" || test_name == "workload_filtered");
   end
 
   initial begin
@@ -3313,6 +3886,12 @@ module bcr_tb;
     wait (run_selected);
     if (test_name == "frame_port")
       run_frame_port();
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "latency_filtered")
+      run_latency_filtered();
   end
 
 endmodule
