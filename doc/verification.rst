@@ -6,10 +6,9 @@ written from the specification and the interface document, against a
 bit-exact reference model (``model/``) in Python. The model generates the
 stimulus and the expected results of each case into ``tests/cases/``, and the
 generated files are committed with the generator. The testbench runs in
-Verilator and in the simulator, with a watchdog. It has twelve runs, which
-take about 60 s together in Verilator, two thirds of it in
-``test=latency_sweep`` and ``test=tracking``. Each run but the listed miss
-ends ``BENCH PASS``.
+Verilator and in the simulator, with a watchdog. It has fourteen runs, and
+their times are given under Run times. Each run but the listed misses ends
+``BENCH PASS``.
 
 Time reference
 --------------
@@ -74,7 +73,9 @@ Each case is a folder ``tests/cases/NAME/`` of ``$readmemh`` files.
      - 8 hex digits
      - for each line of ``triggers.hex``, the middle of the K28.1's last
        bit after the ``clk_adc`` edge of that sample, in 1/256 of a
-       ``clk_core`` cycle, two's complement
+       ``clk_core`` cycle, two's complement. In a case behind the front
+       end (``workload_filtered``), the nominal reference instant
+       ``t_b + LAMBDA`` instead
 
 A case freezes the canceller by ending its forward stream: with every
 reference sample zero, ``sgn(x)`` is zero and no tap changes two passes
@@ -93,13 +94,17 @@ with the offset from ``instants.hex``, must also lie within the bounds of
 the specification (Trigger latency) for the case's far-end offset. The
 ``ppm_fast`` and ``ppm_slow`` cases take the bounds of +200 and -200 ppm,
 and every other case those of 0 ppm. The second check runs in every run
-that reads a case with triggers.
+that reads a case with triggers. In a case behind the front end the count
+from the ``clk_adc`` edge must instead lie in the accepted set of the
+reference-instant rule (below), taken at the instant that ``instants.hex``
+gives.
 
 Far end in the bench
 --------------------
 
-Three runs (``latency_sweep``, ``tracking`` and ``frame_port``) build the
-far end inside the testbench instead of reading a case. It sends NRZ bits
+Four runs (``latency_sweep``, ``tracking``, ``frame_port`` and
+``latency_filtered``) build the far end inside the testbench instead of
+reading a case. It sends NRZ bits
 at 2.5 Mb/s on its own bit clock, in continuous time, with an optional
 offset in ppm. Bit ``n`` has its middle at a fixed time plus ``n`` bit
 periods, whatever the block does. The line uses the facts of the model's
@@ -181,6 +186,101 @@ The check passes when the range meets ``f`` +- 20 ppm, so its tolerance is
 the specification's bound plus the measurement error. It also fails when
 the range is wider than 20 ppm, which a hold cut short gives.
 
+Front end
+~~~~~~~~~
+
+The interface document (ADC input) requires a band-limited ADC input, and
+the reference front end is a 4th-order Bessel low-pass at 1.0 MHz on the
+far end, the echo and the noise alike. ``test=latency_filtered`` passes
+the bench's line through it, and the other line runs keep the line above.
+
+We integrate the filter's state equations with a fourth-order Runge-Kutta
+step. At the start of the run the testbench computes the response to one
+bit's pulse at 512 points a bit, from 2 bits before its centre to 8 after,
+and computes it again whenever the far end's bit rate changes. The line at
+a ``clk_adc`` edge is the sum of the responses of the bits around it, read
+from that table with linear interpolation. Each noise value is held from
+half a sample before its sample to half a sample after (during a core
+reset, until the next value starts) and passes the same filter. Offset,
+amplitude, quantization and clipping are those of the line above. The
+2 codes rms of noise leave the filter at 1.24 codes rms.
+
+The run first checks the filter as the testbench integrates it, and prints
+the figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - accepted
+     - seen
+   * - step response, final value (DC gain)
+     - 1 +- 0.001
+     - 1.0000
+   * - step response, 50% point
+     - within 10 ns of the 336 ns group delay
+     - 329.4 ns
+   * - attenuation of a 2.5 MHz sine
+     - 19.5 +- 0.1 dB
+     - 19.52 dB
+   * - group delay at DC, from the transfer function
+     - 336 +- 1 ns
+     - 336.4 ns
+   * - group delay lost from DC to 1.25 MHz
+     - 23 +- 1 ns
+     - 23.3 ns
+   * - area of the filtered pulse against the line's
+     - 1 +- 0.001
+     - 1.3500 against 1.3500 bits
+   * - centroid of the filtered pulse after the line's
+     - the group delay at DC +- 0.5 ns
+     - 336.4 ns
+
+Trigger latency on the front-end line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Behind the front end the specification (Trigger latency) places each
+trigger ``K`` cycles after the last ``clk_core`` edge at or before a
+reference instant ``t_ref``, and bounds ``t_ref - (t_b + LAMBDA)`` to an
+interval ``[LOW, HIGH]`` for each far-end offset. A count is accepted when
+the rule gives it for some error in that interval. The count grows with the
+error, so the accepted set runs from the count at ``LOW`` to the count at
+``HIGH``, and the testbench works it out for each trigger from where
+``t_b`` lies between ``clk_core`` edges. ``K``, ``LAMBDA`` and the bounds
+are kept together at the head of the testbench's rule (section REFERENCE
+INSTANT ON THE FRONT-END LINE).
+
+``test=latency_filtered`` repeats the sweep on the front-end line:
+
+* The far end's bits are placed so that ``t_b + LAMBDA`` lies half a cycle
+  after a ``clk_core`` edge, so at 0 ppm the accepted set is one count.
+  Each core reset is released so that the bit middle lies
+  ``k + 0.5 - LAMBDA`` cycles after the first ``clk_adc`` edge, modulo one
+  bit, for ``k`` = 0 to 15, which steps it through a whole sample one
+  cycle at a time. A precondition checks the placement to 0.01 cycle.
+* Each phase gets two resets, on alternate samples of the bit. After each
+  reset the run waits for 164 K28.5, sends three K28.1, four invalid code
+  groups and 1 to 9 stray bits, and after 20 K28.5 at the new boundary
+  three more K28.1. Every second reset adds a frame.
+* Then the far end moves to -200 and to +200 ppm, each time during a core
+  reset. After the same preamble a K28.1 goes out every 4 code groups, 16
+  of them, then a slide, and 8 more. The first counted trigger comes
+  1,790 bits (-200 ppm) and 1,781 bits (+200 ppm) after the core reset is
+  released, and over the two rows ``t_b`` drifts 8.3 cycles against the
+  ``clk_core`` edges. A precondition asks for 4 cycles.
+* The run fails on a count outside the accepted set, on a K28.1 without a
+  pulse within 640 cycles and a pulse without a K28.1, on a total that
+  differs from the triggers sent, and on a second count over the 0 ppm
+  rows.
+
+The ``LATENCY`` table gives each row's triggers, their continuous latency
+from ``t_b``, the counts seen, the accepted counts, the count from the
+nearest ``clk_adc`` edge, and the range of ``t_ref - t_b - LAMBDA`` that
+the counts allow, since each count places ``t_ref`` within one cycle. Its
+last lines give the whole run and the number of triggers at each count. A
+``TRACKING`` line for each offset gives that range over both of its rows
+against the bounds, which is the tracking check on the front-end line.
+
 Runs
 ----
 
@@ -249,9 +349,72 @@ Runs
        no free entries, a trigger while the FIFO is full, and a core reset in
        the middle of a frame followed by a frame in the next burst
      - S3, S4
+   * - ``test=latency_filtered``
+     - trigger latency on the front-end line over 16 far-end phases, 32
+       core resets and 32 slides, then -200 and +200 ppm rows that drift
+       across ``clk_core`` edges. Every count within the accepted set of the
+       reference-instant rule, one count at 0 ppm, every trigger seen
+       (``LATENCY`` and ``TRACKING`` lines)
+     - requirement 6, R3
+   * - ``test=workload_filtered``
+     - the workload behind the front end, from its own case, run as
+       ``test=workload`` runs its case, ``FIGURE cycles_per_sample``
+       included, with each trigger held to the reference-instant rule
+     - R7, R8
 
 A short four-state run in the simulator shows that no control output is
 unknown after reset (R6).
+
+Run times
+---------
+
+Sign-off's testbench check asks for all runs together within 40 s, because
+gate simulation and mutants repeat them. We measured the runs in Verilator
+on the shared machine, whose load moves a run's time by up to a third
+(``test=latency_sweep`` took between 10.3 and 14.5 s on the same build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time (s)
+   * - ``test=workload``
+     - 1.0
+   * - ``test=impulse``
+     - 0.2
+   * - ``test=reset_core``
+     - 1.2
+   * - ``test=reset_reg``
+     - 0.9
+   * - ``test=latency``
+     - 1.1
+   * - ``test=ppm_fast``
+     - 0.9
+   * - ``test=ppm_slow``
+     - 0.6
+   * - ``test=idle``
+     - 1.0
+   * - ``test=collisions``
+     - 1.0
+   * - ``test=latency_sweep``
+     - 9.7
+   * - ``test=tracking``
+     - 15.2
+   * - ``test=frame_port``
+     - 1.4
+   * - ``test=latency_filtered``
+     - 12.0
+   * - ``test=workload_filtered``
+     - 1.1
+   * - all fourteen
+     - 47.4
+
+The runs take 47.4 s together, 7.4 s over the 40 s that sign-off allows.
+The twelve runs before the front end took 34.3 s in this measurement and
+41.6 s in an earlier one, so they were over the limit already. Most of
+``test=latency_filtered`` is the 164 K28.5 that each of its 34 core resets
+must wait for (22 of its 31 ms of simulated time), so it can't be much
+shorter with two resets a phase.
 
 Checks in the new runs
 ----------------------
@@ -273,6 +436,12 @@ Checks in the new runs
 * Tracking: every trigger after the preamble within the latency bounds,
   and the held loop within 20 ppm of the far end's offset after
   30,000 bits, with its measurement error of at most 10 ppm.
+* Front end: the seven figures of the filter as integrated (Front end).
+* Reference instant: ``test=latency_filtered`` and
+  ``test=workload_filtered`` hold every count to the accepted set of the
+  rule. ``test=latency_filtered`` also fails on a missing or extra trigger
+  and on a second count at 0 ppm, with preconditions on the placement of
+  ``t_b + LAMBDA`` and on the drift at +-200 ppm.
 
 Each of these checks was seen to fail once: with the trigger window cut
 to 100 cycles, with an expected drop count of 2 or an expected
@@ -291,8 +460,65 @@ bounds in ``test=latency_sweep`` and ``test=tracking`` failed with ``eps``
 bounded to 0.1 of a sample at 0 ppm and 0.15 at +-200 ppm, the held loop
 with a bound of 5 ppm, and its error limit with a limit of 1 ppm.
 
+The front end's checks failed on a copy of the testbench with the
+normalized filter's -3 dB point taken as 1.0 instead of 2.1139 (step 50%
+point at 155.8 ns, 4.36 dB down at 2.5 MHz, group delay 159.2 ns at DC and
+0.1 ns less at 1.25 MHz), and on one with the filter's output scaled by
+104/105 and the pulse integrated at half its time step (final value 0.9905
+and 19.60 dB, pulse area 1.3372 bits, centroid 672.9 ns after the
+line's). The placement precondition failed with the far end's first bit
+middle at 0 ns, which put ``t_b + LAMBDA`` at 0.6 of a cycle, and the drift
+precondition with a least drift of 20 cycles against the 8.28 seen. The
+count rule, the trigger total and the single count at 0 ppm all fail on the
+RTL as it stands (Misses), as does the rule on the ``workload_filtered``
+case.
+
 Misses
 ------
+
+* ``test=latency_filtered`` fails on the RTL as it stands, which places the
+  trigger 124 cycles after the recovered instant and has no smoothed
+  reference. The counts are 19 or 20 below the accepted ones:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - rows
+       - triggers seen
+       - counts
+       - accepted
+     * - 0 ppm, 32 core resets and their slides
+       - 186 of 192
+       - 149 (62), 150 (123) and 151 (1)
+       - 169
+     * - -200 ppm
+       - 24
+       - 147 to 149
+       - 167 to 169
+     * - +200 ppm
+       - 24
+       - 150 to 152
+       - 169 to 171
+
+  Taken with its own 124 cycles, that RTL's recovered instant lies within
+  about a cycle of ``t_b + LAMBDA`` but moves with the far end's phase, so
+  even then the 0 ppm rows would give two counts. At phase 2.4/16 on the
+  second sample of the bit the framer did not align after the core reset
+  (``STATUS`` 0x0b, a burst but no alignment), and the six triggers and the
+  frame of that reset were missed. The same phase on the other sample
+  aligned.
+* ``test=workload_filtered`` fails on the RTL as it stands. Its six
+  triggers come 157 and 158 cycles after their ``clk_adc`` edges, against
+  177 from the model and 176 from the reference-instant rule, and 16 of
+  the 20 equalizer taps differ from the model. The case's own count lies
+  one above the rule's because the model places the pulse 144 cycles after
+  the last ``clk_core`` edge at or before its reference instant, and the
+  testbench 143.
+* The testbench has fourteen runs, and sign-off's design check allows twelve
+  (``bench/runs: 14 runs (at most 12)``), so two runs must be merged before
+  that check can pass.
+* The held loop is not measured on the front-end line. It needs bursts of
+  30,000 bits as in ``test=tracking``, which would add about 11 s.
 
 * ``test=latency_sweep`` fails on the RTL as it stands. The trigger is
   124 cycles from the recovered instant, as the specification states, but

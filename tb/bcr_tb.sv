@@ -159,7 +159,8 @@ module bcr_tb;
   int     window_count;
 
   // Optional instants.hex: for each trigger, the middle of the K28.1's last bit after the clk_adc
-  // edge of its sample, in 1/256 of a clk_core cycle, two's complement.
+  // edge of its sample, in 1/256 of a clk_core cycle, two's complement. Behind the front end it
+  // holds the nominal reference instant t_b + REF_LOCK instead.
   logic [35:0] instant_mem [0:TRIG_MAX-1];
   bit     instants_known;
   real    case_ppm;
@@ -669,11 +670,15 @@ module bcr_tb;
     return ppm == 0.0 ? REF_HIGH_ZERO : ppm < 0.0 ? REF_HIGH_SLOW : REF_HIGH_FAST;
   endfunction
 
-  // Count of a pulse REF_CYCLES after the last clk_core edge at or before t_b + REF_LOCK + error,
-  // with t_b given in cycles after any clk_core edge. The count is the number of edges after t_b
-  // up to and including that of the pulse.
+  // Edge of a pulse REF_CYCLES after the last clk_core edge at or before reference + error, with
+  // the reference instant given in cycles after clk_core edge 0
+  function automatic int ref_edge_count(input real reference, input real error);
+    return REF_CYCLES + int'($floor(reference + error + 1.0e-6));
+  endfunction
+
+  // The same pulse counted from t_b, as the number of edges after t_b up to and including its own
   function automatic int ref_count(input real bit_position, input real error);
-    return REF_CYCLES + int'($floor(bit_position + REF_LOCK + error + 1.0e-6)) - int'($floor(bit_position + 1.0e-6));
+    return ref_edge_count(bit_position + REF_LOCK, error) - int'($floor(bit_position + 1.0e-6));
   endfunction
 
   function automatic string ref_bounds_text(input real ppm);
@@ -687,8 +692,9 @@ module bcr_tb;
   // Latency of expected trigger index from the middle of its last bit, in clk_core cycles
   function automatic void check_bit_instant(input int index, input longint latency);
     real d;
-    real position;
-    int  count;
+    real reference;
+    int  low;
+    int  high;
     if (!instants_known)
       return;
     d = real'(latency) - real'($signed(instant_mem[index][31:0])) / 256.0;
@@ -698,12 +704,12 @@ module bcr_tb;
       instant_high = d;
     instants_checked++;
     if (case_front_end) begin
-      position = real'($signed(instant_mem[index][31:0])) / 256.0;
-      count = int'(latency) - int'($floor(position + 1.0e-6));
-      expect_that(count >= ref_count(position, ref_low(case_ppm)) && count <= ref_count(position, ref_high(case_ppm)),
-                  $sformatf("trigger %0d (sample %0d): count %0d from the middle of its last bit, accepted %0d..%0d for %s",
-                            index, trig_mem[index][31:0], count, ref_count(position, ref_low(case_ppm)),
-                            ref_count(position, ref_high(case_ppm)), ref_bounds_text(case_ppm)));
+      reference = real'($signed(instant_mem[index][31:0])) / 256.0;
+      low = ref_edge_count(reference, ref_low(case_ppm));
+      high = ref_edge_count(reference, ref_high(case_ppm));
+      expect_that(latency >= low && latency <= high,
+                  $sformatf("trigger %0d (sample %0d): latency %0d cycles from its clk_adc edge, accepted %0d..%0d for %s",
+                            index, trig_mem[index][31:0], latency, low, high, ref_bounds_text(case_ppm)));
       return;
     end
     expect_that(latency_in_bounds(d, case_ppm),
@@ -850,7 +856,7 @@ module bcr_tb;
 
   task automatic finish_run();
     if (instants_checked > 0 && case_front_end)
-      note($sformatf("triggers against the middle of their last bit: %0.3f to %0.3f cycles over %0d triggers, each count held to %s",
+      note($sformatf("triggers against the nominal reference instant: %0.3f to %0.3f cycles over %0d triggers, each held to %s",
                      instant_low, instant_high, instants_checked, ref_bounds_text(case_ppm)));
     else if (instants_checked > 0)
       note($sformatf("triggers against the middle of their last bit: %0.3f to %0.3f cycles over %0d triggers, bounds %s",
@@ -2532,6 +2538,7 @@ module bcr_tb;
   real    row_error_low [ROW_MAX];  // t_ref - t_b - REF_LOCK that the counts allow
   real    row_error_high [ROW_MAX];
   bit     ruled_table;
+  int     zero_ppm_seen [int];      // ruled triggers at 0 ppm seen at each whole count
   int     latency_seen [int];       // triggers seen at each whole count
 
   // Latency of each trigger of the present row, for the tracking figures
@@ -2619,10 +2626,11 @@ module bcr_tb;
   real          front_w0;           // rad/ns
   real          pulse_table [0:PULSE_STEPS*PULSE_BITS];
   real          sample_ns;
-  front_state_t hold_zero [4];      // one sample period from each unit state, input at zero
-  front_state_t hold_one;           // one sample period from rest, input at one
+  front_state_t half_zero [4];      // half a sample period from each unit state, input at zero
+  front_state_t half_one;           // half a sample period from rest, input at one
   front_state_t noise_state;
   real          noise_time;         // instant of the last sample through the front end
+  real          noise_last;         // its noise value, held until half a sample after it
 
   function automatic front_state_t front_rest();
     front_state_t s;
@@ -2680,12 +2688,12 @@ module bcr_tb;
     return s;
   endfunction
 
-  function automatic front_state_t front_period(input front_state_t s, input real u);
+  function automatic front_state_t front_half(input front_state_t s, input real u);
     front_state_t r;
     for (int i = 0; i < 4; i++) begin
-      r.x[i] = u * hold_one.x[i];
+      r.x[i] = u * half_one.x[i];
       for (int j = 0; j < 4; j++)
-        r.x[i] += s.x[j] * hold_zero[j].x[i];
+        r.x[i] += s.x[j] * half_zero[j].x[i];
     end
     return r;
   endfunction
@@ -2711,24 +2719,29 @@ module bcr_tb;
     for (int j = 0; j < 4; j++) begin
       unit = front_rest();
       unit.x[j] = 1.0;
-      hold_zero[j] = front_hold(unit, 0.0, sample_ns);
+      half_zero[j] = front_hold(unit, 0.0, sample_ns / 2.0);
     end
-    hold_one = front_hold(front_rest(), 1.0, sample_ns);
+    half_one = front_hold(front_rest(), 1.0, sample_ns / 2.0);
     noise_state = front_rest();
     noise_time = -1.0;
+    noise_last = 0.0;
     build_pulse_table();
   endfunction
 
-  // Each noise value is held over the interval that ends at its own sample, which after a core
-  // reset is longer than a sample period.
+  // Each noise value is held from half a sample before its own sample to half a sample after.
+  // While clk_adc stops in a core reset, the last value is held until the next one begins.
   function automatic real front_end_noise(input real t, input real value);
     real span;
     span = t - noise_time;
-    if (noise_time < 0.0 || (span > sample_ns - 1.0e-3 && span < sample_ns + 1.0e-3))
-      noise_state = front_period(noise_state, value);
-    else if (span > 0.0)
-      noise_state = front_hold(noise_state, value, span);
+    if (noise_time >= 0.0) begin
+      if (span > sample_ns - 1.0e-3 && span < sample_ns + 1.0e-3)
+        noise_state = front_half(noise_state, noise_last);
+      else if (span > sample_ns / 2.0)
+        noise_state = front_hold(noise_state, noise_last, span - sample_ns / 2.0);
+    end
+    noise_state = front_half(noise_state, value);
     noise_time = t;
+    noise_last = value;
     return front_output(noise_state);
   endfunction
 
@@ -2843,11 +2856,12 @@ module bcr_tb;
     expect_that(shift_ns > front_delay_ns(0.0) - 0.5 && shift_ns < front_delay_ns(0.0) + 0.5,
                 $sformatf("front end: pulse centroid %0.1f ns after the line's, group delay %0.1f ns", shift_ns, front_delay_ns(0.0)));
 
-    noise_gain = 0.0;
-    s = hold_one;
-    for (int k = 0; k < 64; k++) begin
+    // Response at each sample to one held value of one code
+    s = front_half(front_rest(), 1.0);
+    noise_gain = front_output(s) ** 2;
+    for (int k = 1; k < 64; k++) begin
+      s = front_half(front_half(s, k == 1 ? 1.0 : 0.0), 0.0);
       noise_gain += front_output(s) ** 2;
-      s = front_period(s, 0.0);
     end
     note($sformatf("front end: step settles at %0.4f and crosses 50%% at %0.1f ns, %0.2f dB down at 2.5 MHz, group delay %0.1f ns at DC and %0.1f ns less at 1.25 MHz",
                    y, half_ns, stop_db, front_delay_ns(0.0), front_delay_ns(0.0) - front_delay_ns(1.25)));
@@ -3095,6 +3109,8 @@ module bcr_tb;
       if (accept_high > row_accept_high[r]) row_accept_high[r] = accept_high;
       if (error_low < row_error_low[r]) row_error_low[r] = error_low;
       if (error_low + 1.0 > row_error_high[r]) row_error_high[r] = error_low + 1.0;
+      if (row_ppm[r] == 0.0)
+        zero_ppm_seen[count] = zero_ppm_seen.exists(count) ? zero_ppm_seen[count] + 1 : 1;
     end
     if (row_triggers[r] == 0) begin
       row_low[r] = latency;
@@ -3568,8 +3584,7 @@ module bcr_tb;
     real   error_low;
     real   error_high;
     int    triggers;
-    int    zero_low;
-    int    zero_high;
+    string zero_text;
     int    accept_low;
     int    accept_high;
     string text;
@@ -3593,15 +3608,9 @@ module bcr_tb;
     end
 
     print_latency_table();
-    zero_low = 1 << 30;
-    zero_high = -(1 << 30);
     accept_low = 1 << 30;
     accept_high = -(1 << 30);
     for (int r = 0; r < row_count; r++) begin
-      if (row_triggers[r] > 0 && row_ppm[r] == 0.0) begin
-        if (row_count_low[r] < zero_low) zero_low = row_count_low[r];
-        if (row_count_high[r] > zero_high) zero_high = row_count_high[r];
-      end
       if (row_accept_low[r] < accept_low) accept_low = row_accept_low[r];
       if (row_accept_high[r] > accept_high) accept_high = row_accept_high[r];
     end
@@ -3611,6 +3620,10 @@ module bcr_tb;
     $display("LATENCY %-36s %8d  %-16s %-9s %-9s", "all rows", line_triggers,
              $sformatf("%0.2f..%0.2f", line_low, line_high), range_text(latency_min, latency_max), range_text(accept_low, accept_high));
     $display("LATENCY %-36s %8s  counts%s", "all rows", "", text);
+    zero_text = "";
+    foreach (zero_ppm_seen[count])
+      zero_text = {zero_text, $sformatf(" %0d (%0d triggers)", count, zero_ppm_seen[count])};
+    $display("LATENCY %-36s %8s  counts%s", "0 ppm rows", "", zero_text);
 
     for (int i = 0; i < 2; i++) begin
       error_low = 1.0e9;
@@ -3628,11 +3641,9 @@ module bcr_tb;
                signed_text(ref_low(ppm_list[i]), 2), signed_text(ref_high(ppm_list[i]), 2), settle_bits[i], signed_text(drift[i], 2));
     end
 
+    note($sformatf("%0d of %0d triggers seen", triggers_matched, filtered_sent));
     expect_that(triggers_matched == filtered_sent, $sformatf("%0d of %0d triggers seen", triggers_matched, filtered_sent));
-    if (zero_low > zero_high)
-      fail("no trigger counted at 0 ppm");
-    else
-      expect_that(zero_low == zero_high, $sformatf("trigger latency at 0 ppm takes counts %0d to %0d", zero_low, zero_high));
+    expect_that(zero_ppm_seen.num() == 1, $sformatf("trigger latency at 0 ppm takes %0d counts:%s", zero_ppm_seen.num(), zero_text));
     check_all_delivered();
     finish_run();
   endtask
