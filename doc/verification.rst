@@ -75,7 +75,7 @@ Each case is a folder ``tests/cases/NAME/`` of ``$readmemh`` files.
        bit after the ``clk_adc`` edge of that sample, in 1/256 of a
        ``clk_core`` cycle, two's complement. In a case behind the front
        end (``workload_filtered``), the nominal reference instant
-       ``t_b + LAMBDA`` instead
+       ``t_b + L`` instead
 
 A case freezes the canceller by ending its forward stream: with every
 reference sample zero, ``sgn(x)`` is zero and no tap changes two passes
@@ -190,23 +190,25 @@ Front end
 ~~~~~~~~~
 
 The interface document (ADC input) requires a band-limited ADC input, and
-the reference front end is a 4th-order Bessel low-pass at 1.0 MHz on the
+the reference front end is a 6th-order Bessel low-pass at 1.0 MHz on the
 far end, the echo and the noise alike. ``test=latency_filtered`` passes
 the bench's line through it, and the other line runs keep the line above.
+The order is one parameter of the testbench, and the filter's coefficients
+and the -3 dB point of the normalized filter are worked out from it.
 
 We integrate the filter's state equations with a fourth-order Runge-Kutta
 step. At the start of the run the testbench computes the response to one
-bit's pulse at 512 points a bit, from 2 bits before its centre to 8 after,
-and computes it again whenever the far end's bit rate changes. The line at
-a ``clk_adc`` edge is the sum of the responses of the bits around it, read
-from that table with linear interpolation. Each noise value is held from
-half a sample before its sample to half a sample after (during a core
-reset, until the next value starts) and passes the same filter. Offset,
-amplitude, quantization and clipping are those of the line above. The
-2 codes rms of noise leave the filter at 1.24 codes rms.
+bit's pulse at 512 points a bit, from 2 bits before its centre to 10
+after, and computes it again whenever the far end's bit rate changes. The
+line at a ``clk_adc`` edge is the sum of the responses of the bits around
+it, read from that table with linear interpolation. Each noise value is
+held from half a sample before its sample to half a sample after (during a
+core reset, until the next value starts) and passes the same filter.
+Offset, amplitude, quantization and clipping are those of the line above.
+The 2 codes rms of noise leave the filter at 1.24 codes rms.
 
 The run first checks the filter as the testbench integrates it, and prints
-the figures:
+the figures. The group delay comes from the transfer function itself.
 
 .. list-table::
    :header-rows: 1
@@ -218,44 +220,50 @@ the figures:
      - 1 +- 0.001
      - 1.0000
    * - step response, 50% point
-     - within 10 ns of the 336 ns group delay
-     - 329.4 ns
+     - within 10 ns of the group delay at DC
+     - 427.5 ns
+   * - gain of a 1.0 MHz sine
+     - -3.0 +- 0.1 dB
+     - -3.01 dB
    * - attenuation of a 2.5 MHz sine
-     - 19.5 +- 0.1 dB
-     - 19.52 dB
-   * - group delay at DC, from the transfer function
-     - 336 +- 1 ns
-     - 336.4 ns
-   * - group delay lost from DC to 1.25 MHz
-     - 23 +- 1 ns
-     - 23.3 ns
+     - the transfer function's +- 0.1 dB, and 20.5 dB or more
+     - 22.54 dB
+   * - group delay at DC
+     - 430.25 +- 1 ns (34.42 cycles)
+     - 430.26 ns
+   * - change of group delay from DC to 1.25 MHz
+     - 3 ns or less
+     - 2.89 ns
    * - area of the filtered pulse against the line's
      - 1 +- 0.001
      - 1.3500 against 1.3500 bits
    * - centroid of the filtered pulse after the line's
      - the group delay at DC +- 0.5 ns
-     - 336.4 ns
+     - 430.3 ns
+
+The filtered pulse is 0.085902 at the bit centre and 0.831127 one bit
+later, as in the reference model's front end to six places.
 
 Trigger latency on the front-end line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Behind the front end the specification (Trigger latency) places each
 trigger ``K`` cycles after the last ``clk_core`` edge at or before a
-reference instant ``t_ref``, and bounds ``t_ref - (t_b + LAMBDA)`` to an
-interval ``[LOW, HIGH]`` for each far-end offset. A count is accepted when
-the rule gives it for some error in that interval. The count grows with the
-error, so the accepted set runs from the count at ``LOW`` to the count at
-``HIGH``, and the testbench works it out for each trigger from where
-``t_b`` lies between ``clk_core`` edges. ``K``, ``LAMBDA`` and the bounds
-are kept together at the head of the testbench's rule (section REFERENCE
-INSTANT ON THE FRONT-END LINE).
+reference instant ``t_s = t_b + L + e``, with the nominal lock point ``L``
+and an error ``e`` bounded for each far-end offset. A count is accepted when
+the rule gives it for some ``e`` within the bounds. The count grows with
+``e``, so the accepted set runs from the count at the lower bound to the
+count at the upper one, and the testbench works it out for each trigger
+from where ``t_b`` lies between ``clk_core`` edges. ``K``, ``L`` and the
+bounds are kept together in the testbench (section REFERENCE INSTANT ON
+THE FRONT-END LINE).
 
 ``test=latency_filtered`` repeats the sweep on the front-end line:
 
-* The far end's bits are placed so that ``t_b + LAMBDA`` lies half a cycle
+* The far end's bits are placed so that ``t_b + L`` lies half a cycle
   after a ``clk_core`` edge, so at 0 ppm the accepted set is one count.
   Each core reset is released so that the bit middle lies
-  ``k + 0.5 - LAMBDA`` cycles after the first ``clk_adc`` edge, modulo one
+  ``k + 0.5 - L`` cycles after the first ``clk_adc`` edge, modulo one
   bit, for ``k`` = 0 to 15, which steps it through a whole sample one
   cycle at a time. A precondition checks the placement to 0.01 cycle.
 * Each phase gets two resets, on alternate samples of the bit. After each
@@ -266,8 +274,9 @@ INSTANT ON THE FRONT-END LINE).
   reset. After the same preamble a K28.1 goes out every 4 code groups, 16
   of them, then a slide, and 8 more. The first counted trigger comes
   1,790 bits (-200 ppm) and 1,781 bits (+200 ppm) after the core reset is
-  released, and over the two rows ``t_b`` drifts 8.3 cycles against the
-  ``clk_core`` edges. A precondition asks for 4 cycles.
+  released, later than the 60th code group from which the specification's
+  bounds hold. Over the two rows ``t_b`` drifts 8.3 cycles against the
+  ``clk_core`` edges, and a precondition asks for 4.
 * The run fails on a count outside the accepted set, on a K28.1 without a
   pulse within 640 cycles and a pulse without a K28.1, on a total that
   differs from the triggers sent, and on a second count over the 0 ppm
@@ -275,11 +284,11 @@ INSTANT ON THE FRONT-END LINE).
 
 The ``LATENCY`` table gives each row's triggers, their continuous latency
 from ``t_b``, the counts seen, the accepted counts, the count from the
-nearest ``clk_adc`` edge, and the range of ``t_ref - t_b - LAMBDA`` that
-the counts allow, since each count places ``t_ref`` within one cycle. Its
-last lines give the whole run and the number of triggers at each count. A
-``TRACKING`` line for each offset gives that range over both of its rows
-against the bounds, which is the tracking check on the front-end line.
+nearest ``clk_adc`` edge, and the range of ``e`` that the counts allow,
+since each count places ``t_s`` within one cycle. Its last lines give the
+whole run and the number of triggers at each count. A ``TRACKING`` line
+for each offset gives that range over both of its rows against the bounds,
+which is the tracking check on the front-end line.
 
 Runs
 ----
@@ -441,7 +450,7 @@ Checks in the new runs
   ``test=workload_filtered`` hold every count to the accepted set of the
   rule. ``test=latency_filtered`` also fails on a missing or extra trigger
   and on a second count at 0 ppm, with preconditions on the placement of
-  ``t_b + LAMBDA`` and on the drift at +-200 ppm.
+  ``t_b + L`` and on the drift at +-200 ppm.
 
 Each of these checks was seen to fail once: with the trigger window cut
 to 100 cycles, with an expected drop count of 2 or an expected
@@ -460,60 +469,57 @@ bounds in ``test=latency_sweep`` and ``test=tracking`` failed with ``eps``
 bounded to 0.1 of a sample at 0 ppm and 0.15 at +-200 ppm, the held loop
 with a bound of 5 ppm, and its error limit with a limit of 1 ppm.
 
-The front end's checks failed on a copy of the testbench with the
-normalized filter's -3 dB point taken as 1.0 instead of 2.1139 (step 50%
-point at 155.8 ns, 4.36 dB down at 2.5 MHz, group delay 159.2 ns at DC and
-0.1 ns less at 1.25 MHz), and on one with the filter's output scaled by
-104/105 and the pulse integrated at half its time step (final value 0.9905
-and 19.60 dB, pulse area 1.3372 bits, centroid 672.9 ns after the
-line's). The placement precondition failed with the far end's first bit
-middle at 0 ns, which put ``t_b + LAMBDA`` at 0.6 of a cycle, and the drift
+The front end's checks failed on four copies of the testbench. A 4th-order
+filter failed the attenuation (19.52 dB), the group delay (336.4 ns) and its
+change (23.26 ns). A w0 5% low failed the gain at 1.0 MHz (-3.34 dB), the
+group delay (451.8 ns) and its change (4.80 ns). A Runge-Kutta step 5% long
+failed the 50% point (407.1 ns), the gain at 1.0 MHz (-2.72 dB), the match
+at 2.5 MHz (20.52 dB against 22.54) and the centroid (409.8 ns). The output
+scaled by 0.99 and the pulse integrated at half its time step failed the
+final value (0.9900), the pulse area (1.3365 bits) and the centroid
+(860.5 ns). The placement precondition failed with the far end's first bit
+middle at 0 ns, which put ``t_b + L`` at 0.39 of a cycle, and the drift
 precondition with a least drift of 20 cycles against the 8.28 seen. The
 count rule, the trigger total and the single count at 0 ppm all fail on the
 RTL as it stands (Misses), as does the rule on the ``workload_filtered``
-case.
+case. The missing-trigger check failed on the copy with the pulse at half
+its time step, whose distorted line kept the framer from aligning.
 
 Misses
 ------
 
 * ``test=latency_filtered`` fails on the RTL as it stands, which places the
-  trigger 124 cycles after the recovered instant and has no smoothed
-  reference. The counts are 19 or 20 below the accepted ones:
+  trigger 124 cycles after the recovered instant of the cubic interpolator
+  and has no smoothed reference. All 240 triggers arrive, but their counts
+  lie 20 below the accepted ones:
 
   .. list-table::
      :header-rows: 1
 
      * - rows
-       - triggers seen
-       - counts
+       - triggers
+       - counts seen
        - accepted
      * - 0 ppm, 32 core resets and their slides
-       - 186 of 192
-       - 149 (62), 150 (123) and 151 (1)
-       - 169
+       - 192
+       - 157 (36), 158 (135), 159 (21)
+       - 178
      * - -200 ppm
        - 24
-       - 147 to 149
-       - 167 to 169
+       - 156 to 157
+       - 176 to 178
      * - +200 ppm
        - 24
-       - 150 to 152
-       - 169 to 171
+       - 158 to 160
+       - 178 to 180
 
   Taken with its own 124 cycles, that RTL's recovered instant lies within
-  about a cycle of ``t_b + LAMBDA`` but moves with the far end's phase, so
-  even then the 0 ppm rows would give two counts. At phase 2.4/16 on the
-  second sample of the bit the framer did not align after the core reset
-  (``STATUS`` 0x0b, a burst but no alignment), and the six triggers and the
-  frame of that reset were missed. The same phase on the other sample
-  aligned.
+  1.5 cycles of ``t_b + L``, but it moves with the far end's phase, so the
+  0 ppm rows still show three counts.
 * ``test=workload_filtered`` fails on the RTL as it stands. Its six
-  triggers come 157 and 158 cycles after their ``clk_adc`` edges, against
-  177 from the model and 176 from the reference-instant rule, and 16 of
-  the 20 equalizer taps differ from the model. The case's own count lies
-  one above the rule's because the model places the pulse 144 cycles after
-  the last ``clk_core`` edge at or before its reference instant, and the
-  testbench 143.
+  triggers come 165 cycles after their ``clk_adc`` edges, against 185 from
+  the model and from the reference-instant rule, one frame has two code
+  errors, and 19 of the 212 taps read back differ from the model.
 * The testbench has fourteen runs, and sign-off's design check allows twelve
   (``bench/runs: 14 runs (at most 12)``), so two runs must be merged before
   that check can pass.

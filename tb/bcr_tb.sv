@@ -652,15 +652,16 @@ module bcr_tb;
 
   // REFERENCE INSTANT ON THE FRONT-END LINE
   // The pulse comes REF_CYCLES after the last clk_core edge at or before the reference instant
-  // t_ref, and t_ref - (t_b + REF_LOCK) lies within [low, high] cycles for the far end's offset.
-  localparam int  REF_CYCLES     = 143;
-  localparam real REF_LOCK       = 26.10;   // cycles, at 0 ppm
+  // t_s, and its error e = t_s - (t_b + REF_LOCK) lies within [low, high] cycles for the far
+  // end's offset.
+  localparam int  REF_CYCLES     = 144;
+  localparam real REF_LOCK       = 33.89;   // cycles, nominal lock point behind the front end
   localparam real REF_LOW_ZERO   = -0.45;
   localparam real REF_HIGH_ZERO  = 0.45;
-  localparam real REF_LOW_SLOW   = -1.6;    // -200 ppm
-  localparam real REF_HIGH_SLOW  = -0.3;
-  localparam real REF_LOW_FAST   = 0.25;    // +200 ppm
-  localparam real REF_HIGH_FAST  = 1.25;
+  localparam real REF_LOW_SLOW   = -1.9;    // -200 ppm
+  localparam real REF_HIGH_SLOW  = 0.1;
+  localparam real REF_LOW_FAST   = 0.3;     // +200 ppm
+  localparam real REF_HIGH_FAST  = 1.45;
 
   function automatic real ref_low(input real ppm);
     return ppm == 0.0 ? REF_LOW_ZERO : ppm < 0.0 ? REF_LOW_SLOW : REF_LOW_FAST;
@@ -682,7 +683,7 @@ module bcr_tb;
   endfunction
 
   function automatic string ref_bounds_text(input real ppm);
-    return $sformatf("t_ref - t_b - %0.2f in [%0.2f, %0.2f] cycles at %0.0f ppm", REF_LOCK, ref_low(ppm), ref_high(ppm), ppm);
+    return $sformatf("e = t_s - t_b - %0.2f in [%0.2f, %0.2f] cycles at %0.0f ppm", REF_LOCK, ref_low(ppm), ref_high(ppm), ppm);
   endfunction
 
   int  instants_checked;
@@ -2535,7 +2536,7 @@ module bcr_tb;
   bit     row_ruled [ROW_MAX];      // every count held to the reference-instant rule
   int     row_accept_low [ROW_MAX];
   int     row_accept_high [ROW_MAX];
-  real    row_error_low [ROW_MAX];  // t_ref - t_b - REF_LOCK that the counts allow
+  real    row_error_low [ROW_MAX];  // e = t_s - t_b - REF_LOCK that the counts allow
   real    row_error_high [ROW_MAX];
   bit     ruled_table;
   int     zero_ppm_seen [int];      // ruled triggers at 0 ppm seen at each whole count
@@ -2607,26 +2608,27 @@ module bcr_tb;
   endfunction
 
   // FRONT END
-  // Fourth-order Bessel low-pass ahead of the ADC, delay-normalized, so that its group delay at
-  // DC is 1 / w0. Its state equations take time in units of 1 / w0:
-  // x1' = x2, x2' = x3, x3' = x4, x4' = u - 105 x1 - 105 x2 - 45 x3 - 10 x4, and y = 105 x1.
+  // Bessel low-pass ahead of the ADC, delay-normalized, so that its group delay at DC is 1 / w0.
+  // Its state equations take time in units of 1 / w0, with the coefficients a_k of the Bessel
+  // polynomial: x_i' = x_(i+1), x_(n-1)' = u - sum(a_k x_k), and y = a_0 x_0.
+  localparam int  FRONT_END_ORDER   = 6;
   localparam real FRONT_END_MHZ     = 1.0;      // -3 dB point
-  localparam real BESSEL_3DB        = 2.1139;   // -3 dB point of the delay-normalized filter, in w0
-  localparam real FRONT_DELAY_NS    = 336.0;    // group delay at DC
-  localparam real FRONT_DROP_NS     = 23.0;     // group delay lost from DC to 1.25 MHz
-  localparam real FRONT_STOP_DB     = 19.5;     // attenuation at 2.5 MHz
+  localparam real FRONT_DELAY_NS    = 430.25;   // group delay at DC, 34.42 cycles
+  localparam real FRONT_SPREAD_NS   = 3.0;      // largest change of group delay from DC to 1.25 MHz
+  localparam real FRONT_STOP_DB     = 20.5;     // least attenuation at 2.5 MHz
   localparam int  PULSE_STEPS       = 512;      // table points per bit
   localparam real PULSE_FROM        = -2.0;     // bits from the centre, ahead of the precursor's edge
-  localparam int  PULSE_BITS        = 10;       // 8 bits after the centre the response is below 2e-7
+  localparam int  PULSE_BITS        = 12;       // 10 bits after the centre the response is below 1e-8
   localparam int  HOLD_STEPS        = 64;       // integration steps per sample period
 
-  typedef struct { real x [4]; } front_state_t;
+  typedef struct { real x [FRONT_END_ORDER]; } front_state_t;
 
   bit           far_front_end;      // the far end's line passes the front end
+  real          bessel [0:FRONT_END_ORDER];
   real          front_w0;           // rad/ns
   real          pulse_table [0:PULSE_STEPS*PULSE_BITS];
   real          sample_ns;
-  front_state_t half_zero [4];      // half a sample period from each unit state, input at zero
+  front_state_t half_zero [FRONT_END_ORDER];   // half a sample period from each unit state, input at zero
   front_state_t half_one;           // half a sample period from rest, input at one
   front_state_t noise_state;
   real          noise_time;         // instant of the last sample through the front end
@@ -2634,23 +2636,24 @@ module bcr_tb;
 
   function automatic front_state_t front_rest();
     front_state_t s;
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < FRONT_END_ORDER; i++)
       s.x[i] = 0.0;
     return s;
   endfunction
 
   function automatic front_state_t front_slope(input front_state_t s, input real u);
     front_state_t d;
-    d.x[0] = s.x[1];
-    d.x[1] = s.x[2];
-    d.x[2] = s.x[3];
-    d.x[3] = u - 105.0 * s.x[0] - 105.0 * s.x[1] - 45.0 * s.x[2] - 10.0 * s.x[3];
+    for (int i = 0; i < FRONT_END_ORDER - 1; i++)
+      d.x[i] = s.x[i + 1];
+    d.x[FRONT_END_ORDER - 1] = u;
+    for (int k = 0; k < FRONT_END_ORDER; k++)
+      d.x[FRONT_END_ORDER - 1] -= bessel[k] * s.x[k];
     return d;
   endfunction
 
   function automatic front_state_t front_add(input front_state_t s, input front_state_t d, input real h);
     front_state_t r;
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < FRONT_END_ORDER; i++)
       r.x[i] = s.x[i] + h * d.x[i];
     return r;
   endfunction
@@ -2667,13 +2670,13 @@ module bcr_tb;
     k2 = front_slope(front_add(s, k1, h / 2.0), u_middle);
     k3 = front_slope(front_add(s, k2, h / 2.0), u_middle);
     k4 = front_slope(front_add(s, k3, h), u_end);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < FRONT_END_ORDER; i++)
       r.x[i] = s.x[i] + h / 6.0 * (k1.x[i] + 2.0 * k2.x[i] + 2.0 * k3.x[i] + k4.x[i]);
     return r;
   endfunction
 
   function automatic real front_output(input front_state_t s);
-    return 105.0 * s.x[0];
+    return bessel[0] * s.x[0];
   endfunction
 
   function automatic front_state_t front_hold(input front_state_t s, input real u, input real span_ns);
@@ -2690,12 +2693,55 @@ module bcr_tb;
 
   function automatic front_state_t front_half(input front_state_t s, input real u);
     front_state_t r;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < FRONT_END_ORDER; i++) begin
       r.x[i] = u * half_one.x[i];
-      for (int j = 0; j < 4; j++)
+      for (int j = 0; j < FRONT_END_ORDER; j++)
         r.x[i] += s.x[j] * half_zero[j].x[i];
     end
     return r;
+  endfunction
+
+  // Denominator at s = jx, normalized frequency x, and its derivative in x
+  function automatic void bessel_at(input real x, output real re, output real im, output real re_slope, output real im_slope);
+    re = 0.0;
+    im = 0.0;
+    re_slope = 0.0;
+    im_slope = 0.0;
+    for (int k = 0; k <= FRONT_END_ORDER; k++) begin
+      case (k % 4)
+        0: re += bessel[k] * x ** k;
+        1: im += bessel[k] * x ** k;
+        2: re -= bessel[k] * x ** k;
+        default: im -= bessel[k] * x ** k;
+      endcase
+      if (k > 0) begin
+        case (k % 4)
+          0: re_slope += k * bessel[k] * x ** (k - 1);
+          1: im_slope += k * bessel[k] * x ** (k - 1);
+          2: re_slope -= k * bessel[k] * x ** (k - 1);
+          default: im_slope -= k * bessel[k] * x ** (k - 1);
+        endcase
+      end
+    end
+  endfunction
+
+  function automatic real bessel_gain(input real x);
+    real re;
+    real im;
+    real re_slope;
+    real im_slope;
+    bessel_at(x, re, im, re_slope, im_slope);
+    return bessel[0] / $sqrt(re * re + im * im);
+  endfunction
+
+  // Group delay of the transfer function at f_mhz, from the phase of its denominator
+  function automatic real front_delay_ns(input real f_mhz);
+    real re;
+    real im;
+    real re_slope;
+    real im_slope;
+    bessel_at(2.0 * PI * f_mhz * 1.0e-3 / front_w0, re, im, re_slope, im_slope);
+    return (re * im_slope - im * re_slope) / (re * re + im * im) / front_w0;
   endfunction
 
   // Response to one bit's pulse, from PULSE_FROM bits, at the far end's present bit rate
@@ -2712,11 +2758,32 @@ module bcr_tb;
     end
   endfunction
 
+  // Bessel polynomial, and w0 from the -3 dB point of the normalized filter found by bisection
   function automatic void build_front_end();
     front_state_t unit;
-    front_w0 = 2.0 * PI * FRONT_END_MHZ * 1.0e-3 / BESSEL_3DB;
+    real          low;
+    real          high;
+    real          middle;
+    real          factorial [0:2*FRONT_END_ORDER];
+
+    factorial[0] = 1.0;
+    for (int i = 1; i <= 2 * FRONT_END_ORDER; i++)
+      factorial[i] = factorial[i - 1] * i;
+    for (int k = 0; k <= FRONT_END_ORDER; k++)
+      bessel[k] = factorial[2 * FRONT_END_ORDER - k] / (2.0 ** (FRONT_END_ORDER - k) * factorial[k] * factorial[FRONT_END_ORDER - k]);
+    low = 0.01;
+    high = 10.0;
+    for (int i = 0; i < 60; i++) begin
+      middle = (low + high) / 2.0;
+      if (bessel_gain(middle) > $sqrt(0.5))
+        low = middle;
+      else
+        high = middle;
+    end
+    front_w0 = 2.0 * PI * FRONT_END_MHZ * 1.0e-3 / low;
+
     sample_ns = 16.0 * core_period;
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < FRONT_END_ORDER; j++) begin
       unit = front_rest();
       unit.x[j] = 1.0;
       half_zero[j] = front_hold(unit, 0.0, sample_ns / 2.0);
@@ -2754,7 +2821,7 @@ module bcr_tb;
 
     nearest = far_slot_at(t);
     line = 0.0;
-    for (longint slot = nearest - 8; slot <= nearest + 2; slot++) begin
+    for (longint slot = nearest + int'(PULSE_FROM) - PULSE_BITS; slot <= nearest - int'(PULSE_FROM); slot++) begin
       level = far_level_at(slot);
       if (level != 0) begin
         position = ((t - far_centre(slot)) / far_bit_ns - PULSE_FROM) * PULSE_STEPS;
@@ -2766,33 +2833,48 @@ module bcr_tb;
     return line;
   endfunction
 
-  // Group delay of the transfer function at f_mhz, from the phase of its denominator
-  function automatic real front_delay_ns(input real f_mhz);
-    real x;
-    real re;
-    real im;
-    real re_slope;
-    real im_slope;
-    x = 2.0 * PI * f_mhz * 1.0e-3 / front_w0;
-    re = x ** 4 - 45.0 * x ** 2 + 105.0;
-    im = 105.0 * x - 10.0 * x ** 3;
-    re_slope = 4.0 * x ** 3 - 90.0 * x;
-    im_slope = 105.0 - 30.0 * x ** 2;
-    return (re * im_slope - im * re_slope) / (re * re + im * im) / front_w0;
+  // Gain of a sine through the filter as integrated, from whole periods after 2 us
+  function automatic real front_sine_db(input real f_mhz);
+    front_state_t s;
+    real          h_ns;
+    real          t;
+    real          in_phase;
+    real          quadrature;
+    int           settle;
+    int           steps;
+
+    h_ns = 0.25;
+    settle = 8000;
+    steps = int'($floor(10.0 / (f_mhz * 1.0e-3) / h_ns + 0.5));
+    s = front_rest();
+    in_phase = 0.0;
+    quadrature = 0.0;
+    for (int i = 0; i < settle + steps; i++) begin
+      t = h_ns * i;
+      s = front_step(s, $sin(2.0 * PI * f_mhz * 1.0e-3 * t), $sin(2.0 * PI * f_mhz * 1.0e-3 * (t + h_ns / 2.0)),
+                     $sin(2.0 * PI * f_mhz * 1.0e-3 * (t + h_ns)), front_w0 * h_ns);
+      if (i >= settle) begin
+        in_phase += front_output(s) * $sin(2.0 * PI * f_mhz * 1.0e-3 * (t + h_ns));
+        quadrature += front_output(s) * $cos(2.0 * PI * f_mhz * 1.0e-3 * (t + h_ns));
+      end
+    end
+    return 20.0 * $log10(2.0 / steps * $sqrt(in_phase * in_phase + quadrature * quadrature));
   endfunction
 
-  // The filter as integrated: DC gain and 50% point of the step, attenuation of a sine at
-  // 2.5 MHz, and the pulse's area and centroid against the line's. The group delay comes from
-  // the transfer function itself.
+  // The filter as integrated: DC gain and 50% point of the step, a sine at the -3 dB point and
+  // at 2.5 MHz, and the pulse's area and centroid against the line's. The group delay comes
+  // from the transfer function itself.
   function automatic void check_front_end();
     front_state_t s;
     real h_ns;
     real y;
     real y_last;
     real half_ns;
-    real in_phase;
-    real quadrature;
+    real corner_db;
     real stop_db;
+    real stop_expected;
+    real spread;
+    real change;
     real area_line;
     real area_pulse;
     real centre_line;
@@ -2805,7 +2887,7 @@ module bcr_tb;
     s = front_rest();
     y_last = 0.0;
     half_ns = -1.0;
-    for (int i = 1; i <= 12000; i++) begin
+    for (int i = 1; i <= 16000; i++) begin
       s = front_step(s, 1.0, 1.0, 1.0, front_w0 * h_ns);
       y = front_output(s);
       if (half_ns < 0.0 && y >= 0.5)
@@ -2813,31 +2895,31 @@ module bcr_tb;
       y_last = y;
     end
     expect_that(y > 0.999 && y < 1.001, $sformatf("front end: step settles at %0.5f, expected a DC gain of 1", y));
-    expect_that(half_ns > FRONT_DELAY_NS - 10.0 && half_ns < FRONT_DELAY_NS + 10.0,
-                $sformatf("front end: step crosses 50%% at %0.1f ns, expected within 10 ns of %0.0f ns", half_ns, FRONT_DELAY_NS));
+    expect_that(half_ns > front_delay_ns(0.0) - 10.0 && half_ns < front_delay_ns(0.0) + 10.0,
+                $sformatf("front end: step crosses 50%% at %0.1f ns, expected within 10 ns of the group delay, %0.1f ns",
+                          half_ns, front_delay_ns(0.0)));
 
-    s = front_rest();
-    in_phase = 0.0;
-    quadrature = 0.0;
-    for (int i = 0; i < 24000; i++) begin
-      t = h_ns * i;
-      s = front_step(s, $sin(2.0 * PI * 2.5e-3 * t), $sin(2.0 * PI * 2.5e-3 * (t + h_ns / 2.0)),
-                     $sin(2.0 * PI * 2.5e-3 * (t + h_ns)), front_w0 * h_ns);
-      if (i >= 8000) begin
-        in_phase += front_output(s) * $sin(2.0 * PI * 2.5e-3 * (t + h_ns));
-        quadrature += front_output(s) * $cos(2.0 * PI * 2.5e-3 * (t + h_ns));
-      end
+    corner_db = front_sine_db(FRONT_END_MHZ);
+    expect_that(corner_db > -3.11 && corner_db < -2.91,
+                $sformatf("front end: %0.2f dB at %0.2f MHz, expected -3.0", corner_db, FRONT_END_MHZ));
+    stop_db = -front_sine_db(2.5);
+    stop_expected = -20.0 * $log10(bessel_gain(2.0 * PI * 2.5e-3 / front_w0));
+    expect_that(stop_db >= FRONT_STOP_DB && stop_db > stop_expected - 0.1 && stop_db < stop_expected + 0.1,
+                $sformatf("front end: %0.2f dB down at 2.5 MHz, expected %0.2f from the transfer function and %0.1f or more",
+                          stop_db, stop_expected, FRONT_STOP_DB));
+
+    spread = 0.0;
+    for (int i = 1; i <= 50; i++) begin
+      change = front_delay_ns(1.25 * i / 50.0) - front_delay_ns(0.0);
+      if (change < 0.0)
+        change = -change;
+      if (change > spread)
+        spread = change;
     end
-    stop_db = -20.0 * $log10(2.0 / 16000.0 * $sqrt(in_phase * in_phase + quadrature * quadrature));
-    expect_that(stop_db > FRONT_STOP_DB - 0.1 && stop_db < FRONT_STOP_DB + 0.1,
-                $sformatf("front end: %0.2f dB down at 2.5 MHz, expected %0.1f", stop_db, FRONT_STOP_DB));
-
     expect_that(front_delay_ns(0.0) > FRONT_DELAY_NS - 1.0 && front_delay_ns(0.0) < FRONT_DELAY_NS + 1.0,
-                $sformatf("front end: group delay %0.1f ns at DC, expected %0.0f", front_delay_ns(0.0), FRONT_DELAY_NS));
-    expect_that(front_delay_ns(0.0) - front_delay_ns(1.25) > FRONT_DROP_NS - 1.0 &&
-                front_delay_ns(0.0) - front_delay_ns(1.25) < FRONT_DROP_NS + 1.0,
-                $sformatf("front end: group delay %0.1f ns less at 1.25 MHz than at DC, expected %0.0f",
-                          front_delay_ns(0.0) - front_delay_ns(1.25), FRONT_DROP_NS));
+                $sformatf("front end: group delay %0.1f ns at DC, expected %0.1f", front_delay_ns(0.0), FRONT_DELAY_NS));
+    expect_that(spread <= FRONT_SPREAD_NS,
+                $sformatf("front end: group delay moves by %0.2f ns from DC to 1.25 MHz, expected %0.1f at most", spread, FRONT_SPREAD_NS));
 
     area_line = 0.0;
     area_pulse = 0.0;
@@ -2863,10 +2945,13 @@ module bcr_tb;
       s = front_half(front_half(s, k == 1 ? 1.0 : 0.0), 0.0);
       noise_gain += front_output(s) ** 2;
     end
-    note($sformatf("front end: step settles at %0.4f and crosses 50%% at %0.1f ns, %0.2f dB down at 2.5 MHz, group delay %0.1f ns at DC and %0.1f ns less at 1.25 MHz",
-                   y, half_ns, stop_db, front_delay_ns(0.0), front_delay_ns(0.0) - front_delay_ns(1.25)));
-    note($sformatf("front end: pulse area %0.4f bits (line %0.4f), centroid %0.1f ns after the line's, held noise %0.2f codes rms",
-                   area_pulse, area_line, shift_ns, FAR_NOISE * $sqrt(noise_gain)));
+    note($sformatf("front end: order %0d, step settles at %0.4f and crosses 50%% at %0.1f ns, %0.2f dB at %0.2f MHz, %0.2f dB down at 2.5 MHz",
+                   FRONT_END_ORDER, y, half_ns, corner_db, FRONT_END_MHZ, stop_db));
+    note($sformatf("front end: group delay %0.2f ns at DC, moving by %0.2f ns up to 1.25 MHz; held noise %0.2f codes rms",
+                   front_delay_ns(0.0), spread, FAR_NOISE * $sqrt(noise_gain)));
+    note($sformatf("front end: pulse area %0.4f bits (line %0.4f), centroid %0.1f ns after the line's, level %0.6f at the bit centre and %0.6f one bit later",
+                   area_pulse, area_line, shift_ns, pulse_table[int'(-PULSE_FROM) * PULSE_STEPS],
+                   pulse_table[(int'(-PULSE_FROM) + 1) * PULSE_STEPS]));
   endfunction
 
   // The pulse reaches from one bit before its centre to four after.
@@ -3096,7 +3181,7 @@ module bcr_tb;
                   $sformatf("trigger of row %s %0.3f cycles after the middle of its last bit, outside %s",
                             row_label[r], latency, bounds_text(row_ppm[r])));
 
-    // The count also places t_ref within one cycle, which the table prints as an error range.
+    // The count also places t_s within one cycle, which the table prints as a range of e.
     if (row_ruled[r]) begin
       position = (centre - t_trig) / core_period;
       accept_low = ref_count(position, ref_low(row_ppm[r]));
@@ -3158,7 +3243,7 @@ module bcr_tb;
 
   function automatic void print_ruled_table();
     $display("LATENCY %-36s %8s  %-16s %-9s %-9s %-10s %s", "row", "triggers", "(t_trig - t_b) / T", "count", "accepted",
-             "from edge", "t_ref - t_b - lambda");
+             "from edge", "e = t_s - t_b - L");
     for (int r = 0; r < row_count; r++) begin
       if (row_triggers[r] == 0)
         $display("LATENCY %-36s %8d  %-16s %-9s %-9s %-10s %s", row_label[r], 0, "-", "-", "-", "-", "-");
@@ -3636,7 +3721,7 @@ module bcr_tb;
           triggers += row_triggers[r];
         end
       end
-      $display("TRACKING front-end line, far end %s ppm: t_ref - t_b - %0.2f within %s..%s cycles over %0d triggers, bounds %s..%s, first trigger %0.0f bits after the core reset, t_b drifted %s cycles",
+      $display("TRACKING front-end line, far end %s ppm: e = t_s - t_b - %0.2f within %s..%s cycles over %0d triggers, bounds %s..%s, first trigger %0.0f bits after the core reset, t_b drifted %s cycles",
                signed_text(ppm_list[i], 0), REF_LOCK, signed_text(error_low, 2), signed_text(error_high, 2), triggers,
                signed_text(ref_low(ppm_list[i]), 2), signed_text(ref_high(ppm_list[i]), 2), settle_bits[i], signed_text(drift[i], 2));
     end
