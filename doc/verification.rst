@@ -378,52 +378,69 @@ Run times
 ---------
 
 Sign-off's testbench check asks for all runs together within 40 s, because
-gate simulation and mutants repeat them. We measured the runs in Verilator
-on the shared machine, whose load moves a run's time by up to a third
-(``test=latency_sweep`` took between 10.3 and 14.5 s on the same build).
+gate simulation and mutants repeat them. We measured every run twice in
+Verilator on the shared machine, whose load moves a run's time by up to
+half (``test=latency_sweep`` has taken from 9.7 to 17.8 s on one build).
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - time (s)
+     - first (s)
+     - second (s)
    * - ``test=workload``
-     - 1.0
+     - 1.3
+     - 1.5
    * - ``test=impulse``
-     - 0.2
+     - 0.3
+     - 0.3
    * - ``test=reset_core``
-     - 1.2
+     - 2.0
+     - 2.2
    * - ``test=reset_reg``
-     - 0.9
-   * - ``test=latency``
      - 1.1
+     - 1.0
+   * - ``test=latency``
+     - 0.8
+     - 0.9
    * - ``test=ppm_fast``
+     - 0.8
      - 0.9
    * - ``test=ppm_slow``
-     - 0.6
+     - 1.0
+     - 1.0
    * - ``test=idle``
-     - 1.0
+     - 1.5
+     - 1.6
    * - ``test=collisions``
-     - 1.0
+     - 1.2
+     - 1.3
    * - ``test=latency_sweep``
-     - 9.7
+     - 16.0
+     - 17.8
    * - ``test=tracking``
-     - 15.2
+     - 21.2
+     - 16.8
    * - ``test=frame_port``
-     - 1.4
+     - 1.6
+     - 1.3
    * - ``test=latency_filtered``
-     - 12.0
+     - 13.2
+     - 12.1
    * - ``test=workload_filtered``
-     - 1.1
+     - 1.8
+     - 1.4
    * - all fourteen
-     - 47.4
+     - 63.7
+     - 60.2
 
-The runs take 47.4 s together, 7.4 s over the 40 s that sign-off allows.
-The twelve runs before the front end took 34.3 s in this measurement and
-41.6 s in an earlier one, so they were over the limit already. Most of
-``test=latency_filtered`` is the 164 K28.5 that each of its 34 core resets
-must wait for (22 of its 31 ms of simulated time), so it can't be much
-shorter with two resets a phase.
+The fourteen runs take 60 to 64 s together, 20 to 24 s over the 40 s that
+sign-off allows. The twelve runs without the front end took 47 to 49 s in
+the same measurements and 41.6 s on a quieter machine, so they were over
+the limit before. The two new runs add 13.5 to 15 s, nearly all of it in
+``test=latency_filtered``. Most of that run is the 164 K28.5 that each of
+its 34 core resets must wait for (22 of its 31 ms of simulated time), so it
+can't be much shorter with two resets a phase.
 
 Checks in the new runs
 ----------------------
@@ -445,7 +462,7 @@ Checks in the new runs
 * Tracking: every trigger after the preamble within the latency bounds,
   and the held loop within 20 ppm of the far end's offset after
   30,000 bits, with its measurement error of at most 10 ppm.
-* Front end: the seven figures of the filter as integrated (Front end).
+* Front end: the eight figures of the filter as integrated (Front end).
 * Reference instant: ``test=latency_filtered`` and
   ``test=workload_filtered`` hold every count to the accepted set of the
   rule. ``test=latency_filtered`` also fails on a missing or extra trigger
@@ -524,8 +541,8 @@ Misses
   (``bench/runs: 14 runs (at most 12)``), so two runs must be merged before
   that check can pass.
 * The held loop is not measured on the front-end line. It needs bursts of
-  30,000 bits as in ``test=tracking``, which would add about 11 s.
-
+  30,000 bits as in ``test=tracking``, 12 ms of simulated time for each
+  offset, which would nearly double ``test=latency_filtered``.
 * ``test=latency_sweep`` fails on the RTL as it stands. The trigger is
   124 cycles from the recovered instant, as the specification states, but
   the count from the bit as sent follows the phase error and takes five
