@@ -6,10 +6,9 @@ written from the specification and the interface document, against a
 bit-exact reference model (``model/``) in Python. The model generates the
 stimulus and the expected results of each case into ``tests/cases/``, and the
 generated files are committed with the generator. The testbench runs in
-Verilator and in the simulator, with a watchdog. It has twelve runs, which
-take about 60 s together in Verilator, two thirds of it in
-``test=latency_sweep`` and ``test=tracking``. Each run but the listed miss
-ends ``BENCH PASS``.
+Verilator and in the simulator, with a watchdog. It has fourteen runs, and
+their times are given under Run times. Each run but the listed misses ends
+``BENCH PASS``.
 
 Time reference
 --------------
@@ -74,7 +73,9 @@ Each case is a folder ``tests/cases/NAME/`` of ``$readmemh`` files.
      - 8 hex digits
      - for each line of ``triggers.hex``, the middle of the K28.1's last
        bit after the ``clk_adc`` edge of that sample, in 1/256 of a
-       ``clk_core`` cycle, two's complement
+       ``clk_core`` cycle, two's complement. In a case behind the front
+       end (``workload_filtered``), the nominal reference instant
+       ``t_b + L`` instead
 
 A case freezes the canceller by ending its forward stream: with every
 reference sample zero, ``sgn(x)`` is zero and no tap changes two passes
@@ -93,13 +94,17 @@ with the offset from ``instants.hex``, must also lie within the bounds of
 the specification (Trigger latency) for the case's far-end offset. The
 ``ppm_fast`` and ``ppm_slow`` cases take the bounds of +200 and -200 ppm,
 and every other case those of 0 ppm. The second check runs in every run
-that reads a case with triggers.
+that reads a case with triggers. In a case behind the front end the count
+from the ``clk_adc`` edge must instead lie in the accepted set of the
+reference-instant rule (below), taken at the instant that ``instants.hex``
+gives.
 
 Far end in the bench
 --------------------
 
-Three runs (``latency_sweep``, ``tracking`` and ``frame_port``) build the
-far end inside the testbench instead of reading a case. It sends NRZ bits
+Four runs (``latency_sweep``, ``tracking``, ``frame_port`` and
+``latency_filtered``) build the far end inside the testbench instead of
+reading a case. It sends NRZ bits
 at 2.5 Mb/s on its own bit clock, in continuous time, with an optional
 offset in ppm. Bit ``n`` has its middle at a fixed time plus ``n`` bit
 periods, whatever the block does. The line uses the facts of the model's
@@ -181,6 +186,110 @@ The check passes when the range meets ``f`` +- 20 ppm, so its tolerance is
 the specification's bound plus the measurement error. It also fails when
 the range is wider than 20 ppm, which a hold cut short gives.
 
+Front end
+~~~~~~~~~
+
+The interface document (ADC input) requires a band-limited ADC input, and
+the reference front end is a 6th-order Bessel low-pass at 1.0 MHz on the
+far end, the echo and the noise alike. ``test=latency_filtered`` passes
+the bench's line through it, and the other line runs keep the line above.
+The order is one parameter of the testbench, and the filter's coefficients
+and the -3 dB point of the normalized filter are worked out from it.
+
+We integrate the filter's state equations with a fourth-order Runge-Kutta
+step. At the start of the run the testbench computes the response to one
+bit's pulse at 512 points a bit, from 2 bits before its centre to 10
+after, and computes it again whenever the far end's bit rate changes. The
+line at a ``clk_adc`` edge is the sum of the responses of the bits around
+it, read from that table with linear interpolation. Each noise value is
+held from half a sample before its sample to half a sample after (during a
+core reset, until the next value starts) and passes the same filter.
+Offset, amplitude, quantization and clipping are those of the line above.
+The 2 codes rms of noise leave the filter at 1.24 codes rms.
+
+The run first checks the filter as the testbench integrates it, and prints
+the figures. The group delay comes from the transfer function itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - accepted
+     - seen
+   * - step response, final value (DC gain)
+     - 1 +- 0.001
+     - 1.0000
+   * - step response, 50% point
+     - within 10 ns of the group delay at DC
+     - 427.5 ns
+   * - gain of a 1.0 MHz sine
+     - -3.0 +- 0.1 dB
+     - -3.01 dB
+   * - attenuation of a 2.5 MHz sine
+     - the transfer function's +- 0.1 dB, and 20.5 dB or more
+     - 22.54 dB
+   * - group delay at DC
+     - 430.25 +- 1 ns (34.42 cycles)
+     - 430.26 ns
+   * - change of group delay from DC to 1.25 MHz
+     - 3 ns or less
+     - 2.89 ns
+   * - area of the filtered pulse against the line's
+     - 1 +- 0.001
+     - 1.3500 against 1.3500 bits
+   * - centroid of the filtered pulse after the line's
+     - the group delay at DC +- 0.5 ns
+     - 430.3 ns
+
+The filtered pulse is 0.085902 at the bit centre and 0.831127 one bit
+later, as in the reference model's front end to six places.
+
+Trigger latency on the front-end line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Behind the front end the specification (Trigger latency) places each
+trigger ``K`` cycles after the last ``clk_core`` edge at or before a
+reference instant ``t_s = t_b + L + e``, with the nominal lock point ``L``
+and an error ``e`` bounded for each far-end offset. A count is accepted when
+the rule gives it for some ``e`` within the bounds. The count grows with
+``e``, so the accepted set runs from the count at the lower bound to the
+count at the upper one, and the testbench works it out for each trigger
+from where ``t_b`` lies between ``clk_core`` edges. ``K``, ``L`` and the
+bounds are kept together in the testbench (section REFERENCE INSTANT ON
+THE FRONT-END LINE).
+
+``test=latency_filtered`` repeats the sweep on the front-end line:
+
+* The far end's bits are placed so that ``t_b + L`` lies half a cycle
+  after a ``clk_core`` edge, so at 0 ppm the accepted set is one count.
+  Each core reset is released so that the bit middle lies
+  ``k + 0.5 - L`` cycles after the first ``clk_adc`` edge, modulo one
+  bit, for ``k`` = 0 to 15, which steps it through a whole sample one
+  cycle at a time. A precondition checks the placement to 0.01 cycle.
+* Each phase gets two resets, on alternate samples of the bit. After each
+  reset the run waits for 164 K28.5, sends three K28.1, four invalid code
+  groups and 1 to 9 stray bits, and after 20 K28.5 at the new boundary
+  three more K28.1. Every second reset adds a frame.
+* Then the far end moves to -200 and to +200 ppm, each time during a core
+  reset. After the same preamble a K28.1 goes out every 4 code groups, 16
+  of them, then a slide, and 8 more. The first counted trigger comes
+  1,790 bits (-200 ppm) and 1,781 bits (+200 ppm) after the core reset is
+  released, later than the 60th code group from which the specification's
+  bounds hold. Over the two rows ``t_b`` drifts 8.3 cycles against the
+  ``clk_core`` edges, and a precondition asks for 4.
+* The run fails on a count outside the accepted set, on a K28.1 without a
+  pulse within 640 cycles and a pulse without a K28.1, on a total that
+  differs from the triggers sent, and on a second count over the 0 ppm
+  rows.
+
+The ``LATENCY`` table gives each row's triggers, their continuous latency
+from ``t_b``, the counts seen, the accepted counts, the count from the
+nearest ``clk_adc`` edge, and the range of ``e`` that the counts allow,
+since each count places ``t_s`` within one cycle. Its last lines give the
+whole run and the number of triggers at each count. A ``TRACKING`` line
+for each offset gives that range over both of its rows against the bounds,
+which is the tracking check on the front-end line.
+
 Runs
 ----
 
@@ -249,9 +358,89 @@ Runs
        no free entries, a trigger while the FIFO is full, and a core reset in
        the middle of a frame followed by a frame in the next burst
      - S3, S4
+   * - ``test=latency_filtered``
+     - trigger latency on the front-end line over 16 far-end phases, 32
+       core resets and 32 slides, then -200 and +200 ppm rows that drift
+       across ``clk_core`` edges. Every count within the accepted set of the
+       reference-instant rule, one count at 0 ppm, every trigger seen
+       (``LATENCY`` and ``TRACKING`` lines)
+     - requirement 6, R3
+   * - ``test=workload_filtered``
+     - the workload behind the front end, from its own case, run as
+       ``test=workload`` runs its case, ``FIGURE cycles_per_sample``
+       included, with each trigger held to the reference-instant rule
+     - R7, R8
 
 A short four-state run in the simulator shows that no control output is
 unknown after reset (R6).
+
+Run times
+---------
+
+Sign-off's testbench check asks for all runs together within 40 s, because
+gate simulation and mutants repeat them. We measured every run twice in
+Verilator on the shared machine, whose load moves a run's time by up to
+half (``test=latency_sweep`` has taken from 9.7 to 17.8 s on one build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first (s)
+     - second (s)
+   * - ``test=workload``
+     - 1.3
+     - 1.5
+   * - ``test=impulse``
+     - 0.3
+     - 0.3
+   * - ``test=reset_core``
+     - 2.0
+     - 2.2
+   * - ``test=reset_reg``
+     - 1.1
+     - 1.0
+   * - ``test=latency``
+     - 0.8
+     - 0.9
+   * - ``test=ppm_fast``
+     - 0.8
+     - 0.9
+   * - ``test=ppm_slow``
+     - 1.0
+     - 1.0
+   * - ``test=idle``
+     - 1.5
+     - 1.6
+   * - ``test=collisions``
+     - 1.2
+     - 1.3
+   * - ``test=latency_sweep``
+     - 16.0
+     - 17.8
+   * - ``test=tracking``
+     - 21.2
+     - 16.8
+   * - ``test=frame_port``
+     - 1.6
+     - 1.3
+   * - ``test=latency_filtered``
+     - 13.2
+     - 12.1
+   * - ``test=workload_filtered``
+     - 1.8
+     - 1.4
+   * - all fourteen
+     - 63.7
+     - 60.2
+
+The fourteen runs take 60 to 64 s together, 20 to 24 s over the 40 s that
+sign-off allows. The twelve runs without the front end took 47 to 49 s in
+the same measurements and 41.6 s on a quieter machine, so they were over
+the limit before. The two new runs add 13.5 to 15 s, nearly all of it in
+``test=latency_filtered``. Most of that run is the 164 K28.5 that each of
+its 34 core resets must wait for (22 of its 31 ms of simulated time), so it
+can't be much shorter with two resets a phase.
 
 Checks in the new runs
 ----------------------
@@ -273,6 +462,12 @@ Checks in the new runs
 * Tracking: every trigger after the preamble within the latency bounds,
   and the held loop within 20 ppm of the far end's offset after
   30,000 bits, with its measurement error of at most 10 ppm.
+* Front end: the eight figures of the filter as integrated (Front end).
+* Reference instant: ``test=latency_filtered`` and
+  ``test=workload_filtered`` hold every count to the accepted set of the
+  rule. ``test=latency_filtered`` also fails on a missing or extra trigger
+  and on a second count at 0 ppm, with preconditions on the placement of
+  ``t_b + L`` and on the drift at +-200 ppm.
 
 Each of these checks was seen to fail once: with the trigger window cut
 to 100 cycles, with an expected drop count of 2 or an expected
@@ -291,9 +486,63 @@ bounds in ``test=latency_sweep`` and ``test=tracking`` failed with ``eps``
 bounded to 0.1 of a sample at 0 ppm and 0.15 at +-200 ppm, the held loop
 with a bound of 5 ppm, and its error limit with a limit of 1 ppm.
 
+The front end's checks failed on four copies of the testbench. A 4th-order
+filter failed the attenuation (19.52 dB), the group delay (336.4 ns) and its
+change (23.26 ns). A w0 5% low failed the gain at 1.0 MHz (-3.34 dB), the
+group delay (451.8 ns) and its change (4.80 ns). A Runge-Kutta step 5% long
+failed the 50% point (407.1 ns), the gain at 1.0 MHz (-2.72 dB), the match
+at 2.5 MHz (20.52 dB against 22.54) and the centroid (409.8 ns). The output
+scaled by 0.99 and the pulse integrated at half its time step failed the
+final value (0.9900), the pulse area (1.3365 bits) and the centroid
+(860.5 ns). The placement precondition failed with the far end's first bit
+middle at 0 ns, which put ``t_b + L`` at 0.39 of a cycle, and the drift
+precondition with a least drift of 20 cycles against the 8.28 seen. The
+count rule, the trigger total and the single count at 0 ppm all fail on the
+RTL as it stands (Misses), as does the rule on the ``workload_filtered``
+case. The missing-trigger check failed on the copy with the pulse at half
+its time step, whose distorted line kept the framer from aligning.
+
 Misses
 ------
 
+* ``test=latency_filtered`` fails on the RTL as it stands, which places the
+  trigger 124 cycles after the recovered instant of the cubic interpolator
+  and has no smoothed reference. All 240 triggers arrive, but their counts
+  lie 20 below the accepted ones:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - rows
+       - triggers
+       - counts seen
+       - accepted
+     * - 0 ppm, 32 core resets and their slides
+       - 192
+       - 157 (36), 158 (135), 159 (21)
+       - 178
+     * - -200 ppm
+       - 24
+       - 156 to 157
+       - 176 to 178
+     * - +200 ppm
+       - 24
+       - 158 to 160
+       - 178 to 180
+
+  Taken with its own 124 cycles, that RTL's recovered instant lies within
+  1.5 cycles of ``t_b + L``, but it moves with the far end's phase, so the
+  0 ppm rows still show three counts.
+* ``test=workload_filtered`` fails on the RTL as it stands. Its six
+  triggers come 165 cycles after their ``clk_adc`` edges, against 185 from
+  the model and from the reference-instant rule, one frame has two code
+  errors, and 19 of the 212 taps read back differ from the model.
+* The testbench has fourteen runs, and sign-off's design check allows twelve
+  (``bench/runs: 14 runs (at most 12)``), so two runs must be merged before
+  that check can pass.
+* The held loop is not measured on the front-end line. It needs bursts of
+  30,000 bits as in ``test=tracking``, 12 ms of simulated time for each
+  offset, which would nearly double ``test=latency_filtered``.
 * ``test=latency_sweep`` fails on the RTL as it stands. The trigger is
   124 cycles from the recovered instant, as the specification states, but
   the count from the bit as sent follows the phase error and takes five
