@@ -21,3 +21,4 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-20-latency-band-limit,2026-12-20,8171316,model study of a line band-limited ahead of the ADC (1.0 MHz: spread 1.49 cycles cubic; 0.32 six-point with one count for 97 to 99.7% of bits); outside the block,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 2026-12-20-closing,2026-12-20,831c823,make signoff clean checkout (SIGNOFF OPEN: latency_sweep and the checks that need it; own checks pass; final DEF as the release run's),0.000,0,0.135,0,0,318808,24603
 2026-12-20-skew-balance,2026-12-20,1439886,GDS after ECO; sign-off slack/clocks/electrical pass; own clk_core skew 0.340 ns and clk_adc 3.703 ns at ss,0.000,0,0.126,0,0,320780,n/a
+2026-12-20-latency-front-end,2026-12-20,4a05f29,model study behind the front end (6th-order Bessel at 1.0 MHz: one count 178 at 0 ppm over 16 phases every traffic pattern six seeds with 0.08 cycle to spare; 4th-order: two counts),n/a,n/a,n/a,n/a,n/a,n/a,n/a
