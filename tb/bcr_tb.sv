@@ -623,23 +623,25 @@ module bcr_tb;
   endfunction
 
   // LATENCY BOUNDS
-  // The pulse follows the far end's bit instant by more than 123 + 16 eps and at most
-  // 124 + 16 eps cycles, give or take 1/8 cycle, with |eps| bounded per far-end offset.
-  // Offsets other than 0 take the bound of +-200 ppm.
+  // On the cases' line the pulse comes REF_CYCLES after the last clk_core edge at or before
+  // t_s = t_b + 16 eps, so it follows the bit instant by more than REF_CYCLES - 1 + 16 eps and
+  // at most REF_CYCLES + 16 eps cycles, give or take 1/8 cycle, with |eps| bounded per far-end
+  // offset. Offsets other than 0 take the bound of +-200 ppm.
   localparam real EPS_AT_ZERO   = 0.3;     // samples, far end at 0 ppm
   localparam real EPS_AT_OFFSET = 0.3;     // samples, far end at +-200 ppm
   localparam real EDGE_MARGIN   = 0.125;   // cycles
+  localparam int  REF_CYCLES    = 144;     // K, from the last clk_core edge at or before t_s to the pulse
 
   function automatic real eps_bound(input real ppm);
     return ppm == 0.0 ? EPS_AT_ZERO : EPS_AT_OFFSET;
   endfunction
 
   function automatic real latency_low(input real ppm);
-    return 123.0 - 16.0 * eps_bound(ppm) - EDGE_MARGIN;
+    return real'(REF_CYCLES - 1) - 16.0 * eps_bound(ppm) - EDGE_MARGIN;
   endfunction
 
   function automatic real latency_high(input real ppm);
-    return 124.0 + 16.0 * eps_bound(ppm) + EDGE_MARGIN;
+    return real'(REF_CYCLES) + 16.0 * eps_bound(ppm) + EDGE_MARGIN;
   endfunction
 
   function automatic bit latency_in_bounds(input real latency, input real ppm);
@@ -654,7 +656,6 @@ module bcr_tb;
   // The pulse comes REF_CYCLES after the last clk_core edge at or before the reference instant
   // t_s, and its error e = t_s - (t_b + REF_LOCK) lies within [low, high] cycles for the far
   // end's offset.
-  localparam int  REF_CYCLES     = 144;
   localparam real REF_LOCK       = 33.89;   // cycles, nominal lock point behind the front end
   localparam real REF_LOW_ZERO   = -0.45;
   localparam real REF_HIGH_ZERO  = 0.45;
@@ -3413,9 +3414,9 @@ module bcr_tb;
     wait_triggers_due();
   endtask
 
-  // Held loop frequency from the triggers of the present row. A pulse comes 124 cycles after
-  // the last clk_core edge at or before the recovered instant, so a latency L puts the
-  // recovered phase within [L - 124, L - 123) cycles of the bit. While the loop holds, that
+  // Held loop frequency from the triggers of the present row. A pulse comes 144 cycles after
+  // the last clk_core edge at or before the trigger reference t_s, so a latency L puts t_s
+  // within [L - 144, L - 143) cycles of the bit. While the loop holds, that
   // phase moves linearly, and each pair of triggers bounds its slope. The slope s per cycle
   // gives the loop at (1 + ppm) / (1 + s) - 1.
   function automatic void held_frequency(input real ppm, output real low, output real high);
@@ -3499,10 +3500,10 @@ module bcr_tb;
 
       // Latency bounds as phase error. The edge count hides up to one cycle of it.
       bounded_triggers[i] = row_triggers[settling] + row_triggers[locked];
-      eps_low[i] = ((row_low[settling] < row_low[locked] ? row_low[settling] : row_low[locked]) - 124.0 - EDGE_MARGIN) / 16.0;
-      eps_high[i] = ((row_high[settling] > row_high[locked] ? row_high[settling] : row_high[locked]) - 123.0 + EDGE_MARGIN) / 16.0;
+      eps_low[i] = ((row_low[settling] < row_low[locked] ? row_low[settling] : row_low[locked]) - real'(REF_CYCLES) - EDGE_MARGIN) / 16.0;
+      eps_high[i] = ((row_high[settling] > row_high[locked] ? row_high[settling] : row_high[locked]) - real'(REF_CYCLES - 1) + EDGE_MARGIN) / 16.0;
       sum = row_sum[settling] + row_sum[locked];
-      eps_mean[i] = (sum / bounded_triggers[i] - 123.5) / 16.0;
+      eps_mean[i] = (sum / bounded_triggers[i] - real'(REF_CYCLES) + 0.5) / 16.0;
 
       new_row({signed_text(ppm_list[i], 0), " ppm held"});
       reg_write(ADDR_CTRL, CTRL_DEFAULT & ~(32'h1 << CTRL_TR_ENABLE));
