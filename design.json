@@ -41,15 +41,13 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=latency",
-      "+test=ppm_fast",
-      "+test=ppm_slow",
+      "+test=ppm",
       "+test=idle",
       "+test=collisions",
       "+test=latency_sweep",
       "+test=tracking",
       "+test=frame_port",
-      "+test=latency_filtered",
-      "+test=workload_filtered"
+      "+test=front_end"
     ]
   },
   "spec": "doc/specification.rst",

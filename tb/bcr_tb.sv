@@ -856,13 +856,18 @@ module bcr_tb;
     trig_prev = (trig_fsync === 1'b1);
   endfunction
 
-  task automatic finish_run();
+  function automatic void note_bit_instants();
     if (instants_checked > 0 && case_front_end)
-      note($sformatf("triggers against the nominal reference instant: %0.3f to %0.3f cycles over %0d triggers, each held to %s",
-                     instant_low, instant_high, instants_checked, ref_bounds_text(case_ppm)));
+      note($sformatf("case %s: triggers against the nominal reference instant: %0.3f to %0.3f cycles over %0d triggers, each held to %s",
+                     case_name, instant_low, instant_high, instants_checked, ref_bounds_text(case_ppm)));
     else if (instants_checked > 0)
-      note($sformatf("triggers against the middle of their last bit: %0.3f to %0.3f cycles over %0d triggers, bounds %s",
-                     instant_low, instant_high, instants_checked, bounds_text(case_ppm)));
+      note($sformatf("case %s: triggers against the middle of their last bit: %0.3f to %0.3f cycles over %0d triggers, bounds %s",
+                     case_name, instant_low, instant_high, instants_checked, bounds_text(case_ppm)));
+    instants_checked = 0;
+  endfunction
+
+  task automatic finish_run();
+    note_bit_instants();
     $display("SUMMARY run %s: %0d checks, %0d failed, %0d core resets, %0d frames and %0d triggers seen, %0.1f us simulated",
              test_name, checks_run, checks_failed, core_resets, frames_seen_total, triggers_seen_total, $realtime / 1000.0);
     if (checks_failed == 0) begin
@@ -1201,6 +1206,38 @@ module bcr_tb;
     wait_reference();
   endtask
 
+  // A later part of a run starts from both resets as after power-up. The streams restart
+  // inside the reset, after the ADC change of the last clk_adc edge has been driven, so that
+  // no edge can move them and the pending change cannot overwrite the first value.
+  task automatic start_again();
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    core_assert_cycle = cycle;
+    core_reset_reg_edges = 0;
+    ack_high_reported = 1'b0;
+    frames_good_since_reset = 0;
+    frames_bad_since_reset = 0;
+    triggers_since_reset = 0;
+    latch_offset_known = 1'b0;
+    #(60.1);
+    fwd_pos = 0;
+    adc_pos = 0;
+    adc_next = adc_value(0);
+    adc_data = adc_next;
+    #(40.3);
+    rst_reg_n = 1'b1;
+    #(21.7);
+    release_core_reset();
+    wait_reference();
+  endtask
+
+  task automatic start_dut();
+    if (started)
+      start_again();
+    else
+      power_up();
+  endtask
+
   // CASE RUNS
   task automatic wait_drain();
     longint passes;
@@ -1285,7 +1322,7 @@ module bcr_tb;
     fwd_source = SOURCE_CASE;
     adc_source = SOURCE_CASE;
     reset_expectations();
-    watchdog_deadline = (adc_count + fwd_count / 16 + freeze_pass + 6000) * 16.0 * core_period * 2.0 + 2.0e6;
+    watchdog_deadline = $realtime + (adc_count + fwd_count / 16 + freeze_pass + 6000) * 16.0 * core_period * 2.0 + 2.0e6;
   endtask
 
   task automatic print_figure(input logic [31:0] samples_a, input logic [31:0] cycles_a,
@@ -1341,8 +1378,8 @@ module bcr_tb;
     return first + (last - first) * (choice % 5) / 4;
   endfunction
 
-  // workload, workload_filtered, impulse, ppm_fast, ppm_slow, idle
-  task automatic run_case(input string name, input bit figure, input bit need_ec_taps);
+  // workload, impulse, idle, and the cases of ppm and front_end
+  task automatic play_case(input string name, input bit figure, input bit need_ec_taps);
     bit          ok;
     logic [31:0] samples_a;
     logic [31:0] cycles_a;
@@ -1351,16 +1388,14 @@ module bcr_tb;
     logic [31:0] value;
 
     load_case(name, ok);
-    if (!ok) begin
-      finish_run();
+    if (!ok)
       return;
-    end
     if (need_ec_taps)
       expect_that(case_flags[0], $sformatf("case %s asks for no canceller tap comparison", name));
     start_case_streams();
     frame_mode = EXPECT_EXACT;
     trig_mode = EXPECT_EXACT;
-    power_up();
+    start_dut();
 
     if (figure) begin
       wait_pass(16);
@@ -1394,6 +1429,18 @@ module bcr_tb;
 
     if (name == "idle")
       run_directed_line();
+    note_bit_instants();
+  endtask
+
+  task automatic run_case(input string name, input bit figure, input bit need_ec_taps);
+    play_case(name, figure, need_ec_taps);
+    finish_run();
+  endtask
+
+  // Far end at +200 ppm, then at -200 ppm
+  task automatic run_ppm();
+    play_case("ppm_fast", 1'b0, 1'b0);
+    play_case("ppm_slow", 1'b0, 1'b0);
     finish_run();
   endtask
 
@@ -3267,6 +3314,8 @@ module bcr_tb;
     frame_mode = EXPECT_EXACT;
     trig_mode = EXPECT_LINE;
     latency_seen.delete();
+    zero_ppm_seen.delete();
+    triggers_matched = 0;
     watchdog_deadline = $realtime + 10.0e6;
   endtask
 
@@ -3662,7 +3711,7 @@ module bcr_tb;
     expect_register(ADDR_ALIGN_LOSSES, 32'd1, "ALIGN_LOSSES after one loss of alignment");
   endtask
 
-  task automatic run_latency_filtered();
+  task automatic filtered_latency();
     real   lock_offset;
     real   ppm_list [0:1];
     real   settle_bits [0:1];
@@ -3678,7 +3727,7 @@ module bcr_tb;
     lock_offset = 0.5 - REF_LOCK;
     start_filtered_line(core_period * (0.5 + lock_offset - $floor(lock_offset)));
     filtered_sent = 0;
-    power_up();
+    start_dut();
     far_begin_burst(0);
     for (int k = 0; k < SWEEP_PHASES; k++) begin
       for (int r = 0; r < SWEEP_RESETS; r++) begin
@@ -3731,6 +3780,12 @@ module bcr_tb;
     expect_that(triggers_matched == filtered_sent, $sformatf("%0d of %0d triggers seen", triggers_matched, filtered_sent));
     expect_that(zero_ppm_seen.num() == 1, $sformatf("trigger latency at 0 ppm takes %0d counts:%s", zero_ppm_seen.num(), zero_text));
     check_all_delivered();
+  endtask
+
+  // The workload case behind the front end, then the sweep on the front-end line
+  task automatic run_front_end();
+    play_case("workload_filtered", 1'b1, 1'b1);
+    filtered_latency();
     finish_run();
   endtask
 
@@ -3924,8 +3979,8 @@ module bcr_tb;
     $display("NOTE: run %s, clk_core %0.3f ns, clk_reg %0.1f ns", test_name, core_period, REG_PERIOD_NS);
 
     case (test_name)
-      "workload", "impulse", "ppm_fast", "ppm_slow", "idle", "reset_core", "reset_reg", "latency", "collisions",
-      "latency_sweep", "tracking", "frame_port", "latency_filtered", "workload_filtered":
+      "workload", "impulse", "ppm", "idle", "reset_core", "reset_reg", "latency", "collisions", "latency_sweep",
+      "tracking", "frame_port", "front_end":
         run_selected = 1'b1;
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -3937,10 +3992,14 @@ module bcr_tb;
   // Each run has its own process, which keeps the simulator's build small.
   initial begin
     wait (run_selected);
-    if (test_name == "workload" || test_name == "impulse" || test_name == "ppm_fast" || test_name == "ppm_slow" ||
-        test_name == "idle" || test_name == "workload_filtered")
-      run_case(test_name, test_name == "workload" || test_name == "workload_filtered",
-               test_name == "workload" || test_name == "impulse" || test_name == "workload_filtered");
+    if (test_name == "workload" || test_name == "impulse" || test_name == "idle")
+      run_case(test_name, test_name == "workload", test_name == "workload" || test_name == "impulse");
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "ppm")
+      run_ppm();
   end
 
   initial begin
@@ -3987,8 +4046,8 @@ module bcr_tb;
 
   initial begin
     wait (run_selected);
-    if (test_name == "latency_filtered")
-      run_latency_filtered();
+    if (test_name == "front_end")
+      run_front_end();
   end
 
 endmodule
