@@ -46,7 +46,7 @@ finding, as it is named in the testbench or the flow.
      - breaks requirements 2 and 6
      - Two interpolant slots a pass, at most 8 cycles each, and the back end
        runs on the interpolator's strobe.
-     - bench ``test=ppm_fast`` and ``test=ppm_slow``
+     - bench ``test=ppm``
    * - R4
      - ``rst_core_n`` during a read's acknowledge let ``reg_ack`` rise inside
        the core reset with reset data. A request in the core's synchronizer
@@ -203,5 +203,5 @@ finding, as it is named in the testbench or the flow.
      - editorial
      - Corrected in the specification's sections on timing recovery and
        triggers.
-     - ``test=ppm_fast`` and ``test=ppm_slow`` (slot B and the held
-       interpolant, bit for bit against the model)
+     - ``test=ppm`` (slot B and the held interpolant, bit for bit against
+       the model)
