@@ -6,9 +6,9 @@ written from the specification and the interface document, against a
 bit-exact reference model (``model/``) in Python. The model generates the
 stimulus and the expected results of each case into ``tests/cases/``, and the
 generated files are committed with the generator. The testbench runs in
-Verilator and in the simulator, with a watchdog. It has fourteen runs, and
-their times are given under Run times. Each run but the listed misses ends
-``BENCH PASS``.
+Verilator and in the simulator, with a watchdog. It has twelve runs, the
+most that sign-off's design check takes, and their times are given under
+Run times. Each run but the listed misses ends ``BENCH PASS``.
 
 Time reference
 --------------
@@ -91,10 +91,13 @@ model's figure. Its latency from the middle of the last bit::
    d = (cycle of the trig_fsync edge) - (cycle of the clk_adc edge of sample m) - offset / 256
 
 with the offset from ``instants.hex``, must also lie within the bounds of
-the specification (Trigger latency) for the case's far-end offset. The
-``ppm_fast`` and ``ppm_slow`` cases take the bounds of +200 and -200 ppm,
-and every other case those of 0 ppm. The second check runs in every run
-that reads a case with triggers. In a case behind the front end the count
+the specification (Trigger latency) for the case's far-end offset. On the
+cases' line the pulse comes ``K`` = 144 cycles after the last ``clk_core``
+edge at or before the reference instant ``t_s``, which lies within
+4.8 cycles of the bit (0.3 of a sample), so ``d`` must be more than 138.075
+and at most 148.925 cycles. The bound on the phase error is 0.3 of a sample
+at 0 and at +-200 ppm, so the ``ppm_fast`` and ``ppm_slow`` cases take the
+same figures as the others. The second check runs in every run that reads a case with triggers. In a case behind the front end the count
 from the ``clk_adc`` edge must instead lie in the accepted set of the
 reference-instant rule (below), taken at the instant that ``instants.hex``
 gives.
@@ -102,8 +105,8 @@ gives.
 Far end in the bench
 --------------------
 
-Four runs (``latency_sweep``, ``tracking``, ``frame_port`` and
-``latency_filtered``) build the far end inside the testbench instead of
+Four runs (``latency_sweep``, ``tracking``, ``frame_port`` and the second
+part of ``front_end``) build the far end inside the testbench instead of
 reading a case. It sends NRZ bits
 at 2.5 Mb/s on its own bit clock, in continuous time, with an optional
 offset in ppm. Bit ``n`` has its middle at a fixed time plus ``n`` bit
@@ -166,10 +169,11 @@ one cycle, so the printed range of ``eps`` is widened by that cycle.
 
 The run then clears ``CTRL.TR_ENABLE``, so the loop runs at
 ``v = I >>> 8``, and sends a K28.1 every 4 code groups for 625 groups
-(2.5 ms). A pulse comes 124 cycles after the last ``clk_core`` edge at or
-before the recovered instant, so its latency ``L`` puts the recovered
-phase ``u`` within ``[L - 124, L - 123)`` cycles of the bit as sent. While
-the loop holds, ``u`` moves linearly with a slope ``s`` per cycle, and two
+(2.5 ms). A pulse comes 144 cycles after the last ``clk_core`` edge at or
+before the trigger reference ``t_s``, so its latency ``L`` puts the
+reference ``u`` within ``[L - 144, L - 143)`` cycles of the bit as sent. In
+the hold ``v`` equals ``I >>> 8``, so the reference follows the recovered
+instant without lag. While the loop holds, ``u`` moves linearly with a slope ``s`` per cycle, and two
 triggers ``i`` and ``j``, ``dt`` cycles apart, give::
 
    (L_j - L_i - 1) / dt  <  s  <  (L_j - L_i + 1) / dt
@@ -191,8 +195,9 @@ Front end
 
 The interface document (ADC input) requires a band-limited ADC input, and
 the reference front end is a 6th-order Bessel low-pass at 1.0 MHz on the
-far end, the echo and the noise alike. ``test=latency_filtered`` passes
-the bench's line through it, and the other line runs keep the line above.
+far end, the echo and the noise alike. The second part of
+``test=front_end`` passes the bench's line through it, and the other line
+runs keep the line above.
 The order is one parameter of the testbench, and the filter's coefficients
 and the -3 dB point of the normalized filter are worked out from it.
 
@@ -258,7 +263,11 @@ from where ``t_b`` lies between ``clk_core`` edges. ``K``, ``L`` and the
 bounds are kept together in the testbench (section REFERENCE INSTANT ON
 THE FRONT-END LINE).
 
-``test=latency_filtered`` repeats the sweep on the front-end line:
+``test=front_end`` first runs the ``workload_filtered`` case exactly as
+``test=workload`` runs its own, ``FIGURE cycles_per_sample`` included, with
+each trigger held to the reference-instant rule at the instant that
+``instants.hex`` gives. It then asserts both resets again, as at power-up,
+and repeats the sweep on the front-end line:
 
 * The far end's bits are placed so that ``t_b + L`` lies half a cycle
   after a ``clk_core`` edge, so at 0 ppm the accepted set is one count.
@@ -324,10 +333,11 @@ Runs
        count every time, and every trigger within the bounds from the bit
        instant
      - requirement 6
-   * - ``test=ppm_fast``, ``test=ppm_slow``
-     - far end at +200 and -200 ppm, bursts longer than 1 ms, every frame
-       and the trigger latency checked
-     - R3
+   * - ``test=ppm``
+     - far end at +200 ppm (case ``ppm_fast``), then from both resets at
+       -200 ppm (case ``ppm_slow``), bursts longer than 1 ms, every frame,
+       the trigger latency and the taps checked in each
+     - R3, S8
    * - ``test=idle``
      - silence and noise with no frame and no trigger, then alignment loss
        and recovery within a burst. A line built by the testbench itself
@@ -358,18 +368,16 @@ Runs
        no free entries, a trigger while the FIFO is full, and a core reset in
        the middle of a frame followed by a frame in the next burst
      - S3, S4
-   * - ``test=latency_filtered``
-     - trigger latency on the front-end line over 16 far-end phases, 32
-       core resets and 32 slides, then -200 and +200 ppm rows that drift
-       across ``clk_core`` edges. Every count within the accepted set of the
-       reference-instant rule, one count at 0 ppm, every trigger seen
+   * - ``test=front_end``
+     - the workload behind the front end (case ``workload_filtered``), run
+       as ``test=workload`` runs its case, ``FIGURE cycles_per_sample``
+       included, with each trigger held to the reference-instant rule. Then,
+       from both resets, trigger latency on the front-end line over 16
+       far-end phases, 32 core resets and 32 slides, and -200 and +200 ppm
+       rows that drift across ``clk_core`` edges. Every count within the
+       accepted set of the rule, one count at 0 ppm, every trigger seen
        (``LATENCY`` and ``TRACKING`` lines)
-     - requirement 6, R3
-   * - ``test=workload_filtered``
-     - the workload behind the front end, from its own case, run as
-       ``test=workload`` runs its case, ``FIGURE cycles_per_sample``
-       included, with each trigger held to the reference-instant rule
-     - R7, R8
+     - requirement 6, R3, R7, R8
 
 A short four-state run in the simulator shows that no control output is
 unknown after reset (R6).
@@ -379,8 +387,8 @@ Run times
 
 Sign-off's testbench check asks for all runs together within 40 s, because
 gate simulation and mutants repeat them. We measured every run twice in
-Verilator on the shared machine, whose load moves a run's time by up to
-half (``test=latency_sweep`` has taken from 9.7 to 17.8 s on one build).
+Verilator with ``tb/run_bench.sh`` on the shared machine, whose load moves
+a run's time by up to half.
 
 .. list-table::
    :header-rows: 1
@@ -389,58 +397,52 @@ half (``test=latency_sweep`` has taken from 9.7 to 17.8 s on one build).
      - first (s)
      - second (s)
    * - ``test=workload``
-     - 1.3
-     - 1.5
+     - 1.6
+     - 1.0
    * - ``test=impulse``
-     - 0.3
-     - 0.3
+     - 0.4
+     - 0.2
    * - ``test=reset_core``
-     - 2.0
+     - 2.2
      - 2.2
    * - ``test=reset_reg``
-     - 1.1
-     - 1.0
-   * - ``test=latency``
-     - 0.8
-     - 0.9
-   * - ``test=ppm_fast``
-     - 0.8
-     - 0.9
-   * - ``test=ppm_slow``
-     - 1.0
-     - 1.0
-   * - ``test=idle``
-     - 1.5
-     - 1.6
-   * - ``test=collisions``
-     - 1.2
-     - 1.3
-   * - ``test=latency_sweep``
-     - 16.0
-     - 17.8
-   * - ``test=tracking``
-     - 21.2
-     - 16.8
-   * - ``test=frame_port``
-     - 1.6
-     - 1.3
-   * - ``test=latency_filtered``
-     - 13.2
-     - 12.1
-   * - ``test=workload_filtered``
-     - 1.8
      - 1.4
-   * - all fourteen
-     - 63.7
-     - 60.2
+     - 1.3
+   * - ``test=latency``
+     - 1.3
+     - 1.1
+   * - ``test=ppm``
+     - 2.1
+     - 1.9
+   * - ``test=idle``
+     - 1.7
+     - 1.5
+   * - ``test=collisions``
+     - 0.8
+     - 0.9
+   * - ``test=latency_sweep``
+     - 17.2
+     - 15.3
+   * - ``test=tracking``
+     - 18.7
+     - 19.2
+   * - ``test=frame_port``
+     - 1.1
+     - 1.4
+   * - ``test=front_end``
+     - 15.6
+     - 13.1
+   * - all twelve
+     - 64.2
+     - 59.0
 
-The fourteen runs take 60 to 64 s together, 20 to 24 s over the 40 s that
-sign-off allows. The twelve runs without the front end took 47 to 49 s in
-the same measurements and 41.6 s on a quieter machine, so they were over
-the limit before. The two new runs add 13.5 to 15 s, nearly all of it in
-``test=latency_filtered``. Most of that run is the 164 K28.5 that each of
-its 34 core resets must wait for (22 of its 31 ms of simulated time), so it
-can't be much shorter with two resets a phase.
+The twelve runs take 59 to 64 s together, 19 to 24 s over the 40 s that
+sign-off allows. Merging four runs into two changed no simulated time, so
+the total is that of the fourteen runs before. Three runs take four fifths
+of it: ``test=tracking`` with its bursts of 30,000 bits at three offsets,
+and ``test=latency_sweep`` and ``test=front_end``, whose 32 and 34 core
+resets each wait for 164 K28.5. Sign-off's bench check gave 31.1 s of
+simulation for the ten passing runs, which agrees with the sum above.
 
 Checks in the new runs
 ----------------------
@@ -458,33 +460,63 @@ Checks in the new runs
   read back after the zeroing passes, and the read must return zero, not
   the value the bank held before the reset.
 * Bit instant: every run that reads a case with ``instants.hex`` holds
-  each trigger to the latency bounds for the case's offset.
+  each trigger to the latency bounds for the case's offset, more than
+  138.075 and at most 148.925 cycles after its bit. ``test=ppm`` holds both
+  of its cases to them.
 * Tracking: every trigger after the preamble within the latency bounds,
   and the held loop within 20 ppm of the far end's offset after
   30,000 bits, with its measurement error of at most 10 ppm.
 * Front end: the eight figures of the filter as integrated (Front end).
-* Reference instant: ``test=latency_filtered`` and
-  ``test=workload_filtered`` hold every count to the accepted set of the
-  rule. ``test=latency_filtered`` also fails on a missing or extra trigger
-  and on a second count at 0 ppm, with preconditions on the placement of
-  ``t_b + L`` and on the drift at +-200 ppm.
+* Reference instant: both parts of ``test=front_end`` hold every count to
+  the accepted set of the rule. The sweep also fails on a missing or extra
+  trigger and on a second count at 0 ppm, with preconditions on the
+  placement of ``t_b + L`` and on the drift at +-200 ppm.
 
 Each of these checks was seen to fail once: with the trigger window cut
 to 100 cycles, with an expected drop count of 2 or an expected
 ``ALIGN_LOSSES`` of 2, and on copies of the RTL in which ``frm_valid``
 followed the alignment, canceller tap requests did not wait for the ready
 flag, the drop threshold was 7 entries, or the frame state kept its value
-over a core reset. The bit-instant check failed on a copy of the cases with
-one line of ``instants.hex`` changed, so that a trigger of ``latency`` came
-128.0 cycles after its bit and one of ``ppm_slow`` exactly 118.875,
-against the bounds of that time (``|eps|`` at most 0.2 and 0.25 of a
-sample). With the bound of 0.3 that the specification now gives, the same
-check failed on a line of ``latency/instants.hex`` set to ``FFFFF180``,
-which puts a trigger 129.5 cycles after its bit, outside (118.075,
-128.925]. The
-bounds in ``test=latency_sweep`` and ``test=tracking`` failed with ``eps``
-bounded to 0.1 of a sample at 0 ppm and 0.15 at +-200 ppm, the held loop
-with a bound of 5 ppm, and its error limit with a limit of 1 ppm.
+over a core reset. The held loop failed with a bound of 5 ppm, and its
+error limit with a limit of 1 ppm. With ``K`` = 144 the latency bounds of
+``test=tracking`` failed on a copy of the testbench whose bound on ``eps``
+at +-200 ppm was cut from 0.3 to 0.15 of a sample, on five triggers at
+-200 ppm, the lowest 140.260 cycles after its bit against
+(140.475, 146.525].
+
+The bit-instant bounds at ``K`` = 144 failed on copies of the cases with
+the first line of an ``instants.hex`` changed, and passed with that line
+one or two steps of 1/256 cycle nearer, so each edge of the bound holds to
+1/128 cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - line
+     - trigger after its bit
+     - result
+   * - ``test=latency``
+     - ``latency`` line 0 at ``FFFFFF12``
+     - 148.930 cycles
+     - fails, outside (138.075, 148.925]
+   * - ``test=latency``
+     - ``latency`` line 0 at ``FFFFFF14``
+     - 148.922 cycles
+     - passes
+   * - ``test=ppm``
+     - ``ppm_slow`` line 0 at ``000008ED``
+     - 138.074 cycles
+     - fails in its second case
+   * - ``test=ppm``
+     - ``ppm_slow`` line 0 at ``000008EC``
+     - 138.078 cycles
+     - passes
+
+The rule on the case behind the front end failed in ``test=front_end`` with
+the first line of ``workload_filtered/instants.hex`` at ``00002A78``, a
+nominal instant 42.47 cycles after its edge, for which the rule accepts
+only 186 against the 185 seen.
 
 The front end's checks failed on four copies of the testbench. A 4th-order
 filter failed the attenuation (19.52 dB), the group delay (336.4 ns) and its
@@ -497,18 +529,112 @@ final value (0.9900), the pulse area (1.3365 bits) and the centroid
 (860.5 ns). The placement precondition failed with the far end's first bit
 middle at 0 ns, which put ``t_b + L`` at 0.39 of a cycle, and the drift
 precondition with a least drift of 20 cycles against the 8.28 seen. The
-count rule, the trigger total and the single count at 0 ppm all fail on the
-RTL as it stands (Misses), as does the rule on the ``workload_filtered``
-case. The missing-trigger check failed on the copy with the pulse at half
+count rule and the single count at 0 ppm fail on the RTL as it stands
+(Misses). The missing-trigger check failed on the copy with the pulse at half
 its time step, whose distorted line kept the framer from aligning.
+
+Coverage and mutants
+--------------------
+
+Sign-off judges coverage and mutants only when every run passes. We ran
+its bench, coverage and mutant checks on a copy of the tree whose run list
+leaves out the two failing runs, ``test=latency_sweep`` and
+``test=front_end``, on the RTL of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - ten passing runs
+   * - lines
+     - 90%
+     - 97.5% (1,152 of 1,181)
+   * - branches
+     - 90%
+     - 97.1% (505 of 520)
+   * - mutants, all modules
+     - 26 of 30
+     - 30 of 30 caught
+   * - mutants, control logic
+     - 14 of 20
+     - 19 of 20 caught, one more proved equivalent and replaced
+
+One mutant of this draw lies in the logic that release 1.1 added: the
+framer's trigger count stuck at 1 in bit 3, which ``test=impulse`` catches
+on a pulse where none is expected. None falls in the sample line, the
+partial sums, the trigger reference or its delay. The only survivor is
+``u_framer.byte_count is never reset`` (Misses).
+
+A second draw (``--seed 2``) on the same runs passes both bars, with 26 of
+30 and 17 of 20 caught and two more proved equivalent, but leaves seven
+survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - mutant
+   * - all
+     - ``bcr_eq``: bit 5 of ``dfe_wide`` inverted in the lower saturation
+       test of a DFE tap
+   * - all
+     - ``bcr_regs``: ``tap_read_field`` not loaded by a tap command
+   * - all
+     - ``bcr_framer``: ``evaluate`` stuck at 1 in the update of
+       ``word_bytes``
+   * - all
+     - ``bcr_frame_fifo``: the entries never reset
+   * - control
+     - ``bcr_framer``: bit 1 of ``frame_state`` inverted
+   * - control
+     - ``bcr_framer``: the cut of a frame at its 35th D byte never taken
+   * - control
+     - ``bcr_timing``: ``trigger_delay`` loaded at every strobe, not only
+       at on-time ones
+
+The last of these lies in the new logic, and no test can kill it.
+``delay_pending`` changes only at the end of an on-time slot, and every
+strobe is released before the next slot ends (Timing recovery), so at each
+mid strobe ``trigger_delay`` already holds the value that the mutant would
+load. Sign-off's prover gave no answer within its minute. We put the
+invariant into a copy of ``bcr_timing`` as an assertion (``trigger_delay``
+equals ``delay_pending`` at every mid strobe) and ran all twelve runs on it
+without a single report. The same assertion fired on a copy whose
+``delay_pending`` also loads at mid slots (``mid strobe with
+trigger_delay 4, delay_pending 3`` in ``test=latency``). The other six lie
+in logic that release 1.1 did not touch and stay open (Misses).
+
+Two branches of the new logic are never reached. They are the clamp of the
+reference offset ``R`` to -2^22 .. 2^22 - 1 (``bcr_timing``, the two arms
+of ``offset_next``). Each on-time interpolant sets ``R`` to
+``(31/32)(S - 2 (I >>> 8) + R)``, so ``R`` settles at 31 times the
+difference between the two steps applied and the two predicted. It passes
+2^22 (four cycles) only when that difference exceeds 135,300 NCO units a
+bit, 0.13 cycle. The loop output ``v`` is clamped to 2^16, so even a loop
+held at its clamp against an integrator at zero gives 131,070 and an ``R``
+of 3.87 cycles. Only an integrator and a loop output near opposite clamps,
+more than 4,000 ppm apart, reach the clamp, which no far end within
++-200 ppm gives. The clamp stays as a guard, and no test covers it.
+
+The other uncovered branches are older. They are saturations in the ADC
+offset removal, the canceller error, the FFE output, the slicer, the
+equalizer error and the integrator, the framer's ``ALIGN_N`` of 1 and a
+code error in CHECK, and a tap request or read with an index outside every
+filter.
 
 Misses
 ------
 
-* ``test=latency_filtered`` fails on the RTL as it stands, which places the
-  trigger 124 cycles after the recovered instant of the cubic interpolator
-  and has no smoothed reference. All 240 triggers arrive, but their counts
-  lie 20 below the accepted ones:
+* ``test=front_end`` fails in one row of its sweep. The workload case
+  behind the front end passes, with its six triggers 185 cycles after their
+  ``clk_adc`` edges as the model and the rule give, and all 240 triggers of
+  the sweep arrive. In the row ``phase 14.6/16 side 1 reset 1 slide`` the
+  three triggers come 176.39 cycles after their bits, count 177, where the
+  rule accepts only 178. The count places ``e`` within -1.50 to -0.50
+  cycle, so the reference lies at least 0.05 cycle below the
+  specification's bound of -0.45 at 0 ppm. The other three rows at that
+  phase, the reset just before it included, give 178:
 
   .. list-table::
      :header-rows: 1
@@ -519,45 +645,34 @@ Misses
        - accepted
      * - 0 ppm, 32 core resets and their slides
        - 192
-       - 157 (36), 158 (135), 159 (21)
+       - 177 (3), 178 (189)
        - 178
      * - -200 ppm
        - 24
-       - 156 to 157
+       - 176 to 177
        - 176 to 178
      * - +200 ppm
        - 24
-       - 158 to 160
+       - 178 to 179
        - 178 to 180
 
-  Taken with its own 124 cycles, that RTL's recovered instant lies within
-  1.5 cycles of ``t_b + L``, but it moves with the far end's phase, so the
-  0 ppm rows still show three counts.
-* ``test=workload_filtered`` fails on the RTL as it stands. Its six
-  triggers come 165 cycles after their ``clk_adc`` edges, against 185 from
-  the model and from the reference-instant rule, one frame has two code
-  errors, and 19 of the 212 taps read back differ from the model.
-* The testbench has fourteen runs, and sign-off's design check allows twelve
-  (``bench/runs: 14 runs (at most 12)``), so two runs must be merged before
-  that check can pass.
+  The run fails on those three counts and on the second count over the
+  0 ppm rows (``trigger latency at 0 ppm takes 2 counts: 177 (3 triggers)
+  178 (189 triggers)``). The sweep gave the same rows, trigger for
+  trigger, as a run of its own before the merge.
 * The held loop is not measured on the front-end line. It needs bursts of
   30,000 bits as in ``test=tracking``, 12 ms of simulated time for each
-  offset, which would nearly double ``test=latency_filtered``.
-* ``test=latency_sweep`` fails on the RTL as it stands. The trigger is
-  124 cycles from the recovered instant, as the specification states, but
-  the count from the bit as sent follows the phase error and takes five
-  values: 125 from phase 1.5/16 to 5.5/16, 124 at 6.5/16, 123 at 0.5/16
-  and 8.5/16, and 121 or 122 from 9.5/16 to 15.5/16, with the neighbouring
-  count at some phases in between. Every trigger lies within the
-  specification's bounds, from 120.5 to 124.5 cycles after its bit. The
-  reference model, run over the same phases with other interpolants
-  (``model/latency_study.py``), gives the same spread within one cycle with
-  a 32-point sinc and none with the line's own waveform, so the run cannot
-  pass on the cases' line with any interpolator after the ADC. The run's
-  phases also have a weakness of their own. They put the bit middle half a
-  cycle after an edge, which assumes a lock point on the bit middle, but on
-  the cases' line even the line's own waveform locks 0.42 cycle early, and
-  the loop's jitter then gives 123 for a quarter of the bits in the model.
+  offset, which would nearly double ``test=front_end``.
+* ``test=latency_sweep`` fails on the cases' line, which lies outside the
+  input condition. The trigger comes 144 cycles after the last edge at or
+  before the reference, as the specification states, and every trigger
+  lies within its bounds, from 140.50 to 144.50 cycles after its bit
+  against (138.075, 148.925]. The count from the bit as sent follows the
+  folded-back phase error and takes five values, 141 (18 triggers),
+  142 (58), 143 (42), 144 (67) and 145 (7). The phases from 0.5/16 to
+  7.5/16 give 143 to 145 and those from 8.5/16 to 15.5/16 give 141 to 143,
+  which is the spread of 141 to 145 that the specification gives for this
+  line.
 * The mutant ``u_framer.byte_count is never reset`` survives sign-off's
   mutant check, and no test can kill it: the byte count is read only in
   RECEIVE, and the SOF that enters RECEIVE clears it. ``test=frame_port``
@@ -572,6 +687,12 @@ Misses
   check fails on a copy with the frame state never reset. The equivalence
   checker of the team's tools gave no answer on this proof (tools/), so an
   open model checker stands in.
+* Six survivors of the second mutant draw, all in logic older than
+  release 1.1, have no test that kills them (Coverage and mutants). The
+  entries of the frame FIFO are read only behind ``frm_valid``, and the
+  interface does not state ``frm_data`` while ``frm_valid`` is low, so that
+  one may not be killable from the ports. The over-long frame (a 35th
+  D byte) is not sent by any run. The other four were not analysed.
 * At 0 ppm the held loop hardly drifts, so no trigger crosses an edge and
   the loop frequency is known only to 5 ppm, against a fraction of a ppm at
   +-200 ppm.
