@@ -458,7 +458,9 @@ Checks in the new runs
 * S5: ``test=collisions`` requires ``TAP_CTRL.BUSY`` on every poll that the
   core answers before pass 5 and none from pass 5 on. The written tap must
   read back after the zeroing passes, and the read must return zero, not
-  the value the bank held before the reset.
+  the value the bank held before the reset. ``TAP_CTRL`` must read back
+  every field of the waiting read, ``READ`` included, while it waits and
+  after a write while ``BUSY``.
 * Bit instant: every run that reads a case with ``instants.hex`` holds
   each trigger to the latency bounds for the case's offset, more than
   138.075 and at most 148.925 cycles after its bit. ``test=ppm`` holds both
@@ -593,6 +595,11 @@ survivors:
      - ``bcr_timing``: ``trigger_delay`` loaded at every strobe, not only
        at on-time ones
 
+The ``TAP_CTRL`` read-back of ``test=collisions`` now compares ``READ``
+with the request as well as ``INDEX`` and ``FILTER``. It failed on a copy of
+the RTL with the second survivor built in (``TAP_CTRL 00010005 while a read
+of tap 5 waits, expected fields 00002005``), so that one is killed.
+
 The last of these lies in the new logic, and no test can kill it.
 ``delay_pending`` changes only at the end of an on-time slot, and every
 strobe is released before the next slot ends (Timing recovery), so at each
@@ -602,7 +609,7 @@ invariant into a copy of ``bcr_timing`` as an assertion (``trigger_delay``
 equals ``delay_pending`` at every mid strobe) and ran all twelve runs on it
 without a single report. The same assertion fired on a copy whose
 ``delay_pending`` also loads at mid slots (``mid strobe with
-trigger_delay 4, delay_pending 3`` in ``test=latency``). The other six lie
+trigger_delay 4, delay_pending 3`` in ``test=latency``). The other five lie
 in logic that release 1.1 did not touch and stay open (Misses).
 
 Two branches of the new logic are never reached. They are the clamp of the
@@ -687,12 +694,13 @@ Misses
   check fails on a copy with the frame state never reset. The equivalence
   checker of the team's tools gave no answer on this proof (tools/), so an
   open model checker stands in.
-* Six survivors of the second mutant draw, all in logic older than
+* Five survivors of the second mutant draw, all in logic older than
   release 1.1, have no test that kills them (Coverage and mutants). The
   entries of the frame FIFO are read only behind ``frm_valid``, and the
   interface does not state ``frm_data`` while ``frm_valid`` is low, so that
-  one may not be killable from the ports. The over-long frame (a 35th
-  D byte) is not sent by any run. The other four were not analysed.
+  one may not be killable from the ports. No run sends a frame with a
+  35th D byte, and the specification does not state what the framer
+  delivers for it. The other three were not analysed.
 * At 0 ppm the held loop hardly drifts, so no trigger crosses an edge and
   the loop frequency is known only to 5 ppm, against a fraction of a ppm at
   +-200 ppm.

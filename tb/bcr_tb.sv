@@ -2180,13 +2180,16 @@ module bcr_tb;
   task automatic collisions_tap_busy();
     logic [31:0] value;
     logic [15:0] tap;
+    logic [31:0] read_word;
+
+    read_word = tap_ctrl_word(FILTER_EC, 5, 1'b0, 1'b1);
 
     // BUSY is seen while a read waits
-    restart_with_held_write(ADDR_TAP_CTRL, tap_ctrl_word(FILTER_EC, 5, 1'b0, 1'b1));
+    restart_with_held_write(ADDR_TAP_CTRL, read_word);
     reg_read(ADDR_TAP_CTRL, value);
     if (ref_valid && pass_of(ack_seen_cycle) <= 4) begin
       expect_that(value[TAP_CTRL_BUSY] === 1'b1, $sformatf("TAP_CTRL %h: BUSY not set while a read waits for the canceller", value));
-      expect_that(value[9:0] === 10'd5, $sformatf("TAP_CTRL %h while a read of tap 5 waits", value));
+      expect_that(value[13:0] === read_word[13:0], $sformatf("TAP_CTRL %h while a read of tap 5 waits, expected fields %h", value, read_word));
     end else begin
       fail($sformatf("precondition: TAP_CTRL read answered in pass %0d, after the request was served", pass_of(ack_seen_cycle)));
     end
@@ -2197,14 +2200,14 @@ module bcr_tb;
 
     // A TAP_CTRL write while BUSY is ignored and the running request completes. Had the FFE read
     // been carried out, TAP_DATA would hold f_2 (16384) in place of the zero of canceller tap 5.
-    restart_with_held_write(ADDR_TAP_CTRL, tap_ctrl_word(FILTER_EC, 5, 1'b0, 1'b1));
+    restart_with_held_write(ADDR_TAP_CTRL, read_word);
     reg_write(ADDR_TAP_CTRL, tap_ctrl_word(FILTER_FFE, 2, 1'b0, 1'b1));
     expect_that(ref_valid && pass_of(ack_seen_cycle) <= 4,
                 $sformatf("precondition: the second TAP_CTRL write was answered in pass %0d, while the first waited for pass 4",
                           pass_of(ack_seen_cycle)));
     tap_wait_idle("read of canceller tap 5 after reset");
     reg_read(ADDR_TAP_CTRL, value);
-    expect_that(value[9:0] === 10'd5, $sformatf("TAP_CTRL %h after a write while BUSY, expected the fields of the request for tap 5", value));
+    expect_that(value[13:0] === read_word[13:0], $sformatf("TAP_CTRL %h after a write while BUSY, expected the fields %h of the request for tap 5", value, read_word));
     reg_read(ADDR_TAP_DATA, value);
     expect_that(value === 32'h0, $sformatf("TAP_DATA %h after a TAP_CTRL write while BUSY, expected canceller tap 5 (zero)", value));
     tap_read(FILTER_FFE, 2, tap);
