@@ -623,23 +623,25 @@ module bcr_tb;
   endfunction
 
   // LATENCY BOUNDS
-  // The pulse follows the far end's bit instant by more than 123 + 16 eps and at most
-  // 124 + 16 eps cycles, give or take 1/8 cycle, with |eps| bounded per far-end offset.
-  // Offsets other than 0 take the bound of +-200 ppm.
+  // On the cases' line the pulse comes REF_CYCLES after the last clk_core edge at or before
+  // t_s = t_b + 16 eps, so it follows the bit instant by more than REF_CYCLES - 1 + 16 eps and
+  // at most REF_CYCLES + 16 eps cycles, give or take 1/8 cycle, with |eps| bounded per far-end
+  // offset. Offsets other than 0 take the bound of +-200 ppm.
   localparam real EPS_AT_ZERO   = 0.3;     // samples, far end at 0 ppm
   localparam real EPS_AT_OFFSET = 0.3;     // samples, far end at +-200 ppm
   localparam real EDGE_MARGIN   = 0.125;   // cycles
+  localparam int  REF_CYCLES    = 144;     // K, from the last clk_core edge at or before t_s to the pulse
 
   function automatic real eps_bound(input real ppm);
     return ppm == 0.0 ? EPS_AT_ZERO : EPS_AT_OFFSET;
   endfunction
 
   function automatic real latency_low(input real ppm);
-    return 123.0 - 16.0 * eps_bound(ppm) - EDGE_MARGIN;
+    return real'(REF_CYCLES - 1) - 16.0 * eps_bound(ppm) - EDGE_MARGIN;
   endfunction
 
   function automatic real latency_high(input real ppm);
-    return 124.0 + 16.0 * eps_bound(ppm) + EDGE_MARGIN;
+    return real'(REF_CYCLES) + 16.0 * eps_bound(ppm) + EDGE_MARGIN;
   endfunction
 
   function automatic bit latency_in_bounds(input real latency, input real ppm);
@@ -654,7 +656,6 @@ module bcr_tb;
   // The pulse comes REF_CYCLES after the last clk_core edge at or before the reference instant
   // t_s, and its error e = t_s - (t_b + REF_LOCK) lies within [low, high] cycles for the far
   // end's offset.
-  localparam int  REF_CYCLES     = 144;
   localparam real REF_LOCK       = 33.89;   // cycles, nominal lock point behind the front end
   localparam real REF_LOW_ZERO   = -0.45;
   localparam real REF_HIGH_ZERO  = 0.45;
@@ -855,13 +856,18 @@ module bcr_tb;
     trig_prev = (trig_fsync === 1'b1);
   endfunction
 
-  task automatic finish_run();
+  function automatic void note_bit_instants();
     if (instants_checked > 0 && case_front_end)
-      note($sformatf("triggers against the nominal reference instant: %0.3f to %0.3f cycles over %0d triggers, each held to %s",
-                     instant_low, instant_high, instants_checked, ref_bounds_text(case_ppm)));
+      note($sformatf("case %s: triggers against the nominal reference instant: %0.3f to %0.3f cycles over %0d triggers, each held to %s",
+                     case_name, instant_low, instant_high, instants_checked, ref_bounds_text(case_ppm)));
     else if (instants_checked > 0)
-      note($sformatf("triggers against the middle of their last bit: %0.3f to %0.3f cycles over %0d triggers, bounds %s",
-                     instant_low, instant_high, instants_checked, bounds_text(case_ppm)));
+      note($sformatf("case %s: triggers against the middle of their last bit: %0.3f to %0.3f cycles over %0d triggers, bounds %s",
+                     case_name, instant_low, instant_high, instants_checked, bounds_text(case_ppm)));
+    instants_checked = 0;
+  endfunction
+
+  task automatic finish_run();
+    note_bit_instants();
     $display("SUMMARY run %s: %0d checks, %0d failed, %0d core resets, %0d frames and %0d triggers seen, %0.1f us simulated",
              test_name, checks_run, checks_failed, core_resets, frames_seen_total, triggers_seen_total, $realtime / 1000.0);
     if (checks_failed == 0) begin
@@ -1200,6 +1206,38 @@ module bcr_tb;
     wait_reference();
   endtask
 
+  // A later part of a run starts from both resets as after power-up. The streams restart
+  // inside the reset, after the ADC change of the last clk_adc edge has been driven, so that
+  // no edge can move them and the pending change cannot overwrite the first value.
+  task automatic start_again();
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    core_assert_cycle = cycle;
+    core_reset_reg_edges = 0;
+    ack_high_reported = 1'b0;
+    frames_good_since_reset = 0;
+    frames_bad_since_reset = 0;
+    triggers_since_reset = 0;
+    latch_offset_known = 1'b0;
+    #(60.1);
+    fwd_pos = 0;
+    adc_pos = 0;
+    adc_next = adc_value(0);
+    adc_data = adc_next;
+    #(40.3);
+    rst_reg_n = 1'b1;
+    #(21.7);
+    release_core_reset();
+    wait_reference();
+  endtask
+
+  task automatic start_dut();
+    if (started)
+      start_again();
+    else
+      power_up();
+  endtask
+
   // CASE RUNS
   task automatic wait_drain();
     longint passes;
@@ -1284,7 +1322,7 @@ module bcr_tb;
     fwd_source = SOURCE_CASE;
     adc_source = SOURCE_CASE;
     reset_expectations();
-    watchdog_deadline = (adc_count + fwd_count / 16 + freeze_pass + 6000) * 16.0 * core_period * 2.0 + 2.0e6;
+    watchdog_deadline = $realtime + (adc_count + fwd_count / 16 + freeze_pass + 6000) * 16.0 * core_period * 2.0 + 2.0e6;
   endtask
 
   task automatic print_figure(input logic [31:0] samples_a, input logic [31:0] cycles_a,
@@ -1340,8 +1378,8 @@ module bcr_tb;
     return first + (last - first) * (choice % 5) / 4;
   endfunction
 
-  // workload, workload_filtered, impulse, ppm_fast, ppm_slow, idle
-  task automatic run_case(input string name, input bit figure, input bit need_ec_taps);
+  // workload, impulse, idle, and the cases of ppm and front_end
+  task automatic play_case(input string name, input bit figure, input bit need_ec_taps);
     bit          ok;
     logic [31:0] samples_a;
     logic [31:0] cycles_a;
@@ -1350,16 +1388,14 @@ module bcr_tb;
     logic [31:0] value;
 
     load_case(name, ok);
-    if (!ok) begin
-      finish_run();
+    if (!ok)
       return;
-    end
     if (need_ec_taps)
       expect_that(case_flags[0], $sformatf("case %s asks for no canceller tap comparison", name));
     start_case_streams();
     frame_mode = EXPECT_EXACT;
     trig_mode = EXPECT_EXACT;
-    power_up();
+    start_dut();
 
     if (figure) begin
       wait_pass(16);
@@ -1393,6 +1429,18 @@ module bcr_tb;
 
     if (name == "idle")
       run_directed_line();
+    note_bit_instants();
+  endtask
+
+  task automatic run_case(input string name, input bit figure, input bit need_ec_taps);
+    play_case(name, figure, need_ec_taps);
+    finish_run();
+  endtask
+
+  // Far end at +200 ppm, then at -200 ppm
+  task automatic run_ppm();
+    play_case("ppm_fast", 1'b0, 1'b0);
+    play_case("ppm_slow", 1'b0, 1'b0);
     finish_run();
   endtask
 
@@ -2132,13 +2180,16 @@ module bcr_tb;
   task automatic collisions_tap_busy();
     logic [31:0] value;
     logic [15:0] tap;
+    logic [31:0] read_word;
+
+    read_word = tap_ctrl_word(FILTER_EC, 5, 1'b0, 1'b1);
 
     // BUSY is seen while a read waits
-    restart_with_held_write(ADDR_TAP_CTRL, tap_ctrl_word(FILTER_EC, 5, 1'b0, 1'b1));
+    restart_with_held_write(ADDR_TAP_CTRL, read_word);
     reg_read(ADDR_TAP_CTRL, value);
     if (ref_valid && pass_of(ack_seen_cycle) <= 4) begin
       expect_that(value[TAP_CTRL_BUSY] === 1'b1, $sformatf("TAP_CTRL %h: BUSY not set while a read waits for the canceller", value));
-      expect_that(value[9:0] === 10'd5, $sformatf("TAP_CTRL %h while a read of tap 5 waits", value));
+      expect_that(value[13:0] === read_word[13:0], $sformatf("TAP_CTRL %h while a read of tap 5 waits, expected fields %h", value, read_word));
     end else begin
       fail($sformatf("precondition: TAP_CTRL read answered in pass %0d, after the request was served", pass_of(ack_seen_cycle)));
     end
@@ -2149,14 +2200,14 @@ module bcr_tb;
 
     // A TAP_CTRL write while BUSY is ignored and the running request completes. Had the FFE read
     // been carried out, TAP_DATA would hold f_2 (16384) in place of the zero of canceller tap 5.
-    restart_with_held_write(ADDR_TAP_CTRL, tap_ctrl_word(FILTER_EC, 5, 1'b0, 1'b1));
+    restart_with_held_write(ADDR_TAP_CTRL, read_word);
     reg_write(ADDR_TAP_CTRL, tap_ctrl_word(FILTER_FFE, 2, 1'b0, 1'b1));
     expect_that(ref_valid && pass_of(ack_seen_cycle) <= 4,
                 $sformatf("precondition: the second TAP_CTRL write was answered in pass %0d, while the first waited for pass 4",
                           pass_of(ack_seen_cycle)));
     tap_wait_idle("read of canceller tap 5 after reset");
     reg_read(ADDR_TAP_CTRL, value);
-    expect_that(value[9:0] === 10'd5, $sformatf("TAP_CTRL %h after a write while BUSY, expected the fields of the request for tap 5", value));
+    expect_that(value[13:0] === read_word[13:0], $sformatf("TAP_CTRL %h after a write while BUSY, expected the fields %h of the request for tap 5", value, read_word));
     reg_read(ADDR_TAP_DATA, value);
     expect_that(value === 32'h0, $sformatf("TAP_DATA %h after a TAP_CTRL write while BUSY, expected canceller tap 5 (zero)", value));
     tap_read(FILTER_FFE, 2, tap);
@@ -3266,6 +3317,8 @@ module bcr_tb;
     frame_mode = EXPECT_EXACT;
     trig_mode = EXPECT_LINE;
     latency_seen.delete();
+    zero_ppm_seen.delete();
+    triggers_matched = 0;
     watchdog_deadline = $realtime + 10.0e6;
   endtask
 
@@ -3413,9 +3466,9 @@ module bcr_tb;
     wait_triggers_due();
   endtask
 
-  // Held loop frequency from the triggers of the present row. A pulse comes 124 cycles after
-  // the last clk_core edge at or before the recovered instant, so a latency L puts the
-  // recovered phase within [L - 124, L - 123) cycles of the bit. While the loop holds, that
+  // Held loop frequency from the triggers of the present row. A pulse comes 144 cycles after
+  // the last clk_core edge at or before the trigger reference t_s, so a latency L puts t_s
+  // within [L - 144, L - 143) cycles of the bit. While the loop holds, that
   // phase moves linearly, and each pair of triggers bounds its slope. The slope s per cycle
   // gives the loop at (1 + ppm) / (1 + s) - 1.
   function automatic void held_frequency(input real ppm, output real low, output real high);
@@ -3499,10 +3552,10 @@ module bcr_tb;
 
       // Latency bounds as phase error. The edge count hides up to one cycle of it.
       bounded_triggers[i] = row_triggers[settling] + row_triggers[locked];
-      eps_low[i] = ((row_low[settling] < row_low[locked] ? row_low[settling] : row_low[locked]) - 124.0 - EDGE_MARGIN) / 16.0;
-      eps_high[i] = ((row_high[settling] > row_high[locked] ? row_high[settling] : row_high[locked]) - 123.0 + EDGE_MARGIN) / 16.0;
+      eps_low[i] = ((row_low[settling] < row_low[locked] ? row_low[settling] : row_low[locked]) - real'(REF_CYCLES) - EDGE_MARGIN) / 16.0;
+      eps_high[i] = ((row_high[settling] > row_high[locked] ? row_high[settling] : row_high[locked]) - real'(REF_CYCLES - 1) + EDGE_MARGIN) / 16.0;
       sum = row_sum[settling] + row_sum[locked];
-      eps_mean[i] = (sum / bounded_triggers[i] - 123.5) / 16.0;
+      eps_mean[i] = (sum / bounded_triggers[i] - real'(REF_CYCLES) + 0.5) / 16.0;
 
       new_row({signed_text(ppm_list[i], 0), " ppm held"});
       reg_write(ADDR_CTRL, CTRL_DEFAULT & ~(32'h1 << CTRL_TR_ENABLE));
@@ -3661,7 +3714,7 @@ module bcr_tb;
     expect_register(ADDR_ALIGN_LOSSES, 32'd1, "ALIGN_LOSSES after one loss of alignment");
   endtask
 
-  task automatic run_latency_filtered();
+  task automatic filtered_latency();
     real   lock_offset;
     real   ppm_list [0:1];
     real   settle_bits [0:1];
@@ -3677,7 +3730,7 @@ module bcr_tb;
     lock_offset = 0.5 - REF_LOCK;
     start_filtered_line(core_period * (0.5 + lock_offset - $floor(lock_offset)));
     filtered_sent = 0;
-    power_up();
+    start_dut();
     far_begin_burst(0);
     for (int k = 0; k < SWEEP_PHASES; k++) begin
       for (int r = 0; r < SWEEP_RESETS; r++) begin
@@ -3730,6 +3783,12 @@ module bcr_tb;
     expect_that(triggers_matched == filtered_sent, $sformatf("%0d of %0d triggers seen", triggers_matched, filtered_sent));
     expect_that(zero_ppm_seen.num() == 1, $sformatf("trigger latency at 0 ppm takes %0d counts:%s", zero_ppm_seen.num(), zero_text));
     check_all_delivered();
+  endtask
+
+  // The workload case behind the front end, then the sweep on the front-end line
+  task automatic run_front_end();
+    play_case("workload_filtered", 1'b1, 1'b1);
+    filtered_latency();
     finish_run();
   endtask
 
@@ -3923,8 +3982,8 @@ module bcr_tb;
     $display("NOTE: run %s, clk_core %0.3f ns, clk_reg %0.1f ns", test_name, core_period, REG_PERIOD_NS);
 
     case (test_name)
-      "workload", "impulse", "ppm_fast", "ppm_slow", "idle", "reset_core", "reset_reg", "latency", "collisions",
-      "latency_sweep", "tracking", "frame_port", "latency_filtered", "workload_filtered":
+      "workload", "impulse", "ppm", "idle", "reset_core", "reset_reg", "latency", "collisions", "latency_sweep",
+      "tracking", "frame_port", "front_end":
         run_selected = 1'b1;
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -3936,10 +3995,14 @@ module bcr_tb;
   // Each run has its own process, which keeps the simulator's build small.
   initial begin
     wait (run_selected);
-    if (test_name == "workload" || test_name == "impulse" || test_name == "ppm_fast" || test_name == "ppm_slow" ||
-        test_name == "idle" || test_name == "workload_filtered")
-      run_case(test_name, test_name == "workload" || test_name == "workload_filtered",
-               test_name == "workload" || test_name == "impulse" || test_name == "workload_filtered");
+    if (test_name == "workload" || test_name == "impulse" || test_name == "idle")
+      run_case(test_name, test_name == "workload", test_name == "workload" || test_name == "impulse");
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "ppm")
+      run_ppm();
   end
 
   initial begin
@@ -3986,8 +4049,8 @@ module bcr_tb;
 
   initial begin
     wait (run_selected);
-    if (test_name == "latency_filtered")
-      run_latency_filtered();
+    if (test_name == "front_end")
+      run_front_end();
   end
 
 endmodule
