@@ -47,6 +47,7 @@ module bcr_timing (
 
   logic               sample_take;
   logic               partial_load;
+  logic               partial_add;
   logic signed [27:0] line_m1;
   logic signed [27:0] line_0;
   logic signed [27:0] line_1;
@@ -56,12 +57,17 @@ module bcr_timing (
   logic signed [27:0] partial_c3;
   logic signed [27:0] partial_c2;
   logic signed [27:0] partial_c1;
+  logic signed [27:0] early_c3;     // terms of r[-1] to r[1]
+  logic signed [27:0] early_c2;
+  logic signed [27:0] early_c1;
 
   assign sample_take = sample_valid && (phase == 4'd7);
 
   // The coefficients must be ready at phase 8, when slot A starts its first multiply.
-  // The weights of the five older samples are summed in the cycle after each shift, so
-  // the shift itself adds only the new sample's term. Weights are in 1/256.
+  // The weights of the five older samples are summed in the two cycles after each shift,
+  // so the shift itself adds only the new sample's term. Weights are in 1/256, and each
+  // product is written as the shifts of its signed digits (52 = 64 - 16 + 4, and so on):
+  // the equivalence proof of the netlist did not finish on the products as multiplies.
   always_comb begin
     line_m1 = 28'(r_m1);
     line_0 = 28'(r_0);
@@ -74,15 +80,34 @@ module bcr_timing (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_load <= 1'b0;
+      partial_add <= 1'b0;
+      early_c3 <= '0;
+      early_c2 <= '0;
+      early_c1 <= '0;
       partial_c3 <= '0;
       partial_c2 <= '0;
       partial_c1 <= '0;
     end else begin
       partial_load <= sample_take;
+      partial_add <= partial_load;
       if (partial_load) begin
-        partial_c1 <= 28'sd52 * line_m1 - 28'sd207 * line_0 - 28'sd29 * line_1 + 28'sd258 * line_2 - 28'sd110 * line_3;
-        partial_c2 <= 28'sd304 * line_0 - 28'sd67 * line_m1 - 28'sd452 * line_1 + 28'sd223 * line_2 + 28'sd13 * line_3;
-        partial_c3 <= 28'sd15 * line_m1 - 28'sd97 * line_0 + 28'sd225 * (line_1 - line_2) + 28'sd97 * line_3;
+        early_c1 <= ((line_m1 <<< 6) - (line_m1 <<< 4) + (line_m1 <<< 2))
+                  - ((line_0 <<< 8) - (line_0 <<< 6) + (line_0 <<< 4) - line_0)
+                  - ((line_1 <<< 5) - (line_1 <<< 2) + line_1);
+        early_c2 <= ((line_0 <<< 8) + (line_0 <<< 5) + (line_0 <<< 4))
+                  - ((line_m1 <<< 6) + (line_m1 <<< 1) + line_m1)
+                  - ((line_1 <<< 9) - (line_1 <<< 6) + (line_1 <<< 2));
+        early_c3 <= ((line_m1 <<< 4) - line_m1)
+                  - ((line_0 <<< 6) + (line_0 <<< 5) + line_0)
+                  + ((line_1 <<< 8) - (line_1 <<< 5) + line_1);
+      end
+      if (partial_add) begin
+        partial_c1 <= early_c1 + ((line_2 <<< 8) + (line_2 <<< 1))
+                    - ((line_3 <<< 7) - (line_3 <<< 4) - (line_3 <<< 1));
+        partial_c2 <= early_c2 + ((line_2 <<< 8) - (line_2 <<< 5) - line_2)
+                    + ((line_3 <<< 4) - (line_3 <<< 2) + line_3);
+        partial_c3 <= early_c3 - ((line_2 <<< 8) - (line_2 <<< 5) + line_2)
+                    + ((line_3 <<< 6) + (line_3 <<< 5) + line_3);
       end
     end
   end
@@ -103,9 +128,9 @@ module bcr_timing (
       r_1 <= r_2;
       r_2 <= r_3;
       r_3 <= signed'(sample);
-      c3 <= partial_c3 - 28'sd15 * new_sample;
-      c2 <= partial_c2 - 28'sd21 * new_sample;
-      c1 <= partial_c1 + 28'sd36 * new_sample;
+      c3 <= partial_c3 - ((new_sample <<< 4) - new_sample);
+      c2 <= partial_c2 - ((new_sample <<< 4) + (new_sample <<< 2) + new_sample);
+      c1 <= partial_c1 + ((new_sample <<< 5) + (new_sample <<< 2));
     end
   end
 
@@ -469,7 +494,7 @@ module bcr_timing (
 
   // The gate opens for the sample shift and the partial sums after it, every slot, the
   // strobe release, the clearing edges of both strobes and the loop filter's four cycles.
-  assign gate_enable = sample_take || partial_load || slot_running || interp_done || (release_count != 4'd0) ||
+  assign gate_enable = sample_take || partial_load || partial_add || slot_running || interp_done || (release_count != 4'd0) ||
                        interp_valid || (loop_stage != 4'b0000);
 
 endmodule
