@@ -1010,5 +1010,7 @@ Changes made after RTL freeze, each with its reason.
   framer. The front end was first taken as a 4th-order Bessel, behind which
   the lock point moved with the traffic pattern by 0.4 cycle and the count
   took two values, so the condition asks for a flat group delay, which a
-  6th-order Bessel gives. ``test=latency_filtered`` repeats the sweep on
-  the front-end line.
+  6th-order Bessel gives. ``test=front_end`` repeats the sweep on the
+  front-end line. On release 1.0 it saw three counts at 0 ppm, 157 to 159
+  against the 178 that release 1.1 holds, and on release 1.1 178 for 189 of
+  its 192 triggers at 0 ppm and 177 for the three of one row.
