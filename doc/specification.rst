@@ -504,8 +504,10 @@ still meet all three. Up to 0.25 of the sample rate the rounded weights
 are in error by at most 2.3% of the amplitude, and up to 0.35 by 7.8%,
 where the 4-point cubic Lagrange interpolator of release 1.0 was in error
 by 11.6% and 36.6%. The largest coefficient, ``c2``, needs 27 bits for any
-16-bit line, so the datapath is 28 bits wide. Each interpolant takes at
-most 8 cycles. The sample line's extra sample delays every strobe by one
+16-bit line, so the datapath is 28 bits wide. The terms of the five older
+samples are summed in the two cycles after each shift, and the shift adds
+the new sample's term, so the coefficients are ready for slot A. Each
+interpolant takes at most 8 cycles. The sample line's extra sample delays every strobe by one
 pass against release 1.0.
 
 Symbol phase. Interpolants alternate between mid and on-time. The first
