@@ -7,8 +7,15 @@ and the plan was fixed before the RTL was written. A second reading of the
 plan added the cases S1 to S5. The change of the trigger timing after RTL
 freeze got the same review, with only the requirements and the changed
 sections of the specification, which gave S6 to S8 and the remaining miss
-of S2. The table names the test or run that covers each
-finding, as it is named in the testbench or the flow.
+of S2. The change of the timing unit for release 1.1 (6-point interpolator,
+trigger reference, input condition) was reviewed in the same way, which
+gave S9 to S12. That review also worked slot B and the interpolator's wrap,
+a 200 ppm drift through a ``clk_core`` edge at both offsets, a core reset in
+mid-burst with a trigger in flight, a re-alignment, the reference's start
+after a reset, its clamp and a long gap between bursts, and every new
+datapath width, each bit for bit against the model, and found no fault in
+them. The table names the test or run that covers each finding, as it is
+named in the testbench or the flow.
 
 .. list-table::
    :header-rows: 1
@@ -126,19 +133,20 @@ finding, as it is named in the testbench or the flow.
        when it lies before. A core reset restarts ``clk_adc`` at any phase
        against the far end, so two resets on one line gave 124 and then 108.
      - breaks requirement 6
-     - Every interpolant's strobe is placed 72 cycles after the last
-       ``clk_core`` edge at or before its instant, so ``trig_fsync`` comes
-       124 cycles after the recovered instant of the last bit, whatever the
-       phase of ``clk_adc``. Against the far end's own instant it follows the
-       phase error within the specification's bounds. Over 16 far-end phases
-       the count from the bit as sent takes 121 to 125, a listed miss. Model
-       studies of longer interpolators and of a line band-limited ahead of
-       the ADC trace the rest to the line's energy above half the sample
-       rate, which no interpolator after the ADC removes (run records
+     - Every interpolant's strobe is placed from its instant, not from the
+       sample. Release 1.0 still took 121 to 125 over 16 far-end phases,
+       because the line's energy above half the sample rate moves the
+       recovered phase with the far end's phase (run records
        ``2026-12-20-latency-interpolator`` and
-       ``2026-12-20-latency-band-limit``).
-     - bench ``test=latency_sweep`` (one count over 16 far-end phases,
-       32 core resets and 32 slides, counted from the bit as sent, fails as
+       ``2026-12-20-latency-band-limit``). Release 1.1 states an input
+       condition on the ADC's front end, interpolates over six samples and
+       places the trigger from a smoothed reference of the recovered
+       instant (run record ``2026-12-20-latency-front-end``). Behind the
+       reference front end 189 of 192 triggers at 0 ppm take the one count
+       178 and three of one row take 177, a listed miss. On the line outside
+       the condition the count takes 141 to 145, a listed miss.
+     - bench ``test=front_end`` (the sweep behind the front end, fails in
+       one row as listed), ``test=latency_sweep`` (the cases' line, fails as
        listed), ``test=latency`` and ``test=tracking`` (every trigger within
        the bounds from the bit instant)
    * - S3
@@ -181,7 +189,7 @@ finding, as it is named in the testbench or the flow.
      - risk
      - Bounds taken from a sweep over 20 phases and five seeds with margin:
        0.3 of a sample at every offset, latency more than 118.075 and at most
-       128.925 cycles from the bit. The cause is given as the sampling at two
+       128.925 cycles from the bit (138.075 and 148.925 since release 1.1). The cause is given as the sampling at two
        samples a bit.
      - bench ``test=tracking`` (every trigger after the preamble within the
        bounds at -200, 0 and +200 ppm), ``test=latency_sweep`` and the case
@@ -205,3 +213,50 @@ finding, as it is named in the testbench or the flow.
        triggers.
      - ``test=ppm`` (slot B and the held interpolant, bit for bit against
        the model)
+   * - S9
+     - Behind a 4th-order Bessel front end, the first choice of release
+       1.1, the loop's lock point lay 0.35 to 0.45 cycle earlier after a
+       preamble or a run of idle K28.5 than among frames (phase 0/16, seed 1:
+       -0.63 against -0.18 cycle), so triggers that the burst format allows
+       right after a preamble took 169 where frames took 170. The bound
+       table had been measured on frame traffic only.
+     - breaks requirement 6
+     - The input condition asks for a flat group delay (3 ns or less up to
+       1.25 MHz, a 6th-order Bessel), behind which the shift is 0.3 cycle,
+       and the bounds are measured over every traffic pattern of the burst
+       format.
+     - model study ``--traffic patterns`` (run record
+       ``2026-12-20-latency-front-end``), bench ``test=front_end`` (triggers
+       among K28.5 after each preamble and slide)
+   * - S10
+     - The count depends on where the far end's instant lies inside the
+       ``clk_core`` cycle: with ``t_b + L`` 0.1 cycle after an edge, 29% of
+       the bits took the count next to the nominal one. The integration
+       notes claimed one count after every reset for any front end that
+       meets the condition.
+     - risk
+     - The specification states the quantization rule (the count on the
+       other side of an edge is accepted where the nominal instant lies
+       within the bound of that edge) and that the place inside the cycle is
+       the far end's, not the reset's. The integration notes were corrected.
+     - bench ``test=front_end`` (the +-200 ppm rows move the instant across
+       edges and check each trigger against the rule)
+   * - S11
+     - The testbench and the documents still carried release 1.0's figures
+       (124 cycles, the bounds 118.075 to 128.925), so ten of twelve runs
+       failed on the release 1.1 RTL, and the run that the change cited did
+       not exist.
+     - breaks the verification plan
+     - The bounds follow ``K`` = 144, the front-end run was added, and the
+       open items and the README name the new figures.
+     - every bench run
+   * - S12
+     - Editorial: ``v1`` needs 26 bits, not 28 (``c2`` sets the width),
+       ``L`` was given as smaller than the group delay that it contained
+       without saying why, and ``t_s`` was defined from the last bit's own
+       reference with a 1/8-cycle exception larger than the stated margin.
+     - editorial
+     - Corrected: ``L`` is the group delay less the loop's early lock, and
+       ``t_s`` is the deciding reference less one bit, for which the count
+       is exact.
+     - ``test=front_end``, ``test=ppm`` (trigger cycles against the model)
