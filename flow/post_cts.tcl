@@ -300,6 +300,39 @@ foreach iterm [clock_sinks [[$block findBTerm clk_core] getNet]] {
     lappend bank_pins $iterm
   }
 }
+# WEAK LEAVES
+# The tree builder drives a channel's few registers, hundreds of microns
+# apart, with inverters as small as inv_4, whose routed delay runs far past
+# the placement estimate. Every cell below the channel taps takes at least
+# the strength of a clkinv_8 or clkbuf_8.
+proc strengthen_leaves {net} {
+  set db [ord::get_db]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[regexp {__(clk)?(inv|buf)_([0-9]+)$} [[$inst getMaster] getName] all clock kind size] && $size < 8} {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [$db findMaster sky130_fd_sc_hd__clk${kind}_8]
+      $inst setDoNotTouch $held
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        strengthen_leaves [$output getNet]
+      }
+    }
+  }
+}
+
+foreach net [$block getNets] {
+  if {[regexp {^clock_tap_(north|south)_(west|middle|east)_net$} [$net getName]]} {
+    strengthen_leaves $net
+  }
+}
+estimate_parasitics -placement
+
 set bank_index 0
 set group_index 0
 set target [column_target]
@@ -371,8 +404,15 @@ for {set round 0} {$round < 2} {incr round} {
     if {$feeds_taps || [llength $pins] == 0} {
       continue
     }
+    # A channel group of a few registers spread over hundreds of microns
+    # routes up to 0.25 ns later than placement estimates it (thin leaf
+    # drivers on long met1 and met2 wires), so it is aimed that much early.
+    set aim $target
+    if {[llength $pins] < 50} {
+      set aim [expr {$target - 0.15}]
+    }
     set before [mean_arrival $pins]
-    lassign [delay_tap $tap $pins $target] added after
+    lassign [delay_tap $tap $pins $aim] added after
     if {$added > 0} {
       utl::info FLW 977 "$name: $added clock buffers, [llength $pins] pins from [format %.3f $before] to [format %.3f $after] ns on average"
     }
