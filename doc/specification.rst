@@ -870,9 +870,12 @@ met4 trunk to the centre of the middle band and branches to each lane group,
 the outer channels, the back end and the divider tap at the south edge. The
 aim is 2.5 ns of insertion at ss. The divider is clocked at the early edge
 of the ``clk_core`` window, and ``clk_adc`` then arrives near 3.7 ns against
-its 4.0 ns, as the section on ADC clock insertion derives. The few setting
-bits from the core to the ADC domain and the chain hops need hold buffers or
-lock-up latches.
+its 4.0 ns, as the section on ADC clock insertion derives. Groups that come
+early are delayed toward the latest band column by clock buffers ahead of
+their taps, and the outer channels' few registers get leaf drivers of at
+least ``clkinv_8`` strength, so that the skew stays near 0.45 ns at ss with
+room under the 0.6 ns limit. The few setting bits from the core to the ADC
+domain and the chain hops need hold buffers or lock-up latches.
 
 Budgets
 -------
