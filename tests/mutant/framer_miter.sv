@@ -9,7 +9,8 @@ module framer_miter (
   input  logic       enable,
   input  logic [3:0] align_n,
   input  logic [3:0] loss_n,
-  input  logic       frm_ready
+  input  logic       frm_ready,
+  input  logic [3:0] trigger_delay
 );
 
   // OUTPUTS, IN PORT ORDER
@@ -29,6 +30,7 @@ module framer_miter (
     .align_n          (align_n),
     .loss_n           (loss_n),
     .frm_ready        (frm_ready),
+    .trigger_delay    (trigger_delay),
     .frm_data         (original_outputs[42:11]),
     .frm_valid        (original_outputs[10]),
     .frm_last         (original_outputs[9]),
@@ -54,6 +56,7 @@ module framer_miter (
     .align_n          (align_n),
     .loss_n           (loss_n),
     .frm_ready        (frm_ready),
+    .trigger_delay    (trigger_delay),
     .frm_data         (mutant_outputs[42:11]),
     .frm_valid        (mutant_outputs[10]),
     .frm_last         (mutant_outputs[9]),
