@@ -41,8 +41,11 @@ export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
 
 # PLACE
 # Repairs aim 10% under the slew limit, which the banks' address pins
-# otherwise reach on the extracted wires.
+# otherwise reach on the extracted wires, and 10% under the capacitance
+# limit, which a bank's read data output otherwise passed by 2.6% once
+# routed (dout1[15] of coefficient bank 3, 28.28 fF against 27.56).
 export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/clock_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/padding.tcl

@@ -107,6 +107,26 @@ under 50 registers 0.15 ns early.
 The south middle group now lies at 2.37 to 2.49 ns, and the skew runs from
 the south west channel (2.15 ns) to band column 1 (2.59 ns).
 
+Capacitance on a bank output
+----------------------------
+
+Sign-off's whole run on that layout (``signoff run --record``, 27 min)
+failed one check::
+
+   FAIL  electrical   17 of 19 items passed
+         fail capacitance/func/ss_100C_1v60: 1 pins over; worst
+         u_ec.g_coefficient[3].u_bank.u_macro/dout1[15] 28.28 fF (at most 27.56)
+
+The placement repairs met the limit on the estimated wires, and the routed
+net came out 2.6% over. The repairs now aim 10% under the capacitance limit
+as they already did under the slew limit (``CAP_MARGIN``), and the next
+layout passed the electrical, slack and clock checks (19, 45 and 19 items),
+with ``clk_core`` skew at 0.386 / 0.217 / 0.158 ns and ``clk_adc`` at
+3.638 ns at ss. That run also passed every layout, timing and logic check
+but this one, and gave SIGNOFF FAIL only for it, with the testbench,
+coverage, mutant and gate-simulation checks open for the two listed runs.
+Its figures are recorded in ``runs/signoff.csv``.
+
 Not checked
 -----------
 
