@@ -6,8 +6,9 @@ top level. These notes give what the chip team needs to place, connect,
 time and test it. Ports, timing budgets and the register map are in the
 interface document, section Ports.
 
-Figures that a layout run measures come from the release run (run record
-2026-12-20-release, ``make signoff`` on a clean checkout of ``24d2d87``):
+Figures that a layout run measures come from the release run of release
+1.1 (run record 2026-12-20-release-1-1, ``make signoff`` on a clean
+checkout of ``2ad0ca8``):
 the IR drop, the clock figures and the scan chain lengths. The other figures are set by the floorplan, grid and
 pin scripts and hold for every layout of this outline.
 
@@ -160,10 +161,10 @@ keep every block pin within the rest.
      - block's own drop at tt
      - left for the chip's grid
    * - ``VDD``
-     - 0.51% (9.3 mV)
+     - 0.84% (15.1 mV)
      - 3% less the block's drop
    * - ``VSS``
-     - 0.51% (9.3 mV)
+     - 0.84% (15.1 mV)
      - 3% less the block's drop
 
 The drop is computed with an estimated activity and with the banks' power
@@ -203,30 +204,30 @@ the view has that arc.
      - tt
      - ff
    * - ``clk_core`` insertion, pin to the latest sink
-     - 2.490 ns
-     - 1.385 ns
-     - 0.925 ns
+     - 2.506 ns
+     - 1.396 ns
+     - 0.948 ns
    * - ``clk_core`` skew
-     - 0.569 ns
-     - 0.307 ns
-     - 0.188 ns
+     - 0.386 ns
+     - 0.217 ns
+     - 0.158 ns
    * - ``clk_reg`` insertion
-     - 0.810 ns
-     - 0.460 ns
+     - 0.829 ns
+     - 0.463 ns
      - 0.316 ns
    * - ``clk_reg`` skew
-     - 0.031 ns
      - 0.026 ns
-     - 0.022 ns
+     - 0.007 ns
+     - 0.005 ns
    * - ``clk_adc`` insertion, ``clk_core`` pin to the latest
        ``clk_adc`` sink
-     - 3.679 ns
-     - 2.001 ns
-     - 1.327 ns
+     - 3.638 ns
+     - 1.978 ns
+     - 1.313 ns
    * - ``clk_adc`` pin behind the ``clk_core`` pin
-     - 3.718 ns rise, 3.980 ns fall
-     - 2.024 ns rise, 2.131 ns fall
-     - 1.344 ns rise, 1.380 ns fall
+     - 3.597 ns rise, 3.897 ns fall
+     - 1.954 ns rise, 2.087 ns fall
+     - 1.296 ns rise, 1.352 ns fall
 
 The limits are 0.6 ns of skew on ``clk_core`` and ``clk_reg`` and 3.5 ns
 and 4.0 ns of insertion on ``clk_core`` and ``clk_adc`` at every corner.
@@ -329,10 +330,10 @@ synchronizers and drives ``clk_adc`` from ``clk_core``.
      - 8, from ``scan_in[n]`` to ``scan_out[n]``, stitched by location,
        each from one eighth of the width
    * - flops a chain
-     - 626 or 627, balanced to within one flop
+     - 661 or 662, balanced to within one flop
    * - lock-up latches
      - ``sky130_fd_sc_hd__dlxtn`` at every hop between the ``clk_core``,
-       ``clk_adc`` and ``clk_reg`` trees, 8 in
+       ``clk_adc`` and ``clk_reg`` trees, 9 in
        all
    * - shift
      - ``scan_en`` and ``test_mode`` at 1, ``clk_core`` and ``clk_reg`` at
@@ -439,7 +440,11 @@ It fails on any mismatch, and on a view that is missing or can't be read.
      - ``bcr.v``: every cell present, eight chains within one flop
 
 The Liberty tolerance covers the small difference between the router's
-and the open timer's delay calculation on long late paths at ss. Not
+and the open timer's delay calculation on long late paths at ss. On the
+release 1.1 layout one arc exceeds it: the late fall of ``frm_valid`` at
+ss, 5.1725 ns in the view against 5.1619 ns in the open timer (10.6 ps,
+0.205%, in both modes), so the check reports two mismatches and the item
+stands among the open ones. Not
 checked here are the GDS beyond its pins and the LVS netlist's
 connections (both judged by sign-off's DRC and LVS), the LEF's antenna
 figures, the views' pin capacitances and clock-tree, pulse-width and
