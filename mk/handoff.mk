@@ -62,13 +62,16 @@ $(HANDOFF_DIR)/bcr_%.spef: $(HANDOFF_ODB) scripts/handoff_spef.tcl
 # TIMING VIEWS
 # One session for each corner and mode, with only that corner loaded. The
 # functional session also gives the clk_adc pin's delay behind clk_core.
-$(HANDOFF_DIR)/bcr_func_%.lib $(HANDOFF_DIR)/clocks_%.txt &: $(HANDOFF_DIR)/bcr_%.spef $(HANDOFF_CONSTRAINTS) scripts/handoff_timing.tcl
+# The writer's own view of each session stays in writer/ beside the
+# clock-to-output tables that replace its thinned ones.
+HANDOFF_TIMING_SCRIPTS = scripts/handoff_timing.tcl scripts/handoff_tables.py
+$(HANDOFF_DIR)/bcr_func_%.lib $(HANDOFF_DIR)/clocks_%.txt &: $(HANDOFF_DIR)/bcr_%.spef $(HANDOFF_CONSTRAINTS) $(HANDOFF_TIMING_SCRIPTS)
 	ODB=$(HANDOFF_ODB) CORNER=$* LIBS="$(call corner_libs,$*)" SPEF=$< \
 	  SDC=$(CURDIR)/constraints/bcr_func.sdc LIBRARY=bcr_func_$* LIB=$(HANDOFF_DIR)/bcr_func_$*.lib \
 	  CLOCKS=$(HANDOFF_DIR)/clocks_$*.txt \
 	  $(HANDOFF_TOOL) scripts/handoff_timing.tcl > $(HANDOFF_DIR)/timing_func_$*.log 2>&1
 
-$(HANDOFF_DIR)/bcr_shift_%.lib: $(HANDOFF_DIR)/bcr_%.spef $(HANDOFF_CONSTRAINTS) scripts/handoff_timing.tcl
+$(HANDOFF_DIR)/bcr_shift_%.lib: $(HANDOFF_DIR)/bcr_%.spef $(HANDOFF_CONSTRAINTS) $(HANDOFF_TIMING_SCRIPTS)
 	ODB=$(HANDOFF_ODB) CORNER=$* LIBS="$(call corner_libs,$*)" SPEF=$< \
 	  SDC=$(CURDIR)/constraints/bcr_shift.sdc LIBRARY=bcr_shift_$* LIB=$@ \
 	  $(HANDOFF_TOOL) scripts/handoff_timing.tcl > $(HANDOFF_DIR)/timing_shift_$*.log 2>&1

@@ -17,7 +17,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 
-write_timing_model -library_name $::env(LIBRARY) -cell_name bcr $::env(LIB)
+set writer_view [file join [file dirname $::env(LIB)] writer [file tail $::env(LIB)]]
+file mkdir [file dirname $writer_view]
+write_timing_model -library_name $::env(LIBRARY) -cell_name bcr $writer_view
 
 # FORWARDED CLOCK
 # The clk_adc pin's edges after the clk_core edges that make them, without
@@ -38,3 +40,75 @@ if {[info exists ::env(CLOCKS)]} {
   }
   close $out
 }
+
+# OUTPUT TABLES
+# The writer keeps only some of the clock slews and loads of each
+# clock-to-output table, and then moves the whole table by the worst
+# interpolation error at the points that it left out, late tables up and
+# early ones down. Each such table is timed again here at every point of
+# its axes and written back whole, so that the view holds the block's own
+# delays at its points.
+set tables [file join [file dirname [info script]] handoff_tables.py]
+set plan_file [file rootname $writer_view].plan
+set grid_file [file rootname $writer_view].grid
+exec python3 $tables plan $writer_view > $plan_file
+
+set slews [dict create]
+set loads [dict create]
+set ports [dict create]
+set file [open $plan_file]
+foreach line [split [read $file] "\n"] {
+  switch -- [lindex $line 0] {
+    clock {
+      dict set slews [lindex $line 1] [lrange $line 2 end]
+    }
+    port {
+      lassign $line - port clock
+      dict set loads $port [lrange $line 3 end]
+      dict lappend ports $clock $port
+    }
+  }
+}
+close $file
+
+unset_timing_derate
+set grid [open $grid_file w]
+dict for {clock clock_ports} $ports {
+  set period [expr {[get_property [get_clocks $clock] period] * 1e-9}]
+  foreach port $clock_ports {
+    set_output_delay 0 -clock $clock [get_ports $port]
+  }
+  set columns [tcl::mathfunc::max {*}[lmap port $clock_ports {llength [dict get $loads $port]}]]
+
+  set row 0
+  foreach slew [dict get $slews $clock] {
+    set_input_transition $slew [get_ports $clock]
+    for {set column 0} {$column < $columns} {incr column} {
+      set timed {}
+      foreach port $clock_ports {
+        set axis [dict get $loads $port]
+        if {$column < [llength $axis]} {
+          set_load [expr {[lindex $axis $column] - [lindex $axis 0]}] [get_ports $port]
+          lappend timed $port
+        }
+      }
+      foreach port $timed {
+        foreach {kind delay} {late max early min} {
+          foreach edge {rise fall} {
+            set path [find_timing_paths -rise_from [get_clocks $clock] -${edge}_to [get_ports $port] -path_delay $delay]
+            if {$path eq ""} {
+              error "no $delay path from $clock to the $edge of $port"
+            }
+            set arrival [$path data_arrival_time]
+            set arrival [expr {$arrival - floor($arrival / $period + 1e-9) * $period}]
+            puts $grid [format "%s %s %s %d %d %.5f" $port $kind $edge $row $column [expr {$arrival * 1e9}]]
+          }
+        }
+      }
+    }
+    incr row
+  }
+  set_input_transition 0 [get_ports $clock]
+}
+close $grid
+exec python3 $tables apply $writer_view --plan $plan_file --grid $grid_file --out $::env(LIB)
