@@ -2,14 +2,17 @@
 # GDS, LEF, Liberty and SPEF for each corner, the netlists, the flattened
 # constraints of both modes, the hold-buffer report and the scan chains,
 # all from the final database and its DEF and GDS. The inputs may come
-# from another build folder, for example HANDOFF_BUILD=/path/to/build.
+# from another build folder (HANDOFF_BUILD=/path/to/build) or from another
+# database (HANDOFF_ODB=build/eco1/final.odb HANDOFF_DIR=build/handoff-eco1),
+# whose DEF and GDS are taken from beside it.
 HANDOFF_BUILD ?= $(CURDIR)/build
 HANDOFF_ODB ?= $(HANDOFF_BUILD)/bcr/final.odb
-HANDOFF_DEF ?= $(HANDOFF_BUILD)/bcr/final.def
-HANDOFF_GDS ?= $(HANDOFF_BUILD)/bcr/final.gds
+HANDOFF_DEF ?= $(basename $(HANDOFF_ODB)).def
+HANDOFF_GDS ?= $(basename $(HANDOFF_ODB)).gds
 HANDOFF_MACRO_VIEWS ?= $(HANDOFF_BUILD)/flow/macro
 HANDOFF_SCAN_LISTING ?= $(HANDOFF_BUILD)/flow/results/sky130hd/bcr/base/scan_chains.tsv
 HANDOFF_DIR ?= build/handoff
+HANDOFF_SOURCE = $(HANDOFF_DIR)/source.txt
 # Every session takes HANDOFF_THREADS threads, so the target runs without -j.
 HANDOFF_THREADS ?= 4
 HANDOFF_TOOL = $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
@@ -33,7 +36,8 @@ HANDOFF_LIB = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/bcr_$(mode).sdc)
 HANDOFF_CLOCKS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/clocks_$(corner).txt)
 HANDOFF_VIEWS = $(HANDOFF_DIR)/bcr.gds $(HANDOFF_DIR)/bcr.lef $(HANDOFF_DIR)/bcr.v $(HANDOFF_DIR)/bcr_lvs.v \
-  $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_CLOCKS) $(HANDOFF_SDC) $(HANDOFF_DIR)/hold_buffers.rpt $(HANDOFF_DIR)/scan_chains.tsv
+  $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_CLOCKS) $(HANDOFF_SDC) $(HANDOFF_DIR)/hold_buffers.rpt $(HANDOFF_DIR)/scan_chains.tsv \
+  $(HANDOFF_SOURCE)
 HANDOFF_CONSTRAINTS = constraints/bcr.sdc $(foreach mode,$(HANDOFF_MODES),constraints/bcr_$(mode).sdc)
 
 .PHONY: handoff handoff-check
@@ -41,21 +45,24 @@ handoff: $(HANDOFF_VIEWS)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
 	@echo "hand-off views of $(HANDOFF_ODB) in $(HANDOFF_DIR)"
 
+# SOURCE
+# The three files of the database with their checksums. Every view depends
+# on this list, so a database other than the last one remakes them all.
+$(HANDOFF_SOURCE): FORCE
+	@python3 scripts/handoff_source.py $@ --odb $(HANDOFF_ODB) --def $(HANDOFF_DEF) --gds $(HANDOFF_GDS)
+
 # LAYOUT
 # The final GDS already carries the pin shapes on the drawing datatype.
-$(HANDOFF_DIR)/bcr.gds: $(HANDOFF_GDS)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+$(HANDOFF_DIR)/bcr.gds: $(HANDOFF_SOURCE)
+	cp $(HANDOFF_GDS) $@
 
-$(HANDOFF_DIR)/bcr.lef $(HANDOFF_DIR)/bcr.v $(HANDOFF_DIR)/bcr_lvs.v &: $(HANDOFF_ODB) scripts/handoff_views.tcl
-	@mkdir -p $(HANDOFF_DIR)
+$(HANDOFF_DIR)/bcr.lef $(HANDOFF_DIR)/bcr.v $(HANDOFF_DIR)/bcr_lvs.v &: $(HANDOFF_SOURCE) scripts/handoff_views.tcl
 	ODB=$(HANDOFF_ODB) OUT=$(HANDOFF_DIR) \
 	  $(HANDOFF_TOOL) scripts/handoff_views.tcl > $(HANDOFF_DIR)/views.log 2>&1
 
 # PARASITICS
 # One extraction a corner, which the Liberty views are then written from.
-$(HANDOFF_DIR)/bcr_%.spef: $(HANDOFF_ODB) scripts/handoff_spef.tcl
-	@mkdir -p $(HANDOFF_DIR)
+$(HANDOFF_DIR)/bcr_%.spef: $(HANDOFF_SOURCE) scripts/handoff_spef.tcl
 	ODB=$(HANDOFF_ODB) RC=$(RC_$*) SPEF=$@ \
 	  $(HANDOFF_TOOL) scripts/handoff_spef.tcl > $(HANDOFF_DIR)/spef_$*.log 2>&1
 
@@ -88,8 +95,7 @@ $(HANDOFF_DIR)/bcr_%.sdc: $(HANDOFF_SPEF) $(HANDOFF_CONSTRAINTS) scripts/handoff
 # The report is written even when the share misses its limit, which the
 # log's last line then gives, because the views of the best database are
 # handed off either way.
-$(HANDOFF_DIR)/hold_buffers.rpt: $(HANDOFF_ODB) scripts/measure_hold_buffers.tcl
-	@mkdir -p $(HANDOFF_DIR)
+$(HANDOFF_DIR)/hold_buffers.rpt: $(HANDOFF_SOURCE) scripts/measure_hold_buffers.tcl
 	rm -f $@
 	-MEASURE_DB=$(HANDOFF_ODB) MEASURE_OUT=$(abspath $(HANDOFF_DIR)) MACRO_VIEWS=$(HANDOFF_MACRO_VIEWS) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
@@ -99,15 +105,14 @@ $(HANDOFF_DIR)/hold_buffers.rpt: $(HANDOFF_ODB) scripts/measure_hold_buffers.tcl
 
 # SCAN CHAINS
 # The stitch step's listing: chain, position, cell and clock domain.
-$(HANDOFF_DIR)/scan_chains.tsv: $(HANDOFF_SCAN_LISTING)
-	@mkdir -p $(HANDOFF_DIR)
+$(HANDOFF_DIR)/scan_chains.tsv: $(HANDOFF_SCAN_LISTING) $(HANDOFF_SOURCE)
 	cp $< $@
 
 # CHECKS
 # Each view against what it was made from, with the open timer, OpenROAD,
 # KLayout and Python. The lines go to check.txt, and any mismatch fails.
 handoff-check:
-	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --def $(HANDOFF_DEF) \
+	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --def $(HANDOFF_DEF) --gds $(HANDOFF_GDS) \
 	  --tech-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	  --cell-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	  --bank-lef $(HANDOFF_MACRO_VIEWS)/$(BANK_MACRO).lef \

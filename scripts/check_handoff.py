@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import math
 import os
 import pathlib
@@ -9,8 +10,8 @@ import sys
 
 import klayout.db as kdb
 
-# The router's and the open timer's delay calculation differ by up to
-# 0.2% on long late paths at the slow corner.
+# Room for the difference between the router's and the open timer's
+# delay calculation.
 TOLERANCE_NS = 0.005
 TOLERANCE_SHARE = 0.002
 DBU = 1000
@@ -435,6 +436,27 @@ def check_scan_listing(report, directory):
                  f"{len(missing)} cells missing from bcr.v" + (f" ({missing[:3]})" if missing else ""))
 
 
+# SOURCE
+def file_digest(path):
+    value = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 22), b""):
+            value.update(block)
+    return value.hexdigest()
+
+
+def check_source(report, directory, def_path, gds_path):
+    listed = {}
+    for line in (directory / "source.txt").read_text().splitlines():
+        kind, path, digest = line.split()
+        listed[kind] = (path, digest)
+    report.add("views", f"made from {listed['odb'][0]}")
+    report.check(listed["def"][1] == file_digest(def_path),
+                 f"source: {def_path} is the DEF of that database ({listed['def'][0]})")
+    report.check(listed["gds"][1] == file_digest(gds_path) == file_digest(directory / "bcr.gds"),
+                 f"source: bcr.gds equals {gds_path}, the GDS of that database")
+
+
 # TIMING VIEWS
 # Each output has an early and a late clock-to-output arc. The early one
 # is the group with an sdf_cond.
@@ -624,6 +646,7 @@ def main():
     parser = argparse.ArgumentParser(description="check the hand-off views against their sources")
     parser.add_argument("--dir", required=True, type=pathlib.Path)
     parser.add_argument("--def", dest="def_path", required=True, type=pathlib.Path)
+    parser.add_argument("--gds", required=True, type=pathlib.Path)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--bank-lef", required=True)
@@ -644,6 +667,7 @@ def main():
 
     lefs = [arguments.tech_lef, arguments.cell_lef, arguments.bank_lef]
     checks = [
+        ("source", lambda: check_source(report, directory, arguments.def_path, arguments.gds)),
         ("lef", lambda: check_lef(report, directory / "bcr.lef", layout)),
         ("gds", lambda: check_gds(report, directory / "bcr.gds", layout)),
         ("netlist", lambda: check_netlists(report, directory, layout, masters)),
