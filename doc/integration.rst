@@ -56,12 +56,24 @@ then checks each view against its source and writes its lines to
    * - scan chains
      - ``scan_chains.tsv``
      - the chain stitching of the final layout
+   * - source
+     - ``source.txt``
+     - the database, DEF and GDS that the views were made from, with their
+       checksums
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
 Each timing view and each SPEF is written in a session that has only its
 own corner loaded, so that the fast view carries fast clock-to-output
 delays. The inputs default to ``build/``, and ``HANDOFF_BUILD`` names
-another build folder.
+another build folder. ``HANDOFF_ODB`` names another database, such as an
+ECO's, and the DEF and GDS are then taken from beside it::
+
+   make handoff HANDOFF_ODB=build/eco1/final.odb HANDOFF_DIR=build/handoff-eco1
+   make handoff-check HANDOFF_ODB=build/eco1/final.odb HANDOFF_DIR=build/handoff-eco1
+
+Every view depends on ``source.txt``, so a database other than the one
+named there remakes them all, even where its files are older than the
+views.
 
 Outline and pins
 ----------------
@@ -250,6 +262,15 @@ and the chip must add what they leave out.
   check.
 * Clock-to-output arcs and clock-tree arcs are plain delays without
   derates. The chip's own derate on the ``bcr`` cell covers them.
+* Each clock-to-output table holds the block's delays at seven clock
+  slews from 0 to 1.5 ns and at every load of its output driver's own
+  table above the port net's capacitance, which is the first load. The
+  router's writer keeps only some of these points and moves each table by
+  the interpolation error at the others, late tables up and early tables
+  down (9.5 ps on the late fall of ``frm_valid`` at ss). The hand-off
+  script times every point again and writes the tables whole (run record
+  ``2026-12-20-liberty-arc``). The writer's own views stay in
+  ``build/handoff/writer/``.
 * No clock uncertainty is included.
 * No port has a driver. The constraints' drivers would otherwise count
   into every arc.
@@ -410,6 +431,8 @@ It fails on any mismatch, and on a view that is missing or can't be read.
 
    * - view
      - checked against
+   * - source
+     - the DEF and GDS given to the check: the checksums in ``source.txt``
    * - LEF
      - DEF: size, every pin's name, direction, use, layer and shapes,
        supplies on met5 only, routing layers blocked
@@ -439,18 +462,18 @@ It fails on any mismatch, and on a view that is missing or can't be read.
    * - scan chains
      - ``bcr.v``: every cell present, eight chains within one flop
 
-The Liberty tolerance covers the small difference between the router's
-and the open timer's delay calculation on long late paths at ss. On the
-release 1.1 layout one arc exceeds it: the late fall of ``frm_valid`` at
-ss, 5.1725 ns in the view against 5.1619 ns in the open timer (10.6 ps,
-0.205%, in both modes), so the check reports two mismatches and the item
-stands among the open ones. Not
-checked here are the GDS beyond its pins and the LVS netlist's
+The Liberty tolerance covers the difference between the router's and the
+open timer's delay calculation, which is 2.3 ps at most on the release 1.1
+layout (run record ``2026-12-20-liberty-arc``). Each arc is compared at
+zero clock slew and zero external load only. Not checked here are the GDS beyond its pins and the LVS netlist's
 connections (both judged by sign-off's DRC and LVS), the LEF's antenna
 figures, the views' pin capacitances and clock-tree, pulse-width and
-period arcs, and single SPEF values. The check was seen to fail on copies of
-the views with one LEF pin moved by 0.46 um, one setup figure raised by
-0.1 ns, one hold buffer left out of the report, the ``clk_reg`` period
-changed and one output load left out of the flat constraints, and on a
-copy with two views missing. The record of the
-trial is in ``runs/``.
+period arcs, the output transition tables, the shift views' arc from
+``clk_core`` to ``clk_adc``, and single SPEF values. The check was seen to
+fail on copies of the views with one LEF pin moved by 0.46 um, one setup
+figure raised by 0.1 ns, one hold buffer left out of the report, the
+``clk_reg`` period changed and one output load left out of the flat
+constraints, and on a copy with two views missing (run record
+``2026-12-20-handoff-trial``). It also failed on a late clock-to-output
+figure raised by 11 ps and an early one lowered by 6 ps, and on a DEF
+other than the views' own (run record ``2026-12-20-liberty-arc``).

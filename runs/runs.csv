@@ -24,3 +24,4 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-20-latency-front-end,2026-12-20,4a05f29,model study behind the front end (6th-order Bessel at 1.0 MHz: one count 178 at 0 ppm over 16 phases every traffic pattern six seeds with 0.08 cycle to spare; 4th-order: two counts),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 2026-12-20-reimplementation,2026-12-20,2ad0ca8,release 1.1 RTL in the released outline: scan tap for the divider; coefficient sums in two cycles as signed-digit shifts (equivalence proved); strong channel leaves (skew 0.441); 10% capacitance margin (electrical pass),0.000,0,0.126,0,0,352408,28821
 2026-12-20-release-1-1,2026-12-20,2ad0ca8,make signoff clean checkout (SIGNOFF OPEN: latency_sweep and front_end and the checks that need them; own checks pass but handoff-check's one Liberty arc),0.000,0,0.126,0,0,352408,28821
+2026-12-20-liberty-arc,2026-12-20,80acdd7,hand-off views of the release 1.1 database with clock-to-output tables written whole: handoff-check passes (late fall of frm_valid at ss 1.0 ps from the open timer; was 10.6),n/a,n/a,n/a,n/a,n/a,n/a,n/a
