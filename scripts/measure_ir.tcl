@@ -7,7 +7,13 @@ set failures 0
 set propagated [clock_tree_present]
 set supply [load_corner $corner $propagated]
 puts "clocks [expr {$propagated ? "propagated through the tree" : "ideal, no tree yet"}]"
-set_power_activity -input -activity 0.1 -duty 0.5
+
+# ACTIVITY
+# Every net other than a clock switches 0.1 times per clk_core period. An
+# input activity propagated through the logic is not used: it gave register
+# outputs more than one transition a cycle and the interpolator's adders
+# over a hundred, so the drop followed the depth of the arithmetic.
+set_power_activity -global -activity 0.1 -duty 0.5
 
 # BANK POWER
 # Each bank's own Liberty figure is raised by the estimate for its kind.
