@@ -8,8 +8,9 @@ interface document, section Ports.
 
 Figures that a layout run measures come from the release run of release
 1.1 (run record 2026-12-20-release-1-1, ``make signoff`` on a clean
-checkout of ``2ad0ca8``):
-the IR drop, the clock figures and the scan chain lengths. The other figures are set by the floorplan, grid and
+checkout of ``2ad0ca8``): the clock figures and the scan chain lengths.
+The IR drop comes from the same database, measured with the activity of
+run record ``2026-12-20-ir-trace``. The other figures are set by the floorplan, grid and
 pin scripts and hold for every layout of this outline.
 
 Views
@@ -173,15 +174,18 @@ keep every block pin within the rest.
      - block's own drop at tt
      - left for the chip's grid
    * - ``VDD``
-     - 0.84% (15.1 mV)
+     - 0.41% (7.4 mV)
      - 3% less the block's drop
    * - ``VSS``
-     - 0.84% (15.1 mV)
+     - 0.39% (7.1 mV)
      - 3% less the block's drop
 
-The drop is computed with an estimated activity and with the banks' power
-raised by 4 mW for each coefficient bank and 2 mW for each history bank.
-Both are estimates (see Estimates).
+The drop is computed with every net switching 0.1 times per ``clk_core``
+period and with the banks' power raised by 4 mW for each coefficient bank
+and 2 mW for each history bank. Both are estimates (see Estimates). The
+worst pins are at the banks of the middle columns, a coefficient bank of
+the north row on ``VDD`` and the history bank H1 on ``VSS``. Sign-off's
+check on the workload gave 0.32% and 0.31%.
 
 Clocks
 ------

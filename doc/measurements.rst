@@ -170,8 +170,8 @@ the cells' ``VPWR`` and ``VGND`` and the banks' ``vccd1`` and ``vssd1``).
 * Corner ``tt_025C_1v80`` by default, as for sign-off's power check. The
   supply is the corner's voltage, and the limit is 3% of it on each rail.
   The block is one flat level, so the whole 3% is its own.
-* Cell power comes from the timer, with an input activity of 0.1 per clock
-  period and a duty of 0.5, propagated through the logic. Clocks are
+* Cell power comes from the timer, with every net other than a clock
+  switching 0.1 times per ``clk_core`` period at a duty of 0.5. Clocks are
   propagated once the database has a tree.
 * Each bank's power is its own Liberty figure plus 4 mW for a coefficient
   bank (``g_coefficient``) or 2 mW for a history bank (``g_history``),
@@ -188,13 +188,25 @@ the cells' ``VPWR`` and ``VGND`` and the banks' ``vccd1`` and ``vssd1``).
 The figure is the largest difference between a pin's voltage and the
 rail's nominal one, read from the solver's voltage file for each rail. The
 activity is an estimate, not the workload that sign-off uses for its own
-power and IR checks.
+power and IR checks. On the release 1.1 database the cells and the
+banks' own Liberty figures draw 69.8 mW with it. Sign-off's power on the
+workload was 107.2 mW in the release 1.1 run, or 71.2 mW without the 4 mW
+that it adds to each bank.
+
+We do not propagate an input activity through the logic. The timer then
+sums the switching of every input at each exclusive-OR, over reconverging
+paths, and on release 1.1 gave 196 register outputs more than one
+transition a cycle and one adder net 127. Its drop followed the depth of
+the interpolator's arithmetic and rose from 0.51% to 0.84% between the
+releases while sign-off's stayed at 0.32% (run record
+``2026-12-20-ir-trace``).
 
 Checks seen to fail
 -------------------
 
 Each script was run on inputs made to miss its target. The bad inputs were
-made in a scratch folder from a placed database and are not kept.
+made in a scratch folder from a placed database, or from the routed one
+where the table says so, and are not kept.
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +234,8 @@ made in a scratch folder from a placed database and are not kept.
      - a ``nand2_1`` renamed ``hold999999``
      - ``FAIL  not buffers: {hold999999 (sky130_fd_sc_hd__nand2_1)}``
    * - ``measure_ir.tcl``
-     - one feed left on each edge
-     - ``FAIL  VDD static drop 93.6 mV, 5.20% of 1.80 V``
+     - release 1.1's routed database with one feed left on each edge
+     - ``FAIL  VDD static drop 84.0 mV, 4.67% of 1.80 V``
    * - ``measure_load.tcl``
      - a small routed DEF in openroad, whose SPEF lost names when read back
      - stops with ``no parasitics on 293 driven nets``
