@@ -144,6 +144,23 @@ fall of ``frm_valid`` in ``bcr_func_ss_100C_1v60.lib`` was raised by
 
 The source check, run alone against the placed DEF, failed as it should.
 
+Another database
+----------------
+
+No ECO database existed yet, so we copied the release database's three
+files into ``build/dbcopy/`` with dates three weeks older than the views
+and ran ``make handoff HANDOFF_ODB=$PWD/build/dbcopy/final.odb`` into the
+same view folder. All 13 tool sessions ran again, because ``source.txt``
+had changed, and ``make handoff-check`` with the same variable passed with
+the copy's DEF and GDS::
+
+   views     made from /var/cache/bcr-build-handoff/dbcopy/final.odb
+   pass      source: /work/wt-handoff/build/dbcopy/final.def is the DEF of that database (...)
+   result    handoff-check: every view matches its source
+
+``make handoff`` on the release database then remade the views again, and
+a second call ran no session.
+
 Not checked
 -----------
 
@@ -152,5 +169,5 @@ Not checked
 * The combinational arc from ``clk_core`` to ``clk_adc`` in the shift
   views is still the writer's thinned table with its margin.
 * The output transition tables are the writer's, thinned as well.
-* No ECO database existed yet, so the targets were run on the release
-  database alone.
+* The copy had the release database's content, so no view of a changed
+  layout was checked.
