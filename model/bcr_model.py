@@ -136,6 +136,7 @@ FARROW_SCALE = 256
 REFERENCE_GAIN = 5                             # the trigger reference moves 2^-5 of its error a bit
 REFERENCE_LIMIT = 1 << 22                      # four clk_core cycles in NCO units
 TRIGGER_DELAY = 4                              # cycles added to trig_fsync when the reference is on the instant
+ACQUIRE_COUNT = 0                              # on-time interpolants in a burst after reset with a fast integrator
 
 
 def farrow(r, mu):
@@ -163,6 +164,7 @@ class TimingRecovery:
         self.step_sum = 0                      # loop outputs of the steps since the last on-time interpolant
         self.reference_offset = 0              # trigger reference less the recovered instant, NCO units
         self.trigger_delay = TRIGGER_DELAY
+        self.acquire_count = 0                 # on-time interpolants in a burst since the core reset
 
     def reference(self):
         """Trigger reference of an on-time interpolant: the last one advanced by the period that
@@ -220,7 +222,11 @@ class TimingRecovery:
         # The integrator takes the step that the clamp let through, not ted.
         held = self.integrator >> 8
         self.loop_output = max(-65536, min(65535, (ted >> cfg.kp) + held))
-        self.integrator = sat(self.integrator + ((self.loop_output - held) >> cfg.ki), 32)
+        acquiring = self.acquire_count != ACQUIRE_COUNT
+        shift = 0 if acquiring else cfg.ki
+        self.integrator = sat(self.integrator + ((self.loop_output - held) >> shift), 32)
+        if acquiring and self.burst and cfg.tr_enable:
+            self.acquire_count += 1
         self.previous_on_time = y
         return ted
 

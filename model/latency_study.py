@@ -349,21 +349,27 @@ def run_patterns(job):
 
 
 def patterns(args, front):
-    jobs = [(front, args.ppm, (16.0 * k / args.phases + args.offset) / 16.0, seed, args.smoothing)
+    jobs = [(front, args.ppm, (16.0 * args.span * k / args.phases + args.offset) / 16.0, seed, args.smoothing)
             for seed in args.seeds for k in range(args.phases)]
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(run_patterns, jobs)
-    print("design interpolant, line %s, %+g ppm, seeds %s, reference %s: reference after the bit middle as sent, "
-          "every bit" % (front, args.ppm, ",".join(map(str, args.seeds)),
-                         "smoothed 2^-%d" % bcr_model.REFERENCE_GAIN if args.smoothing else "the loop's instant"))
+    print("design interpolant, line %s, %+g ppm, seeds %s, %d phases over %g samples, reference %s, "
+          "integrator acquisition %d: reference after the bit middle as sent, every bit"
+          % (front, args.ppm, ",".join(map(str, args.seeds)), args.phases, args.span,
+             "smoothed 2^-%d" % bcr_model.REFERENCE_GAIN if args.smoothing else "the loop's instant",
+             bcr_model.ACQUIRE_COUNT))
     every = []
     for name in SEGMENTS:
         leads = np.concatenate([np.array(r[name]) for r in results])
         every.append(leads)
         print("  %-13s %8.3f to %8.3f, mean %8.3f (%d bits)" % (name, leads.min(), leads.max(), leads.mean(), len(leads)))
-    every = np.concatenate(every)
-    print("  all           %8.3f to %8.3f, span %.3f cycles, centre %.3f"
-          % (every.min(), every.max(), every.max() - every.min(), 0.5 * (every.min() + every.max())))
+    for label, chosen in (("all", every), ("from trigger", every[1:])):
+        leads = np.concatenate(chosen)
+        text = "  %-13s %8.3f to %8.3f, span %.3f cycles, centre %.3f" % (
+            label, leads.min(), leads.max(), leads.max() - leads.min(), 0.5 * (leads.min() + leads.max()))
+        if args.lock is not None:
+            text += "; e from %+.3f to %+.3f" % (leads.min() - args.lock, leads.max() - args.lock)
+        print(text)
 
 
 def main():
@@ -388,9 +394,14 @@ def main():
     parser.add_argument("--seeds", type=lambda text: [int(v) for v in text.split(",")], default=[1, 2, 3],
                         help="data seeds of --traffic patterns")
     parser.add_argument("--phases", type=int, default=16)
+    parser.add_argument("--span", type=float, default=1.0,
+                        help="ADC samples that the far-end phases of --traffic patterns cover (2: a whole bit)")
+    parser.add_argument("--acquire", type=int, default=bcr_model.ACQUIRE_COUNT,
+                        help="on-time interpolants in a burst after the core reset with the integrator's shift at 0")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=8)
     args = parser.parse_args()
+    bcr_model.ACQUIRE_COUNT = args.acquire
     front = args.front_end or ("gauss:%g" % args.bandwidth if args.bandwidth else "none")
     if args.traffic == "patterns":
         if not front.startswith("bessel:") or args.smoothing not in (0, bcr_model.REFERENCE_GAIN):
