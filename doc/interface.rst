@@ -260,7 +260,7 @@ wrap. All registers sit in the ``clk_core`` domain and reset with
    * - 0x04
      - ``TR_CFG``
      - RW
-     - 4:0 ``TED_SHIFT`` (0), 11:8 ``KP`` (0), 19:16 ``KI`` (5)
+     - 4:0 ``TED_SHIFT`` (0), 11:8 ``KP`` (0), 19:16 ``KI`` (5), used once the loop has acquired
    * - 0x05
      - ``BURST_CFG``
      - RW
@@ -390,3 +390,8 @@ First cycle after a reset
   is taken normally.
 * ``frm_valid`` and ``trig_fsync`` are low from the core reset until a burst
   has been aligned.
+* After ``rst_core_n`` rises, the timing loop acquires over the first 1,536
+  on-time interpolants in a burst, with ``TR_CFG.KI`` taken as 0, and uses
+  ``KI`` from then on (release 1.2; release 1.1 uses ``KI`` from the
+  start). A new ``KI`` written during the acquisition takes effect at its
+  end.

@@ -520,7 +520,8 @@ mid interpolant ``y_mid`` between it and the previous on-time ``y_on(k-1)``::
 
    ted  = sat_24((y_mid * (y_on(k) - y_on(k-1))) >>> TR_CFG.TED_SHIFT)
    v    = clamp((ted >>> TR_CFG.KP) + (I >>> 8))
-   I   <= sat_32(I + ((v - (I >>> 8)) >>> TR_CFG.KI))  (I before the update in both lines)
+   I   <= sat_32(I + ((v - (I >>> 8)) >>> KS))    (I before the update in both lines)
+   KS   = 0 while acquiring, else TR_CFG.KI
 
 With this sign, ``v`` is positive for a far end that runs fast, and ``T``
 shortens. The opposite sign locks the on-time interpolants onto the bit
@@ -538,9 +539,23 @@ far end's offset. Integrating the applied step makes the mean of ``v`` equal
 ``KP`` = 0 the integral gain is the same as for ``ted``. At a larger ``KP``
 it is lower by ``2^KP``.
 
-Loop figures. ``I`` converts to ppm as ``I * 10^6 / 2^32``. It settles with
-a time constant of ``2^(KI + 8)`` bits in a burst (8,192 bits, 3.3 ms, at
-the default ``KI``) and holds its value between bursts. The recovered phase
+Integrator acquisition (release 1.2). The loop is acquiring for the first
+1,536 on-time interpolants that come in a burst with ``CTRL.TR_ENABLE`` set
+after the core reset. An 11-bit count of them is cleared only by the core
+reset, so a later burst, a loss of alignment or a slide leaves the tracking
+gain in place. While acquiring, the integrator follows ``v`` with a time
+constant of 256 bits, and the loop takes the far end's offset before the end
+of the first preamble, where the first trigger can come. With ``KI`` alone
+the integrator kept most of the offset for several milliseconds after a
+reset, and so did the lock point (Trigger latency). Release 1.1 has no
+acquisition and uses ``KI`` from the start.
+
+Loop figures. ``I`` converts to ppm as ``I * 10^6 / 2^32``. After the
+acquisition it settles with a time constant of ``2^(KI + 8)`` bits in a
+burst (8,192 bits, 3.3 ms, at the default ``KI``) and holds its value
+between bursts. At the first trigger after a reset the model's ``I`` lies
+within 35 ppm of the offset at 0 and +-200 ppm, where release 1.1 left up
+to 230 ppm (run record 2026-12-20-latency-acquisition). The recovered phase
 error ``eps`` is the recovered instant of an on-time interpolant less the
 middle of its bit as it reaches the ADC. Part of it depends on where the
 middle of the bit lies between two samples. On a line that is not
@@ -739,12 +754,14 @@ cycle, and a core reset moves it against the samples by whole cycles only,
 so the place of ``t_b + L`` in the cycle is a property of the far end, not
 of the reset.
 
-Behind the reference front end ``L`` is 33.89 cycles, the front end's group
-delay of 34.42 cycles less 0.53 cycle by which the loop locks early. The
-bounds hold over every traffic pattern of the burst format (the first and
-the short preamble, frames, and runs of K28.5 between them), from the 60th
-code group of the first burst after a reset and the 32nd of a later one
-(model, 16 far-end phases and three data seeds, six at 0 ppm):
+Behind the reference front end ``L`` is 33.97 cycles in release 1.2, the
+front end's group delay of 34.42 cycles less 0.45 cycle by which the loop
+locks early (33.89 in release 1.1). The bounds hold over every traffic
+pattern of the burst format (the first and the short preamble, frames, and
+runs of K28.5 between them), from the first trigger that can come after a
+core reset (the end of the first preamble) and the 32nd code group of a
+later burst. They come from the model over 32 far-end start points across a
+whole bit and twelve data seeds (run record 2026-12-20-latency-acquisition):
 
 .. list-table::
    :header-rows: 1
@@ -752,24 +769,33 @@ code group of the first burst after a reset and the 32nd of a later one
    * - far-end offset
      - ``e`` seen in the model
      - bound on ``e``
+     - release 1.1, ``e`` seen
    * - 0 ppm
-     - -0.42 to +0.42 cycle
-     - -0.45 to +0.45 cycle
+     - -0.48 to +0.48 cycle
+     - -0.49 to +0.49 cycle
+     - -0.45 to +0.54 cycle
    * - -200 ppm
-     - -1.77 to +0.01 cycle
-     - -1.9 to +0.1 cycle
+     - -0.76 to +0.37 cycle
+     - -0.80 to +0.40 cycle
+     - -1.99 to +0.03 cycles
    * - +200 ppm
-     - +0.44 to +1.33 cycles
-     - +0.3 to +1.45 cycles
+     - -0.02 to +0.77 cycle
+     - -0.05 to +0.80 cycle
+     - +0.37 to +1.46 cycles
 
 At 0 ppm, with ``t_b + L`` half a cycle after an edge, every trigger has
 one count, 178 (``ceil(L + K - 0.5)``), after every reset and
-re-alignment, with 0.08 cycle to spare in the model. Where the far end's
+re-alignment, with 0.01 cycle to spare in the model. Where the far end's
 instant lies elsewhere in the cycle, a trigger may take the count next to
-178 as the rule above allows. A far end 200 ppm off moves the lock point
-while ``I`` settles (by up to -1.8 cycles at -200 ppm and +1.3 at
-+200 ppm), and its reference is noisier, so the bound there is wider than
-a cycle. A trigger whose nominal instant lies near the middle of a cycle can
+178 as the rule above allows. The spread at 0 ppm has three parts of
+similar size: the lock point moves with the traffic pattern (0.2 cycle
+between frames and runs of K28.5), with the far end's start point against
+the samples (0.17 cycle), and with the noise. The integrator's acquisition
+removes a fourth, the integrator's leftover from pull-in, which release 1.1
+kept for milliseconds (up to +60 ppm, -0.28 cycle). With the far end
+200 ppm off, the middle of the range lies 0.2 cycle earlier (-200 ppm) or
+0.37 cycle later (+200 ppm) than at 0 ppm, and the range at -200 ppm is
+1.12 cycles wide, so its bound is wider than one cycle. A trigger whose nominal instant lies near the middle of a cycle can
 then take the counts on both sides of it, which is more than the
 quantization forces.
 
@@ -1019,3 +1045,18 @@ Changes made after RTL freeze, each with its reason.
   front-end line. On release 1.0 it saw three counts at 0 ppm, 157 to 159
   against the 178 that release 1.1 holds, and on release 1.1 178 for 189 of
   its 192 triggers at 0 ppm and 177 for the three of one row.
+* Integrator acquisition (release 1.2, a functional ECO on the routed
+  release 1.1). On release 1.1, ``test=front_end`` gave 177 for the three
+  triggers of one row at 0 ppm. Replayed in the model, that row's reference
+  lay 0.53 cycle early, and 0.28 cycle of it was the integrator's leftover
+  from pull-in (+50 ppm at a far end of 0 ppm), which the integrator's
+  time constant of 3.3 ms kept through the first preamble. The same
+  leftover, at +-200 ppm, moved the lock point by up to 2 cycles after each
+  reset. The integrator now acquires with a shift of 0 for the first 1,536
+  on-time interpolants in a burst after the core reset (Timing recovery),
+  which costs an 11-bit counter and a 4-bit multiplexer. The lock point ``L``
+  moves from 33.89 to 33.97 cycles and the count stays at 178. Over a whole
+  bit of start points the model's range at 0 ppm narrows only from 0.99 to
+  0.96 cycle, because the traffic pattern, the start point and the noise
+  remain, but at +-200 ppm it narrows from 2.0 and 1.1 cycles to 1.12 and
+  0.79 cycle (Trigger latency).
