@@ -785,7 +785,7 @@ whole bit and twelve data seeds (run record 2026-12-20-latency-acquisition):
 
 At 0 ppm, with ``t_b + L`` half a cycle after an edge, every trigger has
 one count, 178 (``ceil(L + K - 0.5)``), after every reset and
-re-alignment, with 0.01 cycle to spare in the model. Where the far end's
+re-alignment, with 0.02 cycle to spare in the model. Where the far end's
 instant lies elsewhere in the cycle, a trigger may take the count next to
 178 as the rule above allows. The spread at 0 ppm has three parts of
 similar size: the lock point moves with the traffic pattern (0.2 cycle
