@@ -541,11 +541,17 @@ it is lower by ``2^KP``.
 
 Integrator acquisition (release 1.2). The loop is acquiring for the first
 1,536 on-time interpolants that come in a burst with ``CTRL.TR_ENABLE`` set
-after the core reset. An 11-bit count of them is cleared only by the core
-reset, so a later burst, a loss of alignment or a slide leaves the tracking
-gain in place. While acquiring, the integrator follows ``v`` with a time
-constant of 256 bits, and the loop takes the far end's offset before the end
-of the first preamble, where the first trigger can come. With ``KI`` alone
+after the core reset. An 11-bit count of them is cleared by the core reset,
+and also, together with ``I``, at the first on-time interpolant outside a
+burst while the loop is still acquiring, so that a burst that ends early is
+followed by a new acquisition. Once the count is complete, a later burst, a
+loss of alignment or a slide leaves the tracking gain in place. While
+acquiring, the integrator follows ``v`` with a time constant of 256 bits,
+and the loop takes the far end's offset before the end of the first
+preamble, where the first trigger can come. During the pull-in, while ``v``
+sits at its clamp, ``I`` swings by up to about 1,200 ppm and is no estimate
+of the frequency. Without the restart a burst cut short by a core reset left
+that swing in ``I`` for the next one. With ``KI`` alone
 the integrator kept most of the offset for several milliseconds after a
 reset, and so did the lock point (Trigger latency). Release 1.1 has no
 acquisition and uses ``KI`` from the start.
@@ -554,8 +560,11 @@ Loop figures. ``I`` converts to ppm as ``I * 10^6 / 2^32``. After the
 acquisition it settles with a time constant of ``2^(KI + 8)`` bits in a
 burst (8,192 bits, 3.3 ms, at the default ``KI``) and holds its value
 between bursts. At the first trigger after a reset the model's ``I`` lies
-within 35 ppm of the offset at 0 and +-200 ppm, where release 1.1 left up
-to 230 ppm (run record 2026-12-20-latency-acquisition). The recovered phase
+within 40 ppm of the offset at 0 and +-200 ppm, where release 1.1 left up
+to 230 ppm (run record 2026-12-20-latency-acquisition). The exception is a
+far end whose first bits lie within about 0.05 sample of the detector's
+null, where the pull-in can hang for over 1,000 bits and the acquisition
+then ends with ``I`` up to 400 ppm off (design review, S13). The recovered phase
 error ``eps`` is the recovered instant of an on-time interpolant less the
 middle of its bit as it reaches the ADC. Part of it depends on where the
 middle of the bit lies between two samples. On a line that is not
@@ -587,9 +596,11 @@ the testbench checks them:
      - 0.3 of a sample
 
 The pull-in range is not symmetric. At the default gains a far end
-1,000 ppm slow loses alignment once in a long burst, and one 2,000 ppm slow
-is not acquired, while one 2,000 ppm fast is. Both lie outside the 200 ppm
-that the requirements give.
+1,000 ppm slow loses alignment now and then in a long burst (9 times over
+8 start points in 30,000 bits in the model, release 1.2), and one
+2,000 ppm slow is not acquired, while one 2,000 ppm fast is, and in release
+1.2 keeps alignment. Both lie outside the 200 ppm that the requirements
+give.
 
 Each on-time interpolant is handled in this order, all before the next
 interpolant: the burst detector's update, then the detector and loop with the
@@ -795,7 +806,12 @@ removes a fourth, the integrator's leftover from pull-in, which release 1.1
 kept for milliseconds (up to +60 ppm, -0.28 cycle). With the far end
 200 ppm off, the middle of the range lies 0.2 cycle earlier (-200 ppm) or
 0.37 cycle later (+200 ppm) than at 0 ppm, and the range at -200 ppm is
-1.12 cycles wide, so its bound is wider than one cycle. A trigger whose nominal instant lies near the middle of a cycle can
+1.12 cycles wide, so its bound is wider than one cycle. The bounds leave
+out far ends whose first bits lie within about 0.05 sample of the
+detector's null after a core reset (design review, S13). There, at
+-200 ppm, a count up to 1.2 cycles late was seen, and the first triggers
+can be lost before the framer aligns, as in release 1.1, which was worse
+there. A trigger whose nominal instant lies near the middle of a cycle can
 then take the counts on both sides of it, which is more than the
 quantization forces.
 
@@ -1053,8 +1069,9 @@ Changes made after RTL freeze, each with its reason.
   time constant of 3.3 ms kept through the first preamble. The same
   leftover, at +-200 ppm, moved the lock point by up to 2 cycles after each
   reset. The integrator now acquires with a shift of 0 for the first 1,536
-  on-time interpolants in a burst after the core reset (Timing recovery),
-  which costs an 11-bit counter and a 4-bit multiplexer. The lock point ``L``
+  on-time interpolants in a burst after the core reset, and a burst that
+  ends earlier restarts the acquisition (Timing recovery). This costs an
+  11-bit counter, a 4-bit multiplexer and a clear of the integrator. The lock point ``L``
   moves from 33.89 to 33.97 cycles and the count stays at 178. Over a whole
   bit of start points the model's range at 0 ppm narrows only from 0.99 to
   0.96 cycle, because the traffic pattern, the start point and the noise

@@ -222,11 +222,16 @@ class TimingRecovery:
         # The integrator takes the step that the clamp let through, not ted.
         held = self.integrator >> 8
         self.loop_output = max(-65536, min(65535, (ted >> cfg.kp) + held))
+        # A burst that ends before the acquisition does restarts it.
         acquiring = self.acquire_count != ACQUIRE_COUNT
         shift = 0 if acquiring else cfg.ki
-        self.integrator = sat(self.integrator + ((self.loop_output - held) >> shift), 32)
-        if acquiring and self.burst and cfg.tr_enable:
-            self.acquire_count += 1
+        if acquiring and self.acquire_count != 0 and not self.burst:
+            self.acquire_count = 0
+            self.integrator = 0
+        else:
+            self.integrator = sat(self.integrator + ((self.loop_output - held) >> shift), 32)
+            if acquiring and self.burst and cfg.tr_enable:
+                self.acquire_count += 1
         self.previous_on_time = y
         return ted
 
