@@ -1,5 +1,5 @@
 diff --git a/model/bcr_model.py b/model/bcr_model.py
-index 02f2df9..8856039 100644
+index 2338a32..5db0e23 100644
 --- a/model/bcr_model.py
 +++ b/model/bcr_model.py
 @@ -136,7 +136,7 @@ FARROW_SCALE = 256
