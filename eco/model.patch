@@ -12,7 +12,7 @@ index 2338a32..5db0e23 100644
  
  def farrow(r, mu):
 diff --git a/model/make_cases.py b/model/make_cases.py
-index ed86dea..d602e21 100644
+index ed86dea..20e04c0 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -18,10 +18,10 @@ POSTAMBLE = 8
@@ -24,7 +24,7 @@ index ed86dea..d602e21 100644
  ECHO_WINDOW = (0.46, 0.49)                     # the same where a residual echo is left
  FRONT_END_WINDOW = (0.465, 0.470)              # the same behind the front end, which delays the lock point
 -FRONT_END_LOCK = 33.89                         # nominal trigger reference behind the front end, cycles after t_b
-+FRONT_END_LOCK = 33.97                         # nominal trigger reference behind the front end, cycles after t_b
++FRONT_END_LOCK = 34.02                         # nominal trigger reference behind the front end, cycles after t_b
  LATENCY = 144                                  # cycles from the trigger reference of the last bit
  PHASE_ERROR = 0.3                              # bound on the recovered phase error, samples
  
