@@ -27,6 +27,7 @@ include mk/measure.mk
 include mk/handoff.mk
 include mk/scan.mk
 include mk/mutant.mk
+include mk/eco.mk
 
 # FUNCTION
 # Lock, design, testbench, coverage and mutants, as sign-off judges them.
