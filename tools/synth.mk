@@ -2,11 +2,16 @@
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
+# SYNTH_DESIGN, SYNTH_DIR and SYNTH_STAMP let another design description,
+# such as an ECO's, use the same script and checks in a folder of its own.
+SYNTH_DESIGN ?= design.json
 SYNTH_DIR ?= build/bcr
+SYNTH_STAMP ?= build/stamps/synth.sha
 SYNTH_SDC ?= constraints/bcr_synth.sdc
 SYNTH_LANES ?=
+SYNTH_THREADS ?= 8
 SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
-SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SYNTH_DESIGN)"))["files"]))')
 SYNTH_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SYNTH_BANK_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
@@ -14,12 +19,20 @@ SYNTH_BANK_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sra
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): build/stamps/synth.sha
+# A netlist equal byte for byte to the last one keeps the last one's date,
+# and the stamp takes that date too, so that the layout is not redone for
+# a change of the inputs that leaves the netlist as it was.
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	mkdir -p $(SYNTH_DIR)
-	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) "$(SYNTH_LANES)" \
+	if [ -f $@ ]; then cp -p $@ $@.last; else rm -f $@.last; fi
+	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) "$(SYNTH_LANES)" \
 	  $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	if [ -f $@.last ] && cmp -s $@ $@.last; then \
+	  touch -r $@.last $@ $(SYNTH_STAMP); echo "$@: the same netlist as before, its date kept"; \
+	fi; rm -f $@.last
 
 # EQUIVALENCE
 # eqcheck refuses paths through symbolic links and inputs in its own folder,
@@ -31,7 +44,7 @@ EQ_LIBS = --lib $(SYNTH_CELL_LIB) --lib $(SYNTH_BANK_LIB)
 
 # Reference in folder $(1), with more options $(2)
 define eq_reference
-gatesyn ref --top bcr $(EQ_LIBS) --threads 8 $(if $(SYNTH_LANES),-G LANES=$(SYNTH_LANES)) $(2) \
+gatesyn ref --top bcr $(EQ_LIBS) --threads $(SYNTH_THREADS) $(if $(SYNTH_LANES),-G LANES=$(SYNTH_LANES)) $(2) \
   -o $(1)/in/ref.v --findings $(1)/in/ref.found $(SYNTH_RTL) > $(1)/ref.log 2>&1 \
   || (tail -20 $(1)/ref.log; exit 1)
 endef
@@ -50,7 +63,7 @@ eqcheck: $(SYNTH_NETLIST) $(EQ_NETLIST)
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	python3 tools/eqcheck_job.py --top bcr --reference in/ref.v --netlist in/synth.v --stages in/stages \
 	  --findings $(EQ_DIR)/in/ref.found $(EQ_LIBS) \
-	  --clock clk_core --clock clk_reg --hold scan_en=0 --wall $(EQ_WALL_S) --threads 8 -o $(EQ_DIR)/job.yaml
+	  --clock clk_core --clock clk_reg --hold scan_en=0 --wall $(EQ_WALL_S) --threads $(SYNTH_THREADS) -o $(EQ_DIR)/job.yaml
 	$(call eq_prove,$(EQ_DIR))
 
 # NETLIST OF THE FLOW
@@ -78,5 +91,5 @@ eqcheck-flow: $(EQ_ODB)
 	  --netlist-source $(EQ_FLOW_DIR)/netlist.v $(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)) \
 	  --stages in/stages --findings $(EQ_FLOW_DIR)/in/ref.found $(EQ_LIBS) \
 	  --clock clk_core --clock clk_reg $(addprefix --hold ,$(EQ_FLOW_HOLD)) \
-	  --wall $(EQ_WALL_S) --threads 8 -o $(EQ_FLOW_DIR)/job.yaml
+	  --wall $(EQ_WALL_S) --threads $(SYNTH_THREADS) -o $(EQ_FLOW_DIR)/job.yaml
 	$(call eq_prove,$(EQ_FLOW_DIR))

@@ -1,7 +1,7 @@
 lassign $argv out_dir sdc_file lanes     ;# lanes empty: the RTL's own default
 set rtl_files [lrange $argv 3 end]
 
-set_thread_count 8
+set_thread_count $env(SYNTH_THREADS)
 
 # LIBRARIES
 # Slow corner first, since the first library sets the units; the bank last.
