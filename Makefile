@@ -10,7 +10,10 @@ SIGNOFF_CORES ?= 8
 STAMPS := build/stamps
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS := $(RTL_FILES) design.json $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
-FLOW_STAMP_INPUTS := $(wildcard flow/*.tcl flow/*.mk constraints/*.sdc) scripts/macro_views.py mk/flow.mk tools/flow.mk
+# The ECO's own stage script is left out of the flow's stamp, so that the
+# ECO never sends the frozen layout round again.
+FLOW_STAMP_INPUTS := $(filter-out flow/eco1.tcl,$(wildcard flow/*.tcl flow/*.mk constraints/*.sdc)) \
+  scripts/macro_views.py mk/flow.mk tools/flow.mk
 
 .PHONY: FORCE
 $(STAMPS)/%.sha: FORCE
@@ -28,6 +31,7 @@ include mk/handoff.mk
 include mk/scan.mk
 include mk/mutant.mk
 include mk/eco.mk
+include tools/eco.mk
 
 # FUNCTION
 # Lock, design, testbench, coverage and mutants, as sign-off judges them.
