@@ -15,7 +15,7 @@ ECO1_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EC
 INPUTS_eco1_src = $(ECO1_SOURCES) $(ECO1_PATCHES)
 INPUTS_eco1_synth = $(ECO1_RTL) $(ECO1_DESIGN) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
 
-.PHONY: eco1-src eco1 eco1-cones
+.PHONY: eco1-src eco1 eco1-cones signoff-eco1 own-checks-eco1
 
 # PATCHED SOURCES
 # A patch must apply exactly, without fuzz, and any reject stops the build.
@@ -90,3 +90,24 @@ $(ECO1_FINAL_ODB) $(ECO1_FINAL_DEF) $(ECO1_FINAL_GDS) &: $(STAMPS)/eco1_stage.sh
 	cp $(ECO1_FLOW_RESULTS)/6_final.odb $(ECO1_FINAL_ODB)
 
 eco1: eco1-eqcheck $(ECO1_FINAL_ODB) $(ECO1_FINAL_DEF) $(ECO1_FINAL_GDS)
+
+# CHECKS
+# The project's own checks of the ECO's layout: the routed netlist against
+# the patched RTL, a flush of every scan chain and the measurements. The
+# sign-off configuration of the ECO has its own limits, frozen items and
+# goals.
+ECO1_SIGNOFF_CONFIG := signoff/bcr_eco1.toml
+
+own-checks-eco1: eco1
+	status=0; \
+	$(MAKE) --no-print-directory eco1-eqcheck-final || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(ECO1_FINAL_ODB) SCAN_LISTING=$(ECO1_LISTING) \
+	  SCAN_WORK=$(CURDIR)/build/scan/eco1 || status=1; \
+	$(MAKE) --no-print-directory measure DB=$(ECO1_FINAL_ODB) MEASURE_DIR=$(CURDIR)/build/measure/eco1 || status=1; \
+	exit $$status
+
+signoff-eco1: eco1
+	status=0; \
+	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	exit $$status
