@@ -919,6 +919,40 @@ least ``clkinv_8`` strength, so that the skew stays near 0.45 ns at ss with
 room under the 0.6 ns limit. The few setting bits from the core to the ADC
 domain and the chain hops need hold buffers or lock-up latches.
 
+Functional ECOs. A change of function after release is made on the
+released layout, while the frozen sources, scripts and database stay as
+they are. The change to the sources is a set of patches in ``eco/``, which
+make applies to a copy of the RTL, testbench, model and cases in
+``build/eco1/src``. The patched RTL is synthesized with the project's own
+script, the netlist is proved equal to the patched RTL, and the ECO stage
+then edits the release's routed database:
+
+* Both synthesized netlists are compared register by register, by name.
+  A register, clock gate, macro pin or output whose input cone computes
+  another function is changed. Random simulation finds most of them, and
+  a combinational proof with registers cut decides the rest.
+* Changed inputs are cut from their old cones and fed by a copy of the
+  new cone, down to the outputs of registers and macros, the input ports
+  (behind their port buffers) and tie cells. Gates left without loads are
+  swept, but never registers, macros, physical cells, clock-tree or scan
+  cells, or port buffers. A removed register is deleted, and its chain
+  passes the scan data that it was given to the next element.
+* A new flop takes its clock and reset from the nearest unchanged register
+  that has the same clock gate and reset, so it hangs on an existing leaf.
+  New flops stay out of the scan chains, which keep their order.
+* The release's cells are locked while the new cells are placed, timing
+  driven, among them and legalized. Repair sizes and buffers the new logic
+  for setup and then hold in both modes, and may size a release cell where
+  the new size fits in its own place. No release cell moves.
+* Only nets whose pins or cells changed are routed again, incrementally, with
+  antenna repair, one more repair and route where the extracted wires
+  miss, and fill.
+
+The stage is ``make eco1``. Its sign-off configuration
+``signoff/bcr_eco1.toml`` takes the same limits and freezes the ports,
+pins, pin order, outline, placement and clock tree of the release's DEF,
+with the cells that the patch removes and the flops it adds excepted.
+
 Budgets
 -------
 

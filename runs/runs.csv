@@ -26,3 +26,4 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-20-release-1-1,2026-12-20,2ad0ca8,make signoff clean checkout (SIGNOFF OPEN: latency_sweep and front_end and the checks that need them; own checks pass but handoff-check's one Liberty arc),0.000,0,0.126,0,0,352408,28821
 2026-12-20-liberty-arc,2026-12-20,80acdd7,hand-off views of the release 1.1 database with clock-to-output tables written whole: handoff-check passes (late fall of frm_valid at ss 1.0 ps from the open timer; was 10.6),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 2026-12-20-ir-trace,2026-12-20,9334289,own IR estimate traced on release 1.0 (rebuilt byte for byte) and 1.1: propagated input activity reached 127 transitions a cycle in the timing unit; flat 0.1 a cycle gives 0.41% / 0.39% on both releases (was 0.51% and 0.84%),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+2026-12-20-eco-machinery,2026-12-20,68c3f57,functional ECO on release 1.1 to GDS with the stand-in patch (sign-off frozen/equiv/rtl/slack/electrical/routing/placement/clocks/antenna pass; own checks pass),0.000,0,0.127,n/a,0,356210,27798
