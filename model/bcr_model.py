@@ -137,6 +137,7 @@ REFERENCE_GAIN = 5                             # the trigger reference moves 2^-
 REFERENCE_LIMIT = 1 << 22                      # four clk_core cycles in NCO units
 TRIGGER_DELAY = 4                              # cycles added to trig_fsync when the reference is on the instant
 ACQUIRE_COUNT = 0                              # on-time interpolants in a burst after reset with a fast integrator
+ACQUIRE_RESTART = 512                          # acquisition's interpolants after which a burst end restarts it
 
 
 def farrow(r, mu):
@@ -222,10 +223,10 @@ class TimingRecovery:
         # The integrator takes the step that the clamp let through, not ted.
         held = self.integrator >> 8
         self.loop_output = max(-65536, min(65535, (ted >> cfg.kp) + held))
-        # A burst that ends before the acquisition does restarts it.
+        # A burst that ends late in the acquisition restarts it.
         acquiring = self.acquire_count != ACQUIRE_COUNT
         shift = 0 if acquiring else cfg.ki
-        if acquiring and self.acquire_count != 0 and not self.burst:
+        if acquiring and self.acquire_count >= ACQUIRE_RESTART and not self.burst:
             self.acquire_count = 0
             self.integrator = 0
         else:
