@@ -393,6 +393,7 @@ First cycle after a reset
 * After ``rst_core_n`` rises, the timing loop acquires over the first 1,536
   on-time interpolants in a burst with ``CTRL.TR_ENABLE`` set, with
   ``TR_CFG.KI`` taken as 0, and uses ``KI`` from then on (release 1.2;
-  release 1.1 uses ``KI`` from the start). A burst that ends before that
-  clears the loop's frequency and the next burst acquires again. A new
+  release 1.1 uses ``KI`` from the start). A burst that ends after 512 of
+  them and before the last clears the loop's frequency, and the next burst
+  acquires again. A new
   ``KI`` written during the acquisition takes effect at its end.

@@ -543,8 +543,10 @@ Integrator acquisition (release 1.2). The loop is acquiring for the first
 1,536 on-time interpolants that come in a burst with ``CTRL.TR_ENABLE`` set
 after the core reset. An 11-bit count of them is cleared by the core reset,
 and also, together with ``I``, at the first on-time interpolant outside a
-burst while the loop is still acquiring, so that a burst that ends early is
-followed by a new acquisition. Once the count is complete, a later burst, a
+burst once 512 of them have been counted and before the last, so that a
+burst that ends late in the acquisition is followed by a new one. The
+burst detector drops for a moment during some pull-ins, and a restart in
+the first 512 would then cost more than it gains. Once the count is complete, a later burst, a
 loss of alignment or a slide leaves the tracking gain in place. While
 acquiring, the integrator follows ``v`` with a time constant of 256 bits,
 and the loop takes the far end's offset before the end of the first
@@ -765,8 +767,8 @@ cycle, and a core reset moves it against the samples by whole cycles only,
 so the place of ``t_b + L`` in the cycle is a property of the far end, not
 of the reset.
 
-Behind the reference front end ``L`` is 34.02 cycles in release 1.2, the
-front end's group delay of 34.42 cycles less 0.40 cycle by which the loop
+Behind the reference front end ``L`` is 33.97 cycles in release 1.2, the
+front end's group delay of 34.42 cycles less 0.45 cycle by which the loop
 locks early (33.89 in release 1.1). The bounds hold over every traffic
 pattern of the burst format (the first and the short preamble, frames, and
 runs of K28.5 between them), from the first trigger that can come after a
@@ -782,21 +784,21 @@ whole bit and twelve data seeds (run record 2026-12-20-latency-acquisition):
      - bound on ``e``
      - release 1.1, ``e`` seen
    * - 0 ppm
-     - -0.43 to +0.43 cycle
-     - -0.45 to +0.45 cycle
+     - -0.48 to +0.48 cycle
+     - -0.49 to +0.49 cycle
      - -0.45 to +0.54 cycle
    * - -200 ppm
-     - -0.81 to +0.46 cycle
-     - -0.85 to +0.50 cycle
+     - -0.76 to +0.37 cycle
+     - -0.80 to +0.40 cycle
      - -1.99 to +0.03 cycles
    * - +200 ppm
-     - -0.02 to +0.72 cycle
-     - -0.05 to +0.75 cycle
+     - -0.02 to +0.77 cycle
+     - -0.05 to +0.80 cycle
      - +0.37 to +1.46 cycles
 
 At 0 ppm, with ``t_b + L`` half a cycle after an edge, every trigger has
 one count, 178 (``ceil(L + K - 0.5)``), after every reset and
-re-alignment, with 0.07 cycle to spare in the model. Where the far end's
+re-alignment, with 0.02 cycle to spare in the model. Where the far end's
 instant lies elsewhere in the cycle, a trigger may take the count next to
 178 as the rule above allows. The spread at 0 ppm has three parts of
 similar size: the lock point moves with the traffic pattern (0.2 cycle
@@ -804,9 +806,9 @@ between frames and runs of K28.5), with the far end's start point against
 the samples (0.17 cycle), and with the noise. The integrator's acquisition
 removes a fourth, the integrator's leftover from pull-in, which release 1.1
 kept for milliseconds (up to +60 ppm, -0.28 cycle). With the far end
-200 ppm off, the middle of the range lies 0.18 cycle earlier (-200 ppm) or
-0.35 cycle later (+200 ppm) than at 0 ppm, and the range at -200 ppm is
-1.26 cycles wide, so its bound is wider than one cycle. The bounds leave
+200 ppm off, the middle of the range lies 0.2 cycle earlier (-200 ppm) or
+0.37 cycle later (+200 ppm) than at 0 ppm, and the range at -200 ppm is
+1.12 cycles wide, so its bound is wider than one cycle. The bounds leave
 out far ends whose first bits lie within about 0.05 sample of the
 detector's null after a core reset (design review, S13). There, at
 -200 ppm, a count up to 1.2 cycles late was seen, and the first triggers
@@ -1104,10 +1106,10 @@ Changes made after RTL freeze, each with its reason.
   leftover, at +-200 ppm, moved the lock point by up to 2 cycles after each
   reset. The integrator now acquires with a shift of 0 for the first 1,536
   on-time interpolants in a burst after the core reset, and a burst that
-  ends earlier restarts the acquisition (Timing recovery). This costs an
+  ends late in the acquisition restarts it (Timing recovery). This costs an
   11-bit counter, a 4-bit multiplexer and a clear of the integrator. The
-  lock point ``L`` moves from 33.89 to 34.02 cycles and the count stays at
+  lock point ``L`` moves from 33.89 to 33.97 cycles and the count stays at
   178. Over a whole bit of start points the model's range at 0 ppm narrows
-  from 0.99 to 0.86 cycle, because the traffic pattern, the start point and
-  the noise remain, and at +-200 ppm from 2.02 and 1.09 cycles to 1.26 and
-  0.75 cycle (Trigger latency).
+  only from 0.99 to 0.96 cycle, because the traffic pattern, the start point
+  and the noise remain, and at +-200 ppm from 2.02 and 1.09 cycles to 1.12
+  and 0.79 cycle (Trigger latency).

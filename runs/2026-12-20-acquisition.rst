@@ -10,6 +10,14 @@ point next to the detector's null that never aligned. We repeated the
 sweep behind the reference front end for both loops, and repeated the
 front end's tolerance runs with the release 1.2 loop.
 
+The runs below were made before release 1.2 gained its restart of the
+acquisition after a burst end (run record 2026-12-20-latency-acquisition).
+With that restart, which acts only after 512 of the acquisition's
+interpolants, the sweep at 0, -200 and +200 ppm gave the same counts of
+late and missed alignments and first triggers, and the ranges behind the
+1.0 and 1.05 MHz front ends came out equal to the figures below. The
+0.95 MHz runs were not repeated.
+
 Acquisition sweep
 -----------------
 

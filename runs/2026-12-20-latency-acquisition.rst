@@ -86,43 +86,72 @@ seeds, and not taken:
 * Slower reference gains, above: the noise they remove is smaller than the
   lag they add while ``I`` still moves.
 
-Restart after an early burst end
---------------------------------
+Restart after a burst end
+-------------------------
 
 The review of the change (design review, S14) showed a core reset in
 mid-burst, followed by a burst with the short preamble, in which the fast
 integrator took the rest of the interrupted burst's pull-in for frequency
 (+821 ppm held over the gap) and gave 176 at 0 ppm. A burst that ends
-while the loop is still acquiring now clears the count and the
-integrator. With that restart, the reviewer's case (three seeds, 16 start
-points, 528 triggers of the second burst) has none outside the bounds at
-0 ppm (10 without the restart, 2 in release 1.1), 6 at +200 ppm (6 and
-229) and 62 at -200 ppm (9 and 449).
+while the loop is still acquiring should therefore clear the count and
+the integrator. The reviewer's case (three seeds, 16 start points, 528
+triggers of the second burst, 800 bits of the first left after the reset),
+triggers outside the bounds:
 
-The restart also acts on the normal traffic, where the burst detector
-drops for a moment during some pull-ins. The same 32 start points and
-twelve seeds, against ``L`` = 34.02 cycles::
+.. list-table::
+   :header-rows: 1
 
-   from trigger    33.594 to   34.449, span 0.855 cycles, centre 34.021; e from -0.376 to +0.479   (0 ppm, --lock 33.97)
-   from trigger    33.215 to   34.477, span 1.262 cycles, centre 33.846                           (-200 ppm)
-   from trigger    33.996 to   34.744, span 0.748 cycles, centre 34.370                           (+200 ppm)
+   * - loop
+     - 0 ppm
+     - +200 ppm
+     - -200 ppm
+   * - release 1.1
+     - 2
+     - 229
+     - 449
+   * - acquisition, no restart
+     - 10
+     - 6
+     - 9
+   * - restart at any burst end
+     - 0
+     - 6
+     - 62
+   * - restart after 512 interpolants (release 1.2)
+     - 0
+     - 0
+     - 62
+
+With 400 bits left after the reset the acquisition has counted fewer than
+512 interpolants, so it does not restart, and 27 of the 528 triggers at
+0 ppm fall outside the bounds.
+
+A restart at any burst end also acts on normal traffic, because the burst
+detector drops for a moment during some pull-ins. Over the 32 start points
+and twelve seeds it narrowed 0 ppm to 0.86 cycle but widened -200 ppm to
+1.26 cycles, left one start point at +200 ppm never aligned in the
+acquisition sweep (run record 2026-12-20-acquisition), and widened the
+1.05 MHz front end's ranges at -200 and +200 ppm to 2.52 and 1.61 cycles.
+From 512 interpolants on no such drop was seen, and the ranges equal those
+without a restart.
 
 Choice
 ------
 
 The integrator is updated with a shift of 0 in place of ``KI`` for the
 first 1,536 on-time interpolants in a burst after the core reset, and a
-burst that ends earlier restarts the acquisition (an 11-bit counter, a
-4-bit multiplexer and a clear of the integrator in ``bcr_timing``). The
-lock point ``L`` becomes 34.02 cycles and the count stays at 178.
+burst that ends after 512 of them and before the last restarts the
+acquisition (an 11-bit counter, a 4-bit multiplexer and a clear of the
+integrator in ``bcr_timing``). The lock point ``L`` becomes 33.97 cycles
+and the count stays at 178.
 
-* 0 ppm: ``e`` from -0.43 to +0.43 cycle about ``L`` = 34.02, so one count
-  with 0.07 cycle to spare in the model. The aim of 0.15 cycle on each side
+* 0 ppm: ``e`` from -0.48 to +0.48 cycle about ``L`` = 33.97, so one count
+  with 0.02 cycle to spare in the model. The aim of 0.15 cycle on each side
   is not reached. What is left is the lock point's move with the traffic
   pattern (0.2 cycle between frames and runs of K28.5), with the start
   point (0.17 cycle) and the noise, none of which the acquisition touches.
-* +200 ppm: -0.02 to +0.72 cycle (0.75 wide). -200 ppm: -0.81 to
-  +0.46 cycle (1.26 wide, over the one cycle aimed at).
+* +200 ppm: -0.02 to +0.77 cycle (0.79 wide). -200 ppm: -0.76 to
+  +0.37 cycle (1.12 wide, over the one cycle aimed at).
 * Far ends whose first bits lie within about 0.05 sample of the
   detector's null are left out of the bounds (design review, S13).
 * The release 1.1 testbench passes ``test=front_end`` on the changed RTL
