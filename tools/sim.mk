@@ -9,6 +9,7 @@ SIM_RTL ?= $(call design_field,["files"])
 SIM_BENCH ?= $(call design_field,["bench"]["files"])
 SIM_BENCH_TOP ?= $(call design_field,["bench"]["top"])
 SIM_PERIOD_NS ?= $(call design_field,["clocks"][0]["period_ns"])
+SIM_DEFINES ?= $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", {}); print(" ".join("'"'"'-D%s=%s'"'"'" % item for item in d.items()))')
 
 # MODELS
 # Kit cells from the PDK's functional Verilog, read as a library so that only
@@ -17,7 +18,7 @@ SIM_KIT_VERILOG ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_MODELS ?= tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
 SIM_LIBRARIES = -v $(SIM_KIT_VERILOG)/primitives.v -v $(SIM_KIT_VERILOG)/sky130_fd_sc_hd.v
 
-POPPY_FLAGS = --timescale 1ns/1ps --threads $(SIM_THREADS) --seed $(SIM_SEED) -DFUNCTIONAL -DUNIT_DELAY=
+POPPY_FLAGS = --timescale 1ns/1ps --threads $(SIM_THREADS) --seed $(SIM_SEED) -DFUNCTIONAL -DUNIT_DELAY= $(SIM_DEFINES)
 
 # FOUR-STATE X CHECK
 # Each run is a bench run named as design.json names it, such as
