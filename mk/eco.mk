@@ -100,6 +100,8 @@ ECO1_SIGNOFF_CONFIG := signoff/bcr_eco1.toml
 
 own-checks-eco1: eco1
 	status=0; \
+	$(MAKE) --no-print-directory xcheck DESIGN_JSON=$(ECO1_DESIGN) XCHECK_DIR=$(ECO1_DIR)/xcheck \
+	  XCHECK_CHECKER=$(ECO1_SRC)/tb/bcr_xcheck.sv || status=1; \
 	$(MAKE) --no-print-directory eco1-eqcheck-final || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(ECO1_FINAL_ODB) SCAN_LISTING=$(ECO1_LISTING) \
 	  SCAN_WORK=$(CURDIR)/build/scan/eco1 || status=1; \

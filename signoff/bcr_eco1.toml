@@ -32,7 +32,7 @@ except = [
   "rebuffer*",                          # the release's repair buffers in those cones
   "u_timing.acquire_count*",            # new flops on the timing unit's gated clock
 ]
-reason = "the patch replaces the cones of the timing unit's integrator, trigger reference and trigger delay, whose old gates are swept, and adds the nine flops of the acquisition count, which hang on a leaf of the existing tree"
+reason = "the patch replaces the cones of the timing unit's integrator, whose old gates are swept, and adds the eleven flops of the acquisition count, which hang on a leaf of the existing tree"
 
 # SCAN
 [[inserted]]
@@ -96,12 +96,16 @@ reason = "read data are held from the core's acknowledge until the next access, 
 # of 3,256 nets, with about a fifth to spare. A new patch sets new bounds.
 [[goal]]
 figure = "cells_added"
-max = 1250
+max = 700
 
 [[goal]]
 figure = "cells_removed"
-max = 800
+max = 500
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4000
+max = 2500
+
+[[goal]]
+figure = "cells_moved"
+max = 0
