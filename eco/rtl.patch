@@ -1,5 +1,5 @@
 diff --git a/rtl/bcr_timing.sv b/rtl/bcr_timing.sv
-index a772776..a456b27 100644
+index a772776..d0e6376 100644
 --- a/rtl/bcr_timing.sv
 +++ b/rtl/bcr_timing.sv
 @@ -21,6 +21,7 @@ module bcr_timing (
@@ -10,7 +10,7 @@ index a772776..a456b27 100644
  
    // CLOCK GATE
  
-@@ -373,6 +374,34 @@ module bcr_timing (
+@@ -373,6 +374,36 @@ module bcr_timing (
      end
    end
  
@@ -18,8 +18,10 @@ index a772776..a456b27 100644
 +  // The first 1,536 on-time interpolants in a burst after the core reset update the
 +  // integrator with a shift of 0 in place of ki, so that it holds the far end's offset
 +  // before the end of the first preamble, where the first trigger can come. A burst that
-+  // ends before then clears the count and the integrator, because a fast integrator takes
-+  // an unfinished pull-in for frequency and would hold it into the next burst.
++  // ends after 512 of them and before the last clears the count and the integrator,
++  // because a fast integrator takes an unfinished pull-in for frequency and would hold it
++  // into the next burst. The burst detector drops for a moment during some pull-ins, so
++  // the first 512 restart nothing.
 +
 +  logic [10:0] acquire_count;   // on-time interpolants in a burst since the core reset
 +  logic        acquiring;
@@ -27,7 +29,7 @@ index a772776..a456b27 100644
 +  logic [3:0]  integral_shift;
 +
 +  assign acquiring = (acquire_count != ACQUIRE_COUNT);
-+  assign acquire_restart = acquiring && !burst && (acquire_count != 11'd0);
++  assign acquire_restart = acquiring && !burst && (acquire_count[10:9] != 2'b00);
 +  assign integral_shift = acquiring ? 4'd0 : ki;
 +
 +  always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -45,7 +47,7 @@ index a772776..a456b27 100644
    // LOOP FILTER
    // The integrator takes the proportional step that the clamp of v let through, not ted,
    // so that it settles at the far end's offset while ted is clipped.
-@@ -411,7 +440,7 @@ module bcr_timing (
+@@ -411,7 +442,7 @@ module bcr_timing (
      end
  
      applied_step = 25'(loop_v) - 25'(integrator_held);
@@ -54,7 +56,7 @@ index a772776..a456b27 100644
      if (integrator_sum > 33'sh0_7fff_ffff) begin
        integrator_next = 32'sh7fff_ffff;
      end else if (integrator_sum < -33'sh0_8000_0000) begin
-@@ -434,7 +463,7 @@ module bcr_timing (
+@@ -434,7 +465,7 @@ module bcr_timing (
          loop_v <= loop_next;
        end
        if (loop_stage[3]) begin
