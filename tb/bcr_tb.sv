@@ -1,3 +1,7 @@
+`ifndef CASE_DIR
+`define CASE_DIR "tests/cases"
+`endif
+
 module bcr_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -3977,7 +3981,7 @@ module bcr_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("cases=%s", cases_root))
-      cases_root = "tests/cases";
+      cases_root = `CASE_DIR;
     #(0.1);
     $display("NOTE: run %s, clk_core %0.3f ns, clk_reg %0.1f ns", test_name, core_period, REG_PERIOD_NS);
 
