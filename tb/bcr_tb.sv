@@ -545,6 +545,9 @@ module bcr_tb;
   bit          frm_prev_ready;
   logic [33:0] frm_prev_word;
   bit          trig_prev;
+  bit          reset_word_known;
+  logic [33:0] reset_word;         // frame port in the first core reset of the run
+  longint      reset_word_reported;
 
   function automatic void reset_expectations();
     next_frame_word = 0;
@@ -823,6 +826,17 @@ module bcr_tb;
     if (rst_core_n !== 1'b1) begin
       if (frm_valid !== 1'b0 || trig_fsync !== 1'b0)
         fail($sformatf("frm_valid %b, trig_fsync %b during the core reset", frm_valid, trig_fsync));
+
+      // Every register takes its reset value in a core reset, so the registered frame port
+      // must show the same word in each one, whatever the FIFO held before.
+      if (!reset_word_known) begin
+        reset_word = word;
+        reset_word_known = 1'b1;
+      end else if (word !== reset_word && reset_word_reported != core_assert_cycle) begin
+        fail($sformatf("frame port shows %s in the core reset from cycle %0d, %s in the first core reset",
+                       frame_text(word), core_assert_cycle, frame_text(reset_word)));
+        reset_word_reported = core_assert_cycle;
+      end
       if (frame_words.size() != 0) begin
         note($sformatf("core reset cut a frame after %0d delivered words", frame_words.size()));
         frame_words.delete();
@@ -3957,6 +3971,8 @@ module bcr_tb;
     frm_prev_valid = 1'b0;
     frm_prev_ready = 1'b1;
     trig_prev = 1'b0;
+    reset_word_known = 1'b0;
+    reset_word_reported = -1;
     reg_ack_was_high = 1'b0;
     reg_rdata_held = 32'h0;
     reg_abort = 1'b0;
