@@ -3150,6 +3150,30 @@ module bcr_tb;
     expect_frame_word({2'b11, 32'h0});
   endfunction
 
+  // More D bytes than 32 payload bytes and the CRC. The frame cannot be delivered whole in the
+  // 8 entries that its SOF found free, so it is closed as a frame without an EOF: its first seven
+  // words, then a zero word with frm_last and frm_error. The CRC is right, so only the length is
+  // wrong, and the EOF that follows closes nothing.
+  function automatic void far_long_frame(input int seed, input int words);
+    logic [7:0]  bytes [$];
+    logic [15:0] crc;
+
+    crc = 16'hFFFF;
+    for (int i = 0; i < 4 * words; i++) begin
+      bytes.push_back(8'(29 * seed + 7 * i + 3));
+      crc = crc16_byte(crc, bytes[i]);
+    end
+    far_send(K27_7, 1'b1);
+    foreach (bytes[i])
+      far_send(bytes[i], 1'b0);
+    far_send(crc[15:8], 1'b0);
+    far_send(crc[7:0], 1'b0);
+    far_send(K29_7, 1'b1);
+    for (int w = 0; w < 7; w++)
+      expect_frame_word({2'b00, bytes[4*w+3], bytes[4*w+2], bytes[4*w+1], bytes[4*w]});
+    expect_frame_word({2'b11, 32'h0});
+  endfunction
+
   function automatic void expect_frame_word(input logic [33:0] word);
     if (frame_word_count < FRAME_WORDS_MAX)
       frame_mem[frame_word_count] = {2'b00, word};
@@ -3896,6 +3920,24 @@ module bcr_tb;
     wait_queue_received();
     frm_ready_hold = 1'b0;
     wait_passes(40);
+    check_counters(3, 1'b0);
+
+    // An over-long frame behind eight waiting words takes the last eight entries. Every word
+    // ahead of it must stay in place until taken, and the next frame must be received.
+    frm_ready_hold = 1'b1;
+    far_frame(15, 8, 1'b1);
+    far_comma(2);
+    far_long_frame(16, 10);
+    far_comma(2);
+    wait_queue_received();
+    read_status(status);
+    expect_that(status[STATUS_ALIGNED] === 1'b1 && frm_valid === 1'b1,
+                $sformatf("precondition: STATUS %h with frm_valid %b, expected the framer aligned with words waiting", status, frm_valid));
+    frm_ready_hold = 1'b0;
+    wait_passes(40);
+    far_frame(17, 2, 1'b1);
+    far_comma(4);
+    wait_queue_received();
     check_counters(3, 1'b0);
 
     // Core reset in the middle of a long frame, then a frame in the first burst after the reset
