@@ -3835,6 +3835,8 @@ module bcr_tb;
   endtask
 
   // FRAME PORT
+  localparam int BURST_END_CUTS = 4;
+
   task automatic poll_status(input int field, input bit level, output logic [31:0] status);
     int polls;
     polls = 0;
@@ -3961,6 +3963,25 @@ module bcr_tb;
     far_frame(14, 3, 1'b1);
     far_comma(4);
     wait_queue_received();
+    check_counters(0, 1'b0);
+
+    // Frames cut by the end of their burst. The stray bits ahead of the silence move the bit at
+    // which the burst ends, so the cut falls an odd and an even number of bits after the SOF.
+    far_idle = 1'b0;
+    wait_queue_received();
+    poll_status(STATUS_BURST, 1'b0, status);
+    for (int i = 0; i < BURST_END_CUTS; i++) begin
+      far_begin_burst(3 + i);
+      start = far_end_slot;
+      wait_until_ns(far_centre(start) + SLIDE_PREAMBLE * 10.0 * far_bit_ns);
+      far_open_frame(18 + i, 9);
+      far_slip(i);
+      far_idle = 1'b0;
+      wait_queue_received();
+      poll_status(STATUS_BURST, 1'b0, status);
+      expect_that(status[STATUS_BURST] === 1'b0,
+                  $sformatf("precondition: STATUS %h, expected the burst to end after the silence", status));
+    end
     check_counters(0, 1'b0);
 
     check_all_delivered();
