@@ -662,14 +662,16 @@ module bcr_tb;
   // REFERENCE INSTANT ON THE FRONT-END LINE
   // The pulse comes REF_CYCLES after the last clk_core edge at or before the reference instant
   // t_s, and its error e = t_s - (t_b + REF_LOCK) lies within [low, high] cycles for the far
-  // end's offset.
+  // end's offset. At +-200 ppm the bound holds from the first trigger after a core reset and
+  // is no wider than one cycle.
   localparam real REF_LOCK       = 33.89;   // cycles, nominal lock point behind the front end
   localparam real REF_LOW_ZERO   = -0.45;
   localparam real REF_HIGH_ZERO  = 0.45;
-  localparam real REF_LOW_SLOW   = -1.9;    // -200 ppm
-  localparam real REF_HIGH_SLOW  = 0.1;
-  localparam real REF_LOW_FAST   = 0.3;     // +200 ppm
-  localparam real REF_HIGH_FAST  = 1.45;
+  localparam real REF_LOW_SLOW   = -0.5;    // -200 ppm
+  localparam real REF_HIGH_SLOW  = 0.5;
+  localparam real REF_LOW_FAST   = -0.5;    // +200 ppm
+  localparam real REF_HIGH_FAST  = 0.5;
+  localparam real REF_WIDTH_MAX  = 1.0;     // cycles, widest bound at an offset
 
   function automatic real ref_low(input real ppm);
     return ppm == 0.0 ? REF_LOW_ZERO : ppm < 0.0 ? REF_LOW_SLOW : REF_LOW_FAST;
@@ -3712,6 +3714,36 @@ module bcr_tb;
     expect_register(ADDR_ALIGN_LOSSES, 32'd1, "ALIGN_LOSSES after one loss of alignment");
   endtask
 
+  // The burst format asks for at least 160 K28.5 ahead of the first K28.1 after a core reset.
+  // The offset rows queue exactly that many, counted from the first code group that starts after
+  // the ready flag of pass 4, so their first trigger is the first that can leave the block.
+  localparam int FIRST_PREAMBLE = 160;
+  localparam int READY_PASS     = 4;
+
+  task automatic queue_first_preamble();
+    real    ready_ns;
+    longint first_slot;
+    longint group_slot;
+    longint target;
+
+    ready_ns = first_edge_ns + real'(16 * READY_PASS - 8) * core_period;
+    first_slot = far_slot_at(ready_ns);
+    if (far_centre(first_slot) - far_bit_ns / 2.0 < ready_ns)
+      first_slot++;
+    group_slot = far_end_slot + 10 * longint'($ceil(real'(first_slot - far_end_slot) / 10.0));
+    target = group_slot + 10 * FIRST_PREAMBLE;
+
+    // The idle filler would run past the target, so the K28.5 are queued here.
+    far_idle = 1'b0;
+    while (far_end_slot < target) begin
+      while (far_end_slot < target && far_end_slot < far_slot_at($realtime) + FAR_LEAD + 40)
+        far_comma(1);
+      if (far_end_slot < target)
+        #(1000.0);
+    end
+    far_idle = 1'b1;
+  endtask
+
   // The offset changes while the core is in reset, and the far end keeps sending.
   task automatic drift_rows(input real ppm, input int i, output real settle_bits, output real drift);
     real    release_ns;
@@ -3726,7 +3758,7 @@ module bcr_tb;
     release_core_reset();
     release_ns = $realtime;
     wait_reference();
-    wait_until_ns(far_centre(far_anchor_slot) + PREAMBLE * 10.0 * far_bit_ns);
+    queue_first_preamble();
 
     first = row_count;
     new_row({signed_text(ppm, 0), " ppm reset"});
@@ -3771,6 +3803,9 @@ module bcr_tb;
 
     lock_offset = 0.5 - REF_LOCK;
     start_filtered_line(core_period * (0.5 + lock_offset - $floor(lock_offset)));
+    expect_that(REF_HIGH_SLOW - REF_LOW_SLOW <= REF_WIDTH_MAX && REF_HIGH_FAST - REF_LOW_FAST <= REF_WIDTH_MAX,
+                $sformatf("bounds on e of %0.2f..%0.2f at -200 ppm and %0.2f..%0.2f at +200 ppm, wider than %0.1f cycle",
+                          REF_LOW_SLOW, REF_HIGH_SLOW, REF_LOW_FAST, REF_HIGH_FAST, REF_WIDTH_MAX));
     filtered_sent = 0;
     start_dut();
     far_begin_burst(0);
