@@ -610,7 +610,8 @@ equals ``delay_pending`` at every mid strobe) and ran all twelve runs on it
 without a single report. The same assertion fired on a copy whose
 ``delay_pending`` also loads at mid slots (``mid strobe with
 trigger_delay 4, delay_pending 3`` in ``test=latency``). The other five lie
-in logic that release 1.1 did not touch and stay open (Misses).
+in logic that release 1.1 did not touch. The release 1.2 testbench kills
+three of them, and the other two change no output (Release 1.2 testbench).
 
 Two branches of the new logic are never reached. They are the clamp of the
 reference offset ``R`` to -2^22 .. 2^22 - 1 (``bcr_timing``, the two arms
@@ -695,12 +696,216 @@ Misses
   checker of the team's tools gave no answer on this proof (tools/), so an
   open model checker stands in.
 * Five survivors of the second mutant draw, all in logic older than
-  release 1.1, have no test that kills them (Coverage and mutants). The
-  entries of the frame FIFO are read only behind ``frm_valid``, and the
-  interface does not state ``frm_data`` while ``frm_valid`` is low, so that
-  one may not be killable from the ports. No run sends a frame with a
-  35th D byte, and the specification does not state what the framer
-  delivers for it. The other three were not analysed.
+  release 1.1, pass the release 1.1 testbench. Only the release 1.2
+  testbench answers them (Release 1.2 testbench).
 * At 0 ppm the held loop hardly drifts, so no trigger crosses an edge and
   the loop frequency is known only to 5 ppm, against a fraction of a ppm at
   +-200 ppm.
+
+Release 1.2 testbench
+---------------------
+
+Release 1.2 changes the testbench as well as the RTL, and both changes are
+kept as patches that make applies to a copy of the tree, so the frozen
+testbench still rebuilds release 1.1. The patched testbench reads its cases
+from the folder that the define ``CASE_DIR`` names (``tests/cases`` unless
+it is given). Everything that this section does not name is as above, and
+``test=latency_sweep`` is unchanged.
+
+New checks
+~~~~~~~~~~
+
+* Frame port in reset. Every register takes its reset value in a core reset
+  (specification, Resets), so in every run ``frm_data``, ``frm_last`` and
+  ``frm_error`` must show the same word in each core reset as in the first.
+  The head of the FIFO drives the port, so a word left from before the reset
+  fails the check.
+* Over-long frame. ``test=frame_port`` holds ``frm_ready`` low and sends a
+  frame of eight words, then one of 40 payload bytes with a correct CRC. The
+  second frame's SOF finds exactly 8 free entries, so it is taken, and it
+  cannot be delivered whole in them. We read it as a frame that ends without
+  an EOF: its first seven words, then a zero word with ``frm_last`` and
+  ``frm_error``. The eight waiting words must stay in place until taken, and
+  a two-word frame that follows must be received.
+* Burst end inside a frame. ``test=frame_port`` ends four bursts inside a
+  frame of nine payload bytes, with 0 to 3 stray bits before the silence.
+  Each frame must end in a zero word with ``frm_last`` and ``frm_error``. The
+  stray bits move the bit at which the burst ends, so the cut falls both an
+  odd and an even number of bits after the SOF.
+* Reference instant from the first trigger. Release 1.2 settles the timing
+  loop fast enough that ``e`` at -200 and +200 ppm lies within a bound no
+  wider than one cycle from the first trigger that leaves the block after a
+  core reset. In the offset rows of ``test=front_end`` the far end now sends
+  exactly 160 K28.5 after each core reset, the shortest first preamble of the
+  burst format, counted from the first code group that starts after the
+  ready flag of pass 4. The first K28.1 follows them, about 1,620 bits after
+  the release, where it came 1,781 to 1,790 bits after it before. The bounds
+  are named constants of the testbench (section REFERENCE INSTANT ON THE
+  FRONT-END LINE), -0.5 to +0.5 cycle at both offsets until the model gives
+  their final figures, and the run fails when either is wider than one
+  cycle. The 0 ppm rows keep their bound, their single count and their
+  preamble of 164 groups from the first ``clk_adc`` edge.
+
+The 0 ppm rows keep the later preamble for a reason. With their first
+trigger after exactly 160 groups as well, the release 1.1 RTL gave 178 for
+all 192 triggers at 0 ppm, and the row that misses today passed. The count
+there depends on the traffic before the row, and moving the rows would have
+hidden that miss rather than tested it.
+
+Survivors of the second mutant draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We repeated sign-off's mutant check with ``--seed 2`` on a copy of the tree
+without the two failing runs, which named the five survivors exactly. Each
+was then built by hand in a copy of the release 1.1 RTL and run with the
+patched testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - outcome
+     - first failing line
+   * - ``bcr_frame_fifo``: the entries never reset
+     - killed by ``test=frame_port`` and ``test=reset_core``
+     - ``frame port shows {error 0, last 0, data 9089827b} in the core reset
+       from cycle 215327, {error 0, last 0, data 00000000} in the first core
+       reset``
+   * - ``bcr_framer``: bit 1 of ``frame_state`` inverted at the register's
+       output
+     - killed by ``test=frame_port``
+     - ``frame word 56: expected {error 1, last 1, data 00000000}, seen
+       {error 0, last 0, data 3f38312a}``
+   * - ``bcr_framer``: the cut of a frame at its 35th D byte never taken
+     - killed by ``test=frame_port``
+     - ``frame word {error 0, last 0, data cbc4bdb6} not held while frm_ready
+       was low, now valid 1 {error 0, last 0, data c8c1bab3}``
+   * - ``bcr_eq``: bit 5 of ``dfe_wide`` inverted in the lower saturation
+       test of a DFE tap
+     - changes no output
+     - none, every run prints the same lines as on the RTL
+   * - ``bcr_framer``: ``evaluate`` stuck at 1 in the update of
+       ``word_bytes``
+     - changes no output
+     - none, every run prints the same lines as on the RTL
+
+With bit 1 inverted at its output, a frame state that holds alternates at
+every bit between its own code and the code with bit 1 flipped. IDLE and
+DROP act alike, and RECEIVE reads as RECEIVE at every word boundary, since
+those come an even number of bits after the SOF. Only a close between
+boundaries sees a state that is neither, and the end of a burst gives one.
+Two of the four bursts of the new check end at an odd bit and lose their
+cut word. Without the cut at the 35th D byte, the over-long frame writes a
+ninth entry into the full FIFO, which overwrites the word waiting at the
+port.
+
+The two that change no output:
+
+* The saturation test compares the 17-bit sum with -2^15. That limit is a
+  multiple of 64, so inverting bit 5 moves a value by 32 inside its block of
+  64 and never across the limit. The test depends on bits 16 and 15 alone.
+  We compared the test with and without the inversion for all 131,072
+  values, and found no difference for any bit from 0 to 14 in either
+  saturation test.
+* ``word_bytes`` is loaded at every edge of the framer's gated clock instead
+  of at the evaluate edge alone. At the three other edges of a bit the
+  group's byte goes into the slot that the byte count names after the
+  evaluate, which is still empty. The next D byte writes that slot at its own
+  evaluate before the word is taken at the fourth byte, and an SOF clears the
+  count. A miter of the framer and the mutant, built as ``make
+  mutant-proof`` builds its own, with the helper fact that inside a frame
+  the bytes below the byte count agree, proved equal in 8 s. The same miter
+  failed at step 163 on a copy that writes the second byte into slot 0.
+
+Both mutants also gave, in all twelve runs, logs equal line for line to
+those of the RTL, apart from the simulator's timing lines.
+
+Results on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the patched testbench on the release 1.1 RTL in Verilator, one run
+at a time, twice. The second pass of ``test=ppm`` fell in a burst of load on
+the shared machine (16.0 s, 2.0 s when repeated).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - first (s)
+     - second (s)
+   * - ``test=workload``
+     - pass
+     - 1.5
+     - 1.3
+   * - ``test=impulse``
+     - pass
+     - 0.3
+     - 0.3
+   * - ``test=reset_core``
+     - pass
+     - 2.3
+     - 1.8
+   * - ``test=reset_reg``
+     - pass
+     - 0.9
+     - 1.7
+   * - ``test=latency``
+     - pass
+     - 1.2
+     - 2.8
+   * - ``test=ppm``
+     - pass
+     - 1.5
+     - 2.0
+   * - ``test=idle``
+     - pass
+     - 1.3
+     - 1.8
+   * - ``test=collisions``
+     - pass
+     - 1.1
+     - 1.2
+   * - ``test=latency_sweep``
+     - fails, five counts as before
+     - 14.0
+     - 15.4
+   * - ``test=tracking``
+     - pass
+     - 20.3
+     - 18.1
+   * - ``test=frame_port``
+     - pass
+     - 2.7
+     - 2.1
+   * - ``test=front_end``
+     - fails, at 0 ppm as before and now at both offsets
+     - 13.3
+     - 14.5
+   * - all twelve
+     -
+     - 60.4
+     - 63.0
+
+``test=frame_port`` simulates 4.60 ms where it simulated 3.15 ms, and
+``test=front_end`` 34.54 ms where it simulated 34.67 ms. The other runs
+simulate the same time as before.
+
+``test=front_end`` now fails in 32 checks where it failed in 4. The 0 ppm
+rows give the same lines as before. In the offset rows 28 of the 48
+triggers fail (23 at -200 ppm and 5 at +200 ppm), from the first trigger
+on:
+
+.. code-block:: text
+
+   MISMATCH 31581950.0 ns: trigger of row -200 ppm reset: count 177 (176.218 cycles) from the middle of its last bit, accepted 178..179 for e = t_s - t_b - 33.89 in [-0.50, 0.50] cycles at -200 ppm
+   LATENCY -200 ppm reset    16   175.15..176.47   176..177  177..179  175..178   -2.74..-0.42
+   LATENCY -200 ppm slide     8   175.45..176.22   176..177  177..179  181..183   -2.44..-0.67
+   LATENCY +200 ppm reset    16   177.59..178.64   178..179  177..179  170..186   -0.30..1.75
+   LATENCY +200 ppm slide     8   177.85..178.61   178..179  177..179  181..183   -0.04..1.72
+   TRACKING front-end line, far end -200 ppm: e = t_s - t_b - 33.89 within -2.744..-0.416 cycles over 24 triggers, bounds -0.500..+0.500, first trigger 1620 bits after the core reset, t_b drifted +8.277 cycles
+   TRACKING front-end line, far end +200 ppm: e = t_s - t_b - 33.89 within -0.299..+1.748 cycles over 24 triggers, bounds -0.500..+0.500, first trigger 1621 bits after the core reset, t_b drifted -8.280 cycles
+
+Sign-off's coverage and mutant checks were not run on the patched
+testbench, because they need every run to pass, and neither was gate
+simulation.
