@@ -1690,14 +1690,67 @@ module bcr_tb;
       @(negedge clk_core);
   endtask
 
-  task automatic run_directed_line();
-    logic [31:0] status;
-    int          at;
+  // FRAME PORT REPLAY
+  // The first play of the directed line records the frame port and trig_fsync in every cycle
+  // from the first clk_adc edge, valid or not. Every register takes its reset value in a core
+  // reset, so the second play must repeat them exactly, whatever the FIFO held before.
+  typedef enum int {TRACE_OFF, TRACE_RECORD, TRACE_COMPARE} trace_t;
 
+  trace_t      trace_mode = TRACE_OFF;
+  logic [35:0] trace_word [longint];
+  longint      trace_cycles;
+  int          trace_compared;
+  bit          trace_differs;
+
+  always @(negedge clk_core) begin
+    if (trace_mode != TRACE_OFF && ref_valid && rst_core_n === 1'b1)
+      trace_port();
+  end
+
+  function automatic void trace_port();
+    longint      index;
+    logic [35:0] word;
+
+    index = cycle - ref_origin;
+    if (index >= trace_cycles)
+      return;
+    word = {trig_fsync, frm_valid, frm_error, frm_last, frm_data};
+    if (trace_mode == TRACE_RECORD) begin
+      trace_word[index] = word;
+    end else if (trace_word.exists(index)) begin
+      trace_compared++;
+      if (word !== trace_word[index] && !trace_differs) begin
+        trace_differs = 1'b1;
+        fail($sformatf("replay cycle %0d: trig_fsync %b, frm_valid %b, frame port %s, first play trig_fsync %b, frm_valid %b, frame port %s",
+                       index, word[35], word[34], frame_text(word[33:0]), trace_word[index][35], trace_word[index][34],
+                       frame_text(trace_word[index][33:0])));
+      end
+    end
+  endfunction
+
+  task automatic run_directed_line();
     build_line();
     load_line();
     note($sformatf("directed line: %0d code groups, %0d ADC samples, %0d frame words, %0d code errors and %0d alignment losses expected",
                    line_codes.size(), adc_count, frame_word_count, line_errors, line_losses));
+    trace_word.delete();
+    trace_cycles = 16 * longint'(line_sample(line_codes.size() - LINE_TAIL + 4));
+    trace_mode = TRACE_RECORD;
+    play_directed_line();
+    trace_mode = TRACE_COMPARE;
+    trace_compared = 0;
+    trace_differs = 1'b0;
+    play_directed_line();
+    trace_mode = TRACE_OFF;
+    note($sformatf("directed line played twice, frame port compared in %0d cycles", trace_compared));
+    expect_that(trace_compared == trace_word.num() && trace_compared > 0,
+                $sformatf("replay compared %0d of the %0d cycles recorded", trace_compared, trace_word.num()));
+  endtask
+
+  task automatic play_directed_line();
+    logic [31:0] status;
+    int          at;
+
     frame_mode = EXPECT_EXACT;
     trig_mode = EXPECT_EXACT;
     watchdog_deadline = $realtime + 2.0 * adc_count * 16.0 * core_period + 1.0e6;
