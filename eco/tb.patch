@@ -1,10 +1,11 @@
 Testbench changes of release 1.2: the case folder from the define CASE_DIR, the frame port held to one
-word in every core reset, an over-long frame and frames cut by the end of their burst in test=frame_port,
-and at -200 and +200 ppm a bound on e no wider than one cycle from the first trigger after a core reset.
-Made with git diff of tb/ against release 1.1.
+word in every core reset and repeated exactly when the directed line of test=idle is played again,
+an over-long frame and frames cut by the end of their burst in test=frame_port, and in test=front_end
+release 1.2's lock point and bounds on e, held at -200 and +200 ppm from the first trigger after a
+core reset. Made with git diff of tb/ against release 1.1.
 
 diff --git a/tb/bcr_tb.sv b/tb/bcr_tb.sv
-index 97d354a..1645144 100644
+index 97d354a..e79c877 100644
 --- a/tb/bcr_tb.sv
 +++ b/tb/bcr_tb.sv
 @@ -1,3 +1,7 @@
@@ -25,29 +26,28 @@ index 97d354a..1645144 100644
  
    function automatic void reset_expectations();
      next_frame_word = 0;
-@@ -655,14 +662,16 @@ module bcr_tb;
+@@ -655,14 +662,14 @@ module bcr_tb;
    // REFERENCE INSTANT ON THE FRONT-END LINE
    // The pulse comes REF_CYCLES after the last clk_core edge at or before the reference instant
    // t_s, and its error e = t_s - (t_b + REF_LOCK) lies within [low, high] cycles for the far
 -  // end's offset.
-+  // end's offset. At +-200 ppm the bound holds from the first trigger after a core reset and
-+  // is no wider than one cycle.
-   localparam real REF_LOCK       = 33.89;   // cycles, nominal lock point behind the front end
+-  localparam real REF_LOCK       = 33.89;   // cycles, nominal lock point behind the front end
++  // end's offset, from the first trigger after a core reset.
++  localparam real REF_LOCK       = 34.02;   // cycles, nominal lock point behind the front end
    localparam real REF_LOW_ZERO   = -0.45;
    localparam real REF_HIGH_ZERO  = 0.45;
 -  localparam real REF_LOW_SLOW   = -1.9;    // -200 ppm
 -  localparam real REF_HIGH_SLOW  = 0.1;
 -  localparam real REF_LOW_FAST   = 0.3;     // +200 ppm
 -  localparam real REF_HIGH_FAST  = 1.45;
-+  localparam real REF_LOW_SLOW   = -0.5;    // -200 ppm
-+  localparam real REF_HIGH_SLOW  = 0.5;
-+  localparam real REF_LOW_FAST   = -0.5;    // +200 ppm
-+  localparam real REF_HIGH_FAST  = 0.5;
-+  localparam real REF_WIDTH_MAX  = 1.0;     // cycles, widest bound at an offset
++  localparam real REF_LOW_SLOW   = -0.85;   // -200 ppm
++  localparam real REF_HIGH_SLOW  = 0.50;
++  localparam real REF_LOW_FAST   = -0.05;   // +200 ppm
++  localparam real REF_HIGH_FAST  = 0.75;
  
    function automatic real ref_low(input real ppm);
      return ppm == 0.0 ? REF_LOW_ZERO : ppm < 0.0 ? REF_LOW_SLOW : REF_LOW_FAST;
-@@ -819,6 +828,17 @@ module bcr_tb;
+@@ -819,6 +826,17 @@ module bcr_tb;
      if (rst_core_n !== 1'b1) begin
        if (frm_valid !== 1'b0 || trig_fsync !== 1'b0)
          fail($sformatf("frm_valid %b, trig_fsync %b during the core reset", frm_valid, trig_fsync));
@@ -65,7 +65,78 @@ index 97d354a..1645144 100644
        if (frame_words.size() != 0) begin
          note($sformatf("core reset cut a frame after %0d delivered words", frame_words.size()));
          frame_words.delete();
-@@ -3132,6 +3152,30 @@ module bcr_tb;
+@@ -1672,14 +1690,67 @@ module bcr_tb;
+       @(negedge clk_core);
+   endtask
+ 
+-  task automatic run_directed_line();
+-    logic [31:0] status;
+-    int          at;
++  // FRAME PORT REPLAY
++  // The first play of the directed line records the frame port and trig_fsync in every cycle
++  // from the first clk_adc edge, valid or not. Every register takes its reset value in a core
++  // reset, so the second play must repeat them exactly, whatever the FIFO held before.
++  typedef enum int {TRACE_OFF, TRACE_RECORD, TRACE_COMPARE} trace_t;
++
++  trace_t      trace_mode = TRACE_OFF;
++  logic [35:0] trace_word [longint];
++  longint      trace_cycles;
++  int          trace_compared;
++  bit          trace_differs;
+ 
++  always @(negedge clk_core) begin
++    if (trace_mode != TRACE_OFF && ref_valid && rst_core_n === 1'b1)
++      trace_port();
++  end
++
++  function automatic void trace_port();
++    longint      index;
++    logic [35:0] word;
++
++    index = cycle - ref_origin;
++    if (index >= trace_cycles)
++      return;
++    word = {trig_fsync, frm_valid, frm_error, frm_last, frm_data};
++    if (trace_mode == TRACE_RECORD) begin
++      trace_word[index] = word;
++    end else if (trace_word.exists(index)) begin
++      trace_compared++;
++      if (word !== trace_word[index] && !trace_differs) begin
++        trace_differs = 1'b1;
++        fail($sformatf("replay cycle %0d: trig_fsync %b, frm_valid %b, frame port %s, first play trig_fsync %b, frm_valid %b, frame port %s",
++                       index, word[35], word[34], frame_text(word[33:0]), trace_word[index][35], trace_word[index][34],
++                       frame_text(trace_word[index][33:0])));
++      end
++    end
++  endfunction
++
++  task automatic run_directed_line();
+     build_line();
+     load_line();
+     note($sformatf("directed line: %0d code groups, %0d ADC samples, %0d frame words, %0d code errors and %0d alignment losses expected",
+                    line_codes.size(), adc_count, frame_word_count, line_errors, line_losses));
++    trace_word.delete();
++    trace_cycles = 16 * longint'(line_sample(line_codes.size() - LINE_TAIL + 4));
++    trace_mode = TRACE_RECORD;
++    play_directed_line();
++    trace_mode = TRACE_COMPARE;
++    trace_compared = 0;
++    trace_differs = 1'b0;
++    play_directed_line();
++    trace_mode = TRACE_OFF;
++    note($sformatf("directed line played twice, frame port compared in %0d cycles", trace_compared));
++    expect_that(trace_compared == trace_word.num() && trace_compared > 0,
++                $sformatf("replay compared %0d of the %0d cycles recorded", trace_compared, trace_word.num()));
++  endtask
++
++  task automatic play_directed_line();
++    logic [31:0] status;
++    int          at;
++
+     frame_mode = EXPECT_EXACT;
+     trig_mode = EXPECT_EXACT;
+     watchdog_deadline = $realtime + 2.0 * adc_count * 16.0 * core_period + 1.0e6;
+@@ -3132,6 +3203,30 @@ module bcr_tb;
      expect_frame_word({2'b11, 32'h0});
    endfunction
  
@@ -96,7 +167,7 @@ index 97d354a..1645144 100644
    function automatic void expect_frame_word(input logic [33:0] word);
      if (frame_word_count < FRAME_WORDS_MAX)
        frame_mem[frame_word_count] = {2'b00, word};
-@@ -3670,6 +3714,36 @@ module bcr_tb;
+@@ -3670,6 +3765,36 @@ module bcr_tb;
      expect_register(ADDR_ALIGN_LOSSES, 32'd1, "ALIGN_LOSSES after one loss of alignment");
    endtask
  
@@ -133,7 +204,7 @@ index 97d354a..1645144 100644
    // The offset changes while the core is in reset, and the far end keeps sending.
    task automatic drift_rows(input real ppm, input int i, output real settle_bits, output real drift);
      real    release_ns;
-@@ -3684,7 +3758,7 @@ module bcr_tb;
+@@ -3684,7 +3809,7 @@ module bcr_tb;
      release_core_reset();
      release_ns = $realtime;
      wait_reference();
@@ -142,17 +213,7 @@ index 97d354a..1645144 100644
  
      first = row_count;
      new_row({signed_text(ppm, 0), " ppm reset"});
-@@ -3729,6 +3803,9 @@ module bcr_tb;
- 
-     lock_offset = 0.5 - REF_LOCK;
-     start_filtered_line(core_period * (0.5 + lock_offset - $floor(lock_offset)));
-+    expect_that(REF_HIGH_SLOW - REF_LOW_SLOW <= REF_WIDTH_MAX && REF_HIGH_FAST - REF_LOW_FAST <= REF_WIDTH_MAX,
-+                $sformatf("bounds on e of %0.2f..%0.2f at -200 ppm and %0.2f..%0.2f at +200 ppm, wider than %0.1f cycle",
-+                          REF_LOW_SLOW, REF_HIGH_SLOW, REF_LOW_FAST, REF_HIGH_FAST, REF_WIDTH_MAX));
-     filtered_sent = 0;
-     start_dut();
-     far_begin_burst(0);
-@@ -3793,6 +3870,8 @@ module bcr_tb;
+@@ -3793,6 +3918,8 @@ module bcr_tb;
    endtask
  
    // FRAME PORT
@@ -161,7 +222,7 @@ index 97d354a..1645144 100644
    task automatic poll_status(input int field, input bit level, output logic [31:0] status);
      int polls;
      polls = 0;
-@@ -3880,6 +3959,24 @@ module bcr_tb;
+@@ -3880,6 +4007,24 @@ module bcr_tb;
      wait_passes(40);
      check_counters(3, 1'b0);
  
@@ -186,7 +247,7 @@ index 97d354a..1645144 100644
      // Core reset in the middle of a long frame, then a frame in the first burst after the reset
      frm_ready_hold = 1'b1;
      first = far_end_slot;
-@@ -3903,6 +4000,25 @@ module bcr_tb;
+@@ -3903,6 +4048,25 @@ module bcr_tb;
      wait_queue_received();
      check_counters(0, 1'b0);
  
@@ -212,7 +273,7 @@ index 97d354a..1645144 100644
      check_all_delivered();
      finish_run();
    endtask
-@@ -3953,6 +4069,8 @@ module bcr_tb;
+@@ -3953,6 +4117,8 @@ module bcr_tb;
      frm_prev_valid = 1'b0;
      frm_prev_ready = 1'b1;
      trig_prev = 1'b0;
@@ -221,7 +282,7 @@ index 97d354a..1645144 100644
      reg_ack_was_high = 1'b0;
      reg_rdata_held = 32'h0;
      reg_abort = 1'b0;
-@@ -3977,7 +4095,7 @@ module bcr_tb;
+@@ -3977,7 +4143,7 @@ module bcr_tb;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if (!$value$plusargs("cases=%s", cases_root))
