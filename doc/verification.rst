@@ -611,7 +611,8 @@ without a single report. The same assertion fired on a copy whose
 ``delay_pending`` also loads at mid slots (``mid strobe with
 trigger_delay 4, delay_pending 3`` in ``test=latency``). The other five lie
 in logic that release 1.1 did not touch. The release 1.2 testbench kills
-three of them, and the other two change no output (Release 1.2 testbench).
+two of them, and the other three change no output in the functional mode
+(Release 1.2 testbench).
 
 Two branches of the new logic are never reached. They are the clamp of the
 reference offset ``R`` to -2^22 .. 2^22 - 1 (``bcr_timing``, the two arms
@@ -718,8 +719,13 @@ New checks
 * Frame port in reset. Every register takes its reset value in a core reset
   (specification, Resets), so in every run ``frm_data``, ``frm_last`` and
   ``frm_error`` must show the same word in each core reset as in the first.
-  The head of the FIFO drives the port, so a word left from before the reset
-  fails the check.
+* Replay after a core reset. For the same reason, equal inputs after two
+  core resets must give equal outputs. ``test=idle`` plays its directed line
+  twice, each time from a core reset, and the second play must repeat the
+  frame port and ``trig_fsync`` of the first in every cycle from the first
+  ``clk_adc`` edge, valid or not (81,288 cycles). Its 16 frame words fill the
+  FIFO once, so while the port waits for the next frame it shows entries
+  that have not been written since the reset.
 * Over-long frame. ``test=frame_port`` holds ``frm_ready`` low and sends a
   frame of eight words, then one of 40 payload bytes with a correct CRC. The
   second frame's SOF finds exactly 8 free entries, so it is taken, and it
@@ -732,33 +738,47 @@ New checks
   Each frame must end in a zero word with ``frm_last`` and ``frm_error``. The
   stray bits move the bit at which the burst ends, so the cut falls both an
   odd and an even number of bits after the SOF.
-* Reference instant from the first trigger. Release 1.2 settles the timing
-  loop fast enough that ``e`` at -200 and +200 ppm lies within a bound no
-  wider than one cycle from the first trigger that leaves the block after a
-  core reset. In the offset rows of ``test=front_end`` the far end now sends
-  exactly 160 K28.5 after each core reset, the shortest first preamble of the
-  burst format, counted from the first code group that starts after the
-  ready flag of pass 4. The first K28.1 follows them, about 1,620 bits after
-  the release, where it came 1,781 to 1,790 bits after it before. The bounds
-  are named constants of the testbench (section REFERENCE INSTANT ON THE
-  FRONT-END LINE), -0.5 to +0.5 cycle at both offsets until the model gives
-  their final figures, and the run fails when either is wider than one
-  cycle. The 0 ppm rows keep their bound, their single count and their
-  preamble of 164 groups from the first ``clk_adc`` edge.
+* Reference instant from the first trigger. The bounds on ``e`` now hold
+  from the first trigger that can come after a core reset (specification,
+  Trigger latency). In the offset rows of ``test=front_end`` the far end
+  sends exactly 160 K28.5 after each core reset, the shortest first preamble
+  of the burst format, counted from the first code group that starts after
+  the ready flag of pass 4, and then the first K28.1. That trigger comes
+  about 1,620 bits after the release, where the first one came 1,781 to
+  1,790 bits after it before. ``L`` and the bounds are those of release 1.2,
+  kept as named constants (section REFERENCE INSTANT ON THE FRONT-END LINE).
 
-The 0 ppm rows keep the later preamble for a reason. With their first
+.. list-table::
+   :header-rows: 1
+
+   * - far-end offset
+     - bound on ``e`` (cycles)
+   * - 0 ppm
+     - -0.45 to +0.45
+   * - -200 ppm
+     - -0.85 to +0.50
+   * - +200 ppm
+     - -0.05 to +0.75
+
+``L`` is 34.02 cycles. The 0 ppm rows keep their preamble of 164 groups
+from the first ``clk_adc`` edge, and their single count. With their first
 trigger after exactly 160 groups as well, the release 1.1 RTL gave 178 for
-all 192 triggers at 0 ppm, and the row that misses today passed. The count
-there depends on the traffic before the row, and moving the rows would have
-hidden that miss rather than tested it.
+all 192 triggers at 0 ppm, and the row that misses there passed. The count
+in that row depends on the traffic before it, and moving the rows would
+have hidden the miss rather than tested it.
 
 Survivors of the second mutant draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We repeated sign-off's mutant check with ``--seed 2`` on a copy of the tree
-without the two failing runs, which named the five survivors exactly. Each
-was then built by hand in a copy of the release 1.1 RTL and run with the
-patched testbench.
+without the two failing runs, which named the five survivors exactly, and
+built each by hand in a copy of the RTL. Two of sign-off's mutants differ
+from the first reading of their names. Sign-off's lost reset of the FIFO
+entries takes the reset from one 34-bit entry only (entry 12 in its
+netlist). Its inverted bit of ``frame_state`` is inverted at the register's
+output for every reader, including the hold path that the register's
+enable becomes, so the register flips bit 1 at every gated edge but the
+evaluate edge. We built both readings.
 
 .. list-table::
    :header-rows: 1
@@ -766,13 +786,22 @@ patched testbench.
    * - mutant
      - outcome
      - first failing line
-   * - ``bcr_frame_fifo``: the entries never reset
+   * - ``bcr_frame_fifo``: entry 12 never reset (sign-off's form)
+     - killed by ``test=idle``
+     - ``replay cycle 48133: trig_fsync 0, frm_valid 0, frame port {error
+       0, last 0, data 493e3328}, first play trig_fsync 0, frm_valid 0, frame
+       port {error 1, last 1, data 5b76cd97}``
+   * - ``bcr_frame_fifo``: all entries never reset
      - killed by ``test=frame_port`` and ``test=reset_core``
      - ``frame port shows {error 0, last 0, data 9089827b} in the core reset
        from cycle 215327, {error 0, last 0, data 00000000} in the first core
        reset``
-   * - ``bcr_framer``: bit 1 of ``frame_state`` inverted at the register's
-       output
+   * - ``bcr_framer``: bit 1 of ``frame_state`` inverted, hold path
+       included (sign-off's form)
+     - changes no output in the functional mode
+     - none, every run prints the same lines as on the RTL
+   * - ``bcr_framer``: bit 1 of ``frame_state`` inverted for the readers,
+       the register holding its own value
      - killed by ``test=frame_port``
      - ``frame word 56: expected {error 1, last 1, data 00000000}, seen
        {error 0, last 0, data 3f38312a}``
@@ -789,18 +818,27 @@ patched testbench.
      - changes no output
      - none, every run prints the same lines as on the RTL
 
-With bit 1 inverted at its output, a frame state that holds alternates at
-every bit between its own code and the code with bit 1 flipped. IDLE and
-DROP act alike, and RECEIVE reads as RECEIVE at every word boundary, since
-those come an even number of bits after the SOF. Only a close between
-boundaries sees a state that is neither, and the end of a burst gives one.
-Two of the four bursts of the new check end at an odd bit and lose their
-cut word. Without the cut at the 35th D byte, the over-long frame writes a
-ninth entry into the full FIFO, which overwrites the word waiting at the
-port.
+Entry 12 is exposed only while the port waits with 12 words taken since the
+reset, so that the FIFO's head is an entry not yet written. There the RTL
+shows the entry's reset value and the mutant shows a word from before the
+reset, which only the replay compares.
 
-The two that change no output:
+Without the cut at the 35th D byte, the over-long frame writes a ninth
+entry into the full FIFO, which overwrites the word waiting at the port.
 
+The three that change no output:
+
+* ``frame_state`` in sign-off's form. A bit takes four edges of the
+  framer's gated clock, so between two evaluate edges the register flips
+  bit 1 three times. At every evaluate edge the state then reads as the RTL's,
+  except that IDLE and DROP may swap, and the two act alike. Our hand-built
+  copy of this form printed the same lines as the RTL in all twelve runs. A
+  miter of the framer and the mutant, built as ``make mutant-proof`` builds
+  its own, with ``scan_en`` low, ``bit_valid`` at least four cycles apart
+  (the equalizer gives 16) and the helper fact that bit 0 of the two states
+  agree after that correction, proved equal in 7 s. With ``scan_en`` high
+  outside shift mode the gated clock runs every cycle and the mutant
+  differs, but no mode of the specification has that.
 * The saturation test compares the 17-bit sum with -2^15. That limit is a
   multiple of 64, so inverting bit 5 moves a value by 32 inside its block of
   64 and never across the limit. The test depends on bits 16 and 15 alone.
@@ -812,100 +850,158 @@ The two that change no output:
   group's byte goes into the slot that the byte count names after the
   evaluate, which is still empty. The next D byte writes that slot at its own
   evaluate before the word is taken at the fourth byte, and an SOF clears the
-  count. A miter of the framer and the mutant, built as ``make
-  mutant-proof`` builds its own, with the helper fact that inside a frame
-  the bytes below the byte count agree, proved equal in 8 s. The same miter
-  failed at step 163 on a copy that writes the second byte into slot 0.
+  count. The same kind of miter, with the helper fact that inside a frame the
+  bytes below the byte count agree, proved equal in 8 s, and failed at step
+  163 on a copy that writes the second byte into slot 0.
 
-Both mutants also gave, in all twelve runs, logs equal line for line to
-those of the RTL, apart from the simulator's timing lines.
+The copies of the last two also printed the same lines as the RTL in all
+twelve runs.
 
-Results on release 1.1
-~~~~~~~~~~~~~~~~~~~~~~
+Sign-off's mutant check with ``--seed 2``, repeated with the patched
+testbench on the ten passing runs of release 1.1, caught 28 of 30 over all
+modules and 18 of 20 in control logic, where the release 1.1 testbench
+caught 27 and 17. Entry 12 fell in ``test=idle`` and the cut at the 35th D
+byte in ``test=frame_port``. The survivors are the three above and the
+delay load of the timing unit (Coverage and mutants).
 
-We ran the patched testbench on the release 1.1 RTL in Verilator, one run
-at a time, twice. The second pass of ``test=ppm`` fell in a burst of load on
-the shared machine (16.0 s, 2.0 s when repeated).
+Results
+~~~~~~~
+
+We ran the patched testbench in Verilator, one run at a time, on release
+1.1 and on release 1.2, which is release 1.1 with the RTL, model and case
+patches of the ECO.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - result
+     - release 1.1
      - first (s)
      - second (s)
+     - release 1.2
+     - time (s)
    * - ``test=workload``
      - pass
-     - 1.5
      - 1.3
+     - 1.3
+     - pass
+     - 1.2
    * - ``test=impulse``
      - pass
+     - 0.4
      - 0.3
-     - 0.3
+     - pass
+     - 0.2
    * - ``test=reset_core``
      - pass
-     - 2.3
-     - 1.8
-   * - ``test=reset_reg``
-     - pass
-     - 0.9
-     - 1.7
-   * - ``test=latency``
-     - pass
-     - 1.2
-     - 2.8
-   * - ``test=ppm``
+     - 2.5
+     - 2.0
      - pass
      - 1.5
-     - 2.0
-   * - ``test=idle``
+   * - ``test=reset_reg``
      - pass
      - 1.3
-     - 1.8
-   * - ``test=collisions``
+     - 1.0
      - pass
      - 1.1
-     - 1.2
+   * - ``test=latency``
+     - pass
+     - 1.3
+     - 1.1
+     - pass
+     - 1.1
+   * - ``test=ppm``
+     - pass
+     - 2.0
+     - 1.8
+     - pass
+     - 1.5
+   * - ``test=idle``
+     - pass
+     - 2.4
+     - 1.7
+     - pass
+     - 2.4
+   * - ``test=collisions``
+     - pass
+     - 1.3
+     - 0.8
+     - pass
+     - 1.1
    * - ``test=latency_sweep``
-     - fails, five counts as before
-     - 14.0
-     - 15.4
+     - fails
+     - 13.9
+     - 17.9
+     - fails
+     - 10.4
    * - ``test=tracking``
      - pass
-     - 20.3
-     - 18.1
+     - 19.0
+     - 15.7
+     - pass
+     - 13.4
    * - ``test=frame_port``
      - pass
-     - 2.7
-     - 2.1
+     - 2.6
+     - 2.0
+     - pass
+     - 1.6
    * - ``test=front_end``
-     - fails, at 0 ppm as before and now at both offsets
-     - 13.3
-     - 14.5
+     - fails
+     - 16.3
+     - 13.1
+     - pass
+     - 10.2
    * - all twelve
      -
-     - 60.4
-     - 63.0
+     - 64.3
+     - 58.7
+     -
+     - 45.7
 
-``test=frame_port`` simulates 4.60 ms where it simulated 3.15 ms, and
+The times move with the load of the shared machine, which was light during
+the release 1.2 pass. ``test=frame_port`` simulates 4.60 ms where it
+simulated 3.15 ms, ``test=idle`` 4.43 ms where it simulated 3.41 ms, and
 ``test=front_end`` 34.54 ms where it simulated 34.67 ms. The other runs
 simulate the same time as before.
 
-``test=front_end`` now fails in 32 checks where it failed in 4. The 0 ppm
-rows give the same lines as before. In the offset rows 28 of the 48
-triggers fail (23 at -200 ppm and 5 at +200 ppm), from the first trigger
-on:
+On release 1.2 ``test=front_end`` passes, with one count at 0 ppm and every
+count at -200 and +200 ppm in the accepted set from the first trigger on.
+The ``e`` of each row is the union of the one-cycle windows that its counts
+allow, so it reaches beyond the bound even where every count is accepted.
 
 .. code-block:: text
 
-   MISMATCH 31581950.0 ns: trigger of row -200 ppm reset: count 177 (176.218 cycles) from the middle of its last bit, accepted 178..179 for e = t_s - t_b - 33.89 in [-0.50, 0.50] cycles at -200 ppm
-   LATENCY -200 ppm reset    16   175.15..176.47   176..177  177..179  175..178   -2.74..-0.42
-   LATENCY -200 ppm slide     8   175.45..176.22   176..177  177..179  181..183   -2.44..-0.67
-   LATENCY +200 ppm reset    16   177.59..178.64   178..179  177..179  170..186   -0.30..1.75
-   LATENCY +200 ppm slide     8   177.85..178.61   178..179  177..179  181..183   -0.04..1.72
-   TRACKING front-end line, far end -200 ppm: e = t_s - t_b - 33.89 within -2.744..-0.416 cycles over 24 triggers, bounds -0.500..+0.500, first trigger 1620 bits after the core reset, t_b drifted +8.277 cycles
-   TRACKING front-end line, far end +200 ppm: e = t_s - t_b - 33.89 within -0.299..+1.748 cycles over 24 triggers, bounds -0.500..+0.500, first trigger 1621 bits after the core reset, t_b drifted -8.280 cycles
+   LATENCY -200 ppm reset    16   176.28..177.35   177..178  177..179  175..179   -1.74..0.33
+   LATENCY -200 ppm slide     8   176.33..177.35   177..178  177..179  182..183   -1.69..0.33
+   LATENCY +200 ppm reset    16   177.23..178.05   178..179  177..179  170..186   -0.79..1.03
+   LATENCY +200 ppm slide     8   177.46..178.23   178..179  177..179  181..183   -0.56..1.21
+   LATENCY all rows         240   176.28..178.23   177..179  177..179
+   LATENCY all rows               counts 177 (16 triggers) 178 (218 triggers) 179 (6 triggers)
+   LATENCY 0 ppm rows             counts 178 (192 triggers)
+   TRACKING front-end line, far end -200 ppm: e = t_s - t_b - 34.02 within -1.744..+0.332 cycles over 24 triggers, bounds -0.850..+0.500, first trigger 1620 bits after the core reset, t_b drifted +8.277 cycles
+   TRACKING front-end line, far end +200 ppm: e = t_s - t_b - 34.02 within -0.787..+1.213 cycles over 24 triggers, bounds -0.050..+0.750, first trigger 1621 bits after the core reset, t_b drifted -8.280 cycles
 
-Sign-off's coverage and mutant checks were not run on the patched
-testbench, because they need every run to pass, and neither was gate
-simulation.
+``test=latency_sweep`` still fails on the cases' line, which lies outside
+the input condition, with five counts over 192 triggers: 141 (19), 142
+(56), 143 (43), 144 (63) and 145 (11), every trigger from 140.50 to 144.50
+cycles after its bit within (138.075, 148.925].
+
+On release 1.1 ``test=front_end`` fails in 45 checks. Its 0 ppm rows take
+177 for 24 triggers, because release 1.1 locks at 33.89 cycles and the
+sweep now places ``t_b + 34.02`` half a cycle after an edge. At -200 ppm 20
+of the 24 triggers fail, from the third after the core reset on, and at
++200 ppm every count lies in the accepted set:
+
+.. code-block:: text
+
+   MISMATCH 32869950.0 ns: trigger of row -200 ppm reset: count 177 (176.092 cycles) from the middle of its last bit, accepted 178..179 for e = t_s - t_b - 34.02 in [-0.85, 0.50] cycles at -200 ppm
+   LATENCY -200 ppm reset    16   175.28..176.60   176..177  177..179  175..178   -2.74..-0.42
+   LATENCY -200 ppm slide     8   175.33..176.35   176..177  177..179  181..182   -2.69..-0.67
+   LATENCY +200 ppm reset    16   177.72..178.56   178..179  177..179  170..186   -0.30..1.54
+   LATENCY +200 ppm slide     8   177.72..178.74   178..179  177..179  181..183   -0.30..1.72
+   TRACKING front-end line, far end -200 ppm: e = t_s - t_b - 34.02 within -2.744..-0.416 cycles over 24 triggers, bounds -0.850..+0.500, first trigger 1620 bits after the core reset, t_b drifted +8.277 cycles
+   TRACKING front-end line, far end +200 ppm: e = t_s - t_b - 34.02 within -0.299..+1.725 cycles over 24 triggers, bounds -0.050..+0.750, first trigger 1621 bits after the core reset, t_b drifted -8.280 cycles
+
+Sign-off's bench, coverage and gate-simulation checks were not run on
+release 1.2.
