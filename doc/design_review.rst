@@ -14,8 +14,15 @@ a 200 ppm drift through a ``clk_core`` edge at both offsets, a core reset in
 mid-burst with a trigger in flight, a re-alignment, the reference's start
 after a reset, its clamp and a long gap between bursts, and every new
 datapath width, each bit for bit against the model, and found no fault in
-them. The table names the test or run that covers each finding, as it is
-named in the testbench or the flow.
+them. The integrator acquisition of release 1.2 was reviewed the same
+way, which gave S13 to S19. That review worked a 200 ppm far end from a
+reset through the acquisition, a core reset in mid-burst, a re-alignment
+during and after the acquisition, the held loop between bursts, far ends
+2,000 ppm off, a write of ``KI`` and ``TR_ENABLE`` low during the
+acquisition and the counter's width, bit for bit between the RTL and the
+model, and found no fault in the RTL against the model. The table names the
+test or run that covers each finding, as it is named in the testbench or
+the flow.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +267,73 @@ named in the testbench or the flow.
        ``t_s`` is the deciding reference less one bit, for which the count
        is exact.
      - ``test=front_end``, ``test=ppm`` (trigger cycles against the model)
+   * - S13
+     - A far end whose first bits lie next to the detector's null after a
+       core reset (-200 ppm, start point 25 of 32, seed 10): the pull-in
+       hangs for about 1,300 bits, the fast integrator takes it for
+       frequency (-760 ppm) and ends the acquisition 390 ppm off, and
+       triggers 8 to 19 take 179 where the bound allows 177 and 178
+       (``e`` = +1.17). The claims that the bounds hold from the first
+       trigger and that the loop takes the offset within the preamble are
+       false there. Release 1.1 misses more there.
+     - high
+     - None in release 1.2. The specification leaves such start points
+       out of the bounds and states the figure. Ending the acquisition on
+       lock, not on a count, needs the framer's state in the loop and was
+       not taken into the ECO.
+     - run records 2026-12-20-acquisition (sweep over 64 start points)
+       and 2026-12-20-latency-acquisition
+   * - S14
+     - A core reset with 800 bits of a burst left, then a burst with the
+       short preamble 150 bits later (0 ppm, seed 2): the fast integrator
+       winds up to +1,220 ppm on the rest of the pull-in, holds +821 ppm
+       over the gap, and the K28.1 at code group 32 takes 176 where only
+       178 is allowed. 10 of 528 such triggers out of bounds, against 2
+       in release 1.1.
+     - high
+     - A burst that ends after 512 of the acquisition's interpolants and
+       before the last clears the count and the integrator. The case then
+       has none out of bounds at 0 and +200 ppm and 62 of 528 at
+       -200 ppm (449 in release 1.1). With 400 bits left the count stays
+       under 512 and 27 of 528 are out at 0 ppm, which stays open.
+     - ``test=front_end`` (release 1.2 testbench, the reset in mid-burst),
+       run record 2026-12-20-latency-acquisition
+   * - S15
+     - "``I`` lies within 35 ppm of the offset at the first trigger" fails:
+       -39 ppm at 0 ppm (seed 7, start point 27), and -392 ppm next to the
+       null. The figure came from 16 start points and two seeds.
+     - medium
+     - Restated as 40 ppm over the sweep, with the start points next to
+       the null named as the exception.
+     - run record 2026-12-20-acquisition
+   * - S16
+     - The specification called the acquiring integrator a 256-bit time
+       constant, but while ``v`` sits at its clamp during the pull-in
+       ``I`` swings by up to 1,250 ppm (+878 ppm, the wrong sign, at
+       -200 ppm, seed 1), which is the mechanism behind S13 and S14.
+     - low
+     - Stated in Timing recovery.
+     - run record 2026-12-20-acquisition
+   * - S17
+     - "A far end 1,000 ppm slow loses alignment once in a long burst":
+       in the model 4 of 8 start points lose it, 9 times in all, over
+       30,000 bits.
+     - editorial
+     - Restated with the figure.
+     - run record 2026-12-20-acquisition (-1,000 ppm rows)
+   * - S18
+     - The interface's behaviour after a reset left out that only
+       on-time interpolants with ``TR_ENABLE`` set count. The RTL counted
+       213 of 400 with ``TR_ENABLE`` low over 300 to 700.
+     - editorial
+     - Corrected in the interface.
+     - none in the project: the review's comparison of the RTL with the
+       model, with ``TR_ENABLE`` low over 400 interpolants, is not kept
+   * - S19
+     - The specification called the change a functional ECO while the
+       repository that the review read had no ``eco/`` folder and no step
+       that applies a patch to a copy of the sources.
+     - medium
+     - The change is carried as patches in ``eco/``, which make applies to
+       a copy of the sources, and the frozen RTL equals release 1.1.
+     - sign-off ``lock`` on both configurations
