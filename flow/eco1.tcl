@@ -89,8 +89,14 @@ proc net_named {name} {
   return [dict get $::new_nets $name]
 }
 
+# A register keeps its netlist name, with the brackets escaped as the
+# release's own registers have them, or the DEF and the parasitics name its
+# pins apart from the rest of its bus.
 proc eco_cell {name master_name} {
   set block [ord::get_db_block]
+  if {![string match {*\\\[*} $name]} {
+    set name [string map {\[ \\\[ \] \\\]} $name]
+  }
   if {[$block findInst $name] ne "NULL"} {
     utl::error FLW 1003 "instance $name is already in the database"
   }
