@@ -2,10 +2,11 @@ Testbench changes of release 1.2: the case folder from the define CASE_DIR, the 
 word in every core reset and repeated exactly when the directed line of test=idle is played again,
 an over-long frame and frames cut by the end of their burst in test=frame_port, and in test=front_end
 release 1.2's lock point and bounds on e, held at -200 and +200 ppm from the first trigger after a
-core reset. Made with git diff of tb/ against release 1.1.
+core reset, and an acquisition cut by the end of its burst, followed by a burst with the short
+preamble and by one with the loop held. Made with git diff of tb/ against release 1.1.
 
 diff --git a/tb/bcr_tb.sv b/tb/bcr_tb.sv
-index 97d354a..e79c877 100644
+index 97d354a..49892f0 100644
 --- a/tb/bcr_tb.sv
 +++ b/tb/bcr_tb.sv
 @@ -1,3 +1,7 @@
@@ -32,18 +33,20 @@ index 97d354a..e79c877 100644
    // t_s, and its error e = t_s - (t_b + REF_LOCK) lies within [low, high] cycles for the far
 -  // end's offset.
 -  localparam real REF_LOCK       = 33.89;   // cycles, nominal lock point behind the front end
-+  // end's offset, from the first trigger after a core reset.
-+  localparam real REF_LOCK       = 34.02;   // cycles, nominal lock point behind the front end
-   localparam real REF_LOW_ZERO   = -0.45;
-   localparam real REF_HIGH_ZERO  = 0.45;
+-  localparam real REF_LOW_ZERO   = -0.45;
+-  localparam real REF_HIGH_ZERO  = 0.45;
 -  localparam real REF_LOW_SLOW   = -1.9;    // -200 ppm
 -  localparam real REF_HIGH_SLOW  = 0.1;
 -  localparam real REF_LOW_FAST   = 0.3;     // +200 ppm
 -  localparam real REF_HIGH_FAST  = 1.45;
-+  localparam real REF_LOW_SLOW   = -0.85;   // -200 ppm
-+  localparam real REF_HIGH_SLOW  = 0.50;
++  // end's offset, from the first trigger after a core reset.
++  localparam real REF_LOCK       = 33.97;   // cycles, nominal lock point behind the front end
++  localparam real REF_LOW_ZERO   = -0.49;
++  localparam real REF_HIGH_ZERO  = 0.49;
++  localparam real REF_LOW_SLOW   = -0.80;   // -200 ppm
++  localparam real REF_HIGH_SLOW  = 0.40;
 +  localparam real REF_LOW_FAST   = -0.05;   // +200 ppm
-+  localparam real REF_HIGH_FAST  = 0.75;
++  localparam real REF_HIGH_FAST  = 0.80;
  
    function automatic real ref_low(input real ppm);
      return ppm == 0.0 ? REF_LOW_ZERO : ppm < 0.0 ? REF_LOW_SLOW : REF_LOW_FAST;
@@ -83,7 +86,7 @@ index 97d354a..e79c877 100644
 +  longint      trace_cycles;
 +  int          trace_compared;
 +  bit          trace_differs;
- 
++
 +  always @(negedge clk_core) begin
 +    if (trace_mode != TRACE_OFF && ref_valid && rst_core_n === 1'b1)
 +      trace_port();
@@ -109,7 +112,7 @@ index 97d354a..e79c877 100644
 +      end
 +    end
 +  endfunction
-+
+ 
 +  task automatic run_directed_line();
      build_line();
      load_line();
@@ -167,7 +170,18 @@ index 97d354a..e79c877 100644
    function automatic void expect_frame_word(input logic [33:0] word);
      if (frame_word_count < FRAME_WORDS_MAX)
        frame_mem[frame_word_count] = {2'b00, word};
-@@ -3670,6 +3765,36 @@ module bcr_tb;
+@@ -3298,6 +3393,10 @@ module bcr_tb;
+     for (int r = 0; r < row_count; r++) begin
+       if (row_triggers[r] == 0)
+         $display("LATENCY %-36s %8d  %-16s %-9s %-9s %-10s %s", row_label[r], 0, "-", "-", "-", "-", "-");
++      else if (!row_ruled[r])
++        $display("LATENCY %-36s %8d  %-16s %-9s %-9s %-10s %s", row_label[r], row_triggers[r],
++                 $sformatf("%0.2f..%0.2f", row_low[r], row_high[r]), range_text(row_count_low[r], row_count_high[r]),
++                 "-", range_text(row_edge_low[r], row_edge_high[r]), "-");
+       else
+         $display("LATENCY %-36s %8d  %-16s %-9s %-9s %-10s %s", row_label[r], row_triggers[r],
+                  $sformatf("%0.2f..%0.2f", row_low[r], row_high[r]), range_text(row_count_low[r], row_count_high[r]),
+@@ -3670,6 +3769,36 @@ module bcr_tb;
      expect_register(ADDR_ALIGN_LOSSES, 32'd1, "ALIGN_LOSSES after one loss of alignment");
    endtask
  
@@ -204,7 +218,7 @@ index 97d354a..e79c877 100644
    // The offset changes while the core is in reset, and the far end keeps sending.
    task automatic drift_rows(input real ppm, input int i, output real settle_bits, output real drift);
      real    release_ns;
-@@ -3684,7 +3809,7 @@ module bcr_tb;
+@@ -3684,7 +3813,7 @@ module bcr_tb;
      release_core_reset();
      release_ns = $realtime;
      wait_reference();
@@ -213,7 +227,139 @@ index 97d354a..e79c877 100644
  
      first = row_count;
      new_row({signed_text(ppm, 0), " ppm reset"});
-@@ -3793,6 +3918,8 @@ module bcr_tb;
+@@ -3714,6 +3843,104 @@ module bcr_tb;
+     expect_register(ADDR_ALIGN_LOSSES, 32'd1, "ALIGN_LOSSES after one loss of alignment");
+   endtask
+ 
++  // ACQUISITION CUT BY THE BURST END
++  // A core reset leaves RESTART_BITS of the burst, so the acquisition has passed 512 interpolants
++  // and is still running when the burst ends, which must clear its count and the integrator. A
++  // later burst with the short preamble must then give every trigger a count in the 0 ppm set
++  // from its first K28.1 on. A second cut is followed by a burst with TR_ENABLE low, where the
++  // loop runs at the cleared integrator and the latency must not drift.
++  localparam int RESTART_BITS     = 800;   // bits of the burst after the core reset
++  localparam int RESTART_GAP      = 150;   // bits of silence between the bursts
++  localparam int RESTART_PREAMBLE = 32;
++  localparam int RESTART_FRAMES   = 3;
++
++  // Back to 0 ppm with t_b + REF_LOCK half a cycle after a clk_core edge, as in the sweep.
++  // The bits already queued keep their times, so only the first new bit is cut short.
++  task automatic cut_acquisition(input real centre_ns);
++    real    shift;
++    real    release_ns;
++    real    measured;
++    real    lock_phase;
++    longint last_slot;
++
++    assert_core_reset();
++    far_set_ppm(0.0);
++    shift = (centre_ns - far_anchor_ns) / core_period;
++    far_anchor_ns += core_period * (shift - $floor(shift + 0.5));
++    #(233.9);
++    release_core_reset();
++    release_ns = $realtime;
++    wait_reference();
++    measured = bit_phase(first_edge_ns);
++    lock_phase = measured + REF_LOCK - $floor(measured + REF_LOCK);
++    expect_that(lock_phase > 0.49 && lock_phase < 0.51,
++                $sformatf("precondition: t_b + %0.2f at %0.3f of a cycle after the core reset", REF_LOCK, lock_phase));
++
++    // The rest of the burst, then silence
++    last_slot = far_slot_at(release_ns) + RESTART_BITS;
++    far_idle = 1'b0;
++    while (far_end_slot < last_slot) begin
++      while (far_end_slot < last_slot && far_end_slot < far_slot_at($realtime) + FAR_LEAD + 40)
++        far_comma(1);
++      if (far_end_slot < last_slot)
++        #(1000.0);
++    end
++    expect_that(far_end_slot - far_slot_at(release_ns) < RESTART_BITS + 10,
++                $sformatf("precondition: %0d bits of the burst after the core reset, expected about %0d",
++                          far_end_slot - far_slot_at(release_ns), RESTART_BITS));
++    far_end_slot += RESTART_GAP;
++  endtask
++
++  task automatic restart_rows(input real centre_ns, output real held_low, output real held_high);
++    logic [31:0] status;
++    int          first;
++
++    // Later burst with the short preamble, its K28.1 at code group 32
++    cut_acquisition(centre_ns);
++    first = row_count;
++    new_row("0 ppm restart");
++    row_ruled[row] = 1'b1;
++    far_comma(RESTART_PREAMBLE);
++    far_trigger();
++    for (int i = 0; i < RESTART_FRAMES; i++) begin
++      far_comma(2);
++      far_frame(row + i, 1 + i, 1'b1);
++      far_comma(1);
++      far_trigger();
++      far_comma(3);
++      far_trigger();
++    end
++    far_comma(4);
++    filtered_sent += 1 + 2 * RESTART_FRAMES;
++    far_idle = 1'b1;
++    wait_queue_received();
++    note_silent_rows(first);
++    check_counters(0, 1'b0);
++
++    // Later burst with the loop held at the cleared integrator
++    cut_acquisition(centre_ns);
++    wait_until_ns(far_centre(far_end_slot - RESTART_GAP) + TRIGGER_WINDOW * core_period);
++    read_status(status);
++    expect_that(status[STATUS_BURST] === 1'b0,
++                $sformatf("precondition: STATUS %h, expected the burst to have ended before TR_ENABLE is cleared", status));
++    reg_write(ADDR_CTRL, CTRL_DEFAULT & ~(32'h1 << CTRL_TR_ENABLE));
++    first = row_count;
++    new_row("0 ppm restart held");
++    far_comma(RESTART_PREAMBLE);
++    send_triggers(TRACK_HOLD / 4, 4, 1'b1);
++    filtered_sent += fit_time.size();
++    far_idle = 1'b1;
++    reg_write(ADDR_CTRL, CTRL_DEFAULT);
++    note_silent_rows(first);
++    held_frequency(0.0, held_low, held_high);
++    expect_that(held_high - held_low <= 2.0 * TRACK_ERROR_PPM,
++                $sformatf("loop held after a restart known only to %0.1f..%0.1f ppm from %0d triggers",
++                          held_low, held_high, fit_time.size()));
++    expect_that(held_high >= -TRACK_LOOP_PPM && held_low <= TRACK_LOOP_PPM,
++                $sformatf("loop held after a restart at %0.1f..%0.1f ppm from %0d triggers, outside 0 +- %0.0f ppm",
++                          held_low, held_high, fit_time.size(), TRACK_LOOP_PPM));
++  endtask
++
+   task automatic filtered_latency();
+     real   lock_offset;
+     real   ppm_list [0:1];
+@@ -3721,6 +3948,8 @@ module bcr_tb;
+     real   drift [0:1];
+     real   error_low;
+     real   error_high;
++    real   held_low;
++    real   held_high;
+     int    triggers;
+     string zero_text;
+     int    accept_low;
+@@ -3744,6 +3973,8 @@ module bcr_tb;
+       watchdog_deadline = $realtime + 8.0e6;
+       drift_rows(ppm_list[i], i, settle_bits[i], drift[i]);
+     end
++    watchdog_deadline = $realtime + 8.0e6;
++    restart_rows(core_period * (0.5 + lock_offset - $floor(lock_offset)), held_low, held_high);
+ 
+     print_latency_table();
+     accept_low = 1 << 30;
+@@ -3779,6 +4010,8 @@ module bcr_tb;
+                signed_text(ref_low(ppm_list[i]), 2), signed_text(ref_high(ppm_list[i]), 2), settle_bits[i], signed_text(drift[i], 2));
+     end
+ 
++    $display("TRACKING front-end line, far end 0 ppm: loop held after a restart at %s..%s ppm, bound 0 +- %0.0f ppm",
++             signed_text(held_low, 1), signed_text(held_high, 1), TRACK_LOOP_PPM);
+     note($sformatf("%0d of %0d triggers seen", triggers_matched, filtered_sent));
+     expect_that(triggers_matched == filtered_sent, $sformatf("%0d of %0d triggers seen", triggers_matched, filtered_sent));
+     expect_that(zero_ppm_seen.num() == 1, $sformatf("trigger latency at 0 ppm takes %0d counts:%s", zero_ppm_seen.num(), zero_text));
+@@ -3793,6 +4026,8 @@ module bcr_tb;
    endtask
  
    // FRAME PORT
@@ -222,7 +368,7 @@ index 97d354a..e79c877 100644
    task automatic poll_status(input int field, input bit level, output logic [31:0] status);
      int polls;
      polls = 0;
-@@ -3880,6 +4007,24 @@ module bcr_tb;
+@@ -3880,6 +4115,24 @@ module bcr_tb;
      wait_passes(40);
      check_counters(3, 1'b0);
  
@@ -247,7 +393,7 @@ index 97d354a..e79c877 100644
      // Core reset in the middle of a long frame, then a frame in the first burst after the reset
      frm_ready_hold = 1'b1;
      first = far_end_slot;
-@@ -3903,6 +4048,25 @@ module bcr_tb;
+@@ -3903,6 +4156,25 @@ module bcr_tb;
      wait_queue_received();
      check_counters(0, 1'b0);
  
@@ -273,7 +419,7 @@ index 97d354a..e79c877 100644
      check_all_delivered();
      finish_run();
    endtask
-@@ -3953,6 +4117,8 @@ module bcr_tb;
+@@ -3953,6 +4225,8 @@ module bcr_tb;
      frm_prev_valid = 1'b0;
      frm_prev_ready = 1'b1;
      trig_prev = 1'b0;
@@ -282,7 +428,7 @@ index 97d354a..e79c877 100644
      reg_ack_was_high = 1'b0;
      reg_rdata_held = 32'h0;
      reg_abort = 1'b0;
-@@ -3977,7 +4143,7 @@ module bcr_tb;
+@@ -3977,7 +4251,7 @@ module bcr_tb;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if (!$value$plusargs("cases=%s", cases_root))
