@@ -754,18 +754,41 @@ New checks
    * - far-end offset
      - bound on ``e`` (cycles)
    * - 0 ppm
-     - -0.45 to +0.45
+     - -0.49 to +0.49
    * - -200 ppm
-     - -0.85 to +0.50
+     - -0.80 to +0.40
    * - +200 ppm
-     - -0.05 to +0.75
+     - -0.05 to +0.80
 
-``L`` is 34.02 cycles. The 0 ppm rows keep their preamble of 164 groups
+``L`` is 33.97 cycles. The 0 ppm rows keep their preamble of 164 groups
 from the first ``clk_adc`` edge, and their single count. With their first
 trigger after exactly 160 groups as well, the release 1.1 RTL gave 178 for
 all 192 triggers at 0 ppm, and the row that misses there passed. The count
 in that row depends on the traffic before it, and moving the rows would
 have hidden the miss rather than tested it.
+
+* Acquisition cut by a burst end. After the offset rows ``test=front_end``
+  returns the far end to 0 ppm during a core reset, with ``t_b + L`` half a
+  cycle after a ``clk_core`` edge as in the sweep, and ends the burst 800
+  bits after the release. The acquisition has then counted more than 512
+  interpolants and fewer than 1,536, so the burst end must restart it
+  (specification, Timing recovery). After 150 bits of silence a burst sends
+  32 K28.5, a K28.1 at code group 32, and then three frames with two K28.1
+  each. Every one of the seven triggers must take a count that the 0 ppm
+  bound allows (row ``0 ppm restart``), and the frames must arrive.
+  Without the restart the integrator carries the unfinished pull-in
+  (+821 ppm in the model) over the silence, which gave a count of 176
+  (run record 2026-12-20-latency-acquisition).
+* Loop held after a restart. ``test=front_end`` then cuts a second
+  acquisition in the same way, clears ``CTRL.TR_ENABLE`` during the silence
+  and sends a burst with the short preamble and a K28.1 every 4 code groups
+  for 625 groups. The restart clears ``I``, and with ``TR_ENABLE`` low the
+  loop runs at ``v = I >>> 8``, so the loop frequency measured from the
+  drift of the triggers (Tracking) must lie within 0 +- 20 ppm. This part
+  was added because the first burst alone did not fail without the
+  restart. At this start point the integrator's leftover moves the count by
+  less than the 0 ppm bound within the second burst, where the fast
+  integrator is still acquiring.
 
 Survivors of the second mutant draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -864,144 +887,220 @@ caught 27 and 17. Entry 12 fell in ``test=idle`` and the cut at the 35th D
 byte in ``test=frame_port``. The survivors are the three above and the
 delay load of the timing unit (Coverage and mutants).
 
+Mutants of the acquisition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We built six mutants of the acquisition by hand, each in a copy of the
+patched ``bcr_timing.sv`` outside the tree, and ran ``test=front_end`` on
+each with the patched testbench. The copies were compiled without
+optimization, so their run times are not comparable with the results
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - outcome
+     - first failing line
+   * - ``acquire_count`` never counts
+     - killed by ``test=front_end``
+     - ``FFE tap 0 reads fcde, model fcdd``
+   * - ``acquiring`` stuck at 1, so the acquisition never ends
+     - killed by ``test=front_end``
+     - ``FFE tap 0 reads fcdf, model fcdd``
+   * - ``integral_shift`` always ``ki``, so there is no acquisition
+     - killed by ``test=front_end``
+     - ``FFE tap 0 reads fce6, model fcdd``
+   * - ``acquire_restart`` never taken
+     - killed by ``test=front_end``
+     - ``loop held after a restart at -68.7..-67.1 ppm from 74 triggers,
+       outside 0 +- 20 ppm``
+   * - ``acquire_restart`` taken at any count (``acquire_count != 0`` in
+       place of ``acquire_count[10:9] != 0``)
+     - survives
+     - none
+   * - ``acquire_count`` counts outside a burst too
+     - killed by ``test=front_end``
+     - ``FFE tap 1 reads 0144, model 0145``
+
+Four of them fail in the workload case behind the front end, whose taps
+come from the model of release 1.2 bit for bit. The missing restart fails
+only in the held burst. Its first burst after the cut gave 178 for all
+seven triggers, as the RTL does, and the held loop then drifted 8 cycles
+in 74 triggers where the RTL's held loop stayed at 178 for 156 (-5.1 to
++5.1 ppm). The never-counting copy fails there as well, since it never
+restarts.
+
+The restart at any count survives ``test=front_end`` and the nine runs
+that read a case (``test=tracking`` and ``test=latency_sweep`` were not run
+on it). It differs from the RTL only when a
+burst ends before 512 interpolants of an acquisition. Our cut ends the
+burst 800 bits after the release, well past 512, and no case-based run
+ends a burst that early after a core reset, so no run tells the two apart.
+In the model the burst detector drops for a moment during some pull-ins,
+and there the difference shows (run record
+2026-12-20-latency-acquisition): in the review's case it put 6 triggers
+at +200 ppm outside the bound where release 1.2 put none, it widened the
+range at -200 ppm to 1.26 cycles over the start-point sweep, and it left
+one start point at +200 ppm never aligned. A test that kills it needs a
+far end whose pull-in trips the detector, and we have not written one.
+
 Results
 ~~~~~~~
 
 We ran the patched testbench in Verilator, one run at a time, on release
-1.1 and on release 1.2, which is release 1.1 with the RTL, model and case
-patches of the ECO.
+1.2 (release 1.1 with the RTL, model and case patches of the ECO) and on
+release 1.1's RTL with release 1.2's cases. A last run of
+``test=front_end`` on release 1.1 read release 1.1's cases
+(``+cases=`` naming them), which is the run that matters there, because
+release 1.1's RTL differs from the cases of release 1.2 in every run that
+compares taps with the model.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - release 1.1
-     - first (s)
-     - second (s)
      - release 1.2
+     - time (s)
+     - release 1.1
      - time (s)
    * - ``test=workload``
      - pass
      - 1.3
-     - 1.3
-     - pass
-     - 1.2
+     - fails (taps against release 1.2's model)
+     - 1.6
    * - ``test=impulse``
      - pass
-     - 0.4
-     - 0.3
-     - pass
      - 0.2
+     - pass
+     - 0.3
    * - ``test=reset_core``
      - pass
-     - 2.5
      - 2.0
      - pass
-     - 1.5
+     - 2.3
    * - ``test=reset_reg``
      - pass
-     - 1.3
-     - 1.0
+     - 1.2
      - pass
-     - 1.1
+     - 1.7
    * - ``test=latency``
      - pass
      - 1.3
-     - 1.1
      - pass
-     - 1.1
+     - 1.2
    * - ``test=ppm``
      - pass
      - 2.0
-     - 1.8
-     - pass
-     - 1.5
+     - fails (taps)
+     - 1.6
    * - ``test=idle``
      - pass
      - 2.4
-     - 1.7
-     - pass
-     - 2.4
+     - fails (taps)
+     - 1.4
    * - ``test=collisions``
      - pass
-     - 1.3
-     - 0.8
+     - 1.2
      - pass
-     - 1.1
+     - 0.8
    * - ``test=latency_sweep``
      - fails
-     - 13.9
-     - 17.9
+     - 19.5
      - fails
-     - 10.4
+     - 15.6
    * - ``test=tracking``
      - pass
-     - 19.0
-     - 15.7
+     - 23.5
      - pass
-     - 13.4
+     - 16.4
    * - ``test=frame_port``
      - pass
-     - 2.6
-     - 2.0
+     - 2.7
      - pass
-     - 1.6
+     - 2.1
    * - ``test=front_end``
-     - fails
-     - 16.3
-     - 13.1
      - pass
-     - 10.2
+     - 17.3
+     - fails (taps)
+     - 18.4
+   * - ``test=front_end`` on release 1.1's cases
+     -
+     -
+     - fails
+     - 18.7
    * - all twelve
      -
-     - 64.3
-     - 58.7
+     - 74.5
      -
-     - 45.7
+     - 63.4
 
-The times move with the load of the shared machine, which was light during
-the release 1.2 pass. ``test=frame_port`` simulates 4.60 ms where it
-simulated 3.15 ms, ``test=idle`` 4.43 ms where it simulated 3.41 ms, and
-``test=front_end`` 34.54 ms where it simulated 34.67 ms. The other runs
-simulate the same time as before.
+The machine ran at a load of about 8 during these runs, and the same
+release 1.2 runs took 55.3 s in all earlier in the day with the first
+version of the new check. ``test=front_end`` now simulates 38.32 ms where
+it simulated 34.54 ms, because the two cut acquisitions and the held burst
+add about 3.8 ms. The other runs simulate the same time as before.
 
-On release 1.2 ``test=front_end`` passes, with one count at 0 ppm and every
-count at -200 and +200 ppm in the accepted set from the first trigger on.
-The ``e`` of each row is the union of the one-cycle windows that its counts
-allow, so it reaches beyond the bound even where every count is accepted.
+On release 1.2 ``test=front_end`` passes, with one count at 0 ppm over 199
+triggers, the 7 triggers of the burst after the restart included, every
+count at -200 and +200 ppm in the accepted set from the first trigger on,
+and the loop held after a restart at 0 ppm to within 5.1 ppm. The ``e`` of
+each row is the union of the one-cycle windows that its counts allow, so
+it reaches beyond the bound even where every count is accepted.
 
 .. code-block:: text
 
-   LATENCY -200 ppm reset    16   176.28..177.35   177..178  177..179  175..179   -1.74..0.33
-   LATENCY -200 ppm slide     8   176.33..177.35   177..178  177..179  182..183   -1.69..0.33
-   LATENCY +200 ppm reset    16   177.23..178.05   178..179  177..179  170..186   -0.79..1.03
-   LATENCY +200 ppm slide     8   177.46..178.23   178..179  177..179  181..183   -0.56..1.21
-   LATENCY all rows         240   176.28..178.23   177..179  177..179
-   LATENCY all rows               counts 177 (16 triggers) 178 (218 triggers) 179 (6 triggers)
-   LATENCY 0 ppm rows             counts 178 (192 triggers)
-   TRACKING front-end line, far end -200 ppm: e = t_s - t_b - 34.02 within -1.744..+0.332 cycles over 24 triggers, bounds -0.850..+0.500, first trigger 1620 bits after the core reset, t_b drifted +8.277 cycles
-   TRACKING front-end line, far end +200 ppm: e = t_s - t_b - 34.02 within -0.787..+1.213 cycles over 24 triggers, bounds -0.050..+0.750, first trigger 1621 bits after the core reset, t_b drifted -8.280 cycles
+   LATENCY -200 ppm reset                       16        176.23..177.30   177..178  177..179  175..179   -1.74..0.33
+   LATENCY -200 ppm slide                       8         176.28..177.30   177..178  177..179  182..183   -1.69..0.33
+   LATENCY +200 ppm reset                       16        177.18..178.23   178..179  177..179  170..185   -0.79..1.26
+   LATENCY +200 ppm slide                       8         177.41..178.18   178..179  177..179  181..183   -0.56..1.21
+   LATENCY 0 ppm restart                        7         177.47..177.47   178       178       180        -0.50..0.50
+   LATENCY 0 ppm restart held                   156       177.47..177.47   178       -         180        -
+   LATENCY 0 ppm rows                                     counts 178 (199 triggers)
+   TRACKING front-end line, far end -200 ppm: e = t_s - t_b - 33.97 within -1.744..+0.332 cycles over 24 triggers, bounds -0.800..+0.400, first trigger 1620 bits after the core reset, t_b drifted +8.277 cycles
+   TRACKING front-end line, far end +200 ppm: e = t_s - t_b - 33.97 within -0.787..+1.260 cycles over 24 triggers, bounds -0.050..+0.800, first trigger 1621 bits after the core reset, t_b drifted -8.280 cycles
+   TRACKING front-end line, far end 0 ppm: loop held after a restart at -5.1..+5.1 ppm, bound 0 +- 20 ppm
+
+``test=tracking`` on release 1.2:
+
+.. code-block:: text
+
+   TRACKING far end -200 ppm: held loop -195.3 ppm +- 1.4 (I about -838736) from 156 triggers over 2480.5 us, bound -200 +- 20 ppm
+   TRACKING far end +0 ppm: held loop -2.8 ppm +- 2.9 (I about -12178) from 156 triggers over 2480.0 us, bound +0 +- 20 ppm
+   TRACKING far end +200 ppm: held loop +194.0 ppm +- 1.4 (I about 833428) from 156 triggers over 2479.5 us, bound +200 +- 20 ppm
 
 ``test=latency_sweep`` still fails on the cases' line, which lies outside
 the input condition, with five counts over 192 triggers: 141 (19), 142
-(56), 143 (43), 144 (63) and 145 (11), every trigger from 140.50 to 144.50
-cycles after its bit within (138.075, 148.925].
+(56), 143 (43), 144 (63) and 145 (11).
 
-On release 1.1 ``test=front_end`` fails in 45 checks. Its 0 ppm rows take
-177 for 24 triggers, because release 1.1 locks at 33.89 cycles and the
-sweep now places ``t_b + 34.02`` half a cycle after an edge. At -200 ppm 20
-of the 24 triggers fail, from the third after the core reset on, and at
-+200 ppm every count lies in the accepted set:
+On release 1.1 with its own cases ``test=front_end`` fails in 33 checks.
+Its 0 ppm rows take 177 for 12 triggers (phases 14.5 and 15.5, side 1),
+and at -200 ppm the counts lie below the accepted set. Release 1.1 has no
+acquisition, and the burst after the cut gives 178 for its 7 triggers with
+the held loop within the
+bound (-16.5 to -16.1 ppm), so release 1.1 passes the new check at this
+start point:
 
 .. code-block:: text
 
-   MISMATCH 32869950.0 ns: trigger of row -200 ppm reset: count 177 (176.092 cycles) from the middle of its last bit, accepted 178..179 for e = t_s - t_b - 34.02 in [-0.85, 0.50] cycles at -200 ppm
-   LATENCY -200 ppm reset    16   175.28..176.60   176..177  177..179  175..178   -2.74..-0.42
-   LATENCY -200 ppm slide     8   175.33..176.35   176..177  177..179  181..182   -2.69..-0.67
-   LATENCY +200 ppm reset    16   177.72..178.56   178..179  177..179  170..186   -0.30..1.54
-   LATENCY +200 ppm slide     8   177.72..178.74   178..179  177..179  181..183   -0.30..1.72
-   TRACKING front-end line, far end -200 ppm: e = t_s - t_b - 34.02 within -2.744..-0.416 cycles over 24 triggers, bounds -0.850..+0.500, first trigger 1620 bits after the core reset, t_b drifted +8.277 cycles
-   TRACKING front-end line, far end +200 ppm: e = t_s - t_b - 34.02 within -0.299..+1.725 cycles over 24 triggers, bounds -0.050..+0.750, first trigger 1621 bits after the core reset, t_b drifted -8.280 cycles
+   MISMATCH 5290225.0 ns: trigger of row phase 14.5/16 side 1 reset 1 reset: count 177 (176.470 cycles) from the middle of its last bit, accepted 178..178 for e = t_s - t_b - 33.97 in [-0.49, 0.49] cycles at 0 ppm
+   LATENCY -200 ppm reset                       16        175.23..176.55   176..177  177..179  175..178   -2.74..-0.42
+   LATENCY +200 ppm reset                       16        177.67..178.51   178..179  177..179  170..186   -0.30..1.54
+   LATENCY 0 ppm rows                                     counts 177 (12 triggers) 178 (187 triggers)
+   TRACKING front-end line, far end -200 ppm: e = t_s - t_b - 33.97 within -2.744..-0.416 cycles over 24 triggers, bounds -0.800..+0.400, first trigger 1620 bits after the core reset, t_b drifted +8.277 cycles
+   TRACKING front-end line, far end +200 ppm: e = t_s - t_b - 33.97 within -0.299..+1.725 cycles over 24 triggers, bounds -0.050..+0.800, first trigger 1621 bits after the core reset, t_b drifted -8.280 cycles
+   TRACKING front-end line, far end 0 ppm: loop held after a restart at -16.5..-16.1 ppm, bound 0 +- 20 ppm
 
-Sign-off's bench, coverage and gate-simulation checks were not run on
-release 1.2.
+Sign-off's lock, design and bench checks on the ECO's configuration, after
+``make eco1-src`` with this testbench, fail on ``test=latency_sweep``
+alone:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   FAIL  bench        15 of 16 items passed, 139 s
+           fail run/test=latency_sweep: BENCH FAIL: 1 of 772 checks failed in run latency_sweep
+           note: the runs took 66 s in all; over 40 s makes gatesim and mutants slow
+
+Coverage, mutants and gate simulation were not run on release 1.2.
