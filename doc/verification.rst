@@ -1077,9 +1077,8 @@ On release 1.1 with its own cases ``test=front_end`` fails in 33 checks.
 Its 0 ppm rows take 177 for 12 triggers (phases 14.5 and 15.5, side 1),
 and at -200 ppm the counts lie below the accepted set. Release 1.1 has no
 acquisition, and the burst after the cut gives 178 for its 7 triggers with
-the held loop within the
-bound (-16.5 to -16.1 ppm), so release 1.1 passes the new check at this
-start point:
+the held loop within the bound (-16.5 to -16.1 ppm), so release 1.1 passes
+the new check at this start point:
 
 .. code-block:: text
 
