@@ -6,9 +6,11 @@ top level. These notes give what the chip team needs to place, connect,
 time and test it. Ports, timing budgets and the register map are in the
 interface document, section Ports.
 
-Figures that a layout run measures come from the release run of release
-1.1 (run record 2026-12-20-release-1-1, ``make signoff`` on a clean
-checkout of ``2ad0ca8``): the clock figures and the scan chain lengths.
+Release 1.2 is a functional ECO on the routed release 1.1, and its views
+are those of the ECO's database. Figures that a layout run measures come
+from the release run of release 1.2 (run record 2026-12-20-release-1-2,
+``make signoff`` on a clean checkout of ``96f2908``): the clock figures and
+the scan chain lengths.
 The IR drop comes from the same database, measured with the activity of
 run record ``2026-12-20-ir-trace``. The other figures are set by the floorplan, grid and
 pin scripts and hold for every layout of this outline.
@@ -368,6 +370,10 @@ synchronizers and drives ``clk_adc`` from ``clk_core``.
        1.2 ns of setup uncertainty, 0.05 ns of hold uncertainty
    * - ``scan_out`` in ``func``
      - 0, since each bit is the chain's last flop ANDed with ``scan_en``
+
+The ECO's 11 flops of the timing loop's acquisition count are not in any
+chain, so scan test does not reach them. They are cleared by the core
+reset, and the chains keep the lengths of release 1.1.
 
 ``scan_chains.tsv`` lists every chain cell in shift order with its clock
 domain. A lock-up latch shares its position with the flop after it and
