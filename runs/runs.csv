@@ -28,3 +28,6 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-20-ir-trace,2026-12-20,9334289,own IR estimate traced on release 1.0 (rebuilt byte for byte) and 1.1: propagated input activity reached 127 transitions a cycle in the timing unit; flat 0.1 a cycle gives 0.41% / 0.39% on both releases (was 0.51% and 0.84%),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 2026-12-20-eco-machinery,2026-12-20,68c3f57,functional ECO on release 1.1 to GDS with the stand-in patch (sign-off frozen/equiv/rtl/slack/electrical/routing/placement/clocks/antenna pass; own checks pass),0.000,0,0.127,n/a,0,356210,27798
 2026-12-20-acquisition,2026-12-20,877f282,model study: first burst after a core reset behind the reference front end over 64 start points and six seeds (one start point next to the detector's null not aligned by the end of the 160-group preamble in release 1.1 and 1.2 because the DFE holds wrong decisions on the K28.5 pattern; others by bit 981); release 1.2 front-end tolerance: 0.95 MHz 1.064 cycles at 0 ppm and 5.77 at -200 ppm,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+2026-12-20-failing-row,2026-12-20,8bc0592,model replay of test=front_end's failing row (equal to the RTL at every strobe; e -0.53 from the integrator's pull-in leftover -0.28 and noise -0.20),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+2026-12-20-latency-acquisition,2026-12-20,46cba14,model study: integrator acquisition at shift 0 for 1536 interpolants with a restart after 512 (0 ppm range 0.99 -> 0.96 cycle; -200 ppm 2.02 -> 1.12; +200 ppm 1.09 -> 0.79),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+2026-12-20-eco1,2026-12-20,96f2908,functional ECO of release 1.2 on release 1.1 to GDS and whole sign-off (SIGNOFF OPEN: 26 passed; bench open for test=latency_sweep),0.000,0,0.126,0,0,353604,27854
