@@ -129,6 +129,19 @@ passed; open: bench, coverage, mutants, gatesim``. Every layout, timing,
 logic and deck check passed, and the testbench passed all runs but
 ``test=latency_sweep``, which the pending list carries from release 1.1.
 
+Own IR figure
+-------------
+
+The project's own IR estimate rose from 0.51% (release 1.0) to 0.84%
+(release 1.1) while sign-off's stayed at 0.32%. The trace (run record
+2026-12-20-ir-trace) found the cause in the estimate, not in the layout:
+it propagated an input activity through the logic, which in the release
+1.1 timing unit's adder trees reached 127 transitions a cycle on one net
+and more than one on 196 register outputs, adding 43 mW in two clusters
+in the middle of the die. The estimate now takes 0.1 transitions a cycle
+on every net but the clocks, and reads 0.41% (VDD) and 0.39% (VSS) on
+releases 1.0 and 1.1 alike, and on the ECO's database.
+
 Not checked
 -----------
 
