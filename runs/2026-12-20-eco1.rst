@@ -140,7 +140,7 @@ it propagated an input activity through the logic, which in the release
 and more than one on 196 register outputs, adding 43 mW in two clusters
 in the middle of the die. The estimate now takes 0.1 transitions a cycle
 on every net but the clocks, and reads 0.41% (VDD) and 0.39% (VSS) on
-releases 1.0 and 1.1 alike, and on the ECO's database.
+releases 1.0 and 1.1 alike, and 0.41% and 0.40% on the ECO's database.
 
 Not checked
 -----------
@@ -149,4 +149,4 @@ Not checked
   not covered by scan test. The flush of the eight chains still passes.
 * The figures of the own checks (skew, insertion) above were taken on the
   first ECO database, before the names were fixed. The release run
-  measures them again (run record 2026-12-20-release-1-2).
+  measured the same on the final one (run record 2026-12-20-release-1-2).

@@ -31,3 +31,4 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-20-failing-row,2026-12-20,8bc0592,model replay of test=front_end's failing row (equal to the RTL at every strobe; e -0.53 from the integrator's pull-in leftover -0.28 and noise -0.20),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 2026-12-20-latency-acquisition,2026-12-20,46cba14,model study: integrator acquisition at shift 0 for 1536 interpolants with a restart after 512 (0 ppm range 0.99 -> 0.96 cycle; -200 ppm 2.02 -> 1.12; +200 ppm 1.09 -> 0.79),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 2026-12-20-eco1,2026-12-20,96f2908,functional ECO of release 1.2 on release 1.1 to GDS and whole sign-off (SIGNOFF OPEN: 26 passed; bench open for test=latency_sweep),0.000,0,0.126,0,0,353604,27854
+2026-12-20-release-1-2,2026-12-20,96f2908,make signoff clean checkout of both configurations (bcr: SIGNOFF OPEN as release 1.1; bcr_eco1: SIGNOFF OPEN 27 passed; bench open for test=latency_sweep),0.000,0,0.126,0,0,353604,27854
