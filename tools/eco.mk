@@ -7,6 +7,11 @@ ECO1_SYNTH_SETTINGS = SYNTH_DESIGN=$(ECO1_DESIGN) SYNTH_DIR=$(ECO1_DIR) SYNTH_ST
 
 .PHONY: eco1-synth eco1-eqcheck eco1-eqcheck-final
 
+ifeq ($(ECO1_PATCHES),)
+eco1-synth eco1-eqcheck eco1-eqcheck-final:
+	@echo "$@: eco/ holds no patch, so there is no functional ECO"
+else
+
 eco1-synth: $(ECO1_SRC)/.patched
 	$(MAKE) --no-print-directory synth $(ECO1_SYNTH_SETTINGS)
 
@@ -18,3 +23,4 @@ eco1-eqcheck: eco1-synth
 eco1-eqcheck-final: eco1-synth
 	$(MAKE) --no-print-directory eqcheck-flow $(ECO1_SYNTH_SETTINGS) \
 	  EQ_ODB=$(ECO1_FINAL_ODB) EQ_FLOW_DIR=$(ECO1_DIR)/eqcheck_final
+endif
