@@ -39,11 +39,6 @@ include tools/eco.mk
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
-# The ECO's testbench runs on the patched copy of the sources.
-.PHONY: bench-eco1
-bench-eco1: eco1-src
-	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function-eco1
-
 bench-local:
 	tb/run_bench.sh
 
@@ -59,7 +54,6 @@ early: place
 .PHONY: check
 check:
 	$(MAKE) bench
-	$(MAKE) bench-eco1
 	$(MAKE) xcheck
 	$(MAKE) synth
 	$(MAKE) eqcheck
@@ -89,19 +83,21 @@ own-checks:
 	$(MAKE) --no-print-directory measure DB=$(FINAL_ODB_PATH) || status=1; \
 	exit $$status
 
-# Release 1.1's database is rebuilt and signed off as it was frozen, then the
-# ECO of release 1.2 is made on it and signed off with its own
-# configuration. The hand-off views are those of the ECO's database.
-ECO1_HANDOFF = HANDOFF_ODB=$(CURDIR)/build/eco1/final.odb HANDOFF_DIR=build/handoff
+# With patches in eco/, the functional ECO is then made on the routed
+# database and signed off with its own configuration, and the hand-off
+# views are those of the ECO's database.
+ifeq ($(ECO1_PATCHES),)
+RELEASE_HANDOFF =
+else
+RELEASE_HANDOFF = HANDOFF_ODB=$(CURDIR)/build/eco1/final.odb HANDOFF_DIR=build/handoff
+endif
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory flow
 	status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory eco1 || exit 1; \
-	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
-	$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF) || status=1; \
-	$(MAKE) --no-print-directory handoff-check $(ECO1_HANDOFF) || status=1; \
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory handoff $(RELEASE_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff-check $(RELEASE_HANDOFF) || status=1; \
 	exit $$status

@@ -921,11 +921,12 @@ least ``clkinv_8`` strength, so that the skew stays near 0.45 ns at ss with
 room under the 0.6 ns limit. The few setting bits from the core to the ADC
 domain and the chain hops need hold buffers or lock-up latches.
 
-Functional ECOs. A change of function after release is made on the
+Functional ECOs. A change of function after release can be made on the
 released layout, while the frozen sources, scripts and database stay as
 they are. The change to the sources is a set of patches in ``eco/``, which
 make applies to a copy of the RTL, testbench, model and cases in
-``build/eco1/src``. The patched RTL is synthesized with the project's own
+``build/eco1/src``. With no patch in ``eco/`` there is no ECO, and the
+stage does not run. The patched RTL is synthesized with the project's own
 script, the netlist is proved equal to the patched RTL, and the ECO stage
 then edits the release's routed database:
 
@@ -950,10 +951,13 @@ then edits the release's routed database:
   antenna repair, one more repair and route where the extracted wires
   miss, and fill.
 
-The stage is ``make eco1``. Its sign-off configuration
-``signoff/bcr_eco1.toml`` takes the same limits and freezes the ports,
-pins, pin order, outline, placement and clock tree of the release's DEF,
-with the cells that the patch removes and the flops it adds excepted.
+The stage is ``make eco1``. An ECO brings its own sign-off configuration,
+``signoff/bcr_eco1.toml``, with the same limits, which freezes the ports,
+pins, pin order, outline, placement and clock tree of the release's DEF.
+Its exceptions name the cells that the stage sweeps, from the stage's own
+list, and the flops that the patch adds, never a pattern that every
+synthesized gate matches. Release 1.2 was made this way on release 1.1,
+and release 1.3 folds its patches into the sources.
 
 Budgets
 -------

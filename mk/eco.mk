@@ -1,21 +1,30 @@
 # FUNCTIONAL ECO
-# The frozen design's sources, scripts and routed database stay as release
-# 1.1 built them. The ECO's changes to the sources are patches in eco/,
-# applied in name order to a copy in build/eco1/src, whose RTL
-# eco/design.json names. The ECO stage then edits release 1.1's database.
-# The tool and the flow's paths come from mk/flow.mk, which must be read
-# first.
+# A functional change to a released layout is made as patches in eco/,
+# applied in name order to a copy of the sources in build/eco1/src, whose
+# RTL eco/design.json names. The stage then edits the routed database that
+# the sources build, and the ECO is signed off with its own configuration
+# (frozen items, goals), which is written with its patches. With no patch
+# in eco/ there is no ECO, and its targets only say so. The tool and the
+# flow's paths come from mk/flow.mk, which must be read first.
 ECO1_DIR = build/eco1
 ECO1_SRC = $(ECO1_DIR)/src
 ECO1_DESIGN = eco/design.json
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_SIGNOFF_CONFIG := signoff/bcr_eco1.toml
+ECO1_TARGETS = eco1-src eco1-cones eco1 own-checks-eco1 signoff-eco1 bench-eco1
+
+.PHONY: $(ECO1_TARGETS)
+
+ifeq ($(ECO1_PATCHES),)
+$(ECO1_TARGETS):
+	@echo "$@: eco/ holds no patch, so there is no functional ECO"
+else
 ECO1_SOURCES := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' -not -path '*/obj_dir/*' | sort)
 ECO1_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
 
 INPUTS_eco1_src = $(ECO1_SOURCES) $(ECO1_PATCHES)
 INPUTS_eco1_synth = $(ECO1_RTL) $(ECO1_DESIGN) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
 
-.PHONY: eco1-src eco1 eco1-cones signoff-eco1 own-checks-eco1
 
 # PATCHED SOURCES
 # A patch must apply exactly, without fuzz, and any reject stops the build.
@@ -58,7 +67,7 @@ $(ECO1_EDITS): $(STAMPS)/eco1_cones.sha
 eco1-cones: $(ECO1_EDITS)
 
 # STAGE
-# The edit list is applied to release 1.1's routed database in the flow's
+# The edit list is applied to the released routed database in the flow's
 # environment, as the variant 'eco1', whose final report, DEF and GDS are
 # then made as the base's are.
 ECO1_FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/bcr/eco1
@@ -93,10 +102,9 @@ eco1: eco1-eqcheck $(ECO1_FINAL_ODB) $(ECO1_FINAL_DEF) $(ECO1_FINAL_GDS)
 
 # CHECKS
 # The project's own checks of the ECO's layout: the routed netlist against
-# the patched RTL, a flush of every scan chain and the measurements. The
-# sign-off configuration of the ECO has its own limits, frozen items and
-# goals.
-ECO1_SIGNOFF_CONFIG := signoff/bcr_eco1.toml
+# the patched RTL, a flush of every scan chain and the measurements.
+bench-eco1: eco1-src
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function-eco1
 
 own-checks-eco1: eco1
 	status=0; \
@@ -113,3 +121,4 @@ signoff-eco1: eco1
 	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status
+endif

@@ -136,7 +136,7 @@ FARROW_SCALE = 256
 REFERENCE_GAIN = 5                             # the trigger reference moves 2^-5 of its error a bit
 REFERENCE_LIMIT = 1 << 22                      # four clk_core cycles in NCO units
 TRIGGER_DELAY = 4                              # cycles added to trig_fsync when the reference is on the instant
-ACQUIRE_COUNT = 0                              # on-time interpolants in a burst after reset with a fast integrator
+ACQUIRE_COUNT = 1536                           # on-time interpolants in a burst after reset with a fast integrator
 ACQUIRE_RESTART = 512                          # acquisition's interpolants after which a burst end restarts it
 
 

@@ -18,10 +18,10 @@ POSTAMBLE = 8
 REALIGN = 24                                   # K28.5 after forced code errors
 FORWARD_PERIOD = 4096                          # words in fwd.hex
 CONVERGENCE = 3000                             # passes of forward data before the first burst
-TRIGGER_WINDOW = (0.215, 0.235)                 # middle of the last bit, samples after the nearest sample
+TRIGGER_WINDOW = (0.225, 0.245)                 # middle of the last bit, samples after the nearest sample
 ECHO_WINDOW = (0.46, 0.49)                     # the same where a residual echo is left
 FRONT_END_WINDOW = (0.465, 0.470)              # the same behind the front end, which delays the lock point
-FRONT_END_LOCK = 33.89                         # nominal trigger reference behind the front end, cycles after t_b
+FRONT_END_LOCK = 33.97                         # nominal trigger reference behind the front end, cycles after t_b
 LATENCY = 144                                  # cycles from the trigger reference of the last bit
 PHASE_ERROR = 0.3                              # bound on the recovered phase error, samples
 
