@@ -100,4 +100,5 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory handoff $(RELEASE_HANDOFF) || status=1; \
 	$(MAKE) --no-print-directory handoff-check $(RELEASE_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory pin-check $(RELEASE_HANDOFF) || status=1; \
 	exit $$status

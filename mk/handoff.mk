@@ -40,7 +40,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/bcr.gds $(HANDOFF_DIR)/bcr.lef $(HANDOFF_DIR)/bcr
   $(HANDOFF_SOURCE)
 HANDOFF_CONSTRAINTS = constraints/bcr.sdc $(foreach mode,$(HANDOFF_MODES),constraints/bcr_$(mode).sdc)
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check pin-check
 handoff: $(HANDOFF_VIEWS)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
 	@echo "hand-off views of $(HANDOFF_ODB) in $(HANDOFF_DIR)"
@@ -118,3 +118,10 @@ handoff-check:
 	  --bank-lef $(HANDOFF_MACRO_VIEWS)/$(BANK_MACRO).lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)="$(call corner_libs,$(corner))") \
 	  --constraints constraints --threads $(HANDOFF_THREADS)
+
+# PINS
+# The outline and pins of the hand-off LEF against those of release 1.2,
+# row by row: name, order, direction, layer and shape.
+PIN_REFERENCE = tests/pins/release-1.2.tsv
+pin-check: $(HANDOFF_DIR)/bcr.lef
+	python3 scripts/check_pins.py --lef $(HANDOFF_DIR)/bcr.lef --reference $(PIN_REFERENCE)
