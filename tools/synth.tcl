@@ -33,7 +33,7 @@ if {$lanes ne ""} {
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Clock gates and the clock mux stay as instantiated, whatever their enables.
-set_dont_touch [get_cells -hierarchical *u_clock_gate.u_gate]
+set_dont_touch [get_cells -hierarchical *clock_gate.u_gate]
 set_dont_touch [get_cells -hierarchical u_clocks.u_adc_clock_mux.u_mux]
 
 # SYNTHESIS
