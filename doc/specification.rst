@@ -192,6 +192,82 @@ stitched after placement by location, balanced to within one flop. A
 ``sky130_fd_sc_hd__sdlclkp`` cells with ``SCE`` on ``scan_en``. Each
 ``scan_out`` bit is the chain's last flop ANDed with ``scan_en``.
 
+Clock gates
+~~~~~~~~~~~
+
+Registers that load on few cycles run on a clock gated by their own load
+condition. Each gate is a ``bcr_clock_gate``, which latches its enable
+while the clock is low and passes the next rising edge. The enable is the
+load condition of the registers behind the gate, computed in the cycle
+before the edge at which they load, and every register keeps its own load
+condition as well. A gate therefore passes every edge at which one of its
+registers loads, and a gate that stays open changes nothing. Registers
+with an asynchronous reset take it whatever their gate does. In ``shift``,
+``scan_en`` opens every gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+   * - ``u_timing.u_clock_gate``
+     - the rest of timing recovery
+     - sample shift, partial sums, slots, strobe release, loop cycles
+   * - ``u_timing.u_sample_clock_gate``
+     - sample line ``r[-1..3]`` and coefficients ``c1..c3`` (164)
+     - ``sample_take``
+   * - ``u_timing.u_partial_clock_gate``
+     - early and partial coefficients (168)
+     - ``partial_load`` or ``partial_add``
+   * - ``u_timing.u_loop_clock_gate``
+     - detector output, loop output, integrator (73)
+     - the loop's cycles 2 to 4
+   * - ``u_eq.u_clock_gate``
+     - the rest of the equalizer
+     - an interpolant, a decision, an update or a tap access in flight
+   * - ``u_eq.u_line_clock_gate``
+     - interpolant line (128)
+     - ``interp_valid``
+   * - ``u_eq.u_ffe_clock_gate``, ``u_eq.u_dfe_clock_gate``
+     - FFE taps (128), DFE taps (192)
+     - an update or a register write of that filter's tap
+   * - ``u_framer.u_clock_gate``
+     - the framer but its FIFO
+     - ``bit_valid`` and the three cycles after it
+   * - ``u_framer.u_fifo.u_entry_clock_gate``
+     - FIFO entries (544)
+     - a push
+   * - ``u_ec.u_step_clock_gate``
+     - every lane's step and update enable (216)
+     - cycle 0 of a pass
+   * - ``u_ec.u_sum_clock_gate``, ``u_ec.u_tree_clock_gate``
+     - first adder level (174), the other levels and the echo sum (173)
+     - cycle 2, cycles 3 to 5
+   * - ``u_ec.g_history[h].u_bank.g_gated.u_clock_gate``
+     - history bank ``h``'s write port (``clk0``)
+     - a write, and the cycle after it
+   * - ``u_regs.u_read_clock_gate``, ``u_regs.u_settings_clock_gate``
+     - read data (32), settings (90)
+     - an access, a write access
+   * - ``u_regs.u_tap_clock_gate``
+     - tap access (48)
+     - a tap command, a request waiting or served, a request strobe
+   * - ``u_regs.u_counter_clock_gate``
+     - event and sample counters and the last error (240)
+     - a sample or an event
+   * - ``u_regs.u_latch_clock_gate``
+     - latch command and copies (65)
+     - a latch command, or the copy at the end of phase 15
+
+A bank's write port keeps the chip select of its last clock edge. Its
+clock therefore passes the edge after each write too, so that the port is
+deselected again. With the clock stopped right after a write, the port
+would still look selected, and the macro's model gives an unknown read
+whenever port 1 reads that address. The cycle count, the lanes, the
+replica, the ADC capture and the coefficient banks run on the free clock,
+since they load on most cycles.
+
 Replica front end (``bcr_replica``)
 -----------------------------------
 

@@ -281,7 +281,7 @@ foreach gate $gates {
   }
   set gate_clock [$gate findITerm CLK]
   set arrival [latest_arrival [list $gate_clock]]
-  set name clock_tap_[lindex [split [$gate getName] .] 0]
+  set name clock_tap_[string map {\\ {} . _ [ _ ] _} [regsub {\.u_gate$} [$gate getName] {}]]
   set source [early_tap $name [list $gate_clock] [expr {$arrival - ($gated_mean - $target)}] 0 sky130_fd_sc_hd__clkbuf_16]
   utl::info FLW 972 "[$gate getName] on $name from $source, its registers at [format %.2f $gated_mean] ns on average"
 }

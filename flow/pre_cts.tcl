@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 
 # The clock mux and the gates keep their cells, so that the constraints
 # find the mux by its cell and no gate is cloned.
-set_dont_touch [get_cells -hierarchical {u_clocks.u_adc_clock_mux.u_mux *u_clock_gate.u_gate}]
+set_dont_touch [get_cells -hierarchical {u_clocks.u_adc_clock_mux.u_mux *clock_gate.u_gate}]
 
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]

@@ -143,6 +143,7 @@ module bcr #(
   ) u_ec (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .phase        (phase),
     .ref_sample   (ref_sample),
     .adc_sample   (adc_sample),
@@ -241,6 +242,7 @@ module bcr #(
     .reg_rst_n         (reg_rst_n),
     .core_in_reset_reg (core_in_reset_reg),
     .phase             (phase),
+    .scan_en           (scan_en),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),

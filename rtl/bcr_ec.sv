@@ -4,6 +4,7 @@ module bcr_ec #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  phase,
   input  logic [7:0]  ref_sample,
   input  logic [11:0] adc_sample,
@@ -77,6 +78,17 @@ module bcr_ec #(
       coefficient_zeroing <= zeroing_now;
     end
   end
+
+  // STEP CLOCK
+  // The lanes load their step once a pass, in cycle 0.
+  logic step_clk;
+
+  bcr_clock_gate u_step_clock_gate (
+    .clk       (clk),
+    .enable    (phase_zero),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
 
   // TAP ACCESS
   logic               tap_pending;
@@ -164,6 +176,7 @@ module bcr_ec #(
 
     bcr_ec_lane u_lane (
       .clk               (clk),
+      .step_clk          (step_clk),
       .coefficient_data  (coefficient_read_data[lane/2][16*(lane%2) +: 16]),
       .history_data      (history_read_data[lane/4][8*(lane%4) +: 8]),
       .previous_sample   (previous_sample),
@@ -203,6 +216,8 @@ module bcr_ec #(
 
     bcr_bank u_bank (
       .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .write_enable  (write_enable),
       .write_mask    (4'b1111),
       .write_address ({4'd0, write_address}),
@@ -261,8 +276,14 @@ module bcr_ec #(
       end
     end
 
-    bcr_bank u_bank (
+    // A history word is written once a pass, so the write port's clock
+    // is gated.
+    bcr_bank #(
+      .GATE_WRITE_CLOCK (1'b1)
+    ) u_bank (
       .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .write_enable  (write_enable),
       .write_mask    (write_mask),
       .write_address ({4'd0, write_address}),
@@ -274,21 +295,53 @@ module bcr_ec #(
   end
 
   // ADDER TREE
+  // The first level loads in cycle 2 and the rest in cycles 3 to 5, each on
+  // its own gated clock. The lane sums change every cycle, so they reach
+  // the first adders only in cycle 2, to keep the adders still otherwise.
   logic signed [28:0] level1 [LEVEL1];
   logic signed [29:0] level2 [LEVEL2];
   logic signed [30:0] level3 [LEVEL3];
   logic signed [20:0] echo_sum;    // bits 31:11 of S(p)
+  logic signed [27:0] sum_operand [LANES];
+  logic               sum_phase;
+  logic               tree_phase;
+  logic               sum_clk;
+  logic               tree_clk;
 
-  always_ff @(posedge clk) begin
-    if (phase == 4'd2) begin
+  assign sum_phase = phase == 4'd2;
+  assign tree_phase = phase == 4'd3 || phase == 4'd4 || phase == 4'd5;
+
+  bcr_clock_gate u_sum_clock_gate (
+    .clk       (clk),
+    .enable    (sum_phase),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  bcr_clock_gate u_tree_clock_gate (
+    .clk       (clk),
+    .enable    (tree_phase),
+    .scan_en   (scan_en),
+    .gated_clk (tree_clk)
+  );
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      sum_operand[lane] = lane_sum[lane] & {28{sum_phase}};
+  end
+
+  always_ff @(posedge sum_clk) begin
+    if (sum_phase) begin
       for (int i = 0; i < LEVEL1; i++) begin
         if (2 * i + 1 < LANES)
-          level1[i] <= 29'(lane_sum[2*i]) + 29'(lane_sum[2*i+1]);
+          level1[i] <= 29'(sum_operand[2*i]) + 29'(sum_operand[2*i+1]);
         else
-          level1[i] <= 29'(lane_sum[2*i]);
+          level1[i] <= 29'(sum_operand[2*i]);
       end
     end
+  end
 
+  always_ff @(posedge tree_clk) begin
     if (phase == 4'd3) begin
       for (int i = 0; i < LEVEL2; i++) begin
         if (2 * i + 1 < LEVEL1)
@@ -309,12 +362,12 @@ module bcr_ec #(
   end
 
   if (LEVEL3 == 2) begin : g_last_pair
-    always_ff @(posedge clk) begin
+    always_ff @(posedge tree_clk) begin
       if (phase == 4'd5)
         echo_sum <= 21'((32'(level3[0]) + 32'(level3[1])) >>> 11);
     end
   end else begin : g_last_single
-    always_ff @(posedge clk) begin
+    always_ff @(posedge tree_clk) begin
       if (phase == 4'd5)
         echo_sum <= 21'(32'(level3[0]) >>> 11);
     end

@@ -1,6 +1,7 @@
 // Echo-canceller lane with sixteen taps, one handled per phase.
 module bcr_ec_lane (
   input  logic               clk,
+  input  logic               step_clk,           // clk gated by phase_zero
   input  logic [15:0]        coefficient_data,   // this lane's half of the coefficient word
   input  logic [7:0]         history_data,       // this lane's byte of the history word
   input  logic [7:0]         previous_sample,    // phase-0 sample, from the lane before
@@ -43,7 +44,7 @@ module bcr_ec_lane (
   logic               update_enable;
   logic signed [16:0] step;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (phase_zero) begin
       update_enable <= adapt_enable;
       step <= step_next;

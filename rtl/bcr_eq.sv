@@ -56,10 +56,20 @@ module bcr_eq (
   end
 
   // INTERPOLANT LINE
+  // The line shifts on an interpolant only, so it has a gate of its own on
+  // the free clock, as have both filters' taps below.
 
   logic signed [15:0] line [FFE_TAPS];   // u[0] newest
+  logic               line_clk;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  bcr_clock_gate u_line_clock_gate (
+    .clk       (clk),
+    .enable    (interp_valid),
+    .scan_en   (scan_en),
+    .gated_clk (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < FFE_TAPS; i++) begin
         line[i] <= '0;
@@ -363,7 +373,24 @@ module bcr_eq (
   assign ffe_access_write = tap_serve && request_write && ffe_index_valid;
   assign dfe_access_write = tap_serve && request_write && dfe_index_valid;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic ffe_tap_clk;
+  logic dfe_tap_clk;
+
+  bcr_clock_gate u_ffe_clock_gate (
+    .clk       (clk),
+    .enable    (ffe_update || ffe_access_write),
+    .scan_en   (scan_en),
+    .gated_clk (ffe_tap_clk)
+  );
+
+  bcr_clock_gate u_dfe_clock_gate (
+    .clk       (clk),
+    .enable    (dfe_update || dfe_access_write),
+    .scan_en   (scan_en),
+    .gated_clk (dfe_tap_clk)
+  );
+
+  always_ff @(posedge ffe_tap_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < FFE_TAPS; i++) begin
         ffe_tap[i] <= (i == 2) ? 16'sd16384 : 16'sd0;
@@ -375,7 +402,7 @@ module bcr_eq (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge dfe_tap_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < DFE_TAPS; i++) begin
         dfe_tap[i] <= '0;

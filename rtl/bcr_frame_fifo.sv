@@ -2,6 +2,7 @@
 module bcr_frame_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [33:0] push_data,   // {error, last, data}
   input  logic        pop,
@@ -19,7 +20,17 @@ module bcr_frame_fifo (
   assign take = pop && (count != 5'd0);
   assign head = entry[read_pointer];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The entries load only on a push, so their clock is gated by it.
+  logic entry_clk;
+
+  bcr_clock_gate u_entry_clock_gate (
+    .clk       (clk),
+    .enable    (push),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
         entry[i] <= '0;

@@ -432,6 +432,7 @@ module bcr_framer (
   bcr_frame_fifo u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (write_request),
     .push_data (write_data),
     .pop       (frm_ready),

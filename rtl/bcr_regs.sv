@@ -9,6 +9,7 @@ module bcr_regs #(
   input  logic        reg_rst_n,
   input  logic        core_in_reset_reg,   // core reset seen in clk_reg
   input  logic [3:0]  phase,
+  input  logic        scan_en,
 
   // Register port
   input  logic        reg_req,
@@ -179,16 +180,68 @@ module bcr_regs #(
   assign access = request_sync & ~acknowledge_level;
   assign write_access = access & request_write;
 
+  // CLOCK GATES
+  // Each group of registers below loads only on its own events, so each
+  // runs on a clock that is gated by exactly those events.
+  logic read_clk;
+  logic settings_clk;
+  logic tap_clk;
+  logic counter_clk;
+  logic latch_clk;
+  logic tap_active;
+  logic counter_event;
+  logic latch_event;
+
+  assign tap_active = tap_command || tap_waiting || tap_serving || ec_tap_request || eq_tap_request;
+  assign counter_event = sample_valid || ev_frame_good || ev_frame_bad || ev_frame_dropped ||
+                         ev_code_error || ev_align_loss || trig_fsync;
+  assign latch_event = (latch_pending && phase == 4'd15) || (write_access && request_address == ADDR_LATCH);
+
+  bcr_clock_gate u_read_clock_gate (
+    .clk       (clk_core),
+    .enable    (access),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  bcr_clock_gate u_settings_clock_gate (
+    .clk       (clk_core),
+    .enable    (write_access),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
+
+  bcr_clock_gate u_tap_clock_gate (
+    .clk       (clk_core),
+    .enable    (tap_active),
+    .scan_en   (scan_en),
+    .gated_clk (tap_clk)
+  );
+
+  bcr_clock_gate u_counter_clock_gate (
+    .clk       (clk_core),
+    .enable    (counter_event),
+    .scan_en   (scan_en),
+    .gated_clk (counter_clk)
+  );
+
+  bcr_clock_gate u_latch_clock_gate (
+    .clk       (clk_core),
+    .enable    (latch_event),
+    .scan_en   (scan_en),
+    .gated_clk (latch_clk)
+  );
+
   // Not reset, so that an acknowledge caught by clk_reg as the core reset
   // falls still carries the data of the access that was carried out.
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge read_clk) begin
     if (access) begin
       read_data <= request_write ? 32'd0 : register_value;
     end
   end
 
   // SETTINGS
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  always_ff @(posedge settings_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ec_adapt <= 1'b1;
       eq_adapt <= 1'b1;
@@ -283,7 +336,7 @@ module bcr_regs #(
 
   // A request waits for the unit's busy to rise and then fall, whatever the
   // unit's own latency. An index out of range never reaches a unit.
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  always_ff @(posedge tap_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tap_waiting <= 1'b0;
       tap_serving <= 1'b0;
@@ -329,6 +382,13 @@ module bcr_regs #(
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cycle_count <= 32'd0;
+    end else begin
+      cycle_count <= cycle_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge counter_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       sample_count <= 32'd0;
       frames_good <= 32'd0;
       frames_bad <= 32'd0;
@@ -338,7 +398,6 @@ module bcr_regs #(
       triggers <= 32'd0;
       last_error <= 16'd0;
     end else begin
-      cycle_count <= cycle_count + 32'd1;
       sample_count <= sample_count + 32'(sample_valid);
       frames_good <= frames_good + 32'(ev_frame_good);
       frames_bad <= frames_bad + 32'(ev_frame_bad);
@@ -355,7 +414,7 @@ module bcr_regs #(
   // LATCH
   // Copied at the edge that starts phase 0, with the events of the cycle
   // that it ends, so that both copies count up to the same edge.
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  always_ff @(posedge latch_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       latch_pending <= 1'b0;
       latched_cycles <= 32'd0;

@@ -78,10 +78,38 @@ module bcr_timing (
     new_sample = 28'(signed'(sample));
   end
 
+  // The sample line, the Farrow coefficients and the loop filter load on a
+  // few of the cycles that the unit's gate passes, so they have gates of
+  // their own on the free clock. Each enable implies gate_enable.
+  logic sample_clk;
+  logic partial_clk;
+
+  bcr_clock_gate u_sample_clock_gate (
+    .clk       (clk),
+    .enable    (sample_take),
+    .scan_en   (scan_en),
+    .gated_clk (sample_clk)
+  );
+
+  bcr_clock_gate u_partial_clock_gate (
+    .clk       (clk),
+    .enable    (partial_load || partial_add),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_load <= 1'b0;
       partial_add <= 1'b0;
+    end else begin
+      partial_load <= sample_take;
+      partial_add <= partial_load;
+    end
+  end
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
+    if (!rst_n) begin
       early_c3 <= '0;
       early_c2 <= '0;
       early_c1 <= '0;
@@ -89,8 +117,6 @@ module bcr_timing (
       partial_c2 <= '0;
       partial_c1 <= '0;
     end else begin
-      partial_load <= sample_take;
-      partial_add <= partial_load;
       if (partial_load) begin
         early_c1 <= ((line_m1 <<< 6) - (line_m1 <<< 4) + (line_m1 <<< 2))
                   - ((line_0 <<< 8) - (line_0 <<< 6) + (line_0 <<< 4) - line_0)
@@ -113,7 +139,7 @@ module bcr_timing (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       r_m1 <= '0;
       r_0 <= '0;
@@ -452,7 +478,16 @@ module bcr_timing (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic loop_clk;
+
+  bcr_clock_gate u_loop_clock_gate (
+    .clk       (clk),
+    .enable    (loop_stage[1] || loop_stage[2] || loop_stage[3]),
+    .scan_en   (scan_en),
+    .gated_clk (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       ted <= '0;
       integrator <= '0;
