@@ -381,12 +381,13 @@ Canceller on other forward data
 The lines take their forward data from the seed. With seed 5 the
 canceller's residual echo grows without any burst, from 27 to 1,036 rms
 (in the units of ``a(p)``) between passes 6,000 and 34,000, and with seed
-6 it grows after a burst. Seeds 1 and 11 settle near 14 rms after one
-burst, but over a train of 16 bursts 3,000 passes apart seed 1 also grew,
-from -13 to +9 dB of residual echo before a burst. Rounding the
-canceller's own update the four ways above left that growth the same
-within 0.3 dB. These were probes in the scratch folder, not kept, and the
-cause was not traced. Because of it the echo lines carry one burst of
+6 it grows too. Seeds 1 and 11 settle near 14 rms after one burst, but
+over a train of 16 bursts 3,000 passes apart seed 1 also grew, from -13 to
++9 dB of residual echo before a burst. Rounding the canceller's own update
+the four ways above left that growth the same within 0.3 dB. These were
+probes in the scratch folder, not kept. The cause is traced in run record
+``2026-12-21-canceller-divergence``, which also found that seed 6 grows
+without a burst. Because of it the echo lines carry one burst of
 1,000 code groups, in which every seed decided every bit of the window
 with the released rounding. Longer bursts and trains of bursts lost
 alignment on seeds 5 and 6 with every rounding tried.
