@@ -9,7 +9,7 @@ MEASURE_ENV = MEASURE_DB=$(abspath $(DB)) MEASURE_OUT=$(MEASURE_DIR) MEASURE_SDC
   MACRO_VIEWS=$(MACRO_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
 MEASURE_TOOL = $(OPENROAD_EXE) -exit -no_init -threads 4
 
-.PHONY: measure measure-clocks measure-utilization measure-hold-buffers measure-ir measure-taps
+.PHONY: measure measure-clocks measure-utilization measure-hold-buffers measure-ir measure-taps power-table
 
 # Every measurement runs, and any miss fails the whole.
 measure:
@@ -51,3 +51,14 @@ measure-taps:
 	@mkdir -p $(MEASURE_DIR)
 	set -o pipefail; $(MEASURE_ENV) MEASURE_CORNER=$(MEASURE_TAPS_CORNER) $(MEASURE_TOOL) scripts/measure_clock_taps.tcl 2>&1 \
 	  | tee $(MEASURE_DIR)/taps_$(MEASURE_TAPS_CORNER).log
+
+# POWER BY UNIT AND KIND
+# Sign-off's power report of a run, grouped by unit and by kind of cell,
+# with the registers counted by how often they load. It judges no target.
+POWER_RUN ?= build/signoff/bcr
+POWER_DEF ?= $(FINAL_DEF)
+power-table:
+	@mkdir -p $(MEASURE_DIR)
+	python3 scripts/power_table.py --instances $(POWER_RUN)/power/instances.tsv \
+	  --activity $(POWER_RUN)/activity/activity.tcl --def $(POWER_DEF) \
+	  --out $(MEASURE_DIR)/power_table.txt --tsv $(MEASURE_DIR)/power_table.tsv
