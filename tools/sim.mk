@@ -60,3 +60,21 @@ xcheck:
 	  fi; \
 	done; \
 	exit $$failed
+
+# BANK WRITE CLOCK
+# The bank wrapper with its gated write clock is written and read back in
+# four states as a history bank is, against a reference. It passes only
+# with exit 0 and BANK PASS.
+BANK_CHECK_DIR ?= build/bank
+BANK_CHECK_FILES = rtl/bcr_clock_gate.sv rtl/bcr_bank.sv $(SIM_MODELS) tests/bank/bcr_bank_tb.sv
+
+.PHONY: bank-check
+bank-check:
+	@mkdir -p $(BANK_CHECK_DIR)
+	@$(POPPY) sim --timescale 1ns/1ps --threads 2 --seed $(SIM_SEED) -DFUNCTIONAL -DUNIT_DELAY= $(BANK_CHECK_FILES) \
+	  $(SIM_LIBRARIES) --top bcr_bank_tb > $(BANK_CHECK_DIR)/bank.log 2>&1; \
+	status=$$?; \
+	grep -E 'BANK (PASS|FAIL|MISMATCH)' $(BANK_CHECK_DIR)/bank.log | tail -n 3; \
+	if [ $$status -ne 0 ] || ! grep -q 'BANK PASS' $(BANK_CHECK_DIR)/bank.log; then \
+	  echo "bank-check: FAIL, see $(BANK_CHECK_DIR)/bank.log"; exit 1; \
+	fi
