@@ -55,6 +55,7 @@ early: place
 check:
 	$(MAKE) bench
 	$(MAKE) xcheck
+	$(MAKE) bank-check
 	$(MAKE) synth
 	$(MAKE) eqcheck
 	$(MAKE) mutant-proof
@@ -77,6 +78,7 @@ FINAL_ODB_PATH := $(CURDIR)/build/bcr/final.odb
 own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory bank-check || status=1; \
 	$(MAKE) --no-print-directory eqcheck-flow EQ_ODB=$(FINAL_ODB_PATH) EQ_FLOW_DIR=build/bcr/eqcheck_final || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB_PATH) || status=1; \
 	$(MAKE) --no-print-directory mutant-proof || status=1; \
