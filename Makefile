@@ -42,6 +42,12 @@ bench:
 bench-local:
 	tb/run_bench.sh
 
+# Each clock gate stuck closed, planted in a copy of the project, must fail
+# a testbench run (or the bank's own check) that passes without it.
+.PHONY: gate-faults
+gate-faults:
+	signoff run signoff/bcr_faults.toml --only faults -j $(SIGNOFF_CORES) --out build/signoff/faults
+
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps in every mode and corner on the placed DEF.
 .PHONY: early

@@ -73,93 +73,3 @@ from = ["u_regs.read_data"]
 to = ["u_regs.u_port.reg_rdata"]
 modes = ["func"]
 reason = "read data are held from the core's acknowledge until the next access, and clk_reg loads them only when the synchronized acknowledge rises"
-
-# CLOCK GATES
-# Each gate that never opens, and the write port's gate without the edge
-# after a write, must fail a testbench run that passes without it. The
-# patches come from scripts/gate_faults.py. Each fault runs the whole
-# testbench, about four minutes, so they run with --release.
-[[fault]]
-patch = "tests/faults/gate_bank_clock_gate.patch"
-fails = "bench"
-release = true
-# The testbench reads the history banks through the canceller, which does
-# not show the unknown read that a port left selected gives, so the bank
-# wrapper's own test must catch that one.
-[[fault]]
-patch = "tests/faults/gate_bank_write_last.patch"
-command = "make bank-check"
-says = "BANK FAIL"
-release = true
-[[fault]]
-patch = "tests/faults/gate_ec_step_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_ec_sum_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_ec_tree_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_eq_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_eq_dfe_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_eq_ffe_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_eq_line_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_frame_fifo_entry_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_framer_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_regs_counter_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_regs_latch_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_regs_read_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_regs_settings_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_regs_tap_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_timing_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_timing_loop_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_timing_partial_clock_gate.patch"
-fails = "bench"
-release = true
-[[fault]]
-patch = "tests/faults/gate_timing_sample_clock_gate.patch"
-fails = "bench"
-release = true
