@@ -57,9 +57,12 @@ export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/padding.tcl
 # to the latest band column within BCR_TAP_TOLERANCE, reads the
 # constraints again with the tree's latency and repairs timing, so the
 # stage's own repair is skipped. The divider lead is set on the estimate.
-# Routed, the registers come 0.02 to 0.16 ns later than estimated and the
-# divider about 0.03 ns later, so the skew comes out 0.04 to 0.07 ns over
-# the lead.
+# Routed, the latest registers come about 0.09 ns later than estimated and
+# the divider about 0.07 ns later. A longer lead brings clk_adc sooner but
+# widens the skew by as much, once the divider is the earliest sink, and
+# the delay ahead of the divider moves in steps of about 0.2 ns: a lead of
+# 0.40 ns gave clk_adc 3.77 ns and a skew of 0.57 ns at ss, against 3.96
+# and 0.35 ns here.
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
 export CTS_ARGS = -keep_tree
 export BCR_CLOCK_SKEW = 0.3
