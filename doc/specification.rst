@@ -197,13 +197,16 @@ Clock gates
 
 Registers that load on few cycles run on a clock gated by their own load
 condition. Each gate is a ``bcr_clock_gate``, which latches its enable
-while the clock is low and passes the next rising edge. The enable is the
-load condition of the registers behind the gate, computed in the cycle
-before the edge at which they load, and every register keeps its own load
-condition as well. A gate therefore passes every edge at which one of its
-registers loads, and a gate that stays open changes nothing. Registers
-with an asynchronous reset take it whatever their gate does. In ``shift``,
-``scan_en`` opens every gate.
+while the clock is low and passes the next rising edge. The enable holds
+the load conditions of the registers behind the gate, and for some gates
+a little more, computed in the cycle before the edge at which they load.
+Every register keeps its own load condition as well. A gate therefore
+passes every edge at which one of its registers loads, and a gate that
+stays open changes nothing. Registers with an asynchronous reset take it
+whatever their gate does. The step gate is open throughout a core reset,
+since ``phase_zero`` is set there, so the lanes' step registers, which have
+no reset, load in reset as before. In ``shift``, ``scan_en`` opens every
+gate.
 
 .. list-table::
    :header-rows: 1
@@ -261,10 +264,13 @@ with an asynchronous reset take it whatever their gate does. In ``shift``,
      - a latch command, or the copy at the end of phase 15
 
 A bank's write port keeps the chip select of its last clock edge. Its
-clock therefore passes the edge after each write too, so that the port is
-deselected again. With the clock stopped right after a write, the port
+clock therefore passes the edge after each write, and every edge in a
+reset, so that the port is deselected again. With the clock stopped
+right after a write, or before the first write after power-up, the port
 would still look selected, and the macro's model gives an unknown read
-whenever port 1 reads that address. The cycle count, the lanes, the
+whenever port 1 reads that address. The canceller never reads the word
+last written before its next write, but a reset can fall between them,
+and the bank wrapper's own test reads it so. The cycle count, the lanes, the
 replica, the ADC capture and the coefficient banks run on the free clock,
 since they load on most cycles.
 
@@ -1193,3 +1199,48 @@ Changes made after RTL freeze, each with its reason.
   only from 0.99 to 0.96 cycle, because the traffic pattern, the start point
   and the noise remain, and at +-200 ppm from 2.02 and 1.09 cycles to 1.12
   and 0.79 cycle (Trigger latency).
+* Power (release 1.3, a new layout of release 1.2's function in its die
+  and pins). On the workload sign-off gave release 1.2 107.3 mW and the
+  same RTL laid out anew 107.6 mW, of which 36 mW is the banks' estimate
+  and 27.9 mW the banks' own Liberty power, all of it clock edges at
+  1.53 mW for each of the 18 bank clock pins. Of the 5,303 registers, 3,384
+  change on one edge in 16 or fewer, for 11.5 mW, and the clock tree's
+  leaf buffers carry 5.9 mW (run record ``2026-12-21-power-breakdown``).
+  The changes and the savings expected from that breakdown:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - change
+       - expected saving
+     * - history banks' write clocks gated, open for a write and the edge
+         after (2 edges in 16)
+       - 4.0 mW
+     * - FIFO entries gated by a push (544 registers, 2.05 mW)
+       - 1.9 mW
+     * - register port: read data, settings, tap access, counters and latch
+         gated by their events (435, 1.63 mW)
+       - 1.5 mW
+     * - canceller: the lanes' step registers gated by cycle 0 (216,
+         0.88 mW), the adder tree by cycles 2 and 3 to 5 (347, 1.49 mW),
+         the first level's operands held at zero outside cycle 2
+       - 2.6 mW
+     * - timing recovery: sample line, coefficients and loop filter gated
+         apart from the unit's gate, which opens on 95% of edges (405,
+         about 1.5 mW)
+       - 1.3 mW
+     * - equalizer: interpolant line and both filters' taps gated apart
+         from the unit's gate, which opens on 74% of edges (448, 1.27 mW)
+       - 0.9 mW
+     * - leaf buffers behind closed gates, less the gates and their taps
+       - 1.5 mW
+
+  That is about 13.7 mW, to some 94 mW. Not taken: the lanes' sign
+  histories (768 registers, 3.3 mW), which shift on every edge, were tried
+  as slot buffers written through eight gates across the band, and the
+  tree behind those gates came 0.8 ns wide at ss (run record
+  ``2026-12-21-power-layout``). No unit idles between bursts, since the
+  canceller follows the forward data and timing recovery watches every
+  interpolant for a burst. The coefficient banks are read and written on
+  every edge. The tree's delay cells carry 0.05 mW, and all buffers that
+  repair added, hold buffers among them, 1.9 mW, so neither was changed.

@@ -18,8 +18,8 @@ module bcr_bank #(
 
   // WRITE CLOCK
   // A gated write port sees the clock for a write and for the cycle after
-  // it. The macro holds the chip select of its last clock edge, so that
-  // second edge is what deselects the port again.
+  // it, and throughout a reset. The macro holds the chip select of its last
+  // clock edge, so those edges are what deselect the port again.
   logic write_clock;
 
   if (GATE_WRITE_CLOCK) begin : g_gated
@@ -27,7 +27,7 @@ module bcr_bank #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
-        write_last <= 1'b0;
+        write_last <= 1'b1;
       else
         write_last <= write_enable;
     end

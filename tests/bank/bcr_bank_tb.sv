@@ -87,6 +87,31 @@ module bcr_bank_tb;
           join_none
       end
     end
+    // A reset that falls right after a write, and a read of that word
+    // before any other write.
+    @(negedge clk);
+    write_enable <= 1'b1;
+    write_address <= 8'd5;
+    write_data <= 32'hcafe0005;
+    read_enable <= 1'b0;
+    @(posedge clk);
+    expected[5] = 32'hcafe0005;
+    written[5] = 1'b1;
+    #2 rst_n = 1'b0;
+    @(negedge clk);
+    write_enable <= 1'b0;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      @(negedge clk);
+      read_enable <= 1'b1;
+      read_address <= 8'd5;
+      fork
+        check_read(4'd5);
+      join_none
+    end
+
     repeat (4) @(posedge clk);
     if (reads < 200)
       $fatal(1, "BANK FAIL: only %0d reads of written words were checked", reads);
