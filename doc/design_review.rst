@@ -20,7 +20,16 @@ reset through the acquisition, a core reset in mid-burst, a re-alignment
 during and after the acquisition, the held loop between bursts, far ends
 2,000 ppm off, a write of ``KI`` and ``TR_ENABLE`` low during the
 acquisition and the counter's width, bit for bit between the RTL and the
-model, and found no fault in the RTL against the model. The table names the
+model, and found no fault in the RTL against the model. The clock gates of
+release 1.3 were reviewed the same way, which gave S20 to S23. That review
+ran release 1.2's RTL beside the gated RTL on the same inputs and compared
+every output and about 150 registers at every edge, over the testbench's
+twelve runs and twelve random runs with random register traffic, random
+resets of either domain at any point and random back-pressure: nothing
+differed after the first reset. It also worked each gate's enable at ss and
+its latch's hold at ff on the routed database, scan shift through the
+gated registers, the crossings into the gates' enables, and gates that
+could never reopen, and found no fault in them. The table names the
 test or run that covers each finding, as it is named in the testbench or
 the flow.
 
@@ -337,3 +346,46 @@ the flow.
      - The change is carried as patches in ``eco/``, which make applies to
        a copy of the sources, and the frozen RTL equals release 1.1.
      - sign-off ``lock`` on both configurations
+   * - S20
+     - The history banks' write port kept its chip select from before a
+       reset that fell right after a write, and from power-up until the
+       first write, so the macro's model read that word as unknown until
+       the next write (address 5 in cycles 13 to 19 after a write in cycle
+       11 and a reset 2 ns into cycle 12). The edge after each write is
+       never needed in operation, since the canceller does not read the
+       last word written before its next write.
+     - low
+     - The write clock is open throughout a reset, so the port starts
+       deselected. The unknown reads fell in reset and zeroing and reached
+       nothing.
+     - ``make bank-check`` (reset right after a write, then reads of that
+       word), which fails on the RTL before the fix; gate fault
+       ``gate_bank_write_last``
+   * - S21
+     - On a routed trial of the gates the tree used up the margins:
+       ``clk_core`` skew 0.566 ns at ss, ``clk_adc`` insertion 3.774 ns.
+       The gates' taps hung on the root's and hub's nets and slowed every
+       band column by 0.24 ns.
+     - medium
+     - Gates whose registers come late take the port's own net, and their
+       groups are aimed 0.1 ns early. Skew and insertion are given by the
+       release run.
+     - ``make measure``; run record 2026-12-21-power-layout
+   * - S22
+     - In a two-state simulation with the resets low from time zero, the
+       registers behind a closed gate never see a reset edge: ``CTRL``
+       reads 0000 instead of 1111, ``MU`` 0 instead of 3, the burst
+       threshold 0 instead of 256. Release 1.2 already had this behind the
+       timing, equalizer and framer gates.
+     - low
+     - Silicon takes the reset as a level, and a four-state simulator sees
+       the edge from x. The integration notes (Resets) ask a two-state
+       simulation to assert each reset with a falling edge after time zero.
+     - the testbench's power-up sequence; ``make xcheck``
+   * - S23
+     - The specification said that a gate's enable is its registers' load
+       condition, where the step, tree, loop and tap gates' enables are
+       wider, and the step gate is open in reset.
+     - editorial
+     - Corrected in Clock gates.
+     - none

@@ -342,6 +342,15 @@ banks before it produces samples. The full rules, and what happens at the
 first access after each reset, are in the specification, section Resets,
 and the interface document, section First cycle after a reset.
 
+Many registers stand behind clock gates that are closed in reset
+(specification, section Clock gates). They take the reset as a level in
+silicon and in a four-state simulation, but a two-state simulation with a
+reset held low from time zero shows them no reset edge, and they keep
+their power-up values: the register map then reads ``CTRL`` as 0000 and
+the receiver stays off. A chip-level two-state simulation must therefore
+assert each reset with a falling edge after time zero, as the block's
+testbench does.
+
 Test
 ----
 
