@@ -73,3 +73,15 @@ from = ["u_regs.read_data"]
 to = ["u_regs.u_port.reg_rdata"]
 modes = ["func"]
 reason = "read data are held from the core's acknowledge until the next access, and clk_reg loads them only when the synchronized acknowledge rises"
+
+# POWER
+# Release 1.3 draws at most 96 mW on the workload, 10% below release 1.2's
+# 107.3 mW, and aims at 90 mW. The figure without the banks' estimate of
+# 36 mW is recorded beside it.
+[[goal]]
+figure = "power_mw"
+max = 96.0
+
+[[goal]]
+figure = "power_without_bank_estimate_mw"
+value = "power_mw - 36.0"
