@@ -13,17 +13,3 @@ bcr,setup_slack_ns,0
 bcr,synth_cells,28821
 bcr,timed_endpoints,29243
 bcr,wire_length_um,1.82691e+06
-bcr_eco1,bench_cycles_per_sample,16
-bcr_eco1,cell_area_um2,353604
-bcr_eco1,core_area_um2,4.21887e+06
-bcr_eco1,die_area_um2,4.30871e+06
-bcr_eco1,excepted_endpoints,6430
-bcr_eco1,exceptions,10
-bcr_eco1,hold_slack_ns,0.12602
-bcr_eco1,max_delays_ns,102.5
-bcr_eco1,period_ns,12.5
-bcr_eco1,power_mw,107.274
-bcr_eco1,setup_slack_ns,0
-bcr_eco1,synth_cells,27854
-bcr_eco1,timed_endpoints,29287
-bcr_eco1,wire_length_um,1.84002e+06
