@@ -706,12 +706,13 @@ Misses
 Release 1.2 testbench
 ---------------------
 
-Release 1.2 changes the testbench as well as the RTL, and both changes are
-kept as patches that make applies to a copy of the tree, so the frozen
-testbench still rebuilds release 1.1. The patched testbench reads its cases
-from the folder that the define ``CASE_DIR`` names (``tests/cases`` unless
-it is given). Everything that this section does not name is as above, and
-``test=latency_sweep`` is unchanged.
+Release 1.2 changed the testbench as well as the RTL. Both changes were
+kept as patches that make applied to a copy of the tree, so that the
+frozen testbench still rebuilt release 1.1, until release 1.3 folded them
+into the tree. The testbench reads its cases from the folder that the
+define ``CASE_DIR`` names (``tests/cases`` unless it is given). Everything
+that this section does not name is as above, and ``test=latency_sweep`` is
+unchanged.
 
 New checks
 ~~~~~~~~~~

@@ -326,12 +326,15 @@ proc buffer_level {loads fanout master level} {
   return $inputs
 }
 
+# Above the leaves a buffer drives at most four others. With six on a
+# buf_8, one net spread over 1.2 by 0.5 mm round the south banks, and its
+# far leaf's input slewed 1.59 ns at ss, over the limit of 1.5 ns.
 proc build_tree {root loads prefix} {
   set level 0
   set loads [buffer_level $loads 24 sky130_fd_sc_hd__buf_4 ${prefix}0]
   while {[llength $loads] > 1} {
     incr level
-    set loads [buffer_level $loads 6 sky130_fd_sc_hd__buf_8 $prefix$level]
+    set loads [buffer_level $loads 4 sky130_fd_sc_hd__buf_16 $prefix$level]
   }
   [lindex $loads 0] connect $root
   return [expr {$level + 1}]
