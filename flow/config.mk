@@ -58,15 +58,15 @@ export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/padding.tcl
 # constraints again with the tree's latency and repairs timing, so the
 # stage's own repair is skipped. The divider lead is set on the estimate.
 # Routed, the latest registers come about 0.09 ns later than estimated and
-# the divider about 0.07 ns later. A longer lead brings clk_adc sooner but
-# widens the skew by as much, once the divider is the earliest sink, and
-# the delay ahead of the divider moves in steps of about 0.2 ns: a lead of
-# 0.40 ns gave clk_adc 3.77 ns and a skew of 0.57 ns at ss, against 3.96
-# and 0.35 ns here.
+# the divider about 0.07 ns later. clk_adc follows the divider by 1.51 ns
+# at ss, and with the gates the latest registers came 2.76 to 2.91 ns
+# from one layout to the next, so a lead of 0.30 ns left clk_adc between
+# 3.96 and 4.00 ns against its limit of 4.0. The lead of 0.40 ns brings it
+# about 0.1 ns sooner and widens the skew by as much.
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
 export CTS_ARGS = -keep_tree
 export BCR_CLOCK_SKEW = 0.3
-export BCR_DIVIDER_LEAD = 0.30
+export BCR_DIVIDER_LEAD = 0.40
 export BCR_TAP_TOLERANCE = 0.03
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
