@@ -12,14 +12,23 @@ proc clock_arrival {pin} {
   return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
 }
 
-proc early_tap {name pins target {among_pins 0} {master sky130_fd_sc_hd__clkbuf_8}} {
+proc early_tap {name pins target {among_pins 0} {master sky130_fd_sc_hd__clkbuf_8} {from NULL}} {
   set block [ord::get_db_block]
   set tap_delay 0.45
   set net [[lindex $pins 0] getNet]
   set source $net
   set anchor [[lindex $pins 0] getInst]
   set inverted 0
-  while {1} {
+  # A tap may be given its source net, and then stands by that net's driver.
+  if {$from ne "NULL"} {
+    set source $from
+    foreach iterm [$from getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set anchor [$iterm getInst]
+      }
+    }
+  }
+  while {$from eq "NULL"} {
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -277,9 +286,14 @@ utl::info FLW 976 "clock target [format %.2f $target] ns, the latest band column
 # Registers behind a clock gate come later than the rest by the gate's own
 # delay, which the tree builder does not take out, so a late gate is fed
 # from further up the tree and its tap delayed to the target below. The
-# tap may stand by the root, up to 800 um from its gate, so it takes a
-# clkbuf_16. A clkbuf_8 there gave the gate a slew of 0.44 ns at ss once
-# routed, and the gated registers came 0.15 ns later than estimated.
+# taps hang on a trunk of their own beside the root, on the port's net.
+# On the root's and the hub's nets their load moved every band column
+# 0.15 to 0.23 ns later. A tap stands by the trunk, up to 1.5 mm from its
+# gate, so it takes a clkbuf_16. A clkbuf_8 there gave the gate a slew of
+# 0.44 ns at ss once routed, and the gated registers came 0.15 ns later
+# than estimated.
+set gate_trunk [[$block findInst clock_gate_trunk] findITerm X]
+set gate_trunk_net [$gate_trunk getNet]
 foreach gate $gates {
   set gated_mean [mean_arrival [clock_sinks [[$gate findITerm GCLK] getNet]]]
   if {$gated_mean - $target < $::env(BCR_TAP_TOLERANCE)} {
@@ -288,7 +302,7 @@ foreach gate $gates {
   set gate_clock [$gate findITerm CLK]
   set arrival [latest_arrival [list $gate_clock]]
   set name clock_tap_[string map {\\ {} . _ [ _ ] _} [regsub {\.u_gate$} [$gate getName] {}]]
-  set source [early_tap $name [list $gate_clock] [expr {$arrival - ($gated_mean - $target) - 0.1}] 0 sky130_fd_sc_hd__clkbuf_16]
+  set source [early_tap $name [list $gate_clock] [expr {$arrival - ($gated_mean - $target) - 0.1}] 0 sky130_fd_sc_hd__clkbuf_16 $gate_trunk_net]
   utl::info FLW 972 "[$gate getName] on $name from $source, its registers at [format %.2f $gated_mean] ns on average"
 }
 

@@ -105,6 +105,10 @@ set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set root [clock_buffer clock_root sky130_fd_sc_hd__clkbuf_16 $pin_x [expr {$core_uy - 12}] $clock_net]
 set hub [clock_buffer clock_hub sky130_fd_sc_hd__clkbuf_16 $pin_x $band_middle $root]
 
+# The clock gates' taps hang on a trunk of their own, beside the root, once
+# the tree stands (post-tree hook).
+clock_buffer clock_gate_trunk sky130_fd_sc_hd__clkbuf_16 [expr {$pin_x + 12}] [expr {$core_uy - 12}] $clock_net
+
 # TAPS
 # Each tap buffer stands at the middle of its sinks, in its channel for
 # the channel taps. The branch buffers stand 16 um apart in a column
