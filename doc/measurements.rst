@@ -27,6 +27,14 @@ measured.
    * - ``scripts/measure_ir.tcl``
      - worst static drop on each rail
      - 3% of the supply
+   * - ``scripts/check_pins.py``
+     - the hand-off LEF's outline and pins against release 1.2's, row by
+       row (``make pin-check``)
+     - equal
+   * - ``scripts/power_table.py``
+     - sign-off's power by unit and by kind, and the registers by how
+       often they load (``make power-table``)
+     - none, a reading
 
 Running
 -------
@@ -239,3 +247,21 @@ where the table says so, and are not kept.
    * - ``measure_load.tcl``
      - a small routed DEF in openroad, whose SPEF lost names when read back
      - stops with ``no parasitics on 293 driven nets``
+   * - ``power_table.py``
+     - sign-off's instance report cut after 1,000 rows
+     - ``power_table: 31732 placed cells have no power figure, such as
+       _24835_``
+   * - ``power_table.py``
+     - sign-off's activity file cut after 100 rows
+     - ``power_table: ... the annotation loop after the figures is
+       missing``
+   * - ``check_pins.py``
+     - release 1.2's LEF with ``clk_core`` moved by 0.92 um
+     - ``FAIL row 13: expected ... 1309.32 ..., found ... 1310.24 ...``
+       and ``pins: 1 rows differ``
+   * - ``tests/bank/bcr_bank_tb.sv``
+     - the write clock's gate without the edge after a write
+     - ``BANK FAIL: 39 of 455 reads differ``
+   * - ``tests/bank/bcr_bank_tb.sv``
+     - the write clock closed in reset (the RTL before review finding S20)
+     - ``BANK FAIL: 8 of 463 reads differ``
