@@ -59,14 +59,14 @@ export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/padding.tcl
 # stage's own repair is skipped. The divider lead is set on the estimate.
 # Routed, the latest registers come about 0.09 ns later than estimated and
 # the divider about 0.07 ns later. clk_adc follows the divider by 1.51 ns
-# at ss, and with the gates the latest registers came 2.76 to 2.91 ns
-# from one layout to the next, so a lead of 0.30 ns left clk_adc between
-# 3.96 and 4.00 ns against its limit of 4.0. The lead of 0.40 ns brings it
-# about 0.1 ns sooner and widens the skew by as much.
+# at ss. The gated groups route about 0.2 ns later than estimated, which
+# lengthens the routed lead by as much, so the lead stays 0.30 ns: with
+# 0.40 ns the divider became the earliest sink and the skew reached
+# 0.74 ns at ss.
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
 export CTS_ARGS = -keep_tree
 export BCR_CLOCK_SKEW = 0.3
-export BCR_DIVIDER_LEAD = 0.40
+export BCR_DIVIDER_LEAD = 0.30
 export BCR_TAP_TOLERANCE = 0.03
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl

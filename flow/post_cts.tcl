@@ -302,7 +302,7 @@ foreach gate $gates {
   set gate_clock [$gate findITerm CLK]
   set arrival [latest_arrival [list $gate_clock]]
   set name clock_tap_[string map {\\ {} . _ [ _ ] _} [regsub {\.u_gate$} [$gate getName] {}]]
-  set source [early_tap $name [list $gate_clock] [expr {$arrival - ($gated_mean - $target) - 0.1}] 0 sky130_fd_sc_hd__clkbuf_16 $gate_trunk_net]
+  set source [early_tap $name [list $gate_clock] [expr {$arrival - ($gated_mean - $target) - 0.2}] 0 sky130_fd_sc_hd__clkbuf_16 $gate_trunk_net]
   utl::info FLW 972 "[$gate getName] on $name from $source, its registers at [format %.2f $gated_mean] ns on average"
 }
 
@@ -427,13 +427,15 @@ for {set round 0} {$round < 2} {incr round} {
     # A channel group of a few registers spread over hundreds of microns
     # routes up to 0.25 ns later than placement estimates it (thin leaf
     # drivers on long met1 and met2 wires), so it is aimed that much early.
-    # A gate's group routes 0.1 to 0.2 ns later than estimated, since the
-    # gate drives its tree's long first net, so it is aimed 0.1 ns early.
+    # A gate's group routed 0.02 to 0.43 ns later than estimated, 0.19 ns
+    # on the mean, since its tap drives up to 1.6 mm of wire from the gate
+    # trunk and the gate's delay follows the slew at its clock pin, so it
+    # is aimed 0.2 ns early.
     set aim $target
     if {[llength $pins] < 50} {
       set aim [expr {$target - 0.15}]
     } elseif {[string match *clock_gate $name]} {
-      set aim [expr {$target - 0.1}]
+      set aim [expr {$target - 0.2}]
     }
     set before [mean_arrival $pins]
     lassign [delay_tap $tap $pins $aim] added after
