@@ -1104,3 +1104,40 @@ alone:
            note: the runs took 66 s in all; over 40 s makes gatesim and mutants slow
 
 Coverage, mutants and gate simulation were not run on release 1.2.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's function and its testbench, and adds the
+clock gates of the specification's section Clock gates. The testbench and
+the cases in the tree are those of release 1.2. Every run passes but
+``test=latency_sweep``, which fails as it did in release 1.2. The gates
+are checked as follows.
+
+* Gates that never open. ``make gate-faults`` plants, in a copy of the
+  project, each gate with its enable tied low, and the history banks'
+  write gate without the edge after a write (``scripts/gate_faults.py``
+  writes the patches into ``tests/faults``). Each must turn a passing item
+  into a failing one. The testbench catches all 19 gates that never open.
+  It does not catch the missing edge after a write, because the canceller
+  never reads the word last written before its next write, so that fault
+  changes no output of the block; the bank wrapper's own test
+  (``make bank-check``) catches it.
+* Gates that never close. A gate held open gives its registers the free
+  clock, and every register keeps its own load condition, so the design
+  is then release 1.2's. The equivalence run below shows this for all
+  gates at once, with each gate read as an enable.
+* Equivalence with release 1.2. eqcheck compares release 1.2's RTL
+  (``fbe85d0``) with release 1.3's synthesized netlist, registers paired
+  by their behaviour and clock gates read as their function. The history
+  banks' write clocks differ by design, so a copy of the netlist with the
+  three banks' ``clk0`` on ``clk_core`` is compared.
+* Bank wrapper. ``make bank-check`` writes a bank through the gated write
+  port as the history banks are written, resets it right after a write,
+  and reads back every written word in four states. Before review finding
+  S20 it failed on the reads after that reset.
+* Scan. ``make scan-sim`` flushes all eight chains, every flop among them,
+  through the gates, which ``scan_en`` opens.
+* Side by side. The review of the gates ran release 1.2's RTL beside the
+  gated RTL on the testbench's runs and on random traffic and resets, and
+  found no difference after the first reset (design review, S20 to S23).
