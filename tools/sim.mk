@@ -78,3 +78,20 @@ bank-check:
 	if [ $$status -ne 0 ] || ! grep -q 'BANK PASS' $(BANK_CHECK_DIR)/bank.log; then \
 	  echo "bank-check: FAIL, see $(BANK_CHECK_DIR)/bank.log"; exit 1; \
 	fi
+
+# REGISTER MAP LATCH
+# The register map alone, with the latch command given at many phases and
+# every copy read back, in four states. It passes only with exit 0 and
+# REGS PASS.
+REGS_CHECK_FILES = rtl/bcr_sync.sv rtl/bcr_clock_gate.sv rtl/bcr_reg_port.sv rtl/bcr_regs.sv tests/regs/bcr_regs_latch_tb.sv
+
+.PHONY: regs-check
+regs-check:
+	@mkdir -p $(BANK_CHECK_DIR)
+	@$(POPPY) sim --timescale 1ns/1ps --threads 2 --seed $(SIM_SEED) -DFUNCTIONAL -DUNIT_DELAY= $(REGS_CHECK_FILES) \
+	  $(SIM_LIBRARIES) --top bcr_regs_latch_tb > $(BANK_CHECK_DIR)/regs.log 2>&1; \
+	status=$$?; \
+	grep -E 'REGS (PASS|FAIL|MISMATCH)' $(BANK_CHECK_DIR)/regs.log | tail -n 3; \
+	if [ $$status -ne 0 ] || ! grep -q 'REGS PASS' $(BANK_CHECK_DIR)/regs.log; then \
+	  echo "regs-check: FAIL, see $(BANK_CHECK_DIR)/regs.log"; exit 1; \
+	fi
