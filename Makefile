@@ -62,6 +62,7 @@ check:
 	$(MAKE) bench
 	$(MAKE) xcheck
 	$(MAKE) bank-check
+	$(MAKE) regs-check
 	$(MAKE) synth
 	$(MAKE) eqcheck
 	$(MAKE) mutant-proof
@@ -85,6 +86,7 @@ own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory bank-check || status=1; \
+	$(MAKE) --no-print-directory regs-check || status=1; \
 	$(MAKE) --no-print-directory eqcheck-flow EQ_ODB=$(FINAL_ODB_PATH) EQ_FLOW_DIR=build/bcr/eqcheck_final || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB_PATH) || status=1; \
 	$(MAKE) --no-print-directory mutant-proof || status=1; \

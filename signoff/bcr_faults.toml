@@ -70,3 +70,12 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/gate_timing_sample_clock_gate.patch"
 fails = "bench"
+
+# SURVIVORS
+# The latch copy's condition stuck at 1 survived sign-off's mutant draw on
+# a copy without test=latency_sweep, since the testbench takes its ratio of
+# two copies far apart. The register map's own test catches it.
+[[fault]]
+patch = "tests/faults/regs_latch_condition.patch"
+command = "make regs-check"
+says = "REGS FAIL"
