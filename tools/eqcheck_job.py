@@ -41,7 +41,7 @@ def main():
     parser.add_argument("--netlist-source", type=Path, help="netlist copied to --netlist")
     parser.add_argument("--remove-port", action="append", default=[],
                         help="output taken off the copy, as off the reference")
-    parser.add_argument("--stages", required=True, help="stages folder of the synthesis run, as hints")
+    parser.add_argument("--stages", help="stages folder of the synthesis run, as hints")
     parser.add_argument("--findings", required=True, type=Path, help="findings file of the reference")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--clock", action="append", required=True)
@@ -86,8 +86,9 @@ def main():
         lines.append("control_rule: off")
     if held:
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in held.items()) + "}")
+    if args.stages:
+        lines.append(f"hints: {quoted([args.stages])}")
     lines += [
-        f"hints: {quoted([args.stages])}",
         f"budget_wall_s: {args.wall}",
         f"threads: {args.threads}",
         "report_json: 'report.json'",

@@ -93,3 +93,28 @@ eqcheck-flow: $(EQ_ODB)
 	  --clock clk_core --clock clk_reg $(addprefix --hold ,$(EQ_FLOW_HOLD)) \
 	  --wall $(EQ_WALL_S) --threads $(SYNTH_THREADS) -o $(EQ_FLOW_DIR)/job.yaml
 	$(call eq_prove,$(EQ_FLOW_DIR))
+
+# AGAINST AN EARLIER RELEASE
+# The synthesized netlist against the RTL of an earlier release (EQ_RELEASE,
+# a commit), with registers paired by their behaviour and each clock gate
+# read as its function. The history banks' write clocks are gated by
+# design, so a copy of the netlist with those pins on clk_core is proved.
+# It runs for up to an hour and is not part of make check.
+EQ_RELEASE ?= fbe85d0
+EQ_RELEASE_DIR ?= $(SYNTH_DIR)/eqcheck_release
+EQ_RELEASE_WALL_S ?= 3600
+
+.PHONY: eqcheck-release
+eqcheck-release: $(SYNTH_NETLIST)
+	rm -rf $(EQ_RELEASE_DIR)
+	mkdir -p $(EQ_RELEASE_DIR)/in $(EQ_RELEASE_DIR)/release
+	git archive $(EQ_RELEASE) rtl design.json | tar -x -C $(EQ_RELEASE_DIR)/release
+	cd $(EQ_RELEASE_DIR)/release && gatesyn ref --top bcr $(EQ_LIBS) --threads $(SYNTH_THREADS) \
+	  -o ../in/ref.v --findings ../in/ref.found \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  > ../ref.log 2>&1 || (tail -20 ../ref.log; exit 1)
+	python3 scripts/bypass_bank_clocks.py $(SYNTH_NETLIST) $(EQ_RELEASE_DIR)/in/netlist.v
+	python3 tools/eqcheck_job.py --top bcr --reference in/ref.v --netlist in/netlist.v \
+	  --findings $(EQ_RELEASE_DIR)/in/ref.found $(EQ_LIBS) --clock clk_core --clock clk_reg --hold scan_en=0 \
+	  --wall $(EQ_RELEASE_WALL_S) --threads $(SYNTH_THREADS) -o $(EQ_RELEASE_DIR)/job.yaml
+	$(call eq_prove,$(EQ_RELEASE_DIR))
