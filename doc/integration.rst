@@ -6,14 +6,31 @@ top level. These notes give what the chip team needs to place, connect,
 time and test it. Ports, timing budgets and the register map are in the
 interface document, section Ports.
 
-Release 1.2 is a functional ECO on the routed release 1.1, and its views
-are those of the ECO's database. Figures that a layout run measures come
-from the release run of release 1.2 (run record 2026-12-20-release-1-2,
-``make signoff`` on a clean checkout of ``96f2908``): the clock figures and
-the scan chain lengths.
-The IR drop comes from the same database, measured with the activity of
-run record ``2026-12-20-ir-trace``. The other figures are set by the floorplan, grid and
-pin scripts and hold for every layout of this outline.
+Release 1.3 is release 1.2's function in a new layout, with clock gates
+for power, in release 1.2's die and pins. Figures that a layout run
+measures come from the release run of release 1.3 (run record
+``2026-12-21-release-1-3``): the clock figures, the IR drop and the scan
+chain lengths. The other figures are set by the floorplan, grid and pin
+scripts and hold for every layout of this outline.
+
+What changes for the chip from release 1.2:
+
+* Power. On the testbench's workload the block draws 93.1 mW by
+  sign-off's figure, 57.1 mW without the banks' estimate, against 107.3
+  and 71.3 mW (specification, section Changes).
+* Pins. The outline and all 188 pins equal release 1.2's LEF in name,
+  layer, shape and order (``make pin-check``), and the supplies are
+  unchanged.
+* Timing arcs. The new layout moves every port arc, while each still
+  meets the port budgets of the interface document. At ss the largest
+  changes are ``trig_fsync``'s clock-to-output, 4.39 to 5.49 ns, and the
+  register port's setup checks against ``clk_reg``, up to 1.07 ns longer
+  (``reg_wdata[2]`` 0.64 to 1.71 ns); other arcs moved by -0.98 to
+  +0.59 ns. The chip must time the block with the new views
+  (``scripts/compare_arcs.py`` compares two views arc by arc).
+* Clocks. ``clk_core`` arrives 0.15 ns later at ss, and ``clk_adc`` at its
+  pin 0.05 ns later (Clocks).
+* Reset in two-state simulation (Resets).
 
 Views
 -----
@@ -176,18 +193,16 @@ keep every block pin within the rest.
      - block's own drop at tt
      - left for the chip's grid
    * - ``VDD``
-     - 0.41% (7.4 mV)
+     - 0.44% (7.9 mV)
      - 3% less the block's drop
    * - ``VSS``
-     - 0.39% (7.1 mV)
+     - 0.42% (7.5 mV)
      - 3% less the block's drop
 
 The drop is computed with every net switching 0.1 times per ``clk_core``
 period and with the banks' power raised by 4 mW for each coefficient bank
-and 2 mW for each history bank. Both are estimates (see Estimates). The
-worst pins are at the banks of the middle columns, a coefficient bank of
-the north row on ``VDD`` and the history bank H1 on ``VSS``. Sign-off's
-check on the workload gave 0.32% and 0.31%.
+and 2 mW for each history bank. Both are estimates (see Estimates).
+Sign-off's check on the workload gave 0.31%.
 
 Clocks
 ------
@@ -222,30 +237,30 @@ the view has that arc.
      - tt
      - ff
    * - ``clk_core`` insertion, pin to the latest sink
-     - 2.506 ns
-     - 1.396 ns
-     - 0.948 ns
+     - 2.705 ns
+     - 1.468 ns
+     - 0.999 ns
    * - ``clk_core`` skew
-     - 0.386 ns
-     - 0.217 ns
-     - 0.158 ns
+     - 0.510 ns
+     - 0.241 ns
+     - 0.170 ns
    * - ``clk_reg`` insertion
-     - 0.829 ns
-     - 0.463 ns
-     - 0.316 ns
+     - 0.834 ns
+     - 0.469 ns
+     - 0.319 ns
    * - ``clk_reg`` skew
-     - 0.026 ns
-     - 0.007 ns
-     - 0.005 ns
+     - 0.018 ns
+     - 0.017 ns
+     - 0.014 ns
    * - ``clk_adc`` insertion, ``clk_core`` pin to the latest
        ``clk_adc`` sink
-     - 3.638 ns
-     - 1.978 ns
-     - 1.313 ns
+     - 3.717 ns
+     - 2.033 ns
+     - 1.356 ns
    * - ``clk_adc`` pin behind the ``clk_core`` pin
-     - 3.597 ns rise, 3.897 ns fall
-     - 1.954 ns rise, 2.087 ns fall
-     - 1.296 ns rise, 1.352 ns fall
+     - 3.644 ns rise, 3.943 ns fall
+     - 1.990 ns rise, 2.121 ns fall
+     - 1.327 ns rise, 1.381 ns fall
 
 The limits are 0.6 ns of skew on ``clk_core`` and ``clk_reg`` and 3.5 ns
 and 4.0 ns of insertion on ``clk_core`` and ``clk_adc`` at every corner.
@@ -366,7 +381,7 @@ synchronizers and drives ``clk_adc`` from ``clk_core``.
      - 8, from ``scan_in[n]`` to ``scan_out[n]``, stitched by location,
        each from one eighth of the width
    * - flops a chain
-     - 661 or 662, balanced to within one flop
+     - 663 or 664, balanced to within one flop, every flop of the block
    * - lock-up latches
      - ``sky130_fd_sc_hd__dlxtn`` at every hop between the ``clk_core``,
        ``clk_adc`` and ``clk_reg`` trees, 9 in
@@ -380,9 +395,9 @@ synchronizers and drives ``clk_adc`` from ``clk_core``.
    * - ``scan_out`` in ``func``
      - 0, since each bit is the chain's last flop ANDed with ``scan_en``
 
-The ECO's 11 flops of the timing loop's acquisition count are not in any
-chain, so scan test does not reach them. They are cleared by the core
-reset, and the chains keep the lengths of release 1.1.
+Every flop is in a chain, the timing loop's acquisition count among
+them, which release 1.2's ECO had left out. The clock gates'
+``SCE`` pins are on ``scan_en``, so every gate is open in ``shift``.
 
 ``scan_chains.tsv`` lists every chain cell in shift order with its clock
 domain. A lock-up latch shares its position with the flop after it and

@@ -412,6 +412,21 @@ enabled (``CTRL.EC_ADAPT``)::
 so a zero reference sample leaves its tap unchanged. With adaptation off,
 ``w_k(p + 1) = w_k(p)``.
 
+Stability of the update. The sign-data update converges only while the
+reference's matrix E[sgn(x) x^T] has no eigenvalue with a negative real
+part, and that is not assured when the forward stream repeats. In the
+model, a stream that repeats every 4,096 words, as every case's forward
+data do, leaves such eigenvalues on every seed tried. The residual echo
+then grows by abs(Re(lambda)) / (4096 * 2^MU) a pass until the taps
+saturate, and passes the echo level between 21,000 and 239,000 passes
+after the core reset, depending on the seed (run record
+``2026-12-21-canceller-divergence``). Noise, the offset removal, bursts and
+the rounding of the update do not change this, and a larger ``MU`` only
+delays it. Streams that repeat no more often than every 65,536 words
+converged. Clearing ``CTRL.EC_ADAPT`` once the canceller has converged
+holds the taps, and so the residual echo, for as long as the echo does not
+change.
+
 Lanes and banks
 ~~~~~~~~~~~~~~~
 
@@ -752,6 +767,19 @@ time-shared multiplier. ``bit_valid`` is asserted exactly 16 cycles after
 the ``interp_valid`` of its on-time interpolant, whatever the data.
 Adaptation runs only in a burst. A decision of +1 is bit value 1, and every
 decision is passed to the framer, in a burst or not.
+
+Both updates round the scaled error toward minus infinity, as ``>>>``
+does. An error smaller than the step therefore moves every tap by one LSB
+when it is negative and leaves it when it is positive. On the workload's
+line, where the slicer error is about 100 rms, this nearly cancels, and
+the taps lie within 36 LSB (FFE) and 1.7 LSB (DFE) of LMS without
+rounding. Behind the reference front end without echo the error is about
+10 rms and the update is one-sided. In the model two errors in three are
+then negative, the slicer input sits 4 LSB low, the FFE taps lie up to
+393 LSB from LMS without rounding, and the slicer error is 10.7 rms
+against 8.7, with no wrong decision and no trigger moved. Rounding toward
+zero would be worse, because its dead zone of one step keeps the DFE at
+zero at the default steps (run record ``2026-12-21-equalizer-shift``).
 
 Burst framer (``bcr_framer``)
 -----------------------------
@@ -1235,7 +1263,8 @@ Changes made after RTL freeze, each with its reason.
      * - leaf buffers behind closed gates, less the gates and their taps
        - 1.5 mW
 
-  That is about 13.7 mW, to some 94 mW. Not taken: the lanes' sign
+  That is about 13.7 mW, to some 94 mW. Release 1.3 gave 93.1 mW, 14.5 mW
+  under the baseline (run record ``2026-12-21-release-1-3``). Not taken: the lanes' sign
   histories (768 registers, 3.3 mW), which shift on every edge, were tried
   as slot buffers written through eight gates across the band, and the
   tree behind those gates came 0.8 ns wide at ss (run record

@@ -39,16 +39,36 @@ gave the same final DEF (sha256 ``b8da9f17...``).
      - 0.810 / 3.214 / 3.930 ns
      - -0.029 ns (scan input of ``u_adc.accumulator[20]``)
      - no
-   * - gates on the port's net, gated groups aimed early
-     - see below
+   * - gates on the port's net, gated groups aimed 0.1 ns early
+     - not run
      - 0.350 / 2.757 / 3.956 ns
      -
-     - yes
+     - in part
    * - the same with a divider lead of 0.40 ns
      - not run
      - 0.566 / 2.819 / 3.774 ns
      -
      - no
+   * - banks deselected in reset (RTL), scan-enable tree
+     - not run
+     - 0.424 / 2.910 / 4.000 ns
+     - slew 1.59 ns, then met
+     - no, ``clk_adc``
+   * - the same with a divider lead of 0.40 ns
+     - not run
+     - 0.432 / 2.900 / 3.995 ns
+     -
+     - no, ``clk_adc``
+   * - gates' taps on a trunk of their own, aimed 0.1 ns early, lead 0.40
+     - not run
+     - 0.738 / 2.941 / 3.718 ns
+     -
+     - no, skew
+   * - gated groups aimed 0.2 ns early, lead 0.30 (release 1.3)
+     - 93.09 mW
+     - 0.510 / 2.705 / 3.717 ns
+     - +0.417, +0.093 ns
+     - yes
 
 First layout
 ------------
@@ -85,15 +105,35 @@ Tried and taken back
 Kept
 ----
 
-Two changes in the tree scripts: a gate whose group is still late with a
-tap on the root's net takes the clock port's own net instead, beside the
-root, and every gate's group is aimed 0.1 ns early, since gated groups
-routed 0.1 to 0.2 ns later than estimated. The latest group came to
-2.757 ns and the skew to 0.350 ns. ``clk_adc`` follows the latest register
-by the divider's lead and its own path of 1.51 ns, so it came to 3.956 ns,
-inside the limit of 4.0 ns and over the aim of 3.8 ns. Both aims can't be
-met with this latest group: ``clk_adc`` at 3.8 ns needs the divider at
-2.29 ns, and the skew then comes to 0.47 ns at least.
+The release's tree scripts differ from release 1.2's in five ways, each
+from a figure above:
+
+* Taps are named after the whole gate name, without brackets, since the
+  parasitics file could not be read with them.
+* The gates' taps hang on a trunk of their own, a ``clkbuf_16`` beside the
+  root on the clock port's net. On the root's and the hub's nets their
+  load moved every band column 0.15 to 0.23 ns later, and the latest band
+  column then set the latest register and ``clk_adc``. With the trunk the
+  target stayed at 2.59 ns.
+* The gated groups are aimed 0.2 ns early, the mean of their routed
+  lateness against the estimate (0.02 to 0.43 ns), since each tap drives
+  up to 1.6 mm of wire from the trunk and a gate's delay follows the slew
+  at its clock pin. A gate whose registers the root's output can't reach
+  early enough may also take the port's own net.
+* The divider's lead stays 0.30 ns. The gated groups' routed lateness
+  lengthens the routed lead by about 0.2 ns, and with 0.40 ns the divider
+  became the earliest sink (skew 0.738 ns).
+* Above its leaves the scan-enable tree takes ``buf_16`` cells with at
+  most four loads, after a ``buf_8`` with six, spread round the south
+  banks, slewed 1.59 ns at a leaf's input against sign-off's limit of
+  1.5 ns.
+
+The release's layout: the latest register at 2.705 ns at ss, the divider
+at 2.195 ns as the earliest sink, skew 0.510 ns (the aim of 0.45 ns
+missed, because the divider's delay comes in steps of about 0.2 ns and
+landed 0.11 ns early) and ``clk_adc`` 3.717 ns (the aim of 3.8 ns met).
+The same sources and scripts gave the same final DEF in the working build
+and in the release run (sha256 ``e9e9d7a8...``).
 
 What was not run
 ----------------

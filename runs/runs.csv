@@ -32,3 +32,11 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-20-latency-acquisition,2026-12-20,46cba14,model study: integrator acquisition at shift 0 for 1536 interpolants with a restart after 512 (0 ppm range 0.99 -> 0.96 cycle; -200 ppm 2.02 -> 1.12; +200 ppm 1.09 -> 0.79),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 2026-12-20-eco1,2026-12-20,96f2908,functional ECO of release 1.2 on release 1.1 to GDS and whole sign-off (SIGNOFF OPEN: 26 passed; bench open for test=latency_sweep),0.000,0,0.126,0,0,353604,27854
 2026-12-20-release-1-2,2026-12-20,96f2908,make signoff clean checkout of both configurations (bcr: SIGNOFF OPEN as release 1.1; bcr_eco1: SIGNOFF OPEN 27 passed; bench open for test=latency_sweep),0.000,0,0.126,0,0,353604,27854
+2026-12-21-equalizer-shift,2026-12-21,2985020,model study: the LMS updates' arithmetic-shift rounding on the workload and front-end lines (taps within 36/1.7 LSB of unrounded LMS on the workload; FFE up to 393 LSB and slicer error 10.7 against 8.7 rms behind the front end; no wrong decision),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+2026-12-21-canceller-divergence,2026-12-21,58d3ea6,model study: the sign-data canceller diverges on forward data repeating every 4096 words (11 of 11 seeds grow; no MU prevents it; EC_ADAPT cleared after convergence holds it),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+2026-12-21-baseline,2026-12-21,fbe85d0,release 1.2 folded and laid out anew with release 1.2's flow; whole sign-off (SIGNOFF FAIL on the record check only; bench open for test=latency_sweep); power 107.62 mW,0.000,0,0.132,0,0,352104,27854
+2026-12-21-power-layout,2026-12-21,089200a,clock gates: first layout 92.84 mW with skew 0.551 ns at ss,0.000,0,0.132,0,0,n/a,27784
+2026-12-21-power-layout,2026-12-21,089200a,target raised to the latest gated group (skew 1.013 ns; clk_adc 4.377 ns): taken back,-0.366,n/a,n/a,0,n/a,n/a,27784
+2026-12-21-power-layout,2026-12-21,089200a,lanes' sign histories as gated slot buffers: 90.88 mW but skew 0.810 ns and setup -0.029 ns on a scan path: taken back,-0.029,n/a,0.127,0,n/a,n/a,n/a
+2026-12-21-power-layout,2026-12-21,5b1533d,gate taps may take the port's net; gated groups aimed early (skew 0.350 ns; clk_adc 3.956 ns),0.000,0,n/a,0,n/a,n/a,27784
+2026-12-21-power-layout,2026-12-21,2a0b1bb,gate trunk on the port's net; gated groups aimed 0.2 ns early; scan-enable tree of buf_16; working sign-off with --record (SIGNOFF OPEN 25 passed; power 93.09 mW; skew 0.510 ns; clk_adc 3.717 ns),0.000,0,0.092,0,0,357960,27891
