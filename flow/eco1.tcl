@@ -252,6 +252,7 @@ proc sweepable {inst} {
 
 # The list holds names, since a net may go before its turn comes.
 set swept 0
+set swept_names {}
 set worklist [lmap net $lost_loads {$net getName}]
 while {[llength $worklist]} {
   set net [$block findNet [lindex $worklist end]]
@@ -275,6 +276,7 @@ while {[llength $worklist]} {
     }
   }
   set outputs [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
+  lappend swept_names [$driver getName]
   odb::dbInst_destroy $driver
   foreach output $outputs {
     if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
@@ -284,6 +286,12 @@ while {[llength $worklist]} {
   incr swept
 }
 utl::info FLW 1011 "$swept gates swept"
+
+# The swept cells by name, for the frozen table of the ECO's sign-off
+# configuration.
+set swept_file [open $::env(ECO1_SWEPT) w]
+puts $swept_file [join [lsort $swept_names] "\n"]
+close $swept_file
 
 # Every net that is read must still be driven.
 foreach net [$block getNets] {

@@ -90,7 +90,8 @@ $(ECO1_FINAL_ODB) $(ECO1_FINAL_DEF) $(ECO1_FINAL_GDS) &: $(STAMPS)/eco1_stage.sh
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO1_FLOW_RESULTS)/6_0_release.sdc
 	$(FLOW_MAKE) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=7_eco1 \
 	  ECO1_INPUT=6_0_release.odb ECO1_INPUT_SDC=6_0_release.sdc ECO1_EDITS=$(CURDIR)/$(ECO1_EDITS) \
-	  ECO1_SDC=$(FLOW_SDC) ECO1_FLOW_DIR=$(CURDIR)/flow ECO1_OUTPUT=$(ECO1_FLOW_RESULTS)/6_1_fill.odb
+	  ECO1_SDC=$(FLOW_SDC) ECO1_FLOW_DIR=$(CURDIR)/flow ECO1_OUTPUT=$(ECO1_FLOW_RESULTS)/6_1_fill.odb \
+	  ECO1_SWEPT=$(CURDIR)/$(ECO1_DIR)/swept.txt
 	grep -q "^eco1 done" $(ECO1_FLOW_LOGS)/7_eco1.log
 	cp $(ECO1_FLOW_RESULTS)/6_0_release.sdc $(ECO1_FLOW_RESULTS)/6_1_fill.sdc
 	$(FLOW_MAKE) FLOW_VARIANT=eco1 do-6_report do-gds

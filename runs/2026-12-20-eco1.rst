@@ -150,3 +150,16 @@ Not checked
 * The figures of the own checks (skew, insertion) above were taken on the
   first ECO database, before the names were fixed. The release run
   measured the same on the final one (run record 2026-12-20-release-1-2).
+
+Frozen exceptions
+-----------------
+
+The configuration excepted the swept gates from the frozen placement by
+the pattern ``_*_``, which every synthesized gate of release 1.1 matches
+(22,420 of them), so the frozen check would have let any of them go or
+move. It counted 441 changes against the start DEF, all removals, and
+the stage's log gives the same 441 as its swept gates and no moved or
+resized cell, so nothing outside the sweep changed. A later ECO names the
+swept cells themselves: the stage now writes them to
+``build/eco1/swept.txt``, for the ECO's configuration to list (this
+section was added with release 1.3).
