@@ -155,8 +155,8 @@ Frozen exceptions
 -----------------
 
 The configuration excepted the swept gates from the frozen placement by
-the pattern ``_*_``, which every synthesized gate of release 1.1 matches
-(22,420 of them), so the frozen check would have let any of them go or
+the pattern ``_*_``, which every synthesized gate of release 1.1 matches,
+so the frozen check would have let any of them go or
 move. It counted 441 changes against the start DEF, all removals, and
 the stage's log gives the same 441 as its swept gates and no moved or
 resized cell, so nothing outside the sweep changed. A later ECO names the
