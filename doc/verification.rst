@@ -1141,3 +1141,35 @@ are checked as follows.
 * Side by side. The review of the gates ran release 1.2's RTL beside the
   gated RTL on the testbench's runs and on random traffic and resets, and
   found no difference after the first reset (design review, S20 to S23).
+
+Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make gate-faults`` at ``cba2acd``
+     - ``PASS  faults  20 of 20 items passed, 1558 s``: each of the 19
+       gates that never open failed ``test=workload`` (among others), and
+       the missing edge after a write failed ``make bank-check``
+   * - the latch copy's condition stuck at 1, added after that run
+     - ``make regs-check`` fails with ``REGS FAIL: 6 of 12 latch copies
+       wrong``; not yet run through ``make gate-faults``
+   * - eqcheck against release 1.2's RTL, 3,600 s on six threads
+     - ``INCONCLUSIVE``: no difference, and one compare point, the data of
+       ``u_timing.early_c1[15]``, not decided. Its RTL is release 1.2's,
+       behind a new gate, and the proof of the synthesized netlist against
+       release 1.3's own RTL is ``EQUIVALENT``
+   * - sign-off's coverage and mutants on a copy without
+       ``test=latency_sweep``
+     - lines 97.9%, branches 95.5%; mutants 30 of 30, and 18 of 20 in
+       control logic
+
+The two surviving control mutants are the framer's byte count never
+reset, which ``make mutant-proof`` shows changes no output, and the latch
+copy's condition stuck at 1. The testbench takes its ratio from two copies
+far apart, which a copy taken at the command rather than at the end of
+phase 15 still gives, so ``make regs-check`` gives the latch command at
+many phases and requires every copy of the cycle count to leave one
+remainder by 16.
