@@ -1151,7 +1151,8 @@ Results:
      - result
    * - ``make gate-faults`` at ``cba2acd``
      - ``PASS  faults  20 of 20 items passed, 1558 s``: each of the 19
-       gates that never open failed ``test=workload`` (among others), and
+       gates that never open was caught by a run, 18 first by
+       ``test=workload`` and the settings gate by ``test=reset_core``, and
        the missing edge after a write failed ``make bank-check``
    * - the latch copy's condition stuck at 1, added after that run
      - ``make regs-check`` fails with ``REGS FAIL: 6 of 12 latch copies
