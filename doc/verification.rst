@@ -1157,11 +1157,16 @@ Results:
    * - the latch copy's condition stuck at 1, added after that run
      - ``make regs-check`` fails with ``REGS FAIL: 6 of 12 latch copies
        wrong``; not yet run through ``make gate-faults``
-   * - eqcheck against release 1.2's RTL, 3,600 s on six threads
+   * - eqcheck against release 1.2's RTL, 3,600 s on six threads (the
+       job that ``make eqcheck-release`` writes)
      - ``INCONCLUSIVE``: no difference, and one compare point, the data of
        ``u_timing.early_c1[15]``, not decided. Its RTL is release 1.2's,
        behind a new gate, and the proof of the synthesized netlist against
        release 1.3's own RTL is ``EQUIVALENT``
+   * - ``make eqcheck-release SYNTH_THREADS=4``, 3,600 s on four threads
+       beside the release run
+     - ``INCONCLUSIVE``: no difference, and 17 compare points of the same
+       coefficient registers not decided (``u_timing.partial_c2[12]`` on)
    * - sign-off's coverage and mutants on a copy without
        ``test=latency_sweep``
      - lines 97.9%, branches 95.5%; mutants 30 of 30, and 18 of 20 in

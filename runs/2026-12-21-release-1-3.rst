@@ -240,9 +240,10 @@ What stays open
 * Setup: the scan paths beyond the lock-up latches keep +0.093 ns in
   ``func``, under the +0.25 ns asked of register paths; every functional
   register path keeps +0.417 ns or more.
-* Equivalence with release 1.2's RTL: no difference found, and one compare
-  point, the data of ``u_timing.early_c1[15]``, not decided within the
-  hour (verification plan, Release 1.3).
+* Equivalence with release 1.2's RTL: no difference found, and compare
+  points of the timing unit's coefficient registers not decided within the
+  hour, one (``u_timing.early_c1[15]``) on six threads and 17 on four
+  (verification plan, Release 1.3).
 * The model's weaknesses: the canceller's divergence on repeating forward
   data and the equalizer's rounding (run records
   ``2026-12-21-canceller-divergence`` and ``2026-12-21-equalizer-shift``),
