@@ -27,7 +27,7 @@ POPPY_FLAGS = --timescale 1ns/1ps --threads $(SIM_THREADS) --seed $(SIM_SEED) -D
 # domains and no unknown output.
 XCHECK_RUNS ?= test=reset_core test=reset_reg
 XCHECK_CHECKER ?= tb/bcr_xcheck.sv
-XCHECK_DIR ?= build/xcheck
+XCHECK_DIR ?= $(BUILD)/xcheck
 
 .PHONY: xcheck
 xcheck:
@@ -65,7 +65,7 @@ xcheck:
 # The bank wrapper with its gated write clock is written and read back in
 # four states as a history bank is, against a reference. It passes only
 # with exit 0 and BANK PASS.
-BANK_CHECK_DIR ?= build/bank
+BANK_CHECK_DIR ?= $(BUILD)/bank
 BANK_CHECK_FILES = rtl/bcr_clock_gate.sv rtl/bcr_bank.sv $(SIM_MODELS) tests/bank/bcr_bank_tb.sv
 
 .PHONY: bank-check

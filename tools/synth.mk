@@ -4,9 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # SYNTH_DESIGN, SYNTH_DIR and SYNTH_STAMP let another design description,
 # such as an ECO's, use the same script and checks in a folder of its own.
-SYNTH_DESIGN ?= design.json
-SYNTH_DIR ?= build/bcr
-SYNTH_STAMP ?= build/stamps/synth.sha
+SYNTH_DESIGN ?= $(DESIGN_JSON)
+SYNTH_DIR ?= $(BUILD)/bcr
+SYNTH_STAMP ?= $(STAMPS)/synth.sha
 SYNTH_SDC ?= constraints/bcr_synth.sdc
 SYNTH_LANES ?=
 SYNTH_THREADS ?= 8
@@ -74,7 +74,7 @@ eqcheck: $(SYNTH_NETLIST) $(EQ_NETLIST)
 # so that the port buffer which the scan script puts on it is proved too.
 include $(CURDIR)/tools/flow.mk
 EQ_STAGE ?= 3_3_place_gp
-EQ_ODB ?= build/flow/results/sky130hd/bcr/base/$(EQ_STAGE).odb
+EQ_ODB ?= $(BUILD)/flow/results/sky130hd/$(FLOW_NAME)/base/$(EQ_STAGE).odb
 EQ_FLOW_DIR ?= $(SYNTH_DIR)/eqcheck_$(EQ_STAGE)
 EQ_SCAN_OUTPUTS = scan_out
 EQ_FLOW_HOLD ?= scan_en=0
