@@ -1,19 +1,20 @@
 # Samarskite-BCR build and checks. 'make check' is the test command.
 
 SHELL := /bin/bash
-SIGNOFF_CONFIG := signoff/bcr.toml
 SIGNOFF_CORES ?= 8
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their
 # dates, so a fresh checkout over a kept build folder reuses its results.
-STAMPS := build/stamps
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INPUTS := $(RTL_FILES) design.json $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
+include mk/level.mk
+
+STAMPS := $(BUILD)/stamps
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SYNTH_INPUTS := $(RTL_FILES) $(DESIGN_JSON) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
 # The ECO's own stage script is left out of the flow's stamp, so that the
 # ECO never sends the frozen layout round again.
 FLOW_STAMP_INPUTS := $(filter-out flow/eco1.tcl,$(wildcard flow/*.tcl flow/*.mk constraints/*.sdc)) \
-  scripts/macro_views.py mk/flow.mk tools/flow.mk
+  scripts/macro_views.py mk/flow.mk tools/flow.mk $(LEVEL_FLOW_FILES)
 
 .PHONY: FORCE
 $(STAMPS)/%.sha: FORCE
@@ -37,7 +38,7 @@ include tools/eco.mk
 # Lock, design, testbench, coverage and mutants, as sign-off judges them.
 .PHONY: bench bench-local
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 bench-local:
 	tb/run_bench.sh
@@ -52,12 +53,13 @@ gate-faults:
 # Constraints, exceptions and taps in every mode and corner on the placed DEF.
 .PHONY: early
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
 # CI
 # The flow runs through detailed placement, so the checks of the
-# global-placement database and of the placed DEF both run.
-.PHONY: check
+# global-placement database and of the placed DEF both run. The
+# derivative's lock, design, testbench, register file and synthesis follow.
+.PHONY: check check-rf
 check:
 	$(MAKE) bench
 	$(MAKE) xcheck
@@ -73,21 +75,27 @@ check:
 	$(MAKE) flow-check
 	$(MAKE) floorplan-check
 	$(MAKE) early
+	$(MAKE) check-rf LEVEL=bcr_rf
 	@echo "check: every step passed"
+
+check-rf:
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) eqcheck
 
 # SIGN-OFF
 # Rebuilds every stage from the checkout to GDS, ECO included, then runs the
 # project's own checks on the final database, writes and checks the
 # hand-off views, and runs the sign-off command. Each
 # miss stands in signoff/pending.
-FINAL_ODB_PATH := $(CURDIR)/build/bcr/final.odb
+FINAL_ODB_PATH := $(CURDIR)/$(BUILD)/bcr/final.odb
 .PHONY: signoff own-checks
 own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory bank-check || status=1; \
 	$(MAKE) --no-print-directory regs-check || status=1; \
-	$(MAKE) --no-print-directory eqcheck-flow EQ_ODB=$(FINAL_ODB_PATH) EQ_FLOW_DIR=build/bcr/eqcheck_final || status=1; \
+	$(MAKE) --no-print-directory eqcheck-flow EQ_ODB=$(FINAL_ODB_PATH) EQ_FLOW_DIR=$(BUILD)/bcr/eqcheck_final || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB_PATH) || status=1; \
 	$(MAKE) --no-print-directory mutant-proof || status=1; \
 	$(MAKE) --no-print-directory measure DB=$(FINAL_ODB_PATH) || status=1; \
@@ -101,7 +109,16 @@ RELEASE_HANDOFF =
 else
 RELEASE_HANDOFF = HANDOFF_ODB=$(CURDIR)/build/eco1/final.odb HANDOFF_DIR=build/handoff
 endif
+# Both levels are built and signed off, bcr first, and each writes its own
+# views.
 signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=bcr || status=1; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=bcr_rf || status=1; \
+	exit $$status
+
+.PHONY: signoff-level
+signoff-level:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory flow
 	status=0; \

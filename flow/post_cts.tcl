@@ -295,6 +295,10 @@ utl::info FLW 976 "clock target [format %.2f $target] ns, the latest band column
 set gate_trunk [[$block findInst clock_gate_trunk] findITerm X]
 set gate_trunk_net [$gate_trunk getNet]
 foreach gate $gates {
+  # A register file's word gates keep the tap of their own file.
+  if {[string match {*u_register_file.g_word*} [$gate getName]]} {
+    continue
+  }
   set gated_mean [mean_arrival [clock_sinks [[$gate findITerm GCLK] getNet]]]
   if {$gated_mean - $target < $::env(BCR_TAP_TOLERANCE)} {
     continue

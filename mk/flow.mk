@@ -1,16 +1,16 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CONFIG = $(CURDIR)/flow/config.mk
-FLOW_WORK = $(CURDIR)/build/flow
-FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/bcr/base
-FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/bcr/base
+FLOW_CONFIG = $(CURDIR)/$(FLOW_CONFIG_FILE)
+FLOW_WORK = $(CURDIR)/$(BUILD)/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/$(FLOW_NAME)/base
+FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/$(FLOW_NAME)/base
 FLOW_SDC = $(CURDIR)/constraints/bcr_func.sdc
 MACRO_VIEWS = $(FLOW_WORK)/macro
 BANK_MACRO = sky130_sram_1kbyte_1rw1r_32x256_8
-PLACED_DEF = $(CURDIR)/build/bcr/placed.def
-GLOBAL_PLACED_DEF = $(CURDIR)/build/bcr/global_placed.def
-FINAL_DEF = $(CURDIR)/build/bcr/final.def
-FINAL_GDS = $(CURDIR)/build/bcr/final.gds
-FINAL_ODB = $(CURDIR)/build/bcr/final.odb
+PLACED_DEF = $(CURDIR)/$(BUILD)/bcr/placed.def
+GLOBAL_PLACED_DEF = $(CURDIR)/$(BUILD)/bcr/global_placed.def
+FINAL_DEF = $(CURDIR)/$(BUILD)/bcr/final.def
+FINAL_GDS = $(CURDIR)/$(BUILD)/bcr/final.gds
+FINAL_ODB = $(CURDIR)/$(BUILD)/bcr/final.odb
 
 # The tool, its netlist and its options come from the tools include.
 include $(CURDIR)/tools/flow.mk
@@ -32,7 +32,7 @@ $(MACRO_VIEWS)/.done: scripts/macro_views.py
 # A new netlist, or new content in the constraints, flow settings or
 # scripts (the stamp), starts a fresh run. The constraints source their
 # neighbours, so the flow reads them in place.
-$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc &: $(SYNTH_NETLIST_FILES) build/stamps/flow.sha
+$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc &: $(SYNTH_NETLIST_FILES) $(STAMPS)/flow.sha
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST_FILES) $(FLOW_RESULTS)/1_2_yosys.v
@@ -72,7 +72,7 @@ final: flow-inputs
 # round passes the database on unchanged. ECO_SPEF_DIR may name a folder
 # with slow.spef and fast.spef, such as sign-off's extraction, in place of
 # the flow's own.
-ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/bcr/eco
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/$(FLOW_NAME)/eco
 ECO_SPEF_DIR ?=
 eco: final
 	mkdir -p $(ECO_RESULTS)
@@ -112,9 +112,9 @@ floorplan-check:
 PLATFORM_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
 IMAGE_LEFS = $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(MACRO_VIEWS)/$(BANK_MACRO).lef
 layout-image: $(PLACED_DEF)
-	LEF_FILES="$(IMAGE_LEFS)" DEF=$(PLACED_DEF) IMAGE=$(CURDIR)/doc/layout-placed.png QT_QPA_PLATFORM=offscreen \
+	LEF_FILES="$(IMAGE_LEFS)" DEF=$(PLACED_DEF) IMAGE=$(CURDIR)/doc/layout-placed$(IMAGE_SUFFIX).png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads 4 scripts/layout_image.tcl
 
 routed-image: $(FINAL_DEF)
-	LEF_FILES="$(IMAGE_LEFS)" DEF=$(FINAL_DEF) IMAGE=$(CURDIR)/doc/layout-routed.png QT_QPA_PLATFORM=offscreen \
+	LEF_FILES="$(IMAGE_LEFS)" DEF=$(FINAL_DEF) IMAGE=$(CURDIR)/doc/layout-routed$(IMAGE_SUFFIX).png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads 4 scripts/layout_image.tcl

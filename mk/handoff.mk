@@ -5,13 +5,13 @@
 # from another build folder (HANDOFF_BUILD=/path/to/build) or from another
 # database (HANDOFF_ODB=build/eco1/final.odb HANDOFF_DIR=build/handoff-eco1),
 # whose DEF and GDS are taken from beside it.
-HANDOFF_BUILD ?= $(CURDIR)/build
+HANDOFF_BUILD ?= $(CURDIR)/$(BUILD)
 HANDOFF_ODB ?= $(HANDOFF_BUILD)/bcr/final.odb
 HANDOFF_DEF ?= $(basename $(HANDOFF_ODB)).def
 HANDOFF_GDS ?= $(basename $(HANDOFF_ODB)).gds
 HANDOFF_MACRO_VIEWS ?= $(HANDOFF_BUILD)/flow/macro
-HANDOFF_SCAN_LISTING ?= $(HANDOFF_BUILD)/flow/results/sky130hd/bcr/base/scan_chains.tsv
-HANDOFF_DIR ?= build/handoff
+HANDOFF_SCAN_LISTING ?= $(HANDOFF_BUILD)/flow/results/sky130hd/$(FLOW_NAME)/base/scan_chains.tsv
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SOURCE = $(HANDOFF_DIR)/source.txt
 # Every session takes HANDOFF_THREADS threads, so the target runs without -j.
 HANDOFF_THREADS ?= 4
@@ -122,6 +122,5 @@ handoff-check:
 # PINS
 # The outline and pins of the hand-off LEF against those of release 1.2,
 # row by row: name, order, direction, layer and shape.
-PIN_REFERENCE = tests/pins/release-1.2.tsv
 pin-check: $(HANDOFF_DIR)/bcr.lef
 	python3 scripts/check_pins.py --lef $(HANDOFF_DIR)/bcr.lef --reference $(PIN_REFERENCE)

@@ -4,7 +4,7 @@ STAGE ?= 6_final
 DB ?= $(FLOW_RESULTS)/$(STAGE).odb
 MEASURE_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 MEASURE_IR_CORNER ?= tt_025C_1v80
-MEASURE_DIR ?= $(CURDIR)/build/measure/$(basename $(notdir $(DB)))
+MEASURE_DIR ?= $(CURDIR)/$(BUILD)/measure/$(basename $(notdir $(DB)))
 MEASURE_ENV = MEASURE_DB=$(abspath $(DB)) MEASURE_OUT=$(MEASURE_DIR) MEASURE_SDC=$(FLOW_SDC) \
   MACRO_VIEWS=$(MACRO_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
 MEASURE_TOOL = $(OPENROAD_EXE) -exit -no_init -threads 4
@@ -55,7 +55,7 @@ measure-taps:
 # POWER BY UNIT AND KIND
 # Sign-off's power report of a run, grouped by unit and by kind of cell,
 # with the registers counted by how often they load. It judges no target.
-POWER_RUN ?= build/signoff/bcr
+POWER_RUN ?= build/signoff/$(LEVEL)
 POWER_DEF ?= $(FINAL_DEF)
 power-table:
 	@mkdir -p $(MEASURE_DIR)

@@ -4,7 +4,7 @@
 # the placed stage, and SCAN_ODB can name a later one (6_final.odb).
 SCAN_ODB ?= $(FLOW_RESULTS)/3_place.odb
 SCAN_LISTING ?= $(FLOW_RESULTS)/scan_chains.tsv
-SCAN_WORK ?= $(CURDIR)/build/scan/$(basename $(notdir $(SCAN_ODB)))
+SCAN_WORK ?= $(CURDIR)/$(BUILD)/scan/$(basename $(notdir $(SCAN_ODB)))
 SCAN_NETLIST ?= $(SCAN_WORK)/bcr.v
 SCAN_SEED ?= 1
 SCAN_TIMEOUT ?= 600
