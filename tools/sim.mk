@@ -95,3 +95,23 @@ regs-check:
 	if [ $$status -ne 0 ] || ! grep -q 'REGS PASS' $(BANK_CHECK_DIR)/regs.log; then \
 	  echo "regs-check: FAIL, see $(BANK_CHECK_DIR)/regs.log"; exit 1; \
 	fi
+
+# REGISTER-FILE BANK
+# The register-file bank and the macro wrapper side by side on the same
+# traffic, for both write clocks, compared in four states on every read.
+# It passes only with exit 0 and REGFILE PASS.
+REGFILE_CHECK_DIR ?= $(BANK_CHECK_DIR)
+REGFILE_CHECK_FILES = rtl/bcr_clock_gate.sv rtl/bcr_bank.sv rtl/bcr_register_file.sv $(SIM_MODELS) \
+  tests/regfile/bcr_register_file_tb.sv
+
+.PHONY: regfile-check
+regfile-check:
+	@mkdir -p $(REGFILE_CHECK_DIR)
+	@$(POPPY) sim --timescale 1ns/1ps --threads 2 --seed $(SIM_SEED) -DFUNCTIONAL -DUNIT_DELAY= $(REGFILE_CHECK_FILES) \
+	  $(SIM_LIBRARIES) --top bcr_register_file_tb > $(REGFILE_CHECK_DIR)/regfile.log 2>&1; \
+	status=$$?; \
+	grep -m 3 'REGFILE MISMATCH' $(REGFILE_CHECK_DIR)/regfile.log; \
+	grep -E 'REGFILE (PASS|FAIL)' $(REGFILE_CHECK_DIR)/regfile.log; \
+	if [ $$status -ne 0 ] || ! grep -q 'REGFILE PASS' $(REGFILE_CHECK_DIR)/regfile.log; then \
+	  echo "regfile-check: FAIL, see $(REGFILE_CHECK_DIR)/regfile.log"; exit 1; \
+	fi
