@@ -63,6 +63,7 @@ check:
 	$(MAKE) xcheck
 	$(MAKE) bank-check
 	$(MAKE) regs-check
+	$(MAKE) regfile-check
 	$(MAKE) synth
 	$(MAKE) eqcheck
 	$(MAKE) mutant-proof
@@ -87,6 +88,7 @@ own-checks:
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory bank-check || status=1; \
 	$(MAKE) --no-print-directory regs-check || status=1; \
+	$(MAKE) --no-print-directory regfile-check || status=1; \
 	$(MAKE) --no-print-directory eqcheck-flow EQ_ODB=$(FINAL_ODB_PATH) EQ_FLOW_DIR=build/bcr/eqcheck_final || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB_PATH) || status=1; \
 	$(MAKE) --no-print-directory mutant-proof || status=1; \
