@@ -71,6 +71,24 @@ fails = "bench"
 patch = "tests/faults/gate_timing_sample_clock_gate.patch"
 fails = "bench"
 
+# REGISTER-FILE WORDS
+# A word's gate is the storage's only write enable, so a gate stuck open
+# or closed changes the stored words, and the bank's own test catches it.
+[[fault]]
+patch = "tests/faults/regfile_word_gate_open.patch"
+command = "make regfile-check"
+says = "REGFILE FAIL"
+[[fault]]
+patch = "tests/faults/regfile_word_gate_closed.patch"
+command = "make regfile-check"
+says = "REGFILE FAIL"
+# The read multiplexer on the read address before its register hands a
+# lane word j one cycle early.
+[[fault]]
+patch = "tests/faults/regfile_read_timing.patch"
+command = "make regfile-check"
+says = "REGFILE FAIL"
+
 # SURVIVORS
 # The latch copy's condition stuck at 1 survived sign-off's mutant draw on
 # a copy without test=latency_sweep, since the testbench takes its ratio of
