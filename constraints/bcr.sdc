@@ -63,10 +63,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The banks have a typical view only, so they take a wider derate at every corner.
-set bank_cell [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -early 0.90 -cell_delay $bank_cell
-set_timing_derate -late 1.10 -cell_delay $bank_cell
+# The banks have a typical view only, so they take a wider derate at every
+# corner. The register-file derivative has no banks.
+set bank_cell [get_lib_cells -quiet */sky130_sram_1kbyte_1rw1r_32x256_8]
+if {[llength $bank_cell] > 0} {
+    set_timing_derate -early 0.90 -cell_delay $bank_cell
+    set_timing_derate -late 1.10 -cell_delay $bank_cell
+}
 
 # DRIVERS AND LOADS
 # The hand-off's timing views are written without drivers, since the
