@@ -6,7 +6,7 @@ MEASURE_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 MEASURE_IR_CORNER ?= tt_025C_1v80
 MEASURE_DIR ?= $(CURDIR)/$(BUILD)/measure/$(basename $(notdir $(DB)))
 MEASURE_ENV = MEASURE_DB=$(abspath $(DB)) MEASURE_OUT=$(MEASURE_DIR) MEASURE_SDC=$(FLOW_SDC) \
-  MACRO_VIEWS=$(MACRO_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
+  MEASURE_BANKS=$(BANKS) MACRO_VIEWS=$(MACRO_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
 MEASURE_TOOL = $(OPENROAD_EXE) -exit -no_init -threads 4
 
 .PHONY: measure measure-clocks measure-utilization measure-hold-buffers measure-ir measure-taps power-table

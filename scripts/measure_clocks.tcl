@@ -39,8 +39,8 @@ foreach pin [all_registers -clock_pins] {
 
 set banks [get_cells -hierarchical -filter "ref_name == $bank_macro"]
 set bank_pins [get_pins -of_objects $banks -filter "name == clk0 || name == clk1"]
-if {[llength $bank_pins] != 18} {
-  puts "FAIL  [llength $bank_pins] bank clock pins found, not 18"
+if {[llength $bank_pins] != 2 * $bank_total} {
+  puts "FAIL  [llength $bank_pins] bank clock pins found, not [expr {2 * $bank_total}]"
   incr failures
 }
 foreach pin $bank_pins {

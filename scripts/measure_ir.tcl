@@ -19,8 +19,8 @@ set_power_activity -global -activity 0.1 -duty 0.5
 # Each bank's own Liberty figure is raised by the estimate for its kind.
 set estimate_mw {coefficient 4.0 history 2.0}
 set banks [get_cells -hierarchical -filter "ref_name == $bank_macro"]
-if {[llength $banks] != 9} {
-  puts "FAIL  [llength $banks] banks, not nine"
+if {[llength $banks] != $bank_total} {
+  puts "FAIL  [llength $banks] banks, not $bank_total"
   exit 1
 }
 foreach bank $banks {

@@ -1,4 +1,6 @@
 set bank_macro sky130_sram_1kbyte_1rw1r_32x256_8
+# bcr has nine banks, the register-file derivative none.
+set bank_total [expr {[info exists ::env(MEASURE_BANKS)] ? $::env(MEASURE_BANKS) : 9}]
 set platform_dir $::env(PLATFORM_DIR)
 set macro_views $::env(MACRO_VIEWS)
 set out_dir $::env(MEASURE_OUT)

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
     incr cell_count
   }
 }
-if {$bank_count != 9 || $cell_count == 0 || $core_area <= 0} {
+if {$bank_count != $bank_total || $cell_count == 0 || $core_area <= 0} {
   puts "FAIL  $bank_count banks, $cell_count cells and a core of $core_area um2 can't give a figure"
   exit 1
 }
