@@ -434,12 +434,15 @@ for {set round 0} {$round < 2} {incr round} {
     # A gate's group routed 0.02 to 0.43 ns later than estimated, 0.19 ns
     # on the mean, since its tap drives up to 1.6 mm of wire from the gate
     # trunk and the gate's delay follows the slew at its clock pin, so it
-    # is aimed 0.2 ns early.
+    # is aimed 0.2 ns early. BCR_GATE_AIM and BCR_FILE_AIM set these aims
+    # for a smaller outline and for the register files' taps.
     set aim $target
     if {[llength $pins] < 50} {
       set aim [expr {$target - 0.15}]
     } elseif {[string match *clock_gate $name]} {
-      set aim [expr {$target - 0.2}]
+      set aim [expr {$target - ([info exists ::env(BCR_GATE_AIM)] ? $::env(BCR_GATE_AIM) : 0.2)}]
+    } elseif {[string match clock_tap_file_* $name]} {
+      set aim [expr {$target - ([info exists ::env(BCR_FILE_AIM)] ? $::env(BCR_FILE_AIM) : 0.0)}]
     }
     set before [mean_arrival $pins]
     lassign [delay_tap $tap $pins $aim] added after

@@ -42,13 +42,18 @@ export POST_GLOBAL_PLACE_TCL = $(SHARED_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(SHARED_DIR)/padding.tcl
 
 # CLOCK TREE
-# As for bcr, with a tap for each register file's word gates (pre-tree
-# hook of its own).
+# As for bcr, with a tap for each register file's word gates on a branch
+# of its own (pre-tree hook of its own). On this outline the gates' groups
+# route about 0.13 ns later than estimated, where bcr's long trunk taps
+# route 0.2 ns later, so they are aimed 0.12 ns early. The register files'
+# taps route within 0.05 ns of the estimate and are aimed at the target.
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
 export CTS_ARGS = -keep_tree
 export BCR_CLOCK_SKEW = 0.3
 export BCR_DIVIDER_LEAD = 0.30
 export BCR_TAP_TOLERANCE = 0.03
+export BCR_GATE_AIM = 0.12
+export BCR_FILE_AIM = 0.0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SHARED_DIR)/post_cts.tcl
 export BCR_FLOW_SDC := $(SDC_FILE)

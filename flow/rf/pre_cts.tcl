@@ -111,8 +111,14 @@ dict for {region sinks} $regions {
   set ys [lmap iterm $sinks {lindex [pin_location $iterm] 1}]
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  # A register file's words come a gate's delay after the other registers,
+  # so the file's branch is fed by the root, ahead of the hub.
+  set feed $hub
+  if {[string match file_* $region]} {
+    set feed $root
+  }
   set branch [clock_buffer clock_branch_$region sky130_fd_sc_hd__clkbuf_16 \
-    $pin_x [expr {$core_middle_y + 16 * $offset}] $hub]
+    $pin_x [expr {$core_middle_y + 16 * $offset}] $feed]
   set tap [clock_buffer clock_tap_$region sky130_fd_sc_hd__clkbuf_16 $x $y $branch]
   foreach iterm $sinks {
     set inst [$iterm getInst]
