@@ -389,3 +389,80 @@ the flow.
      - editorial
      - Corrected in Clock gates.
      - none
+
+Register-file derivative
+------------------------
+
+The plan of the derivative ``bcr_rf`` was read against the released
+specification, macro wrapper, canceller and macro model, which gave D1 to
+D5. That reading worked a reset in the middle of a write, the power-up
+contents, the history wrap, reads and writes never meeting on one address,
+tap access through the lane registers, scan shift and capture through word
+gates with ``SCE``, one-cycle timing, the estimates, the chain length and
+the pin pitch at scaled positions, and found no fault that breaks the
+function in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 12 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - A word's clock gate is its only write enable. A gate stuck open
+       makes word 3 of a coefficient file take every write of that file
+       (at the edge that ends phase 6 it takes the update of word 5), so
+       taps 3 and 19 are lost on the next pass. The rule that every gated
+       register keeps its own load condition does not hold for this
+       storage. A partial byte mask (``LANES`` = 10, history bank 2 writes
+       ``4'b0011``) would write all four bytes through a word gate.
+     - high
+     - The storage is stated as the one exception to the rule
+       (specification, Register-file derivative, Storage). The word gates
+       have stuck-open and stuck-closed faults of their own, and a byte
+       outside the mask keeps its value through a hold multiplexer.
+     - ``make regfile-check``, which fails on word 3's gate stuck open and
+       stuck closed; faults ``regfile_word_gate_open`` and
+       ``regfile_word_gate_closed`` in the gate-fault configuration
+   * - D2
+     - With the read multiplexer driven straight from the canceller's read
+       address, a lane holds word ``j`` in cycle ``j`` instead of
+       ``j + 1``. Its write pins then carry tap ``j``'s update while the
+       write address is ``j - 1``, and the taps slide one word a pass.
+     - high
+     - The register file registers the read address at the read edge.
+     - ``make regfile-check``, which fails on fault
+       ``regfile_read_timing``; the testbench on ``bcr_rf``
+   * - D3
+     - Behind the macro the read data change after the falling edge. In the
+       register file they change just after the rising edge, from gated
+       groups, through the read multiplexer into 288 tap and sample
+       registers, and the write data run from free-clock registers into
+       gated words. These are new short paths at ff, where release 1.3
+       keeps +0.092 ns.
+     - medium
+     - The specification names these paths for the hold budget at ff
+       (Register-file derivative, Hold).
+     - sign-off hold at ss, tt and ff in both modes; ``make measure``
+       (hold buffers)
+   * - D4
+     - Each word gate taking its own tap on the gate trunk would put 165
+       taps, about 1.2 pF of pins, on one point, where release 1.3's
+       spread gated groups routed 0.02 to 0.43 ns late.
+     - medium
+     - Word gates sit beside their register file and take one tap per
+       file, on a branch of the file's own from the root.
+     - ``make measure`` (skew and insertion at every corner, storage flops
+       counted); ``make measure-taps``
+   * - D5
+     - Both levels keep the top module and flow design name ``bcr``, so
+       from one checkout their build results and hand-off views would
+       collide.
+     - medium
+     - Each level has its own build folder and flow design name
+       (``build/bcr_rf/``, ``bcr_rf``). The views' cell name stays ``bcr``,
+       as the integration notes state.
+     - ``make signoff`` of both levels from one clean checkout

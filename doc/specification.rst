@@ -1164,6 +1164,215 @@ Wrappers: ``bcr_bank`` (SRAM macro), ``bcr_clock_gate``
 (``sky130_fd_sc_hd__mux2_2``), ``bcr_sync`` (two-flop synchronizer with a
 synchronous clear) and ``bcr_reset_sync``.
 
+Register-file derivative (``bcr_rf``)
+-------------------------------------
+
+``bcr_rf`` is ``bcr`` with the nine banks stored in standard-cell register
+files. Its function is ``bcr``'s cycle for cycle, with the same clocks,
+modes, ports, corners and budgets. Each bank uses 16 of its 256 words, so
+the nine macros hold 4,608 bits in 1.72 mm2 of a 4.31 mm2 die and draw
+59.8 mW of release 1.3's 93.1 mW. ``bcr`` with its banks stays the product
+of record, and both levels build from one checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``bcr``
+     - ``bcr_rf``
+   * - design file
+     - ``design.json``
+     - ``design_rf.json``
+   * - bank wrapper
+     - ``rtl/bcr_bank.sv`` (macro)
+     - ``rtl/bcr_bank_register_file.sv`` around ``bcr_register_file``
+   * - sign-off configuration
+     - ``signoff/bcr.toml``
+     - ``signoff/bcr_rf.toml``
+   * - flow settings, flow design name
+     - ``flow/config.mk``, ``bcr``
+     - ``flow/rf/config.mk``, ``bcr_rf``
+   * - build folder
+     - ``build/``
+     - ``build/bcr_rf/``
+   * - top module and the views' cell name
+     - ``bcr``
+     - ``bcr``
+
+The top module stays ``bcr``, since the testbench and the chip instantiate
+it by that name, and the views of both levels carry the cell name ``bcr``.
+A chip takes one level or the other. ``make`` picks the level with
+``LEVEL=bcr_rf``, and ``make signoff`` builds both.
+
+Register file
+~~~~~~~~~~~~~
+
+``bcr_register_file`` has the macro wrapper's ports, so the canceller is
+unchanged. It holds 16 words of 32 bits with one write port, byte mask
+included, and one read port, addressed by the low four bits of the
+canceller's 8-bit addresses (the upper four are always 0).
+
+The read address is registered at the read edge, and a 16-to-1 multiplexer
+per bit selects the word from that register. The lanes therefore load word
+``j`` at the edge after the one that read it, as behind the macro. Driving
+the multiplexer straight from the canceller's read address would hand the
+lanes word ``j`` one cycle early, and the taps would slide one word a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour
+     - macro wrapper
+     - register file
+   * - read edge
+     - ``csb1`` low at a rising edge, address registered in the macro
+     - ``read_enable`` at a rising edge, address registered in the wrapper
+   * - read data valid
+     - after the falling edge of that cycle
+     - just after that rising edge
+   * - edge that loads the data
+     - the next rising edge
+     - the next rising edge
+   * - write
+     - registered at the rising edge, written at the falling edge
+     - written at the rising edge through the word's gate
+   * - read of a word written one or two edges before
+     - new data
+     - new data
+   * - read data between reads
+     - held
+     - the word last read, as it is now
+   * - read and write of one address at one edge
+     - unknown
+     - old or new data (the design never does it)
+   * - byte mask
+     - per byte
+     - per byte, by a hold multiplexer on each flop
+   * - power-up contents
+     - unknown
+     - unknown
+
+Between reads the two differ only when the word last read is written
+before the next read. The design never uses the read data then: the
+history banks skip the read at the edge that ends phase 15, and the lanes
+take their phase-0 sample from the write register.
+
+Storage
+~~~~~~~
+
+Each word is 32 flops on a clock of its own, gated by a ``bcr_clock_gate``
+(``sky130_fd_sc_hd__sdlclkp_4``, ``SCE`` on ``scan_en``) that opens for a
+write to that word. At most one word of a file opens at an edge. A byte
+outside the write mask keeps its value through a hold multiplexer on its
+flops. At ``LANES`` = 12 every mask is constant all-ones, so synthesis
+removes the multiplexers and leaves 144 word gates.
+
+We chose flops over latches:
+
+* Area. 4,608 scan flops take about 0.12 mm2. Latches would save about a
+  quarter of that, 3% of the block, and need a write-data register and a
+  pulse scheme of their own.
+* Power. A word is written once a pass, so its gate opens on one edge in
+  16 and the storage draws little beyond the gates' own clock load.
+* Timing. Every path stays single-cycle between flops, timed and repaired
+  as the rest of the block, with no time borrowing.
+* Scan. The storage flops are swapped for scan flops and stitched into
+  the eight chains like every other register, and ``SCE`` opens the word
+  gates in ``shift``.
+
+A word's gate is its only write enable. This is the one exception to the
+rule of the section on clock gates that every gated register keeps its own
+load condition. A word gate stuck open makes that word take every write of
+its file, and one stuck closed keeps its old value, so the word gates have
+faults of their own, which the register file's own test must catch.
+
+Size, area and power
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - estimate
+     - first synthesis and placement
+   * - cells
+     - 27,900 of ``bcr`` plus about 8,000
+     - 35,579 cells, 9,947 of them registers (limit 72,000)
+   * - standard cells, placed with scan
+     - 0.36 + 0.16 = 0.52 mm2
+     - 0.486 mm2 (37,545 cells, taps aside)
+   * - power on the workload
+     - about 40 mW
+     - see the release record
+
+Outline
+~~~~~~~
+
+The outline was fixed at the derivative's RTL freeze from the standard-cell
+area of its first full placement, scan flops, lock-up latches and placement
+buffers included, at 48% and 1.6:1 as for ``bcr``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - figure
+   * - standard cells, placed with scan
+     - 0.4858 mm2
+   * - core
+     - 0.4858 / 0.48 = 1.012 mm2, 2,766 sites by 292 rows, 1,272.4 x 794.2 um (1.602:1, 48.07%)
+   * - die
+     - 1,292.6 x 816.0 um, 1.055 mm2, a quarter of ``bcr``'s 4.31 mm2
+
+The core sits in the same margins as ``bcr``'s (10.12 um west and east,
+10.88 um south and north). The die area is a goal of 1.055e6 um2 in the
+derivative's sign-off configuration.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+There are no macros, so the data flow sets the floorplan and the placer
+forms it from the pins: the replica at the west pins, the lanes along the
+core with each register file among the lanes it feeds, the adder tree and
+error in the middle, and timing recovery, equalizer, framer and frame FIFO
+at the east pins. ADC capture, the divider and the clock mux are fixed by
+the south pins as in ``bcr``, and the register map lies by the north pins
+with ``clk_core`` entering between them.
+
+Every pin keeps ``bcr``'s name, edge, layer and order along its edge, at the
+position of ``bcr``'s pin scaled by the ratio of the die widths (north and
+south) or heights (west and east) and put on the nearest track.
+``scripts/scale_pins.py`` writes the positions to
+``flow/rf/pin_positions.tsv`` from ``bcr``'s pin table, and the flow
+places the pins from it. The grid is ``bcr``'s without the banks' part:
+met4 straps over the core and met5 straps across it, fed at the ends of the
+met5 straps on the west and east edges, with signals on met1 to met4.
+
+Clocks
+~~~~~~
+
+The tree is built as ``bcr``'s, with the band columns replaced by twelve
+regions (six columns from west to east, each cut into a south and a north
+half). Each register file's 16 word gates form a region of their own: they
+stand beside their file and take one tap, on a branch of its own from the
+root, ahead of the hub, because the words come a gate's delay after the
+other registers. Putting each word gate on the gate trunk instead would
+hang 144 more taps on one point. The file's tap is then delayed to the
+target like every other group. The gates of the section on clock gates
+keep their taps on the gate trunk. Skew and insertion are judged as for
+``bcr``, every storage flop counted.
+
+Hold
+~~~~
+
+Behind the macro the read data changed after the falling edge. In the
+register file they change just after the rising edge, launched by the
+read-address registers and the word flops, and pass the read multiplexer
+into the lanes' tap and sample registers. The write data run from
+free-clock registers into the gated words. Both are short paths that the
+hold repair at ff must cover, and sign-off judges them at ss, tt and ff
+in both modes.
+
 Changes
 -------
 
