@@ -13,3 +13,67 @@ sdc = ["constraints/bcr_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bcr_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains, lock-up latches and the scan_out gates are added after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through two-flop synchronizers"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches between the clock domains of a scan chain"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]", "reg_wdata[24]"]
+reason = "no register of the map has a writable field above bit 23, while the port is 32 bits wide by the requirements"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_port.request_level", "u_regs.acknowledge_level"]
+gated_by = ["u_clocks.u_reg_in_reset_core.data_out", "u_clocks.u_core_in_reset_reg.data_out"]
+modes = ["func"]
+reason = "four-phase register handshake; each side's synchronizer is cleared synchronously by the other domain's reset level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_core_reset.second_stage", "u_clocks.u_reg_reset.second_stage"]
+modes = ["func"]
+reason = "each domain's reset level, as a stretched level through two flops of the other domain, acts there as a synchronous clear"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.request_address", "u_regs.u_port.request_data", "u_regs.u_port.request_write"]
+modes = ["func"]
+reason = "address, write enable and write data are held from the request until the acknowledge falls, and the core loads them only at the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_regs.u_port.reg_rdata"]
+modes = ["func"]
+reason = "read data are held from the core's acknowledge until the next access, and clk_reg loads them only when the synchronized acknowledge rises"
+
+# OUTLINE
+# Fixed at RTL freeze from the placed cell area with scan, at 48% and
+# 1.6:1: core 1,272.4 x 794.2 um in a die of 1,292.6 x 816.0 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1.055e6
+
+# POWER
+# The derivative draws at most 50 mW on the workload, and aims at 42 mW.
+[[goal]]
+figure = "power_mw"
+max = 50.0
