@@ -479,6 +479,45 @@ def liberty_arcs(path):
     return arcs
 
 
+def liberty_periods(path):
+    text = pathlib.Path(path).read_text()
+    periods = {}
+    for match in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
+        body = brace_block(text, match.start())
+        for timing in re.finditer(r"timing\(\)\s*\{", body):
+            group = brace_block(body, timing.start())
+            if re.search(r"timing_type\s*:\s*minimum_period\s*;", group):
+                periods[match.group(1)] = [float(value) for value in
+                                           re.findall(r'_constraint\(\w+\)\s*\{\s*values\("\s*([-\d.eE+]+)', group)]
+    return periods
+
+
+# Each clock pin's minimum_period must lie within its clock's period, equal
+# the open timer's figure for the clock's worst same-edge register path, and
+# be no shorter than twice the half period that a half-cycle path needs.
+def check_periods(report, view, figures, mode, corner):
+    stated = liberty_periods(view)
+    timed = {key[1]: value for key, value in figures.items() if isinstance(key, tuple) and key[0] == "period"}
+    for port in sorted(set(stated) | set(timed)):
+        values, figure = stated.get(port, []), timed.get(port)
+        if figure is None or len(values) != 2:
+            report.check(False, f"liberty {mode} {corner}: {port} minimum_period {values or 'missing'}, "
+                                f"open timer {'none' if figure is None else f'{figure[2]:.3f} ns'}")
+            continue
+        clock, period, least, start, end, half, half_start, half_end = figure
+        worst = max(values)
+        tolerance = max(TOLERANCE_NS, TOLERANCE_SHARE * least)
+        within = worst <= period
+        agrees = start != "none" and all(abs(value - least) <= tolerance for value in values)
+        covers = half <= min(values) + tolerance
+        report.check(within and agrees and covers,
+                     f"liberty {mode} {corner}: {port} minimum_period {worst:.3f} ns, "
+                     f"{'at most' if within else 'above'} the {period:g} ns period of {clock}; the open timer gives "
+                     f"{least:.3f} ns for its worst same-edge register path, {start} to {end}, "
+                     + (f"and {half:.3f} ns for its worst half-cycle path, {half_start} to {half_end}"
+                        if half_start != "none" else "and it has no half-cycle path"))
+
+
 def run_tool(command, script, environment, log_path):
     command = command + [str(SCRIPTS / script)]
     with open(log_path, "w") as log:
@@ -492,6 +531,10 @@ def read_figures(path):
         fields = line.split()
         if fields[0] == "unannotated":
             figures["unannotated"] = int(fields[1])
+        elif fields[0] == "period":
+            _, port, clock, period, least, start, end, half, half_start, half_end = fields
+            figures[("period", port)] = (clock, float(period), float(least), start, end,
+                                         float(half), half_start, half_end)
         elif fields[0] == "pin":
             _, port, clock, edge, early, late = fields
             figures[("pin", port, clock, edge)] = None if early == "none" else (float(early), float(late))
@@ -564,6 +607,7 @@ def check_timing(report, directory, work, corners, threads):
                         worst = max(worst, difference)
                         if difference > max(TOLERANCE_NS, TOLERANCE_SHARE * abs(theirs)):
                             faults.append(f"{port} {kind} {edge}: view {theirs:.4f}, timer {ours:.4f} ns")
+            check_periods(report, view, figures, mode, corner)
             if mode == "func":
                 check_forwarded_clock(report, directory / f"clocks_{corner}.txt", figures, corner)
             report.check(not faults,
@@ -688,7 +732,7 @@ def main():
     report.add("unchecked", "gds: layers other than the pins, which sign-off's DRC and LVS judge")
     report.add("unchecked", "bcr_lvs.v: connections against the layout, which sign-off's LVS judges")
     report.add("unchecked", "lef: antenna figures of the pins")
-    report.add("unchecked", "liberty: pin capacitance, clock-tree, pulse-width and period arcs, and the reset arcs")
+    report.add("unchecked", "liberty: pin capacitance, clock-tree and pulse-width arcs, and the reset arcs")
     report.add("unchecked", "spef: values of single nets beyond the timer's use of them")
 
     verdict = "handoff-check: every view matches its source" if report.failures == 0 else \

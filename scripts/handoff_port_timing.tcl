@@ -106,6 +106,52 @@ foreach {direction port clock} $::env(PORTS) {
   }
 }
 
+# LEAST PERIODS
+# For each clock on a port, the period that its worst same-edge register
+# path needs, with the derates still on, as in the view's minimum_period.
+# A half-cycle path, such as a bank read, needs twice its own time, and the
+# worst of those is written beside it.
+proc worst_register_path {args} {
+  foreach path_end [find_timing_paths {*}$args -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+    set from [get_full_name [get_property $path_end startpoint]]
+    set to [get_full_name [get_property $path_end endpoint]]
+    # A port's name is the only one without an instance.
+    if {[string first / $from] >= 0 && [string first / $to] >= 0} {
+      return [list [get_property $path_end slack] $from $to]
+    }
+  }
+  return {}
+}
+
+foreach clock [all_clocks] {
+  set sources [get_property $clock sources]
+  if {[get_property $clock is_generated] || [llength $sources] != 1} {
+    continue
+  }
+  set port [get_ports -quiet [get_full_name [lindex $sources 0]]]
+  if {$port eq ""} {
+    continue
+  }
+  set period [get_property $clock period]
+  set least [expr {[sta::find_clk_min_period $clock 0] * 1e9}]
+  set window [list -slack_min [expr {$period - $least - 0.0005}] -slack_max [expr {$period - $least + 0.0005}]]
+  set same [worst_register_path -from $clock -to $clock {*}$window]
+  if {$same eq ""} {
+    set same [list none none none]
+  }
+  set half 0.0
+  set half_path [list none none]
+  foreach {launch capture} {fall rise rise fall} {
+    set found [worst_register_path -${launch}_from $clock -${capture}_to $clock]
+    if {$found ne "" && $period - 2 * [lindex $found 0] > $half} {
+      set half [expr {$period - 2 * [lindex $found 0]}]
+      set half_path [lrange $found 1 2]
+    }
+  }
+  puts $out [format "period %s %s %.5f %.5f %s %s %.5f %s %s" [get_full_name $port] [get_name $clock] $period $least \
+               [lindex $same 1] [lindex $same 2] $half {*}$half_path]
+}
+
 # The view's clock-to-output arcs are plain delays without derates, which
 # the chip applies to the block as to any cell.
 unset_timing_derate

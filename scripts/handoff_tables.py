@@ -95,7 +95,7 @@ def table_text(name, template, rows):
     return f"{name}({template}) {{\n values({lines});\n        }}"
 
 
-def apply(text, plan_text, grid_text):
+def apply(text, plan_text, grid_text, periods_text):
     slews, loads, clocks = {}, {}, {}
     for line in plan_text.splitlines():
         fields = line.split()
@@ -150,6 +150,34 @@ def apply(text, plan_text, grid_text):
                 edits.append((group_start + table_start, group_start + table_end,
                               table_text(f"cell_{edge}", template, rows)))
 
+    # LEAST PERIODS
+    # Each clock pin's minimum_period takes the session's figure at zero
+    # clock slew, since the writer read clk_reg's at the last slew of its
+    # own sweep.
+    least = {}
+    for line in periods_text.splitlines():
+        port, value = line.split()
+        least[port] = float(value)
+    written = set()
+    for name, start, end in pins(text):
+        body = text[start:end]
+        for match in re.finditer(r"timing\(\)\s*\{", body):
+            group_start, group_end = brace_block(body, match.start())
+            group = body[group_start:group_end]
+            if not re.search(r"timing_type\s*:\s*minimum_period\s*;", group):
+                continue
+            if name not in least:
+                raise ValueError(f"{name}: minimum_period in the view, but no period measured")
+            values = list(re.finditer(r'(?:rise|fall)_constraint\(\w+\)\s*\{\s*values\("([^"]+)"\)', group))
+            if len(values) != 2:
+                raise ValueError(f"{name}: minimum_period without a rise and a fall constraint")
+            for value in values:
+                offset = start + group_start
+                edits.append((offset + value.start(1), offset + value.end(1), f"{least[name]:.5f}"))
+            written.add(name)
+    if set(least) - written:
+        raise ValueError(f"no minimum_period in the view for {sorted(set(least) - written)}")
+
     for start, end, replacement in sorted(edits, reverse=True):
         text = text[:start] + replacement + text[end:]
     last = max(known["end"] for known in templates(text).values())
@@ -162,6 +190,7 @@ def main():
     parser.add_argument("view", type=pathlib.Path)
     parser.add_argument("--plan", type=pathlib.Path)
     parser.add_argument("--grid", type=pathlib.Path)
+    parser.add_argument("--periods", type=pathlib.Path)
     parser.add_argument("--out", type=pathlib.Path)
     arguments = parser.parse_args()
 
@@ -169,7 +198,8 @@ def main():
     if arguments.step == "plan":
         sys.stdout.write(plan(text))
     else:
-        arguments.out.write_text(apply(text, arguments.plan.read_text(), arguments.grid.read_text()))
+        arguments.out.write_text(apply(text, arguments.plan.read_text(), arguments.grid.read_text(),
+                                       arguments.periods.read_text()))
 
 
 if __name__ == "__main__":

@@ -17,8 +17,39 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 
+# CLOCK UNCERTAINTY
+# The views carry no clock uncertainty, which the chip adds at the top. The
+# writer counts the setup uncertainty into each clock pin's minimum_period
+# and into nothing else (0.30 ns of the 12.51 ns that it gave clk_core at ss
+# in func), so it is taken off for the whole session.
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+
 set writer_view [file join [file dirname $::env(LIB)] writer [file tail $::env(LIB)]]
 file mkdir [file dirname $writer_view]
+
+# LEAST PERIODS
+# Each clock pin's minimum_period is written back as the period that its
+# clock's worst same-edge register path needs at zero clock slew, port
+# paths left out as the writer leaves them. The writer's own clk_reg figure
+# is that path at 1.49 ns of clock slew, the last point of its slew axis,
+# 10 to 18 ps above the figure at zero slew.
+set periods_file [file rootname $writer_view].periods
+set periods [open $periods_file w]
+foreach clock [all_clocks] {
+  set sources [get_property $clock sources]
+  if {[get_property $clock is_generated] || [llength $sources] != 1} {
+    continue
+  }
+  set port [get_ports -quiet [get_full_name [lindex $sources 0]]]
+  if {$port eq ""} {
+    continue
+  }
+  set least [expr {[sta::find_clk_min_period $clock 0] * 1e9}]
+  puts $periods [format "%s %.5f" [get_full_name $port] $least]
+}
+close $periods
+
 write_timing_model -library_name $::env(LIBRARY) -cell_name bcr $writer_view
 
 # FORWARDED CLOCK
@@ -111,4 +142,5 @@ dict for {clock clock_ports} $ports {
   set_input_transition 0 [get_ports $clock]
 }
 close $grid
-exec python3 $tables apply $writer_view --plan $plan_file --grid $grid_file --out $::env(LIB)
+exec python3 $tables apply $writer_view --plan $plan_file --grid $grid_file --periods $periods_file \
+  --out $::env(LIB)
