@@ -120,7 +120,9 @@ handoff-check:
 	  --constraints constraints --threads $(HANDOFF_THREADS)
 
 # PINS
-# The outline and pins of the hand-off LEF against those of release 1.2,
-# row by row: name, order, direction, layer and shape.
+# The outline and pins of the hand-off LEF against the level's table, row
+# by row: name, order, direction, layer and shape. bcr's table is release
+# 1.2's, and bcr_rf's pins are also held to the scaled positions that the
+# flow placed them at.
 pin-check: $(HANDOFF_DIR)/bcr.lef
-	python3 scripts/check_pins.py --lef $(HANDOFF_DIR)/bcr.lef --reference $(PIN_REFERENCE)
+	python3 scripts/check_pins.py --lef $(HANDOFF_DIR)/bcr.lef --reference $(PIN_REFERENCE) $(PIN_POSITIONS)

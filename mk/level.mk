@@ -13,6 +13,7 @@ FLOW_NAME = bcr
 BANKS = 9
 LEVEL_FLOW_FILES =
 PIN_REFERENCE = tests/pins/release-1.2.tsv
+PIN_POSITIONS =
 IMAGE_SUFFIX =
 else ifeq ($(LEVEL),bcr_rf)
 BUILD = build/bcr_rf
@@ -23,6 +24,7 @@ FLOW_NAME = bcr_rf
 BANKS = 0
 LEVEL_FLOW_FILES = $(wildcard flow/rf/*.tcl flow/rf/*.mk flow/rf/*.tsv)
 PIN_REFERENCE = tests/pins/bcr_rf.tsv
+PIN_POSITIONS = --positions flow/rf/pin_positions.tsv
 IMAGE_SUFFIX = -rf
 else
 $(error LEVEL must be bcr or bcr_rf, not $(LEVEL))
