@@ -292,7 +292,7 @@ and the chip must add what they leave out.
   script times every point again and writes the tables whole (run record
   ``2026-12-20-liberty-arc``). The writer's own views stay in
   ``build/handoff/writer/``.
-* No clock uncertainty is included.
+* No clock uncertainty is included, in ``minimum_period`` either (below).
 * No port has a driver. The constraints' drivers would otherwise count
   into every arc.
 
@@ -322,6 +322,25 @@ counted from. It is the one nearest the mean clock arrival at the slow and
 fast corners on this layout. Another timer, reading the block's sourced
 constraints, may pick a register a few picoseconds away, so the flat files
 are the ones to time the block's ports with.
+
+Each clock pin's ``minimum_period`` is the period that the block's worst
+same-edge register path of that clock needs at zero clock slew, port paths
+left out, with the block's derates and without uncertainty. Release 1.3's
+views gave ``clk_core`` 12.51 ns at ss in ``func``, above its 12.5 ns
+period, so a chip's timer would have flagged 80 MHz. The path is
+``u_timing.integrator[9]`` to ``u_timing.delay_pending[1]`` in timing
+recovery, single-cycle between two gated groups. The writer counted the
+constraints' 0.30 ns setup uncertainty into that figure alone, and read
+``clk_reg``'s at 1.49 ns of clock slew. The views now carry 12.21 ns at ss
+in ``func`` for that layout (6.05 ns at tt, 3.68 ns at ff), and every
+figure lies below its clock's period, so it does not bind the chip. The
+chip's own timer adds no uncertainty to this check, and the figure leaves
+0.29 ns at ss for ``clk_core``'s jitter and skew at the top. Sign-off
+times the same path with 0.42 ns to spare after its uncertainty. The rest
+of the gap is the views' extraction, which puts about 15% more
+capacitance on a typical net than sign-off's (run record
+``2026-12-21-minimum-period``). The worst half-cycle path, a history
+bank's read into lane 11, needs 3.84 ns.
 
 The register-port crossings are bounded with ``set_max_delay`` between
 ``clk_core`` and ``clk_reg``. The views leave these out, and they are
@@ -501,8 +520,8 @@ open timer's delay calculation, which is 2.3 ps at most on the release 1.1
 layout (run record ``2026-12-20-liberty-arc``). Each arc is compared at
 zero clock slew and zero external load only. Not checked here are the GDS beyond its pins and the LVS netlist's
 connections (both judged by sign-off's DRC and LVS), the LEF's antenna
-figures, the views' pin capacitances and clock-tree, pulse-width and
-period arcs, the output transition tables, the shift views' arc from
+figures, the views' pin capacitances and clock-tree and pulse-width
+arcs, the output transition tables, the shift views' arc from
 ``clk_core`` to ``clk_adc``, and single SPEF values. The check was seen to
 fail on copies of the views with one LEF pin moved by 0.46 um, one setup
 figure raised by 0.1 ns, one hold buffer left out of the report, the
@@ -511,3 +530,8 @@ constraints, and on a copy with two views missing (run record
 ``2026-12-20-handoff-trial``). It also failed on a late clock-to-output
 figure raised by 11 ps and an early one lowered by 6 ps, and on a DEF
 other than the views' own (run record ``2026-12-20-liberty-arc``).
+Each clock pin's ``minimum_period`` must lie within its clock's period,
+equal the period that the open timer's worst same-edge register path
+needs, and be no less than twice the worst half-cycle path. That check
+failed on release 1.3's own ``func`` view at ss (12.510 ns) and on one
+edited to 5.000 ns (run record ``2026-12-21-minimum-period``).
