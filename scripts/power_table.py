@@ -30,7 +30,7 @@ CLOCK_PORTS = {"clk_core", "clk_reg"}
 UNIT_ORDER = [
     "canceller lanes", "canceller control", "replica front end", "ADC capture",
     "timing recovery", "equalizer", "framer", "register port", "clocks and resets",
-    "clock tree", "scan", "port buffers", "banks", "physical",
+    "clock tree", "scan", "port buffers", "banks", "register files", "physical",
 ]
 KIND_ORDER = ["registers", "clock gates", "clock buffers", "logic", "buffers", "banks", "physical"]
 
@@ -136,6 +136,8 @@ def is_physical(cell, name):
 
 
 def named_unit(name):
+    if ".u_register_file." in name.replace("\\", ""):
+        return "register files"
     for prefix, unit in UNITS:
         if name.startswith(prefix):
             return unit
