@@ -32,6 +32,44 @@ What changes for the chip from release 1.2:
   pin 0.05 ns later (Clocks).
 * Reset in two-state simulation (Resets).
 
+Register-file derivative
+------------------------
+
+``bcr_rf`` is ``bcr`` with its nine banks held in standard-cell register
+files, in an outline of a quarter of the area. It has ``bcr``'s function
+cycle for cycle, its clocks, modes, ports, corners and port budgets, and
+the same testbench. ``make signoff`` builds both levels from one checkout,
+and ``make ... LEVEL=bcr_rf`` makes any target for the derivative. Its
+views are written to ``build/bcr_rf/handoff/`` by ``make handoff
+LEVEL=bcr_rf``, with the same files as ``bcr``'s. The figures below come
+from the release run of release 1.4 (run record
+``2026-12-21-release-1-4``). What differs for the chip:
+
+* Cell name. Both levels' views name the cell ``bcr``, as the top module
+  is named, so a chip takes one level or the other, not both.
+* Outline. The die is 1,292.6 x 816.0 um (1.055 mm2) against 2,618.3 x
+  1,645.6 um, with the same margins round the core.
+* Pins. All 188 pins keep ``bcr``'s names, directions, layers, edges and
+  order along each edge. Each signal pin's position is ``bcr``'s scaled by
+  the ratio of the die widths (north and south edges) or heights (west and
+  east edges) and put on the nearest track (``flow/rf/pin_positions.tsv``,
+  held by ``make pin-check LEVEL=bcr_rf``). The supplies are fed at the
+  west and east ends of the met5 straps as in ``bcr``.
+* No banks. There is no SRAM in the block, so no bank supply, no bank
+  Liberty view and no bank estimate. Power on the testbench's workload
+  is 31.9 mW by sign-off's figure, against ``bcr``'s 93.1 mW (57.1 mW
+  without the banks' estimate).
+* Timing arcs. Every port arc moves, and each still meets the interface's
+  port budgets. Against ``bcr``'s views at ss in ``func`` most arcs are
+  shorter on the smaller die. Clock-to-output arcs changed by -1.16 to
+  +0.17 ns, setup checks by -1.94 to +0.83 ns and hold checks by -0.79 to
+  +0.74 ns. The chip must time ``bcr_rf`` with its own views.
+* Clocks. ``clk_core`` insertion is 2.462 / 1.358 / 0.915 ns at ss / tt /
+  ff, and the ``clk_adc`` pin lags the ``clk_core`` pin by 3.674 / 2.003 /
+  1.337 ns (rising edge).
+* Scan. The eight chains hold 9,947 flops, the 4,608 storage flops among
+  them, so each is about 1,244 flops long against 663 in ``bcr``.
+
 Views
 -----
 

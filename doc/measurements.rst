@@ -7,6 +7,12 @@ measure them. Each script reads a database of any stage, prints its
 figures, and exits with 1 when a target is missed or a figure can't be
 measured.
 
+The scripts serve both levels. ``make measure LEVEL=bcr_rf`` measures the
+register-file derivative, and passes the level's bank count to the scripts
+(``MEASURE_BANKS``, nine for ``bcr`` and none for ``bcr_rf``), which fail
+when the database holds another number of banks. On ``bcr_rf`` every
+storage flop is a ``clk_core`` sink like any other register.
+
 .. list-table::
    :header-rows: 1
 
@@ -265,3 +271,25 @@ where the table says so, and are not kept.
    * - ``tests/bank/bcr_bank_tb.sv``
      - the write clock closed in reset (the RTL before review finding S20)
      - ``BANK FAIL: 8 of 463 reads differ``
+   * - ``measure_utilization.tcl``
+     - ``bcr_rf``'s routed database counted as a level with nine banks
+     - ``FAIL  0 banks, 39338 cells and a core of 1010559.2064 um2 can't
+       give a figure``
+   * - ``measure_clocks.tcl``
+     - the same
+     - ``FAIL  0 bank clock pins found, not 18``
+   * - ``scale_pins.py``
+     - ``bcr``'s pin table scaled to a 100 x 100 um outline
+     - ``scale_pins: south: scan_out[0] at 6.21 does not follow
+       scan_in[0] at 6.21``
+   * - ``check_pins.py --positions``
+     - ``bcr_rf``'s LEF against a position table with ``adc_data[0]``
+       moved to 528.0 um
+     - ``FAIL adc_data[0]: expected south met2 at 528.000, found met2
+       (509.84, 0.0, 509.98, 0.49)`` and ``pins: 1 of 186 pins are not
+       where ... puts them``
+   * - ``tests/regfile/bcr_register_file_tb.sv``
+     - the read multiplexer on the unregistered read address, and word 3's
+       gate stuck open and stuck closed (``tests/faults/regfile_*``)
+     - ``REGFILE FAIL 52268 mismatches of 56694``, ``3524 of 56694`` and
+       ``3534 of 56694``

@@ -1179,3 +1179,59 @@ far apart, which a copy taken at the command rather than at the end of
 phase 15 still gives, so ``make regs-check`` gives the latch command at
 many phases and requires every copy of the cycle count to leave one
 remainder by 16.
+
+Release 1.4: register-file derivative
+-------------------------------------
+
+``bcr_rf`` has ``bcr``'s function and the same testbench, cases and open
+runs. Its register file is checked against the macro wrapper as follows.
+
+* Register file against the macro. ``make regfile-check``
+  (``tests/regfile/bcr_register_file_tb.sv``) runs the register file
+  (``bcr_register_file``) and the macro wrapper with the kit macro's model
+  side by side on the same inputs, for both write clocks. Traffic is
+  directed and random: every address and every byte mask written and read,
+  reads of the word written one and two edges before, reads before any
+  write, long random runs, and resets in the middle of a write cycle (the
+  clock high or low before the write's edge, and 2 ns after it), with
+  ``write_enable`` and ``read_enable`` dropped with the reset as the
+  canceller's own registers drop them. The read data of both are compared
+  in four states 1 ns before every edge after a read. A read and a write
+  of one address at one edge, which the macro's model reads as unknown and
+  the design never makes, are left out. The words held between reads are
+  compared too until that word is written again. A run that compares
+  fewer than 4,000 reads of known data for either write clock, or misses
+  any word, mask, read distance, read before a write or reset, fails.
+* Faults of the storage. The word gates are the register file's only
+  write enables (design review D1), and the registered read address sets
+  its cycle behaviour (D2). ``scripts/gate_faults.py`` writes three faults
+  into ``tests/faults``: the read multiplexer driven straight from the
+  read address, and word 3's gate stuck open and stuck closed. Each is in
+  the gate-fault configuration with ``make regfile-check`` as its test.
+* Function. The testbench runs on ``bcr_rf`` as on ``bcr``, and sign-off's
+  equivalence, coverage, mutants and gate simulation are judged on it as
+  on ``bcr``. While ``test=latency_sweep`` fails, coverage, mutants and
+  gate simulation are taken on a copy without that run.
+* Scan. ``make scan-sim`` on ``bcr_rf``'s database flushes all eight
+  chains, the 4,608 storage flops among them, through the word gates.
+
+Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make regfile-check``
+     - ``REGFILE PASS 37432 reads compared, 19262 held words, 16 words,
+       16 masks, both write clocks``; seeds 2, 3, 17 and 12345 pass with
+       37,366 to 37,994 reads
+   * - read multiplexer on the unregistered address
+     - ``REGFILE FAIL 52268 mismatches of 56694``
+   * - word 3's gate stuck open
+     - ``REGFILE FAIL 3524 mismatches of 56694``
+   * - word 3's gate stuck closed
+     - ``REGFILE FAIL 3534 mismatches of 56694``
+
+The faults were run by hand on copies of the project. They have not been
+run through ``make gate-faults``, which takes about half an hour.
