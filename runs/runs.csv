@@ -40,3 +40,6 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-21-power-layout,2026-12-21,089200a,lanes' sign histories as gated slot buffers: 90.88 mW but skew 0.810 ns and setup -0.029 ns on a scan path: taken back,-0.029,n/a,0.127,0,n/a,n/a,n/a
 2026-12-21-power-layout,2026-12-21,5b1533d,gate taps may take the port's net; gated groups aimed early (skew 0.350 ns; clk_adc 3.956 ns),0.000,0,n/a,0,n/a,n/a,27784
 2026-12-21-power-layout,2026-12-21,2a0b1bb,gate trunk on the port's net; gated groups aimed 0.2 ns early; scan-enable tree of buf_16; working sign-off with --record (SIGNOFF OPEN 25 passed; power 93.09 mW; skew 0.510 ns; clk_adc 3.717 ns),0.000,0,0.092,0,0,357960,27891
+2026-12-21-derivative-layout,2026-12-21,bae562b,bcr_rf first routed trial: register files' branches on the hub (skew 0.679 ns at ss),n/a,n/a,n/a,0,n/a,n/a,35579
+2026-12-21-derivative-layout,2026-12-21,bae562b,bcr_rf files' branches on the root; gates and files 0.05 ns early (skew 0.557 ns),n/a,n/a,n/a,0,n/a,n/a,35579
+2026-12-21-derivative-layout,2026-12-21,0aede56,bcr_rf gates 0.12 ns early; files at the target (skew 0.420 ns; clk_adc 3.679 ns),0.000,0,0.113,0,0,n/a,35579
