@@ -9,7 +9,8 @@ MEASURE_ENV = MEASURE_DB=$(abspath $(DB)) MEASURE_OUT=$(MEASURE_DIR) MEASURE_SDC
   MEASURE_BANKS=$(BANKS) MACRO_VIEWS=$(MACRO_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
 MEASURE_TOOL = $(OPENROAD_EXE) -exit -no_init -threads 4
 
-.PHONY: measure measure-clocks measure-utilization measure-hold-buffers measure-ir measure-taps power-table
+.PHONY: measure measure-clocks measure-utilization measure-hold-buffers measure-ir measure-taps power-table \
+  register-slack
 
 # Every measurement runs, and any miss fails the whole.
 measure:
@@ -62,3 +63,17 @@ power-table:
 	python3 scripts/power_table.py --instances $(POWER_RUN)/power/instances.tsv \
 	  --activity $(POWER_RUN)/activity/activity.tcl --def $(POWER_DEF) \
 	  --out $(MEASURE_DIR)/power_table.txt --tsv $(MEASURE_DIR)/power_table.tsv
+
+# REGISTER SETUP
+# Worst setup slack in func of register paths and of the scan paths through
+# the lock-up latches, each clock's group apart, on a sign-off run's
+# parasitics. It judges no target.
+SLACK_RUN ?= build/signoff/$(LEVEL)
+SLACK_CORNER ?= ss_100C_1v60
+register-slack:
+	@mkdir -p $(MEASURE_DIR)
+	set -o pipefail; LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(SLACK_CORNER).lib \
+	  $(if $(filter 9,$(BANKS)),$(MACRO_VIEWS)/$(BANK_MACRO)_$(if $(filter ff_%,$(SLACK_CORNER)),fast,slow).lib)" \
+	  ODB=$(abspath $(DB)) SPEF=$(SLACK_RUN)/parasitics/$(SLACK_CORNER).spef SDC=$(FLOW_SDC) \
+	  $(MEASURE_TOOL) scripts/register_slack.tcl 2>&1 | tee $(MEASURE_DIR)/register_slack_$(SLACK_CORNER).log \
+	  | grep -E 'registers|PATHS|group|MET|VIOLATED'

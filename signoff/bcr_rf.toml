@@ -1,6 +1,11 @@
 include = "signoff/bcr_rf.limits.toml"
 design = "design_rf.json"
 
+# The routed netlist holds 4,608 storage flops more than bcr's, and its
+# gate-level runs of test=tracking and test=latency_sweep found no verdict
+# within the tools' own 20 minutes beside another sign-off run.
+patience = 2
+
 [files]
 synth = "build/bcr_rf/bcr/synth.v"
 def = "build/bcr_rf/bcr/final.def"
