@@ -53,8 +53,10 @@ from the release run of release 1.4 (run record
   order along each edge. Each signal pin's position is ``bcr``'s scaled by
   the ratio of the die widths (north and south edges) or heights (west and
   east edges) and put on the nearest track (``flow/rf/pin_positions.tsv``,
-  held by ``make pin-check LEVEL=bcr_rf``). The supplies are fed at the
-  west and east ends of the met5 straps as in ``bcr``.
+  held by ``make pin-check LEVEL=bcr_rf``). Neighbouring pins stand at
+  least two tracks apart, 0.92 um on met2 and 1.36 um on met3. The
+  supplies are fed at the west and east ends of the met5 straps as in
+  ``bcr``.
 * No banks. There is no SRAM in the block, so no bank supply, no bank
   Liberty view and no bank estimate. Power on the testbench's workload
   is 31.9 mW by sign-off's figure, against ``bcr``'s 93.1 mW (57.1 mW

@@ -1303,7 +1303,8 @@ Size, area and power
      - 0.486 mm2 (37,545 cells, taps aside)
    * - power on the workload
      - about 40 mW
-     - see the release record
+     - 31.9 mW by sign-off on the routed layout, 4.0 mW of it in the
+       register files (run record ``2026-12-21-release-1-4``)
 
 Outline
 ~~~~~~~
@@ -1482,3 +1483,14 @@ Changes made after RTL freeze, each with its reason.
   interpolant for a burst. The coefficient banks are read and written on
   every edge. The tree's delay cells carry 0.05 mW, and all buffers that
   repair added, hold buffers among them, 1.9 mW, so neither was changed.
+* Register-file derivative (release 1.4). The derivative ``bcr_rf`` is
+  added beside ``bcr`` (section Register-file derivative), from its own
+  design file, with the register file in place of the macro wrapper.
+  ``bcr``'s sources do not change. Three shared files changed without
+  changing ``bcr``'s netlist, layout or figures: the constraints apply the
+  banks' wider derate only where the banks' view is loaded, the post-tree
+  hook leaves the word gates on their file's tap, and the measurement
+  scripts take the level's bank count. The hand-off views' clock pins now
+  carry the period of the block's own worst path without clock
+  uncertainty, which the writer had counted in (integration notes, section
+  Timing views).
