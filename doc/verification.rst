@@ -1233,5 +1233,46 @@ Results:
    * - word 3's gate stuck closed
      - ``REGFILE FAIL 3534 mismatches of 56694``
 
-The faults were run by hand on copies of the project. They have not been
-run through ``make gate-faults``, which takes about half an hour.
+The faults were first run by hand on copies of the project. ``make
+gate-faults`` on the release commit ``9660f5e``, on four threads beside
+the release run, then gave ``PASS  faults  24 of 24 items passed, 1389
+s``: the 19 gates that never open, the write port's missing edge after a
+write, the latch copy's condition stuck at 1 (``make regs-check``) and the
+register file's three faults (``make regfile-check``) each turned a
+passing item into a failing one.
+
+Sign-off's coverage and mutants on ``bcr_rf``, on a copy of the tree at
+``9660f5e`` whose run list leaves out ``test=latency_sweep``
+(``signoff run signoff/bcr_rf.toml --only design,bench,coverage,mutants``,
+three threads, 1,052 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - ``bcr_rf``, eleven runs
+     - ``bcr``, release 1.3
+   * - lines
+     - 90%
+     - 97.9% (1,198 of 1,224)
+     - 97.9%
+   * - branches
+     - 90%
+     - 95.5% (515 of 539)
+     - 95.5%
+   * - mutants, all modules
+     - 85%
+     - 30 of 30 caught, one proved equivalent
+     - 30 of 30
+   * - mutants, control logic
+     - 70%
+     - 18 of 20 caught, one proved equivalent
+     - 18 of 20
+
+Two of the mutants fell in the register file and were caught by
+``test=impulse``: a stored bit inverted at the read multiplexer, and a
+word gate's enable stuck at 1 (D1's gate stuck open). The two survivors
+are ``bcr``'s: the framer's byte count never reset, which ``make
+mutant-proof`` shows changes no output, and the latch copy's condition
+stuck at 1, which ``make regs-check`` catches.
