@@ -1,10 +1,12 @@
 include = "signoff/bcr_rf.limits.toml"
 design = "design_rf.json"
 
-# The routed netlist holds 4,608 storage flops more than bcr's, and its
-# gate-level runs of test=tracking and test=latency_sweep found no verdict
-# within the tools' own 20 minutes beside another sign-off run.
-patience = 2
+# The routed netlist holds 4,608 storage flops more than bcr's. On the
+# final netlist the gate-level runs of test=tracking, test=front_end and
+# test=latency_sweep take 45 to 55 minutes (test=tracking 3,100 s of CPU),
+# about three times bcr's, so they passed twice the tools' own 20 minutes
+# in release 1.4's run. The time-outs are four times the tools' own.
+patience = 4
 
 [files]
 synth = "build/bcr_rf/bcr/synth.v"
