@@ -43,3 +43,5 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-21-derivative-layout,2026-12-21,bae562b,bcr_rf first routed trial: register files' branches on the hub (skew 0.679 ns at ss),n/a,n/a,n/a,0,n/a,n/a,35579
 2026-12-21-derivative-layout,2026-12-21,bae562b,bcr_rf files' branches on the root; gates and files 0.05 ns early (skew 0.557 ns),n/a,n/a,n/a,0,n/a,n/a,35579
 2026-12-21-derivative-layout,2026-12-21,0aede56,bcr_rf gates 0.12 ns early; files at the target (skew 0.420 ns; clk_adc 3.679 ns),0.000,0,0.113,0,0,n/a,35579
+2026-12-21-release-1-4,2026-12-21,9660f5e,make signoff clean checkout of both levels; bcr: netlist and DEF equal release 1.3's (SIGNOFF OPEN 25 passed; lock N/A without a lock beside the clone and passing apart),0.000,0,0.092,0,0,357960,27891
+2026-12-21-release-1-4,2026-12-21,9660f5e,make signoff clean checkout of both levels; bcr_rf: DEF equal the working build's (SIGNOFF OPEN 24 passed; power 31.91 mW; die 1.0548e6 um2; final-netlist gate runs of three tests past the time-out),0.000,0,0.113,0,0,516010,35579
