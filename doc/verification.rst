@@ -1276,3 +1276,12 @@ word gate's enable stuck at 1 (D1's gate stuck open). The two survivors
 are ``bcr``'s: the framer's byte count never reset, which ``make
 mutant-proof`` shows changes no output, and the latch copy's condition
 stuck at 1, which ``make regs-check`` catches.
+
+Gate simulation of ``bcr_rf`` takes about three times as long as
+``bcr``'s on the final netlist: ``test=tracking`` 52 min, ``test=front_end``
+45 min. With the time-outs of ``patience = 2`` three final-netlist runs
+found no verdict in the release run. With ``patience = 4`` on the
+release's netlists sign-off gave ``OPEN  gatesim  22 of 24 items passed``,
+only ``test=latency_sweep`` failing as at RTL, and on the copy without that
+run ``PASS  gatesim  22 of 22 items passed`` (run record
+``2026-12-21-release-1-4``).
