@@ -1374,6 +1374,252 @@ free-clock registers into the gated words. Both are short paths that the
 hold repair at ff must cover, and sign-off judges them at ss, tt and ff
 in both modes.
 
+100 MHz grade (``bcr_rf100``)
+-----------------------------
+
+The serializer's 4.0 Gb/s grade runs ``clk_core`` at line rate / 40,
+100 MHz, and its far end bursts at 3.125 Mb/s, in the same ratio to the
+line as at 3.2 Gb/s. The block's behaviour in cycles is therefore that of
+release 1.4. We build the grade on the register-file derivative, since
+every one of its paths is timed on characterized cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``bcr_rf100``
+   * - top module, RTL
+     - ``bcr``, ``bcr_rf``'s sources
+   * - design file
+     - ``design_rf100.json``, with the 10 ns clock, so that the testbench
+       and the power run use it
+   * - sign-off configuration
+     - ``signoff/bcr_rf100.toml`` with its locked limits
+       ``signoff/bcr_rf100.limits.toml``
+   * - flow settings, flow design name
+     - ``flow/rf100/config.mk``, ``bcr_rf100``
+   * - build folder
+     - ``build/bcr_rf100/``
+
+The grade is in trial. The testbench is being made to derive its far-end
+and front-end time constants from the core period, and a trial synthesis
+and placement at 10 ns report the failing paths by class before any RTL
+change. The RTL restructuring, the outline and the layout follow once the
+testbench is locked again.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - period
+     - setup uncertainty
+   * - ``clk_core``, ``func``
+     - 10.0 ns (100 MHz)
+     - 0.24 ns
+   * - ``clk_adc`` and ``clk_adc_out``, ``func``
+     - 160 ns (6.25 MHz), ``clk_core`` / 16
+     - 3.84 ns
+   * - ``clk_reg``, ``func``
+     - 40 ns (25 MHz)
+     - 0.96 ns
+   * - both clock inputs, ``shift``
+     - 50 ns (20 MHz)
+     - 1.2 ns
+
+Setup uncertainty is 2.4% of each period and hold uncertainty 50 ps on
+every clock, as at 80 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports, ``func``
+     - budget
+     - basis
+   * - ``fwd_word``, ``fwd_valid``
+     - input 4.0 ns max, 0.4 ns min
+     - 40% and 4% of the ``clk_core`` period
+   * - ``frm_*``
+     - 5.0 ns each way, 0 ns min
+     - 50% of the ``clk_core`` period
+   * - ``trig_fsync``
+     - output 4.0 ns
+     - 40% of the ``clk_core`` period
+   * - other ports (``scan_in`` in ``func``)
+     - 5.0 ns each way
+     - 50% of the ``clk_core`` period
+   * - ``reg_*``
+     - 18 ns each way on ``clk_reg``
+     - the register port's own, unchanged
+   * - ``adc_data``
+     - changes 10 to 90 ns after the ``clk_adc`` pin's rising edge
+     - the ADC's own output timing, unchanged
+
+The shift budgets are unchanged. The ``clk_core`` budgets keep their
+fraction of the period, because the chip's neighbours speed up with the
+grade. The ADC keeps its own timing, so its data are stable for
+160 - 90 = 70 ns before the next rising edge, where 5 MHz leaves 110 ns.
+
+Each level sets its ``func`` periods, setup uncertainties and ``clk_core``
+port budgets in one place, the ``func`` mode's variables (``BCR_*``) in its
+sign-off configuration. Sign-off's own timing sessions read them there,
+and the make include passes them to synthesis and the flow. The
+constraints stop with an error when one is missing, so that no level falls
+back on 80 MHz. The 80 MHz levels' written constraints must stay exactly
+release 1.4's.
+
+What scales with the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every figure in cycles stays: a pass of 16 cycles, two samples a bit,
+  the error registered by cycle 23, the one-cycle tap update and the
+  trigger count. The register map and the locked cases are unchanged.
+* Every time of the function divides by 1.25. The far end's bit is
+  400 / 1.25 = 320 ns, and the sample rate is 6.25 MS/s.
+* ``clk_reg`` and the shift clock are unchanged, and so are the register
+  port's and the ADC's budgets.
+
+Changes for the grade go into the common sources and keep every port's
+cycle behaviour, so that the locked testbench and cases pass unchanged.
+Where the sources change, ``bcr`` and ``bcr_rf`` are laid out again and
+signed off at 80 MHz. Where they don't, their netlists and final DEFs stay
+release 1.4's.
+
+Echo span
+~~~~~~~~~
+
+The canceller's 192 taps span 192 x 160 ns = 30.72 us at 6.25 MS/s,
+against 192 x 200 ns = 38.4 us at 5 MS/s. A link's echo and
+power-over-coax ringing last as long in microseconds at either line rate,
+so the grade is for links whose echo and ringing settle within 30.7 us. A
+link that rings longer takes the 80 MHz parts, ``bcr`` or ``bcr_rf``.
+
+We don't offer 240 taps, which 38.4 us would need at 6.25 MS/s
+(38.4 us / 160 ns). That is 15 lanes of 16 taps, while lanes come in pairs
+per coefficient file and 8 to 12 are accepted, so it is no lane count of
+the design. It would also change the function and its cases.
+
+ADC front end
+~~~~~~~~~~~~~
+
+The input condition of ADC capture scales with the sample rate. Every
+frequency is 1.25 times higher and every time 1.25 times shorter, so the
+figures in cycles and samples are the same. Energy above 3.125 MHz, half
+of 6.25 MS/s, folds back. The reference front end is the 6th-order Bessel
+of ADC capture with ``w0 = 2 pi * 1.25 MHz / 2.7034``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - required
+     - reference front end
+   * - -3 dB point
+     - 1.1875 to 1.3125 MHz (0.95 to 1.05 MHz x 1.25)
+     - 1.25 MHz
+   * - attenuation at 3.125 MHz (2.5 MHz x 1.25)
+     - 20.5 dB or more
+     - 22.5 dB
+   * - group-delay variation, DC to 1.5625 MHz (1.25 MHz x 1.25)
+     - 2.4 ns or less (3 ns / 1.25)
+     - 2.32 ns (2.9 ns / 1.25), 344.2 ns at DC (430.25 ns / 1.25,
+       34.42 cycles)
+
+Behind it the lock point ``L`` and the trigger count keep their values in
+cycles (Trigger latency).
+
+Targets
+~~~~~~~
+
+The requirements' targets hold in nanoseconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - figure
+   * - setup
+     - met at ss with OCV in ``func`` and ``shift``, register paths
+       +0.20 ns or more (2% of the period)
+   * - hold
+     - met at ss, tt and ff in both modes
+   * - skew, ``clk_core`` and ``clk_reg``
+     - 0.6 ns at every corner, 0.45 ns aimed at
+   * - insertion
+     - 3.5 ns ``clk_core``, 4.0 ns ``clk_adc`` through the divider
+   * - hold buffers
+     - 8% of standard-cell area
+   * - static IR drop
+     - 3% per rail
+   * - DRC, LVS, antennas
+     - clean
+
+At 80 MHz ``bcr_rf``'s worst register path keeps +0.91 ns after 0.30 ns of
+uncertainty, so it needs about 12.5 - 0.30 - 0.91 = 11.29 ns. At 10 ns,
+10.0 - 0.24 = 9.76 ns remain after uncertainty and 9.76 - 0.20 = 9.56 ns
+after the margin, so every path class above about 9.5 ns at ss must lose 1.5 to
+2 ns. The tree is ``bcr_rf``'s, and at 10 ns its 0.6 ns skew window is 6%
+of the period.
+
+Size, area and power
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - estimate
+     - limit
+   * - cells
+     - about 38,000, ``bcr_rf``'s 35,579 and the restructuring that
+       10 ns needs
+     - 76,000
+   * - standard cells, placed with scan
+     - about 0.53 mm2
+     -
+   * - power on the workload
+     - about 40 mW, 31.9 mW x 1.25 = 39.9 mW, plus upsizing
+     - 50 mW, 45 mW aimed at
+
+Outline
+~~~~~~~
+
+The outline is fixed at the grade's RTL freeze from the first full
+placement of the restructured RTL, at 48% and 1.6:1, and then joins the
+limits as a die-area goal. ``bcr_rf``'s 0.4858 mm2 would give a 1.012 mm2
+core, which the restructured cells would fill to 0.53 / 1.012 = 52%, so the
+outline of the trial placement is not the grade's. The estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - figure
+   * - core
+     - 0.53 / 0.48 = 1.104 mm2, near 1,329 x 831 um at 1.6:1
+   * - die, in ``bcr_rf``'s margins (10.12 um west and east, 10.88 um
+       south and north)
+     - (1,329 + 2 x 10.12) x (831 + 2 x 10.88) um, near 1,349 x 853 um,
+       1.15e6 um2
+
+Pins keep ``bcr``'s names, edges and order, at positions scaled to the
+grade's die.
+
+Scan chains
+~~~~~~~~~~~
+
+A chain that enters another clock domain must start on ``clk_core``
+flops, so that no lock-up latch sits behind a ``scan_in`` port. At 80 MHz
+the latch at the head of such a chain borrows 1.49 ns to meet
+``scan_in``'s budget and keeps +0.250 ns on its path into ``clk_adc`` in
+``func``. At 10 ns the half period after the latch opens is 1.25 ns
+shorter (6.25 - 5.0) and ``clk_adc``'s uncertainty 0.96 ns smaller
+(4.8 - 3.84), which leaves about
+0.250 - 1.25 + 0.96 = -0.04 ns (estimate) against the +0.20 ns margin.
+The chains are ordered by this rule in the grade's layout work.
+
 Changes
 -------
 
@@ -1494,3 +1740,12 @@ Changes made after RTL freeze, each with its reason.
   carry the period of the block's own worst path without clock
   uncertainty, which the writer had counted in (integration notes, section
   Timing views).
+* 100 MHz grade (in trial). The grade ``bcr_rf100`` is added on the
+  register-file derivative (section 100 MHz grade), from its own design
+  file at 10 ns. Two shared parts change for it. The constraints take
+  each level's ``func`` periods, setup uncertainties and ``clk_core``
+  port budgets from its sign-off configuration and stop when one is
+  missing, and the testbench derives its far-end and front-end time
+  constants from the core period. At 80 MHz the written constraints and
+  every run's log must stay as in release 1.4, which run record
+  ``2026-12-21-grade-trial`` checks.
