@@ -72,6 +72,93 @@ from the release run of release 1.4 (run record
 * Scan. The eight chains hold 9,947 flops, the 4,608 storage flops among
   them, so each is about 1,244 flops long against 663 in ``bcr``.
 
+100 MHz grade
+-------------
+
+``bcr_rf100`` is the register-file derivative for the serializer's
+4.0 Gb/s grade, with ``clk_core`` at 100 MHz. Its behaviour in cycles is
+``bcr_rf``'s, and it keeps the ports, the register map and the top module
+``bcr``, so a chip takes one level of the three. The grade is in trial.
+Its views and its outline don't exist yet, and nothing below comes from a
+layout.
+
+The canceller's 192 taps span a fixed number of samples, so the time they
+cover follows the ADC's sample rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - forward line, ``clk_core``
+     - far end
+     - ADC samples
+     - echo span
+   * - ``bcr``, ``bcr_rf``
+     - 3.2 Gb/s, 80 MHz
+     - 2.5 Mb/s
+     - 5 MS/s
+     - 38.4 us
+   * - ``bcr_rf100``
+     - 4.0 Gb/s, 100 MHz
+     - 3.125 Mb/s
+     - 6.25 MS/s
+     - 30.7 us
+
+Echo and power-over-coax ringing last as long in microseconds at either
+line rate. ``bcr_rf100`` serves links whose echo and ringing settle
+within 30.7 us, and a link that rings longer takes ``bcr`` or
+``bcr_rf``. Echo beyond the span is not cancelled (specification, 100 MHz
+grade, Echo span).
+
+At the block's boundary the ``clk_core`` budgets keep their fraction of
+the period, while ``clk_reg``, the shift clock, the register port and the
+ADC keep their own timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock or port
+     - ``bcr``, ``bcr_rf``
+     - ``bcr_rf100``
+   * - ``clk_core``
+     - 80 MHz
+     - 100 MHz
+   * - ``clk_adc`` at its pin, ``clk_core`` / 16
+     - 5 MHz
+     - 6.25 MHz
+   * - ``clk_reg``, and both clocks in ``shift``
+     - 25 MHz, 20 MHz
+     - the same
+   * - ``fwd_*`` input delay
+     - 5.0 ns max, 0.5 ns min
+     - 4.0 ns max, 0.4 ns min
+   * - ``frm_*``, each way
+     - 6.25 ns
+     - 5.0 ns
+   * - ``trig_fsync`` output delay
+     - 5.0 ns
+     - 4.0 ns
+   * - ``scan_in`` in ``func``
+     - 6.25 ns
+     - 5.0 ns
+   * - ``reg_*``, each way on ``clk_reg``
+     - 18 ns
+     - the same
+   * - ``adc_data``
+     - changes 10 to 90 ns after the ``clk_adc`` pin's rising edge
+     - the same, at 6.25 MHz
+   * - scan ports in ``shift``
+     - 10 ns each way
+     - the same
+
+The chip's front end must scale its band limit with the sample rate. For
+``bcr_rf100`` it needs its -3 dB point at 1.1875 to 1.3125 MHz, at least
+20.5 dB of attenuation at 3.125 MHz and at most 2.4 ns of group-delay
+variation from DC to 1.5625 MHz, which a 6th-order Bessel at 1.25 MHz
+meets. Behind it the trigger count keeps its value in ``clk_core``
+cycles, 178 at 0 ppm, which is 178 x 10 ns = 1.78 us against
+178 x 12.5 ns = 2.225 us at 80 MHz.
+
 Views
 -----
 
