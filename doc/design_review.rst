@@ -466,3 +466,98 @@ function in them.
        (``build/bcr_rf/``, ``bcr_rf``). The views' cell name stays ``bcr``,
        as the integration notes state.
      - ``make signoff`` of both levels from one clean checkout
+
+100 MHz grade
+-------------
+
+The plan of the 100 MHz grade ``bcr_rf100`` was read against the
+requirements and the whole plan by a reviewer with no part in it, who
+worked cases through the grade's section. That gave E1 to E6, and the plan
+was fixed for each. Several are covered only in the grade's later layout
+work, and the table says where.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 12 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The 192 taps at 6.25 MS/s span 30.7 us, while echo and
+       power-over-coax ringing last 38 us at either line rate. An echo at
+       35 us falls on tap 219 and is never cancelled, and the locked
+       cases, built for 192 taps, can't show it.
+     - high
+     - The grade's span of 30.7 us is its product definition, and a link
+       that rings longer takes the 80 MHz parts. 240 taps is no lane count
+       of the design and would change the function (specification,
+       100 MHz grade, Echo span).
+     - the specification and the integration notes, which state the span
+       of each level. No bench run covers it.
+   * - E2
+     - On ``bcr_rf``'s design file the testbench and the power run use
+       12.5 ns. Sign-off's own timing sessions see only the configuration's
+       mode variables, so constraints that take the period from the flow
+       settings fall back to 12.5 ns or stop.
+     - high
+     - The grade has its own design file at 10 ns. Each level's ``func``
+       periods, uncertainties and ``clk_core`` budgets are set once, as
+       the ``func`` mode's variables of its sign-off configuration, and
+       passed to synthesis and the flow. The constraints stop when one is
+       missing.
+     - the grade's sign-off configuration; ``signoff run --early`` on its
+       synthesized netlist in ``make check``; the 80 MHz levels' written
+       flat constraints textually equal to release 1.4's (run record
+       ``2026-12-21-grade-trial``). Power at 100 MHz from a whole
+       sign-off run comes only with the layout work.
+   * - E3
+     - The testbench keeps the far end's 400 ns bit and the front end's
+       1 MHz corner and 430.25 ns delay in nanoseconds, while samples
+       follow the core period. At 10 ns the far end runs 20% slow, no
+       burst is aligned, and ``test=tracking``, ``test=frame_port``,
+       ``test=front_end`` and ``test=latency_sweep`` fail. With the delay
+       fixed in ns the count moves from 178 to about 187. ``clk_reg`` at
+       40 ns is exactly four core periods at 10 ns, so the crossing is
+       exercised at one phase only.
+     - high
+     - Every far-end and front-end time constant of the testbench is
+       derived from the core period and equals today's at 12.5 ns.
+       ``clk_reg`` is set off an integer ratio of both core periods. The
+       testbench is locked again before the layout work.
+     - every run's log at both 80 MHz levels equal at 12.5 ns, and every
+       run at 10 ns on ``bcr_rf100`` with its verdict at 80 MHz (run record
+       ``2026-12-21-grade-trial``)
+   * - E4
+     - At 80 MHz ``scan_in`` into the head lock-up latch borrows 1.49 ns
+       and leaves +0.250 ns beyond it into ``clk_adc``. At 10 ns the half
+       period shrinks by 1.25 ns and ``clk_adc``'s uncertainty by
+       0.96 ns, which leaves about -0.04 ns (estimate) against the
+       +0.20 ns margin in ``func``.
+     - high
+     - A chain that enters another domain starts on ``clk_core`` flops,
+       so that no lock-up latch sits behind a port (specification,
+       100 MHz grade, Scan chains).
+     - the trial placement's scan-head class in ``func`` at ss (run record
+       ``2026-12-21-grade-trial``). The chain order and sign-off setup in
+       ``func`` with ``make register-slack`` on the routed grade come only
+       with the layout work.
+   * - E5
+     - An outline fixed from the first placement before the
+       restructuring (0.486 mm2 of cells, a 1.012 mm2 core) would hold
+       the planned 0.53 mm2 at 52% placed and about 55% routed, above the
+       48% that is the top of the range.
+     - high
+     - The outline is fixed at the grade's RTL freeze from the first full
+       placement of the restructured RTL. The trial placement's outline
+       is not the grade's.
+     - the die-area goal in the grade's configuration and the own
+       utilization figure (``make measure``), both from the layout work
+   * - E6
+     - The plan's die of 1.1e6 um2 was low. 0.53 mm2 at 48% and 1.6:1
+       gives a core of 1,329 x 831 um and a die near 1.15e6 um2.
+     - low
+     - Corrected (specification, 100 MHz grade, Outline).
+     - the grade's first full placement, in the layout work
