@@ -71,6 +71,10 @@ routed database. The words of one file spread 0.1 to 0.3 ns about their
 mean, since each word gate drives its 32 flops directly over the file's
 area, so the files set the late end of the window.
 
+The worst and total setup slack, hold slack, DRC count and cell area of the
+first two trials are n/a in the table of runs, because the reports of those
+trial runs were overwritten by later runs.
+
 Third trial
 -----------
 

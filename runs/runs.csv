@@ -8,7 +8,7 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-20-signoff-2,2026-12-20,2e44f64,sign-off (PASS; own clock skew 1.157 ns and clk_adc 4.568 ns missed),0.000,0,0.145,0,0,323346,24967
 2026-12-20-signoff-3,2026-12-20,6daf3b5,sign-off (PASS; own clk_adc insertion 4.308 ns missed),0.000,0,0.135,0,0,320300,24967
 2026-12-20-zero-setup-slack,2026-12-20,1cea201,sign-off slack only,0.000 (latch borrow; 0.89 without),0,0.135,n/a,n/a,n/a,n/a
-2026-12-20-handoff-trial,2026-12-20,1cea201,hand-off views and their check (PASS),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+2026-12-20-handoff-trial,2026-12-20,1cea201,hand-off views and their check (PASS),n/a,n/a,n/a,n/a,n/a,320299.7,n/a
 2026-12-20-clk-adc-1,2026-12-20,743f062,GDS after ECO; sign-off slack/clocks/electrical pass; own clk_adc 3.547 ns and skew 0.584 ns at ss,0.000,0,0.114,0,0,320573,24967
 2026-12-20-clk-adc-2,2026-12-20,743f062,GDS after ECO (uncommitted change taken back; own clk_core skew 0.827 ns missed),-0.000,0,0.125,0,0,n/a,24967
 2026-12-20-clk-adc-3,2026-12-20,8fd8e82,sign-off (PASS; own clk_adc 3.566 ns and skew 0.505 ns at ss),0.000,0,0.105,0,0,320130,24967
@@ -42,6 +42,6 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-21-power-layout,2026-12-21,2a0b1bb,gate trunk on the port's net; gated groups aimed 0.2 ns early; scan-enable tree of buf_16; working sign-off with --record (SIGNOFF OPEN 25 passed; power 93.09 mW; skew 0.510 ns; clk_adc 3.717 ns),0.000,0,0.092,0,0,357960,27891
 2026-12-21-derivative-layout,2026-12-21,bae562b,bcr_rf first routed trial: register files' branches on the hub (skew 0.679 ns at ss),n/a,n/a,n/a,0,n/a,n/a,35579
 2026-12-21-derivative-layout,2026-12-21,bae562b,bcr_rf files' branches on the root; gates and files 0.05 ns early (skew 0.557 ns),n/a,n/a,n/a,0,n/a,n/a,35579
-2026-12-21-derivative-layout,2026-12-21,0aede56,bcr_rf gates 0.12 ns early; files at the target (skew 0.420 ns; clk_adc 3.679 ns),0.000,0,0.113,0,0,n/a,35579
+2026-12-21-derivative-layout,2026-12-21,0aede56,bcr_rf gates 0.12 ns early; files at the target (skew 0.420 ns; clk_adc 3.679 ns),0.000,0,0.113,0,0,516010,35579
 2026-12-21-release-1-4,2026-12-21,9660f5e,make signoff clean checkout of both levels; bcr: netlist and DEF equal release 1.3's (SIGNOFF OPEN 25 passed; lock N/A without a lock beside the clone and passing apart),0.000,0,0.092,0,0,357960,27891
 2026-12-21-release-1-4,2026-12-21,9660f5e,make signoff clean checkout of both levels; bcr_rf: DEF equal the working build's (SIGNOFF OPEN 24 passed; power 31.91 mW; die 1.0548e6 um2; final-netlist gate runs of three tests past the time-out),0.000,0,0.113,0,0,516010,35579
