@@ -117,3 +117,9 @@ load_ff = 30
 [[goal]]
 figure = "bench_cycles_per_sample"  # FIGURE cycles_per_sample, workload run
 max = 16
+
+# Outline fixed at the derivative's RTL freeze from its first placement,
+# 48% and 1.6:1: core 1,272.4 x 794.2 um in a die of 1,292.6 x 816.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 1.055e6

@@ -72,13 +72,6 @@ to = ["u_regs.u_port.reg_rdata"]
 modes = ["func"]
 reason = "read data are held from the core's acknowledge until the next access, and clk_reg loads them only when the synchronized acknowledge rises"
 
-# OUTLINE
-# Fixed at RTL freeze from the placed cell area with scan, at 48% and
-# 1.6:1: core 1,272.4 x 794.2 um in a die of 1,292.6 x 816.0 um.
-[[goal]]
-figure = "die_area_um2"
-max = 1.055e6
-
 # POWER
 # The derivative draws at most 50 mW on the workload, and aims at 42 mW.
 [[goal]]
