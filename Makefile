@@ -10,11 +10,11 @@ include mk/level.mk
 
 STAMPS := $(BUILD)/stamps
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-SYNTH_INPUTS := $(RTL_FILES) $(DESIGN_JSON) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
+SYNTH_INPUTS := $(RTL_FILES) $(DESIGN_JSON) $(wildcard constraints/*.sdc) $(LEVEL_VALUES_FILE) tools/synth.tcl tools/synth.mk
 # The ECO's own stage script is left out of the flow's stamp, so that the
 # ECO never sends the frozen layout round again.
 FLOW_STAMP_INPUTS := $(filter-out flow/eco1.tcl,$(wildcard flow/*.tcl flow/*.mk constraints/*.sdc)) \
-  scripts/macro_views.py mk/flow.mk tools/flow.mk $(LEVEL_FLOW_FILES)
+  $(LEVEL_VALUES_FILE) scripts/macro_views.py mk/flow.mk tools/flow.mk $(LEVEL_FLOW_FILES)
 
 .PHONY: FORCE
 $(STAMPS)/%.sha: FORCE
@@ -58,8 +58,11 @@ early: place
 # CI
 # The flow runs through detailed placement, so the checks of the
 # global-placement database and of the placed DEF both run. The
-# derivative's lock, design, testbench, register file and synthesis follow.
-.PHONY: check check-rf
+# derivative's lock, design, testbench, register file and synthesis follow,
+# then the 100 MHz grade's lock, design and testbench at 10 ns. The levels
+# that CI doesn't place get sign-off's early run on their synthesized
+# netlists.
+.PHONY: check check-rf check-rf100 early-synth
 check:
 	$(MAKE) bench
 	$(MAKE) xcheck
@@ -77,12 +80,22 @@ check:
 	$(MAKE) floorplan-check
 	$(MAKE) early
 	$(MAKE) check-rf LEVEL=bcr_rf
+	$(MAKE) check-rf100 LEVEL=bcr_rf100
 	@echo "check: every step passed"
 
 check-rf:
 	$(MAKE) bench
 	$(MAKE) synth
 	$(MAKE) eqcheck
+	$(MAKE) early-synth
+
+check-rf100:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+	$(MAKE) synth
+	$(MAKE) early-synth
+
+early-synth: synth
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
 # SIGN-OFF
 # Rebuilds every stage from the checkout to GDS, ECO included, then runs the

@@ -7,6 +7,32 @@ if {$bcr_mode ni {func shift}} {
     error "bcr_mode is $bcr_mode, not func or shift"
 }
 
+# LEVEL VALUES
+# Each level sets its own clk_core and clk_reg periods, setup uncertainties
+# and clk_core port budgets of func in one place, its sign-off
+# configuration, which gives them to sign-off's timing sessions as
+# variables and to synthesis and the flow as environment variables. A
+# missing value stops here, so that no level falls back on another's.
+proc level_value {name} {
+    if {[info exists ::$name]} {
+        return [set ::$name]
+    }
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    error "constraints: $name is not set for this level"
+}
+
+if {$bcr_mode eq "func"} {
+    foreach name {
+        BCR_CORE_PERIOD BCR_REG_PERIOD BCR_CORE_SETUP_UNCERTAINTY BCR_REG_SETUP_UNCERTAINTY
+        BCR_ADC_SETUP_UNCERTAINTY BCR_FWD_INPUT_MAX BCR_FWD_INPUT_MIN BCR_FRAME_INPUT_MAX
+        BCR_FRAME_OUTPUT_MAX BCR_TRIGGER_OUTPUT_MAX BCR_SCAN_INPUT_MAX
+    } {
+        set level([string range $name 4 end]) [level_value $name]
+    }
+}
+
 # Test mode and scan enable are held in each mode, at 0 in func and at 1 in shift.
 set mode_value [expr {$bcr_mode eq "shift" ? 1 : 0}]
 set_case_analysis $mode_value [get_ports test_mode]
@@ -14,8 +40,8 @@ set_case_analysis $mode_value [get_ports scan_en]
 
 # CLOCKS
 if {$bcr_mode eq "func"} {
-    set core_period 12.5
-    set reg_period 40.0
+    set core_period $level(CORE_PERIOD)
+    set reg_period $level(REG_PERIOD)
 } else {
     set core_period 50.0
     set reg_period 50.0
@@ -49,9 +75,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # UNCERTAINTY
 if {$bcr_mode eq "func"} {
-    set_clock_uncertainty -setup 0.30 [get_clocks clk_core]
-    set_clock_uncertainty -setup 0.96 [get_clocks clk_reg]
-    set_clock_uncertainty -setup 4.8 [get_clocks {clk_adc clk_adc_out}]
+    set_clock_uncertainty -setup $level(CORE_SETUP_UNCERTAINTY) [get_clocks clk_core]
+    set_clock_uncertainty -setup $level(REG_SETUP_UNCERTAINTY) [get_clocks clk_reg]
+    set_clock_uncertainty -setup $level(ADC_SETUP_UNCERTAINTY) [get_clocks {clk_adc clk_adc_out}]
 } else {
     set_clock_uncertainty -setup 1.2 [all_clocks]
 }
@@ -96,28 +122,28 @@ set reg_edge [at_mean_arrival clk_reg]
 if {$bcr_mode eq "func"} {
     # West: forward word
     set forward_inputs [get_ports {fwd_word* fwd_valid}]
-    set_input_delay {*}$core_edge -max 5.0 $forward_inputs
-    set_input_delay {*}$core_edge -min 0.5 $forward_inputs
+    set_input_delay {*}$core_edge -max $level(FWD_INPUT_MAX) $forward_inputs
+    set_input_delay {*}$core_edge -min $level(FWD_INPUT_MIN) $forward_inputs
 
     # South: ADC data, timed against the forwarded clock at the clk_adc pin
     set_input_delay -clock clk_adc_out -max 90.0 [get_ports adc_data*]
     set_input_delay -clock clk_adc_out -min 10.0 [get_ports adc_data*]
 
     # East: frames and triggers
-    set_input_delay {*}$core_edge -max 6.25 [get_ports frm_ready]
+    set_input_delay {*}$core_edge -max $level(FRAME_INPUT_MAX) [get_ports frm_ready]
     set_input_delay {*}$core_edge -min 0.0 [get_ports frm_ready]
     set frame_outputs [get_ports {frm_data* frm_valid frm_last frm_error}]
-    set_output_delay {*}$core_edge -max 6.25 $frame_outputs
+    set_output_delay {*}$core_edge -max $level(FRAME_OUTPUT_MAX) $frame_outputs
     set_output_delay {*}$core_edge -min 0.0 $frame_outputs
-    set_output_delay {*}$core_edge -max 5.0 [get_ports trig_*]
+    set_output_delay {*}$core_edge -max $level(TRIGGER_OUTPUT_MAX) [get_ports trig_*]
     set_output_delay {*}$core_edge -min 0.0 [get_ports trig_*]
 
     # South: scan inputs, which the stitched chains' first flops read even
     # with scan_en held low. Chains 1 and 2 begin on a clk_core lock-up
     # latch that opens at the falling edge, so this budget is met there by
-    # borrowing (1.5 ns of 6.2 at ss). The borrowed time is handed on to the
+    # borrowing (1.5 ns of 6.2 at ss, at 80 MHz). The borrowed time is handed on to the
     # latch's path into the clk_adc register, which is timed with it.
-    set_input_delay {*}$core_edge -max 6.25 [get_ports scan_in*]
+    set_input_delay {*}$core_edge -max $level(SCAN_INPUT_MAX) [get_ports scan_in*]
     set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
 
     # North: register port

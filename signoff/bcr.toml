@@ -6,9 +6,28 @@ synth = "build/bcr/synth.v"
 def = "build/bcr/final.def"
 gds = "build/bcr/final.gds"
 
+# CONSTRAINT VALUES
+# The level's periods, setup uncertainties and clk_core port budgets in
+# func are set here and nowhere else: sign-off's timing sessions get them
+# as the mode's variables, and the make include passes them to synthesis
+# and the flow. constraints/bcr.sdc stops when one is missing. Shift's
+# figures, the register port's and the ADC's budgets and the hold
+# uncertainty are the same at every level and stand in the constraints.
 [[mode]]
 name = "func"
 sdc = ["constraints/bcr_func.sdc"]
+[mode.vars]
+BCR_CORE_PERIOD = "12.5"              # clk_core period
+BCR_REG_PERIOD = "40.0"               # clk_reg period
+BCR_CORE_SETUP_UNCERTAINTY = "0.30"   # 2.4% of clk_core's period
+BCR_REG_SETUP_UNCERTAINTY = "0.96"    # 2.4% of clk_reg's period
+BCR_ADC_SETUP_UNCERTAINTY = "4.8"     # 2.4% of clk_adc's period, 16 of clk_core's
+BCR_FWD_INPUT_MAX = "5.0"             # fwd_ input budget, 40% of clk_core's period
+BCR_FWD_INPUT_MIN = "0.5"             # fwd_ input hold, 4%
+BCR_FRAME_INPUT_MAX = "6.25"          # frm_ready input budget, 50%
+BCR_FRAME_OUTPUT_MAX = "6.25"         # frm_ output budget, 50%
+BCR_TRIGGER_OUTPUT_MAX = "5.0"        # trig_ output budget, 40%
+BCR_SCAN_INPUT_MAX = "6.25"           # scan_in budget, 50% as the other ports
 
 [[mode]]
 name = "shift"
