@@ -471,10 +471,9 @@ function in them.
 -------------
 
 The plan of the 100 MHz grade ``bcr_rf100`` was read against the
-requirements and the whole plan by a reviewer with no part in it, who
-worked cases through the grade's section. That gave E1 to E6, and the plan
-was fixed for each. Several are covered only in the grade's later layout
-work, and the table says where.
+requirements and the whole plan, working cases through the grade's
+section. That gave E1 to E6, and the plan was fixed for each. Several are
+covered only in the grade's later layout work, and the table says where.
 
 .. list-table::
    :header-rows: 1
