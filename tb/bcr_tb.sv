@@ -62,7 +62,7 @@ module bcr_tb;
   );
 
   // SETTINGS
-  localparam real DRIVE_NS        = 2.0;   // inputs change this long after their clock edge
+  localparam real REG_DRIVE_NS    = 2.0;   // register-port inputs change this long after a clk_reg edge
   localparam real REG_PERIOD_NS   = 40.0;
   localparam real REG_FIRST_EDGE  = 7.3;   // keeps clk_reg edges and drive points off the clk_core edges
   localparam int  QUIET_PASSES    = 40;    // no frame or trigger is possible this soon after a core reset
@@ -76,7 +76,6 @@ module bcr_tb;
   localparam int FRAME_MAX       = 1 << 13;
   localparam int TRIG_MAX        = 1 << 12;
 
-  real    core_period;
   string  test_name;
   string  cases_root;
   string  case_name;
@@ -104,10 +103,22 @@ module bcr_tb;
     $display("NOTE %0.1f ns: %s", $realtime, what);
   endfunction
 
+  // CORE TIME BASE
+  // A time that follows clk_core is written as core_period * N / D, so that a faster grade
+  // behaves exactly the same in cycles. The product is exact at 12.5 ns, so there each time is
+  // the 80 MHz figure to the last bit.
+  real core_period = period_from_plusarg();
+  real drive_ns    = core_period * 4 / 25;   // core inputs change this long after a clk_core edge
+
+  function automatic real period_from_plusarg();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 12.5;
+    return period;
+  endfunction
+
   // CLOCKS
   initial begin
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 12.5;
     clk_core = 1'b0;
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
@@ -442,7 +453,7 @@ module bcr_tb;
   always @(posedge clk_core) begin
     cycle = cycle + 1;
     last_core_rise = $realtime;
-    #(DRIVE_NS);
+    #(drive_ns);
     start_core_cycle();
   end
 
@@ -510,10 +521,10 @@ module bcr_tb;
     frm_ready = frm_ready_now;
   endfunction
 
-  // The ADC value for the next sample changes 50 ns after the clk_adc edge.
+  // The ADC value for the next sample changes four cycles after the clk_adc edge.
   always begin
     @(adc_edge_seen);
-    #(4.0 * core_period - DRIVE_NS);
+    #(4.0 * core_period - drive_ns);
     adc_data = adc_next;
   end
 
@@ -977,7 +988,7 @@ module bcr_tb;
     transfer_acked = 1'b0;
     transfer_rdata = 32'h0;
     @(posedge clk_reg);
-    #(DRIVE_NS);
+    #(REG_DRIVE_NS);
     reg_we = transfer_write;
     reg_addr = transfer_address;
     reg_wdata = transfer_data;
@@ -1013,7 +1024,7 @@ module bcr_tb;
       fail($sformatf("write to %02h returned %h, expected zero", transfer_address, transfer_rdata));
 
     @(posedge clk_reg);
-    #(DRIVE_NS);
+    #(REG_DRIVE_NS);
     if (reg_abort)
       return;
     reg_req = 1'b0;
@@ -1211,15 +1222,15 @@ module bcr_tb;
     test_mode = 1'b0;
     scan_in = 8'h0;
     core_release_cycle = 0;
-    #(45.3);
+    #(core_period * 453 / 125);
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     core_assert_cycle = cycle;
-    #(60.1);
+    #(core_period * 601 / 125);
     started = 1'b1;
-    #(40.3);
+    #(core_period * 403 / 125);
     rst_reg_n = 1'b1;
-    #(21.7);
+    #(core_period * 217 / 125);
     release_core_reset();
     wait_reference();
   endtask
@@ -1237,14 +1248,14 @@ module bcr_tb;
     frames_bad_since_reset = 0;
     triggers_since_reset = 0;
     latch_offset_known = 1'b0;
-    #(60.1);
+    #(core_period * 601 / 125);
     fwd_pos = 0;
     adc_pos = 0;
     adc_next = adc_value(0);
     adc_data = adc_next;
-    #(40.3);
+    #(core_period * 403 / 125);
     rst_reg_n = 1'b1;
-    #(21.7);
+    #(core_period * 217 / 125);
     release_core_reset();
     wait_reference();
   endtask
@@ -1382,7 +1393,7 @@ module bcr_tb;
     while (adc_pos < sample)
       @(negedge clk_core);
     wait_core_cycles(cycles_in);
-    #(1.3);
+    #(core_period * 13 / 125);
     note($sformatf("core reset in mid-traffic before ADC sample %0d, %0d ns long", adc_pos, int'(hold_ns)));
     core_reset_pulse(hold_ns);
     wait_reference();
@@ -1754,7 +1765,7 @@ module bcr_tb;
     frame_mode = EXPECT_EXACT;
     trig_mode = EXPECT_EXACT;
     watchdog_deadline = $realtime + 2.0 * adc_count * 16.0 * core_period + 1.0e6;
-    begin_case_after_reset(157.3);
+    begin_case_after_reset(core_period * 1573 / 125);
 
     reg_write(ADDR_ADC_CFG, ADC_CFG_DEFAULT & ~32'h10);
     expect_that(adc_pos + 8 < LINE_FIRST_SAMPLE, $sformatf("precondition: ADC_CFG written at ADC sample %0d, before the line starts", adc_pos));
@@ -1822,7 +1833,7 @@ module bcr_tb;
   task automatic access_after_core_release(input real offset_ns);
     logic [31:0] data;
     assert_core_reset();
-    #(97.9);
+    #(core_period * 979 / 125);
     @(posedge clk_reg);
     #(offset_ns);
     release_core_reset();
@@ -1859,7 +1870,7 @@ module bcr_tb;
     answered_in_reset = 0;
     answered_late = 0;
     for (int k = 0; k < 16; k++)
-      core_reset_in_read(3.3 + 23.0 * k, 150.7 + 13.1 * k, answered_early, answered_in_reset, answered_late);
+      core_reset_in_read(3.3 + 23.0 * k, core_period * 1507 / 125 + core_period * 131 / 125 * k, answered_early, answered_in_reset, answered_late);
     note($sformatf("core reset in mid-read: %0d answered before it, %0d in its first clk_reg edges, %0d held and answered after it",
                    answered_early, answered_in_reset, answered_late));
     expect_that(answered_late > 0 && answered_early > 0, "the mid-read sweep did not reach reads answered both before and after the reset");
@@ -1869,7 +1880,7 @@ module bcr_tb;
     fork
       reg_transfer(1'b0, ADDR_ID, 32'h0, data, acked, 400);
       begin
-        #(233.1);
+        #(core_period * 2331 / 125);
         release_time = $realtime;
         release_core_reset();
       end
@@ -1892,16 +1903,16 @@ module bcr_tb;
       trig_mode = EXPECT_MATCH;
       drops_allowed = 1'b0;
     end
-    begin_case_after_reset(211.7);
+    begin_case_after_reset(core_period * 2117 / 125);
     if (window_count > 0) begin
-      core_reset_at_sample(window_point(0, 2), 5, 431.3);
+      core_reset_at_sample(window_point(0, 2), 5, core_period * 4313 / 125);
     end else begin
       // Without reset windows the reset falls while a frame word waits, and frames are matched whole
       while (!(frm_valid === 1'b1 && frames_seen_total > 0) && !streams_done())
         @(negedge clk_core);
       expect_that(!streams_done(), "the traffic delivered no frame before it ended, no mid-traffic reset was made");
-      #(1.1);
-      core_reset_pulse(431.3);
+      #(core_period * 11 / 125);
+      core_reset_pulse(core_period * 4313 / 125);
       wait_reference();
     end
 
@@ -1923,15 +1934,15 @@ module bcr_tb;
     frame_mode = EXPECT_MATCH;
     trig_mode = EXPECT_MATCH;
     frm_ready_hold = 1'b1;
-    begin_case_after_reset(157.9);
+    begin_case_after_reset(core_period * 1579 / 125);
     while (frm_valid !== 1'b1 && !streams_done())
       @(negedge clk_core);
     expect_that(frm_valid === 1'b1, "no frame waited at the port for the reset");
-    #(2.9);
+    #(core_period * 29 / 125);
     assert_core_reset();
-    #(3.0);
+    #(core_period * 6 / 25);
     expect_that(frm_valid === 1'b0 && trig_fsync === 1'b0, "frm_valid and trig_fsync fall at once with the core reset");
-    #(300.0);
+    #(core_period * 24);
     release_core_reset();
     frm_ready_hold = 1'b0;
     wait_reference();
@@ -1949,16 +1960,16 @@ module bcr_tb;
 
     quiet_streams('0, 10'h200);
     @(negedge clk_core);
-    #(1.1);
+    #(core_period * 11 / 125);
     test_mode = 1'b1;
     wrong = 0;
     for (int i = 0; i < 32; i++) begin
       @(posedge clk_core);
-      #(1.1);
+      #(core_period * 11 / 125);
       if (clk_adc !== 1'b1)
         wrong++;
       @(negedge clk_core);
-      #(1.1);
+      #(core_period * 11 / 125);
       if (clk_adc !== 1'b0)
         wrong++;
     end
@@ -2117,7 +2128,7 @@ module bcr_tb;
       return;
     end
     start_case_streams();
-    holds = '{211.3, 457.9, 1013.3, 333.1};
+    holds = '{core_period * 2113 / 125, core_period * 4579 / 125, core_period * 10133 / 125, core_period * 3331 / 125};
 
     planned = 0;
     if (window_count > 0) begin
@@ -2170,7 +2181,7 @@ module bcr_tb;
 
   task automatic fresh_core(input logic [40:0] word, input logic [9:0] adc);
     quiet_streams(word, adc);
-    core_reset_pulse(157.3);
+    core_reset_pulse(core_period * 1573 / 125);
     wait_reference();
   endtask
 
@@ -2242,7 +2253,7 @@ module bcr_tb;
     fork
       reg_write(address, data);
       begin
-        #(157.3);
+        #(core_period * 1573 / 125);
         release_core_reset();
       end
     join
@@ -2617,7 +2628,6 @@ module bcr_tb;
   // against it. The ADC is ideal: the code taken at a clk_adc edge is the line at that edge.
   // Bits are queued ahead of time in a ring of slots, and a slot never queued is silence.
   localparam int  FAR_RING       = 1 << 16;
-  localparam real FAR_BIT_NS     = 400.0;     // 2.5 Mb/s
   localparam real FAR_AMPLITUDE  = 128.0;     // ADC codes
   localparam real FAR_OFFSET     = 12.0;      // ADC codes
   localparam real FAR_NOISE      = 2.0;       // ADC codes rms
@@ -2626,6 +2636,8 @@ module bcr_tb;
   localparam int  GROUP_PASSES   = 20;        // one code group is 10 bits of two samples
   localparam int  ROW_MAX        = 256;
 
+  real         far_nominal_bit_ns = core_period * 32;   // 2.5 Mb/s at 12.5 ns
+  real         far_fill_step_ns   = core_period * 80;   // the idle filler's step
   real         far_bit_ns;
   real         far_ppm;
   real         far_anchor_ns;      // centre of slot far_anchor_slot
@@ -2682,7 +2694,7 @@ module bcr_tb;
   endfunction
 
   function automatic void far_reset(input real first_centre_ns);
-    far_bit_ns = FAR_BIT_NS;
+    far_bit_ns = far_nominal_bit_ns;
     far_ppm = 0.0;
     far_anchor_ns = first_centre_ns;
     far_anchor_slot = 0;
@@ -2703,7 +2715,7 @@ module bcr_tb;
   function automatic void far_set_ppm(input real ppm);
     far_anchor_ns = far_centre(far_end_slot);
     far_anchor_slot = far_end_slot;
-    far_bit_ns = FAR_BIT_NS / (1.0 + ppm * 1.0e-6);
+    far_bit_ns = far_nominal_bit_ns / (1.0 + ppm * 1.0e-6);
     far_ppm = ppm;
     if (far_front_end)
       build_pulse_table();
@@ -2734,16 +2746,25 @@ module bcr_tb;
   // Its state equations take time in units of 1 / w0, with the coefficients a_k of the Bessel
   // polynomial: x_i' = x_(i+1), x_(n-1)' = u - sum(a_k x_k), and y = a_0 x_0.
   localparam int  FRONT_END_ORDER   = 6;
-  localparam real FRONT_END_MHZ     = 1.0;      // -3 dB point
-  localparam real FRONT_DELAY_NS    = 430.25;   // group delay at DC, 34.42 cycles
-  localparam real FRONT_SPREAD_NS   = 3.0;      // largest change of group delay from DC to 1.25 MHz
-  localparam real FRONT_STOP_DB     = 20.5;     // least attenuation at 2.5 MHz
+  localparam real FRONT_STOP_DB     = 20.5;     // least attenuation at front_stop_mhz
   localparam int  PULSE_STEPS       = 512;      // table points per bit
   localparam real PULSE_FROM        = -2.0;     // bits from the centre, ahead of the precursor's edge
   localparam int  PULSE_BITS        = 12;       // 10 bits after the centre the response is below 1e-8
   localparam int  HOLD_STEPS        = 64;       // integration steps per sample period
 
   typedef struct { real x [FRONT_END_ORDER]; } front_state_t;
+
+  // The band limit follows the sample rate, so every figure of the filter and its checks
+  // scales with the core period.
+  real front_corner_mhz        = 1000.0 / (core_period * 80);   // -3 dB point, 1 MHz at 12.5 ns
+  real front_band_mhz          = 1000.0 / (core_period * 64);   // a quarter of the sample rate
+  real front_stop_mhz          = 1000.0 / (core_period * 32);   // half the sample rate
+  real front_delay_dc_ns       = core_period * 1721 / 50;       // group delay at DC, 34.42 cycles
+  real front_delay_margin_ns   = core_period * 2 / 25;
+  real front_spread_ns         = core_period * 6 / 25;          // largest change of group delay up to front_band_mhz
+  real front_crossing_margin_ns = core_period * 4 / 5;          // step's 50% point against the group delay
+  real front_centroid_margin_ns = core_period / 25;
+  real front_check_step_ns     = core_period / 50;              // integration step of the checks
 
   bit           far_front_end;      // the far end's line passes the front end
   real          bessel [0:FRONT_END_ORDER];
@@ -2902,7 +2923,7 @@ module bcr_tb;
       else
         high = middle;
     end
-    front_w0 = 2.0 * PI * FRONT_END_MHZ * 1.0e-3 / low;
+    front_w0 = 2.0 * PI * front_corner_mhz * 1.0e-3 / low;
 
     sample_ns = 16.0 * core_period;
     for (int j = 0; j < FRONT_END_ORDER; j++) begin
@@ -2955,7 +2976,7 @@ module bcr_tb;
     return line;
   endfunction
 
-  // Gain of a sine through the filter as integrated, from whole periods after 2 us
+  // Gain of a sine through the filter as integrated, from whole periods after 8000 steps
   function automatic real front_sine_db(input real f_mhz);
     front_state_t s;
     real          h_ns;
@@ -2965,7 +2986,7 @@ module bcr_tb;
     int           settle;
     int           steps;
 
-    h_ns = 0.25;
+    h_ns = front_check_step_ns;
     settle = 8000;
     steps = int'($floor(10.0 / (f_mhz * 1.0e-3) / h_ns + 0.5));
     s = front_rest();
@@ -2984,8 +3005,8 @@ module bcr_tb;
   endfunction
 
   // The filter as integrated: DC gain and 50% point of the step, a sine at the -3 dB point and
-  // at 2.5 MHz, and the pulse's area and centroid against the line's. The group delay comes
-  // from the transfer function itself.
+  // at half the sample rate, and the pulse's area and centroid against the line's. The group
+  // delay comes from the transfer function itself.
   function automatic void check_front_end();
     front_state_t s;
     real h_ns;
@@ -3005,7 +3026,7 @@ module bcr_tb;
     real shift_ns;
     real noise_gain;
 
-    h_ns = 0.25;
+    h_ns = front_check_step_ns;
     s = front_rest();
     y_last = 0.0;
     half_ns = -1.0;
@@ -3017,31 +3038,31 @@ module bcr_tb;
       y_last = y;
     end
     expect_that(y > 0.999 && y < 1.001, $sformatf("front end: step settles at %0.5f, expected a DC gain of 1", y));
-    expect_that(half_ns > front_delay_ns(0.0) - 10.0 && half_ns < front_delay_ns(0.0) + 10.0,
-                $sformatf("front end: step crosses 50%% at %0.1f ns, expected within 10 ns of the group delay, %0.1f ns",
-                          half_ns, front_delay_ns(0.0)));
+    expect_that(half_ns > front_delay_ns(0.0) - front_crossing_margin_ns && half_ns < front_delay_ns(0.0) + front_crossing_margin_ns,
+                $sformatf("front end: step crosses 50%% at %0.1f ns, expected within %0.0f ns of the group delay, %0.1f ns",
+                          half_ns, front_crossing_margin_ns, front_delay_ns(0.0)));
 
-    corner_db = front_sine_db(FRONT_END_MHZ);
+    corner_db = front_sine_db(front_corner_mhz);
     expect_that(corner_db > -3.11 && corner_db < -2.91,
-                $sformatf("front end: %0.2f dB at %0.2f MHz, expected -3.0", corner_db, FRONT_END_MHZ));
-    stop_db = -front_sine_db(2.5);
-    stop_expected = -20.0 * $log10(bessel_gain(2.0 * PI * 2.5e-3 / front_w0));
+                $sformatf("front end: %0.2f dB at %0.2f MHz, expected -3.0", corner_db, front_corner_mhz));
+    stop_db = -front_sine_db(front_stop_mhz);
+    stop_expected = -20.0 * $log10(bessel_gain(2.0 * PI * (front_stop_mhz / 1000.0) / front_w0));
     expect_that(stop_db >= FRONT_STOP_DB && stop_db > stop_expected - 0.1 && stop_db < stop_expected + 0.1,
-                $sformatf("front end: %0.2f dB down at 2.5 MHz, expected %0.2f from the transfer function and %0.1f or more",
-                          stop_db, stop_expected, FRONT_STOP_DB));
+                $sformatf("front end: %0.2f dB down at %0g MHz, expected %0.2f from the transfer function and %0.1f or more",
+                          stop_db, front_stop_mhz, stop_expected, FRONT_STOP_DB));
 
     spread = 0.0;
     for (int i = 1; i <= 50; i++) begin
-      change = front_delay_ns(1.25 * i / 50.0) - front_delay_ns(0.0);
+      change = front_delay_ns(front_band_mhz * i / 50.0) - front_delay_ns(0.0);
       if (change < 0.0)
         change = -change;
       if (change > spread)
         spread = change;
     end
-    expect_that(front_delay_ns(0.0) > FRONT_DELAY_NS - 1.0 && front_delay_ns(0.0) < FRONT_DELAY_NS + 1.0,
-                $sformatf("front end: group delay %0.1f ns at DC, expected %0.1f", front_delay_ns(0.0), FRONT_DELAY_NS));
-    expect_that(spread <= FRONT_SPREAD_NS,
-                $sformatf("front end: group delay moves by %0.2f ns from DC to 1.25 MHz, expected %0.1f at most", spread, FRONT_SPREAD_NS));
+    expect_that(front_delay_ns(0.0) > front_delay_dc_ns - front_delay_margin_ns && front_delay_ns(0.0) < front_delay_dc_ns + front_delay_margin_ns,
+                $sformatf("front end: group delay %0.1f ns at DC, expected %0.1f", front_delay_ns(0.0), front_delay_dc_ns));
+    expect_that(spread <= front_spread_ns,
+                $sformatf("front end: group delay moves by %0.2f ns from DC to %0g MHz, expected %0.1f at most", spread, front_band_mhz, front_spread_ns));
 
     area_line = 0.0;
     area_pulse = 0.0;
@@ -3057,7 +3078,7 @@ module bcr_tb;
     shift_ns = (centre_pulse / area_pulse - centre_line / area_line) * far_bit_ns;
     expect_that(area_pulse / area_line > 0.999 && area_pulse / area_line < 1.001,
                 $sformatf("front end: pulse area %0.4f bits against %0.4f on the line", area_pulse, area_line));
-    expect_that(shift_ns > front_delay_ns(0.0) - 0.5 && shift_ns < front_delay_ns(0.0) + 0.5,
+    expect_that(shift_ns > front_delay_ns(0.0) - front_centroid_margin_ns && shift_ns < front_delay_ns(0.0) + front_centroid_margin_ns,
                 $sformatf("front end: pulse centroid %0.1f ns after the line's, group delay %0.1f ns", shift_ns, front_delay_ns(0.0)));
 
     // Response at each sample to one held value of one code
@@ -3067,10 +3088,10 @@ module bcr_tb;
       s = front_half(front_half(s, k == 1 ? 1.0 : 0.0), 0.0);
       noise_gain += front_output(s) ** 2;
     end
-    note($sformatf("front end: order %0d, step settles at %0.4f and crosses 50%% at %0.1f ns, %0.2f dB at %0.2f MHz, %0.2f dB down at 2.5 MHz",
-                   FRONT_END_ORDER, y, half_ns, corner_db, FRONT_END_MHZ, stop_db));
-    note($sformatf("front end: group delay %0.2f ns at DC, moving by %0.2f ns up to 1.25 MHz; held noise %0.2f codes rms",
-                   front_delay_ns(0.0), spread, FAR_NOISE * $sqrt(noise_gain)));
+    note($sformatf("front end: order %0d, step settles at %0.4f and crosses 50%% at %0.1f ns, %0.2f dB at %0.2f MHz, %0.2f dB down at %0g MHz",
+                   FRONT_END_ORDER, y, half_ns, corner_db, front_corner_mhz, stop_db, front_stop_mhz));
+    note($sformatf("front end: group delay %0.2f ns at DC, moving by %0.2f ns up to %0g MHz; held noise %0.2f codes rms",
+                   front_delay_ns(0.0), spread, front_band_mhz, FAR_NOISE * $sqrt(noise_gain)));
     note($sformatf("front end: pulse area %0.4f bits (line %0.4f), centroid %0.1f ns after the line's, level %0.6f at the bit centre and %0.6f one bit later",
                    area_pulse, area_line, shift_ns, pulse_table[int'(-PULSE_FROM) * PULSE_STEPS],
                    pulse_table[(int'(-PULSE_FROM) + 1) * PULSE_STEPS]));
@@ -3159,7 +3180,7 @@ module bcr_tb;
   endfunction
 
   always begin
-    #(1000.0);
+    #(far_fill_step_ns);
     if (far_idle)
       while (far_end_slot < far_slot_at($realtime) + FAR_LEAD + 40)
         far_comma(1);
@@ -3482,11 +3503,11 @@ module bcr_tb;
 
     // Core reset while the far end sends K28.5, released at the chosen phase
     assert_core_reset();
-    #(157.3 + 61.1 * r + 3.7 * k);
+    #(core_period * 1573 / 125 + core_period * 611 / 125 * r + core_period * 37 / 125 * k);
     do
       @(posedge clk_core);
     while (!same_phase(bit_phase($realtime + RELEASE_TO_ADC * core_period), target));
-    #(1.3);
+    #(core_period * 13 / 125);
     release_core_reset();
     wait_reference();
     measured = bit_phase(first_edge_ns);
@@ -3544,7 +3565,7 @@ module bcr_tb;
   localparam int  TRACK_BITS      = 30000;   // bits in the burst before the hold
   localparam int  TRACK_SETTLE    = 300;     // code groups after the preamble
   localparam int  TRACK_SPACING   = 20;      // code groups between triggers in the long burst
-  localparam int  TRACK_HOLD      = 625;     // code groups, 2.5 ms
+  localparam int  TRACK_HOLD      = 625;     // code groups, 200,000 cycles
   localparam int  TRACK_RELOCK    = 60;
   localparam real TRACK_DRIFT     = 6.0;     // cycles of drift that end a hold early
   localparam real TRACK_LOOP_PPM  = 20.0;    // bound on I after the burst
@@ -3629,7 +3650,7 @@ module bcr_tb;
       // The offset changes while the core is in reset, and the far end keeps sending
       assert_core_reset();
       far_set_ppm(ppm_list[i]);
-      #(211.3 + 17.9 * i);
+      #(core_period * 2113 / 125 + core_period * 179 / 125 * i);
       release_core_reset();
       burst_start = $realtime;
       wait_reference();
@@ -3739,11 +3760,11 @@ module bcr_tb;
     name = $sformatf("phase %4.1f/16 side %0d reset %0d", target - 16.0 * $floor(target / 16.0), r % 2, r);
 
     assert_core_reset();
-    #(157.3 + 61.1 * r + 3.7 * k);
+    #(core_period * 1573 / 125 + core_period * 611 / 125 * r + core_period * 37 / 125 * k);
     do
       @(posedge clk_core);
     while (!same_phase(bit_phase($realtime + RELEASE_TO_ADC * core_period), target));
-    #(1.3);
+    #(core_period * 13 / 125);
     release_core_reset();
     wait_reference();
     measured = bit_phase(first_edge_ns);
@@ -3794,7 +3815,7 @@ module bcr_tb;
       while (far_end_slot < target && far_end_slot < far_slot_at($realtime) + FAR_LEAD + 40)
         far_comma(1);
       if (far_end_slot < target)
-        #(1000.0);
+        #(far_fill_step_ns);
     end
     far_idle = 1'b1;
   endtask
@@ -3809,7 +3830,7 @@ module bcr_tb;
 
     assert_core_reset();
     far_set_ppm(ppm);
-    #(211.3 + 17.9 * i);
+    #(core_period * 2113 / 125 + core_period * 179 / 125 * i);
     release_core_reset();
     release_ns = $realtime;
     wait_reference();
@@ -3867,7 +3888,7 @@ module bcr_tb;
     far_set_ppm(0.0);
     shift = (centre_ns - far_anchor_ns) / core_period;
     far_anchor_ns += core_period * (shift - $floor(shift + 0.5));
-    #(233.9);
+    #(core_period * 2339 / 125);
     release_core_reset();
     release_ns = $realtime;
     wait_reference();
@@ -3883,7 +3904,7 @@ module bcr_tb;
       while (far_end_slot < last_slot && far_end_slot < far_slot_at($realtime) + FAR_LEAD + 40)
         far_comma(1);
       if (far_end_slot < last_slot)
-        #(1000.0);
+        #(far_fill_step_ns);
     end
     expect_that(far_end_slot - far_slot_at(release_ns) < RESTART_BITS + 10,
                 $sformatf("precondition: %0d bits of the burst after the core reset, expected about %0d",
@@ -4143,7 +4164,7 @@ module bcr_tb;
     expect_that(status[STATUS_FIFO_EMPTY] === 1'b0 && status[STATUS_ALIGNED] === 1'b1,
                 $sformatf("precondition: STATUS %h, expected words of the open frame in the FIFO", status));
     assert_core_reset();
-    #(300.7);
+    #(core_period * 3007 / 125);
     frm_ready_hold = 1'b0;
     release_core_reset();
     wait_reference();
