@@ -56,6 +56,16 @@ module bcr_register_file #(
     assign words[word] = data;
   end
 
+  // ADDRESS RANGE
+  // Only bits 3:0 of either address reach the storage, so an access above
+  // word 15 would silently land on another word. Synthesis drops these
+  // checks.
+  write_address_in_range : assert property (@(posedge clk) write_enable |-> write_address[7:4] == 4'd0)
+    else $error("REGFILE ADDRESS write of word %0d, above word 15", write_address);
+
+  read_address_in_range : assert property (@(posedge clk) read_enable |-> read_address[7:4] == 4'd0)
+    else $error("REGFILE ADDRESS read of word %0d, above word 15", read_address);
+
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
   assign unused = &{1'b0, rst_n, write_address[7:4], read_address[7:4]};
