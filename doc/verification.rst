@@ -1208,6 +1208,15 @@ runs. Its register file is checked against the macro wrapper as follows.
   into ``tests/faults``: the read multiplexer driven straight from the
   read address, and word 3's gate stuck open and stuck closed. Each is in
   the gate-fault configuration with ``make regfile-check`` as its test.
+* Address range. The register file keeps bits 3:0 of each address, so two
+  assertions in ``bcr_register_file`` require bits 7:4 to be zero at every
+  edge where ``write_enable`` or ``read_enable`` is high. Synthesis drops
+  them. They are checked in ``make regfile-check``, in ``make xcheck`` on
+  ``bcr_rf`` and in every testbench run on ``bcr_rf``. A second pass
+  of ``make regfile-check`` runs its test with ``+planted_address``, which
+  drives an enabled write of word 18 and an enabled read of word 37 and
+  compares nothing. That pass must end with exit 1 and both assertions'
+  messages.
 * Function. The testbench runs on ``bcr_rf`` as on ``bcr``, and sign-off's
   equivalence, coverage, mutants and gate simulation are judged on it as
   on ``bcr``. While ``test=latency_sweep`` fails, coverage, mutants and
@@ -1232,6 +1241,16 @@ Results:
      - ``REGFILE FAIL 3524 mismatches of 56694``
    * - word 3's gate stuck closed
      - ``REGFILE FAIL 3534 mismatches of 56694``
+   * - planted addresses (``+planted_address``)
+     - ``REGFILE ADDRESS write of word 18, above word 15`` and ``REGFILE
+       ADDRESS read of word 37, above word 15``, exit 1
+   * - the same on a copy without the assertions
+     - ``regfile-check: FAIL, the planted addresses were not flagged
+       (exit 0)``
+
+With the assertions in place, the testbench's runs on ``bcr_rf`` give the
+same logs as before, ``test=latency_sweep`` failing as listed, and ``make
+xcheck LEVEL=bcr_rf`` passes both its runs.
 
 The faults were first run by hand on copies of the project. ``make
 gate-faults`` on the release commit ``9660f5e``, on four threads beside

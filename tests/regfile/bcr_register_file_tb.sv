@@ -17,6 +17,7 @@ module bcr_register_file_tb;
   logic [31:0] write_data = '0;
   logic        read_enable = 1'b0;
   logic [7:0]  read_address = '0;
+  logic        planted_address = 1'b0;  // +planted_address
 
   always #(PERIOD / 2) clk = !clk;
 
@@ -131,7 +132,7 @@ module bcr_register_file_tb;
 
   always @(negedge clk) begin
     #(PERIOD / 2 - SAMPLE_AHEAD);
-    if (compare_read || compare_held) begin
+    if (!planted_address && (compare_read || compare_held)) begin
       for (int gated = 0; gated < 2; gated++) begin
         if (compare_read)
           reads[gated]++;
@@ -220,6 +221,22 @@ module bcr_register_file_tb;
   initial begin
     $timeformat(-9, 2, " ns", 0);
     rst_n = 1'b0;
+
+    // PLANTED ADDRESS
+    // One enabled write and one enabled read above word 15, which the
+    // register file's address assertions must flag. The simulator then
+    // exits with 1, and nothing is compared.
+    if ($test$plusargs("planted_address")) begin
+      planted_address = 1'b1;
+      rst_n = 1'b1;
+      step(1'b1, 4'd2, 4'hf, 32'h0bad0012, 1'b0, 4'd0);
+      write_address[7:4] = 4'd1;
+      step(1'b0, 4'd0, 4'd0, 32'd0, 1'b1, 4'd5);
+      read_address[7:4] = 4'd2;
+      idle(2);
+      $display("REGFILE PLANTED write of word 18 and read of word 37 driven");
+      $finish;
+    end
 
     // READS BEFORE ANY WRITE
     // Both power up unknown, and unknown against unknown counts as equal.
