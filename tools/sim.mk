@@ -99,19 +99,32 @@ regs-check:
 # REGISTER-FILE BANK
 # The register-file bank and the macro wrapper side by side on the same
 # traffic, for both write clocks, compared in four states on every read.
-# It passes only with exit 0 and REGFILE PASS.
+# That pass needs exit 0 and REGFILE PASS. A second pass with
+# +planted_address drives a write and a read above word 15, and needs exit
+# 1, the end of the planted run and both address assertions' messages.
 REGFILE_CHECK_DIR ?= $(BANK_CHECK_DIR)
 REGFILE_CHECK_FILES = rtl/bcr_clock_gate.sv rtl/bcr_bank.sv rtl/bcr_register_file.sv $(SIM_MODELS) \
   tests/regfile/bcr_register_file_tb.sv
+REGFILE_CHECK_SIM = $(POPPY) sim --timescale 1ns/1ps --threads 2 --seed $(SIM_SEED) -DFUNCTIONAL -DUNIT_DELAY= \
+  $(REGFILE_CHECK_FILES) $(SIM_LIBRARIES) --top bcr_register_file_tb
 
 .PHONY: regfile-check
 regfile-check:
 	@mkdir -p $(REGFILE_CHECK_DIR)
-	@$(POPPY) sim --timescale 1ns/1ps --threads 2 --seed $(SIM_SEED) -DFUNCTIONAL -DUNIT_DELAY= $(REGFILE_CHECK_FILES) \
-	  $(SIM_LIBRARIES) --top bcr_register_file_tb > $(REGFILE_CHECK_DIR)/regfile.log 2>&1; \
+	@$(REGFILE_CHECK_SIM) > $(REGFILE_CHECK_DIR)/regfile.log 2>&1; \
 	status=$$?; \
 	grep -m 3 'REGFILE MISMATCH' $(REGFILE_CHECK_DIR)/regfile.log; \
 	grep -E 'REGFILE (PASS|FAIL)' $(REGFILE_CHECK_DIR)/regfile.log; \
 	if [ $$status -ne 0 ] || ! grep -q 'REGFILE PASS' $(REGFILE_CHECK_DIR)/regfile.log; then \
 	  echo "regfile-check: FAIL, see $(REGFILE_CHECK_DIR)/regfile.log"; exit 1; \
 	fi
+	@log=$(REGFILE_CHECK_DIR)/regfile_planted.log; \
+	$(REGFILE_CHECK_SIM) +planted_address > $$log 2>&1; \
+	status=$$?; \
+	grep -m 1 'REGFILE ADDRESS write' $$log; \
+	grep -m 1 'REGFILE ADDRESS read' $$log; \
+	if [ $$status -ne 1 ] || ! grep -q '^REGFILE PLANTED' $$log || \
+	   ! grep -q 'REGFILE ADDRESS write' $$log || ! grep -q 'REGFILE ADDRESS read' $$log; then \
+	  echo "regfile-check: FAIL, the planted addresses were not flagged (exit $$status), see $$log"; exit 1; \
+	fi; \
+	echo "regfile-check: planted write and read above word 15 flagged (exit $$status)"
