@@ -30,7 +30,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	  gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) "$(SYNTH_LANES)" \
 	  $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
-	if grep -m 5 'SDC-002' $(SYNTH_DIR)/synth.log; then echo "$@: a constraint was not applied"; exit 1; fi
+	if grep -m 5 'SDC-002' $(SYNTH_DIR)/synth.log; then echo "$@: a constraint was not applied"; rm -f $@; exit 1; fi
 	if [ -f $@.last ] && cmp -s $@ $@.last; then \
 	  touch -r $@.last $@ $(SYNTH_STAMP); echo "$@: the same netlist as before, its date kept"; \
 	fi; rm -f $@.last
