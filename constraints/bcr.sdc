@@ -14,10 +14,10 @@ if {$bcr_mode ni {func shift}} {
 # variables and to synthesis and the flow as environment variables. A
 # missing value stops here, so that no level falls back on another's.
 proc level_value {name} {
-    if {[info exists ::$name]} {
+    if {[info exists ::$name] && [set ::$name] ne ""} {
         return [set ::$name]
     }
-    if {[info exists ::env($name)]} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
     }
     error "constraints: $name is not set for this level"
