@@ -126,3 +126,12 @@ handoff-check:
 # flow placed them at.
 pin-check: $(HANDOFF_DIR)/bcr.lef
 	python3 scripts/check_pins.py --lef $(HANDOFF_DIR)/bcr.lef --reference $(PIN_REFERENCE) $(PIN_POSITIONS)
+
+# CONSTRAINTS AGAINST A RELEASE
+# The flat constraints of bcr and bcr_rf in both modes, written from a
+# release's routed databases with this checkout's constraint files, must
+# equal that release's hand-off copies line for line.
+RELEASE_BUILD ?=
+.PHONY: constraints-compare
+constraints-compare:
+	OPENROAD_EXE=$(OPENROAD_EXE) scripts/compare_constraints.sh $(RELEASE_BUILD) $(BUILD)/constraints-compare
