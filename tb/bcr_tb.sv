@@ -63,8 +63,8 @@ module bcr_tb;
 
   // SETTINGS
   localparam real REG_DRIVE_NS    = 2.0;   // register-port inputs change this long after a clk_reg edge
-  localparam real REG_PERIOD_NS   = 40.0;
-  localparam real REG_FIRST_EDGE  = 7.3;   // keeps clk_reg edges and drive points off the clk_core edges
+  localparam real REG_PERIOD_NS   = 40.126;
+  localparam real REG_FIRST_EDGE  = 7.3;   // off the clk_core edges at the start
   localparam int  QUIET_PASSES    = 40;    // no frame or trigger is possible this soon after a core reset
   localparam int  RELEASE_TO_ADC  = 10;    // two synchronizer edges, then phases 1 to 8
   localparam int  REG_TIMEOUT     = 200;   // clk_reg cycles for one handshake phase
@@ -123,6 +123,9 @@ module bcr_tb;
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
+  // clk_reg is within 1% of its 40 ns but at no whole ratio to clk_core, so its edges walk
+  // through every clk_core phase in 2 ps steps: by 0.126 ns a clk_reg cycle at 10 ns, and by
+  // 0.63 ns every five clk_reg cycles (16.05 core cycles) at 12.5 ns.
   initial begin
     clk_reg = 1'b0;
     #(REG_FIRST_EDGE);
@@ -4274,7 +4277,7 @@ module bcr_tb;
     if (!$value$plusargs("cases=%s", cases_root))
       cases_root = `CASE_DIR;
     #(0.1);
-    $display("NOTE: run %s, clk_core %0.3f ns, clk_reg %0.1f ns", test_name, core_period, REG_PERIOD_NS);
+    $display("NOTE: run %s, clk_core %0.3f ns, clk_reg %0.3f ns", test_name, core_period, REG_PERIOD_NS);
 
     case (test_name)
       "workload", "impulse", "ppm", "idle", "reset_core", "reset_reg", "latency", "collisions", "latency_sweep",
