@@ -45,3 +45,7 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-21-derivative-layout,2026-12-21,0aede56,bcr_rf gates 0.12 ns early; files at the target (skew 0.420 ns; clk_adc 3.679 ns),0.000,0,0.113,0,0,516010,35579
 2026-12-21-release-1-4,2026-12-21,9660f5e,make signoff clean checkout of both levels; bcr: netlist and DEF equal release 1.3's (SIGNOFF OPEN 25 passed; lock N/A without a lock beside the clone and passing apart),0.000,0,0.092,0,0,357960,27891
 2026-12-21-release-1-4,2026-12-21,9660f5e,make signoff clean checkout of both levels; bcr_rf: DEF equal the working build's (SIGNOFF OPEN 24 passed; power 31.91 mW; die 1.0548e6 um2; final-netlist gate runs of three tests past the time-out),0.000,0,0.113,0,0,516010,35579
+2026-12-21-grade-trial,2026-12-21,a7a5173,bcr_rf100 synthesis at 10 ns (the synthesis tool's estimate of the layout; worst on frm_data),-0.64,n/a,n/a,n/a,n/a,423372,38617
+2026-12-21-grade-trial,2026-12-21,a7a5173,bcr_rf100 detailed placement on the trial outline; ideal clocks; worst beyond the scan-head latches,-0.561,-1.07,0.049,n/a,n/a,513593,38617
+2026-12-21-grade-trial,2026-12-21,a7a5173,bcr_rf100 clock tree and the flow's repair; worst beyond the scan-head latches,-0.009,-0.01,0.133,n/a,n/a,537833,38617
+2026-12-21-grade-trial,2026-12-21,a7a5173,bcr_rf100 routed trial; sign-off slack; registers +0.576 and scan paths beyond the latches +0.062 (make register-slack),0.000,0,0.096,96,0,532641,38617
