@@ -107,9 +107,9 @@ Far end in the bench
 
 Four runs (``latency_sweep``, ``tracking``, ``frame_port`` and the second
 part of ``front_end``) build the far end inside the testbench instead of
-reading a case. It sends NRZ bits
-at 2.5 Mb/s on its own bit clock, in continuous time, with an optional
-offset in ppm. Bit ``n`` has its middle at a fixed time plus ``n`` bit
+reading a case. It sends NRZ bits of 32 core periods (2.5 Mb/s at 80 MHz,
+3.125 Mb/s at 100 MHz) on its own bit clock, in continuous time, with an
+optional offset in ppm. Bit ``n`` has its middle at a fixed time plus ``n`` bit
 periods, whatever the block does. The line uses the facts of the model's
 channel: a bit-long pulse with raised-sine edges 0.7 bit wide, a precursor
 of 0.04 and postcursors of 0.20, 0.08 and 0.03, an amplitude of 128 ADC
@@ -1304,3 +1304,68 @@ release's netlists sign-off gave ``OPEN  gatesim  22 of 24 items passed``,
 only ``test=latency_sweep`` failing as at RTL, and on the copy without that
 run ``PASS  gatesim  22 of 22 items passed`` (run record
 ``2026-12-21-release-1-4``).
+
+100 MHz grade: the testbench's time base
+----------------------------------------
+
+The testbench takes the core period from ``+period_ns``, which sign-off
+sets from the level's design file. Every time of the far end, the front
+end and the core-side drive and reset instants is a product of that
+period, exact at 12.5 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - at 12.5 ns
+     - from the period
+   * - far end's bit
+     - 400 ns
+     - 32 periods
+   * - front end's -3 dB corner
+     - 1.0 MHz
+     - 1 / (80 periods)
+   * - front end's delay at DC
+     - 430.25 ns
+     - 1721/50 periods (34.42 cycles)
+   * - front end's delay spread, checked up to
+     - 3.0 ns, 1.25 MHz
+     - 6/25 period, 1 / (64 periods)
+   * - front end's stop band
+     - 2.5 MHz
+     - 1 / (32 periods)
+   * - core-side drive after an edge
+     - 2.0 ns
+     - 4/25 period
+   * - core reset instants and holds
+     - 21.7 to 1,013.3 ns
+     - N/125 periods
+
+The register port's times stay in ns, because ``clk_reg`` is 25 MHz at
+every level, and so do the watchdogs. The testbench's ``clk_reg`` runs at
+40.126 ns, within sign-off's 1% of 40 ns, so that its edges walk across
+``clk_core``'s phases: 0.126 ns a ``clk_reg`` cycle at 10 ns, and 0.63 ns
+every five edges at 12.5 ns.
+
+At 12.5 ns the derived constants left every log of the twelve runs at
+``bcr`` and ``bcr_rf`` as it was, but for the source line number in the
+simulator's message that closes ``test=latency_sweep``. With ``clk_reg`` off
+the whole ratio every run keeps its verdict at both levels, with a few
+latched counts moved by one sample (run record ``2026-12-21-grade-trial``).
+
+On ``bcr_rf100``'s design file at 10 ns every run passes as at 80 MHz but
+two:
+
+* ``test=latency_sweep`` fails as at 80 MHz, with the same five counts,
+  141 (19 triggers), 142 (55), 143 (44), 144 (59) and 145 (15).
+* ``test=collisions`` fails on its precondition that ``TAP_CTRL`` is
+  polled before pass 5 after a core reset. The held ``TAP_DATA`` write, the
+  ``TAP_CTRL`` write and the first poll take about 800 ns on the 25 MHz
+  register port, 80 core cycles at 10 ns, so the first poll comes in pass
+  5. The request is served in pass 4 and the run's other checks pass. This
+  is a miss of the grade until the testbench is locked again, because a
+  shorter sequence would change the 80 MHz logs.
+
+``test=workload`` prints ``FIGURE cycles_per_sample 16`` at 10 ns, and
+``test=front_end`` gives 178 for every trigger of its 0 ppm rows.
+
