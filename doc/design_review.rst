@@ -540,7 +540,9 @@ covered only in the grade's later layout work, and the table says where.
        so that no lock-up latch sits behind a port (specification,
        100 MHz grade, Scan chains).
      - the trial placement's scan-head class in ``func`` at ss (run record
-       ``2026-12-21-grade-trial``). The chain order and sign-off setup in
+       ``2026-12-21-grade-trial``: -0.561 ns beyond the latch at placement
+       with ideal clocks, +0.062 ns in the routed trial with sign-off's
+       extraction, so the finding holds). The chain order and sign-off setup in
        ``func`` with ``make register-slack`` on the routed grade come only
        with the layout work.
    * - E5
