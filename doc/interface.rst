@@ -209,7 +209,10 @@ behind a front end that meets these figures:
      - 3 ns or less
 
 A 6th-order Bessel low-pass at 1.0 MHz meets them, and the testbench's
-front-end line uses it.
+front-end line uses it. These are the figures of the 80 MHz levels. The
+100 MHz grade samples at 6.25 MS/s, so every frequency is 1.25 times
+higher and every time 1.25 times shorter (specification, section 100 MHz
+grade), and the testbench's filter then has its corner at 1.25 MHz.
 
 Register port
 -------------
