@@ -500,6 +500,21 @@ setup slack and hold at +0.096 ns at ff. It judges no margin, so the
      - none planned; useful skew only with its hold figures at ff
      - none
 
+Power at 100 MHz
+----------------
+
+Sign-off's power check on the routed trial (``--only power``), with the
+workload's activity from the grade's design file, timed ``clk_core`` at
+10 ns (``CLOCK clk_core 9.99999993922529e-9 9879``) and gave::
+
+   PASS  power        4 of 4 items passed, 561 s
+   figures: power_mw=41.017
+
+That is under the grade's 50 mW and its 45 mW aim, against 31.91 mW for
+release 1.4's ``bcr_rf`` at 80 MHz (1.29 times, where the clock gives
+1.25). The activity comes from a run without cell delays, so glitch power
+is left out, as at the other levels.
+
 Hold at ff
 ----------
 
@@ -591,10 +606,9 @@ Not done or not checked
 
 - The routed trial is on the trial outline with a placement that no
   floorplan script sets. It is not the grade's layout. Sign-off ran only
-  its ``slack``, ``clocks`` and ``electrical`` checks on it, with no DRC,
-  LVS, antenna, IR drop, power or gate-level run, and the trial was not
-  checked for equivalence with the RTL.
+  its ``slack``, ``clocks``, ``electrical`` and ``power`` checks on it,
+  with no DRC, LVS, antenna, IR drop or gate-level run, and the trial was
+  not checked for equivalence with the RTL.
 - The cells' share was not measured on routed wires.
-- Power at 100 MHz was not measured.
 - The scan-head fix and a floorplan designed from the data flow were not
   tried.
