@@ -53,9 +53,11 @@ Synthesis with no value at all gave the warning ``SDC-002 ... constraints:
 BCR_T is not set`` on a small test design and went on, which is why the
 synthesis step now fails on ``SDC-002``.
 
-``bcr`` and ``bcr_rf`` were then synthesized and laid out again from the
-checkout with the new constraints and stamps (``make synth flow`` at each
-level, the register file with its new address assertions):
+``bcr`` and ``bcr_rf`` were then synthesized and laid out again with the
+new constraints and stamps, the register file with its new address
+assertions: first in the working build, and again in a clean clone of
+``ac5785c`` after its ``make check`` (``make flow`` at each level). Both
+gave:
 
 .. list-table::
    :header-rows: 1

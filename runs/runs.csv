@@ -48,4 +48,6 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-21-grade-trial,2026-12-21,a7a5173,bcr_rf100 synthesis at 10 ns (the synthesis tool's estimate of the layout; worst on frm_data),-0.64,n/a,n/a,n/a,n/a,423372,38617
 2026-12-21-grade-trial,2026-12-21,a7a5173,bcr_rf100 detailed placement on the trial outline; ideal clocks; worst beyond the scan-head latches,-0.561,-1.07,0.049,n/a,n/a,513593,38617
 2026-12-21-grade-trial,2026-12-21,a7a5173,bcr_rf100 clock tree and the flow's repair; worst beyond the scan-head latches,-0.009,-0.01,0.133,n/a,n/a,537833,38617
-2026-12-21-grade-trial,2026-12-21,a7a5173,bcr_rf100 routed trial; sign-off slack; registers +0.576 and scan paths beyond the latches +0.062 (make register-slack),0.000,0,0.096,96,0,532641,38617
+2026-12-21-grade-trial,2026-12-21,a7a5173,bcr_rf100 routed trial; sign-off slack; registers +0.576 and scan paths beyond the latches +0.062 (make register-slack),0.000,0,0.096,0,0,532641,38617
+2026-12-21-grade-trial,2026-12-21,ac5785c,bcr synthesized and laid out again in a clean clone from the level values: netlist and final DEF equal release 1.4's (the flow's own final report; area with the banks),0.000,n/a,0.123,0,0,2114501,27891
+2026-12-21-grade-trial,2026-12-21,ac5785c,bcr_rf as bcr above (area with the taps),0.000,n/a,0.135,0,0,532931,35579
