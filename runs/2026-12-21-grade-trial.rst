@@ -51,7 +51,17 @@ With ``BCR_TRIGGER_OUTPUT_MAX`` left out, the same session stops::
 
 Synthesis with no value at all gave the warning ``SDC-002 ... constraints:
 BCR_T is not set`` on a small test design and went on, which is why the
-synthesis step now fails on ``SDC-002``.
+synthesis step now fails on ``SDC-002`` and removes its netlist. With
+``BCR_SCAN_INPUT_MAX`` set empty on make's command line, ``make synth
+LEVEL=bcr_rf100`` into a folder of its own stopped::
+
+   Warning: [SDC-002] constraints/bcr.sdc:28: constraints: BCR_SCAN_INPUT_MAX is not set for this level
+   .../synth.v: a constraint was not applied
+
+``make constraints-compare RELEASE_BUILD=...`` repeats the comparison above.
+On a copy of ``bcr_rf``'s configuration with a trigger budget of 5.1 ns it
+reported ``bcr_rf func: DIFFERENT, 2 lines differ``, the
+``set_output_delay`` of ``trig_fsync``.
 
 ``bcr`` and ``bcr_rf`` were then synthesized and laid out again with the
 new constraints and stamps, the register file with its new address
@@ -194,7 +204,8 @@ and uncertainty, through detailed placement, and then on through the
 clock tree, the flow's repair after it, routing and the final ECO round,
 as a trial on the trial outline (``make flow LEVEL=bcr_rf100``). Sign-off
 ran its ``slack``, ``clocks`` and ``electrical`` checks on the routed trial
-(``signoff run signoff/bcr_rf100.toml --only slack,clocks,electrical``).
+(``signoff run signoff/bcr_rf100.toml --only slack,clocks,electrical``),
+and its ``power`` check apart.
 ``scripts/trial_paths.tcl`` timed each stage at ss in ``func`` (every
 endpoint within 2.5 ns of failing) and at ff for hold, one corner a
 session: placement wires and ideal clocks at detailed placement, the
