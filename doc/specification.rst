@@ -1561,7 +1561,10 @@ uncertainty, so it needs about 12.5 - 0.30 - 0.91 = 11.29 ns. At 10 ns,
 10.0 - 0.24 = 9.76 ns remain after uncertainty and 9.76 - 0.20 = 9.56 ns
 after the margin, so every path class above about 9.5 ns at ss must lose 1.5 to
 2 ns. The tree is ``bcr_rf``'s, and at 10 ns its 0.6 ns skew window is 6%
-of the period.
+of the period. In the trial at 10 ns synthesis alone gained 1.4 to 2.0 ns
+a unit, and in the routed trial only the scan paths beyond the head
+latches stayed under the margin, at +0.062 ns, with register paths at
++0.576 ns (run record ``2026-12-21-grade-trial``).
 
 Size, area and power
 ~~~~~~~~~~~~~~~~~~~~
