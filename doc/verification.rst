@@ -23,9 +23,10 @@ is the edge that starts phase 8 of pass 0. A global cycle number
   ends it. Before word 0, and after the case's last word, ``fwd_valid`` and
   ``fwd_word`` are 0.
 * ADC sample ``m`` is sampled at the ``clk_adc`` rising edge of pass ``m``.
-  The testbench changes ``adc_data`` 50 ns after each rising edge of the
-  ``clk_adc`` port, so the value for sample ``m`` is driven from 50 ns after
-  the edge of pass ``m - 1``. After the case's last sample, ``adc_data`` is
+  The testbench changes ``adc_data`` four core cycles (50 ns at 80 MHz,
+  40 ns at 100 MHz) after each rising edge of the ``clk_adc`` port, so the
+  value for sample ``m`` is driven from four cycles after the edge of pass
+  ``m - 1``. After the case's last sample, ``adc_data`` is
   0x200 (mid-scale).
 * After a core reset in mid-traffic, the streams pause with ``clk_adc`` and
   go on from where they stopped, so the far end keeps its phase against
