@@ -121,3 +121,12 @@ load_ff = 30
 figure = "bench_cycles_per_sample"  # FIGURE cycles_per_sample, workload run
 max = 16
 
+
+# OUTLINE
+# Fixed at the grade's RTL freeze, which is bcr_rf's RTL. 48% of the
+# 513,593 um2 of cells placed at 10 ns, at 1.6:1 and with the derivative's
+# core margins, is a core of 1,308.4 x 817.8 um in a die of 1.1154e6 um2;
+# the goal leaves 1.3% for the cells that a designed placement adds.
+[[goal]]
+figure = "die_area_um2"
+max = 1.13e6
