@@ -139,10 +139,7 @@ if {$bcr_mode eq "func"} {
     set_output_delay {*}$core_edge -min 0.0 [get_ports trig_*]
 
     # South: scan inputs, which the stitched chains' first flops read even
-    # with scan_en held low. Chains 1 and 2 begin on a clk_core lock-up
-    # latch that opens at the falling edge, so this budget is met there by
-    # borrowing (1.5 ns of 6.2 at ss, at 80 MHz). The borrowed time is handed on to the
-    # latch's path into the clk_adc register, which is timed with it.
+    # with scan_en held low. Every chain starts on clk_core flops.
     set_input_delay {*}$core_edge -max $level(SCAN_INPUT_MAX) [get_ports scan_in*]
     set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
 

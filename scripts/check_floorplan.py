@@ -381,6 +381,7 @@ def check_chains(design, cells):
     visited = set()
     lengths = []
     problems = []
+    heads = []
     for chain in range(CHAINS):
         net = pin_net.get(("PIN", f"scan_in[{chain}]"))
         previous = None
@@ -410,6 +411,8 @@ def check_chains(design, cells):
                     problems.append(f"chain {chain} ends on a synchronizer's first stage {previous}")
                 break
             domain = clock_root(pin_net.get((inst, "CLK")))
+            if previous is None and (latch is not None or domain != "clk_core"):
+                heads.append(f"chain {chain} starts on {domain}" + (f" behind {latch}" if latch else ""))
             if previous is not None:
                 previous_domain = clock_root(pin_net.get((previous, "CLK")))
                 if domain != previous_domain:
@@ -425,6 +428,7 @@ def check_chains(design, cells):
         lengths.append(length)
     print(f"      chain lengths {lengths}")
     check(not problems, "chains stitched with lock-up latches at every domain hop" + (f": {problems[:5]}" if problems else ""))
+    check(not heads, "every chain starts on a clk_core flop with no latch behind its scan_in" + (f": {heads[:5]}" if heads else ""))
     check(lengths and max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)} to {max(lengths)})")
     check(visited == scan_flops, f"every scan flop on a chain ({len(visited)} of {len(scan_flops)})")
 
