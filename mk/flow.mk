@@ -22,7 +22,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   SDC_FILE=$(FLOW_SDC) MACRO_VIEWS=$(MACRO_VIEWS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan global-place place cts route final gds eco signoff-inputs flow \
+.PHONY: flow-inputs floorplan global-place place cts global-route route final gds eco signoff-inputs flow \
   flow-check floorplan-check layout-image routed-image
 
 $(MACRO_VIEWS)/.done: scripts/macro_views.py
@@ -56,6 +56,10 @@ place: flow-inputs
 
 cts: flow-inputs
 	$(FLOW_MAKE) cts
+
+# Layout ideas are judged here, before detailed routing.
+global-route: flow-inputs
+	$(FLOW_MAKE) $(FLOW_RESULTS)/5_1_grt.odb
 
 route: flow-inputs
 	$(FLOW_MAKE) route
@@ -106,7 +110,7 @@ flow-check:
 
 CHECK_DEF ?= $(PLACED_DEF)
 floorplan-check:
-	python3 scripts/check_floorplan.py --config flow/config.mk --macro-lef $(MACRO_VIEWS) $(CHECK_DEF)
+	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG_FILE) --banks $(BANKS) --macro-lef $(MACRO_VIEWS) $(CHECK_DEF)
 
 # PICTURES
 PLATFORM_LEF = $(FLOW_HOME)/platforms/sky130hd/lef

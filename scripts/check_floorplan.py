@@ -68,7 +68,7 @@ def read_lef(paths):
 
 def def_sections(text):
     sections = {}
-    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "REGIONS", "GROUPS"):
         match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
         sections[name] = [s.strip() for s in match.group(1).split(";") if s.strip()] if match else []
     return sections
@@ -121,8 +121,19 @@ def read_def(path):
         name = re.match(r"- (\S+)", statement).group(1)
         for layer, shape in re.findall(r"(?:ROUTED|NEW) (\S+) [1-9]\d* \+ SHAPE (\w+)", statement):
             supply_layers[name].add((layer, shape))
+    regions = {}
+    for statement in sections["REGIONS"]:
+        match = re.match(r"- (\S+)(.*)", statement, re.S)
+        boxes = re.findall(r"\( (\S+) (\S+) \) \( (\S+) (\S+) \)", match.group(2))
+        regions[match.group(1)] = [tuple(float(v) / units for v in box) for box in boxes]
+    groups = {}
+    for statement in sections["GROUPS"]:
+        match = re.match(r"- (\S+)(.*)", statement, re.S)
+        members = match.group(2).split("+")[0].split()
+        region = re.search(r"\+ REGION (\S+)", match.group(2))
+        groups[match.group(1)] = (members, region.group(1) if region else None)
     return {"die": die, "rows": rows, "components": components, "pins": pins, "inputs": inputs,
-            "nets": nets, "supply_layers": supply_layers}
+            "nets": nets, "supply_layers": supply_layers, "regions": regions, "groups": groups}
 
 
 # CHECKS
@@ -205,6 +216,47 @@ def check_banks(design, cells, settings, core):
     off_track = [label for label, bank in banks.items() if abs((bank[3] - 0.8) / 6.9 - round((bank[3] - 0.8) / 6.9)) * 6.9 > 0.05]
     check(not off_track, "every top edge 0.8 um above a multiple of 6.9 um" + (f": {off_track}" if off_track else ""))
     return banks
+
+
+# UNIT REGIONS
+# The register-file levels place their units as the data flow runs: the
+# replica by the fwd_ pins, the lane groups in a row from west to east, and
+# the receiver's back end by the frm_ pins.
+UNIT_ORDER = ["replica", "group0", "group1", "group2", "timing"]
+UNITS = UNIT_ORDER + ["framer", "equalizer"]
+
+
+def check_units(design, cells):
+    regions, groups, components = design["regions"], design["groups"], design["components"]
+    missing = [unit for unit in UNITS if unit not in regions or unit not in groups]
+    check(not missing, "unit regions and groups " + " ".join(UNITS) + (f": missing {missing}" if missing else ""))
+    if missing:
+        return
+    centres = {unit: sum((box[0] + box[2]) / 2 for box in regions[unit]) / len(regions[unit]) for unit in UNITS}
+    order = sorted(UNIT_ORDER, key=lambda unit: centres[unit])
+    check(order == UNIT_ORDER, f"units west to east {' '.join(order)}")
+    outside = []
+    for unit in UNITS:
+        members, region = groups[unit]
+        check(len(members) > 0 and region == unit, f"{unit} holds {len(members)} cells in region {region}")
+        for name in members:
+            component = components.get(name)
+            if component is None or component["at"] is None:
+                outside.append(f"{name} not placed")
+                continue
+            width, height = cells[component["master"]]["size"]
+            x, y = component["at"]
+            if not any(box[0] - 1e-3 <= x and x + width <= box[2] + 1e-3 and box[1] - 1e-3 <= y and y + height <= box[3] + 1e-3
+                       for box in regions[unit]):
+                outside.append(f"{name} outside {unit}")
+    check(not outside, "every unit's cells inside its region" + (f": {outside[:5]}" if outside else ""))
+    fwd = [port for name, ports in design["pins"].items() if name.startswith("fwd_") for port in ports]
+    frm = [port for name, ports in design["pins"].items() if name.startswith("frm_") for port in ports]
+    if fwd and frm:
+        check(centres["replica"] < min(port[1] for port in fwd) + 100,
+              f"replica ({centres['replica']:.0f} um) by the fwd_ pins")
+        check(max(box[2] for box in regions["framer"]) > min(port[1] for port in frm) - 20,
+              f"framer reaches the frm_ pins ({max(box[2] for box in regions['framer']):.0f} um)")
 
 
 def check_utilization(design, cells, settings, core):
@@ -438,6 +490,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--macro-lef", required=True, help="folder of the bank's run-time LEF")
+    parser.add_argument("--banks", type=int, default=9, help="9 for bcr, 0 for the register-file levels")
     args = parser.parse_args()
 
     platform = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "sky130hd" / "lef"
@@ -451,7 +504,11 @@ def main():
 
     print(f"{args.def_file}")
     check_utilization(design, cells, settings, core)
-    banks = check_banks(design, cells, settings, core)
+    if args.banks:
+        banks = check_banks(design, cells, settings, core)
+    else:
+        banks = {}
+        check_units(design, cells)
     check_pins(design, banks)
     check_layers(design, settings)
     check_chains(design, cells)

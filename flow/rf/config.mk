@@ -37,7 +37,7 @@ export TAPCELL_TCL = $(SHARED_DIR)/tapcell.tcl
 # PLACE
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SHARED_DIR)/clock_cells.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/unit_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(SHARED_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(SHARED_DIR)/padding.tcl
 
