@@ -21,12 +21,11 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # FLOORPLAN
-# Trial outline for the 10 ns synthesis, before the grade's RTL freeze:
-# the synthesized area times the derivative's growth to its first
-# placement (1.196), at 48% and 1.6:1, is a core of 2,824 sites by 299
-# rows inside the derivative's margins.
-export DIE_AREA = 0 0 1319.28 835.04
-export CORE_AREA = 10.12 10.88 1309.16 824.16
+# Outline fixed from the first full placement with the unit regions: its
+# 500,055 um2 of cells at 48% and 1.6:1 is a core of 2,800 sites by 296
+# rows inside the derivative's margins, a die of 1.0818e6 um2.
+export DIE_AREA = 0 0 1308.24 826.88
+export CORE_AREA = 10.12 10.88 1298.12 816.0
 export POST_MACRO_PLACE_TCL = $(SHARED_DIR)/scan_replace.tcl
 export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 6
@@ -39,7 +38,7 @@ export TAPCELL_TCL = $(SHARED_DIR)/tapcell.tcl
 # PLACE
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SHARED_DIR)/clock_cells.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DERIVATIVE_DIR)/unit_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(SHARED_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(SHARED_DIR)/padding.tcl
 
