@@ -110,6 +110,7 @@ own-checks:
 	$(MAKE) --no-print-directory bank-check || status=1; \
 	$(MAKE) --no-print-directory regs-check || status=1; \
 	$(MAKE) --no-print-directory regfile-check || status=1; \
+	$(MAKE) --no-print-directory place && $(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory eqcheck-flow EQ_ODB=$(FINAL_ODB_PATH) EQ_FLOW_DIR=$(BUILD)/bcr/eqcheck_final || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL_ODB_PATH) || status=1; \
 	$(MAKE) --no-print-directory mutant-proof || status=1; \
@@ -124,12 +125,13 @@ RELEASE_HANDOFF =
 else
 RELEASE_HANDOFF = HANDOFF_ODB=$(CURDIR)/build/eco1/final.odb HANDOFF_DIR=build/handoff
 endif
-# Both levels are built and signed off, bcr first, and each writes its own
-# views.
+# Every level is built and signed off in turn, bcr first, and each writes
+# its own views.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=bcr || status=1; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=bcr_rf || status=1; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=bcr_rf100 || status=1; \
 	exit $$status
 
 .PHONY: signoff-level
