@@ -334,20 +334,21 @@ Sign-off's check on the workload gave 0.31%.
 Clocks
 ------
 
-``clk_core`` (80 MHz) enters at the middle of the north edge and runs on
-the block's own met4 trunk to the middle band. ``clk_reg`` (25 MHz,
-asynchronous to ``clk_core``) enters beside it. The chip must deliver both
-with the transition of a ``sky130_fd_sc_hd__clkbuf_8``, which the
-constraints assume.
+``clk_core`` (80 MHz, 100 MHz in ``bcr_rf100``) enters at the middle of the
+north edge and runs on the block's own met4 trunk to the middle band.
+``clk_reg`` (25 MHz, asynchronous to ``clk_core``) enters beside it. The
+chip must deliver both with the transition of a
+``sky130_fd_sc_hd__clkbuf_8``, which the constraints assume.
 
-``clk_adc`` (5 MHz) is made inside. A divide-by-16 register on an early tap
-of the ``clk_core`` tree and a clock mux sit at the south edge, and the mux
-output drives the ``clk_adc`` pin and the block's own ``clk_adc`` tree. Its
-rising edge follows the ``clk_core`` edge that starts phase 8 of every
-16-cycle pass, and its falling edge the edge that starts phase 0, after
-every core reset. At the pin it lags the ``clk_core`` pin by the delay in
-the table below. ``adc_data`` is timed against the ``clk_adc`` pin and may
-change 10 to 90 ns after its rising edge.
+``clk_adc`` (5 MHz, 6.25 MHz in ``bcr_rf100``) is made inside. A
+divide-by-16 register on an early tap of the ``clk_core`` tree and a clock
+mux sit at the south edge, and the mux output drives the ``clk_adc`` pin
+and the block's own ``clk_adc`` tree. Its rising edge follows the
+``clk_core`` edge that starts phase 8 of every 16-cycle pass, and its
+falling edge the edge that starts phase 0, after every core reset. At the
+pin it lags the ``clk_core`` pin by the delay in the table below.
+``adc_data`` is timed against the ``clk_adc`` pin and may change 10 to
+90 ns after its rising edge.
 
 The functional timing views have no arc from ``clk_core`` to ``clk_adc``,
 because Liberty can't express the divider. A chip that times its own
@@ -564,7 +565,9 @@ What the chip provides
   low-pass with its -3 dB point at 0.95 to 1.05 MHz, at least 20.5 dB down
   at 2.5 MHz and with at most 3 ns of group-delay variation from DC to
   1.25 MHz, such as a 6th-order Bessel at 1.0 MHz (specification, ADC
-  capture). The trigger count and its bounds depend on it, see below.
+  capture). These are the 80 MHz levels' figures, and ``bcr_rf100`` needs
+  the band limit of section 100 MHz grade. The trigger count and its
+  bounds depend on it, see below.
 
 Trigger latency and the ADC's input
 -----------------------------------
@@ -587,8 +590,8 @@ specification's bounds state both.
 A front end with a less flat group delay moves the loop's lock point with
 the data pattern. Behind a 4th-order Bessel the model saw two counts at
 0 ppm. A line that is not band-limited lies outside the condition. On the
-model's line, whose edges carry energy above 2.5 MHz, the count takes five
-values, 141 to 145, over the far-end phases.
+model's line at 80 MHz, whose edges carry energy above 2.5 MHz, the count
+takes five values, 141 to 145, over the far-end phases.
 
 Estimates
 ---------

@@ -7,7 +7,11 @@ bursts of 8b/10b code groups back at 2.5 Mb/s on the same wire. The block
 cancels the echo of its own forward data from the ADC samples, recovers the
 far end's symbol timing, equalizes, slices, aligns and decodes the bursts, and
 delivers frames and frame-sync triggers to the chip. It is one flat block
-(``bcr``) in sky130hd, clocked at 80 MHz, with nine SRAM banks.
+(``bcr``) in sky130hd, clocked at 80 MHz, with nine SRAM banks. The
+register-file derivative ``bcr_rf`` keeps that clock and holds the banks'
+words in standard cells. The 100 MHz grade ``bcr_rf100`` is ``bcr_rf``'s RTL
+on a 10 ns clock, for the serializer's 4.0 Gb/s grade, whose far end sends
+at 3.125 Mb/s.
 
 This document is the plan as specified for implementation. The ports and the
 register map are in the interface document (doc/interface.rst). Where this
@@ -63,15 +67,15 @@ Clocks
      - relation
    * - ``clk_core``
      - port, serializer PLL at line rate / 40
-     - 80 MHz (12.5 ns)
+     - 80 MHz (12.5 ns), 100 MHz (10.0 ns) in ``bcr_rf100``
      - master
    * - ``clk_adc``
      - divide-by-16 register and clock mux in ``bcr_clocks``
-     - 5 MHz (200 ns)
+     - 5 MHz (200 ns), 6.25 MHz (160 ns) in ``bcr_rf100``
      - synchronous to ``clk_core``, timed both ways
    * - ``clk_adc_out``
      - the ``clk_adc`` output port
-     - 5 MHz
+     - 5 MHz, 6.25 MHz in ``bcr_rf100``
      - forwarded copy of ``clk_adc`` for the ADC
    * - ``clk_reg``
      - port, control block
@@ -361,6 +365,10 @@ hold behind the reference front end, and its group delay is part of the
 count from the bit as sent. The replica's decimated echo reference already
 presumes an echo band-limited to the sample rate.
 
+These figures are those of the 80 MHz levels. In the 100 MHz grade every
+frequency of the condition is 1.25 times higher and every time 1.25 times
+shorter (100 MHz grade, ADC front end).
+
 The offset removal works in the ``clk_adc`` domain, one step per ``clk_adc``
 edge::
 
@@ -531,14 +539,16 @@ Fast adders
 The tap-update add with its saturation and the lane accumulator each close in
 one cycle. They are written as plain ``+`` in the RTL, and synthesis maps them
 to parallel-prefix adders. The first synthesis reports both loops against the
-11.6 ns left after uncertainty and derate.
+11.6 ns left after uncertainty and derate. In the 100 MHz grade the same
+loops have 9.3 ns (Budgets).
 
 Timing recovery (``bcr_timing``)
 --------------------------------
 
 The cancelled samples ``e(p)`` arrive once a pass. The far end sends two
-samples a bit nominally (2.5 Mb/s against 5 MS/s), with its crystal up to
-200 ppm off in either direction.
+samples a bit nominally (2.5 Mb/s against 5 MS/s at 80 MHz, 3.125 Mb/s
+against 6.25 MS/s at 100 MHz), with its crystal up to 200 ppm off in either
+direction.
 
 Sample line. At phase 8 of every pass in which a strobe arrived, the five
 registers ``r[-1], r[0], r[1], r[2], r[3]`` shift, ``r[3]`` taking ``e(p)``,
@@ -657,7 +667,8 @@ acquisition and uses ``KI`` from the start.
 
 Loop figures. ``I`` converts to ppm as ``I * 10^6 / 2^32``. After the
 acquisition it settles with a time constant of ``2^(KI + 8)`` bits in a
-burst (8,192 bits, 3.3 ms, at the default ``KI``) and holds its value
+burst (8,192 bits at the default ``KI``, 3.3 ms at 2.5 Mb/s and
+8,192 x 320 ns = 2.6 ms at 3.125 Mb/s) and holds its value
 between bursts. At the first trigger after a reset the model's ``I`` lies
 within 40 ppm of the offset at 0 and +-200 ppm, where release 1.1 left up
 to 230 ppm (run record 2026-12-20-latency-acquisition). The exception is a
@@ -1079,7 +1090,8 @@ Budgets
      - figure
      - how it is met
    * - ``clk_core`` period at ss with 5% derate
-     - 11.6 ns after uncertainty and derate
+     - (12.5 - 0.30) / 1.05 = 11.6 ns after uncertainty and derate,
+       (10.0 - 0.24) / 1.05 = 9.3 ns in ``bcr_rf100``
      - every path single-cycle
    * - half-cycle bank read
      - 6.25 ns from the falling edge
