@@ -56,6 +56,10 @@ export POST_CTS_TCL = $(SHARED_DIR)/post_cts.tcl
 export BCR_FLOW_SDC := $(SDC_FILE)
 export BCR_SHIFT_SDC := $(dir $(SDC_FILE))bcr_shift.sdc
 export HOLD_SLACK_MARGIN = 0.15
+# Repair after the tree and at global route aims above the grade's +0.20 ns
+# target for register paths, since routing took up to 0.2 ns from the
+# designed placement's lanes.
+export SETUP_SLACK_MARGIN = 0.3
 
 # ROUTE
 export MIN_ROUTING_LAYER = met1
