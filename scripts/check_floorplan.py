@@ -220,10 +220,12 @@ def check_banks(design, cells, settings, core):
 
 # UNIT REGIONS
 # The register-file levels place their units as the data flow runs: the
-# replica by the fwd_ pins, the lane groups in a row from west to east, and
-# the receiver's back end by the frm_ pins.
-UNIT_ORDER = ["replica", "group0", "group1", "group2", "timing"]
-UNITS = UNIT_ORDER + ["framer", "equalizer"]
+# replica by the fwd_ pins, the lane groups in a row from west to east, each
+# lane pair between its coefficient file and its history file, and the
+# receiver's back end by the frm_ pins.
+GROUPS = {group: [f"C{2 * group}", f"lanes{2 * group}", f"H{group}", f"lanes{2 * group + 1}", f"C{2 * group + 1}"]
+          for group in range(3)}
+UNITS = ["replica"] + [unit for members in GROUPS.values() for unit in members] + ["timing", "framer", "equalizer"]
 
 
 def check_units(design, cells):
@@ -232,9 +234,23 @@ def check_units(design, cells):
     check(not missing, "unit regions and groups " + " ".join(UNITS) + (f": missing {missing}" if missing else ""))
     if missing:
         return
-    centres = {unit: sum((box[0] + box[2]) / 2 for box in regions[unit]) / len(regions[unit]) for unit in UNITS}
-    order = sorted(UNIT_ORDER, key=lambda unit: centres[unit])
-    check(order == UNIT_ORDER, f"units west to east {' '.join(order)}")
+
+    def centre(unit, axis):
+        return sum((box[axis] + box[axis + 2]) / 2 for box in regions[unit]) / len(regions[unit])
+
+    columns = {"replica": centre("replica", 0), "timing": centre("timing", 0)}
+    for group, members in GROUPS.items():
+        columns[f"group{group}"] = sum(centre(unit, 0) for unit in members) / len(members)
+    expected = ["replica", "group0", "group1", "group2", "timing"]
+    order = sorted(expected, key=lambda name: columns[name])
+    check(order == expected, f"units west to east {' '.join(order)}")
+    apart = []
+    for group, members in GROUPS.items():
+        for pair, files in ((members[1], (members[0], members[2])), (members[3], (members[2], members[4]))):
+            low, high = sorted(centre(unit, 1) for unit in files)
+            if not low < centre(pair, 1) < high:
+                apart.append(pair)
+    check(not apart, "each lane pair between its coefficient file and its history file" + (f": {apart}" if apart else ""))
     outside = []
     for unit in UNITS:
         members, region = groups[unit]
@@ -253,8 +269,8 @@ def check_units(design, cells):
     fwd = [port for name, ports in design["pins"].items() if name.startswith("fwd_") for port in ports]
     frm = [port for name, ports in design["pins"].items() if name.startswith("frm_") for port in ports]
     if fwd and frm:
-        check(centres["replica"] < min(port[1] for port in fwd) + 100,
-              f"replica ({centres['replica']:.0f} um) by the fwd_ pins")
+        check(columns["replica"] < min(port[1] for port in fwd) + 100,
+              f"replica ({columns['replica']:.0f} um) by the fwd_ pins")
         check(max(box[2] for box in regions["framer"]) > min(port[1] for port in frm) - 20,
               f"framer reaches the frm_ pins ({max(box[2] for box in regions['framer']):.0f} um)")
 

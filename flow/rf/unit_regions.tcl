@@ -7,20 +7,35 @@ set core [$block getCoreArea]
 # Fractions of the core, west to east as the data flow runs: the replica at
 # the fwd_ pins, the three lane groups with their register files in a row,
 # and the receiver's back end by the frm_ and trig_ pins, timing recovery
-# south of the framer and the equalizer north of it. Each box holds its
-# unit's cells, as the members below count them, at about half density.
+# south of the framer and the equalizer north of it. A group's column holds
+# its coefficient files at both ends, the history file in the middle and a
+# lane pair between each coefficient file and the history file, which keeps
+# every register file and every lane compact. Each box holds its unit's
+# cells, as the members below count them, at about half density.
 # The placer closes every region to other cells, so the canceller's control
 # (adder tree, error, bank control and the pass phase counter) and the
 # register map are given no box: they fill the open column between groups 1
-# and 2 and the strip under the reg_ pins, with the cells of no unit and the
+# and 2, the channels and the strip under the reg_ pins, with the cells of no unit and the
 # buffers that placement adds. Boxed, each lengthened the wires by 8 to 10%
 # at global placement, since both drive every unit. The ADC capture is
 # fixed by its pins beforehand (clock_cells.tcl).
 set units {
   replica   {0.000 0.320 0.036 0.680}
-  group0    {0.044 0.000 0.213 1.000}
-  group1    {0.221 0.000 0.409 0.862}
-  group2    {0.480 0.000 0.667 0.862}
+  C0 {0.0440 0.0000 0.2130 0.1860}
+  lanes0 {0.0440 0.1940 0.2130 0.4010}
+  H0 {0.0440 0.4090 0.2130 0.5910}
+  lanes1 {0.0440 0.5990 0.2130 0.8060}
+  C1 {0.0440 0.8140 0.2130 1.0000}
+  C2 {0.2210 0.0000 0.4090 0.1598}
+  lanes2 {0.2210 0.1678 0.4090 0.3451}
+  H1 {0.2210 0.3531 0.4090 0.5089}
+  lanes3 {0.2210 0.5169 0.4090 0.6942}
+  C3 {0.2210 0.7022 0.4090 0.8620}
+  C4 {0.4800 0.0000 0.6670 0.1598}
+  lanes4 {0.4800 0.1678 0.6670 0.3451}
+  H2 {0.4800 0.3531 0.6670 0.5089}
+  lanes5 {0.4800 0.5169 0.6670 0.6942}
+  C5 {0.4800 0.7022 0.6670 0.8620}
   timing    {0.675 0.000 1.000 0.400}
   framer    {0.780 0.408 1.000 0.732}
   equalizer {0.675 0.740 1.000 1.000}
@@ -29,8 +44,7 @@ set units {
 proc unit_of {name} {
   set name [string map {\\ {}} $name]
   if {[regexp {^u_ec\.g_(lane|coefficient|history)\[(\d+)\]\.} $name -> kind index]} {
-    set lanes_per_file [dict get {lane 4 coefficient 2 history 1} $kind]
-    return "group[expr {$index / $lanes_per_file}]"
+    return [dict get [dict create lane "lanes[expr {$index / 2}]" coefficient "C$index" history "H$index"] $kind]
   }
   if {[regexp {^u_(\w+)\.} $name -> module]} {
     return [dict get {ec canceller replica replica adc adc timing timing eq equalizer framer framer regs registers clocks canceller} $module]
