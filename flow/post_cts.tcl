@@ -44,8 +44,11 @@ proc early_tap {name pins target {among_pins 0} {master sky130_fd_sc_hd__clkbuf_
       }
       break
     }
+    # A delay line's cells are sized for their delay, not for a tap's wire,
+    # so the walk passes them. A divider tap on a clkbuf_2 of the line made
+    # that band and the divider 0.4 ns later once routed.
     set inst [$driver getInst]
-    if {!$inverted} {
+    if {!$inverted && ![string match clock_delay_* [$inst getName]]} {
       set source $net
       set anchor $inst
       if {[clock_arrival [get_pins [$inst getName]/[[$driver getMTerm] getName]]] + $tap_delay <= $target} {
