@@ -2262,6 +2262,28 @@ module bcr_tb;
     join
   endtask
 
+  // Three transfers from the release would put the first poll of a write request in pass 5 at
+  // 10 ns. A register reset 8 cycles after the release ends the held write's handshake after the
+  // core has carried it out (cycle 7) and before its acknowledge can rise (cycle 14 at the earliest).
+  task automatic restart_with_carried_write(input logic [7:0] address, input logic [31:0] data);
+    quiet_streams('0, 10'h200);
+    assert_core_reset();
+    fork
+      reg_write(address, data);
+      begin
+        #(core_period * 1573 / 125);
+        release_core_reset();
+        #(core_period * 8);
+        rst_reg_n = 1'b0;
+        reg_abort = 1'b1;
+        reg_req = 1'b0;
+        #(REG_PERIOD_NS);
+        reg_abort = 1'b0;
+        rst_reg_n = 1'b1;
+      end
+    join
+  endtask
+
   task automatic collisions_tap_busy();
     logic [31:0] value;
     logic [15:0] tap;
@@ -2307,12 +2329,20 @@ module bcr_tb;
     logic [31:0] value;
     int          polls;
     int          early;
+    longint      busy_pass;
+    longint      clear_pass;
 
     polls = 0;
     early = 0;
+    busy_pass = -1;
+    clear_pass = -1;
     do begin
       reg_read(ADDR_TAP_CTRL, value);
       polls++;
+      if (value[TAP_CTRL_BUSY] === 1'b1)
+        busy_pass = pass_of(req_rise_cycle);
+      else if (clear_pass < 0)
+        clear_pass = pass_of(req_rise_cycle);
       if (!ref_valid || pass_of(req_rise_cycle + 4) < 5) begin
         early++;
         expect_that(value[TAP_CTRL_BUSY] === 1'b1,
@@ -2322,6 +2352,8 @@ module bcr_tb;
                     $sformatf("%s: TAP_CTRL %h read in pass %0d, BUSY still set after pass 4", what, value, pass_of(req_rise_cycle)));
       end
     end while ((value[TAP_CTRL_BUSY] === 1'b1 || pass_of(req_rise_cycle) < 5) && polls < 40);
+    note($sformatf("%s: %0d polls of TAP_CTRL, %0d before pass 5, BUSY last seen in pass %0d, clear first in pass %0d",
+                   what, polls, early, busy_pass, clear_pass));
     expect_that(early > 0, $sformatf("precondition: no poll of TAP_CTRL before pass 5 (%s)", what));
   endtask
 
@@ -2331,7 +2363,7 @@ module bcr_tb;
     logic [15:0] tap;
     logic [31:0] value;
 
-    restart_with_held_write(ADDR_TAP_DATA, 32'h1234);
+    restart_with_carried_write(ADDR_TAP_DATA, 32'h1234);
     reg_write(ADDR_TAP_CTRL, tap_ctrl_word(FILTER_EC, 77, 1'b1, 1'b0));
     poll_busy_across_ready("write of canceller tap 77");
     tap_read(FILTER_EC, 77, tap);
