@@ -1355,18 +1355,117 @@ the whole ratio every run keeps its verdict at both levels, with a few
 latched counts moved by one sample (run record ``2026-12-21-grade-trial``).
 
 On ``bcr_rf100``'s design file at 10 ns every run passes as at 80 MHz but
-two:
+``test=latency_sweep``, which fails as at 80 MHz with the same five counts,
+141 (19 triggers), 142 (55), 143 (44), 144 (59) and 145 (15).
+``test=workload`` prints ``FIGURE cycles_per_sample 16``, and
+``test=front_end`` gives 178 for every trigger of its ruled 0 ppm rows.
 
-* ``test=latency_sweep`` fails as at 80 MHz, with the same five counts,
-  141 (19 triggers), 142 (55), 143 (44), 144 (59) and 145 (15).
-* ``test=collisions`` fails on its precondition that ``TAP_CTRL`` is
-  polled before pass 5 after a core reset. The held ``TAP_DATA`` write, the
-  ``TAP_CTRL`` write and the first poll take about 800 ns on the 25 MHz
-  register port, 80 core cycles at 10 ns, so the first poll comes in pass
-  5. The request is served in pass 4 and the run's other checks pass. This
-  is a miss of the grade until the testbench is locked again, because a
-  shorter sequence would change the 80 MHz logs.
+Tap requests after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``test=workload`` prints ``FIGURE cycles_per_sample 16`` at 10 ns, and
-``test=front_end`` gives 178 for every trigger of its 0 ppm rows.
+``test=collisions`` polls ``TAP_CTRL`` across pass 4 for a canceller tap
+read and a tap write raised right after a core reset. The read is raised
+during the reset and held, so its first poll follows one transfer. The
+write needs ``TAP_DATA`` written after the reset, then the ``TAP_CTRL``
+write, then the poll. A transfer takes ten ``clk_reg`` cycles (400 ns), and
+the first acknowledge after a core reset rises five ``clk_reg`` edges after
+the core's own release, so the third request rises at least 81 core cycles
+after the release at 10 ns. The precondition needs a poll raised by cycle
+77, because pass 0 starts two cycles after the release and a poll counts
+as early only when its request rises at least four cycles before pass 5.
+No release instant helps. Over a whole ``clk_reg`` period of release
+instants, in steps of 4 ns, the first poll rose 82 to 85 cycles after the
+release.
 
+The testbench therefore asserts the register reset for one ``clk_reg``
+cycle, 8 core cycles after the core reset's release. The core has then
+carried out the held ``TAP_DATA`` write (cycle 7), which the interface
+then keeps whole, and its acknowledge has not risen (cycle 14 at the
+earliest).
+The ``TAP_CTRL`` write is the first transfer acknowledged after both
+resets, and the request still waits for the ready flag of pass 4. The
+read keeps its sequence, and every check of the run is as it was. Each
+poll loop now notes its polls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - 12.5 ns, BUSY / clear
+     - 10 ns, BUSY / clear
+   * - write of canceller tap 77
+     - pass 3 / pass 5
+     - pass 3 / pass 6
+   * - read of canceller tap 77
+     - passes 2 and 4 / pass 6
+     - pass 2 / pass 5
+
+At 12.5 ns every run at ``bcr`` and ``bcr_rf`` keeps its verdict and its
+check count (``test=collisions`` 398). Only the log of ``test=collisions``
+changes, by the two notes and by times 200.6 ns earlier from the write on.
+At 10 ns ``test=collisions`` passes with 397 checks, one poll fewer than at
+12.5 ns in the read.
+
+Differences between 10 ns and 12.5 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two figures that no check rules on differ between the grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 12.5 ns
+     - 10 ns
+   * - ``CODE_ERRORS`` after the cut bursts of ``test=frame_port``
+     - 0
+     - 2
+   * - count of the ``0 ppm restart held`` row of ``test=front_end``
+     - 178
+     - 177
+
+Both follow register reads on the 25 MHz port, not writes, made just
+before a core reset. Their time does not scale with the core clock, so
+the reset is released at another point of the far end's bit, and the
+ADC samples the line at another phase. We traced both in a copy of the
+testbench with probes inside the design, which is not committed, and moved
+the reset by hand so that ``clk_adc`` met the far end's bits as at the
+other grade.
+
+* ``test=frame_port``. One ``STATUS`` read of about 400 ns (32 core cycles
+  at 12.5 ns, 40 at 10 ns) precedes the core reset in the middle of a long
+  frame. The first ``clk_adc`` edge after it then lies 30.5 cycles before a
+  bit middle at 12.5 ns and 21.5 cycles at 10 ns. The loop locks with the
+  interpolator's fraction near 0.80 and 0.37 of a sample, and on this line,
+  which is not band-limited, the burst detector's level in a burst is about
+  465 and 530. Once the line falls silent the level needs about
+  16 ln(LVL / 256) bits to drop below the threshold, and with the pipeline
+  ``burst`` falls 11 to 12 bits after the last bit at 12.5 ns and 14 bits
+  after it at 10 ns. At 10 ns the code group that holds the 1 or 2 stray
+  bits of two cut bursts is decoded before ``burst`` falls, and each counts
+  one code error while aligned. Moved by 112.5 ns, the reset gives 2 code
+  errors at 12.5 ns. Moved by 230 ns at 10 ns it gives 1, and 0 with the
+  line's noise turned off, as at 12.5 ns, so the noise decides that one
+  group.
+* ``test=front_end``. The six counter reads after the ``0 ppm restart`` row
+  take 6.0 bits at 12.5 ns and 7.5 bits at 10 ns, so the second cut
+  acquisition asserts its core reset half a bit (15 cycles) later against
+  the far end at 10 ns. ``cut_acquisition`` sets the far end's phase within
+  a core cycle, not within the bit. That acquisition is still running when
+  its burst ends, and the loop stops with the NCO fraction at 0.372 of a
+  sample at 12.5 ns and 0.218 at 10 ns. The held row then runs with
+  ``CTRL.TR_ENABLE`` low at that instant and counts 178 and 177. The
+  ``CTRL`` write that clears ``TR_ENABLE`` comes after ``burst`` has
+  fallen, with the integrator at zero, and does not move the NCO. Delaying
+  the second cut's reset by 17 cycles at 12.5 ns gives 177, and by 15
+  cycles at 10 ns gives 178.
+
+Neither is a fault of the design. At the same far-end phase and with the
+same noise both grades give the same figures, so the difference comes from
+the test's timing. The code errors are counted as the specification
+defines ``CODE_ERRORS``, for groups decoded while aligned and before the
+end of the burst, and the cut burst without stray bits gives none at
+either phase. The held row
+runs with the loop turned off, so its count follows where the loop
+stopped and has no rule. Its ruled neighbour, the ``0 ppm restart`` row,
+gives 178 at both grades.
