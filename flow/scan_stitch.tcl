@@ -150,24 +150,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[lindex $domains 0] ne "clk_core"} {
     utl::error FLW 948 "chain $chain has no clk_core flop to start on"
   }
-  set order($chain) [concat {*}[lmap domain $domains {dict get $groups $domain}]]
 
-  # A chain never ends on a synchronizer's first stage, whose output must
-  # reach only its second stage in the function.
-  set last [lindex $order($chain) end]
-  if {[string match {*first_stage*} [$last getName]]} {
-    set domain [dict get $flops $last domain]
-    for {set index [expr {[llength $order($chain)] - 2}]} {$index >= 0} {incr index -1} {
-      set other [lindex $order($chain) $index]
-      if {[dict get $flops $other domain] eq $domain && ![string match {*first_stage*} [$other getName]]} {
-        lset order($chain) end $other
-        lset order($chain) $index $last
-        break
+  # A synchronizer's first stage must reach only its second stage in the
+  # function, so no domain's run within a chain ends on one: a lock-up
+  # latch or the chain's output gate would follow it.
+  set order($chain) {}
+  foreach domain $domains {
+    set run [dict get $groups $domain]
+    set last [lindex $run end]
+    if {[string match {*first_stage*} [$last getName]]} {
+      for {set index [expr {[llength $run] - 2}]} {$index >= 0} {incr index -1} {
+        set other [lindex $run $index]
+        if {![string match {*first_stage*} [$other getName]]} {
+          lset run end $other
+          lset run $index $last
+          break
+        }
+      }
+      if {$index < 0} {
+        utl::error FLW 945 "chain $chain: the $domain flops can only end on [$last getName]"
       }
     }
-    if {$index < 0} {
-      utl::error FLW 945 "chain $chain can only end on [$last getName]"
-    }
+    lappend order($chain) {*}$run
   }
 }
 

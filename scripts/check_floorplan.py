@@ -465,6 +465,8 @@ def check_chains(design, cells):
                 if latch is not None:
                     problems.append(f"chain {chain}: two latches in a row at {inst}")
                     break
+                if previous and "first_stage" in previous:
+                    problems.append(f"chain {chain}: synchronizer first stage {previous} feeds lock-up latch {inst}")
                 latch = inst
                 net = pin_net.get((inst, "Q"))
                 continue
