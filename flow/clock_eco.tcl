@@ -35,6 +35,10 @@ proc sink_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
+proc worst_slew {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+}
+
 proc skew_window {} {
   set arrivals [lmap pin [clock_core_sinks] {sink_arrival $pin}]
   return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
@@ -60,6 +64,7 @@ dict for {leaf pins} $leaves {
   set arrivals [lmap pin $pins {sink_arrival $pin}]
   set low [tcl::mathfunc::min {*}$arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
+  set slew [worst_slew $pins]
   if {$floor - $low < 0.03 || $latest - $high < $skew_margin} {
     continue
   }
@@ -93,14 +98,16 @@ dict for {leaf pins} $leaves {
   $leaf_input connect $delay_net
 
   # The master that brings the earliest register nearest the floor without
-  # taking the latest past the latest of all
+  # taking the latest past the latest of all. A slow delay cell also slows
+  # the leaf's own edge, which took 50 registers past the clock slew limit
+  # at tt, so the registers' slew may not grow.
   set best {}
   foreach candidate $skew_masters {
     $delay swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$candidate]
     set trial [lmap pin $pins {sink_arrival $pin}]
     set trial_low [tcl::mathfunc::min {*}$trial]
     set trial_high [tcl::mathfunc::max {*}$trial]
-    if {$trial_high <= $latest - $skew_margin && ($best eq "" || abs($trial_low - $floor) < abs([lindex $best 1] - $floor))} {
+    if {$trial_high <= $latest - $skew_margin && [worst_slew $pins] <= $slew + 0.01 && ($best eq "" || abs($trial_low - $floor) < abs([lindex $best 1] - $floor))} {
       set best [list $candidate $trial_low]
     }
   }

@@ -59,6 +59,10 @@ export POST_CTS_TCL = $(SHARED_DIR)/post_cts.tcl
 export BCR_FLOW_SDC := $(SDC_FILE)
 export BCR_SHIFT_SDC := $(dir $(SDC_FILE))bcr_shift.sdc
 export HOLD_SLACK_MARGIN = 0.15
+# Repair after the tree and at global route aims above the +0.25 ns target
+# for register paths, which the designed placement's row of lane groups
+# missed by 0.055 ns once routed.
+export SETUP_SLACK_MARGIN = 0.35
 
 # ROUTE
 export MIN_ROUTING_LAYER = met1
