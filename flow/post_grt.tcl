@@ -1,17 +1,3 @@
-# CLOCK SKEW
-# The register-file levels even out the tree's leaves on the global routes
-# (clock_eco.tcl), before detailed routing.
-if {[info exists ::env(BCR_SKEW_AIM)] && $::env(BCR_SKEW_AIM) ne ""} {
-  set ::clock_tree_built 1
-  source $::env(BCR_FLOW_SDC)
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  set clock_eco_sdc $::env(BCR_FLOW_SDC)
-  source [file join [file dirname [info script]] clock_eco.tcl]
-  detailed_placement
-  global_route -end_incremental
-}
-
 # SHIFT HOLD
 source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -global_routing

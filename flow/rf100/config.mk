@@ -67,9 +67,6 @@ export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(SHARED_DIR)/pre_grt.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SHARED_DIR)/post_grt.tcl
-# At global route every leaf of the clk_core tree is brought to within this
-# much of the latest register, the skew aimed at (limit 0.6 ns).
-export BCR_SKEW_AIM = 0.45
 
 # FINISH
 export USE_FILL = 0
