@@ -529,7 +529,11 @@ covered only in the grade's later layout work, and the table says where.
        testbench is locked again before the layout work.
      - every run's log at both 80 MHz levels equal at 12.5 ns, and every
        run at 10 ns on ``bcr_rf100`` with its verdict at 80 MHz (run record
-       ``2026-12-21-grade-trial``)
+       ``2026-12-21-grade-trial``). ``test=collisions`` at 10 ns, which
+       missed its precondition in the trial, passes since its tap write
+       reaches the ready window by another sequence, with the same checks
+       and the same verdicts and counts at 12.5 ns (verification plan,
+       section 100 MHz grade: the testbench's time base).
    * - E4
      - At 80 MHz ``scan_in`` into the head lock-up latch borrows 1.49 ns
        and leaves +0.250 ns beyond it into ``clk_adc``. At 10 ns the half
@@ -543,9 +547,11 @@ covered only in the grade's later layout work, and the table says where.
      - the trial placement's scan-head class in ``func`` at ss (run record
        ``2026-12-21-grade-trial``: -0.561 ns beyond the latch at placement
        with ideal clocks, +0.062 ns in the routed trial with sign-off's
-       extraction, so the finding holds). The chain order and sign-off setup in
-       ``func`` with ``make register-slack`` on the routed grade come only
-       with the layout work.
+       extraction, so the finding holds). The stitch step now orders every
+       chain at every level so, and the floorplan check fails a chain that
+       starts elsewhere or behind a latch. On the routed grade the paths
+       through the latches keep +7.85 ns and more (``make register-slack``,
+       run record ``2026-12-21-grade-floorplan``).
    * - E5
      - An outline fixed from the first placement before the
        restructuring (0.486 mm2 of cells, a 1.012 mm2 core) would hold
@@ -555,11 +561,14 @@ covered only in the grade's later layout work, and the table says where.
      - The outline is fixed at the grade's RTL freeze from the first full
        placement of the restructured RTL. The trial placement's outline
        is not the grade's.
-     - the die-area goal in the grade's configuration and the own
-       utilization figure (``make measure``), both from the layout work
+     - the die-area goal in the grade's limits (1.13e6 um2) and the
+       floorplan check on the placed grade: the outline fixed from the first
+       full placement with the unit regions, 500,055 um2 at 48%, and placed
+       again on it at 48.4% (run record ``2026-12-21-grade-floorplan``)
    * - E6
      - The plan's die of 1.1e6 um2 was low. 0.53 mm2 at 48% and 1.6:1
        gives a core of 1,329 x 831 um and a die near 1.15e6 um2.
      - low
      - Corrected (specification, 100 MHz grade, Outline).
-     - the grade's first full placement, in the layout work
+     - the grade's first full placement: a die of 1,308.24 x 826.88 um,
+       1.0818e6 um2 (run record ``2026-12-21-grade-floorplan``)

@@ -1344,13 +1344,27 @@ derivative's sign-off configuration.
 Floorplan and pins
 ~~~~~~~~~~~~~~~~~~
 
-There are no macros, so the data flow sets the floorplan and the placer
-forms it from the pins: the replica at the west pins, the lanes along the
-core with each register file among the lanes it feeds, the adder tree and
-error in the middle, and timing recovery, equalizer, framer and frame FIFO
-at the east pins. ADC capture, the divider and the clock mux are fixed by
-the south pins as in ``bcr``, and the register map lies by the north pins
-with ``clk_core`` entering between them.
+There are no macros, so the data flow sets the floorplan. The unit regions
+step (``flow/rf/unit_regions.tcl``), which serves both register-file
+levels, finds the units by their hierarchical names and gives each a box
+before global placement, as fractions of the core from west to east:
+
+* the replica at the west pins (0 to 0.036 of the width),
+* three lane-group columns in a row (0.044 to 0.667), each with its
+  coefficient files at both ends, the history file in the middle and a
+  lane pair between each coefficient file and the history file,
+* timing recovery south of the framer, the framer by the ``frm_`` pins and
+  the equalizer north of it (0.675 to 1.0).
+
+The canceller's control (adder tree, error, bank control and the pass
+phase counter) and the register map drive every unit, and a box of their
+own lengthened all wires by about 10%. They have none, and fill the open
+column between groups 1 and 2, the channels and the strip under the
+``reg_`` pins. The boxes hold their cells at 50 to 57%. ADC capture, the
+divider and the clock mux are fixed by the south pins as in ``bcr``, with
+``clk_core`` entering between the register map's pins. Run record
+``2026-12-21-grade-floorplan`` derives the boxes and compares them with the
+placer alone.
 
 Every pin keeps ``bcr``'s name, edge, layer and order along its edge, at the
 position of ``bcr``'s pin scaled by the ratio of the die widths (north and
@@ -1601,26 +1615,29 @@ Size, area and power
 Outline
 ~~~~~~~
 
-The outline is fixed at the grade's RTL freeze from the first full
-placement of the restructured RTL, at 48% and 1.6:1, and then joins the
-limits as a die-area goal. ``bcr_rf``'s 0.4858 mm2 would give a 1.012 mm2
-core, which the restructured cells would fill to 0.53 / 1.012 = 52%, so the
-outline of the trial placement is not the grade's. The estimate:
+The outline was fixed from the first full placement with the unit regions,
+since the grade needed no restructuring, at 48% and 1.6:1 inside
+``bcr_rf``'s margins:
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - figure
+   * - placed cells, first placement with the regions
+     - 500,055 um2
    * - core
-     - 0.53 / 0.48 = 1.104 mm2, near 1,329 x 831 um at 1.6:1
+     - 2,800 sites by 296 rows, 1,288.0 x 805.12 um (500,055 / 0.48 =
+       1.042 mm2 at 1.6:1, on the site and row grid)
    * - die, in ``bcr_rf``'s margins (10.12 um west and east, 10.88 um
        south and north)
-     - (1,329 + 2 x 10.12) x (831 + 2 x 10.88) um, near 1,349 x 853 um,
-       1.15e6 um2
+     - 1,308.24 x 826.88 um, 1.0818e6 um2, under the limits' goal of
+       1.13e6 um2
 
-Pins keep ``bcr``'s names, edges and order, at positions scaled to the
-grade's die.
+Placed again on this outline, the cells fill 48.4%. Pins keep ``bcr``'s
+names, edges and order, at positions scaled to the grade's die
+(``flow/rf100/pin_positions.tsv``), and the hand-off LEF's pins are
+recorded in ``tests/pins/bcr_rf100.tsv``.
 
 Scan chains
 ~~~~~~~~~~~
@@ -1633,7 +1650,10 @@ the latch at the head of such a chain borrows 1.49 ns to meet
 shorter (6.25 - 5.0) and ``clk_adc``'s uncertainty 0.96 ns smaller
 (4.8 - 3.84), which leaves about
 0.250 - 1.25 + 0.96 = -0.04 ns (estimate) against the +0.20 ns margin.
-The chains are ordered by this rule in the grade's layout work.
+The stitch step orders every chain at every level by this rule:
+``clk_core`` flops first, the register port's next and the divided
+clock's last. On the routed grade the paths through the lock-up latches
+keep +7.85 ns and more in ``func`` at ss.
 
 Changes
 -------
@@ -1764,3 +1784,14 @@ Changes made after RTL freeze, each with its reason.
   constants from the core period. At 80 MHz the written constraints and
   every run's log must stay as in release 1.4, which run record
   ``2026-12-21-grade-trial`` checks.
+* Scan chain order, unit regions and the grade's outline (toward release
+  1.5). Every chain at every level now starts on ``clk_core`` flops, so no
+  lock-up latch stands behind a ``scan_in`` port (finding E4), and no
+  domain's run within a chain ends on a synchronizer's first stage, which
+  a lock-up latch would then follow. Both register-file levels place their
+  units in regions set from the data flow (section Register-file
+  derivative, Floorplan and pins), and the grade's outline is fixed
+  (section 100 MHz grade, Outline). An early clock tap's walk up the tree
+  now passes the delay lines' small cells. ``bcr``'s RTL and floorplan do
+  not change, but its chains and tree are built anew by these rules. Run
+  record ``2026-12-21-grade-floorplan`` gives the figures.
