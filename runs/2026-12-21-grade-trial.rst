@@ -470,8 +470,8 @@ sign-off's SPEF::
 Global routing of the trial ended 96 tracks over the adjusted capacity on
 91 gcell edges, all with free tracks, and detailed routing ended with no
 violation (the router's report is empty). The placement and the routed
-trial are drawn in ``doc/layout-placed-rf100.png`` and
-``doc/layout-routed-rf100.png``. The lanes, register files and timing
+trial are drawn in ``doc/layout-placed-rf100-trial.png`` and
+``doc/layout-routed-rf100-trial.png``. The lanes, register files and timing
 recovery spread as blobs with no floorplan to hold them.
 
 Sign-off's slack check passes on the routed trial in both modes at every
