@@ -11,9 +11,9 @@ import klayout.lay as lay
 
 COLOURS = {
     "replica": 0xffd700,
-    "group0": 0x1f77b4,
-    "group1": 0x2ca02c,
-    "group2": 0x17becf,
+    "coefficient files": 0x1f77b4,
+    "history files": 0x17becf,
+    "lanes": 0x2ca02c,
     "canceller": 0xd62728,
     "timing": 0xff7f0e,
     "equalizer": 0x9467bd,
@@ -21,6 +21,7 @@ COLOURS = {
     "registers": 0x8c564b,
     "adc": 0xbcbd22,
 }
+KINDS = [(r"C\d+", "coefficient files"), (r"H\d+", "history files"), (r"lanes\d+", "lanes")]
 OTHER = 0x606060
 
 
@@ -62,7 +63,7 @@ def main():
         fields = line.split("\t")
         if len(fields) != 2:
             fail(f"{args.units} line {number} does not parse: {line}")
-        unit_of[fields[0]] = fields[1]
+        unit_of[fields[0]] = next((kind for pattern, kind in KINDS if re.fullmatch(pattern, fields[1])), fields[1])
     unknown = sorted(set(unit_of.values()) - set(COLOURS))
     if unknown:
         fail(f"groups without a colour: {unknown}")
