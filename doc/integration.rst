@@ -78,9 +78,25 @@ from the release run of release 1.4 (run record
 ``bcr_rf100`` is the register-file derivative for the serializer's
 4.0 Gb/s grade, with ``clk_core`` at 100 MHz. Its behaviour in cycles is
 ``bcr_rf``'s, and it keeps the ports, the register map and the top module
-``bcr``, so a chip takes one level of the three. The grade is in trial.
-Its views and its outline don't exist yet, and nothing below comes from a
-layout.
+``bcr``, so a chip takes one level of the three. The grade is laid out
+but not released. Its views are written to ``build/bcr_rf100/handoff/`` by
+``make handoff LEVEL=bcr_rf100``, with the same files as ``bcr_rf``'s, and
+checked by ``make handoff-check LEVEL=bcr_rf100``. The figures below come
+from the working build at ``992e533`` (run record
+``2026-12-21-grade-floorplan``), not from a release run:
+
+* Outline. The die is 1,308.24 x 826.88 um (1.0818 mm2), with
+  ``bcr_rf``'s margins round a core of 1,288.0 x 805.12 um.
+* Pins. All 188 pins keep ``bcr``'s names, directions, layers, edges and
+  order, at ``bcr``'s positions scaled to this die
+  (``flow/rf100/pin_positions.tsv``, held by ``make pin-check
+  LEVEL=bcr_rf100`` against ``tests/pins/bcr_rf100.tsv``).
+* Timing views. ``clk_core``'s ``minimum_period`` at ss in ``func`` is
+  9.634 ns against the 10 ns period. ``clk_core`` insertion is 2.642 /
+  1.435 / 0.955 ns at ss / tt / ff, and ``clk_adc`` at its registers
+  3.728 / 2.039 / 1.361 ns.
+* Scan. Eight chains of 1,243 and 1,244 flops with 6 lock-up latches,
+  each chain starting on ``clk_core`` flops.
 
 The canceller's 192 taps span a fixed number of samples, so the time they
 cover follows the ADC's sample rate:
