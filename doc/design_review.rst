@@ -511,8 +511,9 @@ covered only in the grade's later layout work, and the table says where.
        synthesized netlist in ``make check``; the 80 MHz levels' written
        flat constraints textually equal to release 1.4's (run record
        ``2026-12-21-grade-trial``), and sign-off's power check at 100 MHz
-       on the routed trial (41.0 mW). Power from a whole sign-off run of
-       the grade comes only with the layout work.
+       on the routed trial (41.0 mW), and 42.672 mW from a whole sign-off
+       run of the grade's routed layout (run record
+       ``2026-12-21-grade-floorplan``).
    * - E3
      - The testbench keeps the far end's 400 ns bit and the front end's
        1 MHz corner and 430.25 ns delay in nanoseconds, while samples

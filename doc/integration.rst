@@ -97,6 +97,8 @@ from the working build at ``992e533`` (run record
   3.728 / 2.039 / 1.361 ns.
 * Scan. Eight chains of 1,243 and 1,244 flops with 6 lock-up latches,
   each chain starting on ``clk_core`` flops.
+* Power. 42.7 mW on the testbench's workload at 100 MHz by sign-off's
+  figure, against ``bcr_rf``'s 31.9 mW at 80 MHz.
 
 The canceller's 192 taps span a fixed number of samples, so the time they
 cover follows the ADC's sample rate:

@@ -323,6 +323,13 @@ Tried and taken back:
      - 0.727 and 0.694 ns (0.629 ns before)
      - the spread within a file fell to 0.2 to 0.35 ns, but the files'
        means rose by up to 0.3 ns and their taps can only be delayed
+   * - every word gate of a file at the file's centre, driving one
+       buffer in each quarter of the file at the same four places for every
+       word, with no tree of the builder's below it
+     - 0.944 ns, and 1.027 ns with ``clkbuf_16`` in the quarters
+     - the spread within a file fell to 0.16 to 0.35 ns, but the files came
+       0.1 to 0.8 ns after the other registers, and ``clk_adc`` reached
+       4.05 ns
    * - register files aimed 0.12 ns early
      - 0.716 ns
      - the earliest words of the files came earlier still
@@ -380,8 +387,15 @@ The working build at ``992e533`` (``make flow LEVEL=bcr_rf100``), with
      - 3 of 4: ``ct.1_b``, 2 markers at (1024.53, 346.6) um, where a
        router's ``L1M1`` via overlaps the pin contact of an ``sdfstp_1``
        and makes one contact 0.30 um long
-   * - bench, coverage, mutants
-     - open on ``test=latency_sweep`` alone, the listed miss of every level
+   * - bench, coverage, mutants, gatesim
+     - open on ``test=latency_sweep`` alone, the listed miss of every
+       level; every other run passes on the RTL and on both netlists (gate
+       runs took 5,419 s at patience 4)
+   * - goals
+     - 3 of 3: power 42.672 mW (at most 50), die 1.0818e6 um2 (at most
+       1.13e6), 16 cycles a sample
+   * - record
+     - no row of the grade in ``runs/signoff.csv`` yet
 
 Own measurements on the same build: register paths +0.301 ns
 (``u_timing.burst``), paths through the lock-up latches +7.9 ns and more,
@@ -396,9 +410,56 @@ checks pass, register paths +0.641 ns, and its clocks check fails
 ``port_skew`` (a ``C0`` word register at 2.629 ns against a mean of
 2.26 ns, 0.369 ns against 0.3 ns), with its own skew 0.686 ns at ss.
 
-Not run here: gate-level simulation of this build is in the sign-off run
-and its result is not in this record; the release run of all three
-levels is not made.
+Sign-off's verdict on this build: ``SIGNOFF FAIL bcr_rf100 (not signed
+off): 22 passed; failed: drc, clocks, record; open: bench, coverage,
+mutants, gatesim``, with ``power_mw=42.672``, ``setup_slack_ns=0.30134``
+and ``hold_slack_ns=0.11822``. Not made here: the release run of all
+three levels.
+
+Excerpt of that run's summary::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 7 s
+   N/A   macros       the layout holds no macro
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  grid         7 of 7 items passed, 29 s
+   PASS  placement    4 of 4 items passed, 60 s
+   PASS  crossings    7 of 7 items passed, 69 s
+   PASS  antenna      1 of 1 items passed, 71 s
+   PASS  equiv        5 of 5 items passed, 118 s
+   PASS  electrical   13 of 13 items passed, 216 s
+   PASS  parasitics   3 of 3 items passed, 216 s
+   PASS  corners      12 of 12 items passed, 217 s
+   PASS  slack        39 of 39 items passed, 217 s
+   PASS  routing      6 of 6 items passed, 350 s
+   PASS  constrained  19 of 19 items passed, 353 s
+   FAIL  clocks       17 of 19 items passed, 353 s
+           fail slew/func/tt_025C_1v80: 156.18 ps (at most 150), u_framer.u_fifo.entry[15][10]$_DFFE_PP0P_/CLK; 43 of 9953 pins over
+           fail slew/shift/tt_025C_1v80: 156.18 ps (at most 150), u_framer.u_fifo.entry[15][10]$_DFFE_PP0P_/CLK; 43 of 9953 pins over
+   PASS  sdc          21 of 21 items passed, 353 s
+   PASS  exceptions   3 of 3 items passed, 353 s
+   OPEN  bench        15 of 16 items passed, 387 s
+           fail run/test=latency_sweep: BENCH FAIL: 1 of 772 checks failed in run latency_sweep, after: NOTE 887534.2 ns: counters: good 2, bad 0, dropped 0, code 
+   OPEN  coverage     1 of 2 items passed, 403 s
+   OPEN  mutants      0 of 1 items passed, 441 s
+   PASS  lvs          8 of 8 items passed, 490 s
+   FAIL  drc          3 of 4 items passed, 626 s
+           fail rule/ct.1_b: 2 of 'ct.1_b : maximum length of mcon : 0.17um' at (1024.53, 346.71) in bcr, (1024.53, 346.55) in bcr
+   PASS  power        4 of 4 items passed, 653 s
+   PASS  rtl          6 of 6 items passed, 825 s
+   PASS  ir           2 of 2 items passed, 894 s
+   OPEN  gatesim      22 of 24 items passed, 5419 s
+           fail synth/test=latency_sweep: fails from seed1, seed2, seed3, ones: BENCH FAIL: 1 of 772 checks failed in run latency_sweep, after: NOTE 887534.2 ns: c
+           fail final/test=latency_sweep: fails from seed1, seed2, seed3, ones: BENCH FAIL: 1 of 772 checks failed in run latency_sweep, after: NOTE 887534.2 ns: c
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+   figures: bench_cycles_per_sample=16 synth_cells=38617 die_area_um2=1.0818e+06 core_area_um2=1.037e+06 cell_area_um2=5.4407e+05 wire_length_um=2.2464e+06 power_m
+   SIGNOFF FAIL bcr_rf100 (not signed off): 22 passed; failed: drc, clocks, record; open: bench, coverage, mutants, gatesim; not applicable: frozen, macros, rebuil
 
 Pictures: ``doc/layout-units-rf100.png`` (units in colour) beside
 ``doc/layout-routed-rf100.png``.

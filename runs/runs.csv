@@ -51,3 +51,10 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-21-grade-trial,2026-12-21,a7a5173,bcr_rf100 routed trial; sign-off slack; registers +0.576 and scan paths beyond the latches +0.062 (make register-slack),0.000,0,0.096,0,0,532641,38617
 2026-12-21-grade-trial,2026-12-21,ac5785c,bcr synthesized and laid out again in a clean clone from the level values: netlist and final DEF equal release 1.4's (the flow's own final report; area with the banks),0.000,n/a,0.123,0,0,2114501,27891
 2026-12-21-grade-trial,2026-12-21,ac5785c,bcr_rf as bcr above (area with the taps),0.000,n/a,0.135,0,0,532931,35579
+2026-12-21-grade-floorplan,2026-12-21,93d4ea6,bcr_rf100 placer alone on the trial outline to global route; worst slack after the flow's repair at global route,0.000,0,n/a,96,n/a,n/a,38617
+2026-12-21-grade-floorplan,2026-12-21,98a7bd1,bcr_rf100 unit regions with one box a lane group; trial outline; global route after repair,0.000,0,n/a,67,n/a,n/a,38617
+2026-12-21-grade-floorplan,2026-12-21,9d52dc0,bcr_rf100 first route on the fixed outline; sign-off slack: one lane endpoint (u_ec.g_lane[1].u_lane.product[22]),-0.026,-0.03,n/a,0,n/a,n/a,38617
+2026-12-21-grade-floorplan,2026-12-21,a567ae6,bcr_rf100 register files and lane pairs boxed; global route after repair aimed at +0.3 ns,0.000,0,n/a,40,n/a,n/a,38617
+2026-12-21-grade-floorplan,2026-12-21,992e533,bcr_rf100 routed working build; sign-off slack met and registers +0.301 (make register-slack); DRC ct.1_b at one via; clocks: slew at tt and own skew 0.712 missed,0.000,0,0.118,0,2,561403,38617
+2026-12-21-grade-floorplan,2026-12-21,992e533,bcr_rf routed with the unit regions; registers +0.641; clocks: port skew 0.369 and own skew 0.686 missed,0.000,0,0.113,0,n/a,546988,35579
+2026-12-21-grade-floorplan,2026-12-21,992e533,bcr routed with the new chain order; sign-off slack and clocks met; latch paths +9.85,0.000,0,0.084,0,n/a,2115250,27891
