@@ -357,7 +357,11 @@ it before the hop into ``clk_adc``. The stitch step now ends no domain's
 run within a chain on a first stage, as it already did for a chain's
 end, and the floorplan check fails a first stage that feeds a lock-up
 latch (it failed on that layout). Sign-off's crossings pass 7 of 7 at all
-three levels since.
+three levels since. The shift simulation on each level's final netlist
+(``make scan-sim``) passes through every chain::
+
+   SCAN PASS: 8 chains, 9947 flops, 1436 shift clocks     (bcr_rf100 and bcr_rf)
+   SCAN PASS: 8 chains, 5306 flops, 856 shift clocks      (bcr)
 
 ``bcr`` was laid out again with the new chain order (7 lock-up latches,
 none behind a ``scan_in`` port): its floorplan check passes, sign-off's
@@ -409,6 +413,10 @@ handoff-check`` and ``make pin-check``, with ``clk_core``'s
 checks pass, register paths +0.641 ns, and its clocks check fails
 ``port_skew`` (a ``C0`` word register at 2.629 ns against a mean of
 2.26 ns, 0.369 ns against 0.3 ns), with its own skew 0.686 ns at ss.
+Sign-off's figures of ``bcr_rf`` against release 1.4's (``signoff run
+--record``, written to ``runs/signoff.csv``): wire length 2.118 m against
+1.608 m, cell area 530,067 against 516,010 um2, power 33.164 against
+31.911 mW, setup +0.642 ns and hold +0.113 ns.
 
 Sign-off's verdict on this build: ``SIGNOFF FAIL bcr_rf100 (not signed
 off): 22 passed; failed: drc, clocks, record; open: bench, coverage,
