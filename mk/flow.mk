@@ -23,7 +23,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow-inputs floorplan global-place place cts global-route route final gds eco signoff-inputs flow \
-  flow-check floorplan-check layout-image routed-image unit-image
+  flow-check floorplan-check layout-image routed-image
 
 $(MACRO_VIEWS)/.done: scripts/macro_views.py
 	python3 scripts/macro_views.py $(MACRO_VIEWS)
@@ -118,12 +118,6 @@ IMAGE_LEFS = $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_h
 layout-image: $(PLACED_DEF)
 	LEF_FILES="$(IMAGE_LEFS)" DEF=$(PLACED_DEF) IMAGE=$(CURDIR)/doc/layout-placed$(IMAGE_SUFFIX).png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads 4 scripts/layout_image.tcl
-
-# The register-file levels' units in colours of their own, on the routed DEF
-PYTHON_EXE ?= python3
-unit-image: $(FINAL_DEF)
-	$(PYTHON_EXE) scripts/unit_image.py $(FINAL_DEF) $(FLOW_RESULTS)/units.tsv $(CURDIR)/doc/layout-units$(IMAGE_SUFFIX).png \
-	  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef
 
 routed-image: $(FINAL_DEF)
 	LEF_FILES="$(IMAGE_LEFS)" DEF=$(FINAL_DEF) IMAGE=$(CURDIR)/doc/layout-routed$(IMAGE_SUFFIX).png QT_QPA_PLATFORM=offscreen \

@@ -218,63 +218,6 @@ def check_banks(design, cells, settings, core):
     return banks
 
 
-# UNIT REGIONS
-# The register-file levels place their units as the data flow runs: the
-# replica by the fwd_ pins, the lane groups in a row from west to east, each
-# lane pair between its coefficient file and its history file, and the
-# receiver's back end by the frm_ pins.
-GROUPS = {group: [f"C{2 * group}", f"lanes{2 * group}", f"H{group}", f"lanes{2 * group + 1}", f"C{2 * group + 1}"]
-          for group in range(3)}
-UNITS = ["replica"] + [unit for members in GROUPS.values() for unit in members] + ["timing", "framer", "equalizer"]
-
-
-def check_units(design, cells):
-    regions, groups, components = design["regions"], design["groups"], design["components"]
-    missing = [unit for unit in UNITS if unit not in regions or unit not in groups]
-    check(not missing, "unit regions and groups " + " ".join(UNITS) + (f": missing {missing}" if missing else ""))
-    if missing:
-        return
-
-    def centre(unit, axis):
-        return sum((box[axis] + box[axis + 2]) / 2 for box in regions[unit]) / len(regions[unit])
-
-    columns = {"replica": centre("replica", 0), "timing": centre("timing", 0)}
-    for group, members in GROUPS.items():
-        columns[f"group{group}"] = sum(centre(unit, 0) for unit in members) / len(members)
-    expected = ["replica", "group0", "group1", "group2", "timing"]
-    order = sorted(expected, key=lambda name: columns[name])
-    check(order == expected, f"units west to east {' '.join(order)}")
-    apart = []
-    for group, members in GROUPS.items():
-        for pair, files in ((members[1], (members[0], members[2])), (members[3], (members[2], members[4]))):
-            low, high = sorted(centre(unit, 1) for unit in files)
-            if not low < centre(pair, 1) < high:
-                apart.append(pair)
-    check(not apart, "each lane pair between its coefficient file and its history file" + (f": {apart}" if apart else ""))
-    outside = []
-    for unit in UNITS:
-        members, region = groups[unit]
-        check(len(members) > 0 and region == unit, f"{unit} holds {len(members)} cells in region {region}")
-        for name in members:
-            component = components.get(name)
-            if component is None or component["at"] is None:
-                outside.append(f"{name} not placed")
-                continue
-            width, height = cells[component["master"]]["size"]
-            x, y = component["at"]
-            if not any(box[0] - 1e-3 <= x and x + width <= box[2] + 1e-3 and box[1] - 1e-3 <= y and y + height <= box[3] + 1e-3
-                       for box in regions[unit]):
-                outside.append(f"{name} outside {unit}")
-    check(not outside, "every unit's cells inside its region" + (f": {outside[:5]}" if outside else ""))
-    fwd = [port for name, ports in design["pins"].items() if name.startswith("fwd_") for port in ports]
-    frm = [port for name, ports in design["pins"].items() if name.startswith("frm_") for port in ports]
-    if fwd and frm:
-        check(columns["replica"] < min(port[1] for port in fwd) + 100,
-              f"replica ({columns['replica']:.0f} um) by the fwd_ pins")
-        check(max(box[2] for box in regions["framer"]) > min(port[1] for port in frm) - 20,
-              f"framer reaches the frm_ pins ({max(box[2] for box in regions['framer']):.0f} um)")
-
-
 def check_utilization(design, cells, settings, core):
     lx, ly, ux, uy = core
     core_area = (ux - lx) * (uy - ly)
@@ -407,6 +350,10 @@ def check_chains(design, cells):
                 return inst
         return None
 
+    def behind_gate(net):
+        source = driver.get(net)
+        return source is not None and source[0] != "PIN" and "GCLK" in cells[master(source[0])]["pins"]
+
     def scan_out_of(net):
         # The port buffer between the gate and the port is followed.
         for _ in range(4):
@@ -481,8 +428,9 @@ def check_chains(design, cells):
                     problems.append(f"chain {chain} ends on a synchronizer's first stage {previous}")
                 break
             domain = clock_root(pin_net.get((inst, "CLK")))
-            if previous is None and (latch is not None or domain != "clk_core"):
-                heads.append(f"chain {chain} starts on {domain}" + (f" behind {latch}" if latch else ""))
+            if previous is None and (latch is not None or domain != "clk_core" or behind_gate(pin_net.get((inst, "CLK")))):
+                heads.append(f"chain {chain} starts on {domain}" + (f" behind {latch}" if latch else "")
+                             + (f" behind a clock gate at {inst}" if behind_gate(pin_net.get((inst, "CLK"))) else ""))
             if previous is not None:
                 previous_domain = clock_root(pin_net.get((previous, "CLK")))
                 if domain != previous_domain:
@@ -498,7 +446,7 @@ def check_chains(design, cells):
         lengths.append(length)
     print(f"      chain lengths {lengths}")
     check(not problems, "chains stitched with lock-up latches at every domain hop" + (f": {problems[:5]}" if problems else ""))
-    check(not heads, "every chain starts on a clk_core flop with no latch behind its scan_in" + (f": {heads[:5]}" if heads else ""))
+    check(not heads, "every chain starts on an ungated clk_core flop with no latch behind its scan_in" + (f": {heads[:5]}" if heads else ""))
     check(lengths and max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)} to {max(lengths)})")
     check(visited == scan_flops, f"every scan flop on a chain ({len(visited)} of {len(scan_flops)})")
 
@@ -526,7 +474,6 @@ def main():
         banks = check_banks(design, cells, settings, core)
     else:
         banks = {}
-        check_units(design, cells)
     check_pins(design, banks)
     check_layers(design, settings)
     check_chains(design, cells)

@@ -7,7 +7,7 @@ SHARED_DIR = $(PROJECT_DIR)/flow
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 # RUN
-export NUM_CORES = 8
+export NUM_CORES = 4
 export OR_SEED = 7
 
 # SYNTHESIS
@@ -37,7 +37,7 @@ export TAPCELL_TCL = $(SHARED_DIR)/tapcell.tcl
 # PLACE
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/unit_regions.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SHARED_DIR)/clock_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(SHARED_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(SHARED_DIR)/padding.tcl
 
@@ -59,10 +59,6 @@ export POST_CTS_TCL = $(SHARED_DIR)/post_cts.tcl
 export BCR_FLOW_SDC := $(SDC_FILE)
 export BCR_SHIFT_SDC := $(dir $(SDC_FILE))bcr_shift.sdc
 export HOLD_SLACK_MARGIN = 0.15
-# Repair after the tree and at global route aims above the +0.25 ns target
-# for register paths, which the designed placement's row of lane groups
-# missed by 0.055 ns once routed.
-export SETUP_SLACK_MARGIN = 0.35
 
 # ROUTE
 export MIN_ROUTING_LAYER = met1

@@ -8,7 +8,7 @@ DERIVATIVE_DIR = $(PROJECT_DIR)/flow/rf
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 # RUN
-export NUM_CORES = 8
+export NUM_CORES = 4
 export OR_SEED = 7
 
 # SYNTHESIS
@@ -21,9 +21,9 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # FLOORPLAN
-# Outline fixed from the first full placement with the unit regions: its
-# 500,055 um2 of cells at 48% and 1.6:1 is a core of 2,800 sites by 296
-# rows inside the derivative's margins, a die of 1.0818e6 um2.
+# Outline fixed from the placed cell area with scan, 500,055 um2 at 48%
+# and 1.6:1: a core of 2,800 sites by 296 rows inside the derivative's
+# margins, a die of 1.0818e6 um2.
 export DIE_AREA = 0 0 1308.24 826.88
 export CORE_AREA = 10.12 10.88 1298.12 816.0
 export POST_MACRO_PLACE_TCL = $(SHARED_DIR)/scan_replace.tcl
@@ -38,7 +38,7 @@ export TAPCELL_TCL = $(SHARED_DIR)/tapcell.tcl
 # PLACE
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DERIVATIVE_DIR)/unit_regions.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SHARED_DIR)/clock_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(SHARED_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(SHARED_DIR)/padding.tcl
 
@@ -56,10 +56,6 @@ export POST_CTS_TCL = $(SHARED_DIR)/post_cts.tcl
 export BCR_FLOW_SDC := $(SDC_FILE)
 export BCR_SHIFT_SDC := $(dir $(SDC_FILE))bcr_shift.sdc
 export HOLD_SLACK_MARGIN = 0.15
-# Repair after the tree and at global route aims above the grade's +0.20 ns
-# target for register paths, since routing took up to 0.2 ns from the
-# designed placement's lanes.
-export SETUP_SLACK_MARGIN = 0.3
 
 # ROUTE
 export MIN_ROUTING_LAYER = met1
