@@ -8,7 +8,7 @@ BANK = sky130_sram_1kbyte_1rw1r_32x256_8
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 # RUN
-export NUM_CORES = 8
+export NUM_CORES = 4
 export OR_SEED = 7
 
 # SYNTHESIS
@@ -48,7 +48,7 @@ export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/clock_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/bank_pin_buffers.tcl
 
 # CLOCK TREE
 # The pre-tree hook builds the trunk, its taps and the trees below them,
