@@ -77,6 +77,14 @@ foreach inst [$block getInsts] {
   }
   dict set flops $inst domain $domain
   dict set flops $inst centre [centre $inst]
+  # A clock gate drives the flop's clock pin directly before the tree.
+  set clock_driver NULL
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set clock_driver [$iterm getInst]
+    }
+  }
+  dict set flops $inst gated [expr {$clock_driver ne "NULL" && [$clock_driver findITerm GCLK] ne "NULL"}]
 }
 set total [dict size $flops]
 if {$total < $chains} {
@@ -154,6 +162,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # A synchronizer's first stage must reach only its second stage in the
   # function, so no domain's run within a chain ends on one: a lock-up
   # latch or the chain's output gate would follow it.
+  # The chain's first flop is a port register of scan_in, which must come
+  # within 300 ps of the mean clk_core arrival: it is taken from the band
+  # trees, not from behind a clock gate, whose groups route up to 0.3 ns
+  # later than estimated.
+  set run [dict get $groups clk_core]
+  set index [lsearch -exact [lmap inst $run {dict get $flops $inst gated}] 0]
+  if {$index < 0} {
+    utl::error FLW 949 "chain $chain has no ungated clk_core flop to start on"
+  }
+  dict set groups clk_core [linsert [lreplace $run $index $index] 0 [lindex $run $index]]
+
   set order($chain) {}
   foreach domain $domains {
     set run [dict get $groups $domain]
