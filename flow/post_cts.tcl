@@ -370,6 +370,12 @@ for {set round 0} {$round < 2} {incr round} {
     if {$arrival - $target < 0.1} {
       continue
     }
+    # A pin that took a tap of its own in the first round keeps it, since
+    # that tap's net is held.
+    if {[string match clock_tap_bank_* [[$iterm getNet] getName]]} {
+      utl::info FLW 978 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] keeps [[$iterm getNet] getName], at [format %.2f $arrival] ns"
+      continue
+    }
     set name clock_tap_bank_$bank_index
     set source [early_tap $name [list $iterm] $target 0 sky130_fd_sc_hd__clkbuf_16]
     utl::info FLW 973 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name from $source, at [format %.2f $arrival] ns"
