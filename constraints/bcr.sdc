@@ -107,10 +107,11 @@ if {![info exists ::bcr_timing_model] || !$::bcr_timing_model} {
 set_load 0.030 [get_ports {frm_data* frm_valid frm_last frm_error trig_* reg_ack reg_rdata* scan_out*}]
 set_load 0.050 [get_ports clk_adc]
 
-# BANK PIN SLEW
-# The banks' Liberty limits the slew on address and mask pins to 0.04 ns,
-# which no cell meets. Those pins are held to this design limit instead,
-# the kit's own 1.5 ns, which their flat setup tables allow.
+# SLEW
+# The design limit, the kit's own 1.5 ns. The banks' address and mask pins
+# have tighter limits for each corner (specification, Budgets: bank pin
+# slew), which the run-time bank views carry, since a pin can't take one
+# here.
 set_max_transition 1.5 [current_design]
 
 # PORT BUDGETS

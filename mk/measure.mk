@@ -10,12 +10,12 @@ MEASURE_ENV = MEASURE_DB=$(abspath $(DB)) MEASURE_OUT=$(MEASURE_DIR) MEASURE_SDC
 MEASURE_TOOL = $(OPENROAD_EXE) -exit -no_init -threads 4
 
 .PHONY: measure measure-clocks measure-utilization measure-hold-buffers measure-ir measure-taps power-table \
-  register-slack
+  register-slack measure-bank-slew
 
 # Every measurement runs, and any miss fails the whole.
 measure:
 	@status=0; \
-	for target in measure-utilization measure-hold-buffers measure-clocks measure-ir; do \
+	for target in measure-utilization measure-hold-buffers measure-clocks measure-ir $(if $(filter 9,$(BANKS)),measure-bank-slew); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -37,6 +37,17 @@ measure-clocks:
 	for corner in $(MEASURE_CORNERS); do \
 	  $(MEASURE_ENV) MEASURE_CORNER=$$corner $(MEASURE_TOOL) scripts/measure_clocks.tcl 2>&1 \
 	    | tee $(MEASURE_DIR)/clocks_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The banks' address and mask pins, one session for each corner. Only bcr
+# has banks.
+measure-bank-slew:
+	@mkdir -p $(MEASURE_DIR)
+	@set -o pipefail; status=0; \
+	for corner in $(MEASURE_CORNERS); do \
+	  $(MEASURE_ENV) MEASURE_CORNER=$$corner $(MEASURE_TOOL) scripts/measure_bank_slew.tcl 2>&1 \
+	    | tee $(MEASURE_DIR)/bank_slew_$$corner.log | grep -E '^(bank pins|pass|FAIL|Error)' || status=1; \
 	done; \
 	exit $$status
 
