@@ -54,7 +54,7 @@ reason = "asynchronous resets, released through two-flop synchronizers"
 # BANK PINS
 [[timing.macro_pin]]
 name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
-reason = "the banks' Liberty limits address and mask slew to 0.04 ns, which no kit cell meets; the constraints hold these pins to the design limit of 1.5 ns"
+reason = "the banks' Liberty limits address and mask slew to 0.04 ns (10 to 90%), which the kit's best driver beside a pin, a buf_12, meets at ff but not at ss (0.065 ns) or tt (0.045 ns), as scripts/bank_pin_limit.py derives from the kit's tables; the flow holds the pins to those limits and make measure-bank-slew measures them at each corner; the constraints' design limit is 1.5 ns"
 
 # STRUCTURE
 [[allow]]
