@@ -105,6 +105,8 @@ foreach bank [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 if {$added == 0} {
   utl::error FLW 994 "no switching bank address or mask pin found"
 }
+# The new cells take the supplies by the design's global connections.
+global_connect
 set_dont_touch [get_cells $buffers]
 set_dont_touch [get_nets $buffer_nets]
 utl::info FLW 995 "$added bank pin buffers added, $constant constant pins left alone"
