@@ -233,9 +233,9 @@ zero.
 Register map
 ------------
 
-Addresses not listed read zero and ignore writes. Counters are 32 bits and
-wrap. All registers sit in the ``clk_core`` domain and reset with
-``rst_core_n``.
+Addresses not listed read zero and ignore writes. Bits that no field names
+read zero, and so does ``LATCH``. Counters are 32 bits and wrap. All
+registers sit in the ``clk_core`` domain and reset with ``rst_core_n``.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +287,8 @@ wrap. All registers sit in the ``clk_core`` domain and reset with
    * - 0x0A
      - ``TAP_DATA``
      - RW
-     - write: data for a tap write (15:0). Read: the last tap read, sign-extended
+     - write: data for a tap write (15:0). Read: the last tap read,
+       sign-extended, zero until the first tap read after a core reset
    * - 0x0B
      - ``LATCH``
      - WO
@@ -299,15 +300,15 @@ wrap. All registers sit in the ``clk_core`` domain and reset with
    * - 0x0D
      - ``CYCLES``
      - RO
-     - ``clk_core`` cycles since the core reset, as latched
+     - ``clk_core`` cycles from the start of pass 0, as latched
    * - 0x0E
      - ``FRAMES_GOOD``
      - RO
-     - frames delivered without ``frm_error``
+     - frames whose last word entered the FIFO without ``frm_error``
    * - 0x0F
      - ``FRAMES_BAD``
      - RO
-     - frames delivered with ``frm_error``
+     - frames whose last word entered the FIFO with ``frm_error``
    * - 0x10
      - ``FRAMES_DROPPED``
      - RO
@@ -327,12 +328,18 @@ wrap. All registers sit in the ``clk_core`` domain and reset with
    * - 0x14
      - ``LAST_ERROR``
      - RO
-     - the latest cancelled sample ``e(p)``, sign-extended
+     - the latest cancelled sample ``e(p)``, sign-extended, zero until
+       ``e(3)`` is delivered
 
 A write to ``TAP_CTRL`` with ``WRITE`` set starts a tap write of ``TAP_DATA``
 to the tap that ``INDEX`` and ``FILTER`` name. One with ``READ`` set starts a
-tap read. Canceller indices run 0 to 191, FFE 0 to 7 and DFE 0 to 11 (DFE
-index 0 is ``b_1``). An index out of range reads zero and writes nothing.
+tap read, and one with both set does the write only. Canceller indices run
+0 to 16 x ``LANES`` - 1 (0 to 191 at ``LANES`` = 12), FFE 0 to 7 and DFE
+0 to 11 (DFE index 0 is ``b_1``). ``FILTER`` 3 has no index in range. A
+request with an index out of range reads zero and writes nothing. It
+completes at once, before pass 4 too, and never sets ``BUSY``. ``TAP_CTRL``
+reads back ``INDEX``, ``FILTER``, ``WRITE`` and ``READ`` as last written
+while not ``BUSY``, also after the access has completed.
 
 Collisions and ordering
 -----------------------
@@ -348,8 +355,10 @@ Collisions and ordering
    * - tap read of the canceller while it adapts
      - returns ``w_k(p)`` of the serving pass, before that pass's update
    * - tap access to the FFE or DFE while it adapts
-     - served between decisions. A write replaces that decision's update of
-       the tap. A read returns the tap after the latest decision.
+     - served between two decisions, after the earlier decision's update. A
+       write replaces that update of the tap, and the next decision uses the
+       written value and adapts from it. A read returns the tap after the
+       earlier decision's update.
    * - ``TAP_CTRL`` write while ``BUSY``
      - ignored, the running request completes
    * - latch command while the counters count
@@ -387,10 +396,12 @@ First cycle after a reset
 -------------------------
 
 * After ``rst_core_n`` rises, the first request that reaches the core is
-  carried out normally. The canceller is not ready until pass 4, and tap
-  requests are served from then on.
+  carried out normally. The canceller is not ready until pass 4, and its
+  tap requests are served from then on.
 * After ``rst_reg_n`` rises, a request raised in the first ``clk_reg`` cycle
-  is taken normally.
+  is taken normally. A ``reg_req`` held high through the register reset is
+  taken after the release as a new request, even if it was carried out
+  before the reset.
 * ``frm_valid`` and ``trig_fsync`` are low from the core reset until a burst
   has been aligned.
 * After ``rst_core_n`` rises, the timing loop acquires over the first 1,536

@@ -651,7 +651,8 @@ Integrator acquisition (release 1.2). The loop is acquiring for the first
 after the core reset. An 11-bit count of them is cleared by the core reset,
 and also, together with ``I``, at the first on-time interpolant outside a
 burst once 512 of them have been counted and before the last, so that a
-burst that ends late in the acquisition is followed by a new one. The
+burst that ends late in the acquisition is followed by a new one. That
+interpolant's ``v`` is still formed from ``I`` before the clear. The
 burst detector drops for a moment during some pull-ins, and a restart in
 the first 512 would then cost more than it gains. Once the count is complete, a later burst, a
 loss of alignment or a slide leaves the tracking gain in place. While
@@ -716,6 +717,12 @@ Each on-time interpolant is handled in this order, all before the next
 interpolant: the burst detector's update, then the detector and loop with the
 updated ``burst``, then the equalizer with the same ``burst``.
 
+A ``TR_CFG`` or ``EQ_CFG`` written during a burst takes effect within one
+on-time interpolant. Every loop update, and every decision with its tap
+update, that starts after the write uses the new value. One that is under
+way at the write can use the old or the new value of each field at each of
+its steps, and which it uses is free.
+
 Burst detector, at each on-time interpolant::
 
    LVL <= LVL + ((|y_on| - LVL) >>> 4)                 16-bit, reset 0
@@ -735,7 +742,8 @@ the period that the integrator holds, and moves ``2^-5`` of the way to
 The unit keeps ``R = s - X`` in 26 bits instead of ``s``. Since ``X`` moves
 by the steps ``T`` actually applied, the sum ``S`` of the loop outputs ``v``
 of the two steps since the last on-time interpolant gives the update, at
-each on-time interpolant and with ``I`` as it stands then::
+each on-time interpolant and with ``I`` as it stood before that
+interpolant's loop update::
 
    E     = 2 * (I >>> 8) - S - R
    R    <= clamp((E >>> 5) - E)                    -2^22 .. 2^22 - 1, reset 0
@@ -805,19 +813,30 @@ Alignment:
   ``110000 0101``), the framer moves to CHECK with a count of 1. Otherwise it
   slides the boundary by one bit (the next boundary comes 11 bits later).
 * CHECK. At each boundary, K28.5 adds one to the count, and at
-  ``FRM_CFG.ALIGN_N`` (default 4) the framer is aligned. A code or disparity
-  error returns it to HUNT. Other valid code groups keep the count.
+  ``FRM_CFG.ALIGN_N`` (default 4) the framer is aligned. An ``ALIGN_N`` of
+  0 or 1 aligns on the first K28.5. A code or disparity error returns it
+  to HUNT. Other valid code groups keep the count.
 * ALIGNED. Each code or disparity error adds one to an error count, and each
   K28.5 clears it. At ``FRM_CFG.LOSS_N`` (default 4) errors the framer
-  returns to HUNT and counts an alignment loss. The end of a burst also
-  returns it to HUNT, without a count.
+  returns to HUNT and counts an alignment loss. A ``LOSS_N`` of 0 acts as 1.
+  The end of a burst also returns it to HUNT, without a count.
+
+``CTRL.FRM_ENABLE`` at 0 acts as the end of a burst. The framer stays in
+HUNT and gives no frames or triggers, and an open frame is closed as cut.
 
 The decoder uses the standard 8b/10b tables with running disparity. The
 running disparity is taken from each K28.5 seen in HUNT and CHECK.
 
-Burst format, after a preamble of K28.5 code groups (at least 160 for the
-first burst after a core reset, and at least 32 for a burst that starts less
-than 1,000 passes after a decoded one):
+A burst begins with a preamble of K28.5 code groups. The far end's bit
+clock must run on between bursts, so the bits of a later burst continue the
+bit grid of the burst before, moved only by the far end's offset. Timing
+recovery runs on at its held frequency through the gap and stays on that
+grid, and a short preamble is enough only for a burst on it. The
+preamble must hold at least 32 K28.5 for a burst that starts less than
+1,000 passes after a decoded one, and at least 160 for every other burst,
+the first after a core reset included.
+
+Burst format after the preamble:
 
 .. list-table::
    :header-rows: 1
@@ -839,17 +858,29 @@ Payload bytes fill each 32-bit word from bits 7:0 upward. A code group in
 error adds no byte to the frame and marks it bad. The CRC is
 CRC-16 with polynomial 0x1021, initial value 0xFFFF, MSB first, no final
 XOR, over the payload bytes, and is sent high byte first. A frame is good when
-the CRC over payload and CRC bytes is zero, it holds a whole number of words,
-and no error or other K code group came between its SOF and EOF.
+the CRC over payload and CRC bytes is zero, its payload is 1 to 8 whole
+words, and no error or other K code group came between its SOF and EOF.
 
-Frames and triggers are delivered only while the framer is aligned and a
-burst is present. Each payload word is written into a 16-word FIFO with two
-sideband bits: ``frm_last`` on the frame's last word and ``frm_error`` on the
-last word of a bad frame. A word is held until the next word or the EOF
-arrives, so the last word can carry them. A frame whose SOF arrives with
-fewer than 8 free entries is dropped whole and counted. A frame that ends
-without an EOF (burst end, loss of alignment, another K code group) is closed
-with ``frm_error`` on a last word of zero.
+Frames enter the FIFO, and triggers are given, only while the framer is
+aligned and a burst is present. The one exception is the zero word that
+closes a frame cut by the end of a burst. Each payload word is written into
+a FIFO of 16 entries with two sideband bits: ``frm_last`` on the frame's
+last word and ``frm_error`` on the last word of a bad frame. The word on
+``frm_data`` counts as one of the 16 until it is taken. A word is held
+until the next word or the EOF arrives, so the last word can carry them. A
+frame whose SOF arrives with fewer than 8 free entries is dropped whole and
+counted.
+
+Frames that break the format end as follows:
+
+* A frame that ends without an EOF (burst end, loss of alignment, another
+  K code group) is cut. It is closed by a zero word with ``frm_last`` and
+  ``frm_error`` in place of the word held.
+* An SOF inside an open frame cuts that frame and opens a new one.
+* A frame is cut at its 35th D byte, since 32 payload bytes and the CRC
+  make 34. The rest of it, EOF included, is ignored.
+* An EOF before the frame's first whole word gives one zero word with
+  ``frm_last`` and ``frm_error``.
 
 Triggers. A K28.1 decoded while aligned and in a burst gives a one-cycle pulse
 on ``trig_fsync``, asserted exactly ``4 + delay`` cycles after the
@@ -892,10 +923,10 @@ Behind the reference front end ``L`` is 33.97 cycles in release 1.2, the
 front end's group delay of 34.42 cycles less 0.45 cycle by which the loop
 locks early (33.89 in release 1.1). The bounds hold over every traffic
 pattern of the burst format (the first and the short preamble, frames, and
-runs of K28.5 between them), from the first trigger that can come after a
-core reset (the end of the first preamble) and the 32nd code group of a
-later burst. They come from the model over 32 far-end start points across a
-whole bit and twelve data seeds (run record 2026-12-20-latency-acquisition):
+runs of K28.5 between them), from the end of the preamble that the burst
+format asks of each burst. They come from the model over 32 far-end start
+points across a whole bit and twelve data seeds (run record
+2026-12-20-latency-acquisition):
 
 .. list-table::
    :header-rows: 1
@@ -930,11 +961,12 @@ kept for milliseconds (up to +60 ppm, -0.28 cycle). With the far end
 200 ppm off, the middle of the range lies 0.2 cycle earlier (-200 ppm) or
 0.37 cycle later (+200 ppm) than at 0 ppm, and the range at -200 ppm is
 1.12 cycles wide, so its bound is wider than one cycle. The bounds leave
-out far ends whose first bits lie within about 0.05 sample of the
-detector's null after a core reset (design review, S13). There, at
--200 ppm, a count up to 1.2 cycles late was seen, and the first triggers
-can be lost before the framer aligns, as in release 1.1, which was worse
-there. A trigger whose nominal instant lies near the middle of a cycle can
+out a burst whose first bits lie within about 0.05 sample of the
+detector's null if it is one of the first bursts after a core reset or
+starts 1,000 passes or more after a decoded one (design review, S13).
+There, at -200 ppm, a count up to 1.2 cycles late was seen, and the first
+triggers can be lost before the framer aligns, as in release 1.1, which was
+worse there. A trigger whose nominal instant lies near the middle of a cycle can
 then take the counts on both sides of it, which is more than the
 quantization forces.
 
