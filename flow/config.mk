@@ -40,15 +40,17 @@ export POST_PDN_TCL = $(DESIGN_DIR)/power_feeds.tcl
 export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
 
 # PLACE
-# Repairs aim 10% under the slew limit, which the banks' address pins
-# otherwise reach on the extracted wires, and 10% under the capacitance
-# limit, which a bank's read data output otherwise passed by 2.6% once
-# routed (dout1[15] of coefficient bank 3, 28.28 fF against 27.56).
+# Repairs aim 10% under the slew and capacitance limits, since extracted
+# wires load more than estimated. A bank's read data output passed its
+# capacitance limit by 2.6% without the margin (dout1[15] of coefficient
+# bank 3, 28.28 fF against 27.56).
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/clock_cells.tcl
+# The bank pin buffers are fixed ahead of global placement, after the
+# clock cells, which their hook sources first.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/bank_pin_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/bank_pin_buffers.tcl
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/padding.tcl
 
 # CLOCK TREE
 # The pre-tree hook builds the trunk, its taps and the trees below them,

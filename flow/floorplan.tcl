@@ -47,14 +47,15 @@ set bank_height [expr {[$master getHeight] / double($dbu)}]
 # South row C0 C1 H1 C4 C5 spans the core with equal gaps. The north row sits
 # over it: H0 over the C0-C1 gap, C2 and C3 about the middle, H2 over the
 # C4-C5 gap, so that every group's banks share one corner of the band.
-# Where 60 um gaps would leave rows under 14 um beside the end banks, C0 and
-# C5 go flush with the core's edges and the gaps take the width instead.
+# Where 60 um gaps don't fit, C0 and C5 keep 22 um of rows beside them and
+# the gaps take the rest. The rows hold the pin buffers of the side pins that
+# face the core's edges, a buf_12 and a buf_6 beside a tap.
 set gap 60.0
 set row_halo $::env(MACRO_ROWS_HALO_X)
 set end_space [expr {($core_ux - $core_lx - 5 * $bank_width - 4 * $gap) / 2}]
 if {$end_space - $row_halo < 14.0} {
-  set end_space 0.0
-  set gap [expr {floor(($core_ux - $core_lx - 5 * $bank_width) / 4 * 100) / 100}]
+  set end_space [expr {$row_halo + 22.0}]
+  set gap [expr {floor(($core_ux - $core_lx - 5 * $bank_width - 2 * $end_space) / 4 * 100) / 100}]
 }
 if {$gap - 2 * $row_halo < 14.0} {
   utl::error FLW 905 "gaps of [format %.1f $gap] um between banks leave rows under 14 um"
