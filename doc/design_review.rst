@@ -564,8 +564,10 @@ covered only in the grade's later layout work, and the table says where.
        is not the grade's.
      - the die-area goal in the grade's limits (1.13e6 um2) and the
        floorplan check on the placed grade: the outline fixed from the first
-       full placement with the unit regions, 500,055 um2 at 48%, and placed
-       again on it at 48.4% (run record ``2026-12-21-grade-floorplan``)
+       full placement with the unit regions, 500,055 um2 at 48% (run record
+       ``2026-12-21-grade-floorplan``), and laid out again on it by the
+       placer alone at 51% in the final database (run record
+       ``2026-12-22-skew-and-bank-pins``)
    * - E6
      - The plan's die of 1.1e6 um2 was low. 0.53 mm2 at 48% and 1.6:1
        gives a core of 1,329 x 831 um and a die near 1.15e6 um2.

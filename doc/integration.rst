@@ -621,6 +621,14 @@ history bank. Every timing figure through a bank, in the views and above,
 and the drop figures are therefore estimates. tt is checked because the
 banks' view is typical.
 
+The banks' address and mask pins see up to 0.061 ns of slew at ss, 0.021 ns
+past the 0.04 ns at which the view's setup and hold tables end, so the
+timer extends the tables there and those checks at ss are estimates on
+that count too. At tt (0.037 ns) and ff (0.027 ns) every pin lies within
+the tables (``make measure-bank-slew``, run record
+``2026-12-22-skew-and-bank-pins``). The limits that the layout holds are
+derived in the specification, section Budgets.
+
 Checks of the views
 -------------------
 

@@ -1,11 +1,11 @@
 Own measurements
 ================
 
-The clock tree, the outline, hold repair and the power grid each have a
-target that sign-off counts differently or not at all, so our own scripts
-measure them. Each script reads a database of any stage, prints its
-figures, and exits with 1 when a target is missed or a figure can't be
-measured.
+The clock tree, the outline, hold repair, the power grid and the slew at the
+banks' pins each have a target that sign-off counts differently or not at
+all, so our own scripts measure them. Each script reads a database of any
+stage, prints its figures, and exits with 1 when a target is missed or a
+figure can't be measured.
 
 The scripts serve both levels. ``make measure LEVEL=bcr_rf`` measures the
 register-file derivative, and passes the level's bank count to the scripts
@@ -33,6 +33,11 @@ storage flop is a ``clk_core`` sink like any other register.
    * - ``scripts/measure_ir.tcl``
      - worst static drop on each rail
      - 3% of the supply
+   * - ``scripts/measure_bank_slew.tcl``
+     - worst slew at the banks' address and mask pins, rise or fall, at each
+       corner, in the banks' 10 to 90% thresholds (``bcr`` only)
+     - 0.065 ns at ss, 0.045 ns at tt, 0.040 ns at ff (specification,
+       section Budgets)
    * - ``scripts/check_pins.py``
      - the hand-off LEF's outline and pins against release 1.2's, row by
        row (``make pin-check``)
@@ -250,6 +255,16 @@ where the table says so, and are not kept.
    * - ``measure_ir.tcl``
      - release 1.1's routed database with one feed left on each edge
      - ``FAIL  VDD static drop 84.0 mV, 4.67% of 1.80 V``
+   * - ``measure_bank_slew.tcl``
+     - the routed ``bcr`` of ``35f4627``, whose bank pins were held to
+       1.5 ns
+     - ``FAIL  bank pin slew 0.797 ns at ss_100C_1v60, limit 0.065 ns, at
+       u_ec.g_coefficient[2].u_bank.u_macro/addr1[1]``, 72 pins over
+   * - ``measure_bank_slew.tcl``
+     - the routed ``bcr`` of ``de3eb36``, whose pin buffers were legalized
+       away from their pins
+     - ``FAIL  bank pin slew 0.110 ns at ss_100C_1v60, limit 0.065 ns, at
+       u_ec.g_coefficient[0].u_bank.u_macro/addr0[1]``, 26 pins over
    * - ``measure_load.tcl``
      - a small routed DEF in openroad, whose SPEF lost names when read back
      - stops with ``no parasitics on 293 driven nets``

@@ -1028,7 +1028,7 @@ Floorplan
    * - die
      - 2,618.3 x 1,645.6 um
    * - gaps between banks
-     - 49.8 um in both rows
+     - 35.8 um in both rows, 28 um at the ends of the south row
 
 Utilization counts the banks, as the flow's ``CORE_UTILIZATION`` does. At 48%
 of standard cells alone the core would be 2.06 x 1.29 mm, in which two rows
@@ -1039,12 +1039,11 @@ full placement, scan flops, lock-up latches and placement buffers included.
 The core is 5,648 sites by 597 rows, which gives 1.600:1 and 47.99%, and sits
 in a margin of 10.1 um on the west and east and 10.9 um on the south and
 north, so that it starts on the site and row grid. Five banks take 2,398.9 um
-of the 2,598.1 um width, so the south row leaves 199.2 um. It all goes to the
-four gaps, and C0 and C5 stand flush with the core's west and east edges,
-since a stack of rows beside them would be under 14 um and get no taps. The
-side pins of C0 (``addr0[7:1]``, ``csb0``, ``web0``, on met3) and of C5
-(``addr1[3:1]``, ``csb1``) then face the die margin, whose 10 um carry their
-wires to the outer channel and the band.
+of the 2,598.1 um width, so the south row leaves 199.2 um. C0 and C5 keep
+28 um from the core's west and east edges, and the four gaps take the rest.
+The 22 um of rows beside each end bank take taps and the pin buffers of its
+side pins (``addr0[7:1]`` of C0, ``addr1[3:1]`` of C5, on met3), which face
+the core's edges, so that no buffer drives them round the bank's corner.
 
 Four banks (H0, C2, C3, H2) form the north row, mirrored so that their read
 edges face south. Five banks (C0, C1, H1, C4, C5) form the south row with
@@ -1054,7 +1053,7 @@ to 11, and the receiver back end at the east. Narrow outer channels along the
 north and south edges carry the write pins and the banks' address counters.
 
 A tap's write data goes round its bank, 0.65 to 1.1 mm depending on the bit,
-inside the one-cycle update, and the gaps between banks (about 50 um) carry
+inside the one-cycle update, and the gaps between banks (35.8 um) carry
 it. The bank outputs drive at most 27.6 fF, so the tap registers sit within
 about 100 um of ``dout1``.
 
@@ -1143,8 +1142,32 @@ Budgets
    * - static IR drop
      - 3% per rail
      - met4 and met5 grid fed at the edges
+   * - bank pin slew (``addr0``, ``addr1``, ``wmask0``)
+     - 0.065 ns at ss, 0.045 ns at tt, 0.040 ns at ff
+     - a buf_12 at the row end nearest each switching pin, fed by a buf_6
 
 There is no multicycle path. Every path inside a clock is single-cycle.
+
+The banks' view limits the slew at the address and mask pins to 0.04 ns,
+and its setup and hold tables end there. No kit cell meets that at ss, so we
+hold the pins to what the kit's best driver beside a pin gives at each
+corner:
+
+* The load is the pin's 6.89 fF and 20 um of routed wire at 0.135 fF/um,
+  9.59 fF in all, with 0.15 ns at the driver's input.
+* From the kit's tables a buf_12 then gives 0.047 ns at ss, 0.030 ns at tt
+  and 0.024 ns at ff, between 20 and 80%. A buf_8 or buf_16 is slower there.
+* The banks' view and the timer take slews between 10 and 90%, 4/3 of these
+  figures. Rounded up to 5 ps, and never under the view's own 0.04 ns, they
+  give the limits in the table.
+
+The limits at ss and tt therefore lie above the view's own, and the banks'
+timing there can rest on tables read past their range (integration notes,
+Estimates).
+``scripts/bank_pin_limit.py`` works the limits out from the kit's Liberty
+files. A buf_6 ahead of each buf_12 keeps the buf_12's input under
+0.15 ns, since the address counters reach their buffers with up to 0.5 ns.
+The 108 pins that are tied off don't switch and get no buffer.
 
 Units and their connections
 ---------------------------
@@ -1376,27 +1399,13 @@ derivative's sign-off configuration.
 Floorplan and pins
 ~~~~~~~~~~~~~~~~~~
 
-There are no macros, so the data flow sets the floorplan. The unit regions
-step (``flow/rf/unit_regions.tcl``), which serves both register-file
-levels, finds the units by their hierarchical names and gives each a box
-before global placement, as fractions of the core from west to east:
-
-* the replica at the west pins (0 to 0.036 of the width),
-* three lane-group columns in a row (0.044 to 0.667), each with its
-  coefficient files at both ends, the history file in the middle and a
-  lane pair between each coefficient file and the history file,
-* timing recovery south of the framer, the framer by the ``frm_`` pins and
-  the equalizer north of it (0.675 to 1.0).
-
-The canceller's control (adder tree, error, bank control and the pass
-phase counter) and the register map drive every unit, and a box of their
-own lengthened all wires by about 10%. They have none, and fill the open
-column between groups 1 and 2, the channels and the strip under the
-``reg_`` pins. The boxes hold their cells at 50 to 57%. ADC capture, the
-divider and the clock mux are fixed by the south pins as in ``bcr``, with
-``clk_core`` entering between the register map's pins. Run record
-``2026-12-21-grade-floorplan`` derives the boxes and compares them with the
-placer alone.
+There are no macros, so the data flow sets the floorplan and the placer
+forms it from the pins: the replica at the west pins, the lanes along the
+core with each register file among the lanes it feeds, the adder tree and
+error in the middle, and timing recovery, equalizer, framer and frame FIFO
+at the east pins. ADC capture, the divider and the clock mux are fixed by
+the south pins as in ``bcr``, and the register map lies by the north pins
+with ``clk_core`` entering between them.
 
 Every pin keeps ``bcr``'s name, edge, layer and order along its edge, at the
 position of ``bcr``'s pin scaled by the ratio of the die widths (north and
@@ -1666,7 +1675,9 @@ since the grade needed no restructuring, at 48% and 1.6:1 inside
      - 1,308.24 x 826.88 um, 1.0818e6 um2, under the limits' goal of
        1.13e6 um2
 
-Placed again on this outline, the cells fill 48.4%. Pins keep ``bcr``'s
+Laid out on this outline by the placer alone, the final database fills
+51% (``make measure-utilization``, run record
+``2026-12-22-skew-and-bank-pins``). Pins keep ``bcr``'s
 names, edges and order, at positions scaled to the grade's die
 (``flow/rf100/pin_positions.tsv``), and the hand-off LEF's pins are
 recorded in ``tests/pins/bcr_rf100.tsv``.
@@ -1684,7 +1695,9 @@ shorter (6.25 - 5.0) and ``clk_adc``'s uncertainty 0.96 ns smaller
 0.250 - 1.25 + 0.96 = -0.04 ns (estimate) against the +0.20 ns margin.
 The stitch step orders every chain at every level by this rule:
 ``clk_core`` flops first, the register port's next and the divided
-clock's last. On the routed grade the paths through the lock-up latches
+clock's last. The head is a ``clk_core`` flop behind no clock gate, since
+the gate trees route later than their estimate and a gated head broke
+the port skew limit. On the routed grade the paths through the lock-up latches
 keep +7.85 ns and more in ``func`` at ss.
 
 Changes
@@ -1816,14 +1829,19 @@ Changes made after RTL freeze, each with its reason.
   constants from the core period. At 80 MHz the written constraints and
   every run's log must stay as in release 1.4, which run record
   ``2026-12-21-grade-trial`` checks.
-* Scan chain order, unit regions and the grade's outline (toward release
+* Scan chain order and the grade's outline (toward release
   1.5). Every chain at every level now starts on ``clk_core`` flops, so no
   lock-up latch stands behind a ``scan_in`` port (finding E4), and no
   domain's run within a chain ends on a synchronizer's first stage, which
-  a lock-up latch would then follow. Both register-file levels place their
-  units in regions set from the data flow (section Register-file
-  derivative, Floorplan and pins), and the grade's outline is fixed
-  (section 100 MHz grade, Outline). An early clock tap's walk up the tree
-  now passes the delay lines' small cells. ``bcr``'s RTL and floorplan do
-  not change, but its chains and tree are built anew by these rules. Run
-  record ``2026-12-21-grade-floorplan`` gives the figures.
+  a lock-up latch would then follow. The grade's outline is fixed (section
+  100 MHz grade, Outline). An early clock tap's walk up the tree
+  now passes the delay lines' small cells. ``bcr``'s RTL does not change,
+  but its chains and tree are built anew by these rules. Run record
+  ``2026-12-21-grade-floorplan`` gives the figures.
+* Chain heads and bank pins (toward release 1.5). Each chain starts on an
+  ungated ``clk_core`` flop (section 100 MHz grade, Scan chains). The banks' address
+  and mask pins are held to the limits of section Budgets in place of the
+  design's 1.5 ns, with a buffer pair at each switching pin, and C0 and C5
+  move 28 um off the core's edges to give their side pins rows (section
+  Floorplan). Run record ``2026-12-22-skew-and-bank-pins`` gives the
+  figures.
