@@ -35,6 +35,7 @@ export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/scan_replace.tcl
 export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 6
 export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
+export BCR_PIN_TABLE = $(DESIGN_DIR)/pin_positions.tsv
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_DIR)/power_feeds.tcl
 export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
