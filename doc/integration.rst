@@ -262,7 +262,10 @@ Outline and pins
 
 Every layer from the wells to met5 is blocked over the whole outline in
 the LEF, so no chip wire may cross the block. The chip reaches it only at
-its pins, whose exact places are in the LEF and the GDS.
+its pins, whose exact places are in the LEF and the GDS. They are release
+1.2's, and the flow places them from ``flow/pin_positions.tsv``, written
+from release 1.2's pin table by ``scripts/scale_pins.py`` at a scale of
+one. The table below gives where they lie against the banks.
 
 .. list-table::
    :header-rows: 1
@@ -284,13 +287,13 @@ its pins, whose exact places are in the LEF and the GDS.
      - ``clk_core`` in the gap between the two middle banks, with
        ``rst_core_n``, ``clk_reg`` and ``rst_reg_n`` beside it, then
        ``reg_addr``, ``reg_we``, ``reg_req`` and ``reg_ack`` around the
-       middle gap, ``reg_wdata`` at the west gap and ``reg_rdata`` at the
+       middle gap, ``reg_wdata`` by the west gap and ``reg_rdata`` by the
        east gap
      - met2
      - 2.3 um (clocks and resets 4.6 um)
    * - south
-     - ``adc_data[9:0]`` and ``clk_adc`` in the gap west of H1,
-       ``scan_en`` and ``test_mode`` in the gap east of it, and one
+     - ``adc_data[9:0]`` and ``clk_adc`` by the gap west of H1,
+       ``scan_en`` and ``test_mode`` by the gap east of it, and one
        ``scan_in``/``scan_out`` pair at the middle of each eighth of the
        width
      - met2

@@ -58,3 +58,6 @@ run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells
 2026-12-21-grade-floorplan,2026-12-21,992e533,bcr_rf100 routed working build; sign-off slack met and registers +0.301 (make register-slack); DRC ct.1_b at one via; clocks: slew at tt and own skew 0.712 missed,0.000,0,0.118,0,2,561403,38617
 2026-12-21-grade-floorplan,2026-12-21,992e533,bcr_rf routed with the unit regions; registers +0.641; clocks: port skew 0.369 and own skew 0.686 missed,0.000,0,0.113,0,n/a,546988,35579
 2026-12-21-grade-floorplan,2026-12-21,992e533,bcr routed with the new chain order; sign-off slack and clocks met; latch paths +9.85,0.000,0,0.084,0,n/a,2115250,27891
+2026-12-22-skew-and-bank-pins,2026-12-22,ed5cf9a,bcr routed with bank pin buffer pairs and the end banks 28 um in; whole sign-off OPEN (pending items only); bank pin slew 0.061/0.037/0.027 ns,0.473,0,0.114,458,0,2075450,27891
+2026-12-22-skew-and-bank-pins,2026-12-22,ed5cf9a,bcr_rf routed by the placer alone; whole sign-off OPEN (pending items only); own skew 0.385 ns,0.752,0,0.121,n/a,0,516620,35579
+2026-12-22-skew-and-bank-pins,2026-12-22,ed5cf9a,bcr_rf100 routed by the placer alone; sign-off without gate simulation, coverage and mutants: clocks and DRC pass; own skew 0.438 ns,0.423,0,0.110,n/a,0,528244,38617
